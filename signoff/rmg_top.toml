@@ -1,0 +1,31 @@
+include = "signoff/rmg_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rmg_top/1_synth.v"
+odb = "build/rmg_top/final.odb"
+gds = "build/rmg_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rmg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmg_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "rmg_port"
+lef = "build/rmg_port/views/rmg_port.lef"
+gds = "build/rmg_port/final.gds"
+lib = { slow = "build/rmg_port/views/rmg_port_SS.lib", typical = "build/rmg_port/views/rmg_port_TT.lib", fast = "build/rmg_port/views/rmg_port_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by location after placement"

@@ -1,0 +1,129 @@
+=============
+Design review
+=============
+
+The plan went through two reviews before design work, in which concrete cases were worked through it. Rows R1 to
+R10 are the faults found by the first review and S1 to S4 those found by the second. Each was accepted and the plan
+was changed. The last column names the testbench run (``+test=...``), the Murphi model or the sign-off check that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A read times out and its tracker entry is reused at once. The old read's late response then fills the new
+       read, which returns wrong data with OKAY. Four timeouts on one entry wrap a two-bit generation and do the
+       same.
+     - high
+     - A timed-out entry is held until its late response has been dropped, a SYNC_ACK frees it, or the link goes
+       down. The responder checks the generation. A port whose entries are all held takes its link down.
+     - message model, ``test=errors`` (late response at each point of the entry's reuse)
+   * - R2
+     - After a core reset alone, the first read takes entry 0 with generation 0, and a response to a read from
+       before the reset matches it.
+     - high
+     - After a reset of either domain the link comes up through INIT and INIT_ACK. Responses are dropped until
+       INIT_ACK, and credits count from it.
+     - message model, ``test=reset_core``
+   * - R3
+     - The core side of the transmit FIFO is reset alone. Its Gray write pointer returns to zero before the link
+       side hears of the reset, and the link side reads a full FIFO of old flits and sends them.
+     - high
+     - A reset of either domain is carried to the other side of every crossing, and both sides leave reset only
+       after each has seen the other's reset end. Minimum reset lengths cover the handshake.
+     - ``test=reset_core``, ``test=reset_link`` (each cycle of a transfer between the clocks),
+       ``test=reset_both``, sign-off crossings check
+   * - R4
+     - A remote stops returning credits, or its link drops with records queued. A read queued behind the records
+       never leaves, its fence is never reached, and R, AR and then W stop for every destination.
+     - high
+     - A credit timeout takes the link down. At link down the destination's queued records and reads are
+       discarded, its sent count is set to its committed count, and the reads complete with SLVERR in order.
+     - ``test=credits``, ``test=link_down``
+   * - R5
+     - Four ports complete tags of one reorder-buffer SRAM pair together. Under plain round robin the oldest read's
+       last beat reaches R 13 to 18 cycles after leaving its receive buffer, against 9.
+     - high
+     - ``rsp_ready`` is registered with a queue per port. Each pair's arbiter grants the tag at the retire pointer
+       first, and each port forwards in its own issue order. The 9 cycles are derived stage by stage.
+     - latency check on every next-in-order beat in every run, ``test=latency``
+   * - R6
+     - A one-beat write and a read to one destination handshake a cycle apart. The read samples the committed count
+       before the write commits and passes it. With W before AW, a read cannot be fenced at the write's last beat.
+     - high
+     - A write is posted at commit. A read is ordered behind every write accepted at least N = 1 cycle before its
+       AR handshake, and behind every write whose B was valid by then. Closer than that the order is free.
+     - pipeline model, ``test=ordering`` (N and N - 1 cycles, W before AW)
+   * - R7
+     - With 4-beat writes to random destinations, a control-row write meets the next burst's first beat in one bank
+       one time in eight, giving 970 write beats per kcycle, and 889 with single beats.
+     - high
+     - The control row waits in a holding register and is written in the bank's next free write cycle.
+     - ``test=workload``, ``write_beats_per_kcycle``
+   * - R8
+     - With all eight ports busy, the AXI4 side supplies at most 3.1 to 5.6 flits per ns, so the slowest port
+       cannot show a flit per link cycle.
+     - high
+     - ``link_flits_per_kcycle`` is taken from eight phases, each writing to one destination while its remote
+       returns a credit every cycle, and is the lowest port.
+     - ``test=workload``, ``link_flits_per_kcycle``
+   * - R9
+     - Counted from the pin, an AXI4 output must be at its pin 462 ps after the ``clk_core`` pin edge, but the clock
+       reaches its registers 410 to 600 ps after that edge. The register port misses by more.
+     - high
+     - AXI4 and register port budgets count from the mean clock arrival. Only the PHY is timed at the pin, where
+       350 + 95 + 40 = 485 ps is inside 620 ps.
+     - sign-off sdc and slack checks at both levels in both modes
+   * - R10
+     - At TRACKER_DEPTH 16 the port's cells fill 58% of 125 by 62 um at synthesis, and placement, repair and routing
+       take it to 63 to 72%.
+     - medium
+     - Outlines are derived from the area measured after placement and repair, at 58% and 52%. The plan's sizes are
+       first estimates, and TRACKER_DEPTH is still set by instance count.
+     - floorplan script at placement and on the final layout
+   * - S1
+     - A write waits before commit because its bank is full. A later read to the same destination takes the
+       destination's committed count, which does not yet include the write, and passes it.
+     - high
+     - A global count of accepted writes is sampled at the AR handshake. The read waits until the global committed
+       count reaches it, and only then takes its destination's committed count as its fence.
+     - pipeline model, ``test=ordering`` (write stuck behind a full bank)
+   * - S2
+     - A port's link goes down, or its link side is reset, while it holds reads. Only reads queued at the top were
+       completed, so these never return and the retire pointer stops for every destination.
+     - high
+     - The port returns exactly len + 1 beats for every read row it accepted, in order, with errors where the data
+       has not arrived. A link reset does not reset its tracker or responder. Only a core reset ends this.
+     - message model, ``test=link_down`` (reads in flight)
+   * - S3
+     - An INIT or its INIT_ACK is lost to a CRC error or a remote reset, and the port waits for ever. If the INIT is
+       simply sent again with its old number, a late INIT_ACK brings the link up with the wrong credit count.
+     - high
+     - INIT is sent again every 2048 link cycles with a new number, and only the INIT_ACK of the latest INIT brings
+       the link up. The number is kept across resets.
+     - message model (credit count within the remote's buffer), ``test=link_down`` (lost INIT and INIT_ACK)
+   * - S4
+     - A response is lost to a CRC error. Its read times out and its entry is held for a late response that never
+       comes, so each such loss costs an entry, and after TRACKER_DEPTH of them the link goes down and discards
+       posted writes.
+     - high
+     - While entries are held the port sends SYNC. The remote answers it after every earlier response, and
+       SYNC_ACK frees the entries that were held when SYNC was sent. A SYNC without an answer is sent again after
+       2048 link cycles.
+     - message model, ``test=errors`` (lost response freed by SYNC)
+
+Smaller points from the first review were also taken into the plan. An error read returns ARLEN + 1 beats
+(``test=errors``). The SRAM enables are held off while ``scan_en`` is high (scan shift simulation). The PHY keeps
+its link clock running during a link reset (``test=reset_link``). Writes discarded at link down are counted
+(``test=link_down``). The static IR-drop limit is split as 2.0% for the top and 1.0% for a port, and the top's bump
+pitch is stated in the specification (sign-off IR check at each level).
+
+The workload run measures ``write_beats_per_kcycle`` with 4-beat writes to the destinations in turn, which never
+sends two bursts in a row to one bank. The case of R7 with random destinations and single beats is run for function
+by ``test=random`` but not measured.

@@ -1,0 +1,793 @@
+========================
+Iwerne-RMG specification
+========================
+
+Iwerne-RMG is the remote memory gateway of one DSP cluster. The cluster's AXI4 masters read and write eight peer
+clusters and sockets through address windows, and each peer sits behind a link port of its own. The design is one
+top, ``rmg_top``, with eight copies of one hardened partition, ``rmg_port``, built in ASAP7 at 1.125 GHz (SS,
+0.63 V, 100 C). The top holds the AXI4 slave, the window table, the semaphores, the posted-write buffer and the
+read reorder buffer, all on ``clk_core``. Each port packs requests into 64-bit flits, tracks its outstanding reads,
+checks the link CRC, runs credit flow control and crosses to the clock of its PHY.
+
+What is seen at the ports and registers, with every rule that the testbench checks, is in the interface document.
+This specification explains how the design meets it, and derives its sizes, floorplan, clocking and margins.
+
+Data flow
+=========
+
+Writes
+------
+
+A write arrives on AW and W. AW goes through a skid buffer and the burst check, and then through the AW window
+lookup, which gives its destination and remote address. W beats go to a W buffer, which can take 8 beats ahead of
+their AW. All writes, good or bad, pass through one write pipeline in AW order.
+
+A good write becomes a record in the posted-write bank of its destination. A record is one control row followed by
+one data row per beat. Each row is 128 bits. The data rows are written as the beats arrive, through the SRAM's
+bit mask (eight mask bits per strobe). The control row holds the WRITE header flit in its low half and the strobe
+flit in its high half, so it is complete only after the last beat. It therefore waits in a holding register of the
+bank and is written into the row reserved for it in the bank's next free write cycle. That write commits the
+record. B responses are queued at commit and returned in AW order.
+
+A bad write (unsupported burst, no window, or link down) reserves no row. It drains its W beats to WLAST and passes
+the commit point in its turn, so B order is kept.
+
+Each bank drains its records to its port in commit order, one row per cycle, reading the control row first. The
+port zeroes unstrobed bytes and sends the header, the strobe flit and two flits per beat.
+
+Reads
+-----
+
+A read arrives on AR, goes through a skid buffer and takes a reorder-buffer tag in its AR handshake cycle. Tags are
+taken and freed in order, so the allocator is a pointer, and ARREADY falls while all 64 are in use. The AR window
+lookup then gives the read's destination. A bad read goes straight to the reorder buffer's error port, which
+returns AxLEN + 1 error beats in the read's turn without storing data.
+
+A good read then passes its fence stage (see Ordering) and enters its destination's read queue. The drain sends it
+to the port as one read row when the destination's sent count has reached the read's fence. The port gives the read
+a tracker entry and sends a READ header with the entry number and its generation. The remote's READ_RSP lands in
+the entry's slot of the receive buffer on the link clock. When the response is complete, a flag crosses to the
+core clock, and the responder forwards the entry's beats in this port's issue order, one beat a cycle, through the
+port's output register. The top carries the beats through two pipeline registers into a small queue per port at
+the reorder buffer, which writes them into the reorder buffer SRAMs. The retire pointer reads them out in issue
+order into the R register.
+
+Ordering
+--------
+
+The interface document states the rule (section Order at the remote). With N = 1, a read is ordered
+behind every write to its destination that was accepted in a cycle before the read's AR handshake cycle. We
+implement it with three counts.
+
+* A global count of accepted writes (8 bits) is incremented when a write is accepted. The value registered before
+  the AR handshake cycle is sampled with the read, so writes accepted in that cycle are not included.
+* A global count of committed writes (8 bits) is incremented at each commit, good or bad, in AW order.
+* Each destination keeps a count of records committed and a count of records sent.
+
+A read waits at its fence stage until the global committed count reaches its sample. At that point every write
+that must precede it has committed, and the read takes its destination's committed count as its fence. It leaves
+for the port when the destination's sent count reaches the fence. Because the port and the remote keep order, the
+write is performed before the read.
+
+The wait on the global count is what makes the rule hold when an earlier write is stuck before commit behind a full
+bank (design review, S1). Without it the read would take the destination's committed count too early and
+pass the write. The fence stage is in order, so later reads wait behind the stuck one.
+
+The counts are compared modulo 256. A bank holds at most 64 records (single-beat records of two rows), and the
+write pipeline must hold fewer than 64 accepted writes that have not committed, so no two counts that are compared
+ever differ by 128 or more.
+
+Link down at the top
+--------------------
+
+When a port's ``stat_link_up`` falls, the top discards every record in that destination's bank and counts each in
+``DISCARDS_p``. It sets the destination's sent count to its committed count, so every read in the destination's
+read queue passes its fence at once and completes with SLVERR in its turn. Requests that reach the destination
+check while the link is down complete with SLVERR. One dead link therefore never stops the others.
+
+Top units
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - unit
+     - module
+     - function
+   * - AXI4 slave
+     - ``rmg_axi_slave``
+     - channel skid buffers, burst checks, W buffer of 8 beats, B queue, AR skid buffer, R register
+   * - window table
+     - ``rmg_window``
+     - 16 entries, one two-stage lookup for AW and one for AR, register write and read port
+   * - posted-write buffer
+     - ``rmg_wbuf``
+     - write pipeline in AW order, the global accepted and committed counts, fence stage, destination read queues,
+       error completions, discard pulses
+   * - bank
+     - ``rmg_wbuf_bank``
+     - one per destination, two SRAMs, record pointers, control-row holding register, committed and sent counts,
+       drain to the port's ``req_*``
+   * - reorder buffer
+     - ``rmg_rob``
+     - tag allocator, per-tag state, two pipeline registers and a queue per port, two SRAM pairs with one write
+       arbiter each, retire pointer, error completions, R beats
+   * - registers
+     - ``rmg_regs``
+     - request and acknowledge decode, ID, TIMEOUT, LINK_UP, counters, window writes
+   * - semaphores
+     - ``rmg_semaphores``
+     - 32 test-and-set bits
+   * - wrappers
+     - ``rmg_sram_2p_128x64``, ``rmg_clock_gate``, ``rmg_sync``, ``rmg_reset_sync``
+     - the only modules that instance kit cells or macros
+
+The tag allocator and the retire pointer are one-cycle loops on AXI inputs that arrive 400 ps into the cycle
+(ARVALID and RREADY). Their logic is kept shallow, and both are in the skew schedule.
+
+Each reorder-buffer SRAM pair has one write port. The arbiter of a pair grants the beat whose tag is at the retire
+pointer first and round-robins the rest. Each port forwards its reads in its own issue order, so a beat of the read
+at the retire pointer never waits behind another beat of its port. The per-port queue exists because
+``rsp_ready`` is a register at the reorder buffer, far from the port, and ``rsp_ready`` allows for the beats that
+are still in the two pipeline registers.
+
+Port units
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 10 48
+
+   * - unit
+     - module
+     - domain
+     - function
+   * - packer
+     - ``rmg_port_tx_pack``
+     - core
+     - request rows to flits, strobe zeroing, tracker allocation for reads
+   * - tracker
+     - ``rmg_port_tracker``
+     - core
+     - TRACKER_DEPTH entries of tag, len, generation, state and timeout age
+   * - transmit FIFO
+     - ``rmg_port_tx_fifo``
+     - both
+     - 16 flits, Gray-coded pointers
+   * - transmitter
+     - ``rmg_port_tx_link``
+     - link
+     - credit counter, INIT and SYNC insertion, CRC-16, PHY output registers
+   * - receiver
+     - ``rmg_port_rx_link``
+     - link
+     - PHY input registers, CRC check, framing on sop, entry and generation check, beat assembly
+   * - receive buffer
+     - ``rmg_port_rx_buffer``
+     - both
+     - TRACKER_DEPTH entries of four 128-bit beats with status, written on the link clock and read on the core clock
+   * - responder
+     - ``rmg_port_rsp``
+     - core
+     - forwards completed entries in issue order, frees entries, output register
+   * - link control
+     - ``rmg_port_link_ctrl``
+     - both
+     - reset crossing, link-up state, INIT and SYNC numbers, flush of both sides
+
+Every outstanding read owns a receive-buffer entry, so the remote never needs credit to answer and the response path
+cannot block the request path. Credits therefore run in the request direction only.
+
+A completed entry crosses to the core clock as a flag through a two-flop synchronizer. Its data and the response's
+generation are held until the core side frees the entry, so the data crossing is qualified by the flag. The
+transmit FIFO crosses the other way with Gray-coded pointers. These are the only crossings. Each is bounded by a
+maximum delay of one core period, ignoring clock latency, with its hold check removed.
+
+The link state machine is described in the interface document (sections Link up, Link down, Read timeout and SYNC).
+Timeouts are counted on the core clock by a prescaler of 16 and an age per entry. A read that times out is
+completed with an error in its turn, and its entry is held until its late response is dropped, a SYNC_ACK frees it
+or the link goes down. The generation check stops a late response from completing a later read of the same entry
+(design review, R1), and the held state stops the generation from wrapping under repeated timeouts.
+
+Memories
+========
+
+All 20 SRAMs are the kit's ``fakeregfile_128x64`` behind ``rmg_sram_2p_128x64``. The macro has one read port and
+one write port, 128 rows of 64 bits, a bit write mask and both ports on ``clk_core``. It measures 8.36 by 33.6 um,
+with every signal pin on M4 at its left edge. The kit gives it a typical timing view only (218 ps from clock to
+read data), so sign-off derates it by 10%, and every figure in this document that rests on it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - memory
+     - SRAMs
+     - organisation
+   * - posted-write bank, one per destination
+     - 16
+     - two SRAMs side by side, 128 rows of 128 bits, 25 to 64 records
+   * - reorder buffer
+     - 4
+     - two pairs of 128 rows of 128 bits. Tag bit 0 selects the pair, and the row is ``{tag[5:1], beat[1:0]}``.
+
+The controllers never read a row in the cycle in which it is written. The simulation model flags such a read,
+because the macro's behaviour there is not defined. The wrapper holds both enables off while ``scan_en`` is high.
+
+The kit ships no usable simulation model of the macro, so the project keeps its own, with the macro's pin names.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 10 14 16 16
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - insertion delay
+     - skew
+   * - ``clk_core``
+     - cluster clock spine, at the southwest corner of the top
+     - 888.8 ps
+     - 27 / 8 ps
+     - 600 ps to any sink, partitions included
+     - 100 ps at partition port registers
+   * - ``clk_lnk0`` to ``clk_lnk7`` (``clk_lnk`` in the partition)
+     - the port's PHY
+     - 1000 ps
+     - 30 / 8 ps
+     - 350 ps
+     - 80 ps
+
+The link clocks are asynchronous to ``clk_core`` and to each other. In shift mode every clock pin is driven at
+100 MHz by the test controller. There is no separate scan clock and no clock multiplexer.
+
+Resets
+======
+
+``rst_core_n`` and each ``rst_lnkN_n`` are asynchronous pins. Each is synchronized by two flops on its own clock
+and then used synchronously, because every flop is a mux-D scan flop without an asynchronous reset. The top passes
+its synchronized core reset to each port's ``rst_core_n`` through one register. Data-path flops have no reset.
+
+A reset of one domain is carried into the other side of every crossing of the port. Each side holds its part of the
+crossings in reset until it has seen the other side enter reset and then leave it. This stops the case in which
+one side of the transmit FIFO restarts from zero while the other still reads the old pointer (design review, R3).
+The tracker and the responder are not part of a crossing, so during a link reset they keep returning error beats
+for the reads that the port holds (design review, S2).
+
+The INIT sequence count has no reset. An INIT_ACK may still be on its way from before a reset, and if the count
+restarted, the first INIT after the reset could reuse that INIT_ACK's number. The link would then come up on the old
+INIT_ACK and count the remote's credits twice. A flop without reset is enough, because the count only has to go on
+from wherever it stands. In the four-state reset simulation the count, and with it the data and CRC of INIT flits,
+stays unknown. These are data outputs, and ``lnkN_tx_valid`` and ``lnkN_tx_sop`` are known.
+
+Minimum lengths
+---------------
+
+A reset must last long enough for the reset notice to cross to the other side of each crossing and for that side's
+reply to come back while the first side is still in reset. Otherwise the release handshake could see a stale
+reply. The pin's own synchronizer delays both edges alike, so only its one-cycle sampling uncertainty counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - step, for ``rst_core_n``
+     - ``clk_core`` cycles
+     - link cycles
+   * - sampling uncertainty of the asynchronous pin
+     - 1
+     -
+   * - register from the top to the port
+     - 1
+     -
+   * - notice to the link side, sampling and two synchronizer flops
+     -
+     - 3
+   * - link-side reset register
+     -
+     - 1
+   * - reply to the core side, sampling and two synchronizer flops
+     - 3
+     -
+   * - core side acts on the reply
+     - 1
+     -
+   * - total
+     - 6
+     - 4
+
+This comes to 6 x 888.8 + 4 x 1000 = 9.3 ns. For ``rst_lnkN_n`` the same steps apply with the domains exchanged:
+pin sampling, the reply back and the action take 5 link cycles, and the notice and its register 4 core cycles,
+which is 8.6 ns. We set both minimums to 16 cycles of each clock, 16 ns at the nominal periods. The margin of about
+70% covers a PHY clock that runs slow and later changes to the crossing logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - reset
+     - minimum length
+     - at the nominal periods
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles and 16 cycles of every link clock
+     - 16 ns
+   * - ``rst_lnkN_n``
+     - 16 ``clk_lnkN`` cycles and 16 ``clk_core`` cycles
+     - 16 ns
+
+After ``rst_core_n`` rises, the synchronizer takes 2 to 3 cycles and the ready registers one more, so the AXI4
+ready signals and the register port come up within 5 cycles. The interface promises 8. The links come up later,
+after their INIT handshakes, and the interface document says what each port does meanwhile (section Resets).
+
+The AXI4 and register masters are reset with ``rst_core_n``. Requests in flight at a core reset are lost, and so are
+posted writes that are still in a bank.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - mode
+     - ``scan_en``, ``test_mode``
+     - clocks
+   * - ``func``
+     - low, low
+     - ``clk_core`` at 888.8 ps and each link clock at 1000 ps
+   * - ``shift``
+     - high, high
+     - every clock pin at 100 MHz from the test controller
+
+``test_mode`` drives the test enable of every clock gate, so every flop shifts. ``scan_en`` holds the SRAM enables
+off. Each chain stays within one clock domain and one level, so no chain needs a lockup latch. The top has four
+``clk_core`` chains, and each port has two ``clk_core`` chains and four ``clk_lnk`` chains, 52 chains in all (the
+interface document, section Modes and scan). In the RTL the outputs of chains that do not exist yet are tied low,
+and the flow stitches the chains after placement. With about 9,300 flops at the top and 10,400 in each port, of
+which about 8,500 are on the link clock, the chains are about 950 to 2,300 flops long.
+
+Floorplan
+=========
+
+Outlines
+--------
+
+Each level's outline is derived from its measured cell area after placement and repair, at 58% utilization for a
+port and 52% for the top, with aspect ratios of 2:1 and 3:1. The top grows with the ports. Until the first
+placement the outlines come from the estimates below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - port, TRACKER_DEPTH 16 (estimate)
+     - instances
+     - area
+   * - scan flops (SDFHx1, 0.3645 um\ :sup:`2`)
+     - 10,400
+     - 3,790 um\ :sup:`2`
+   * - logic, mostly the receive buffer's read multiplexer
+     - 6,600
+     - 600 um\ :sup:`2`
+   * - buffers after repair
+     - 3,000
+     - 210 um\ :sup:`2`
+   * - total
+     - 20,000
+     - 4,600 um\ :sup:`2`
+
+At 58% this needs 7,930 um\ :sup:`2`, which at 2:1 is about 126 by 63 um. We plan 125 by 62 um until a measured area
+replaces the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - top (estimate)
+     - area
+   * - eight ports of 125 by 62 um
+     - 62,000 um\ :sup:`2`
+   * - 20 SRAMs of 8.36 by 33.6 um
+     - 5,620 um\ :sup:`2`
+   * - top cells, 17,000 instances with 9,300 flops
+     - 4,000 um\ :sup:`2`
+   * - total placed area
+     - 71,620 um\ :sup:`2`
+
+At 52% this needs 137,700 um\ :sup:`2`, which at 3:1 is about 643 by 214 um. The plan is 640 by 213 um.
+
+Where 58% and 52% come from
+---------------------------
+
+For a port, 58% is the measured placement density that leaves room for what comes after it. Clock tree buffers and
+hold buffers add up to about 10% of the cell area after the measurement, which brings the port to about 64% at
+sign-off. The port routes on M2 to M6 only, and most of its area is a flop array with 128-bit buses. We take about
+65% as the highest final density at which such a block routes without detours on five layers, and 58% keeps it
+there. The first review of the plan found that sizing the outline at synthesis instead ended at 63 to 72% after
+routing, which is why the measurement is taken after repair (design review, R10).
+
+For the top, 52% is what its arrangement gives once the ports and SRAMs are placed, because most of its area is
+hard blocks with fixed shapes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - dimension
+     - how it is set
+   * - length, 640 um
+     - west strip of 105 um, four ports of 125 um, three channels of 10 um and 5 um at the east end
+   * - height, 213 um
+     - two rows of ports of 62 um and a center band of 89 um
+   * - center band, 89 um
+     - two rows of bank SRAMs of 33.6 um with a 2 um halo on each side (75 um), and a 14 um corridor between them for
+       the response buses that run west to the reorder buffer
+   * - west strip, 105 um
+     - the west-edge pins (about 630), the AXI4 slave, the register port, the window table, the reorder-buffer
+       control, the four reorder-buffer SRAMs and the clock entry
+
+The response buses set the band. Eight buses of about 140 bits run from the ports to the west end, 1,120 wires of
+up to 600 um. Over the SRAMs only M5 to M7 are free, and M6 is the only horizontal layer among them, so the corridor
+between the SRAM rows carries the rest on M2, M4 and M6.
+
+Placement and pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - placement
+   * - ports P0 to P3
+     - west to east along the south edge, orientation R0, with 10 um channels (at most 12 um)
+   * - ports P4 to P7
+     - west to east along the north edge, orientation MX, with 10 um channels
+   * - port pins
+     - PHY pins and ``clk_lnk`` on the outer long edge, core pins and ``clk_core`` on the inner one. In the port,
+       link-domain logic lies toward the outer edge, core logic toward the inner edge and the receive buffer
+       between them.
+   * - top link pins
+     - on the die edge straight in front of the port pins that they feed
+   * - AXI4, register port, scan, resets and ``clk_core``
+     - west edge, with ``clk_core`` at the southwest corner
+   * - bank d
+     - its two SRAMs in the center band at the middle of port d's inner edge, facing each other across the bank's
+       logic. The pins are on the macro's left edge, so the western SRAM of each pair is mirrored.
+   * - reorder buffer
+     - its four SRAMs at the west end of the band, pins toward the west strip and the R register
+
+The channels carry little, because every signal of a port leaves through its inner or outer edge. They hold the
+partition halos, the top's taps and the M7 power straps.
+
+Routing layers
+--------------
+
+The ports route M1 to M6 and have their power pins on M6. The top routes M1 to M7, and uses M7 over the ports.
+M8 and M9 carry power only.
+
+Clock trees
+===========
+
+The ``clk_core`` trunk runs from the southwest corner up the west strip and east along the middle of the center
+band. Its taps are balanced at each port's ``clk_core`` pin and at each SRAM group. We budget 350 ps from the corner
+to a port's pin (about 700 um of wire to the far port) and 250 ps inside the port, which meets the 600 ps insertion
+limit. The SRAMs' clock pins are taken off the macro tree and hung on the register tree, so that they land where the
+skew schedule puts them and not late at the end of a long branch.
+
+Each link clock enters its port on the outer edge and has its own tree of 350 ps insertion and 80 ps skew. The
+registers that face the top on the core side of each port are balanced to within 100 ps of the top's registers at
+the other end.
+
+Skew schedule
+-------------
+
+These groups borrow time through planned clock latency offsets. Every offset is at most 150 ps, and each achieved
+latency must lie within 25 ps of its schedule at SS. Registers moved off the mean that sit on port paths are listed
+as timing offsets in the level's sign-off configuration, which holds the final values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - group
+     - direction
+     - planned
+     - reason
+   * - reorder-buffer and bank SRAM clock pins
+     - early
+     - 100 ps
+     - The read takes 240 ps (218 ps typical, derated by 10%, an estimate), and the data must reach the R register
+       in the west strip or the ``req_*`` registers at a port pin in the same cycle. The macros are far from the
+       trunk and their clock pins would otherwise land late.
+   * - tag allocator registers
+     - late
+     - 100 ps
+     - ARVALID arrives 400 ps into the cycle and must update the pointer and the per-tag state of 64 tags.
+   * - retire pointer registers
+     - late
+     - 100 ps
+     - RREADY arrives 400 ps into the cycle and must move the pointer, advance the R register and choose the next
+       SRAM read.
+
+The cost falls on the paths next to these groups. The path from the retire pointer to an SRAM read address loses
+200 ps and keeps about 660 ps, which is ample for a 6-bit increment and a multiplexer. The late groups need about
+100 ps more hold delay on their input paths from ARVALID and RREADY, and that delay counts in the hold-buffer share.
+
+Power grid
+==========
+
+The top is fed by flip-chip bumps on a pitch of 50 um for each rail. VDD and VSS bumps each lie on a 50 um square
+grid, offset from each other by half a pitch in both directions, which gives about 52 bumps per rail over 640 by
+213 um. The power analysis uses the bumps as its sources on M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - layer
+     - use
+   * - M9, M8
+     - top mesh, vertical on M9 and horizontal on M8, with straps of each rail at the bump pitch
+   * - M7
+     - top straps, vertical, joining the ports' M6 pins and the top's own grid
+   * - M6, M5
+     - port grid with its pins on M6, and the top's grid over its own cells and the SRAMs' M4 pins
+   * - M2, M1
+     - rails along the standard-cell rows
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. The top gets 2.0%
+(12.6 mV at 0.63 V) from the bumps to the port pins and its own cells, and each port gets 1.0% (6.3 mV) from its
+pins to its cells. The analysis assumes 4 mW for each SRAM, 80 mW in all.
+
+Sizes and margins
+=================
+
+PHY timing
+----------
+
+The PHY budget is 350 ps both ways, counted from the link clock at the pin. An output therefore has 1000 - 350 - 30
+= 620 ps from the clock edge at the pin to reach its pin. It uses about 350 ps of clock insertion, 95 ps from clock
+to output and 40 ps to the pin, 485 ps in all, which leaves 135 ps.
+
+The inputs have the opposite problem. The PHY may change an input at the clock edge at the pin (a minimum input
+delay of zero), while the capturing register's clock arrives 350 ps later. Each of the 83 receive and credit inputs
+of a port needs about 380 ps of added delay at SS and about 220 ps at FF, which is six or seven HB4xp67 hold buffers
+(70 ps at SS, 35 ps at FF). That is about 580 buffers and 60 um\ :sup:`2` per port, under 2% of the port's cell
+area, well inside the 10% hold-buffer share. Setup on these inputs keeps about 500 ps after the added delay, so it
+costs nothing else.
+
+The AXI4 and register port budgets count from the mean clock arrival at their registers, because the cluster's
+masters sit on the same balanced spine. Counted from the pin they could not be met (design review, R9).
+
+Read latency
+------------
+
+A beat that is next in issue order must reach R within 9 cycles of leaving its port's receive buffer (interface,
+section Throughput and latency). The stages are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage
+     - fewest cycles
+     - most cycles
+   * - port output register
+     - 1
+     - 1
+   * - two top pipeline registers, the same number for every port
+     - 2
+     - 2
+   * - per-port queue, arbiter and SRAM write
+     - 1
+     - 2
+   * - SRAM read, in a later cycle than the write
+     - 1
+     - 2
+   * - R register
+     - 1
+     - 1
+   * - total
+     - 6
+     - 8
+
+The longest case is 8 cycles, one less than the limit. The testbench cannot see a beat leave the receive buffer, so
+the interface document also bounds the port's receive path, at 3 link cycles from the last flit of a beat to the
+buffer and 3 core cycles for the completion flag to reach the responder. It holds only because the arbiter grants
+the tag at the retire pointer first and each port forwards in its own issue order. With plain round robin, four
+ports completing tags of one SRAM pair together put the oldest read's last beat 13 to 18 cycles out (design review,
+R5).
+
+Tracker depth
+-------------
+
+TRACKER_DEPTH is the number of reads that one port can have in flight, and so the number of reads it can carry
+per round trip. A 4-beat READ_RSP is 9 flits, so one link can return at most one such read per 9 ns. Its response
+direction stays busy while the round trip is below TRACKER_DEPTH x 9 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - TRACKER_DEPTH
+     - round trip kept busy
+     - receive buffer bits
+     - port instances (estimate)
+   * - 8
+     - 72 ns
+     - 4,096
+     - 14,200
+   * - 16
+     - 144 ns
+     - 8,192
+     - 20,000
+   * - 24
+     - 216 ns
+     - 12,288
+     - 25,800
+
+Each entry costs about 730 instances (512 flops, their share of the read multiplexer and the write enables). The
+depth is a parameter of ``rmg_port`` with no override at its instances. It is set after the first synthesis to the
+legal value whose instance count comes nearest 20,000.
+
+Other sizes
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - item
+     - size
+     - reason
+   * - reorder-buffer tags
+     - 64
+     - At one beat a cycle with 4-beat reads, 64 reads in flight cover a round trip of 256 cycles (228 ns).
+   * - W buffer
+     - 8 beats
+     - two 4-beat bursts whose W comes before AW
+   * - transmit FIFO
+     - 16 flits
+     - covers the Gray-pointer round trip of about 7 cycles at a flit per link cycle, twice over
+   * - bank
+     - 128 rows
+     - 25 to 64 records, so a burst of writes to one destination waits in its bank while the link drains it at
+       under half the AXI4 rate
+   * - global counts
+     - 8 bits
+     - see Ordering
+
+Throughput
+----------
+
+The three figures and their goals are defined in the interface document (section Throughput and latency).
+
+``write_beats_per_kcycle`` is 1000 when W never stalls. In the workload each write goes to the next destination,
+so a bank receives one 4-beat record every 32 cycles. Its control row is written in the cycle after its last data
+row, and the next beat already goes to another bank, so there is no conflict. Without the holding register a
+control-row write would collide with the next burst's first beat one time in eight, giving 970 (design review, R7).
+
+``read_beats_per_kcycle`` is 1000 when R never waits. That needs 256 beats in flight, so the round trip seen by a
+read, including the remote model's delay, must stay below 256 cycles. Each port then carries one 4-beat read every
+32 cycles, which its 16 entries cover for round trips up to 512 cycles.
+
+``link_flits_per_kcycle`` is 1000 when the port sends a flit in every link cycle. The phase sends writes to one
+destination only, and the remote returns a credit every cycle. A 4-beat record is 5 rows and 10 flits, the bank
+drains one row a cycle and the packer writes at least one flit per core cycle, so the port is offered 1.125 flits
+per ns against 1 flit per ns sent. With all eight ports busy at once, the AXI4 side could not feed them all, so the
+figure is taken one destination at a time (design review, R8).
+
+Verification plan
+=================
+
+The interface document and a reference model come before the RTL. The self-checking testbench is written from the
+interface document by an engineer who does not write the RTL it tests. No RTL is frozen yet, and no bench, model or
+flow result exists at the time of writing, so every figure in this specification is an estimate.
+
+Testbench runs
+--------------
+
+The top testbench (``rmg_tb``, with ``rmg_top`` as instance ``dut``) has twelve runs, each selected by plusargs.
+Together they take under 40 s, and each ends with the line ``BENCH PASS`` or ``BENCH FAIL``. A peer model behind
+each link keeps the remote's obligations (the interface document, section Obligations of the remote). Every run
+checks every response against the interface document, and the 9-cycle rule on every beat that is next in issue
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - what it covers
+   * - ``+test=workload``
+     - sustained reads and writes, prints the three throughput figures and the cycle count, and gives the activity
+       for power analysis
+   * - ``+test=random +seed=1``
+     - random traffic, windows, bursts and remote delays
+   * - ``+test=random +seed=2``
+     - the same with another seed
+   * - ``+test=ordering``
+     - reads at N and N - 1 cycles after a write (R6), W before AW, and a write stuck behind a full bank (S1)
+   * - ``+test=errors``
+     - a late response at each point of an entry's reuse (R1), DECERR, SLVERR, long and unsupported bursts with
+       ARLEN + 1 beats, CRC errors on header and data flits, a lost response freed by SYNC (S4)
+   * - ``+test=credits``
+     - a remote that withholds credits until the credit timeout, zero credits, a full tracker and a full reorder
+       buffer (R4)
+   * - ``+test=link_down``
+     - a link reset with records and reads queued and reads in flight (S2), lost INIT and INIT_ACK (S3)
+   * - ``+test=reset_core``
+     - a core reset alone in mid-traffic at its minimum length, and an access in the first cycle after it (R2)
+   * - ``+test=reset_link``
+     - each link reset alone at its minimum length, started in each cycle of a transfer between the clocks (R3)
+   * - ``+test=reset_both``
+     - core and link resets together from a random start
+   * - ``+test=registers``
+     - windows written while lookups run, semaphores, counters, and the assertion of the four stable cycles before
+       ``reg_req``
+   * - ``+test=latency``
+     - the directed case of R5, with tags spread two per port
+
+The ids in brackets are rows of the design review. Each counterexample that the models find becomes a directed case
+in one of these runs.
+
+Models
+------
+
+The link protocol's ordering and replay rules are a main job of the ports, so they are model-checked with Murphi
+(rumur) before their RTL is written, at the smallest size at which requests collide. The message model covers the
+link messages between a port and its remote, with entry reuse, generations, timeouts, SYNC, CRC loss and the INIT
+handshake, and treats any message that a state does not expect as an error. The pipeline model covers the top's
+write pipeline, fence stage and read queue cycle by cycle, with the counts of Ordering and the stalls stated here.
+Both check ownership, data, order and deadlock. ``make model`` runs them outside CI, and a model that runs past five
+minutes is cut down, with what it leaves out said in its results.
+
+The message model holds three decisions that this specification takes, each of which it can turn off to show the
+failure it prevents. The INIT count goes on across resets (see Resets). SYNC is queued behind the flits already
+waiting, so it cannot overtake a READ whose response it must follow. After a flush the receiver skips to the next
+good flit with sop, because the link may be in the middle of a message. The model leaves out multi-flit writes and
+beats, the clock crossings and the timer values, and checks deadlock freedom as the ability to reach an idle link
+that is up once faults stop. Its results are not folded in here yet.
+
+A Python reference model of the interface document predicts responses, data and counters for the random runs.
+
+Sign-off
+--------
+
+Each level has its own sign-off configuration, ``rmg_port`` and ``rmg_top``, with the limits of this
+specification. ``signoff`` checks the bench on RTL and netlists, coverage and mutants, equivalence, the crossings,
+setup and hold in both modes at the slow and fast corners, port budgets, skew at port registers, slew, capacitance,
+fanout, placement, routing, antennas, the power grid, static IR drop, DRC and LVS. CI runs the lock, design and
+bench checks and the early checks on every level, and adds mutants from the first landing with a passing bench and
+coverage from RTL freeze.
+
+Our own short scripts cover what the command does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - script
+     - checks
+   * - scan shift
+     - a simulation that shifts a pattern through every chain of both levels
+   * - four-state reset
+     - an Icarus simulation in which no control output is unknown after reset
+   * - flat timing
+     - timing across the hierarchy with the ports' parasitics in place
+   * - skew schedule
+     - each scheduled group within 25 ps of its offset at SS, and no offset above 150 ps
+   * - cell shares
+     - hold buffers under 10% and SLVT cells at most 32% of standard-cell area
+   * - clock trees
+     - insertion delay and skew of each clock against the Clocks table, and slew at every clock pin of the final
+       layout at each corner and mode
+   * - floorplan
+     - utilization, channels, keep-outs, pin sides, macro orientation, chains and routing layers, at placement and
+       on the final layout

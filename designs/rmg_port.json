@@ -1,17 +1,18 @@
 {
   "top": "rmg_port",
   "files": [
-    "rtl/rmg_sync.sv",
-    "rtl/rmg_reset_sync.sv",
     "rtl/rmg_clock_gate.sv",
+    "rtl/rmg_reset_sync.sv",
+    "rtl/rmg_sync.sv",
+    "rtl/rmg_port_crc.sv",
     "rtl/rmg_port_link_ctrl.sv",
-    "rtl/rmg_port_tx_pack.sv",
+    "rtl/rmg_port_rsp.sv",
+    "rtl/rmg_port_rx_buffer.sv",
+    "rtl/rmg_port_rx_link.sv",
     "rtl/rmg_port_tracker.sv",
     "rtl/rmg_port_tx_fifo.sv",
     "rtl/rmg_port_tx_link.sv",
-    "rtl/rmg_port_rx_link.sv",
-    "rtl/rmg_port_rx_buffer.sv",
-    "rtl/rmg_port_rsp.sv",
+    "rtl/rmg_port_tx_pack.sv",
     "rtl/rmg_port.sv"
   ],
   "inc": [],
@@ -42,19 +43,25 @@
   "bench": {
     "top": "rmg_tb",
     "files": [
-      "rtl/rmg_sync.sv",
-      "rtl/rmg_reset_sync.sv",
       "rtl/rmg_clock_gate.sv",
+      "rtl/rmg_reset_sync.sv",
       "rtl/rmg_sram_2p_128x64.sv",
-      "rtl/rmg_semaphores.sv",
-      "rtl/rmg_regs.sv",
-      "rtl/rmg_window.sv",
+      "rtl/rmg_sync.sv",
+      "rtl/rmg_axi_fifo.sv",
       "rtl/rmg_axi_slave.sv",
-      "rtl/rmg_wbuf_bank.sv",
-      "rtl/rmg_wbuf.sv",
+      "rtl/rmg_regs.sv",
       "rtl/rmg_rob.sv",
+      "rtl/rmg_rob_arbiter.sv",
+      "rtl/rmg_rob_lane.sv",
+      "rtl/rmg_semaphores.sv",
+      "rtl/rmg_wbuf.sv",
+      "rtl/rmg_wbuf_bank.sv",
+      "rtl/rmg_window.sv",
       "rtl/rmg_top.sv",
       "tb/fakeregfile_128x64.sv",
+      "tb/rmg_tb_pkg.sv",
+      "tb/rmg_tb_axi.sv",
+      "tb/rmg_tb_peer.sv",
       "tb/rmg_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,997 @@
+`timescale 1ns/1ps
+// Unit bench of the link port: a row driver and response scoreboard on the core side, a remote model on the link
+module rmg_port_tb #(
+  parameter int DEPTH = 16
+);
+
+  localparam int BUFFER = 24;
+  localparam int MAX_NS = 400000;
+
+  localparam logic [3:0] KIND_WRITE = 4'h1;
+  localparam logic [3:0] KIND_READ = 4'h2;
+  localparam logic [3:0] KIND_INIT = 4'h3;
+  localparam logic [3:0] KIND_SYNC = 4'h4;
+  localparam logic [3:0] KIND_READ_RSP = 4'h8;
+  localparam logic [3:0] KIND_INIT_ACK = 4'h9;
+  localparam logic [3:0] KIND_SYNC_ACK = 4'hA;
+
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic         last;
+    logic [127:0] data;
+  } row_t;
+
+  typedef struct packed {
+    logic [5:0]  tag;
+    logic [1:0]  len;
+    logic [39:0] address;
+    logic        must_fail;
+  } read_t;
+
+  typedef struct packed {
+    logic        corrupt;
+    logic        sop;
+    logic [63:0] data;
+    logic [31:0] not_before;
+  } wire_flit_t;
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_lnk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_lnk_n = 1'b0;
+
+  always #0.4444 clk_core = !clk_core;
+
+  // The link clock starts at an offset that a run may choose, so that runs see different phase relations.
+  initial begin
+    int phase_ps;
+    if (!$value$plusargs("phase_ps=%d", phase_ps)) begin
+      phase_ps = 213;
+    end
+    #(real'(phase_ps) / 1000.0);
+    forever #0.5 clk_lnk = !clk_lnk;
+  end
+
+  // DUT
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [1:0]   req_kind = '0;
+  logic         req_last = 1'b0;
+  logic [127:0] req_data = '0;
+  logic         rsp_valid;
+  logic         rsp_ready = 1'b1;
+  logic [5:0]   rsp_tag;
+  logic [1:0]   rsp_beat;
+  logic         rsp_error;
+  logic [127:0] rsp_data;
+  logic [15:0]  cfg_timeout = 16'd64;
+  logic         stat_link_up;
+  logic         stat_crc_error;
+  logic         stat_timeout;
+  logic         stat_stale;
+  logic         lnk_tx_valid;
+  logic         lnk_tx_sop;
+  logic [63:0]  lnk_tx_data;
+  logic [15:0]  lnk_tx_crc;
+  logic         lnk_tx_credit = 1'b0;
+  logic         lnk_rx_valid = 1'b0;
+  logic         lnk_rx_sop = 1'b0;
+  logic [63:0]  lnk_rx_data = '0;
+  logic [15:0]  lnk_rx_crc = '0;
+  logic [1:0]   scan_out_core;
+  logic [3:0]   scan_out_lnk;
+
+  rmg_port #(
+    .TRACKER_DEPTH (DEPTH)
+  ) dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clk_lnk        (clk_lnk),
+    .rst_lnk_n      (rst_lnk_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_kind       (req_kind),
+    .req_last       (req_last),
+    .req_data       (req_data),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_tag        (rsp_tag),
+    .rsp_beat       (rsp_beat),
+    .rsp_error      (rsp_error),
+    .rsp_data       (rsp_data),
+    .cfg_timeout    (cfg_timeout),
+    .stat_link_up   (stat_link_up),
+    .stat_crc_error (stat_crc_error),
+    .stat_timeout   (stat_timeout),
+    .stat_stale     (stat_stale),
+    .lnk_tx_valid   (lnk_tx_valid),
+    .lnk_tx_sop     (lnk_tx_sop),
+    .lnk_tx_data    (lnk_tx_data),
+    .lnk_tx_crc     (lnk_tx_crc),
+    .lnk_tx_credit  (lnk_tx_credit),
+    .lnk_rx_valid   (lnk_rx_valid),
+    .lnk_rx_sop     (lnk_rx_sop),
+    .lnk_rx_data    (lnk_rx_data),
+    .lnk_rx_crc     (lnk_rx_crc),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in_core   (2'b00),
+    .scan_out_core  (scan_out_core),
+    .scan_in_lnk    (4'b0000),
+    .scan_out_lnk   (scan_out_lnk)
+  );
+
+  // bookkeeping
+  int errors = 0;
+  int core_cycle = 0;
+  int link_cycle = 0;
+  string test_name;
+  int seed = 1;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR core cycle %0d: %s", core_cycle, message);
+  endtask
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+  always @(posedge clk_lnk) link_cycle <= link_cycle + 1;
+
+  function automatic logic [15:0] crc16(input logic sop, input logic [63:0] data);
+    logic [15:0] crc;
+    logic [64:0] message;
+    crc = 16'hFFFF;
+    message = {sop, data};
+    for (int i = 64; i >= 0; i--) begin
+      crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ message[i]) ? 16'h1021 : 16'h0000);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [127:0] pattern(input logic [39:0] address);
+    return {address[39:8], 32'hC0DE0000 | {16'd0, address[23:8]}, ~address[39:8], address[31:0] ^ 32'h5A5A5A5A};
+  endfunction
+
+  // stat pulses
+  int crc_pulses = 0;
+  int timeout_pulses = 0;
+  int stale_pulses = 0;
+  int link_up_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      crc_pulses <= crc_pulses + int'(stat_crc_error);
+      timeout_pulses <= timeout_pulses + int'(stat_timeout);
+      stale_pulses <= stale_pulses + int'(stat_stale);
+      link_up_cycles <= link_up_cycles + int'(stat_link_up);
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // core side: row driver
+  row_t  row_queue [$];
+  read_t read_info [$];
+  read_t expected [$];
+  int    next_tag = 0;
+  int    req_gap_percent = 0;
+  int    rows_accepted = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      req_valid <= 1'b0;
+    end else begin
+      if (req_valid && req_ready) begin
+        rows_accepted++;
+        if (req_kind == 2'd2) begin
+          expected.push_back(read_info.pop_front());
+        end
+        void'(row_queue.pop_front());
+      end
+      if (!req_valid || req_ready) begin
+        if (row_queue.size() != 0 && $urandom_range(99) >= req_gap_percent) begin
+          req_valid <= 1'b1;
+          req_kind <= row_queue[0].kind;
+          req_last <= row_queue[0].last;
+          req_data <= row_queue[0].data;
+        end else begin
+          req_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  task automatic queue_read(input logic [39:0] address, input logic [1:0] len, input logic must_fail = 1'b0);
+    read_t info;
+    row_t row;
+    info.tag = 6'(next_tag);
+    info.len = len;
+    info.address = {address[39:4], 4'd0};
+    info.must_fail = must_fail;
+    next_tag++;
+    read_info.push_back(info);
+    row.kind = 2'd2;
+    row.last = 1'b1;
+    row.data = {80'd0, info.tag, len, info.address};
+    row_queue.push_back(row);
+  endtask
+
+  // reference of what the remote must hold after the writes
+  logic [127:0] reference [logic [39:0]];
+
+  task automatic queue_write(input logic [39:0] address, input logic [1:0] len, input logic [63:0] strobes,
+                             input logic [127:0] seed_data);
+    row_t row;
+    logic [39:0] base;
+    base = {address[39:4], 4'd0};
+    row.kind = 2'd0;
+    row.last = 1'b0;
+    row.data = {strobes, KIND_WRITE, len, 18'd0, base};
+    row_queue.push_back(row);
+    for (int b = 0; b <= int'(len); b++) begin
+      logic [127:0] beat_data;
+      logic [127:0] old;
+      beat_data = seed_data ^ {4{32'(b * 32'h01010101)}};
+      old = reference.exists(base + 40'(16 * b)) ? reference[base + 40'(16 * b)] : pattern(base + 40'(16 * b));
+      for (int i = 0; i < 16; i++) begin
+        if (strobes[16 * b + i]) begin
+          old[8 * i +: 8] = beat_data[8 * i +: 8];
+        end
+      end
+      reference[base + 40'(16 * b)] = old;
+      row.kind = 2'd1;
+      row.last = b == int'(len);
+      row.data = beat_data;
+      row_queue.push_back(row);
+    end
+  endtask
+
+  // core side: response scoreboard
+  int rsp_ready_percent = 100;
+  int beats_checked = 0;
+  int reads_completed = 0;
+  int reads_failed = 0;
+  int beat_index = 0;
+  logic read_error;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      rsp_ready <= 1'b0;
+      beat_index <= 0;
+    end else begin
+      if (rsp_valid && rsp_ready) begin
+        if (expected.size() == 0) begin
+          fail($sformatf("response beat tag %0d with no read outstanding", rsp_tag));
+        end else begin
+          read_t head;
+          head = expected[0];
+          if (rsp_tag != head.tag || rsp_beat != 2'(beat_index)) begin
+            fail($sformatf("response tag %0d beat %0d, expected tag %0d beat %0d", rsp_tag, rsp_beat, head.tag,
+                           beat_index));
+          end
+          if (beat_index == 0) begin
+            read_error = rsp_error;
+          end else if (rsp_error != read_error) begin
+            fail($sformatf("tag %0d changes its error bit within the read", rsp_tag));
+          end
+          if (rsp_error && rsp_data != '0) begin
+            fail($sformatf("tag %0d error beat with data", rsp_tag));
+          end
+          if (head.must_fail && !rsp_error) begin
+            fail($sformatf("tag %0d returned data where an error was due", rsp_tag));
+          end
+          if (!rsp_error) begin
+            logic [39:0] beat_address;
+            logic [127:0] want;
+            beat_address = head.address + 40'(16 * beat_index);
+            want = served.exists(beat_address) ? served[beat_address] : pattern(beat_address);
+            if (rsp_data != want) begin
+              fail($sformatf("tag %0d beat %0d data %h, expected %h", rsp_tag, beat_index, rsp_data, want));
+            end
+          end
+          beats_checked++;
+          if (beat_index == int'(head.len)) begin
+            beat_index <= 0;
+            reads_completed++;
+            reads_failed += int'(rsp_error);
+            void'(expected.pop_front());
+          end else begin
+            beat_index <= beat_index + 1;
+          end
+        end
+      end
+      rsp_ready <= $urandom_range(99) < rsp_ready_percent;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // remote model
+  logic [127:0] memory [logic [39:0]];
+  logic [127:0] served [logic [39:0]];
+  wire_flit_t   response_queue [$];
+  int           credit_balance = 0;
+  int           credits_owed = 0;
+  int           credit_percent = 100;
+  int           reads_received = 0;
+  int           syncs_received = 0;
+  int           inits_received = 0;
+  int           writes_received = 0;
+  int           flits_received = 0;
+  int           drop_inits = 0;
+  int           drop_init_index = -1;
+  logic [7:0]   first_init = '0;
+  logic [7:0]   first_sync = '0;
+  logic [7:0]   init_number = '0;
+  logic [7:0]   sync_number = '0;
+  int           drop_syncs = 0;
+  int           response_delay = 4;
+  int           lost_read = -1;
+  int           late_read = -1;
+  int           late_cycles = 0;
+  int           corrupt_read = -1;
+  int           corrupt_flit = 0;
+  int           remote_error_read = -1;
+  logic [7:0]   last_init = '0;
+  logic [7:0]   last_sync = '0;
+  logic         remote_ready = 1'b1;
+
+  // message assembly
+  logic         in_write = 1'b0;
+  logic [63:0]  write_header;
+  logic [63:0]  write_strobes;
+  int           write_flit = 0;
+  logic [63:0]  write_low;
+
+  function automatic logic [127:0] remote_read(input logic [39:0] address);
+    return memory.exists(address) ? memory[address] : pattern(address);
+  endfunction
+
+  task automatic queue_response(input logic sop, input logic [63:0] data, input logic corrupt, input int delay);
+    wire_flit_t flit;
+    flit.corrupt = corrupt;
+    flit.sop = sop;
+    flit.data = data;
+    flit.not_before = 32'(link_cycle + delay);
+    response_queue.push_back(flit);
+  endtask
+
+  task automatic serve_read(input logic [63:0] header);
+    logic [1:0]  len;
+    logic [39:0] address;
+    logic        lost;
+    logic        remote_error;
+    int          delay;
+    len = header[59:58];
+    address = header[39:0];
+    lost = reads_received == lost_read;
+    remote_error = reads_received == remote_error_read;
+    delay = reads_received == late_read ? late_cycles : response_delay;
+    if (!lost) begin
+      queue_response(1'b1, {KIND_READ_RSP, len, header[57:51], remote_error, 50'd0}, reads_received == corrupt_read &&
+                     corrupt_flit == 0, delay);
+      for (int b = 0; b <= int'(len); b++) begin
+        logic [127:0] beat_data;
+        beat_data = remote_read(address + 40'(16 * b));
+        if (!remote_error) begin
+          served[address + 40'(16 * b)] = beat_data;
+        end
+        queue_response(1'b0, beat_data[63:0], reads_received == corrupt_read && corrupt_flit == 2 * b + 1, 0);
+        queue_response(1'b0, beat_data[127:64], reads_received == corrupt_read && corrupt_flit == 2 * b + 2, 0);
+      end
+    end
+    reads_received++;
+  endtask
+
+  // receive side, from the time the resets have acted
+  logic monitoring = 1'b0;
+
+  always @(posedge clk_lnk) begin
+    if (monitoring && lnk_tx_valid) begin
+      logic [3:0] kind;
+      kind = lnk_tx_data[63:60];
+      flits_received++;
+      if (lnk_tx_crc != crc16(lnk_tx_sop, lnk_tx_data)) begin
+        fail("port flit with a bad CRC");
+      end
+      if (!(lnk_tx_sop && kind == KIND_INIT)) begin
+        credit_balance--;
+        credits_owed++;
+        if (credit_balance < 0) begin
+          fail("port sent a flit without a credit");
+        end
+      end
+      if (lnk_tx_sop) begin
+        if (in_write && kind != KIND_INIT) begin
+          fail("new message inside a WRITE");
+        end
+        in_write = 1'b0;
+        case (kind)
+          KIND_WRITE: begin
+            in_write = 1'b1;
+            write_header = lnk_tx_data;
+            write_flit = 0;
+          end
+          KIND_READ: begin
+            serve_read(lnk_tx_data);
+          end
+          KIND_INIT: begin
+            // The numbers start anywhere and count on through every reset.
+            if (inits_received == 0) begin
+              first_init = lnk_tx_data[47:40];
+            end else if (lnk_tx_data[47:40] != init_number + 8'd1) begin
+              fail($sformatf("INIT %0d follows INIT %0d", lnk_tx_data[47:40], init_number));
+            end
+            init_number = lnk_tx_data[47:40];
+            inits_received++;
+            credit_balance = 0;
+            credits_owed = 0;
+            if (drop_inits > 0) begin
+              drop_inits--;
+            end else if (inits_received - 1 == drop_init_index) begin
+            end else begin
+              last_init = lnk_tx_data[47:40];
+              queue_response(1'b1, {KIND_INIT_ACK, 12'd0, lnk_tx_data[47:40], 40'd0}, 1'b0, response_delay);
+            end
+          end
+          KIND_SYNC: begin
+            if (syncs_received == 0) begin
+              first_sync = lnk_tx_data[47:40];
+            end else if (lnk_tx_data[47:40] != sync_number + 8'd1) begin
+              fail($sformatf("SYNC %0d follows SYNC %0d", lnk_tx_data[47:40], sync_number));
+            end
+            sync_number = lnk_tx_data[47:40];
+            syncs_received++;
+            if (drop_syncs > 0) begin
+              drop_syncs--;
+            end else begin
+              last_sync = lnk_tx_data[47:40];
+              queue_response(1'b1, {KIND_SYNC_ACK, 12'd0, lnk_tx_data[47:40], 40'd0}, 1'b0, response_delay);
+            end
+          end
+          default: begin
+            fail($sformatf("port sent a message of kind %h", kind));
+          end
+        endcase
+      end else if (in_write) begin
+        if (write_flit == 0) begin
+          write_strobes = lnk_tx_data;
+        end else begin
+          int   beat;
+          logic high;
+          beat = (write_flit - 1) / 2;
+          high = (write_flit - 1) % 2 == 1;
+          for (int i = 0; i < 8; i++) begin
+            if (!write_strobes[16 * beat + 8 * int'(high) + i] && lnk_tx_data[8 * i +: 8] != 8'd0) begin
+              fail("unstrobed byte sent as nonzero");
+            end
+          end
+          if (!high) begin
+            write_low = lnk_tx_data;
+          end else begin
+            logic [39:0]  address;
+            logic [127:0] line;
+            address = write_header[39:0] + 40'(16 * beat);
+            line = remote_read(address);
+            for (int i = 0; i < 16; i++) begin
+              if (write_strobes[16 * beat + i]) begin
+                line[8 * i +: 8] = i < 8 ? write_low[8 * i +: 8] : lnk_tx_data[8 * (i - 8) +: 8];
+              end
+            end
+            memory[address] = line;
+            if (beat == int'(write_header[59:58])) begin
+              in_write = 1'b0;
+              writes_received++;
+            end
+          end
+        end
+        write_flit++;
+      end else begin
+        fail("port data flit outside a message");
+      end
+    end
+  end
+
+  // flits sent in a window of 1000 link cycles
+  int window_start = -1;
+  int window_flits = 0;
+
+  always @(posedge clk_lnk) begin
+    if (window_start >= 0 && link_cycle >= window_start && link_cycle < window_start + 1000 && lnk_tx_valid) begin
+      window_flits <= window_flits + 1;
+    end
+  end
+
+  // transmit side and credits
+  logic ack_sent_last = 1'b0;
+
+  always @(posedge clk_lnk) begin
+    logic give;
+    lnk_rx_valid <= 1'b0;
+    if (response_queue.size() != 0 && remote_ready && link_cycle >= int'(response_queue[0].not_before)) begin
+      wire_flit_t flit;
+      flit = response_queue.pop_front();
+      lnk_rx_valid <= 1'b1;
+      lnk_rx_sop <= flit.sop;
+      lnk_rx_data <= flit.data;
+      lnk_rx_crc <= crc16(flit.sop, flit.data) ^ {15'd0, flit.corrupt};
+      if (flit.sop && flit.data[63:60] == KIND_INIT_ACK) begin
+        credits_owed = BUFFER;
+        credit_balance = 0;
+      end
+    end
+    give = credits_owed > 0 && $urandom_range(99) < credit_percent;
+    lnk_tx_credit <= give;
+    if (give) begin
+      credits_owed--;
+      credit_balance++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // helpers
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic link_cycles(input int count);
+    repeat (count) @(posedge clk_lnk);
+  endtask
+
+  task automatic wait_link_up(input int limit);
+    int start;
+    start = core_cycle;
+    while (!stat_link_up && core_cycle - start < limit) begin
+      @(posedge clk_core);
+    end
+    if (!stat_link_up) begin
+      fail("link did not come up");
+    end
+  endtask
+
+  task automatic wait_idle(input int limit);
+    int start;
+    start = core_cycle;
+    while ((row_queue.size() != 0 || expected.size() != 0 || (response_queue.size() != 0 && remote_ready) || req_valid)
+           && core_cycle - start < limit) begin
+      @(posedge clk_core);
+    end
+    if (row_queue.size() != 0 || expected.size() != 0) begin
+      fail($sformatf("not idle after %0d cycles: %0d rows and %0d reads waiting", limit, row_queue.size(),
+                     expected.size()));
+    end
+  endtask
+
+  task automatic core_reset(input int length);
+    @(posedge clk_core);
+    rst_core_n <= 1'b0;
+    core_cycles(length);
+    row_queue.delete();
+    read_info.delete();
+    expected.delete();
+    rst_core_n <= 1'b1;
+  endtask
+
+  task automatic link_reset(input int length, input real phase);
+    @(posedge clk_lnk);
+    #(phase);
+    rst_lnk_n = 1'b0;
+    link_cycles(length);
+    #(phase);
+    rst_lnk_n = 1'b1;
+  endtask
+
+  task automatic check_count(input string name, input int seen, input int low, input int high);
+    if (seen < low || seen > high) begin
+      fail($sformatf("%s counted %0d, expected %0d to %0d", name, seen, low, high));
+    end else begin
+      $display("%s counted %0d", name, seen);
+    end
+  endtask
+
+  // With the remote holding its responses, a full tracker of reads must be accepted, so no entry is still held.
+  task automatic all_entries_free(input logic [39:0] base);
+    logic [15:0] timeout_before;
+    timeout_before = cfg_timeout;
+    cfg_timeout = 16'd0;
+    remote_ready = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      queue_read(base + 40'(64 * i), 2'd3);
+    end
+    core_cycles(100);
+    if (read_info.size() != 0) begin
+      fail($sformatf("only %0d of %0d reads taken by the tracker", DEPTH - read_info.size(), DEPTH));
+    end
+    remote_ready = 1'b1;
+    wait_idle(4000);
+    cfg_timeout = timeout_before;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // tests
+  task automatic test_basic();
+    int inits;
+    // INIT handshake
+    wait_link_up(2000);
+    if (inits_received != 1 || last_init != first_init) begin
+      fail($sformatf("first INIT: %0d received, link up on number %0d", inits_received, last_init));
+    end
+
+    // write with holes in the strobes, then reads of it and of fresh lines
+    queue_write(40'h12_3456_7800, 2'd3, 64'hFFFF_0F0F_8001_FFFF, 128'h0011_2233_4455_6677_8899_AABB_CCDD_EEFF);
+    queue_read(40'h12_3456_7800, 2'd3);
+    for (int i = 0; i < 40; i++) begin
+      queue_read(40'h40_0000_0000 + 40'(i * 64), 2'(i));
+    end
+    queue_write(40'h12_3456_7840, 2'd0, 64'h0000_0000_0000_00FF, 128'hFFFF_FFFF_FFFF_FFFF_FFFF_FFFF_FFFF_FFFF);
+    queue_read(40'h12_3456_7840, 2'd0);
+    remote_error_read = 42;
+    queue_read(40'h40_0001_0000, 2'd2, 1'b1);
+    queue_read(40'h40_0001_0040, 2'd2);
+    wait_idle(20000);
+    foreach (reference[address]) begin
+      if (!memory.exists(address) || memory[address] != reference[address]) begin
+        fail($sformatf("remote line %h not as written", address));
+      end
+    end
+    inits = inits_received;
+    check_count("INIT", inits, 1, 1);
+    check_count("crc errors", crc_pulses, 0, 0);
+    check_count("stale", stale_pulses, 0, 0);
+    check_count("timeouts", timeout_pulses, 0, 0);
+  endtask
+
+  task automatic test_throughput();
+    int flits;
+    wait_link_up(2000);
+    for (int i = 0; i < 200; i++) begin
+      queue_write(40'h80_0000_0000 + 40'(i * 64), 2'd3, '1, {4{32'(i)}});
+    end
+    core_cycles(200);
+    window_start = link_cycle + 2;
+    link_cycles(1010);
+    flits = window_flits;
+    $display("FIGURE link_flits_per_kcycle %0d", flits);
+    if (flits < 1000) begin
+      fail($sformatf("%0d flits in 1000 link cycles with a credit every cycle", flits));
+    end
+    wait_idle(20000);
+  endtask
+
+  task automatic test_crc();
+    wait_link_up(2000);
+    cfg_timeout = 16'd8;
+    // bad CRC on a response header, then on a data flit
+    corrupt_read = 1;
+    corrupt_flit = 0;
+    queue_read(40'h41_0000_0000, 2'd1);
+    queue_read(40'h41_0000_0040, 2'd1, 1'b1);
+    queue_read(40'h41_0000_0080, 2'd1);
+    wait_idle(4000);
+    corrupt_read = 4;
+    corrupt_flit = 3;
+    queue_read(40'h41_0000_0100, 2'd3);
+    queue_read(40'h41_0000_0140, 2'd3, 1'b1);
+    queue_read(40'h41_0000_0180, 2'd3);
+    wait_idle(4000);
+    // both lost reads time out, and SYNC frees their held entries
+    core_cycles(1000);
+    check_count("crc errors", crc_pulses, 2, 2);
+    check_count("timeouts", timeout_pulses, 2, 2);
+    check_count("reads failed", reads_failed, 2, 2);
+    if (syncs_received == 0) begin
+      fail("no SYNC after a lost response");
+    end
+    all_entries_free(40'h41_0001_0000);
+    check_count("stale", stale_pulses, 0, 0);
+  endtask
+
+  task automatic test_timeout();
+    wait_link_up(2000);
+    cfg_timeout = 16'd4;
+    // a late response after the timeout: error beats, then stale, then the entry is free again
+    late_read = 0;
+    late_cycles = 200;
+    queue_read(40'h42_0000_0000, 2'd2, 1'b1);
+    wait_idle(4000);
+    check_count("timeouts", timeout_pulses, 1, 1);
+    check_count("stale", stale_pulses, 0, 0);
+    link_cycles(300);
+    check_count("stale", stale_pulses, 1, 1);
+    // the timeout of a response that is on time does not fire
+    cfg_timeout = 16'd64;
+    for (int i = 0; i < 3 * DEPTH; i++) begin
+      queue_read(40'h42_0001_0000 + 40'(64 * i), 2'(i));
+    end
+    wait_idle(8000);
+    check_count("timeouts", timeout_pulses, 1, 1);
+    all_entries_free(40'h42_0002_0000);
+  endtask
+
+  task automatic test_sync();
+    int first;
+    wait_link_up(2000);
+    cfg_timeout = 16'd4;
+    // a lost response and a lost SYNC: the SYNC is sent again with a new number
+    lost_read = 2;
+    drop_syncs = 1;
+    for (int i = 0; i < 6; i++) begin
+      queue_read(40'h43_0000_0000 + 40'(64 * i), 2'd1, i == 2);
+    end
+    wait_idle(4000);
+    link_cycles(200);
+    first = syncs_received;
+    if (first != 1) begin
+      fail($sformatf("%0d SYNC sent before the retry", first));
+    end
+    link_cycles(2200);
+    if (syncs_received != 2 || last_sync != first_sync + 8'd1) begin
+      fail($sformatf("SYNC retry: %0d received, number %0d after %0d", syncs_received, last_sync, first_sync));
+    end
+    core_cycles(100);
+    all_entries_free(40'h43_0001_0000);
+    check_count("timeouts", timeout_pulses, 1, 1);
+    check_count("stale", stale_pulses, 0, 0);
+  endtask
+
+  task automatic test_link_reset();
+    real phase;
+    wait_link_up(2000);
+    // reads in flight and queued behind a write when the link resets
+    response_delay = 60;
+    queue_write(40'h44_0000_0000, 2'd3, '1, '1);
+    for (int i = 0; i < 12; i++) begin
+      queue_read(40'h44_0001_0000 + 40'(64 * i), 2'(i), 1'b1);
+    end
+    core_cycles(40);
+    phase = real'($urandom_range(999)) / 1000.0;
+    link_reset(16, phase);
+    wait_idle(4000);
+    check_count("reads failed", reads_failed, 12, 12);
+    response_delay = 4;
+    wait_link_up(4000);
+    for (int i = 0; i < 20; i++) begin
+      queue_read(40'h44_0002_0000 + 40'(64 * i), 2'(i));
+    end
+    wait_idle(4000);
+    check_count("INIT", inits_received, 2, 2);
+  endtask
+
+  task automatic test_core_reset();
+    wait_link_up(2000);
+    response_delay = 40;
+    for (int i = 0; i < 12; i++) begin
+      queue_read(40'h45_0000_0000 + 40'(64 * i), 2'(i));
+    end
+    core_cycles(30);
+    core_reset(18);
+    // responses to the reads from before the reset are dropped, and the INIT number moves on
+    response_delay = 4;
+    wait_link_up(4000);
+    if (last_init != first_init + 8'd1) begin
+      fail($sformatf("INIT after the core reset has number %0d after %0d", last_init, first_init));
+    end
+    for (int i = 0; i < 20; i++) begin
+      queue_read(40'h45_0001_0000 + 40'(64 * i), 2'(i));
+    end
+    wait_idle(4000);
+  endtask
+
+  task automatic test_credits();
+    wait_link_up(2000);
+    cfg_timeout = 16'd4;
+    // the remote withholds credits: the credit timeout takes the link down and the reads fail
+    credit_percent = 0;
+    for (int i = 0; i < 40; i++) begin
+      queue_write(40'h46_0000_0000 + 40'(64 * i), 2'd3, '1, '1);
+    end
+    queue_read(40'h46_0001_0000, 2'd3);
+    wait (!stat_link_up);
+    credit_percent = 100;
+    wait_idle(4000);
+    check_count("INIT", inits_received, 2, 2);
+    wait_link_up(4000);
+    // an INIT that the remote loses is repeated after 2048 link cycles with a new number
+    drop_inits = 1;
+    cfg_timeout = 16'd4;
+    credit_percent = 0;
+    for (int i = 0; i < 4; i++) begin
+      queue_write(40'h46_0002_0000 + 40'(64 * i), 2'd3, '1, '1);
+    end
+    wait (!stat_link_up);
+    credit_percent = 100;
+    link_cycles(1000);
+    if (stat_link_up) begin
+      fail("link up though its INIT was lost");
+    end
+    wait_link_up(4000);
+    check_count("INIT", inits_received, 4, 4);
+    if (last_init != first_init + 8'd3) begin
+      fail($sformatf("repeated INIT has number %0d after %0d", last_init, first_init));
+    end
+    for (int i = 0; i < 20; i++) begin
+      queue_read(40'h46_0003_0000 + 40'(64 * i), 2'(i));
+    end
+    wait_idle(4000);
+  endtask
+
+  task automatic test_held();
+    int inits;
+    wait_link_up(2000);
+    cfg_timeout = 16'd2;
+    // every response lost: all entries end up held and the link goes down
+    remote_ready = 1'b0;
+    for (int i = 0; i < DEPTH + 4; i++) begin
+      queue_read(40'h47_0000_0000 + 40'(64 * i), 2'd0, 1'b1);
+    end
+    drop_syncs = 1000;
+    wait_idle(8000);
+    inits = inits_received;
+    response_queue.delete();
+    remote_ready = 1'b1;
+    drop_syncs = 0;
+    cfg_timeout = 16'd64;
+    wait_link_up(4000);
+    check_count("INIT", inits, 2, 2);
+    for (int i = 0; i < 20; i++) begin
+      queue_read(40'h47_0001_0000 + 40'(64 * i), 2'(i));
+    end
+    wait_idle(4000);
+  endtask
+
+  task automatic test_init();
+    // The first INIT_ACK comes after the retry and is stale. The retry is lost, so the link stays down until the
+    // third INIT.
+    response_delay = 2200;
+    drop_init_index = 1;
+    link_cycles(300);
+    response_delay = 4;
+    link_cycles(2700);
+    if (stat_link_up) begin
+      fail("link up on the INIT_ACK of an earlier INIT");
+    end
+    wait_link_up(4000);
+    core_cycles(10);
+    check_count("INIT", inits_received, 3, 3);
+    check_count("stale", stale_pulses, 1, 1);
+    if (last_init != first_init + 8'd2) begin
+      fail($sformatf("link up on INIT number %0d after %0d", last_init, first_init));
+    end
+    for (int i = 0; i < 40; i++) begin
+      queue_write(40'h4A_0000_0000 + 40'(64 * i), 2'(i), '1, {4{32'(i)}});
+      queue_read(40'h4A_0001_0000 + 40'(64 * i), 2'(i));
+    end
+    wait_idle(8000);
+  endtask
+
+  // Link resets, core resets and both, each at its minimum length, at moments spread over a transfer
+  task automatic test_resets();
+    for (int round = 0; round < 24; round++) begin
+      real phase;
+      wait_link_up(8000);
+      for (int i = 0; i < 8; i++) begin
+        queue_write(40'h4B_0000_0000 + 40'(64 * i), 2'd3, '1, {4{32'(round)}});
+        queue_read(40'h4B_0001_0000 + 40'(64 * (round * 8 + i)), 2'(i));
+      end
+      core_cycles(round * 5);
+      phase = real'(round % 8) / 8.0;
+      case (round % 3)
+        0: link_reset(16, phase);
+        1: core_reset(18);
+        default: begin
+          fork
+            link_reset(16, phase);
+            core_reset(18);
+          join
+        end
+      endcase
+      wait_idle(8000);
+    end
+    wait_link_up(8000);
+    for (int i = 0; i < 20; i++) begin
+      queue_read(40'h4B_0002_0000 + 40'(64 * i), 2'(i));
+    end
+    wait_idle(4000);
+    check_count("INIT", inits_received, 25, 25);
+  endtask
+
+  task automatic test_random();
+    wait_link_up(2000);
+    cfg_timeout = 16'd16;
+    req_gap_percent = 20;
+    rsp_ready_percent = 70;
+    credit_percent = 60;
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 60; i++) begin
+        if ($urandom_range(2) == 0) begin
+          queue_write(40'h48_0000_0000 + 40'(64 * $urandom_range(1000)), 2'($urandom_range(3)), {$urandom, $urandom},
+                      {$urandom, $urandom, $urandom, $urandom});
+        end else begin
+          queue_read(40'h49_0000_0000 + 40'(64 * (round * 60 + i)), 2'($urandom_range(3)));
+        end
+      end
+      case (round)
+        1: begin
+          corrupt_read = reads_received + 3;
+          corrupt_flit = $urandom_range(3);
+        end
+        2: begin
+          core_cycles($urandom_range(200));
+          link_reset(16, real'($urandom_range(999)) / 1000.0);
+        end
+        3: begin
+          lost_read = reads_received + 2;
+        end
+        4: begin
+          late_read = reads_received + 1;
+          late_cycles = 400;
+        end
+        default: begin
+        end
+      endcase
+      wait_idle(20000);
+      wait_link_up(8000);
+    end
+    $display("random: %0d reads completed, %0d failed, %0d writes received", reads_completed, reads_failed,
+             writes_received);
+    $display("random: %0d timeouts, %0d stale, %0d CRC errors, %0d SYNC, %0d INIT", timeout_pulses, stale_pulses,
+             crc_pulses, syncs_received, inits_received);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "basic";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+
+    // the bench's CRC model against the specification's values
+    if (crc16(1'b0, 64'd0) != 16'h627C || crc16(1'b1, 64'h3000010000000000) != 16'h8A23 ||
+        crc16(1'b1, 64'h2CB0001234567840) != 16'h926F || crc16(1'b0, 64'h0123456789ABCDEF) != 16'hCB29) begin
+      fail("bench CRC model");
+    end
+
+    rst_core_n = 1'b0;
+    rst_lnk_n = 1'b0;
+    core_cycles(10);
+    monitoring = 1'b1;
+    core_cycles(10);
+    rst_lnk_n = 1'b1;
+    rst_core_n <= 1'b1;
+
+    case (test_name)
+      "basic": test_basic();
+      "throughput": test_throughput();
+      "crc": test_crc();
+      "timeout": test_timeout();
+      "sync": test_sync();
+      "link_reset": test_link_reset();
+      "core_reset": test_core_reset();
+      "credits": test_credits();
+      "held": test_held();
+      "init": test_init();
+      "resets": test_resets();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("%0d beats checked, %0d reads completed, %0d failed", beats_checked, reads_completed, reads_failed);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(MAX_NS);
+    fail("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,66 @@
+// Register FIFO with the head word visible while it is valid, each word behind its own clock gate
+module rmg_axi_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             full
+);
+
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
+
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  logic [INDEX_WIDTH:0] write_pointer;
+  logic [INDEX_WIDTH:0] read_pointer;
+
+  assign head_valid = write_pointer != read_pointer;
+  assign head_data = storage[read_pointer[INDEX_WIDTH-1:0]];
+  assign full = (write_pointer[INDEX_WIDTH] != read_pointer[INDEX_WIDTH])
+              & (write_pointer[INDEX_WIDTH-1:0] == read_pointer[INDEX_WIDTH-1:0]);
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + (INDEX_WIDTH + 1)'(push);
+      read_pointer <= read_pointer + (INDEX_WIDTH + 1)'(pop);
+    end
+  end
+
+  // storage
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    rmg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (write_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(entry))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= push_data;
+    end
+
+    assign storage[entry] = word;
+  end
+
+  // Pushing into a full FIFO or popping an empty one is a fault of the caller's credit count.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && full && !pop)) else $error("rmg_axi_fifo: push while full");
+      assert (!(pop && !head_valid)) else $error("rmg_axi_fifo: pop while empty");
+    end
+  end
+
+endmodule

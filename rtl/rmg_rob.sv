@@ -7,6 +7,7 @@ module rmg_rob (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 test_mode,
 
   // tag allocation
   output logic                 alloc_ready,
@@ -102,7 +103,7 @@ module rmg_rob (
       err_ready <= 1'b0;
     end else begin
       table_write <= alloc_valid;
-      table_pointer <= table_pointer + 7'(table_write);
+      table_pointer <= alloc_pointer;
       error_write <= err_valid & err_ready;
       err_ready <= 1'b1;
     end
@@ -127,6 +128,7 @@ module rmg_rob (
     rmg_rob_lane u_lane (
       .clk        (clk),
       .rst_n      (rst_n),
+      .test_mode  (test_mode),
       .rsp_valid  (rsp_valid[lane]),
       .rsp_ready  (rsp_ready[lane]),
       .rsp_tag    (rsp_tag[lane]),
@@ -155,6 +157,7 @@ module rmg_rob (
   logic [6:0]            write_row [2];
   logic [1:0]            write_error;
   logic [127:0]          write_data [2];
+  logic [127:0]          write_data_inverted [2];
   logic [127:0]          read_data [2];
   logic [1:0]            read_enable;
   logic [6:0]            read_row;
@@ -208,11 +211,14 @@ module rmg_rob (
       end
     end
 
+    // The write data is held inverted, so that the flops' inverted outputs drive the SRAMs without inverters.
     always_ff @(posedge clk) begin
       write_row[pair] <= {granted_tag[5:1], granted_beat};
       write_error[pair] <= granted_error;
-      write_data[pair] <= granted_data;
+      write_data_inverted[pair] <= ~granted_data;
     end
+
+    assign write_data[pair] = ~write_data_inverted[pair];
 
     rmg_sram_2p_128x64 u_sram_low (
       .clk           (clk),
@@ -249,11 +255,28 @@ module rmg_rob (
   logic [3:0]  beat_stored [64];
   logic [3:0]  beat_error [64];
 
-  always_ff @(posedge clk) begin
-    if (table_write) begin
-      tag_id[table_tag] <= table_id;
-      tag_len[table_tag] <= table_len;
+  for (genvar tag = 0; tag < 64; tag++) begin : g_tag
+    logic       tag_clk;
+    logic [7:0] id;
+    logic [7:0] len;
+
+    rmg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (table_write & (table_tag == 6'(tag))),
+      .test_enable (test_mode),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      id <= table_id;
+      len <= table_len;
     end
+
+    assign tag_id[tag] = id;
+    assign tag_len[tag] = len;
+  end
+
+  always_ff @(posedge clk) begin
     if (error_write) begin
       tag_decerr[error_tag] <= error_decerr;
     end
@@ -384,10 +407,22 @@ module rmg_rob (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      skid_entry[skid_write_pointer] <= stage_beat;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+    logic                 entry_clk;
+    logic [OUT_WIDTH-1:0] word;
+
+    rmg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid & (skid_write_pointer == 1'(entry))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= stage_beat;
     end
+
+    assign skid_entry[entry] = word;
   end
 
   assign r_load = r_free & ((skid_count != 2'd0) | stage_valid);
@@ -411,12 +446,26 @@ module rmg_rob (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_load) begin
-      s_axi_rid <= r_next_id;
-      s_axi_rdata <= r_next_data;
-    end
+  // RREADY reaches this gate's enable through two gates, which is shorter than the select tree of 136 muxes that
+  // it replaces. ID and data are held inverted, so that the flops' inverted outputs drive the ports directly.
+  logic         r_clk;
+  logic [7:0]   r_id_inverted;
+  logic [127:0] r_data_inverted;
+
+  rmg_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (r_load),
+    .test_enable (test_mode),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_id_inverted <= ~r_next_id;
+    r_data_inverted <= ~r_next_data;
   end
+
+  assign s_axi_rid = ~r_id_inverted;
+  assign s_axi_rdata = ~r_data_inverted;
 
   // interface rules
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module rmg_rob_lane (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // port side
   input  logic         rsp_valid,
@@ -27,6 +28,7 @@ module rmg_rob_lane (
   logic [BEAT_WIDTH-1:0] stage1_beat;
   logic                  stage2_valid;
   logic [BEAT_WIDTH-1:0] stage2_beat;
+  logic [BEAT_WIDTH-1:0] stage2_beat_inverted;
   logic                  stage2_hold;
   logic [BEAT_WIDTH-1:0] queue_entry [2];
   logic                  queue_empty;
@@ -60,10 +62,25 @@ module rmg_rob_lane (
 
   always_ff @(posedge clk) begin
     stage1_beat <= {rsp_tag, rsp_beat, rsp_error, rsp_data};
-    if (!stage2_hold) begin
-      stage2_beat <= stage1_beat;
-    end
   end
+
+  // Stage 2 loads only a valid beat. A valid stage 1 never meets a held stage 2, and an empty stage 2 is never
+  // read, so its clock is gated on the registered stage 1 valid alone. It holds the beat inverted because the
+  // kit's flops have only an inverted output, which saves an inverter on each bit between the two stages.
+  logic stage2_clk;
+
+  rmg_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (test_mode),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_beat_inverted <= ~stage1_beat;
+  end
+
+  assign stage2_beat = ~stage2_beat_inverted;
 
   // queue
   // A beat in stage 2 is taken straight from there when the queue is empty. Otherwise it is written at the write
@@ -72,10 +89,22 @@ module rmg_rob_lane (
   assign stage2_taken = head_pop & queue_empty;
   assign queue_push = stage2_valid & ~queue_full & ~stage2_taken;
 
-  always_ff @(posedge clk) begin
-    if (stage2_valid && !queue_full) begin
-      queue_entry[queue_write_pointer] <= stage2_beat;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic                  entry_clk;
+    logic [BEAT_WIDTH-1:0] word;
+
+    rmg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage2_valid & ~queue_full & (queue_write_pointer == 1'(entry))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= stage2_beat;
     end
+
+    assign queue_entry[entry] = word;
   end
 
   // The count is kept as two flags, so the head select comes straight from a register.

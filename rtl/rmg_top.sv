@@ -346,6 +346,7 @@ module rmg_top (
     .clk          (clk_core),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .alloc_ready  (alloc_ready),
     .alloc_tag    (alloc_tag),
     .alloc_valid  (alloc_valid),

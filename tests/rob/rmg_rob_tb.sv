@@ -64,6 +64,7 @@ module rmg_rob_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
+    .test_mode    (1'b0),
     .alloc_ready  (alloc_ready),
     .alloc_tag    (alloc_tag),
     .alloc_valid  (alloc_valid),

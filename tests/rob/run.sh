@@ -3,19 +3,20 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/unit_rob
+build=${BUILD_DIR:-build/unit_rob}
 mkdir -p "$build"
 failed=0
 passed=0
 
-rtl_rob="rtl/rmg_rob.sv rtl/rmg_rob_lane.sv rtl/rmg_rob_arbiter.sv
-         rtl/rmg_sram_2p_128x64.sv tb/fakeregfile_128x64.sv"
+rtl_rob="rtl/rmg_rob.sv rtl/rmg_rob_lane.sv rtl/rmg_rob_arbiter.sv rtl/rmg_clock_gate.sv
+         rtl/rmg_sram_2p_128x64.sv tb/fakeregfile_128x64.sv
+         $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 rtl_regs="rtl/rmg_regs.sv rtl/rmg_semaphores.sv"
 
 build_bench() {
   local top=$1
   shift
-  verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
     --top-module "$top" -Mdir "$build/obj_$top" "$@" > "$build/build_$top.log" 2>&1
 }
 

@@ -1,5 +1,6 @@
 # Iwerne-RMG build entry point; each area keeps its targets in mk/
 SHELL := /bin/bash
+PYTHON := /usr/bin/python3
 .DEFAULT_GOAL := help
 
 include $(sort $(wildcard mk/*.mk))

@@ -3,7 +3,7 @@
 // through the transmit FIFO, and response beats through the receive buffer, one entry per tracked read. Link
 // control carries either domain's reset to the other side and runs the INIT handshake that brings the link up.
 module rmg_port #(
-  parameter int TRACKER_DEPTH = 16
+  parameter int TRACKER_DEPTH = 10
 ) (
   // clocks and resets
   input  logic         clk_core,

@@ -185,11 +185,28 @@ module rmg_port_link_ctrl (
     end
   end
 
+  // INIT in the transmitter's flit register
+  logic init_flit;
+  logic init_lost;
+
+  always_ff @(posedge clk_lnk) begin
+    if (!link_rst_n) begin
+      init_flit <= 1'b0;
+    end else begin
+      init_flit <= init_send;
+    end
+  end
+
   // The INIT number has no reset and counts on through every reset, so that an INIT_ACK still in flight from
-  // before a reset cannot match the next INIT. Its value at power-up is arbitrary.
+  // before a reset cannot match the next INIT. Its value at power-up is arbitrary. A reset that clears an INIT
+  // before it reaches the pins gives its number back, so that the numbers on the link stay consecutive.
+  assign init_lost = !link_rst_n && (init_send || init_flit);
+
   always_ff @(posedge clk_lnk) begin
     if (init_step) begin
       init_sequence <= init_sequence + 8'd1;
+    end else if (init_lost) begin
+      init_sequence <= init_sequence - 8'd1;
     end
   end
 

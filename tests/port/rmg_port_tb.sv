@@ -893,6 +893,26 @@ module rmg_port_tb #(
     check_count("INIT", inits_received, 25, 25);
   endtask
 
+  // A second link reset starts at each link cycle around the INIT that follows a first one. An INIT that the reset
+  // clears before it reaches the pins must not use up a number, and the remote model checks the numbers.
+  task automatic test_init_reset();
+    int inits;
+    wait_link_up(2000);
+    inits = inits_received;
+    for (int delay = 0; delay < 24; delay++) begin
+      link_reset(16, 0.3);
+      link_cycles(delay);
+      link_reset(16, 0.3);
+      wait_link_up(8000);
+      queue_read(40'h4C_0000_0000 + 40'(64 * delay), 2'(delay));
+      wait_idle(4000);
+    end
+    if (inits_received < inits + 24) begin
+      fail($sformatf("%0d INIT for 48 link resets", inits_received - inits));
+    end
+    check_count("reads failed", reads_failed, 0, 0);
+  endtask
+
   task automatic test_random();
     wait_link_up(2000);
     cfg_timeout = 16'd16;
@@ -972,6 +992,7 @@ module rmg_port_tb #(
       "held": test_held();
       "init": test_init();
       "resets": test_resets();
+      "init_reset": test_init_reset();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

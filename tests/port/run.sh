@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/unit_port
+build=${PORT_BUILD_DIR:-build/unit_port}
 mkdir -p "$build"
 failed=0
 passed=0
@@ -49,6 +49,8 @@ run_bench 16 credits +test=credits
 run_bench 16 held +test=held
 run_bench 16 init +test=init
 run_bench 16 resets +test=resets +seed=4 +phase_ps=437
+run_bench 16 init_reset +test=init_reset
+run_bench 16 init_reset_phase +test=init_reset +phase_ps=771
 run_bench 16 random_1 +test=random +seed=1
 run_bench 16 random_2 +test=random +seed=2 +phase_ps=610 +verilator+rand+reset+2 +verilator+seed+2
 run_bench 16 random_3 +test=random +seed=3 +phase_ps=955 +verilator+rand+reset+2 +verilator+seed+3

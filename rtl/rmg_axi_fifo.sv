@@ -21,7 +21,6 @@ module rmg_axi_fifo #(
   logic [INDEX_WIDTH:0] read_pointer;
 
   assign head_valid = write_pointer != read_pointer;
-  assign head_data = storage[read_pointer[INDEX_WIDTH-1:0]];
   assign full = (write_pointer[INDEX_WIDTH] != read_pointer[INDEX_WIDTH])
               & (write_pointer[INDEX_WIDTH-1:0] == read_pointer[INDEX_WIDTH-1:0]);
 
@@ -49,10 +48,20 @@ module rmg_axi_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= push_data;
+      word <= ~push_data;
     end
 
     assign storage[entry] = word;
+  end
+
+  // head word
+  // Words are stored inverted, so that the kit's inverted-output flops need no inverter on either side, and the head
+  // is an AND-OR of the decoded read pointer, which maps to about half the cells of a mux tree.
+  always_comb begin
+    head_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_data = head_data | (~storage[entry] & {WIDTH{read_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(entry)}});
+    end
   end
 
   // Pushing into a full FIFO or popping an empty one is a fault of the caller's credit count.

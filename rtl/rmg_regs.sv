@@ -6,6 +6,7 @@
 module rmg_regs (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // register port
   input  logic             reg_req,
@@ -82,16 +83,26 @@ module rmg_regs (
   assign win_write = write_strobe & select_window;
 
   // timeout setting
-  always_ff @(posedge clk) begin
+  logic timeout_clk;
+
+  rmg_clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (write_strobe & select_timeout)),
+    .test_enable (test_mode),
+    .gated_clk   (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk) begin
     if (!rst_n) begin
       cfg_timeout <= TIMEOUT_RESET;
-    end else if (write_strobe && select_timeout) begin
+    end else begin
       cfg_timeout <= reg_wdata[15:0];
     end
   end
 
   // status counters, kinds 0 to 3: CRC errors, timeouts, stale responses, discards
-  // An event in the cycle of a clearing write is kept, so the counter restarts at one.
+  // An event in the cycle of a clearing write is kept, so the counter restarts at one. Each counter is clocked
+  // only on a reset, a clear or an event below saturation, which takes the place of an enable mux.
   logic [31:0] counter_event;
   logic [15:0] counter [8][4];
   logic        counter_clear;
@@ -106,16 +117,47 @@ module rmg_regs (
     assign counter_event[4 * port +: 4] = {discard[port], stale[port], timeout[port], crc_error[port]};
   end
 
-  always_ff @(posedge clk) begin
+  for (genvar port = 0; port < 8; port++) begin : g_port
+    for (genvar kind = 0; kind < 4; kind++) begin : g_kind
+      logic        clear;
+      logic        count_event;
+      logic        count_clk;
+      logic [15:0] count;
+
+      assign clear = counter_clear & (counter_port == 3'(port)) & (counter_kind == 2'(kind));
+      assign count_event = counter_event[4 * port + kind];
+
+      rmg_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (~rst_n | clear | (count_event & (count != 16'hFFFF))),
+        .test_enable (test_mode),
+        .gated_clk   (count_clk)
+      );
+
+      always_ff @(posedge count_clk) begin
+        if (!rst_n) begin
+          count <= 16'd0;
+        end else if (clear) begin
+          count <= {15'd0, count_event};
+        end else begin
+          count <= count + 16'd1;
+        end
+      end
+
+      assign counter[port][kind] = count;
+    end
+  end
+
+  // counter read, an AND-OR of decoded selects
+  logic [15:0] counter_value;
+
+  always_comb begin
+    counter_value = '0;
     for (int port = 0; port < 8; port++) begin
       for (int kind = 0; kind < 4; kind++) begin
-        if (!rst_n) begin
-          counter[port][kind] <= 16'd0;
-        end else if (counter_clear && counter_port == 3'(port) && counter_kind == 2'(kind)) begin
-          counter[port][kind] <= {15'd0, counter_event[4 * port + kind]};
-        end else if (counter_event[4 * port + kind] && counter[port][kind] != 16'hFFFF) begin
-          counter[port][kind] <= counter[port][kind] + 16'd1;
-        end
+        logic hit;
+        hit = (counter_port == 3'(port)) & (counter_kind == 2'(kind));
+        counter_value = counter_value | (counter[port][kind] & {16{hit}});
       end
     end
   end
@@ -148,7 +190,7 @@ module rmg_regs (
       read_value = {24'd0, link_up};
     end
     if (select_counter) begin
-      read_value = {16'd0, counter[counter_port][counter_kind]};
+      read_value = {16'd0, counter_value};
     end
     if (select_window) begin
       read_value = win_read_data;

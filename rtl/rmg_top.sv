@@ -373,6 +373,7 @@ module rmg_top (
   rmg_regs u_regs (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -70,7 +70,6 @@ module rmg_wbuf_bank (
   logic [7:0] committed_count;
   logic [7:0] sent_count;
   logic [7:0] discard_pending;
-  logic [7:0] released_row;
 
   // SRAM pair
   logic         sram_write;
@@ -166,8 +165,12 @@ module rmg_wbuf_bank (
   assign record_waiting = cursor_row != commit_pointer;
 
   // A read may go once the sent count has reached its fence, counting a record whose last row loads now.
-  assign read_ready_now = link_up & read_head_valid & (signed'(sent_count - read_head_fence) >= 0);
-  assign read_ready_after = link_up & read_head_valid & (signed'(sent_count + 8'd1 - read_head_fence) >= 0);
+  logic [7:0] fence_distance;
+
+  assign fence_distance = sent_count - read_head_fence;
+  assign read_ready_now = link_up & read_head_valid & ~fence_distance[7];
+  assign read_ready_after = link_up & read_head_valid
+                          & ((~fence_distance[7] & (fence_distance != 8'h7F)) | (fence_distance == 8'hFF));
 
   assign read_direct = accept & ~inflight & at_boundary & read_ready_now;
   assign issue_data = accept & cursor_mid & ~record_done;
@@ -177,6 +180,12 @@ module rmg_wbuf_bank (
   assign jump = at_boundary & ~inflight & ~link_up & record_waiting;
 
   // cursor and in-flight row
+  // A dropped row steps the cursor back and an issued row steps it on. The two never meet, and a jump happens only
+  // with no row in flight and none issued.
+  logic [7:0] cursor_step;
+
+  assign cursor_step = {{7{dropped}}, dropped | sram_read};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cursor_row <= '0;
@@ -187,25 +196,26 @@ module rmg_wbuf_bank (
       inflight_beat <= '0;
     end else begin
       inflight <= sram_read;
+      if (jump) begin
+        cursor_row <= commit_pointer;
+      end else begin
+        cursor_row <= cursor_row + cursor_step;
+      end
       if (dropped) begin
-        cursor_row <= cursor_row - 8'd1;
         if (inflight_control) begin
           cursor_mid <= 1'b0;
         end else begin
           cursor_beat <= {1'b0, inflight_beat};
         end
       end else if (issue_control) begin
-        cursor_row <= cursor_row + 8'd1;
         cursor_mid <= 1'b1;
         cursor_beat <= '0;
         inflight_control <= 1'b1;
       end else if (issue_data) begin
-        cursor_row <= cursor_row + 8'd1;
         cursor_beat <= cursor_beat + 3'd1;
         inflight_control <= 1'b0;
         inflight_beat <= cursor_beat[1:0];
       end else if (jump) begin
-        cursor_row <= commit_pointer;
         cursor_mid <= 1'b0;
       end
     end
@@ -237,21 +247,34 @@ module rmg_wbuf_bank (
     .gated_clk   (request_clk)
   );
 
+  // The row is stored inverted, so that the inverted output of the kit's flops drives the port without an inverter.
+  // The gate opens for a load or a direct read, and only a load has a row in flight, so the in-flight flag selects.
+  logic [127:0] request_data_inverted;
+
   always_ff @(posedge request_clk) begin
-    if (load) begin
+    if (inflight) begin
       req_kind <= inflight_control ? KIND_CONTROL : KIND_DATA;
       req_last <= ~inflight_control & (inflight_beat == record_len);
-      req_data <= sram_read_value;
+      request_data_inverted <= ~sram_read_value;
     end else begin
       req_kind <= KIND_READ;
       req_last <= 1'b1;
-      req_data <= {80'd0, read_head_tag, read_head_len, read_head_address, 4'd0};
+      request_data_inverted <= ~{80'd0, read_head_tag, read_head_len, read_head_address, 4'd0};
     end
   end
 
+  assign req_data = ~request_data_inverted;
+
   // record pointers and counts
   assign write_row = write_pointer[6:0];
-  assign released_row = inflight ? cursor_row - 8'd1 : cursor_row;
+
+  // The row in flight is not yet released, which puts one more row in use.
+  logic [7:0] rows_in_use;
+  logic       room_now;
+
+  assign rows_in_use = write_pointer - cursor_row;
+  assign room_now = inflight ? ((rows_in_use <= ROOM_LIMIT - 8'd1) | (rows_in_use == 8'hFF))
+                             : (rows_in_use <= ROOM_LIMIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -276,7 +299,7 @@ module rmg_wbuf_bank (
       end
       discard_pending <= discard_pending + (jump ? committed_count - sent_count : 8'd0) + 8'(refuse)
                        - 8'(discard_pending != 8'd0);
-      room <= (write_pointer - released_row) <= ROOM_LIMIT;
+      room <= room_now;
     end
   end
 

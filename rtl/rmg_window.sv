@@ -1,7 +1,7 @@
 // Window table with two lookup pipelines, lookup 0 for AW and lookup 1 for AR.
 // The first stage compares address bits 39:12 with every enabled window and keeps the lowest match as a one-hot
-// select. The second stage takes that window's base, translation and destination, and the remote address is added
-// from those registers in the next cycle on its way into the request queue.
+// select. The second stage takes that window's destination and the difference of its translation and base, and the
+// remote address is added from that register in the next cycle on its way into the request queue.
 // A register write lands at the end of its cycle, so when the second stage selects the entry and field written
 // in the cycle before, it uses the value that the first stage saw, kept in a one-cycle copy.
 module rmg_window (
@@ -94,13 +94,18 @@ module rmg_window (
   assign access_field = win_write ? win_field : win_read_field;
   assign win_read_data = access_data;
 
+  // The read is an AND-OR of decoded selects, which maps smaller than a tree of 2:1 muxes.
   always_comb begin
-    case (access_field)
-      FIELD_BASE: access_data = {4'd0, base[access_index]};
-      FIELD_LIMIT: access_data = {4'd0, limit[access_index]};
-      FIELD_XLATE: access_data = {4'd0, xlate[access_index]};
-      default: access_data = {25'd0, dest[access_index], 3'd0, enable[access_index]};
-    endcase
+    access_data = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic hit;
+      hit = access_index == 4'(entry);
+      access_data = access_data | ({4'd0, base[entry]} & {32{hit & (access_field == FIELD_BASE)}});
+      access_data = access_data | ({4'd0, limit[entry]} & {32{hit & (access_field == FIELD_LIMIT)}});
+      access_data = access_data | ({4'd0, xlate[entry]} & {32{hit & (access_field == FIELD_XLATE)}});
+      access_data = access_data
+                  | ({25'd0, dest[entry], 3'd0, enable[entry]} & {32{hit & (access_field == FIELD_CTRL)}});
+    end
   end
 
   // copy of the field overwritten in the last cycle
@@ -117,19 +122,26 @@ module rmg_window (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (win_write) begin
-      previous_index <= win_index;
-      previous_field <= win_field;
-      previous_value <= (win_field == FIELD_CTRL) ? {25'd0, access_data[6:4]} : access_data[27:0];
-    end
+  logic previous_clk;
+
+  rmg_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (win_write),
+    .test_enable (test_mode),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous_index <= win_index;
+    previous_field <= win_field;
+    previous_value <= (win_field == FIELD_CTRL) ? {25'd0, access_data[6:4]} : access_data[27:0];
   end
 
   // stage 1: compare and pick the lowest match
   logic [1:0][ENTRIES-1:0] match;
   logic [1:0][ENTRIES-1:0] select;
   logic [1:0][ENTRIES-1:0] select_q;
-  logic [1:0][35:0]        address_q;
+  logic [1:0][35:0]        address_inverted_q;
 
   always_comb begin
     for (int lookup = 0; lookup < 2; lookup++) begin
@@ -145,9 +157,11 @@ module rmg_window (
     end
   end
 
+  // The address is kept inverted for one stage, so that neither side of this register needs an inverter with
+  // the kit's inverted-output flops.
   always_ff @(posedge clk) begin
     select_q <= select;
-    address_q <= lookup_address;
+    address_inverted_q <= ~lookup_address;
   end
 
   // stage 2: selected window and remote address
@@ -185,24 +199,22 @@ module rmg_window (
     end
   end
 
-  logic [1:0][27:0] base_q;
-  logic [1:0][27:0] xlate_q;
+  logic [1:0][27:0] offset_q;
   logic [1:0][35:0] address_2q;
 
   always_ff @(posedge clk) begin
     for (int lookup = 0; lookup < 2; lookup++) begin
       result_hit[lookup] <= |select_q[lookup];
       result_dest[lookup] <= dest_used[lookup];
-      base_q[lookup] <= base_used[lookup];
-      xlate_q[lookup] <= xlate_used[lookup];
-      address_2q[lookup] <= address_q[lookup];
+      offset_q[lookup] <= xlate_used[lookup] - base_used[lookup];
+      address_2q[lookup] <= ~address_inverted_q[lookup];
     end
   end
 
   // The translation add runs in the cycle after stage 2, straight into the request queue.
   always_comb begin
     for (int lookup = 0; lookup < 2; lookup++) begin
-      result_address[lookup] = {address_2q[lookup][35:8] - base_q[lookup] + xlate_q[lookup], address_2q[lookup][7:0]};
+      result_address[lookup] = {address_2q[lookup][35:8] + offset_q[lookup], address_2q[lookup][7:0]};
     end
   end
 

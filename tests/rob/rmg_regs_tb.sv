@@ -29,6 +29,7 @@ module rmg_regs_tb;
   rmg_regs dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (1'b0),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

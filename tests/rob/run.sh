@@ -11,7 +11,8 @@ passed=0
 rtl_rob="rtl/rmg_rob.sv rtl/rmg_rob_lane.sv rtl/rmg_rob_arbiter.sv rtl/rmg_clock_gate.sv
          rtl/rmg_sram_2p_128x64.sv tb/fakeregfile_128x64.sv
          $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-rtl_regs="rtl/rmg_regs.sv rtl/rmg_semaphores.sv"
+rtl_regs="rtl/rmg_regs.sv rtl/rmg_semaphores.sv rtl/rmg_clock_gate.sv
+          $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 build_bench() {
   local top=$1

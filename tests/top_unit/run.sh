@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/unit_top
+build=${BUILD_DIR:-build/unit_top}
 mkdir -p "$build"
 
 verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style \

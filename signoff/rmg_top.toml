@@ -6,6 +6,31 @@ synth = "build/rmg_top/1_synth.v"
 odb = "build/rmg_top/final.odb"
 gds = "build/rmg_top/final.gds"
 
+# Scan ports, in both modes, take the AXI4 budget. In shift mode every interface keeps its functional budget,
+# counted from the mean clock arrival.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "lnk*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rmg_top.func.sdc"]

@@ -1,0 +1,20 @@
+# Timing-driven global placement with ideal clocks at the slow corner
+set input $::env(LEVEL_DIR)/4_scan.odb
+source flow/load.tcl
+source flow/checks.tcl
+
+read_constraints $::env(SDC)
+check_constraints
+check_macro_placement
+check_supply_pins
+
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+write_db $::env(LEVEL_DIR)/5_1_gpl.odb

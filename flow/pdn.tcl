@@ -1,0 +1,54 @@
+# Power grid of either level, from the rails up to its top supply layer
+set input $::env(LEVEL_DIR)/2_floorplan.odb
+source flow/load.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid
+# The supply pins are the top straps: M6 for a partition, M9 under the bumps at the top.
+set top_layer $::env(PDN_TOP_LAYER)
+define_pdn_grid -name core -voltage_domains CORE -pins $top_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Straps above M6 exist at the top only. The cut pitches keep the V6 and V8 arrays at the deck's spacing.
+if {$top_layer eq "M9"} {
+  # Each rail's M8 and M9 straps run under its bumps, VDD and VSS half a bump pitch apart.
+  set bump_pitch $::env(PDN_BUMP_PITCH)
+  set mesh_spacing [expr {$bump_pitch / 2.0 - 1.6}]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $bump_pitch -offset 12.5
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $bump_pitch -offset 12.5
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # partitions: their M6 pins meet the M7 straps
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rmg_port -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# SRAMs: their M4 rails meet the M5 straps that pass over them
+if {[llength [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *]] > 0} {
+  define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2.0 2.0 2.0 2.0}
+  add_pdn_connect -grid srams -layers {M4 M5}
+  add_pdn_connect -grid srams -layers {M5 M6}
+}
+
+pdngen
+
+# Every supply pin is on a net, and each net reaches the grid.
+source flow/checks.tcl
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(LEVEL_DIR)/3_pdn.odb

@@ -1,0 +1,11 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),commit
+port-01,rmg_port,5_place,+121.0,0,not timed,not routed,not routed,3584,263a0bb with RTL in work
+port-02,rmg_port,5_place,+76.7,0,not timed,not routed,not routed,4255,263a0bb with RTL in work
+port-03,rmg_port,5_place,+69.0,0,not timed,not routed,not routed,4256,263a0bb with RTL in work
+port-04,rmg_port,5_place,+90.5,0,not timed,not routed,not routed,4257,263a0bb with RTL in work
+port-05,rmg_port,5_place,+40.5,0,not timed,not routed,not routed,4259,263a0bb with RTL in work
+port-06,rmg_port,5_place,+90.5,0,not timed,not routed,not routed,4308,263a0bb with RTL in work
+top-01,rmg_top,5_place,-593.7 (clk_core -1.9),-57246.8,not timed,not routed,not routed,78963,263a0bb with RTL in work
+port-07,rmg_port,5_place,+89.9,0,not timed,not routed,not routed,4308,263a0bb with RTL in work
+top-02,rmg_top,5_place,-3.3,-6.7,not timed,not routed,not routed,78442,263a0bb with RTL in work
+top-03,rmg_top,5_place,-31.9,-163.7,not timed,not routed,not routed,78481,263a0bb with RTL in work

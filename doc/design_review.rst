@@ -4,8 +4,8 @@ Design review
 
 The plan went through two reviews before design work, in which concrete cases were worked through it. Rows R1 to
 R10 are the faults found by the first review and S1 to S4 those found by the second. Each was accepted and the plan
-was changed. The last column names the testbench run (``+test=...``), the Murphi model or the sign-off check that
-covers it.
+was changed. The last column names the testbench run (``+test=...``), the Murphi model, the RTL assertion, the
+flow run or the sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +50,11 @@ covers it.
      - Four ports complete tags of one reorder-buffer SRAM pair together. Under plain round robin the oldest read's
        last beat reaches R 13 to 18 cycles after leaving its receive buffer, against 9.
      - high
-     - ``rsp_ready`` is registered with a queue per port. Each pair's arbiter grants the tag at the retire pointer
-       first, and each port forwards in its own issue order. The 9 cycles are derived stage by stage.
-     - latency check on every next-in-order beat in every run, ``test=latency``
+     - ``rsp_ready`` is registered with a queue per port. Each pair's arbiter grants first the tag that the R
+       fetch waits for, which is the retire pointer's tag whenever a beat is next in issue order, and each port
+       forwards in its own issue order. The 9 cycles are derived stage by stage, and the built path takes 7.
+     - assertion in ``rmg_rob`` (RVALID within 8 cycles of the port handshake) and the pin-level bound, both on
+       every next-in-order beat in every run, ``test=latency``
    * - R6
      - A one-beat write and a read to one destination handshake a cycle apart. The read samples the committed count
        before the write commits and passes it. With W before AW, a read cannot be fenced at the write's last beat.
@@ -64,8 +66,10 @@ covers it.
      - With 4-beat writes to random destinations, a control-row write meets the next burst's first beat in one bank
        one time in eight, giving 970 write beats per kcycle, and 889 with single beats.
      - high
-     - The control row waits in a holding register and is written in the bank's next free write cycle.
-     - ``test=workload``, ``write_beats_per_kcycle``
+     - The control row waits in one two-entry commit queue shared by all banks, and the head is written in the
+       first cycle in which its bank has no data row to write. Commits stay in AW order.
+     - ``test=workload``, ``write_beats_per_kcycle``; top unit testbench, single-beat writes to the destinations
+       in turn (1000 write beats per kcycle); ``test=random`` for function with random destinations
    * - R8
      - With all eight ports busy, the AXI4 side supplies at most 3.1 to 5.6 flits per ns, so the slowest port
        cannot show a flit per link cycle.
@@ -86,7 +90,7 @@ covers it.
      - medium
      - Outlines are derived from the area measured after placement and repair, at 58% and 52%. The plan's sizes are
        first estimates, and TRACKER_DEPTH is still set by instance count.
-     - floorplan script at placement and on the final layout
+     - floorplan script at placement (port-07, top-02, top-03), and on the final layout once routed
    * - S1
      - A write waits before commit because its bank is full. A later read to the same destination takes the
        destination's committed count, which does not yet include the write, and passes it.
@@ -126,4 +130,9 @@ pitch is stated in the specification (sign-off IR check at each level).
 
 The workload run measures ``write_beats_per_kcycle`` with 4-beat writes to the destinations in turn, which never
 sends two bursts in a row to one bank. The case of R7 with random destinations and single beats is run for function
-by ``test=random`` but not measured.
+by ``test=random``. Its throughput is measured only by the top unit testbench, which sends single-beat writes to the
+destinations in turn, so the random case itself is not measured.
+
+The built design misses one figure of the plan that no review row covers. The top synthesises to 54,325 cells
+against the plan's 17,000, and the total to about 216,000 against 177,000 (top-02, port-02). The specification
+gives the reasons in section Instance counts.

@@ -23,7 +23,9 @@ protocol is not specified.
 No output of ``rmg_top`` or ``rmg_port`` has a combinational path from an input.
 
 Some rules are stated on events inside a port, such as a beat leaving the receive buffer or the port accepting a
-row. A testbench of ``rmg_top`` cannot see these, so each such rule also gives the bound that holds at the pins.
+row. A testbench of ``rmg_top`` works at the pins and must not reach inside the design, so each such rule also gives
+the bound that holds at the pins. Where the design checks a rule on an inner event itself, the check is an
+assertion in the RTL.
 
 Ports of rmg_top
 ================
@@ -278,7 +280,7 @@ AxPROT, AxQOS, AxREGION or user signals. An exclusive access therefore arrives a
 never returned.
 
 The eight partitions are instanced in ``rmg_top`` as ``u_port0`` to ``u_port7``, written out one by one, so that
-the flow and the testbench can reach port N at ``u_portN``.
+the flow and sign-off can name port N as ``u_portN``.
 
 AXI4 slave
 ==========
@@ -317,7 +319,8 @@ Each request is checked in this order, and the first row that applies gives its 
      - see Address windows
    * - the window's destination has its link down when the request reaches the destination check
      - SLVERR
-     - a refused write counts in ``DISCARDS_p``
+     - a refused write counts in ``DISCARDS_p``. A write is checked at its first W beat, and checked again while it
+       waits for room in a full bank.
    * - otherwise, a write
      - OKAY
      - sent when the write is committed
@@ -340,9 +343,9 @@ where ``remote`` is the translated address of the first beat. BID and RID echo t
 An OKAY write response means that the write is committed to the gateway's posted-write bank of its destination.
 It does not mean that the remote has performed it. A committed write is lost if its link goes down before the
 write is sent. Writes discarded from the bank are counted in ``DISCARDS_p``, but writes already handed to the port,
-up to the length of its transmit path, are dropped without a count, and the remote may or may not have performed
-those that it received. The link has no retry, so a WRITE that the remote receives with a bad CRC is lost too, and
-only the remote can count it.
+up to the length of its transmit path and including a record whose control row was already on its way to the port,
+are dropped without a count, and the remote may or may not have performed those that it received. The link has no
+retry, so a WRITE that the remote receives with a bad CRC is lost too, and only the remote can count it.
 
 Order of responses
 ------------------
@@ -702,7 +705,9 @@ After every link down the port sends INIT with a new sequence number, and sends 
 2048 link cycles until it receives an INIT_ACK whose number equals that of its latest INIT. The link comes up on
 that INIT_ACK. Any other INIT_ACK is dropped as stale. Each INIT's number is the previous INIT's number plus one,
 modulo 256. The count is not reset by either reset and goes on across resets, so that an INIT_ACK still on its way
-from before a reset cannot match the first INIT after it. After power-up it starts from any value.
+from before a reset cannot match the first INIT after it. After power-up it starts from any value. In four-state
+simulation it starts unknown, so the number, data and CRC of INIT flits are unknown from the first INIT on, while
+``lnkN_tx_valid`` and ``lnkN_tx_sop`` are known.
 
 ``stat_link_up`` (and its bit in LINK_UP) rises within 16 core cycles after the link cycle in which the matching
 INIT_ACK's last flit is on the pins. It falls within 16 core cycles after the event that takes the link down (the
@@ -726,9 +731,10 @@ INIT handshake again. A message cut short by the link down is not completed, and
 to the remote.
 
 The top sees ``stat_link_up`` low and then discards every record and read still queued for that destination. It
-sets the destination's sent count to its committed count, so the queued reads complete with SLVERR in their places
-in issue order. Each discarded record counts in ``DISCARDS_p``. Until the link is up again, every new request to
-the destination completes with SLVERR.
+discards records only at record boundaries, so a record whose control row is already on its way to the port is
+finished to the port, which drops it. It then sets the destination's sent count to its committed count, so the
+queued reads complete with SLVERR in their places in issue order. Each discarded record counts in ``DISCARDS_p``.
+Until the link is up again, every new request to the destination completes with SLVERR.
 
 Receiver
 --------
@@ -759,6 +765,11 @@ does. A timed-out read completes with an error in its turn (``stat_timeout``), a
 is not given to a new read until its late response has arrived and been dropped as stale, a SYNC_ACK frees it, or
 the link goes down. Reads that complete because of a link down are not counted as timeouts.
 
+The read timeout counts core cycles and the credit timeout counts link cycles, from the same TIMEOUT value. The
+read timeout is therefore the shorter, and a read whose READ is queued behind withheld credits can time out before
+the credit timeout takes the link down. Such a read gets SLVERR either way, and whether it counts in
+``TIMEOUTS_p`` is free.
+
 SYNC
 ----
 
@@ -766,8 +777,8 @@ Whenever one or more entries are held and no SYNC is outstanding, the port sends
 It uses a credit like any other flit and goes out after the messages already queued, whose writes it never
 discards. When the SYNC_ACK with the latest number arrives, the port frees every entry that was held when that
 SYNC was sent. A SYNC without a matching SYNC_ACK after 2048 link cycles is sent again with a new number. SYNC
-numbers go up by one from each SYNC to the next on a count of their own, whose value after a reset is not
-specified.
+numbers go up by one from each SYNC to the next on a count of their own. Like the INIT count, it is not reset
+and goes on across resets, and its value after power-up is not specified.
 
 Obligations of the remote
 -------------------------
@@ -787,8 +798,8 @@ Its responses may be delayed by any amount.
 Ports of rmg_port
 =================
 
-``rmg_port`` has one parameter, ``TRACKER_DEPTH``. Its default is 16 and values from 8 to 24 are legal. The entry
-number is 5 bits on the link whatever the depth.
+``rmg_port`` has one parameter, ``TRACKER_DEPTH``. Its default is 10, the value that ``rmg_top`` is built with, and
+values from 8 to 24 are legal. The entry number is 5 bits on the link whatever the depth.
 
 .. list-table::
    :header-rows: 1
@@ -1101,8 +1112,9 @@ resource, with the outcome of each.
        the top, and other destinations go on. If every entry is held after timeouts, the link goes down.
    * - Zero credits
      - The port sends no flit while its link is up and its count is zero. The credit timeout then takes the link
-       down, and the destination's queued work completes as at any link down. With TIMEOUT zero the port waits
-       for ever, the bank fills, and writes to every destination stop, because they share one write pipeline.
+       down, and the destination's queued work completes as at any link down. A read already accepted by the port
+       may time out with SLVERR first (see Read timeout). With TIMEOUT zero the port waits for ever, the bank fills,
+       and writes to every destination stop, because they share one write pipeline.
    * - Timeout against a late response
      - At the port, a response completing in the same cycle as the timeout wins, and a later one is dropped as
        stale and frees the held entry. From the AXI4 side, a read whose response arrives close to its timeout
@@ -1157,7 +1169,8 @@ The testbench measures the figures below in its workload run. They are goals of 
 A beat that is next in issue order must reach R within 9 cycles. Take the cycle in which a beat leaves its port's
 receive buffer as cycle 0, so that it is first valid at the port's ``rsp_*`` outputs in cycle 1. If every beat of
 every earlier read has had its R handshake by cycle 0, and RREADY is high from cycle 0 on, RVALID must be high with
-the beat in cycle 9 or earlier.
+the beat in cycle 9 or earlier. The design holds itself to this rule with an assertion in ``rmg_rob``, which
+requires RVALID within 8 cycles of the beat's handshake at the port.
 
 At the pins, the port's receive path takes at most 3 link cycles from the last flit of a beat to the receive
 buffer, and the completion flag at most 3 core cycles to reach the responder. So if the last flit of a response is

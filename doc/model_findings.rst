@@ -69,8 +69,8 @@ Link
 
 1. **INIT sequence number over resets.** The INIT sequence counter is not reset by either reset. If it restarts
    at the same value, an INIT_ACK from before the reset can match the first INIT after it (counterexample L4).
-   In four-state simulation the sequence field of the first INIT is therefore unknown, which the testbench must
-   accept.
+   The SYNC counter follows the same rule. In four-state simulation the sequence field, data and CRC of the first
+   INIT are therefore unknown, which the testbench must accept.
 2. **Credits in flit order.** The port counts a credit pulse only if it is on the pins after the INIT_ACK that
    the port accepted. Inside the port, lnk_tx_credit must therefore be delayed by the latency of the receive
    path up to the INIT_ACK decision, and the remote model must send its pulses in order with its flits (L5).
@@ -80,13 +80,16 @@ Link
    with sop (L6). A non-sop flit outside a message is dropped without a count.
 4. **SYNC through the transmit FIFO.** SYNC is queued behind every READ already in the transmit FIFO, and the
    held entries are marked when SYNC is queued. A SYNC placed ahead of a timed-out READ that has not yet left
-   gets its SYNC_ACK before that READ's response (L3).
+   gets its SYNC_ACK before that READ's response (L3). In the RTL the packer puts SYNC into the FIFO between
+   records, and a retry after 2048 link cycles is inserted by the transmitter, which is safe because the READs of
+   the marked entries left ahead of the first SYNC.
 5. **Credits for bad flits.** The remote returns a credit for every flit it receives, including one with a bad
    CRC, because it cannot tell what the flit was. If it does not, credits leak until a credit timeout takes the
    link down.
 6. **Data that arrived before a link down.** The model forwards a read whose response had completed before the
    link went down with its data, and completes only reads still without data with rsp_error. The checks hold
-   as well if such a read's remaining beats turn to errors, which the interface allows.
+   as well if such a read's remaining beats turn to errors, which the interface allows. The RTL follows the
+   model: a read whose completion has reached the core side is returned with its data.
 7. **Late responses.** A held entry is freed when the last flit of its late response arrives, not on its header.
 8. **Read timeout start.** The timeout may start at tracker allocation, while the READ still waits in the
    transmit FIFO. The model lets a timeout fire at any time, and the held entry makes both choices safe.
@@ -96,7 +99,7 @@ Link
 10. **SYNC and liveness.** Without SYNC the model still completes every read, because a port whose entries are
     all held takes its link down. SYNC avoids those link downs, so it matters for throughput, not for progress.
 11. **TIMEOUT = 0.** With the read timeout disabled a lost response holds its read forever, and the reorder
-    buffer stops behind it (L2). The interface specification should state that 0 is for debugging only.
+    buffer stops behind it (L2). The interface document states that 0 is for testing only.
 12. **Lost writes.** A WRITE with a bad flit at the remote is lost without notice, after its B response has been
     sent with OKAY, because the link has no retry. The interface states this, and the remote should count such
     flits.
@@ -106,7 +109,10 @@ Top
 
 13. **Holding register.** The head write moves into its bank (data row written, control row loaded into the
     holding register) only while the bank's holding register is empty. The holding register is written in the
-    next cycle in which no data row is written to the same bank, which is the commit.
+    next cycle in which no data row is written to the same bank, which is the commit. The RTL does not follow this
+    decision. It keeps the control rows of all banks in one shared two-entry commit queue in AW order, whose head
+    is written in the first cycle in which its bank has no data row to write, so that single-beat writes keep the
+    full rate. The model has not been changed or run with the queue.
 14. **Fence stage timing.** A read at the fence stage compares the global committed count registered before the
     current cycle with its sample, and then takes its destination's committed count from the same registers.
     A commit in the current cycle is seen one cycle later.

@@ -25,12 +25,18 @@ their AW. All writes, good or bad, pass through one write pipeline in AW order.
 A good write becomes a record in the posted-write bank of its destination. A record is one control row followed by
 one data row per beat. Each row is 128 bits. The data rows are written as the beats arrive, through the SRAM's
 bit mask (eight mask bits per strobe). The control row holds the WRITE header flit in its low half and the strobe
-flit in its high half, so it is complete only after the last beat. It therefore waits in a holding register of the
-bank and is written into the row reserved for it in the bank's next free write cycle. That write commits the
-record. B responses are queued at commit and returned in AW order.
+flit in its high half, so it is complete only after the last beat. At the last beat it enters a two-entry commit
+queue in ``rmg_wbuf`` that all eight banks share. The head of the queue is written into the row reserved for it in
+the first cycle in which its bank has no data row to write, and that write commits the record. One queue in AW
+order keeps the commits in AW order. B responses are queued at commit and returned in AW order.
 
-A bad write (unsupported burst, no window, or link down) reserves no row. It drains its W beats to WLAST and passes
-the commit point in its turn, so B order is kept.
+A bank takes a new record only while at least ten of its rows are free. A record needs at most five, and the room
+flag is registered, so it can miss one reservation made in the cycle before.
+
+A write's destination check is made at its first beat, and made again in every cycle in which the write waits for
+room in a full bank. A write that waits on a full bank whose link goes down therefore completes with SLVERR. A bad
+write (unsupported burst, no window, or link down) reserves no row. It drains its W beats to WLAST and passes
+through the commit queue in its turn, so B order is kept.
 
 Each bank drains its records to its port in commit order, one row per cycle, reading the control row first. The
 port zeroes unstrobed bytes and sends the header, the strobe flit and two flits per beat.
@@ -43,14 +49,15 @@ taken and freed in order, so the allocator is a pointer, and ARREADY falls while
 lookup then gives the read's destination. A bad read goes straight to the reorder buffer's error port, which
 returns AxLEN + 1 error beats in the read's turn without storing data.
 
-A good read then passes its fence stage (see Ordering) and enters its destination's read queue. The drain sends it
-to the port as one read row when the destination's sent count has reached the read's fence. The port gives the read
-a tracker entry and sends a READ header with the entry number and its generation. The remote's READ_RSP lands in
-the entry's slot of the receive buffer on the link clock. When the response is complete, a flag crosses to the
-core clock, and the responder forwards the entry's beats in this port's issue order, one beat a cycle, through the
-port's output register. The top carries the beats through two pipeline registers into a small queue per port at
-the reorder buffer, which writes them into the reorder buffer SRAMs. The retire pointer reads them out in issue
-order into the R register.
+A good read then passes its fence stage (see Ordering) and enters the read queue of its destination's bank. The
+drain sends it to the port as one read row when the destination's sent count has reached the read's fence. The
+port gives the read a tracker entry and sends a READ header with the entry number and its generation. The remote's
+READ_RSP lands in the entry's slot of the receive buffer on the link clock. When the response is complete, a flag
+crosses to the core clock, and the responder forwards the entry's beats in this port's issue order, one beat a
+cycle, through the port's output register. Each port's beats enter a lane of the reorder buffer and are written
+into its SRAMs. A fetch cursor walks the tags in issue order, reads each beat as soon as it is stored, and passes
+it through a two-beat skid buffer into the R register. The retire pointer moves on the R handshake of each read's
+last beat.
 
 Ordering
 --------
@@ -73,7 +80,7 @@ The wait on the global count is what makes the rule hold when an earlier write i
 bank (design review, S1). Without it the read would take the destination's committed count too early and
 pass the write. The fence stage is in order, so later reads wait behind the stuck one.
 
-The counts are compared modulo 256. A bank holds at most 64 records (single-beat records of two rows), and the
+The counts are compared modulo 256. A bank holds at most 60 records (single-beat records of two rows), and the
 write pipeline must hold fewer than 64 accepted writes that have not committed, so no two counts that are compared
 ever differ by 128 or more.
 
@@ -81,9 +88,12 @@ Link down at the top
 --------------------
 
 When a port's ``stat_link_up`` falls, the top discards every record in that destination's bank and counts each in
-``DISCARDS_p``. It sets the destination's sent count to its committed count, so every read in the destination's
-read queue passes its fence at once and completes with SLVERR in its turn. Requests that reach the destination
-check while the link is down complete with SLVERR. One dead link therefore never stops the others.
+``DISCARDS_p``. It does so only at a record boundary. A record whose control row is already in the bank's request
+register finishes to the port, which drops it without a count because its link is down. The bank then sets the
+destination's sent count to its committed count, so every read in the destination's read queue passes its fence
+at once and completes with SLVERR in its turn. Requests that reach the destination check while the link is down
+complete with SLVERR, and so does a write that is waiting there for room. One dead link therefore never stops the
+others.
 
 Top units
 =========
@@ -96,23 +106,24 @@ Top units
      - module
      - function
    * - AXI4 slave
-     - ``rmg_axi_slave``
-     - channel skid buffers, burst checks, W buffer of 8 beats, B queue, AR skid buffer, R register
+     - ``rmg_axi_slave``, ``rmg_axi_fifo``
+     - AW, W, AR and B channels: input registers, burst checks, W buffer of 8 beats, AW and AR queues (the head of the
+       AR queue is the fence stage), the global accepted count, B queue
    * - window table
      - ``rmg_window``
      - 16 entries, one two-stage lookup for AW and one for AR, register write and read port
    * - posted-write buffer
      - ``rmg_wbuf``
-     - write pipeline in AW order, the global accepted and committed counts, fence stage, destination read queues,
-       error completions, discard pulses
+     - write pipeline in AW order, the shared two-entry commit queue, the global committed count, fence compare, error
+       completions, discard pulses
    * - bank
      - ``rmg_wbuf_bank``
-     - one per destination, two SRAMs, record pointers, control-row holding register, committed and sent counts,
-       drain to the port's ``req_*``
+     - one per destination, two SRAMs, record pointers and room flag, read queue of four reads, committed and sent
+       counts, drain to the port's ``req_*``
    * - reorder buffer
-     - ``rmg_rob``
-     - tag allocator, per-tag state, two pipeline registers and a queue per port, two SRAM pairs with one write
-       arbiter each, retire pointer, error completions, R beats
+     - ``rmg_rob``, ``rmg_rob_lane``, ``rmg_rob_arbiter``
+     - tag allocator, per-tag table, a lane per port, two SRAM pairs with one write arbiter each, fetch cursor, skid
+       buffer and R register, retire pointer, error completions
    * - registers
      - ``rmg_regs``
      - request and acknowledge decode, ID, TIMEOUT, LINK_UP, counters, window writes
@@ -123,14 +134,27 @@ Top units
      - ``rmg_sram_2p_128x64``, ``rmg_clock_gate``, ``rmg_sync``, ``rmg_reset_sync``
      - the only modules that instance kit cells or macros
 
-The tag allocator and the retire pointer are one-cycle loops on AXI inputs that arrive 400 ps into the cycle
-(ARVALID and RREADY). Their logic is kept shallow, and both are in the skew schedule.
+The window lookup's first stage compares ``addr[39:12]`` with the base and limit of every enabled entry and keeps
+the lowest match, which takes 64 comparators for the two lookups. Its second stage keeps the selected entry's
+destination and its offset (translation minus base), so the final add, made on the way into the AW or AR queue, has
+two inputs.
 
-Each reorder-buffer SRAM pair has one write port. The arbiter of a pair grants the beat whose tag is at the retire
-pointer first and round-robins the rest. Each port forwards its reads in its own issue order, so a beat of the read
-at the retire pointer never waits behind another beat of its port. The per-port queue exists because
-``rsp_ready`` is a register at the reorder buffer, far from the port, and ``rsp_ready`` allows for the beats that
-are still in the two pipeline registers.
+The tag allocator and the retire pointer are one-cycle loops on AXI inputs that arrive 400 ps into the cycle
+(ARVALID and RREADY). Their logic is kept shallow, and both are in the skew schedule. RREADY reaches only the R
+register's enables, the skid pointers, the count of pending beats, the retire pointer and the full flag. The fetch
+cursor issues an SRAM read while fewer than three beats are pending, counted without this cycle's RREADY, so the
+late input never reaches the SRAM read.
+
+Each reorder-buffer SRAM pair has one write port. The arbiter of a pair grants first the beat whose tag the fetch
+cursor is waiting for, which is the retire pointer's tag whenever a beat is next in issue order, and round-robins
+the rest. Each port forwards its reads in its own issue order, so a beat of the read at the retire pointer never
+waits behind another beat of its port.
+
+The lane of each port has two transport registers and a two-entry queue, and the second transport register is a
+third place that holds its beat while the queue is full. ``rsp_ready`` is a register of the lane, because the port
+is far across the die. It is raised only when the three places leave room for every beat that has already passed
+the handshake, including the one in this cycle. A stream granted straight from the second transport register keeps
+``rsp_ready`` high.
 
 Port units
 ==========
@@ -146,7 +170,7 @@ Port units
    * - packer
      - ``rmg_port_tx_pack``
      - core
-     - request rows to flits, strobe zeroing, tracker allocation for reads
+     - request rows to flits, strobe zeroing, tracker allocation for reads, SYNC between records
    * - tracker
      - ``rmg_port_tracker``
      - core
@@ -158,7 +182,8 @@ Port units
    * - transmitter
      - ``rmg_port_tx_link``
      - link
-     - credit counter, INIT and SYNC insertion, CRC-16, PHY output registers
+     - credit counter and credit timeout, INIT, SYNC number and SYNC retry, CRC-16 (``rmg_port_crc``), PHY output
+       registers
    * - receiver
      - ``rmg_port_rx_link``
      - link
@@ -174,21 +199,40 @@ Port units
    * - link control
      - ``rmg_port_link_ctrl``
      - both
-     - reset crossing, link-up state, INIT and SYNC numbers, flush of both sides
+     - reset crossing, link-up state, INIT number, SYNC handshake, event counts to the core, flush of both sides
 
 Every outstanding read owns a receive-buffer entry, so the remote never needs credit to answer and the response path
 cannot block the request path. Credits therefore run in the request direction only.
 
 A completed entry crosses to the core clock as a flag through a two-flop synchronizer. Its data and the response's
 generation are held until the core side frees the entry, so the data crossing is qualified by the flag. The
-transmit FIFO crosses the other way with Gray-coded pointers. These are the only crossings. Each is bounded by a
-maximum delay of one core period, ignoring clock latency, with its hold check removed.
+transmit FIFO crosses the other way with Gray-coded pointers. The link control carries single levels through
+two-flop synchronizers (the reset notices and their replies, link up, the tracker's link-down and SYNC requests and
+the SYNC done level) and the CRC and stale events as 3-bit Gray counts. ``cfg_timeout`` reaches the link side
+without a handshake, because it is quasi-static. Every crossing is bounded by a maximum delay of one core period,
+ignoring clock latency, with its hold check removed. The top's SDC does the same for every path between
+``clk_core`` and each link clock, because the ports' timing models show ``cfg_timeout`` into the link side as such a
+path (top-01 failed by up to 594 ps without it).
 
 The link state machine is described in the interface document (sections Link up, Link down, Read timeout and SYNC).
-Timeouts are counted on the core clock by a prescaler of 16 and an age per entry. A read that times out is
+Read timeouts are counted on the core clock by a prescaler of 16 and an age per entry. A read that times out is
 completed with an error in its turn, and its entry is held until its late response is dropped, a SYNC_ACK frees it
 or the link goes down. The generation check stops a late response from completing a later read of the same entry
 (design review, R1), and the held state stops the generation from wrapping under repeated timeouts.
+
+One TIMEOUT value sets both timeouts, but the read timeout counts core cycles in the tracker and the credit timeout
+counts link cycles in the transmitter. The core clock is the faster, so a read whose READ waits in the transmit FIFO
+behind withheld credits can time out with SLVERR before the credit timeout takes the link down.
+
+The tracker asks for SYNC, and the packer puts the SYNC header into the transmit FIFO between records, behind every
+READ queued before it. The held entries that SYNC covers are marked when it is queued. A SYNC whose SYNC_ACK does
+not come within 2048 link cycles is sent again by the transmitter, with a new number, between two messages. The
+retry may pass messages that are still queued, which is safe because every READ of a marked entry left ahead of the
+first SYNC.
+
+At a link down the tracker completes with an error every read whose response has not completed on the core side.
+A read whose completion flag had already crossed keeps its data and is returned with it, and its beats do not turn
+to errors while they are forwarded.
 
 Memories
 ========
@@ -207,7 +251,7 @@ read data), so sign-off derates it by 10%, and every figure in this document tha
      - organisation
    * - posted-write bank, one per destination
      - 16
-     - two SRAMs side by side, 128 rows of 128 bits, 25 to 64 records
+     - two SRAMs side by side, 128 rows of 128 bits, 24 to 60 records
    * - reorder buffer
      - 4
      - two pairs of 128 rows of 128 bits. Tag bit 0 selects the pair, and the row is ``{tag[5:1], beat[1:0]}``.
@@ -259,11 +303,16 @@ one side of the transmit FIFO restarts from zero while the other still reads the
 The tracker and the responder are not part of a crossing, so during a link reset they keep returning error beats
 for the reads that the port holds (design review, S2).
 
-The INIT sequence count has no reset. An INIT_ACK may still be on its way from before a reset, and if the count
-restarted, the first INIT after the reset could reuse that INIT_ACK's number. The link would then come up on the old
-INIT_ACK and count the remote's credits twice. A flop without reset is enough, because the count only has to go on
-from wherever it stands. In the four-state reset simulation the count, and with it the data and CRC of INIT flits,
-stays unknown. These are data outputs, and ``lnkN_tx_valid`` and ``lnkN_tx_sop`` are known.
+The INIT and SYNC sequence counts have no reset and go on across resets. An INIT_ACK may still be on its way from
+before a reset, and if the count restarted, the first INIT after the reset could reuse that INIT_ACK's number. The
+link would then come up on the old INIT_ACK and count the remote's credits twice. The SYNC count follows the same
+rule for SYNC_ACK. A flop without reset is enough, because each count only has to go on from wherever it stands. A
+reset that clears an INIT before it reaches the pins gives its number back, so the numbers on the link stay
+consecutive.
+
+In four-state simulation the counts start unknown, so the first INIT's number, data and CRC are unknown. These are
+data outputs, and ``lnkN_tx_valid`` and ``lnkN_tx_sop`` are known. The four-state port testbench gives both counts a
+value during reset, because an unknown number would leave the INIT_ACK match unknown and the link down.
 
 Minimum lengths
 ---------------
@@ -348,8 +397,9 @@ Modes
 off. Each chain stays within one clock domain and one level, so no chain needs a lockup latch. The top has four
 ``clk_core`` chains, and each port has two ``clk_core`` chains and four ``clk_lnk`` chains, 52 chains in all (the
 interface document, section Modes and scan). In the RTL the outputs of chains that do not exist yet are tied low,
-and the flow stitches the chains after placement. With about 9,300 flops at the top and 10,400 in each port, of
-which about 8,500 are on the link clock, the chains are about 950 to 2,300 flops long.
+and the flow stitches the chains after placement. At synthesis the top has about 15,500 flops (top-03) and each
+port about 8,100 (port-07), of which about 5,900 are on the link clock. The top's chains are therefore about 3,900
+flops long, and a port's about 1,100 on the core clock and 1,500 on the link clock.
 
 Floorplan
 =========
@@ -401,6 +451,12 @@ replaces the estimate.
 
 At 52% this needs 137,700 um\ :sup:`2`, which at 3:1 is about 643 by 214 um. The plan is 640 by 213 um.
 
+The placed runs have replaced both estimates. A port at TRACKER_DEPTH 10 grows by 17% from synthesis through
+placement and repair (4,255 against 3,647 um\ :sup:`2`), and its die is 124.0 by 62.6 um, placed at 58.5%
+(port-03 to port-07). The top's own cells grew by 25% (8,966 to 11,215 um\ :sup:`2` in top-01), almost three times
+the 4,000 um\ :sup:`2` planned (see Instance counts). Its core is 671.8 by 224.1 um, placed at 52.1% (top-02 and
+top-03), so it is 32 um longer and 11 um taller than planned.
+
 Where 58% and 52% come from
 ---------------------------
 
@@ -449,9 +505,8 @@ Placement and pins
    * - ports P4 to P7
      - west to east along the north edge, orientation MX, with 10 um channels
    * - port pins
-     - PHY pins and ``clk_lnk`` on the outer long edge, core pins and ``clk_core`` on the inner one. In the port,
-       link-domain logic lies toward the outer edge, core logic toward the inner edge and the receive buffer
-       between them.
+     - PHY pins and ``clk_lnk`` on the outer long edge, core pins and ``clk_core`` on the inner one, with transmit
+       and receive pins, and request and response pins, interleaved bit by bit
    * - top link pins
      - on the die edge straight in front of the port pins that they feed
    * - AXI4, register port, scan, resets and ``clk_core``
@@ -464,6 +519,13 @@ Placement and pins
 
 The channels carry little, because every signal of a port leaves through its inner or outer edge. They hold the
 partition halos, the top's taps and the M7 power straps.
+
+Inside a port, the link and core domains meet along a north-south line and not in bands from the outer edge to the
+inner one. The receive buffer's 40-to-1 read multiplexer ties it to the response register more strongly than any
+pin pulls it, so timing-driven placement puts the buffer in one half of the port and the core logic in the other
+(port-04 and port-06). Registers seeded in bands moved back to the same halves (port-05), and the placer ignores
+inclusive regions, so bands would need hard fences. Every link pin still lands on the PHY edge, and both crossings
+stay short (run record Clock domains in the placed port).
 
 Routing layers
 --------------
@@ -508,16 +570,20 @@ as timing offsets in the level's sign-off configuration, which holds the final v
    * - tag allocator registers
      - late
      - 100 ps
-     - ARVALID arrives 400 ps into the cycle and must update the pointer and the per-tag state of 64 tags.
+     - ARVALID arrives 400 ps into the cycle and must step the allocation pointer and decide ARREADY for the next
+       cycle. The tag table is written a cycle later from registers, which keeps the late input off its 64 rows.
    * - retire pointer registers
      - late
      - 100 ps
-     - RREADY arrives 400 ps into the cycle and must move the pointer, advance the R register and choose the next
-       SRAM read.
+     - RREADY arrives 400 ps into the cycle and must step the retire pointer and the full flag. It also enables the
+       R register, the skid pointers and the pending count, but never reaches the SRAM read (see Top units).
 
-The cost falls on the paths next to these groups. The path from the retire pointer to an SRAM read address loses
-200 ps and keeps about 660 ps, which is ample for a 6-bit increment and a multiplexer. The late groups need about
-100 ps more hold delay on their input paths from ARVALID and RREADY, and that delay counts in the hold-buffer share.
+The cost falls on the paths next to these groups. The SRAM inputs (the fetch cursor's read enable and address, and
+the write registers of the reorder buffer and the banks) lose 100 ps to the early clock pins. The allocation
+pointer's paths to the tag table and the AR path lose 100 ps and keep about 690 ps. The retire pointer feeds only
+itself and the full flag, which sits with the allocation pointer in a late group, so its paths lose nothing. The
+late groups need about 100 ps more hold delay on their input paths from ARVALID and RREADY, and that delay counts in
+the hold-buffer share.
 
 Power grid
 ==========
@@ -569,40 +635,39 @@ Read latency
 ------------
 
 A beat that is next in issue order must reach R within 9 cycles of leaving its port's receive buffer (interface,
-section Throughput and latency). The stages are these.
+section Throughput and latency). Such a beat meets no wait on the way, because its lane holds no earlier beat, the
+arbiter grants its tag first, and nothing is pending on the read side. Counting the cycle in which it leaves the
+receive buffer as cycle 0, it takes these stages.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 30
 
    * - stage
-     - fewest cycles
-     - most cycles
-   * - port output register
+     - cycle
+   * - port output register, port handshake
      - 1
-     - 1
-   * - two top pipeline registers, the same number for every port
+   * - first transport register of the lane
      - 2
-     - 2
-   * - per-port queue, arbiter and SRAM write
-     - 1
-     - 2
-   * - SRAM read, in a later cycle than the write
-     - 1
-     - 2
-   * - R register
-     - 1
-     - 1
-   * - total
+   * - second transport register, granted from there
+     - 3
+   * - pair write register drives the SRAM write, beat marked stored
+     - 4
+   * - fetch cursor sees the beat stored and enables the SRAM read
+     - 5
+   * - SRAM read data, loaded into the R register
      - 6
-     - 8
+   * - RVALID
+     - 7
 
-The longest case is 8 cycles, one less than the limit. The testbench cannot see a beat leave the receive buffer, so
-the interface document also bounds the port's receive path, at 3 link cycles from the last flit of a beat to the
-buffer and 3 core cycles for the completion flag to reach the responder. It holds only because the arbiter grants
-the tag at the retire pointer first and each port forwards in its own issue order. With plain round robin, four
-ports completing tags of one SRAM pair together put the oldest read's last beat 13 to 18 cycles out (design review,
-R5).
+RVALID comes 6 cycles after the port handshake and 7 after the receive buffer, two inside the limit. The following
+beats of the read come one a cycle behind it. An assertion in ``rmg_rob`` holds RVALID to at most 8 cycles after the
+port handshake for every such beat, which is the limit less the port output register. The testbench cannot see a
+beat leave the receive buffer, so the interface document also bounds the port's receive path, at 3 link cycles from
+the last flit of a beat to the buffer and 3 core cycles for the completion flag to reach the responder. The count
+holds only because the arbiter grants the awaited tag first and each port forwards in its own issue order. With
+plain round robin, four ports completing tags of one SRAM pair together put the oldest read's last beat 13 to 18
+cycles out (design review, R5).
 
 Tracker depth
 -------------
@@ -611,6 +676,10 @@ TRACKER_DEPTH is the number of reads that one port can have in flight, and so th
 per round trip. A 4-beat READ_RSP is 9 flits, so one link can return at most one such read per 9 ns. Its response
 direction stays busy while the round trip is below TRACKER_DEPTH x 9 ns.
 
+The depth is a parameter of ``rmg_port`` with no override at its instances, set to the legal value (8 to 24) whose
+port comes nearest 20,000 cells at synthesis. The table gives the second round of the depth study (run record Port
+size and TRACKER_DEPTH), in Yosys cells after mapping with buffers and ties.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 30 25 25
@@ -618,23 +687,57 @@ direction stays busy while the round trip is below TRACKER_DEPTH x 9 ns.
    * - TRACKER_DEPTH
      - round trip kept busy
      - receive buffer bits
-     - port instances (estimate)
+     - port cells at synthesis
    * - 8
      - 72 ns
      - 4,096
-     - 14,200
-   * - 16
-     - 144 ns
-     - 8,192
-     - 20,000
-   * - 24
-     - 216 ns
-     - 12,288
-     - 25,800
+     - 16,983
+   * - 10
+     - 90 ns
+     - 5,120
+     - 20,217
+   * - 12
+     - 108 ns
+     - 6,144
+     - 22,538
 
-Each entry costs about 730 instances (512 flops, their share of the read multiplexer and the write enables). The
-depth is a parameter of ``rmg_port`` with no override at its instances. It is set after the first synthesis to the
-legal value whose instance count comes nearest 20,000.
+TRACKER_DEPTH is therefore 10, in the RTL's default and in the flow. The plan was 16. At depth 10 the flow's port
+synthesises to 20,268 cells (port-02). Each entry costs about 1,400 cells, about twice the plan's estimate of 730,
+most of it in the receive buffer's flops and its read multiplexer.
+
+Instance counts
+---------------
+
+The plan estimated 20,000 instances for a port, 17,000 for the top and 177,000 in all. The port meets its figure.
+The top does not, and the total misses the estimate by about 22%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 25 15
+
+   * - level
+     - planned
+     - cells at synthesis
+     - run
+   * - ``rmg_port``, each
+     - 20,000
+     - 20,268
+     - port-02
+   * - ``rmg_top`` without ports and SRAMs
+     - 17,000
+     - 54,325 (50,424 without buffers and ties)
+     - top-02
+   * - total, top and eight ports
+     - 177,000
+     - about 216,000
+     - port-02, top-02
+
+The top is 3.2 times its estimate. The estimate left out three parts of the function. The reorder buffer has eight
+response lanes of four 137-bit places each, about 4,400 flops, and a tag table of 64 IDs and lengths. The window
+table needs 64 comparators of 28 bits, a base and a limit compare for each of 16 entries in each of two lookups.
+The eight banks each carry record pointers, a read queue and a drain with a 128-bit request register. No function
+was padded or cut to move the count. The figures are at synthesis. Placed counts add the buffers of repair and
+the clock trees.
 
 Other sizes
 -----------
@@ -657,8 +760,8 @@ Other sizes
      - covers the Gray-pointer round trip of about 7 cycles at a flit per link cycle, twice over
    * - bank
      - 128 rows
-     - 25 to 64 records, so a burst of writes to one destination waits in its bank while the link drains it at
-       under half the AXI4 rate
+     - 24 to 60 records, because a new record needs ten free rows, so a burst of writes to one destination waits
+       in its bank while the link drains it at under half the AXI4 rate
    * - global counts
      - 8 bits
      - see Ordering
@@ -668,14 +771,18 @@ Throughput
 
 The three figures and their goals are defined in the interface document (section Throughput and latency).
 
-``write_beats_per_kcycle`` is 1000 when W never stalls. In the workload each write goes to the next destination,
-so a bank receives one 4-beat record every 32 cycles. Its control row is written in the cycle after its last data
-row, and the next beat already goes to another bank, so there is no conflict. Without the holding register a
-control-row write would collide with the next burst's first beat one time in eight, giving 970 (design review, R7).
+``write_beats_per_kcycle`` is 1000 when W never stalls. Apart from a full bank, W stalls only at a last beat that
+finds both entries of the commit queue taken and the head unable to commit. The head waits only in a cycle in
+which its own bank has a data row to write. In the workload each write goes to the next destination, so a bank
+receives one 4-beat record every 32 cycles and the head never waits. Without a place to wait, a control-row write
+would collide with the next burst's first beat one time in eight with random destinations, giving 970, and 889
+with single beats (design review, R7). The plan's answer was a holding register per bank. The shared queue does the
+same job, keeps the commits in AW order, and lets a control row wait behind data rows of its bank without stopping
+W. The top unit testbench measures 1000 write beats per kcycle for single-beat writes to the destinations in turn.
 
 ``read_beats_per_kcycle`` is 1000 when R never waits. That needs 256 beats in flight, so the round trip seen by a
 read, including the remote model's delay, must stay below 256 cycles. Each port then carries one 4-beat read every
-32 cycles, which its 16 entries cover for round trips up to 512 cycles.
+32 cycles, which its 10 entries cover for round trips up to 320 cycles.
 
 ``link_flits_per_kcycle`` is 1000 when the port sends a flit in every link cycle. The phase sends writes to one
 destination only, and the remote returns a credit every cycle. A 4-beat record is 5 rows and 10 flits, the bank
@@ -686,18 +793,23 @@ figure is taken one destination at a time (design review, R8).
 Verification plan
 =================
 
-The interface document and a reference model come before the RTL. The self-checking testbench is written from the
-interface document by an engineer who does not write the RTL it tests. No RTL is frozen yet, and no bench, model or
-flow result exists at the time of writing, so every figure in this specification is an estimate.
+The interface document and a reference model came before the RTL. The self-checking testbench is written from the
+interface document by an engineer who does not write the RTL it tests. The RTL is complete at full size, the
+testbench and both protocol models run, and the flow has placed both levels (port-01 to port-07 and top-01 to
+top-03). Clock trees, routing and sign-off have not been run, so the timing and area figures here come from
+placement with ideal clocks. Every figure that rests on the SRAM's typical-only view is an estimate.
 
 Testbench runs
 --------------
 
 The top testbench (``rmg_tb``, with ``rmg_top`` as instance ``dut``) has twelve runs, each selected by plusargs.
-Together they take under 40 s, and each ends with the line ``BENCH PASS`` or ``BENCH FAIL``. A peer model behind
-each link keeps the remote's obligations (the interface document, section Obligations of the remote). Every run
-checks every response against the interface document, and the 9-cycle rule on every beat that is next in issue
-order.
+Together they take under 40 s, and each ends with the line ``BENCH PASS`` or ``BENCH FAIL``. On the RTL as built
+all twelve pass in about 19 s of CPU time, the workload run gives 1000 for each of the three throughput
+figures, and the pin-level latency bound is checked on 343 beats across the runs. A peer model behind each link
+keeps the remote's obligations (the interface document, section Obligations of the remote). Every run
+checks every response against the interface document, and the pin-level bound of the 9-cycle rule on every beat
+that meets its conditions. The rule itself is held inside the design by the assertion in ``rmg_rob`` (see Read
+latency), which every run executes.
 
 .. list-table::
    :header-rows: 1
@@ -737,6 +849,24 @@ order.
 The ids in brackets are rows of the design review. Each counterexample that the models find becomes a directed case
 in one of these runs.
 
+Unit testbenches run ahead of the top testbench. One takes the port alone, one the reorder buffer with the register
+block, and one the AXI4 slave, window table and posted-write buffer together, with a throughput test of 4-beat and
+single-beat writes (see Throughput). A four-state Icarus testbench of the port checks that no control output is
+unknown after reset.
+
+Known limits
+------------
+
+* The testbench drives two link clock phases, one shared by the even links and one by the odd links, instead of
+  eight, because each distinct phase costs the simulator a full evaluation and the runs must stay within their
+  time. Both phases are asynchronous to ``clk_core``, but the crossings are exercised at two phase relations only.
+* Single-beat writes to random destinations, the case of R7, are run for function by ``test=random``. Their
+  throughput is measured only by the top unit testbench, which sends single-beat writes to the destinations in
+  turn, so the random case itself is not measured.
+* A testbench of ``rmg_top`` must not reach inside the design, so the rules that the interface document states on
+  events inside a port are checked at the pins, by the bound that the interface gives with each rule. The 9-cycle
+  rule is also held by the assertion in ``rmg_rob``.
+
 Models
 ------
 
@@ -753,7 +883,9 @@ failure it prevents. The INIT count goes on across resets (see Resets). SYNC is 
 waiting, so it cannot overtake a READ whose response it must follow. After a flush the receiver skips to the next
 good flit with sop, because the link may be in the middle of a message. The model leaves out multi-flit writes and
 beats, the clock crossings and the timer values, and checks deadlock freedom as the ability to reach an idle link
-that is up once faults stop. Its results are not folded in here yet.
+that is up once faults stop. The results of both models, the decisions they needed and their counterexamples are in
+the protocol model findings. The pipeline model keeps the plan's holding register per bank, not the shared commit
+queue that was built (see Writes), and has not been run against the queue.
 
 A Python reference model of the interface document predicts responses, data and counters for the random runs.
 

@@ -1,4 +1,4 @@
-# Checks shared by the placement stages; each stops the stage on a fault
+# Checks used by the placement stages, each of which stops the stage on a fault
 
 # Reads an SDC and fails on any name that it matches to nothing.
 proc read_constraints {sdc} {

@@ -150,9 +150,15 @@ module rmg_wbuf (
   assign beat_index = write_first ? 2'd0 : write_beat;
   assign base_now = write_first ? bank_write_row[write_dest] : write_base;
 
+  // The beat's slot is picked by compare rather than by a variable part-select. Yosys writes that select with a
+  // negative offset, which Verilator reads as zero, so a simulation of the Yosys netlist lost later beats' strobes.
   always_comb begin
     strobes_now = write_first ? 64'd0 : write_strobes;
-    strobes_now[16*beat_index +: 16] = beat_strobe;
+    for (int beat = 0; beat < 4; beat++) begin
+      if (beat_index == 2'(beat)) begin
+        strobes_now[16*beat +: 16] = beat_strobe;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1098,6 +1098,33 @@ module rmg_tb;
     count_outcome(link, next);
   endtask
 
+  // Three reads in a row whose responses are lost. Each must time out on its own time, so its
+  // error reaches R within the timeout bound after its READ flit, plus the path to R.
+  localparam int TIMEOUT_TO_R = 24;
+
+  longint lost_took_max;
+
+  task automatic lost_in_a_row(int link);
+    ReadRecord lost [3];
+    foreach (lost[index]) begin
+      add_fault(link, FAULT_DROP, 0);
+      lost[index] = make_read(random_address(link, 0), 0);
+      send_read(lost[index]);
+    end
+    wait_done(lost[2], 4000);
+    foreach (lost[index]) begin
+      longint took;
+      wait_remote_done(lost[index], 4000);
+      count_outcome(link, lost[index]);
+      took = lost[index].done_cycle - lost[index].read_cycle;
+      lost_took_max = (took > lost_took_max) ? took : lost_took_max;
+      if (lost[index].read_cycle < 0 || took > 16 * timeout_setting + 8 + TIMEOUT_TO_R) begin
+        fail($sformatf("errors: lost read %0d on link %0d ends on R %0d core cycles after its READ", index,
+                       link, took));
+      end
+    end
+  endtask
+
   task automatic check_counters(string where);
     logic [31:0] value;
     for (int link = 0; link < 8; link++) begin
@@ -1144,6 +1171,10 @@ module rmg_tb;
     send_read(make_read({window_base(3) - 28'd1, 12'h040}, 0));
     send_read(make_read({window_limit(3) + 28'd1, 12'h040}, 0));
     send_write(make_write({window_limit(3) + 28'd1, 12'h000}, 3));
+    send_read(make_read(random_address(2, 0), 0, 3'd6));
+    send_write(make_write(random_address(2, 0), 0, 3'd6));
+    send_read(make_read(random_address(6, 0), 1, 3'd2));
+    send_write(make_write(random_address(6, 0), 1, 3'd2));
     for (int kind = 0; kind < 8; kind++) begin
       logic [39:0] address;
       address = random_address(kind, kind == 5 ? 2 : 0);
@@ -1187,9 +1218,12 @@ module rmg_tb;
     end
 
     // CRC errors on header and data flits, remote error responses
+    // Four bad flits on each link, so that the link side's event count reaches its top bit.
     for (int link = 0; link < 8; link++) begin
       faulty_read(link, FAULT_CORRUPT_HEADER, 0);
       faulty_read(link, FAULT_CORRUPT_DATA, link == 0 ? 7 : link - 1);
+      faulty_read(link, FAULT_CORRUPT_HEADER, 0);
+      faulty_read(link, FAULT_CORRUPT_DATA, link + 2);
     end
     faulty_read(1, FAULT_REMOTE_ERROR, 0);
     faulty_read(4, FAULT_REMOTE_ERROR, 0);
@@ -1204,6 +1238,14 @@ module rmg_tb;
       fail($sformatf("errors: %0d SYNCs for 20 lost responses", peer_sync_count[2] - syncs_before));
     end
 
+    // lost responses queued behind each other on every link
+    lost_took_max = 0;
+    for (int link = 0; link < 8; link++) begin
+      lost_in_a_row(link);
+    end
+    note($sformatf("errors: lost reads in a row end on R at most %0d core cycles after their READ",
+                   lost_took_max));
+
     // late responses, swept across the timeout
     for (int extra = timeout_link_cycles - 40; extra <= timeout_link_cycles + 40; extra += 4) begin
       faulty_read(3, FAULT_DELAY, extra);
@@ -1212,6 +1254,10 @@ module rmg_tb;
     for (int link = 0; link < 8; link++) begin
       if (peer_init_count[link] != init_count_start[link]) begin
         fail($sformatf("errors: link %0d restarted while its responses were lost or late", link));
+      end
+      if (peer_lost_entries[link] != 0) begin
+        fail($sformatf("errors: link %0d left %0d lost responses that no SYNC covered", link,
+                       peer_lost_entries[link]));
       end
     end
     check_counters("errors");
@@ -1275,7 +1321,10 @@ module rmg_tb;
     for (int counter = 0; counter < 4; counter++) begin
       reg_write32(counter_address(5, counter), 32'h0);
     end
+    // The first INIT after the credit timeout is lost, to time the repeat after a link down
+    // that no reset caused.
     init_before = peer_init_count[5];
+    peer_ignore_init[5] = 1;
     peer_withhold[5] = 1;
     for (int index = 0; index < 30; index++) begin
       send_write(make_write(random_address(5, 0), 3));
@@ -1703,6 +1752,26 @@ module rmg_tb;
       end
     join
     settle(8000, "window changes");
+
+    // Window 9 is disabled under a stream of lookups, one a cycle, so that one of them reads the
+    // table just before the write takes effect and picks its destination just after. Its DEST is
+    // odd, and that lookup must still use all of the old entry.
+    for (int round = 0; round < 3; round++) begin
+      program_window(9, 28'h0B00000, 28'h0B00003, 28'h0FFFFFE, 5, 1);
+      fork
+        begin
+          repeat (round) @(posedge clk_core);
+          reg_write32(window_register(9, 3), 32'h0);
+        end
+        for (int index = 0; index < 20; index++) begin
+          logic [39:0] address;
+          address = {28'h0B00000 + 28'(index % 4), 6'(index), 6'h0};
+          send_read(make_read(address, 0));
+          send_write(make_write(address, 0));
+        end
+      join
+      settle(4000, "window disabled under lookups");
+    end
   endtask
 
   // The interface (section Throughput and latency) bounds next-in-order beats at the pins. Once

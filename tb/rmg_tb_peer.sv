@@ -45,6 +45,7 @@ module rmg_tb_peer #(
   bit sync_seq_known;
   longint last_sync_cycle;
   bit sync_repeat_due;
+  bit sync_unanswered;
 
   initial begin
     tx_credit = 0;
@@ -64,6 +65,17 @@ module rmg_tb_peer #(
       entry_gen_known[entry] = 0;
     end
     entries_due = 0;
+    peer_lost_entries[LINK] = 0;
+  endfunction
+
+  // entries whose response was lost and that no SYNC has covered yet
+  function automatic void count_lost_entries();
+    int count;
+    count = 0;
+    for (int entry = 0; entry < 32; entry++) begin
+      count += (entry_state[entry] == 2) ? 1 : 0;
+    end
+    peer_lost_entries[LINK] = count;
   endfunction
 
   // arrival of one flit from the port
@@ -98,13 +110,14 @@ module rmg_tb_peer #(
                      peer_last_init_seq[LINK]));
     end
     gap = peer_cycle[LINK] - peer_last_init_cycle[LINK];
-    if (init_repeat_due && !peer_port_reset[LINK] && gap < 2040) begin
+    if (init_repeat_due && !peer_port_reset[LINK] && gap != 2048) begin
       fail($sformatf("link %0d: INIT repeated after %0d link cycles", LINK, gap));
     end
     if (peer_port_reset[LINK]) begin
       sync_seq_known = 0;
     end
     sync_repeat_due = 0;
+    sync_unanswered = 0;
     peer_seq_restart[LINK] = 0;
     peer_port_reset[LINK] = 0;
     peer_last_init_seq[LINK] = sequence_number;
@@ -227,6 +240,7 @@ module rmg_tb_peer #(
     record = on_remote_read(LINK, address, len);
     if (record != null) begin
       record.expected = data;
+      record.read_cycle = core_cycle;
     end
 
     response = new;
@@ -309,9 +323,14 @@ module rmg_tb_peer #(
       fail($sformatf("link %0d: SYNC repeated after %0d link cycles", LINK,
                      peer_cycle[LINK] - last_sync_cycle));
     end
+    if (sync_unanswered && !sync_repeat_due && peer_cycle[LINK] - last_sync_cycle < 2040) begin
+      fail($sformatf("link %0d: SYNC %0d while SYNC %0d is still unanswered", LINK, sequence_number,
+                     sync_seq));
+    end
     sync_seq = sequence_number;
     sync_seq_known = 1;
     sync_repeat_due = 0;
+    sync_unanswered = 1;
     last_sync_cycle = peer_cycle[LINK];
     peer_sync_count[LINK]++;
     response = new;
@@ -380,6 +399,7 @@ module rmg_tb_peer #(
           response.record.remote_done = 1;
         end
         entry_state[response.entry] = (response.drop || response.corrupt_index >= 0) ? 2 : 0;
+        count_lost_entries();
         // The interface (section Read timeout) bounds the timeout at the pins. There is none when
         // the response is complete (TIMEOUT - 1) x 16 - 16 cycles after AR, and always one when it
         // is still incomplete TIMEOUT x 16 + 8 cycles after the READ flit. We allow two cycles for
@@ -412,6 +432,7 @@ module rmg_tb_peer #(
         end
       end
       KIND_SYNC_ACK: begin
+        sync_unanswered = 0;
         if (response.corrupt_index >= 0) begin
           sync_repeat_due = 1;
           return;
@@ -421,6 +442,7 @@ module rmg_tb_peer #(
             entry_state[entry] = 0;
           end
         end
+        count_lost_entries();
       end
       default: ;
     endcase

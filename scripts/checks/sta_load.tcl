@@ -1,0 +1,32 @@
+# One corner and one mode of a level, from its netlists, parasitics and SDC
+
+set level $::env(CHECK_LEVEL)
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+
+foreach library $::env(CHECK_LIBERTY) {
+  read_liberty $library
+}
+foreach netlist $::env(CHECK_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $level
+
+# An entry INSTANCE=FILE annotates one copy of a partition, a bare FILE the level itself.
+set ::annotated_files 0
+foreach entry $::env(CHECK_SPEF) {
+  if {[regexp {^([^=]+)=(.+)$} $entry -> instance spef]} {
+    read_spef -path $instance $spef
+  } else {
+    read_spef $entry
+  }
+  incr ::annotated_files
+}
+if {$::annotated_files == 0} {
+  error "no parasitics were given for $level at $corner"
+}
+
+# The SDC places its port budgets against the built tree's mean arrival only when it knows the tree is there.
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]

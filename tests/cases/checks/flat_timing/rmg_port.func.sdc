@@ -1,0 +1,4 @@
+# The partition's functional constraints with uncertainties that no path meets
+source constraints/rmg_port.func.sdc
+set_clock_uncertainty -setup 1200 [all_clocks]
+set_clock_uncertainty -hold 600 [all_clocks]

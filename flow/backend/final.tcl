@@ -1,0 +1,34 @@
+# Final database and DEF of the routed partition, then its extracted timing and figures
+set input $::env(LEVEL_DIR)/10_route.odb
+source flow/backend/load.tcl
+source flow/backend/reports.tcl
+
+global_connect
+check_placement -verbose
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "$unrouted signal nets have no wires"
+}
+
+# Written before extraction, which drops the router's patches.
+write_db $::env(LEVEL_DIR)/final.odb
+write_def $::env(LEVEL_DIR)/final.def
+
+# extracted timing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set reports $::env(LEVEL_DIR)/reports
+timing_figures $reports/11_final_timing.txt
+clock_figures $reports/11_final_clocks.txt
+cell_figures $reports/11_final_cells.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_final_electrical.rpt
+report_design_area

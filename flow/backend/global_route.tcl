@@ -1,0 +1,38 @@
+# Global route, then repair on its parasitics while the routes are kept incremental
+set input $::env(LEVEL_DIR)/8_repair.odb
+source flow/backend/load.tcl
+source flow/backend/reports.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# route
+set reports $::env(LEVEL_DIR)/reports
+set_global_routing_layer_adjustment $::env(LAYERS_MIN)-$::env(LAYERS_MAX) $::env(GROUTE_ADJUSTMENT)
+pin_access
+global_route -congestion_report_file $reports/9_groute_congestion.rpt -verbose
+
+# repair
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_groute_congestion_repair.rpt
+check_placement -verbose
+
+# reports
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+timing_figures $reports/9_groute_timing.txt
+clock_figures $reports/9_groute_clocks.txt
+cell_figures $reports/9_groute_cells.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_groute_electrical.rpt
+report_design_area
+
+write_db $::env(LEVEL_DIR)/9_groute.odb

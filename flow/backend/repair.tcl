@@ -1,0 +1,37 @@
+# Setup and hold repair after the clock trees, at the slow and fast corners, with port budgets on the built tree
+set input $::env(LEVEL_DIR)/7_cts.odb
+source flow/backend/load.tcl
+source flow/backend/reports.tcl
+
+# The SDC is read with the tree built, so that port delays count from each clock's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Scan shift runs on the same trees, so scan_en and test_mode are left free and the chains get their hold
+# buffers here. Functional case analysis returns for the reports.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# repair
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+# reports
+set reports $::env(LEVEL_DIR)/reports
+estimate_parasitics -placement
+timing_figures $reports/8_repair_timing_free_scan.txt
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+timing_figures $reports/8_repair_timing.txt
+clock_figures $reports/8_repair_clocks.txt
+cell_figures $reports/8_repair_cells.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_repair_electrical.rpt
+report_design_area
+
+write_db $::env(LEVEL_DIR)/8_repair.odb

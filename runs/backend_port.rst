@@ -1,0 +1,145 @@
+Port back end, from placement to routing
+========================================
+
+Run backend-01 takes ``rmg_port`` from the placed database of port-07 (TRACKER_DEPTH 10, 124.0 by 62.6 um) through
+the back-end stages of ``mk/backend.mk``. Each stage saves its database, and figures come from the stage's own
+session with both corners loaded (SS and FF, 5% OCV, the functional SDC read with the tree built). The scan order
+that it uses was settled first (see the record on scan order and shift-mode hold).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what ran
+     - result
+   * - 6_stitch
+     - six chains by clock branch and location, 36 synchronizer pairs kept together, legalised
+     - chains of 1,119, 1,119, 1,464, 1,464, 1,463 and 1,464 flops
+   * - 7_cts
+     - ``clock_tree_synthesis`` with BUFx12f, BUFx8 and BUFx4f (LVT), clusters of 20 within 20 um, clock wires
+       estimated as M5
+     - clock-pin slew at most 29.4 ps at SS
+   * - 8_repair
+     - SDC read again with the tree built, ``repair_design``, setup and hold repair at SS and FF together
+     - no setup or hold violation, 1,288 hold buffers
+   * - 9_groute
+     - global route on M2 to M6, then repair on its parasitics with incremental routing
+     - no overflow, 318 more hold buffers
+   * - 10_route
+     - fill of all three threshold voltages, then detailed route
+     - see below
+
+Chains and their inversion parity, as written to ``build/rmg_port/scan_chains.json``. Every flop is an SDFHx1,
+whose QN feeds the next SI, so a chain inverts when its length is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+     - scan_out against scan_in
+   * - core0
+     - scan_in_core[0], scan_out_core[0]
+     - clk_core
+     - 1,119
+     - inverted
+   * - core1
+     - scan_in_core[1], scan_out_core[1]
+     - clk_core
+     - 1,119
+     - inverted
+   * - lnk0
+     - scan_in_lnk[0], scan_out_lnk[0]
+     - clk_lnk
+     - 1,464
+     - not inverted
+   * - lnk1
+     - scan_in_lnk[1], scan_out_lnk[1]
+     - clk_lnk
+     - 1,464
+     - not inverted
+   * - lnk2
+     - scan_in_lnk[2], scan_out_lnk[2]
+     - clk_lnk
+     - 1,463
+     - inverted
+   * - lnk3
+     - scan_in_lnk[3], scan_out_lnk[3]
+     - clk_lnk
+     - 1,464
+     - not inverted
+
+Timing after each stage, worst slack in ps (no stage had a negative total):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS clk_core
+     - setup SS clk_lnk
+     - hold SS clk_core / clk_lnk
+     - hold FF clk_core / clk_lnk
+     - hold buffers (share of cell area)
+     - SLVT cells
+     - utilization
+   * - 8_repair (placement parasitics)
+     - +53.8
+     - +147.0
+     - +21.1 / +20.7
+     - +5.5 / +6.9
+     - 1,288 (2.00%)
+     - 8.44%
+     - 64%
+   * - 9_groute (global-route parasitics)
+     - +25.8
+     - +121.5
+     - +21.9 / +25.7
+     - +5.1 / +3.2
+     - 1,606 (2.48%)
+     - 8.33%
+     - 65%
+
+Clock trees, insertion delay from the port's clock pin to the flops' clock pins in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clk_core at SS (mean, skew)
+     - clk_lnk at SS (mean, skew)
+     - clk_core at FF
+     - clk_lnk at FF
+   * - 7_cts, 8_repair
+     - 175 to 208 (191, 33)
+     - 227 to 251 (237, 24)
+     - 99 to 116
+     - 129 to 143
+   * - 9_groute
+     - 180 to 215 (198, 35)
+     - 232 to 361 (252, 129)
+     - 102 to 121
+     - 132 to 231
+
+Global route used 47% of M2, 52% of M3, 37% of M4, 24% of M5 and 13% of M6, with no overflow on any layer and
+255,851 um of wire.
+
+The link-clock skew at global route
+-----------------------------------
+
+On global-route parasitics all 94 sinks above 300 ps belong to one receive-buffer entry, ``u_rx_buffer.g_slot[18]``.
+Its second tree level takes 153 ps where its neighbours take about 35::
+
+    clkbuf_0_u_rx_buffer.g_slot[18].slot_clock/Y   (BUFx12f)  cap 55.6 fF   196.9
+    clkbuf_2_1_0_u_rx_buffer.g_slot[18].slot_clock/Y (BUFx8)   153.0        349.9
+
+Entries 17, 18 and 19 have their gates and first buffers within 4 um of each other, around (81, 30) um, and their
+second-level buffers at the same four places, so the placement is not the cause. On placement parasitics the same
+database has no sink above 251 ps. All 40 entries start their trees from that one spot and run to the four corners
+of the buffer on M4 to M6, so we take it for a detour of the global router there. Hold repair at global route
+covered it with part of its 318 buffers. Whether the routed wire keeps the detour is judged on the extracted
+layout.

@@ -65,8 +65,17 @@ module rmg_axi_fifo #(
   end
 
   // Pushing into a full FIFO or popping an empty one is a fault of the caller's credit count.
+  // The checks start at the first reset, since gate-level runs begin from random register states.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && full && !pop)) else $error("rmg_axi_fifo: push while full");
       assert (!(pop && !head_valid)) else $error("rmg_axi_fifo: pop while empty");
     end

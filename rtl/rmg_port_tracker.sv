@@ -343,8 +343,17 @@ module rmg_port_tracker #(
   end
 
   // invariants
+  // The checks start at the first reset, since gate-level runs begin from random register states.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (!rst_core_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n && checks_armed) begin
       assert (!alloc_valid || (!busy[alloc_entry] && !due[alloc_entry]))
         else $error("rmg_port_tracker: allocation of an entry in use");
       assert (!pop || (head_valid && head_done)) else $error("rmg_port_tracker: pop of an entry not done");

@@ -126,14 +126,32 @@ module rmg_port_tx_fifo (
   end
 
   // invariants
+  // The checks start at the first reset, since gate-level runs begin from random register states.
+  logic core_checks_armed = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (core_crossing_rst_n) begin
+    if (!core_crossing_rst_n) begin
+      core_checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_crossing_rst_n && core_checks_armed) begin
       assert (!push || ready) else $error("rmg_port_tx_fifo: push while not ready");
     end
   end
 
+  // The checks start at the first reset, since gate-level runs begin from random register states.
+  logic link_checks_armed = 1'b0;
+
   always_ff @(posedge clk_lnk) begin
-    if (link_crossing_rst_n) begin
+    if (!link_crossing_rst_n) begin
+      link_checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_lnk) begin
+    if (link_crossing_rst_n && link_checks_armed) begin
       assert (!pop || not_empty) else $error("rmg_port_tx_fifo: pop while empty");
     end
   end

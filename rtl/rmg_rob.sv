@@ -468,8 +468,17 @@ module rmg_rob (
   assign s_axi_rdata = ~r_data_inverted;
 
   // interface rules
+  // The checks start at the first reset, since gate-level runs begin from random register states.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(alloc_valid && !alloc_ready))
         else $error("rmg_rob: alloc_valid while alloc_ready is low");
       assert (!(err_valid && err_ready && !err_resp[1]))
@@ -517,7 +526,7 @@ module rmg_rob (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(latency_watch && !s_axi_rvalid && latency_age >= 4'd8))
         else $error("rmg_rob: beat next in issue order not on R 8 cycles after its port handshake");
       assert (!(next_accepted != 8'd0 && s_axi_rvalid && !r_handshake))

@@ -33,8 +33,17 @@ module rmg_rob_arbiter (
     end
   end
 
+  // The checks start at the first reset, since gate-level runs begin from random register states.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert ((urgent & (urgent - 8'd1)) == 8'd0)
         else $error("rmg_rob_arbiter: more than one urgent request");
       assert ((urgent & ~request) == 8'd0)

@@ -144,8 +144,17 @@ module rmg_rob_lane (
   end
 
   // place accounting
+  // The checks start at the first reset, since gate-level runs begin from random register states.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(stage2_hold && stage1_valid))
         else $error("rmg_rob_lane: stage 1 overruns a held stage 2");
       assert (!(head_pop && !head_valid))

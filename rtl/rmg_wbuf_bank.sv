@@ -306,8 +306,17 @@ module rmg_wbuf_bank (
   assign discard = discard_pending != 8'd0;
 
   // The controllers never read and write one row in a cycle, and a record commits at its own first row.
+  // The checks start at the first reset, since gate-level runs begin from random register states.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(sram_read && sram_write && sram_write_row == cursor_row[6:0]))
         else $error("rmg_wbuf_bank: row %0d read and written in one cycle", cursor_row[6:0]);
       assert (!(control_write && control_row != commit_pointer[6:0]))

@@ -1,8 +1,8 @@
 Port back end, from placement to routing
 ========================================
 
-Run backend-01 takes ``rmg_port`` from the placed database of port-07 (TRACKER_DEPTH 10, 124.0 by 62.6 um) through
-the back-end stages of ``mk/backend.mk``. Each stage saves its database, and figures come from the stage's own
+Runs backend-01 (to global route) and backend-02 (routed) take ``rmg_port`` from the placed database of port-07
+(TRACKER_DEPTH 10, 124.0 by 62.6 um) through the back-end stages of ``mk/backend.mk``. Each stage saves its database, and figures come from the stage's own
 session with both corners loaded (SS and FF, 5% OCV, the functional SDC read with the tree built). The scan order
 that it uses was settled first (see the record on scan order and shift-mode hold).
 
@@ -30,7 +30,10 @@ Stages
      - no overflow, 318 more hold buffers
    * - 10_route
      - fill of all three threshold voltages, then detailed route
-     - see below
+     - no violation after the sixth iteration, 202,658 um of wire, 322,708 vias, 1 h 53 min on 6 threads
+   * - final
+     - database and DEF, extraction with the platform's RC rules, GDS from KLayout, views of each corner
+     - timing below, checks of its own failing on the link-clock skew
 
 Chains and their inversion parity, as written to ``build/rmg_port/scan_chains.json``. Every flop is an SDFHx1,
 whose QN feeds the next SI, so a chain inverts when its length is odd.
@@ -103,6 +106,14 @@ Timing after each stage, worst slack in ps (no stage had a negative total):
      - 1,606 (2.48%)
      - 8.33%
      - 65%
+   * - final (extracted)
+     - +33.1
+     - +130.0
+     - +20.5 / +23.7
+     - +4.3 / +5.2
+     - 1,606 (2.48%)
+     - 8.33%
+     - 65%
 
 Clock trees, insertion delay from the port's clock pin to the flops' clock pins in ps:
 
@@ -124,6 +135,14 @@ Clock trees, insertion delay from the port's clock pin to the flops' clock pins 
      - 232 to 361 (252, 129)
      - 102 to 121
      - 132 to 231
+   * - final (extracted)
+     - 165 to 196 (180, 31)
+     - 217 to 315 (238, 98)
+     - 95 to 111
+     - 126 to 198
+
+Clock-pin slew is at most 33.3 ps at SS on the final layout, which bounds the typical corner that sign-off reads
+against its 60 ps.
 
 Global route used 47% of M2, 52% of M3, 37% of M4, 24% of M5 and 13% of M6, with no overflow on any layer and
 255,851 um of wire.
@@ -140,6 +159,21 @@ Its second tree level takes 153 ps where its neighbours take about 35::
 Entries 17, 18 and 19 have their gates and first buffers within 4 um of each other, around (81, 30) um, and their
 second-level buffers at the same four places, so the placement is not the cause. On placement parasitics the same
 database has no sink above 251 ps. All 40 entries start their trees from that one spot and run to the four corners
-of the buffer on M4 to M6, so we take it for a detour of the global router there. Hold repair at global route
-covered it with part of its 318 buffers. Whether the routed wire keeps the detour is judged on the extracted
-layout.
+of the buffer on M4 to M6, where every clock net is confined. Hold repair at global route covered the late branch
+with part of its 318 buffers.
+
+The routed layout keeps the detour. The first-level nets of the 40 entry trees span about 34 by 27 um each, but
+four of them were routed far longer than the rest::
+
+    clknet_0_u_rx_buffer.g_slot[18].slot_clock   281 um
+    clknet_0_u_rx_buffer.g_slot[37].slot_clock   247 um
+    clknet_0_u_rx_buffer.g_slot[23].slot_clock   231 um
+    clknet_0_u_rx_buffer.g_slot[17].slot_clock   224 um
+    (the next is 157 um, most are 115 to 145 um)
+
+On the extracted layout the link clock has 97.6 ps of skew at SS (217 to 315 ps), against the specification's
+80 ps, and the check of our own fails on it. Insertion (315 ps against 350) and every slack still pass. The fix
+is in the clock tree, not in repair. We plan to route the clock nets on M5 and M6 only, where global route used
+24% and 13% of the tracks, and to spread the 40 clock gates with their first buffers over the middle of the
+receive buffer, so that the trunks stop leaving from one spot. That takes another detailed route of about two hours, which
+did not fit into this run.

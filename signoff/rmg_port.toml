@@ -56,3 +56,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in_core*", "scan_out_core*", "scan_in_lnk*", "scan_out_lnk*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location after placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["down_request_reg", "link_up_reg", "sync_done_reg", "sync_request_reg", "u_link_ctrl.core_up_echo_reg", "u_link_ctrl.g_count_sync[*].u_crc.data_in_reg", "u_link_ctrl.g_count_sync[*].u_stale.data_in_reg", "u_rx_buffer.g_toggle_sync[*].u_sync.data_in_reg", "u_tx_fifo.g_pointer_sync[*].u_read.data_in_reg", "u_tx_fifo.g_pointer_sync[*].u_write.data_in_reg"]
+reason = "levels, toggles, Gray-coded event counts and Gray FIFO pointers, each through a two-flop rmg_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_lnk_n"]
+to = ["u_link_ctrl.u_link_reset_sync.stage1_reg"]
+reason = "the asynchronous link reset pin meets its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_link_ctrl.core_hold_n_reg", "u_link_ctrl.link_hold_n_reg", "u_link_ctrl.link_pin_rst_n_reg"]
+reason = "a reset of either domain is carried into the other side of every crossing through a synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_timeout"]
+to = ["u_tx_link.timeout[*]_reg"]
+reason = "TIMEOUT is written by the register port only while the links are down or idle, as the interface states"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_error[*]_reg", "status_gen[*]_reg", "u_rx_buffer.g_slot[*].stored[*]_reg"]
+reason = "an entry's status and data are held on the link side until the core side frees the entry, and are read only after the entry's completion toggle has crossed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.g_slot[*].stored[*]_reg"]
+reason = "FIFO words are written before the Gray write pointer that covers them crosses to the link side"

@@ -24,7 +24,12 @@ write_def $::env(LEVEL_DIR)/final.def
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The extracted parasitics reach the timer only through a SPEF, read once for each corner.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LEVEL_DIR)/final.spef
+read_spef -corner ss $::env(LEVEL_DIR)/final.spef
+read_spef -corner ff $::env(LEVEL_DIR)/final.spef
 
 set reports $::env(LEVEL_DIR)/reports
 timing_figures $reports/11_final_timing.txt

@@ -13,15 +13,18 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_timing_derate
+
+# The extracted parasitics reach the timer only through a SPEF, and the same one serves every corner.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views/rmg_port.spef
+read_spef $views/rmg_port.spef
 write_timing_model -library_name rmg_port_$corner -cell_name rmg_port $views/rmg_port_$corner.lib.new
 file rename -force $views/rmg_port_$corner.lib.new $views/rmg_port_$corner.lib
 if {$corner ne "SS"} {
   exit
 }
 
-# parasitics and netlist, without fill and taps
-write_spef $views/rmg_port.spef
+# netlist, without fill and taps
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $views/rmg_port.v
 
 # The abstract states no symmetry, but the partition is placed mirrored (MX) along the top's north edge.

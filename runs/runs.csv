@@ -11,3 +11,4 @@ top-02,rmg_top,5_place,-3.3,-6.7,not timed,not routed,not routed,78442,263a0bb w
 top-03,rmg_top,5_place,-31.9,-163.7,not timed,not routed,not routed,78481,263a0bb with RTL in work
 backend-01,rmg_port,9_groute,+25.8 (clk_lnk +121.5),0,+3.2 (FF),0,not routed,4754,90fc007 with RTL and flow in work
 backend-02,rmg_port,final (routed),+33.1 (clk_lnk +130.0),0,+4.3 (FF),0,0,4754,90fc007 with RTL and flow in work
+signoff-port-01,rmg_port,final (signed off),+33.1,0,+4.2,0,0,4727,09a6522

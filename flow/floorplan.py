@@ -333,6 +333,32 @@ def top_floorplan():
             for bterm in net.getBTerms():
                 add_pin(bterm, pin_layer, iterm.getBBox().xCenter() / dbu, 0, side)
 
+    # Scan pins of each partition's chains on the die edge behind it, on free tracks nearest its own scan pins,
+    # so that functional-mode timing of the chain ends does not cross the die. The wire passes over the partition.
+    grid = block.findTrackGrid(layer(pin_layer))
+    origin, count, pitch = grid.getGridPatternX(0)
+    die = block.getDieArea()
+    for destination, inst in port_of.items():
+        side = "south" if destination < 4 else "north"
+        edge_y = die.yMin() if side == "south" else die.yMax()
+        used = {bpin.getBBox().xCenter() for bterm in block.getBTerms() for bpin in bterm.getBPins()
+                if abs(bpin.getBBox().yCenter() - edge_y) < to_dbu(1.0)}
+        for iterm in sorted(inst.getITerms(), key=lambda iterm: iterm.getBBox().xCenter()):
+            net = iterm.getNet()
+            if net is None or not re.match(r"scan_(in|out)_", iterm.getMTerm().getName()):
+                continue
+            target = iterm.getBBox().xCenter()
+            track = round((target - origin) / pitch)
+            for offset in sorted(range(-200, 201), key=abs):
+                x = origin + (track + offset) * pitch
+                if all(abs(x - other) >= 2 * pitch for other in used):
+                    break
+            else:
+                raise SystemExit(f"floorplan: no free track for the scan pin of {inst.getName()}")
+            used.add(x)
+            for bterm in net.getBTerms():
+                add_pin(bterm, pin_layer, x / dbu, 0, side)
+
     # clock entry at the southwest corner, AXI4, register port and test pins along the west edge
     west_groups = [
         pins_matching([r"clk_core", r"rst_core_n", r"rst_lnk\d_n"]),

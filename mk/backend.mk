@@ -1,56 +1,84 @@
-# Back end of rmg_port after placement: scan chains, clock trees, repair, routing, GDS and hand-off views
+# Back end of each level after placement: scan chains, clock trees, repair, routing, GDS, and the port's hand-off views
 
-BACKEND_THREADS ?= 6
-BACKEND_CPUS ?= 9-14
-BACKEND_OPENROAD = taskset -c $(BACKEND_CPUS) openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
-BACKEND_OPENROAD_PYTHON = taskset -c $(BACKEND_CPUS) openroad -no_splash -threads $(BACKEND_THREADS) -exit -python
 KLAYOUT ?= klayout
 
-include flow/backend/rmg_port.cfg
+include flow/backend/rmg_port.cfg flow/backend/rmg_top.cfg
+
+# Each level runs at a fixed thread count on its own cores, so that its results repeat.
+rmg_port_THREADS := 6
+rmg_port_CPUS ?= 9-14
+rmg_top_THREADS := 8
+rmg_top_CPUS ?= 1-8
+backend_openroad = taskset -c $($(1)_CPUS) openroad -no_init -no_splash -threads $($(1)_THREADS) -exit
+backend_openroad_python = taskset -c $($(1)_CPUS) openroad -no_splash -threads $($(1)_THREADS) -exit -python
 
 PORT_DIR := build/rmg_port
+TOP_DIR := build/rmg_top
 PORT_FINAL_VIEWS := $(PORT_DIR)/views_final
-PORT_BACKEND_ENV = $(rmg_port_ENV) THREADS=$(BACKEND_THREADS) \
-  LIBERTY_SS="$(call corner_liberty,SS)" LIBERTY_FF="$(call corner_liberty,FF)" \
-  $(call settings,rmg_port,LAYERS CTS REPAIR GROUTE DROUTE)
+BACKEND_TCL := flow/backend/load.tcl flow/backend/reports.tcl
 
-# $(call backend_stage,STAGE,SCRIPT,INPUT STAGE,RUNNER,OTHER INPUTS,SETTING PREFIXES)
+# Liberty of each corner: the top adds its SRAM, whose one typical view serves both, and the routed port's views.
+rmg_port_LIBERTY_SS = $(call corner_liberty,SS)
+rmg_port_LIBERTY_FF = $(call corner_liberty,FF)
+rmg_top_LIBERTY_SS = $(call corner_liberty,SS) $(SRAM_LIBERTY) $(PORT_VIEWS)/rmg_port_SS.lib
+rmg_top_LIBERTY_FF = $(call corner_liberty,FF) $(SRAM_LIBERTY) $(PORT_VIEWS)/rmg_port_FF.lib
+
+backend_env = $($(1)_ENV) THREADS=$($(1)_THREADS) \
+  LIBERTY_SS="$($(1)_LIBERTY_SS)" LIBERTY_FF="$($(1)_LIBERTY_FF)" \
+  $(call settings,$(1),STITCH LAYERS CTS REPAIR GROUTE DROUTE)
+
+# $(call backend_stage,LEVEL,STAGE,SCRIPT,INPUT STAGE,RUNNER,OTHER INPUTS,SETTING PREFIXES)
 define backend_stage
-$(PORT_DIR)/$(1).stamp: $(PORT_DIR)/$(3).odb FORCE
-	$$(call stamp,$$@,$(2) $(5) $(PORT_DIR)/$(3).odb,$$(call settings,rmg_port,$(6)))
+build/$(1)/$(2).stamp: build/$(1)/$(4).odb FORCE
+	$$(call stamp,$$@,$(3) $(6) build/$(1)/$(4).odb,$$(call settings,$(1),$(7)))
 
-$(PORT_DIR)/$(1).odb: $(PORT_DIR)/$(1).stamp
-	@mkdir -p $(PORT_DIR)/logs $(PORT_DIR)/reports
-	env $$(PORT_BACKEND_ENV) $$($(4)) $(2) > $(PORT_DIR)/logs/$(1).log 2>&1 || { tail -20 $(PORT_DIR)/logs/$(1).log; exit 1; }
+build/$(1)/$(2).odb: build/$(1)/$(2).stamp
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	env $$(call backend_env,$(1)) $$(call $(5),$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
 endef
 
-BACKEND_TCL := flow/backend/load.tcl flow/backend/reports.tcl constraints/rmg_port.func.sdc
-$(eval $(call backend_stage,6_stitch,flow/backend/stitch.py,5_place,BACKEND_OPENROAD_PYTHON,,))
-$(eval $(call backend_stage,7_cts,flow/backend/cts.tcl,6_stitch,BACKEND_OPENROAD,$(BACKEND_TCL),LAYERS CTS))
-$(eval $(call backend_stage,8_repair,flow/backend/repair.tcl,7_cts,BACKEND_OPENROAD,$(BACKEND_TCL),LAYERS REPAIR))
-$(eval $(call backend_stage,9_groute,flow/backend/global_route.tcl,8_repair,BACKEND_OPENROAD,$(BACKEND_TCL),LAYERS REPAIR GROUTE))
-$(eval $(call backend_stage,10_route,flow/backend/detail_route.tcl,9_groute,BACKEND_OPENROAD,$(BACKEND_TCL),LAYERS DROUTE))
+# $(call backend_level,LEVEL,CLOCK TREE SCRIPT,EXTRA INPUTS,GDS OF MACROS)
+define backend_level
+$(call backend_stage,$(1),6_stitch,flow/backend/stitch.py,5_place,backend_openroad_python,,STITCH)
+$(call backend_stage,$(1),7_cts,$(2),6_stitch,backend_openroad,$(BACKEND_TCL) constraints/$(1).func.sdc $(3),LAYERS CTS)
+$(call backend_stage,$(1),8_repair,flow/backend/repair.tcl,7_cts,backend_openroad,$(BACKEND_TCL) constraints/$(1).func.sdc $(3),LAYERS REPAIR)
+$(call backend_stage,$(1),9_groute,flow/backend/global_route.tcl,8_repair,backend_openroad,$(BACKEND_TCL) constraints/$(1).func.sdc $(3),LAYERS REPAIR GROUTE)
+$(call backend_stage,$(1),10_route,flow/backend/detail_route.tcl,9_groute,backend_openroad,$(BACKEND_TCL),LAYERS DROUTE)
 
-$(PORT_DIR)/scan_chains.json: $(PORT_DIR)/6_stitch.odb
+build/$(1)/scan_chains.json: build/$(1)/6_stitch.odb
 
 # final database and DEF, then the GDS streamed by KLayout with the platform's layer map
-$(PORT_DIR)/final.stamp: $(PORT_DIR)/10_route.odb FORCE
-	$(call stamp,$@,flow/backend/final.tcl $(BACKEND_TCL) $(PORT_DIR)/10_route.odb,$(call settings,rmg_port,LAYERS))
+build/$(1)/final.stamp: build/$(1)/10_route.odb FORCE
+	$$(call stamp,$$@,flow/backend/final.tcl $(BACKEND_TCL) constraints/$(1).func.sdc $(3) build/$(1)/10_route.odb,$$(call settings,$(1),LAYERS))
 
-$(PORT_DIR)/final.odb $(PORT_DIR)/final.def &: $(PORT_DIR)/final.stamp
-	env $(PORT_BACKEND_ENV) $(BACKEND_OPENROAD) flow/backend/final.tcl > $(PORT_DIR)/logs/11_final.log 2>&1 \
-	  || { tail -20 $(PORT_DIR)/logs/11_final.log; exit 1; }
+build/$(1)/final.odb build/$(1)/final.def &: build/$(1)/final.stamp
+	env $$(call backend_env,$(1)) $$(call backend_openroad,$(1)) flow/backend/final.tcl > build/$(1)/logs/11_final.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/11_final.log; exit 1; }
 
-$(PORT_DIR)/final.gds: $(PORT_DIR)/final.def flow/backend/stream.py
-	$(KLAYOUT) -zz -rd design=rmg_port -rd def_file=$(PORT_DIR)/final.def -rd out_file=$@ \
-	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(CELL_LEF)" \
-	  -rd gds_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
-	  -r flow/backend/stream.py > $(PORT_DIR)/logs/12_stream.log 2>&1 || { tail -20 $(PORT_DIR)/logs/12_stream.log; exit 1; }
+build/$(1)/final.gds: build/$(1)/final.def flow/backend/stream.py $(4)
+	$(KLAYOUT) -zz -rd design=$(1) -rd def_file=build/$(1)/final.def -rd out_file=$$@ \
+	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(3)" \
+	  -rd gds_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" -rd macro_gds_files="$(4)" \
+	  -rd black_boxes="fakeregfile_128x64" \
+	  -r flow/backend/stream.py > build/$(1)/logs/12_stream.log 2>&1 || { tail -20 build/$(1)/logs/12_stream.log; exit 1; }
+
+.PHONY: stitch-$(1) cts-$(1) repair-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1)
+stitch-$(1): build/$(1)/6_stitch.odb
+cts-$(1): build/$(1)/7_cts.odb
+repair-$(1): build/$(1)/8_repair.odb
+groute-$(1): build/$(1)/9_groute.odb
+route-$(1): build/$(1)/10_route.odb
+final-$(1): build/$(1)/final.odb
+gds-$(1): build/$(1)/final.gds
+endef
+
+$(eval $(call backend_level,rmg_port,flow/backend/cts.tcl,,))
+$(eval $(call backend_level,rmg_top,flow/backend/cts_top.tcl,$(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),$(PORT_VIEWS)/rmg_port.gds))
 
 # hand-off views of the routed partition, one corner a session
 define final_view_session
-	env $(PORT_BACKEND_ENV) LIBERTY="$(call corner_liberty,$(1))" VIEW_CORNER=$(1) \
-	  $(BACKEND_OPENROAD) flow/backend/views.tcl > $(PORT_DIR)/logs/views_final_$(1).log 2>&1 \
+	env $(call backend_env,rmg_port) LIBERTY="$(call corner_liberty,$(1))" VIEW_CORNER=$(1) \
+	  $(call backend_openroad,rmg_port) flow/backend/views.tcl > $(PORT_DIR)/logs/views_final_$(1).log 2>&1 \
 	  || { tail -20 $(PORT_DIR)/logs/views_final_$(1).log; exit 1; }
 
 endef
@@ -63,27 +91,36 @@ $(PORT_FINAL_VIEWS)/rmg_port.lef $(PORT_FINAL_LIBERTY) $(PORT_FINAL_VIEWS)/rmg_p
     $(PORT_FINAL_VIEWS)/views.stamp
 	$(foreach corner,SS TT FF,$(call final_view_session,$(corner)))
 
-# own checks of the layout
+# The top merges the routed port's layout, kept beside its views.
+$(PORT_FINAL_VIEWS)/rmg_port.gds: $(PORT_DIR)/final.gds
+	cp $< $@
+
+# own checks of the port's layout
 $(PORT_DIR)/reports/backend_checks.txt: $(PORT_DIR)/final.odb $(PORT_DIR)/scan_chains.json scripts/backend/check_port.py \
     $(wildcard tests/cases/backend/*.json)
 	$(PYTHON) scripts/backend/check_port.py --selftest tests/cases/backend
-	$(BACKEND_OPENROAD_PYTHON) scripts/backend/check_port.py --odb $(PORT_DIR)/final.odb \
+	$(call backend_openroad_python,rmg_port) scripts/backend/check_port.py --odb $(PORT_DIR)/final.odb \
 	  --chains $(PORT_DIR)/scan_chains.json --clocks $(PORT_DIR)/reports/11_final_clocks.txt --report $@
 
-.PHONY: stitch-rmg_port cts-rmg_port repair-rmg_port groute-rmg_port route-rmg_port final-rmg_port \
-  gds-rmg_port views-final-rmg_port checks-rmg_port backend-rmg_port signoff-rmg_port
-stitch-rmg_port: $(PORT_DIR)/6_stitch.odb
-cts-rmg_port: $(PORT_DIR)/7_cts.odb
-repair-rmg_port: $(PORT_DIR)/8_repair.odb
-groute-rmg_port: $(PORT_DIR)/9_groute.odb
-route-rmg_port: $(PORT_DIR)/10_route.odb
-final-rmg_port: $(PORT_DIR)/final.odb
-gds-rmg_port: $(PORT_DIR)/final.gds
-views-final-rmg_port: $(PORT_FINAL_VIEWS)/rmg_port.lef
+.PHONY: views-final-rmg_port checks-rmg_port backend-rmg_port backend-rmg_top signoff-rmg_port
+views-final-rmg_port: $(PORT_FINAL_VIEWS)/rmg_port.lef $(PORT_FINAL_VIEWS)/rmg_port.gds
 checks-rmg_port: $(PORT_DIR)/reports/backend_checks.txt
 backend-rmg_port: gds-rmg_port views-final-rmg_port checks-rmg_port
+backend-rmg_top: gds-rmg_top
 
 # The full sign-off run takes tens of minutes; its verdict is the last line of the log.
 signoff-rmg_port: backend-rmg_port
-	signoff run signoff/rmg_port.toml -j $(BACKEND_THREADS) --out build/signoff/rmg_port_full > build/signoff/rmg_port_full.log 2>&1; \
+	signoff run signoff/rmg_port.toml -j $(rmg_port_THREADS) --out build/signoff/rmg_port_full > build/signoff/rmg_port_full.log 2>&1; \
 	  tail -3 build/signoff/rmg_port_full.log
+
+# Bump positions for the top's power analysis, committed as signoff/rmg_top.sources.toml
+.PHONY: bump-sources
+bump-sources: $(TOP_DIR)/3_pdn.odb scripts/backend/bump_sources.py
+	BUMP_ODB=$(TOP_DIR)/3_pdn.odb BUMP_OUTPUT=signoff/rmg_top.sources.toml \
+	  openroad -no_splash -exit -python scripts/backend/bump_sources.py
+
+# A script of one's own in a level's back-end session, for reports: make script-rmg_top SCRIPT=path.tcl, and
+# SCRIPT_DIR=folder to read and write stages there
+script-%:
+	@env $(call backend_env,$*) $(if $(SCRIPT_DIR),LEVEL_DIR=$(SCRIPT_DIR)) \
+	  $(if $(filter %.py,$(SCRIPT)),$(call backend_openroad_python,$*),$(call backend_openroad,$*)) $(SCRIPT)

@@ -16,7 +16,7 @@ CHECK_PORT_ODB ?= $(if $(filter rmg_port,$(LEVEL)),$(CHECK_ODB),build/rmg_port/f
 CHECK_PARASITICS ?= extracted
 CHECK_PORT_SIGNOFF ?= build/signoff/rmg_port
 CHECK_TOP_SIGNOFF ?= build/signoff/rmg_top
-CHECK_PORT_VIEW ?= build/rmg_port/views/rmg_port_SS.lib
+CHECK_PORT_VIEW ?= build/rmg_port/views_final/rmg_port_SS.lib
 CHECK_CORNERS := SS TT FF
 PORT_COPIES := 0 1 2 3 4 5 6 7
 

@@ -111,14 +111,18 @@ endef
 # The port is synthesised alone. The top sees it as a black box and, from the floorplan on, through its views.
 PORT_RTL := $(sort $(filter-out %/rmg_top.sv,$(wildcard $(FLOW_RTL)/*.sv)))
 TOP_RTL := $(sort $(wildcard $(FLOW_RTL)/*.sv))
-PORT_VIEWS := build/rmg_port/views
+# The top reads the routed partition's views (mk/backend.mk), or those named by PORT_VIEWS; the placed
+# partition's views remain for trials.
+PORT_PLACED_VIEWS := build/rmg_port/views
+PORT_PLACED_LIBERTY := $(foreach corner,SS FF TT,$(PORT_PLACED_VIEWS)/rmg_port_$(corner).lib)
+PORT_VIEWS ?= build/rmg_port/views_final
 PORT_LIBERTY := $(foreach corner,SS FF TT,$(PORT_VIEWS)/rmg_port_$(corner).lib)
 
 $(eval $(call level_rules,rmg_port,$(PORT_RTL),,,))
 $(eval $(call level_rules,rmg_top,$(TOP_RTL),$(PORT_VIEWS)/rmg_port.lef,$(PORT_VIEWS)/rmg_port_SS.lib,$(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY)))
 
 # port views, one session a corner
-$(PORT_VIEWS)/views.stamp: build/rmg_port/5_place.odb FORCE
+$(PORT_PLACED_VIEWS)/views.stamp: build/rmg_port/5_place.odb FORCE
 	$(call stamp,$@,flow/views.tcl flow/load.tcl constraints/rmg_port.func.sdc build/rmg_port/5_place.odb,)
 
 define view_session
@@ -127,13 +131,13 @@ define view_session
 
 endef
 
-$(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY) &: $(PORT_VIEWS)/views.stamp
+$(PORT_PLACED_VIEWS)/rmg_port.lef $(PORT_PLACED_LIBERTY) &: $(PORT_PLACED_VIEWS)/views.stamp
 	$(foreach corner,SS FF TT,$(call view_session,$(corner)))
 .PHONY: synth floorplan place views ci-flow ci-targets FORCE
 FORCE:
 synth: synth-rmg_port synth-rmg_top
 floorplan: floorplan-rmg_port floorplan-rmg_top
-views: $(PORT_VIEWS)/rmg_port.lef
+views: $(PORT_PLACED_VIEWS)/rmg_port.lef
 place: place-rmg_port place-rmg_top
 
 # CI: the port through global placement, then the placed design against the floorplan and scan targets

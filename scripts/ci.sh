@@ -26,14 +26,14 @@ step() {
 }
 
 signoff_function() {
-  signoff run "signoff/$1.toml" --only lock,design,bench,mutants --out "build/signoff/ci_$1"
+  signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants --out "build/signoff/ci_$1"
 }
 
 signoff_early() {
   signoff run "signoff/$1.toml" --early "$2" --out "build/signoff/ci_early_$1"
 }
 
-# function: specification models, unit benches, top bench and mutants at both levels
+# function: specification models, unit benches, top bench, coverage and mutants at both levels
 step model_tests make model-python
 step unit_top bash tests/top_unit/run.sh
 step unit_rob bash tests/rob/run.sh

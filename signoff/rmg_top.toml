@@ -1,4 +1,4 @@
-include = "signoff/rmg_top.limits.toml"
+include = ["signoff/rmg_top.limits.toml", "signoff/rmg_top.sources.toml"]
 design = "design.json"
 
 [files]
@@ -31,6 +31,12 @@ modes = ["shift"]
 input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.35]
 
+# The skew schedule clocks the tag allocator and the retire pointer 100 ps behind the registers' mean, because
+# ARVALID and RREADY arrive 400 ps into the cycle (signoff/skew_schedule.toml gives each group's reason).
+[[timing.offset]]
+name = ["alloc_tag*_reg", "alloc_ready_reg", "u_rob.alloc_pointer*_reg", "u_rob.retire_pointer*_reg"]
+reason = "skew schedule: ARVALID and RREADY arrive 400 ps into the cycle, so the registers that they step lag the mean by 100 ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rmg_top.func.sdc"]
@@ -45,9 +51,9 @@ model = ["tb/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rmg_port"
-lef = "build/rmg_port/views/rmg_port.lef"
+lef = "build/rmg_port/views_final/rmg_port.lef"
 gds = "build/rmg_port/final.gds"
-lib = { slow = "build/rmg_port/views/rmg_port_SS.lib", typical = "build/rmg_port/views/rmg_port_TT.lib", fast = "build/rmg_port/views/rmg_port_FF.lib" }
+lib = { slow = "build/rmg_port/views_final/rmg_port_SS.lib", typical = "build/rmg_port/views_final/rmg_port_TT.lib", fast = "build/rmg_port/views_final/rmg_port_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -27,13 +27,16 @@ clocks of the macro come from one pin of the wrapper.
 name = "tag_allocator"
 offset_ps = 100
 pins = [
+  "alloc_tag*_reg/CLK",
+  "alloc_ready_reg/CLK",
   "u_rob.alloc_pointer*_reg/CLK",
-  "u_rob.alloc_ready_reg/CLK",
 ]
 reason = """
 ARVALID reaches the top 400 ps into the cycle, and the AR handshake must step the allocation pointer and decide
-ARREADY for the next cycle. The pointer's own next-state logic is short, so the 100 ps are taken from the path
-that leaves these registers, which then keeps about 690 ps.
+ARREADY for the next cycle. Synthesis names the pointer's low six bits after the tag that they give (alloc_tag).
+The pointer's own next-state logic is short, so the 100 ps are taken from the paths that leave these registers:
+the tag into the AR stage of the AXI4 slave and the table write, and ARREADY to its pin, which keeps about 390 ps
+of its 490 ps budget.
 """
 
 [[group]]
@@ -44,6 +47,6 @@ pins = [
 ]
 reason = """
 RREADY reaches the top 400 ps into the cycle, and the last beat's handshake must step the retire pointer. The
-path from the pointer to the next SRAM read address then keeps about 660 ps, which is ample for a 6-bit
-increment and a multiplexer.
+pointer feeds only its own increment and the distance to the allocation pointer that decides ARREADY, whose
+registers lag by the same 100 ps, so nothing is taken from any path that leaves it.
 """

@@ -16,19 +16,13 @@ block = design.getBlock()
 db = design.getDb()
 dbu = block.getDbUnitsPerMicron()
 
-# chains of each domain, with the ports that the RTL declares for them
-DOMAINS = {
-    "clk_core": ["core0", "core1"],
-    "clk_lnk": ["lnk0", "lnk1", "lnk2", "lnk3"],
-}
-PORTS = {
-    "core0": ("scan_in_core[0]", "scan_out_core[0]"),
-    "core1": ("scan_in_core[1]", "scan_out_core[1]"),
-    "lnk0": ("scan_in_lnk[0]", "scan_out_lnk[0]"),
-    "lnk1": ("scan_in_lnk[1]", "scan_out_lnk[1]"),
-    "lnk2": ("scan_in_lnk[2]", "scan_out_lnk[2]"),
-    "lnk3": ("scan_in_lnk[3]", "scan_out_lnk[3]"),
-}
+# chains of each domain, with the ports that the RTL declares for them: NAME:CLOCK:SCAN_IN:SCAN_OUT
+DOMAINS = {}
+PORTS = {}
+for entry in env["STITCH_CHAINS"].split():
+    name, clock, scan_in, scan_out = entry.split(":")
+    DOMAINS.setdefault(clock, []).append(name)
+    PORTS[name] = (scan_in, scan_out)
 COLUMN_WIDTH_UM = 4.0
 BRANCH_COLUMN_WIDTH_UM = 20.0
 
@@ -174,8 +168,10 @@ for name, chain in chains.items():
     if any(True for _ in in_net.getITerms()):
         raise SystemExit(f"stitch: {scan_in} already has loads")
     pin_box = in_bterm.getBBox()
+    core = block.getCoreArea()
     buffer = odb.dbInst_create(block, buffer_master, f"{name}_scan_in_buffer")
-    buffer.setLocation(pin_box.xMin(), block.getCoreArea().yMax() - buffer_master.getHeight())
+    buffer.setLocation(min(max(pin_box.xMin(), core.xMin()), core.xMax() - buffer_master.getWidth()),
+                       min(max(pin_box.yMin(), core.yMin()), core.yMax() - buffer_master.getHeight()))
     buffer.setPlacementStatus("PLACED")
     buffer.findITerm("A").connect(in_net)
     head_net = odb.dbNet_create(block, f"{name}_scan_head")

@@ -22,12 +22,33 @@ for cell in layout.each_cell():
 for gds in gds_files.split():
     layout.read(gds)
 
+# A hardened block's layout replaces its abstract. Cells that its GDS shares with the top by name, the kit's cells
+# and vias, keep the top's copy, so that no shape is doubled.
+for gds in macro_gds_files.split():
+    macro_layout = pya.Layout()
+    macro_layout.read(gds)
+    macro_top = macro_layout.top_cell()
+    abstract = layout.cell(macro_top.name)
+    if abstract is None:
+        sys.exit(f"stream: the top has no cell {macro_top.name} for {gds}")
+    abstract.name = f"{macro_top.name}_abstract"
+    merge = pya.LoadLayoutOptions()
+    merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    layout.read(gds, merge)
+    block = layout.cell(macro_top.name)
+    for instance in list(top.each_inst()):
+        if instance.cell_index == abstract.cell_index():
+            instance.cell_index = block.cell_index()
+    layout.delete_cell(abstract.cell_index())
+
 # Only the design's own tree is written, so the kit's unused cells stay out.
 output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(design).copy_tree(top)
 
-faults = [cell.name for cell in output.each_cell() if cell.is_empty()]
+# Black boxes, the SRAMs without a layout, stay empty and are judged by their pins.
+empty_allowed = set(black_boxes.split())
+faults = [cell.name for cell in output.each_cell() if cell.is_empty() and cell.name not in empty_allowed]
 faults += [f"{cell.name} (orphan)" for cell in output.each_cell()
            if cell.name != design and cell.parent_cells() == 0]
 if faults:

@@ -1,0 +1,325 @@
+# Clock trees of the top: the register tree of clk_core, a designed trunk to the partitions, and the SRAMs hung
+# on the register tree at their scheduled latency
+set input $::env(LEVEL_DIR)/6_stitch.odb
+source flow/backend/load.tcl
+source flow/backend/reports.tcl
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [$block findNet clk_core]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+proc add_buffer {name master x y input output} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc add_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# SS latency of clk_core at a pin, in ps
+proc pin_arrival {name} {
+  set pin [sta::find_pin $name]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $found clk_core ss]]
+}
+
+proc register_mean {} {
+  estimate_parasitics -placement
+  return [mean_clock_arrival clk_core ss]
+}
+
+# macro clock pins off the register tree
+set port_pins {}
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "rmg_port"} {
+    lappend port_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend sram_pins $iterm
+  }
+}
+foreach iterm [concat $port_pins $sram_pins] {
+  $iterm disconnect
+}
+puts "cts: [llength $port_pins] partition and [llength $sram_pins] SRAM clock pins taken off clk_core"
+
+# register tree
+# The link clocks go from the pins straight to the partitions, which buffer them inside.
+set_cts_config -skip_nets [get_nets {clk_lnk*}]
+repair_clock_inverters
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+set register_latency [register_mean]
+puts [format "cts: register tree mean latency %.1f ps" $register_latency]
+
+# trunk
+# From the clock pin at the southwest corner up the west strip to the centre of the band, east along the band to
+# the partitions' midpoint, then split in two and in two again, so that every column of partitions is reached
+# through the same number of buffers and the same length of wire. A column's tap drives the clk_core pins of its
+# south and north partitions, which face each other across the band.
+set core [$block getCoreArea]
+set west [expr {double([$core xMin]) / $dbu + 4.0}]
+set south [expr {double([$core yMin]) / $dbu + 4.0}]
+set band_y [expr {double([$core yMin] + [$core yMax]) / 2 / $dbu}]
+set columns {}
+foreach iterm $port_pins {
+  lassign [pin_xy $iterm] x y
+  dict lappend columns [format %.3f $x] $iterm
+}
+set column_x [lsort -real [dict keys $columns]]
+if {[llength $column_x] != 4} {
+  error "cts: partitions stand in [llength $column_x] columns, not 4"
+}
+set middle_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
+set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
+
+set trunk $::env(CTS_TRUNK_BUFFER)
+set net [add_net trunk_0]
+set root [add_buffer trunk_root $trunk $west $south $clock_net $net]
+set previous $net
+set stages 3
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set net [add_net trunk_$stage]
+  if {$stage == 1} {
+    add_buffer trunk_strip $trunk $west $band_y $previous $net
+  } else {
+    add_buffer trunk_band_$stage $trunk [expr {$west + ($middle_x - $west) * ($stage - 1) / ($stages - 1)}] $band_y \
+      $previous $net
+  }
+  set previous $net
+}
+set split_nets {}
+foreach side {west east} x [list $west_x $east_x] {
+  set net [add_net trunk_$side]
+  add_buffer trunk_split_$side $trunk $x $band_y $previous $net
+  lappend split_nets $net
+}
+set index 0
+foreach x $column_x {
+  set net [add_net trunk_column_$index]
+  add_buffer trunk_column_$index $trunk $x $band_y [lindex $split_nets [expr {$index / 2}]] $net
+  foreach iterm [dict get $columns $x] {
+    $iterm connect $net
+  }
+  incr index
+}
+
+# trunk against the register tree
+# A partition's registers sit a fixed insertion behind its clk_core pin, so the pins must lead the top's registers
+# by that much. Delay buffers go in ahead of whichever side is early, at its root.
+set port_insertion $::env(CTS_PORT_INSERTION)
+set trunk_entry [$root findITerm A]
+set tree_entry {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "trunk_root"} {
+    lappend tree_entry $iterm
+  }
+}
+if {[llength $tree_entry] != 1} {
+  error "cts: clk_core drives [llength $tree_entry] cells besides the trunk, not the tree's one root"
+}
+for {set step 0} {$step < 12} {incr step} {
+  set register_latency [register_mean]
+  set port_latency [expr {[pin_arrival u_port0/clk_core] + $port_insertion}]
+  set lead [expr {$port_latency - $register_latency}]
+  puts [format "cts: registers %.1f ps, partition registers about %.1f ps" $register_latency $port_latency]
+  if {abs($lead) < 12.0} break
+  set side [expr {$lead < 0 ? "trunk" : "tree"}]
+  set load [set ${side}_entry]
+  set net [add_net ${side}_delay_${step}_net]
+  lassign [pin_xy $load] x y
+  set delay [add_buffer ${side}_delay_$step $::env(CTS_DELAY_BUFFER) $x $y $clock_net $net]
+  $load disconnect
+  $load connect $net
+  set ${side}_entry [$delay findITerm A]
+}
+foreach iterm $port_pins {
+  set name "[[$iterm getInst] getName]/clk_core"
+  puts [format "cts: %s at %.1f ps" $name [pin_arrival $name]]
+}
+
+# SRAM clock pins
+# The SRAMs hang on the register-tree nets near them whose drivers' latency is nearest the schedule, a fixed lead
+# on the registers' mean. Only buffers that no clock gate feeds can serve.
+proc ungated {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {[$net getName] eq "clk_core"} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+set sram_lead $::env(CTS_SRAM_LEAD)
+set register_latency [register_mean]
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match "clkbuf*" [$inst getName]] || ![string match "BUF*" [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL" || ![ungated $inst]} continue
+  lappend taps [list [$inst getName] [$output getNet] {*}[pin_xy $output] [pin_arrival [$inst getName]/Y]]
+}
+puts "cts: [llength $taps] ungated register-tree nets can take SRAM clock pins"
+set srams {}
+foreach iterm $sram_pins {
+  dict lappend srams [[$iterm getInst] getName] $iterm
+}
+
+# Each SRAM gets a buffer of its own for its two pins, so that their load leaves the tap's latency alone. Taps are
+# first ranked by a guess of the buffer's and the wire's delay. Each round then times all SRAMs at once and moves
+# each one that is off the schedule to the tap that makes up its error, with the delay that its own buffer and wire
+# were seen to add. A trial of one SRAM at a time would retime the whole clock network for each.
+proc pick_tap {x y wanted added} {
+  set best {}
+  set best_cost 1e9
+  foreach tap $::taps {
+    lassign $tap tap_name tap_net tap_x tap_y tap_arrival
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $::env(CTS_SRAM_REACH)} continue
+    set guess [expr {$added eq "" ? $::env(CTS_SRAM_BUFFER_DELAY) + $::env(CTS_SRAM_WIRE_DELAY) * $distance : $added}]
+    set cost [expr {abs($tap_arrival + $guess - $wanted)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no ungated register-tree net within $::env(CTS_SRAM_REACH) um of ($x, $y)"
+  }
+  return $best
+}
+
+set sram_buffers {}
+set index 0
+dict for {name iterms} $srams {
+  lassign [pin_xy [lindex $iterms 0]] x y
+  set tap [pick_tap $x $y [expr {$register_latency - $sram_lead}] ""]
+  set net [add_net sram_clock_$index]
+  set buffer [add_buffer sram_clock_$index $::env(CTS_DELAY_BUFFER) $x $y [lindex $tap 1] $net]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  dict set sram_buffers $name [list $buffer $tap "$name/[[[lindex $iterms 0] getMTerm] getName]"]
+  incr index
+}
+for {set round 0} {$round < $::env(CTS_SRAM_ROUNDS)} {incr round} {
+  set register_latency [register_mean]
+  set wanted [expr {$register_latency - $sram_lead}]
+  set moved 0
+  set worst 0.0
+  dict for {name entry} $sram_buffers {
+    lassign $entry buffer tap pin
+    set arrival [pin_arrival $pin]
+    set worst [expr {max($worst, abs($arrival - $wanted))}]
+    if {abs($arrival - $wanted) < 10.0} continue
+    lassign [pin_xy [$buffer findITerm Y]] x y
+    set added [expr {$arrival - [lindex $tap 4]}]
+    set new_tap [pick_tap $x $y $wanted $added]
+    if {[lindex $new_tap 0] eq [lindex $tap 0]} continue
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $new_tap 1]
+    dict set sram_buffers $name [list $buffer $new_tap $pin]
+    incr moved
+  }
+  puts [format "cts: SRAM round %d, worst %.1f ps off the schedule, %d moved" $round $worst $moved]
+  if {$moved == 0} break
+}
+set register_latency [register_mean]
+dict for {name iterms} $srams {
+  foreach iterm $iterms {
+    set pin "$name/[[$iterm getMTerm] getName]"
+    puts [format "cts: %s at %.1f ps, %.1f ps against the registers' mean" $pin [pin_arrival $pin] \
+      [expr {[pin_arrival $pin] - $register_latency}]]
+  }
+}
+
+# late registers of the skew schedule
+# Their clock pins move behind a chain of delay buffers, one buffer at a time, until their mean latency reaches the
+# schedule's lag on the registers' mean.
+set late_pins {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(CTS_LATE_REGISTERS) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend late_pins [$inst findITerm CLK]
+    }
+  }
+}
+proc late_mean {pins} {
+  set total 0.0
+  foreach iterm $pins {
+    set total [expr {$total + [pin_arrival "[[$iterm getInst] getName]/CLK"]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set ::late_index 0
+for {set step 0} {$step < 16} {incr step} {
+  set register_latency [register_mean]
+  set late_latency [late_mean $late_pins]
+  puts [format "cts: %d late registers at %.1f ps, %.1f ps behind the mean" [llength $late_pins] $late_latency \
+    [expr {$late_latency - $register_latency}]]
+  if {$late_latency - $register_latency > $::env(CTS_LATE_OFFSET) - 8.0} break
+  set nets {}
+  foreach iterm $late_pins {
+    dict lappend nets [[$iterm getNet] getName] $iterm
+  }
+  dict for {name iterms} $nets {
+    set net [add_net late_delay_${step}_[incr ::late_index]]
+    lassign [pin_xy [lindex $iterms 0]] x y
+    add_buffer late_delay_${step}_$::late_index $::env(CTS_DELAY_BUFFER) $x $y [$block findNet $name] $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
+# legal placement
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+
+# reports
+set reports $::env(LEVEL_DIR)/reports
+file mkdir $reports
+estimate_parasitics -placement
+clock_figures $reports/7_cts_clocks.txt
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $::env(LEVEL_DIR)/7_cts.odb

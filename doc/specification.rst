@@ -509,8 +509,11 @@ Placement and pins
        and receive pins, and request and response pins, interleaved bit by bit
    * - top link pins
      - on the die edge straight in front of the port pins that they feed
-   * - AXI4, register port, scan, resets and ``clk_core``
+   * - AXI4, register port, the top's own scan chains, resets and ``clk_core``
      - west edge, with ``clk_core`` at the southwest corner
+   * - scan pins of a port's chains
+     - on the die edge behind that port, on free tracks nearest the port's own scan pins, so that the chain ends
+       do not cross the die in functional mode
    * - bank d
      - its two SRAMs in the center band at the middle of port d's inner edge, facing each other across the bank's
        logic. The pins are on the macro's left edge, so the western SRAM of each pair is mirrored.
@@ -895,9 +898,17 @@ Sign-off
 Each level has its own sign-off configuration, ``rmg_port`` and ``rmg_top``, with the limits of this
 specification. ``signoff`` checks the bench on RTL and netlists, coverage and mutants, equivalence, the crossings,
 setup and hold in both modes at the slow and fast corners, port budgets, skew at port registers, slew, capacitance,
-fanout, placement, routing, antennas, the power grid, static IR drop, DRC and LVS. CI runs the lock, design and
-bench checks and the early checks on every level, and adds mutants from the first landing with a passing bench and
-coverage from RTL freeze.
+fanout, placement, routing, antennas, the power grid, static IR drop, DRC and LVS. CI runs the lock, design, bench,
+coverage and mutants checks and the early checks on every level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 09a6522, the last one that changed ``rtl/``. Its last two changes armed the
+simulation assertions at the first reset, which synthesis drops, and rewrote one part-select of the write buffer
+in an equal form. The port's routed layout was synthesised just before them, and sign-off's rtl check proved its
+netlist equal to the frozen RTL. A later RTL change needs a reason
+from a report, a review or a failing test, and names it in its commit.
 
 Our own short scripts cover what the command does not measure.
 

@@ -72,6 +72,164 @@ set_propagated_clock [all_clocks]
 set register_latency [register_mean]
 puts [format "cts: register tree mean latency %.1f ps" $register_latency]
 
+# SRAM clock pins
+# The SRAMs hang on the register-tree nets near them whose drivers' latency is nearest the schedule, a fixed lead
+# on the registers' mean. Only buffers that no clock gate feeds can serve.
+proc ungated {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {[$net getName] eq "clk_core"} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+set sram_lead $::env(CTS_SRAM_LEAD)
+set register_latency [register_mean]
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match "BUF*" [[$inst getMaster] getName]] || [string match "trunk_*" [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL" || ![ungated $inst]} continue
+  lappend taps [list [$inst getName] [$output getNet] {*}[pin_xy $output] [pin_arrival [$inst getName]/Y]]
+}
+puts "cts: [llength $taps] ungated register-tree nets can take SRAM clock pins"
+set srams {}
+foreach iterm $sram_pins {
+  dict lappend srams [[$iterm getInst] getName] $iterm
+}
+
+# Each SRAM gets two buffers of its own: one at its tap, so that the long wire to the SRAM leaves the tap's latency
+# and the registers below it alone, and one beside the SRAM, which gives its two pins a sharp edge. The wire between
+# them gets repeaters. The tap is the latest one that is still early by a cautious guess of that path's delay. Each
+# round then times all SRAMs at once and puts delay buffers ahead of the SRAM's own buffer while it is early. A trial
+# of one SRAM at a time would retime the whole clock network for each.
+proc pick_tap {x y wanted} {
+  set best {}
+  set best_arrival -1e9
+  set earliest {}
+  foreach tap $::taps {
+    lassign $tap tap_name tap_net tap_x tap_y tap_arrival
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $::env(CTS_SRAM_REACH)} continue
+    set arrival [expr {$tap_arrival + $::env(CTS_SRAM_BUFFER_DELAY) + $::env(CTS_SRAM_WIRE_DELAY) * $distance}]
+    if {$arrival <= $wanted && $arrival > $best_arrival} {
+      set best_arrival $arrival
+      set best $tap
+    }
+    if {$earliest eq "" || $arrival < $earliest_arrival} {
+      set earliest $tap
+      set earliest_arrival $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    error "cts: no ungated register-tree net within $::env(CTS_SRAM_REACH) um of ($x, $y)"
+  }
+  return [expr {$best eq "" ? $earliest : $best}]
+}
+
+set sram_buffers {}
+set index 0
+dict for {name iterms} $srams {
+  lassign [pin_xy [lindex $iterms 0]] x y
+  set tap [pick_tap $x $y [expr {$register_latency - $sram_lead}]]
+  set wire [add_net sram_wire_$index]
+  add_buffer sram_tap_$index $::env(CTS_SRAM_BUFFER) [lindex $tap 2] [lindex $tap 3] [lindex $tap 1] $wire
+  set net [add_net sram_clock_$index]
+  set buffer [add_buffer sram_clock_$index $::env(CTS_SRAM_BUFFER) $x $y $wire $net]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  dict set sram_buffers $name [list $buffer "$name/[[[lindex $iterms 0] getMTerm] getName]"]
+  incr index
+}
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $::env(CTS_SRAM_REPEATER_DISTANCE)
+
+for {set round 0} {$round < $::env(CTS_SRAM_ROUNDS)} {incr round} {
+  set register_latency [register_mean]
+  set wanted [expr {$register_latency - $sram_lead}]
+  set changed 0
+  set worst 0.0
+  dict for {name entry} $sram_buffers {
+    lassign $entry buffer pin
+    set error [expr {[pin_arrival $pin] - $wanted}]
+    set worst [expr {max($worst, abs($error))}]
+    if {$error > -10.0} continue
+    set input [$buffer findITerm A]
+    lassign [pin_xy $input] x y
+    # about 16 ps a delay buffer
+    for {set stage 0} {$stage < max(1, int(-$error / 16.0))} {incr stage} {
+      set net [add_net sram_delay_${round}_${changed}_$stage]
+      add_buffer sram_delay_${round}_${changed}_$stage $::env(CTS_DELAY_BUFFER) $x $y [$input getNet] $net
+      $input disconnect
+      $input connect $net
+    }
+    incr changed
+  }
+  puts [format "cts: SRAM round %d, worst %.1f ps off the schedule, %d delayed" $round $worst $changed]
+  if {$changed == 0} break
+}
+set register_latency [register_mean]
+dict for {name iterms} $srams {
+  foreach iterm $iterms {
+    set pin "$name/[[$iterm getMTerm] getName]"
+    puts [format "cts: %s at %.1f ps, %.1f ps against the registers' mean" $pin [pin_arrival $pin] \
+      [expr {[pin_arrival $pin] - $register_latency}]]
+  }
+}
+
+# late registers of the skew schedule
+# Their clock pins move behind a chain of delay buffers, one buffer at a time, until their mean latency reaches the
+# schedule's lag on the registers' mean.
+set late_pins {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(CTS_LATE_REGISTERS) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend late_pins [$inst findITerm CLK]
+    }
+  }
+}
+proc late_mean {pins} {
+  set total 0.0
+  foreach iterm $pins {
+    set total [expr {$total + [pin_arrival "[[$iterm getInst] getName]/CLK"]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set ::late_index 0
+for {set step 0} {$step < 16} {incr step} {
+  set register_latency [register_mean]
+  set late_latency [late_mean $late_pins]
+  puts [format "cts: %d late registers at %.1f ps, %.1f ps behind the mean" [llength $late_pins] $late_latency \
+    [expr {$late_latency - $register_latency}]]
+  if {$late_latency - $register_latency > $::env(CTS_LATE_OFFSET) - 8.0} break
+  set nets {}
+  foreach iterm $late_pins {
+    dict lappend nets [[$iterm getNet] getName] $iterm
+  }
+  dict for {name iterms} $nets {
+    set net [add_net late_delay_${step}_[incr ::late_index]]
+    lassign [pin_xy [lindex $iterms 0]] x y
+    add_buffer late_delay_${step}_$::late_index $::env(CTS_DELAY_BUFFER) $x $y [$block findNet $name] $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
 # trunk
 # From the clock pin at the southwest corner up the west strip to the centre of the band, east along the band to
 # the partitions' midpoint, then split in two and in two again, so that every column of partitions is reached
@@ -157,153 +315,6 @@ for {set step 0} {$step < 12} {incr step} {
 foreach iterm $port_pins {
   set name "[[$iterm getInst] getName]/clk_core"
   puts [format "cts: %s at %.1f ps" $name [pin_arrival $name]]
-}
-
-# SRAM clock pins
-# The SRAMs hang on the register-tree nets near them whose drivers' latency is nearest the schedule, a fixed lead
-# on the registers' mean. Only buffers that no clock gate feeds can serve.
-proc ungated {inst} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set net [[$inst findITerm A] getNet]
-    if {[$net getName] eq "clk_core"} {
-      return 1
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set inst $driver
-  }
-  return 0
-}
-
-set sram_lead $::env(CTS_SRAM_LEAD)
-set register_latency [register_mean]
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match "clkbuf*" [$inst getName]] || ![string match "BUF*" [[$inst getMaster] getName]]} continue
-  set output [$inst findITerm Y]
-  if {[$output getNet] eq "NULL" || ![ungated $inst]} continue
-  lappend taps [list [$inst getName] [$output getNet] {*}[pin_xy $output] [pin_arrival [$inst getName]/Y]]
-}
-puts "cts: [llength $taps] ungated register-tree nets can take SRAM clock pins"
-set srams {}
-foreach iterm $sram_pins {
-  dict lappend srams [[$iterm getInst] getName] $iterm
-}
-
-# Each SRAM gets a buffer of its own for its two pins, so that their load leaves the tap's latency alone. Taps are
-# first ranked by a guess of the buffer's and the wire's delay. Each round then times all SRAMs at once and moves
-# each one that is off the schedule to the tap that makes up its error, with the delay that its own buffer and wire
-# were seen to add. A trial of one SRAM at a time would retime the whole clock network for each.
-proc pick_tap {x y wanted added} {
-  set best {}
-  set best_cost 1e9
-  foreach tap $::taps {
-    lassign $tap tap_name tap_net tap_x tap_y tap_arrival
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance > $::env(CTS_SRAM_REACH)} continue
-    set guess [expr {$added eq "" ? $::env(CTS_SRAM_BUFFER_DELAY) + $::env(CTS_SRAM_WIRE_DELAY) * $distance : $added}]
-    set cost [expr {abs($tap_arrival + $guess - $wanted)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $tap
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no ungated register-tree net within $::env(CTS_SRAM_REACH) um of ($x, $y)"
-  }
-  return $best
-}
-
-set sram_buffers {}
-set index 0
-dict for {name iterms} $srams {
-  lassign [pin_xy [lindex $iterms 0]] x y
-  set tap [pick_tap $x $y [expr {$register_latency - $sram_lead}] ""]
-  set net [add_net sram_clock_$index]
-  set buffer [add_buffer sram_clock_$index $::env(CTS_DELAY_BUFFER) $x $y [lindex $tap 1] $net]
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  dict set sram_buffers $name [list $buffer $tap "$name/[[[lindex $iterms 0] getMTerm] getName]"]
-  incr index
-}
-for {set round 0} {$round < $::env(CTS_SRAM_ROUNDS)} {incr round} {
-  set register_latency [register_mean]
-  set wanted [expr {$register_latency - $sram_lead}]
-  set moved 0
-  set worst 0.0
-  dict for {name entry} $sram_buffers {
-    lassign $entry buffer tap pin
-    set arrival [pin_arrival $pin]
-    set worst [expr {max($worst, abs($arrival - $wanted))}]
-    if {abs($arrival - $wanted) < 10.0} continue
-    lassign [pin_xy [$buffer findITerm Y]] x y
-    set added [expr {$arrival - [lindex $tap 4]}]
-    set new_tap [pick_tap $x $y $wanted $added]
-    if {[lindex $new_tap 0] eq [lindex $tap 0]} continue
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex $new_tap 1]
-    dict set sram_buffers $name [list $buffer $new_tap $pin]
-    incr moved
-  }
-  puts [format "cts: SRAM round %d, worst %.1f ps off the schedule, %d moved" $round $worst $moved]
-  if {$moved == 0} break
-}
-set register_latency [register_mean]
-dict for {name iterms} $srams {
-  foreach iterm $iterms {
-    set pin "$name/[[$iterm getMTerm] getName]"
-    puts [format "cts: %s at %.1f ps, %.1f ps against the registers' mean" $pin [pin_arrival $pin] \
-      [expr {[pin_arrival $pin] - $register_latency}]]
-  }
-}
-
-# late registers of the skew schedule
-# Their clock pins move behind a chain of delay buffers, one buffer at a time, until their mean latency reaches the
-# schedule's lag on the registers' mean.
-set late_pins {}
-foreach inst [$block getInsts] {
-  foreach pattern $::env(CTS_LATE_REGISTERS) {
-    if {[string match $pattern [$inst getName]]} {
-      lappend late_pins [$inst findITerm CLK]
-    }
-  }
-}
-proc late_mean {pins} {
-  set total 0.0
-  foreach iterm $pins {
-    set total [expr {$total + [pin_arrival "[[$iterm getInst] getName]/CLK"]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-set ::late_index 0
-for {set step 0} {$step < 16} {incr step} {
-  set register_latency [register_mean]
-  set late_latency [late_mean $late_pins]
-  puts [format "cts: %d late registers at %.1f ps, %.1f ps behind the mean" [llength $late_pins] $late_latency \
-    [expr {$late_latency - $register_latency}]]
-  if {$late_latency - $register_latency > $::env(CTS_LATE_OFFSET) - 8.0} break
-  set nets {}
-  foreach iterm $late_pins {
-    dict lappend nets [[$iterm getNet] getName] $iterm
-  }
-  dict for {name iterms} $nets {
-    set net [add_net late_delay_${step}_[incr ::late_index]]
-    lassign [pin_xy [lindex $iterms 0]] x y
-    add_buffer late_delay_${step}_$::late_index $::env(CTS_DELAY_BUFFER) $x $y [$block findNet $name] $net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
 }
 
 # legal placement

@@ -807,8 +807,8 @@ Testbench runs
 
 The top testbench (``rmg_tb``, with ``rmg_top`` as instance ``dut``) has twelve runs, each selected by plusargs.
 Together they take under 40 s, and each ends with the line ``BENCH PASS`` or ``BENCH FAIL``. On the RTL as built
-all twelve pass in about 19 s of CPU time, the workload run gives 1000 for each of the three throughput
-figures, and the pin-level latency bound is checked on 343 beats across the runs. A peer model behind each link
+all twelve pass in about 27 s of CPU time (14.5 s in sign-off's own build), the workload run gives 1000 for each
+of the three throughput figures, and the pin-level latency bound is checked on 327 beats across the runs. A peer model behind each link
 keeps the remote's obligations (the interface document, section Obligations of the remote). Every run
 checks every response against the interface document, and the pin-level bound of the 9-cycle rule on every beat
 that meets its conditions. The rule itself is held inside the design by the assertion in ``rmg_rob`` (see Read
@@ -831,10 +831,13 @@ latency), which every run executes.
      - reads at N and N - 1 cycles after a write (R6), W before AW, and a write stuck behind a full bank (S1)
    * - ``+test=errors``
      - a late response at each point of an entry's reuse (R1), DECERR, SLVERR, long and unsupported bursts with
-       ARLEN + 1 beats, CRC errors on header and data flits, a lost response freed by SYNC (S4)
+       ARLEN + 1 beats, CRC errors on header and data flits, a lost response freed by SYNC (S4), eleven one-beat
+       responses back to back on one port with alternating error bits, and 130 SYNCs on every link so that the
+       8-bit SYNC number takes every value of every bit
    * - ``+test=credits``
      - a remote that withholds credits until the credit timeout, zero credits, a full tracker and a full reorder
-       buffer (R4)
+       buffer (R4), and all eight links timing out at once with full transmit FIFOs and a remote that answers INIT
+       at once, where the peer fails an INIT repeated within 2048 link cycles
    * - ``+test=link_down``
      - a link reset with records and reads queued and reads in flight (S2), lost INIT and INIT_ACK (S3)
    * - ``+test=reset_core``
@@ -860,9 +863,9 @@ unknown after reset.
 Known limits
 ------------
 
-* The testbench drives two link clock phases, one shared by the even links and one by the odd links, instead of
-  eight, because each distinct phase costs the simulator a full evaluation and the runs must stay within their
-  time. Both phases are asynchronous to ``clk_core``, but the crossings are exercised at two phase relations only.
+* The eight link clocks run at one period, 1.0 ns, on eight phases 125 ps apart. Periods a few ps apart took the
+  runs over their 40 s, so the link clocks keep one phase relation to each other, while ``clk_core`` at 888.8 ps
+  sweeps every phase against them.
 * Single-beat writes to random destinations, the case of R7, are run for function by ``test=random``. Their
   throughput is measured only by the top unit testbench, which sends single-beat writes to the destinations in
   turn, so the random case itself is not measured.

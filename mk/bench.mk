@@ -21,16 +21,18 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB)
 # RUN is a test name with its options after commas, for example RUN=random,seed=2
 .PHONY: bench bench-one
 bench: $(BENCH_BIN)
-	@failed=0; \
+	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo "+test=$$run" | sed 's/,/ +/g'); \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr ',=' '__').log; \
 	  $(BENCH_BIN) +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	  seconds=$$(grep -Eo 'cpu [0-9.]+ s' $$log | tail -1); \
-	  printf '%-16s %-11s %s\n' "$$run" "$${verdict:-NO VERDICT}" "$$seconds"; \
+	  seconds=$$(grep -Eo 'cpu [0-9.]+ s' $$log | tail -1 | awk '{print $$2}'); \
+	  total=$$(awk -v sum=$$total -v run=$${seconds:-0} 'BEGIN {print sum + run}'); \
+	  printf '%-16s %-11s cpu %s s\n' "$$run" "$${verdict:-NO VERDICT}" "$${seconds:-?}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; \
+	printf '%-28s cpu %s s\n' "all runs" "$$total"; \
 	exit $$failed
 
 bench-one: $(BENCH_BIN)

@@ -20,12 +20,17 @@ module rmg_tb;
     core_cycle++;
   end
 
-  // Every distinct clock phase costs the simulator a full evaluation, so the even and the odd
-  // links share one phase each. Both stay asynchronous to clk_core.
+  // Each link has a phase of its own, 125 ps from the next. Every distinct edge time costs the
+  // simulator a full evaluation, so the phases are placed for link k's falling edge to meet link
+  // k + 4's rising edge.
+  localparam int LINK_HALF_PS = 500;
+  localparam int LINK_START_PS [8] = '{50, 175, 300, 425, 550, 675, 800, 925};
+
   for (genvar link = 0; link < 8; link++) begin : link_clock
     initial begin
-      #(0.05 + 0.37 * (link % 2));
-      forever #0.5 clk_lnk[link] = ~clk_lnk[link];
+      link_period_ns[link] = 2.0 * LINK_HALF_PS / 1000.0;
+      #(LINK_START_PS[link] / 1000.0);
+      forever #(LINK_HALF_PS / 1000.0) clk_lnk[link] = ~clk_lnk[link];
     end
   end
 
@@ -1125,6 +1130,113 @@ module rmg_tb;
     end
   endtask
 
+  // Responses with and without the error bit, back to back on each link, so that every
+  // completion is followed by the next one before its flag has crossed to the core clock. The
+  // first reads fill the tracker at a held remote, and the last follows as soon as an entry frees.
+  // The top builds every port with ten tracker entries (interface, section Ports of rmg_port).
+  localparam int TRACKER_ENTRIES = 10;
+
+  task automatic alternating_errors(logic [7:0] links, int first_error);
+    ReadRecord reads [$];
+    int reads_before [8];
+    bit all_in;
+    int waited;
+    for (int link = 0; link < 8; link++) begin
+      reads_before[link] = peer_read_count[link];
+      peer_hold[link] = links[link];
+    end
+    for (int index = 0; index <= TRACKER_ENTRIES; index++) begin
+      for (int link = 0; link < 8; link++) begin
+        if (links[link]) begin
+          ReadRecord read;
+          add_fault(link, (index + first_error) % 2 == 0 ? FAULT_REMOTE_ERROR : FAULT_NONE, 0);
+          read = make_read(random_address(link, 0), 0);
+          reads.push_back(read);
+          send_read(read);
+        end
+      end
+    end
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      all_in = 1;
+      for (int link = 0; link < 8; link++) begin
+        if (links[link] && peer_read_count[link] - reads_before[link] < TRACKER_ENTRIES) begin
+          all_in = 0;
+        end
+      end
+    end while (!all_in && waited < 1000);
+    if (!all_in) begin
+      fail($sformatf("errors: links %b did not fill their trackers", links));
+    end
+    for (int link = 0; link < 8; link++) begin
+      peer_hold[link] = 0;
+    end
+    wait_idle(2000, "error responses back to back");
+    foreach (reads[index]) begin
+      bit error_sent;
+      error_sent = reads[index].fault == FAULT_REMOTE_ERROR;
+      if (reads[index].saw_okay == error_sent || reads[index].saw_slverr != error_sent) begin
+        fail($sformatf("errors: read %h on link %0d with the error bit %0d in its response returned %s",
+                       reads[index].address, reads[index].dest, error_sent,
+                       reads[index].saw_okay ? "OKAY" : "SLVERR"));
+      end
+    end
+  endtask
+
+  // Lost responses on every link at once, freed by one SYNC after another, until each link has
+  // sent enough SYNCs for every bit of its 8-bit number, the top one too, to take both values.
+  // At most four lost reads wait at a time, well short of holding every tracker entry.
+  localparam int SYNC_STREAM = 130;
+
+  int streams_done;
+
+  task automatic sync_stream(int link);
+    ReadRecord waiting [$];
+    ReadRecord sent [$];
+    int syncs_start;
+    int waited;
+    syncs_start = peer_sync_count[link];
+    waited = 0;
+    while (peer_sync_count[link] - syncs_start < SYNC_STREAM && waited < 8000) begin
+      while (waiting.size() > 0 && waiting[0].done_cycle >= 0) begin
+        void'(waiting.pop_front());
+      end
+      if (waiting.size() < 4 && peer_lost_entries[link] < 5) begin
+        ReadRecord read;
+        add_fault(link, FAULT_DROP, 0);
+        read = make_read(random_address(link, 0), 0);
+        send_read(read);
+        waiting.push_back(read);
+        sent.push_back(read);
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+    if (peer_sync_count[link] - syncs_start < SYNC_STREAM) begin
+      fail($sformatf("errors: link %0d sent %0d SYNCs in %0d cycles of lost responses, expected %0d",
+                     link, peer_sync_count[link] - syncs_start, waited, SYNC_STREAM));
+    end
+    foreach (sent[index]) begin
+      wait_done(sent[index], 2000);
+      wait_remote_done(sent[index], 2000);
+      count_outcome(link, sent[index]);
+    end
+    streams_done++;
+  endtask
+
+  task automatic sync_streams();
+    streams_done = 0;
+    for (int link = 0; link < 8; link++) begin
+      fork
+        automatic int stream_link = link;
+        sync_stream(stream_link);
+      join_none
+    end
+    wait (streams_done == 8);
+  endtask
+
   task automatic check_counters(string where);
     logic [31:0] value;
     for (int link = 0; link < 8; link++) begin
@@ -1158,7 +1270,7 @@ module rmg_tb;
     int syncs_before;
     peers_default();
     reg_write32(ADDR_TIMEOUT, 32'h8);
-    timeout_link_cycles = int'(16 * 8 * core_period_ns);
+    timeout_link_cycles = int'(16 * 8 * core_period_ns / link_period_ns[3]);
     mark_link_counts();
 
     // DECERR, SLVERR and long bursts
@@ -1238,6 +1350,18 @@ module rmg_tb;
       fail($sformatf("errors: %0d SYNCs for 20 lost responses", peer_sync_count[2] - syncs_before));
     end
 
+    // back-to-back responses with and without the error bit
+    reg_write32(ADDR_TIMEOUT, 32'h40);
+    alternating_errors(8'h0F, 0);
+    alternating_errors(8'hF0, 0);
+    alternating_errors(8'h0F, 1);
+    alternating_errors(8'hF0, 1);
+
+    // SYNC numbers through every bit on every link
+    reg_write32(ADDR_TIMEOUT, 32'h2);
+    sync_streams();
+    reg_write32(ADDR_TIMEOUT, 32'h8);
+
     // lost responses queued behind each other on every link
     lost_took_max = 0;
     for (int link = 0; link < 8; link++) begin
@@ -1294,9 +1418,19 @@ module rmg_tb;
     reg_write32(counter_address(dest, 3), 32'h0);
   endtask
 
+  function automatic bit links_restarted(int init_before [8]);
+    for (int link = 0; link < 8; link++) begin
+      if (peer_init_count[link] == init_before[link]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   // credits, full tracker, full reorder buffer
   task automatic test_credits();
     int init_before;
+    int init_before_all [8];
     int stalled;
     peers_default();
     mark_link_counts();
@@ -1347,6 +1481,34 @@ module rmg_tb;
       send_read(make_read(random_address(5, 0), 3));
     end
     settle(4000, "after the credit timeout");
+
+    // Credit timeout on every link at once, with full transmit FIFOs and remotes that answer INIT
+    // at once and give credits from the next cycle. A port sends INIT only once its FIFO has
+    // drained, so each link sends one INIT, and nothing from before the link down follows it.
+    reg_write32(ADDR_TIMEOUT, 32'h2);
+    for (int link = 0; link < 8; link++) begin
+      init_before_all[link] = peer_init_count[link];
+      peer_withhold[link] = 1;
+      peer_release_at_init[link] = 1;
+    end
+    for (int index = 0; index < 6; index++) begin
+      for (int link = 0; link < 8; link++) begin
+        send_write(make_write(random_address(link, 0), 3));
+      end
+    end
+    for (int waited = 0; waited < 3000 && !links_restarted(init_before_all); waited++) begin
+      @(posedge clk_core);
+    end
+    if (!links_restarted(init_before_all)) begin
+      fail("credits: not every link restarted after a credit timeout on all of them");
+    end
+    wait_links_up(8'hFF, 4000);
+    reg_write32(ADDR_TIMEOUT, 32'h40);
+    for (int index = 0; index < 16; index++) begin
+      send_write(make_write(random_address(index % 8, 0), 3));
+      send_read(make_read(random_address(index % 8, 0), 3));
+    end
+    settle(4000, "after a credit timeout on every link");
     mark_link_counts();
 
     // full tracker: many reads to one slow port
@@ -1793,6 +1955,7 @@ module rmg_tb;
       ReadRecord reads [$];
       int reads_before [8];
       bit all_in;
+      int waited;
       real previous_done;
       if (round % 2 == 1) begin
         send_read(make_read(random_address(0, 0), 0));
@@ -1808,15 +1971,20 @@ module rmg_tb;
         reads.push_back(read);
         send_read(read);
       end
+      waited = 0;
       do begin
         @(posedge clk_core);
+        waited++;
         all_in = 1;
         for (int link = 0; link < 8; link++) begin
           if (peer_read_count[link] - reads_before[link] < 2) begin
             all_in = 0;
           end
         end
-      end while (!all_in);
+      end while (!all_in && waited < 2000);
+      if (!all_in) begin
+        fail($sformatf("latency: round %0d, the reads did not reach every remote", round));
+      end
       repeat (20) @(posedge clk_core);
       for (int link = 0; link < 8; link++) begin
         peer_hold[link] = 0;
@@ -1826,11 +1994,14 @@ module rmg_tb;
       previous_done = -1.0;
       foreach (reads[index]) begin
         ReadRecord read;
+        real pins_end;
         read = reads[index];
-        if (read.rsp_sent_ns >= 0.0 && previous_done <= read.rsp_sent_ns + 1.0) begin
+        pins_end = read.rsp_sent_ns + link_period_ns[read.dest];
+        if (read.rsp_sent_ns >= 0.0 && previous_done <= pins_end) begin
           for (int beat = 0; beat < 4; beat++) begin
             real deadline;
-            deadline = read.rsp_sent_ns + 1.0 + 3.0 + (12 + beat) * core_period_ns + 0.01;
+            deadline = pins_end + 3.0 * link_period_ns[read.dest] + (12 + beat) * core_period_ns +
+                       0.01;
             if (deadline - read.beat_ns[beat] < worst) begin
               worst = deadline - read.beat_ns[beat];
             end
@@ -1863,8 +2034,8 @@ module rmg_tb;
     {1'b1, 64'h8CB0000000000000, 16'h971D},
     {1'b0, 64'h0123456789ABCDEF, 16'hCB29}
   };
-  // The longest run simulates about 12 us, so a run that hangs fails well inside the time budget.
-  localparam real WATCHDOG_NS = 40_000.0;
+  // The longest run simulates about 16 us, so a run that hangs fails well inside the time budget.
+  localparam real WATCHDOG_NS = 30_000.0;
 
   initial begin
     string test;

@@ -34,6 +34,8 @@ module rmg_tb_peer #(
   longint credit_start_cycle;
   int init_serial;
   bit init_repeat_due;
+  bit init_answered;
+  longint init_answered_cycle;
   bit init_repeat_reported;
 
   // read entries as the remote sees them: 0 free, 1 response due, 2 response lost
@@ -113,6 +115,16 @@ module rmg_tb_peer #(
     if (init_repeat_due && !peer_port_reset[LINK] && gap != 2048) begin
       fail($sformatf("link %0d: INIT repeated after %0d link cycles", LINK, gap));
     end
+
+    // Without a reset, a new INIT comes 2048 cycles after the last one, or after a link down, which
+    // needs the last one's INIT_ACK to have brought the link up first. No link goes down within
+    // eight cycles of coming up.
+    if (!peer_seq_restart[LINK] && !peer_port_reset[LINK] && gap < 2048 &&
+        !(init_answered && peer_cycle[LINK] - init_answered_cycle >= 8)) begin
+      fail($sformatf("link %0d: INIT %0d %0d link cycles after INIT %0d, which no INIT_ACK had answered",
+                     LINK, sequence_number, gap, peer_last_init_seq[LINK]));
+    end
+    init_answered = 0;
     if (peer_port_reset[LINK]) begin
       sync_seq_known = 0;
     end
@@ -125,6 +137,12 @@ module rmg_tb_peer #(
     peer_init_count[LINK]++;
     init_repeat_due = 0;
     init_repeat_reported = 0;
+
+    // credits withheld until this INIT
+    if (peer_release_at_init[LINK]) begin
+      peer_withhold[LINK] = 0;
+      peer_release_at_init[LINK] = 0;
+    end
 
     // The port starts again from zero credits and frees every entry.
     credits_given = 0;
@@ -422,6 +440,8 @@ module rmg_tb_peer #(
       KIND_INIT_ACK: begin
         if (response.init_serial == init_serial) begin
           if (response.corrupt_index < 0) begin
+            init_answered = 1;
+            init_answered_cycle = peer_cycle[LINK];
             credit_pending = 1;
             credit_start_cycle = peer_cycle[LINK] + peer_credit_delay[LINK];
             link_down_end(LINK, core_cycle + LINK_UP_MARGIN);

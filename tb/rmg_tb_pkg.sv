@@ -44,6 +44,7 @@ package rmg_tb_pkg;
   int errors;
   longint core_cycle;
   real core_period_ns = 0.8888;
+  real link_period_ns [8] = '{default: 1.0};
   bit checks_on;
   int timeout_setting = 16'h0040;
 
@@ -252,6 +253,7 @@ package rmg_tb_pkg;
   int peer_credit_cap [8] = '{default: PEER_BUFFER};
   bit peer_eager [8];
   bit peer_withhold [8];
+  bit peer_release_at_init [8];
   bit peer_hold [8];
   int peer_ignore_init [8];
   int peer_corrupt_init_ack [8];
@@ -585,14 +587,14 @@ package rmg_tb_pkg;
     static function void check_latency(ReadRecord record, int beat);
       real pins_end;
       real deadline;
-      pins_end = record.rsp_sent_ns + 1.0;
+      pins_end = record.rsp_sent_ns + link_period_ns[record.dest];
       if (record.rsp_sent_ns < 0.0 || beat > 3 || record.must_fail || record.may_fail ||
           record.before_done_ns > pins_end || rready_low_ns > pins_end ||
           link_down_overlaps(record.dest, record.ar_cycle - LINK_EVENT_MARGIN,
                              core_cycle + LINK_EVENT_MARGIN)) begin
         return;
       end
-      deadline = pins_end + 3.0 + (12 + beat) * core_period_ns + 0.01;
+      deadline = pins_end + 3.0 * link_period_ns[record.dest] + (12 + beat) * core_period_ns + 0.01;
       latency_beats_checked++;
       if ($realtime > deadline) begin
         fail($sformatf("read %h beat %0d on R %0.2f ns after its response was on the pins, bound %0.2f ns",

@@ -4,13 +4,23 @@ KLAYOUT ?= klayout
 
 include flow/backend/rmg_port.cfg flow/backend/rmg_top.cfg
 
-# Each level runs at a fixed thread count on its own cores, so that its results repeat.
+# Each level runs at a fixed thread count on its own cores, so that its results repeat. The top's detailed route
+# takes most of the machine.
 rmg_port_THREADS := 6
 rmg_port_CPUS ?= 9-14
+rmg_port_ROUTE_THREADS := 6
+rmg_port_ROUTE_CPUS ?= 9-14
 rmg_top_THREADS := 8
 rmg_top_CPUS ?= 1-8
+rmg_top_ROUTE_THREADS := 12
+rmg_top_ROUTE_CPUS ?= 3-14
 backend_openroad = taskset -c $($(1)_CPUS) openroad -no_init -no_splash -threads $($(1)_THREADS) -exit
+backend_route_openroad = taskset -c $($(1)_ROUTE_CPUS) openroad -no_init -no_splash -threads $($(1)_ROUTE_THREADS) -exit
 backend_openroad_python = taskset -c $($(1)_CPUS) openroad -no_splash -threads $($(1)_THREADS) -exit -python
+
+# The top reads the routed port's views, unless PORT_VIEWS names others.
+PORT_VIEWS ?= build/rmg_port/views_final
+PORT_LIBERTY = $(foreach corner,SS FF TT,$(PORT_VIEWS)/rmg_port_$(corner).lib)
 
 PORT_DIR := build/rmg_port
 TOP_DIR := build/rmg_top
@@ -25,7 +35,7 @@ rmg_top_LIBERTY_FF = $(call corner_liberty,FF) $(SRAM_LIBERTY) $(PORT_VIEWS)/rmg
 
 backend_env = $($(1)_ENV) THREADS=$($(1)_THREADS) \
   LIBERTY_SS="$($(1)_LIBERTY_SS)" LIBERTY_FF="$($(1)_LIBERTY_FF)" \
-  $(call settings,$(1),STITCH LAYERS CTS REPAIR GROUTE DROUTE)
+  $(call settings,$(1),STITCH LAYERS CTS REPAIR GROUTE ECO DROUTE)
 
 # $(call backend_stage,LEVEL,STAGE,SCRIPT,INPUT STAGE,RUNNER,OTHER INPUTS,SETTING PREFIXES)
 define backend_stage
@@ -43,13 +53,14 @@ $(call backend_stage,$(1),6_stitch,flow/backend/stitch.py,5_place,backend_openro
 $(call backend_stage,$(1),7_cts,$(2),6_stitch,backend_openroad,$(BACKEND_TCL) constraints/$(1).func.sdc $(3),LAYERS CTS)
 $(call backend_stage,$(1),8_repair,flow/backend/repair.tcl,7_cts,backend_openroad,$(BACKEND_TCL) constraints/$(1).func.sdc $(3),LAYERS REPAIR)
 $(call backend_stage,$(1),9_groute,flow/backend/global_route.tcl,8_repair,backend_openroad,$(BACKEND_TCL) constraints/$(1).func.sdc $(3),LAYERS REPAIR GROUTE)
-$(call backend_stage,$(1),10_route,flow/backend/detail_route.tcl,9_groute,backend_openroad,$(BACKEND_TCL),LAYERS DROUTE)
+$(call backend_stage,$(1),10_route,flow/backend/detail_route.tcl,9_groute,backend_route_openroad,$(BACKEND_TCL),LAYERS DROUTE)
+$(call backend_stage,$(1),10_eco,flow/backend/eco.tcl,10_route,backend_openroad,$(BACKEND_TCL) constraints/$(1).func.sdc $(3),LAYERS ECO)
 
 build/$(1)/scan_chains.json: build/$(1)/6_stitch.odb
 
 # final database and DEF, then the GDS streamed by KLayout with the platform's layer map
-build/$(1)/final.stamp: build/$(1)/10_route.odb FORCE
-	$$(call stamp,$$@,flow/backend/final.tcl $(BACKEND_TCL) constraints/$(1).func.sdc $(3) build/$(1)/10_route.odb,$$(call settings,$(1),LAYERS))
+build/$(1)/final.stamp: build/$(1)/10_eco.odb FORCE
+	$$(call stamp,$$@,flow/backend/final.tcl $(BACKEND_TCL) constraints/$(1).func.sdc $(3) build/$(1)/10_eco.odb,$$(call settings,$(1),LAYERS))
 
 build/$(1)/final.odb build/$(1)/final.def &: build/$(1)/final.stamp
 	env $$(call backend_env,$(1)) $$(call backend_openroad,$(1)) flow/backend/final.tcl > build/$(1)/logs/11_final.log 2>&1 \
@@ -57,17 +68,18 @@ build/$(1)/final.odb build/$(1)/final.def &: build/$(1)/final.stamp
 
 build/$(1)/final.gds: build/$(1)/final.def flow/backend/stream.py $(4)
 	$(KLAYOUT) -zz -rd design=$(1) -rd def_file=build/$(1)/final.def -rd out_file=$$@ \
-	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(3)" \
-	  -rd gds_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" -rd macro_gds_files="$(4)" \
+	  -rd lyt_file=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$$(TECH_LEF) $$(CELL_LEF) $$(SRAM_LEF) $(3)" \
+	  -rd gds_files="$$(wildcard $$(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" -rd macro_gds_files="$(4)" \
 	  -rd black_boxes="fakeregfile_128x64" \
 	  -r flow/backend/stream.py > build/$(1)/logs/12_stream.log 2>&1 || { tail -20 build/$(1)/logs/12_stream.log; exit 1; }
 
-.PHONY: stitch-$(1) cts-$(1) repair-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: stitch-$(1) cts-$(1) repair-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 stitch-$(1): build/$(1)/6_stitch.odb
 cts-$(1): build/$(1)/7_cts.odb
 repair-$(1): build/$(1)/8_repair.odb
 groute-$(1): build/$(1)/9_groute.odb
 route-$(1): build/$(1)/10_route.odb
+eco-$(1): build/$(1)/10_eco.odb
 final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 endef
@@ -124,3 +136,15 @@ bump-sources: $(TOP_DIR)/3_pdn.odb scripts/backend/bump_sources.py
 script-%:
 	@env $(call backend_env,$*) $(if $(SCRIPT_DIR),LEVEL_DIR=$(SCRIPT_DIR)) \
 	  $(if $(filter %.py,$(SCRIPT)),$(call backend_openroad_python,$*),$(call backend_openroad,$*)) $(SCRIPT)
+
+# pictures of the routed levels, for the run records and the README
+build/%/final.png: build/%/final.odb flow/backend/picture.tcl
+	env $($*_ENV) PICTURE_WIDTH=$(if $(filter rmg_top,$*),960,480) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 2 -gui flow/backend/picture.tcl > build/$*/logs/picture_final.log 2>&1
+
+.SECONDARY: build/rmg_port/final.png build/rmg_top/final.png
+runs/%_routed.png: build/%/final.png
+	cp $< $@
+
+.PHONY: pictures-routed
+pictures-routed: runs/rmg_port_routed.png runs/rmg_top_routed.png

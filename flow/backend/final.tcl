@@ -1,5 +1,5 @@
 # Final database and DEF of the routed partition, then its extracted timing and figures
-set input $::env(LEVEL_DIR)/10_route.odb
+set input $::env(LEVEL_DIR)/10_eco.odb
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
 

@@ -11,18 +11,25 @@ set_propagated_clock [all_clocks]
 set reports $::env(LEVEL_DIR)/reports
 set_global_routing_layer_adjustment $::env(LAYERS_MIN)-$::env(LAYERS_MAX) $::env(GROUTE_ADJUSTMENT)
 pin_access
-global_route -congestion_report_file $reports/9_groute_congestion.rpt -verbose
+# A level may go on with overflow left after its iterations, so that detailed routing shows what remains.
+set congestion [expr {$::env(GROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -congestion_report_file $reports/9_groute_congestion.rpt -verbose \
+  -congestion_iterations $::env(GROUTE_ITERATIONS) {*}$congestion
 
 # repair
+# On a congested route, incremental rerouting after each buffer can make this repair run for hours, so a level may
+# leave it to the repair after the tree and the ECO after routing.
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/9_groute_congestion_repair.rpt
+if {$::env(GROUTE_REPAIR)} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/9_groute_congestion_repair.rpt {*}$congestion
+}
 check_placement -verbose
 
 # reports

@@ -545,6 +545,14 @@ to a port's pin (about 700 um of wire to the far port) and 250 ps inside the por
 limit. The SRAMs' clock pins are taken off the macro tree and hung on the register tree, so that they land where the
 skew schedule puts them and not late at the end of a long branch.
 
+As built (runs/top_backend.rst), the tree builder makes the register tree from the corner, and the trunk feeds only
+the ports' pins. The trunk runs up the west strip to the middle of the band, east to the ports' midpoint, then
+splits in two and in two again, so that all four columns are reached through the same buffers and wire. Its delay is
+padded until the ports' pins lead the top's registers by the ports' own insertion. Each SRAM takes an ungated
+register-tree net through a buffer at the tap and one beside the macro, with repeaters between, and delay buffers
+bring it toward the schedule. The register tree reaches about 700 ps, over the 600 ps limit, because the tree
+builder sets the clock gates deep and pads the ungated branch to meet them.
+
 Each link clock enters its port on the outer edge and has its own tree of 350 ps insertion and 80 ps skew. The
 registers that face the top on the core side of each port are balanced to within 100 ps of the top's registers at
 the other end.

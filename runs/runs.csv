@@ -12,3 +12,9 @@ top-03,rmg_top,5_place,-31.9,-163.7,not timed,not routed,not routed,78481,263a0b
 backend-01,rmg_port,9_groute,+25.8 (clk_lnk +121.5),0,+3.2 (FF),0,not routed,4754,90fc007 with RTL and flow in work
 backend-02,rmg_port,final (routed),+33.1 (clk_lnk +130.0),0,+4.3 (FF),0,0,4754,90fc007 with RTL and flow in work
 signoff-port-01,rmg_port,final (signed off),+33.1,0,+4.2,0,0,4727,09a6522
+backend-03,rmg_port,final (routed; ECO of 11 SLVT swaps),+14.1,0,+2.6 (FF),0,0,4735,b684a3d to 62b6246 with the flow in work
+signoff-port-02,rmg_port,final (signed off),+14.1,0,+3.6,0,0,4735,62b6246 with the ECO's extraction fix in work
+top-04,rmg_top,5_place,-94.8,-604.1,not timed,not routed,not routed,78448,b684a3d with the flow in work
+top-05,rmg_top,7_cts,-2029.8 (before repair),-193962.0,-740.7,not routed,not routed,79107,d6e27c8
+top-06,rmg_top,8_repair,-100.9,-7885.4,+4.7 (FF),not routed,not routed,79543,d6e27c8
+top-07,rmg_top,9_groute (no repair on its parasitics),-368.8,-60121.6,-69.3 (FF),"11,098 (M5 9,129)",not routed,79543,62b6246

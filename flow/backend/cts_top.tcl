@@ -27,8 +27,9 @@ proc add_buffer {name master x y input output} {
   return $inst
 }
 
+# A net never takes the name of a cell, which the netlist would then declare twice.
 proc add_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block net_$name]
   $net setSigType CLOCK
   return $net
 }

@@ -8,9 +8,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The extracted parasitics reach the timer only through a SPEF, read once for each corner.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(LEVEL_DIR)/10_eco.spef
+# The extracted parasitics reach the timer only through a SPEF, read once for each corner. Extraction runs in a
+# session of its own, since it drops the router's patches from the database that this stage writes.
+set spef $::env(LEVEL_DIR)/10_eco.spef
+exec env EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+  flow/backend/extract.tcl > $::env(LEVEL_DIR)/logs/10_eco_extract.log 2>@1
 read_spef -corner ss $::env(LEVEL_DIR)/10_eco.spef
 read_spef -corner ff $::env(LEVEL_DIR)/10_eco.spef
 

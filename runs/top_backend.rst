@@ -1,0 +1,57 @@
+Top back end, from placement to routing
+=======================================
+
+Runs top-04 to top-08 take ``rmg_top`` through the back-end stages of ``mk/backend.mk`` on the tree of commit
+b684a3d and after (each row of runs/runs.csv names its commit). The top reads the views of the routed port of run
+backend-02 (``PORT_VIEWS=build/port_views_old``, a copy of that run's abstract, Liberty and GDS), because the port
+was being rebuilt from the frozen RTL in the same hours (backend-03). The two routes give the same abstract, byte
+for byte, so the top's database stands for either; its GDS merges the port of backend-03, and sign-off times it with
+backend-03's views. Figures come from each stage's own session (SS and FF, 5% OCV, the functional SDC read with the
+tree built), unless a row says otherwise.
+
+Placement (top-04)
+------------------
+
+The first placement on the routed port's views missed by 320 ps on the scan ports of the partitions' chains, which
+ran from the west edge to the far partitions (a ``scan_in`` pin to port 3 crossed 600 um through seven buffers in
+functional mode, where the partition's model keeps the arc). The floorplan now puts each partition's scan pins on
+the die edge behind it, on free tracks nearest its own scan pins, and the wire passes over the partition on M7.
+Placement then gave clk_core -94.8 ps (TNS -604.1 ps) and the links +106.0 ps at SS with ideal clocks, 52% of the
+core, 78,448 um2 of design area. The worst path left was a weak AOI gate with a 333 ps slew into a bank SRAM's
+write data, which repair after the tree mends.
+
+Clock trees (top-05)
+--------------------
+
+``flow/backend/cts_top.tcl`` takes the partitions' ``clk_core`` pins and the 40 SRAM clock pins off the net, builds
+the register tree with ``clock_tree_synthesis`` (clock wires estimated and routed on M5 to M7 as M6, since M5's
+19 ohm/um had put the register tree's mean at 724 ps), then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it does
+     - result at SS
+   * - SRAM clock pins
+     - each SRAM takes an ungated register-tree net through a buffer at the tap and one beside the macro, with
+       repeaters between; delay buffers ahead of any that is still early
+     - 47 to 103 ps ahead of the registers' mean, against the schedule's 100 ps within 25 ps: 10 of 20 SRAMs
+       within the tolerance; clock-pin slew at most 94 ps (it was 801 ps with one unrepeated buffer at the tap)
+   * - tag allocator and retire pointer
+     - delay buffers ahead of their clock pins, one at a time
+     - 15 registers at the registers' mean plus 87 to 100 ps
+   * - trunk
+     - from the southwest corner up the west strip, east along the band's centre, split in two and two again to the
+       four partition columns, each column's tap driving the ``clk_core`` pins of its south and north partitions;
+       delay buffers ahead of the trunk until the partitions' pins lead the top's registers by the partitions' own
+       180 ps of insertion
+     - all eight pins at 510.9 to 511.3 ps, which puts the partitions' registers at about 691 ps against the top's
+       mean of 699.5 ps
+   * - register tree
+     - stock ``clock_tree_synthesis`` from the corner, balancing the 272 clock gates' branches with delay buffers
+     - registers 648.0 to 749.5 ps (5% to 95%: 667.2 to 735.7 ps), mean 699.5 ps
+
+The register tree reaches 700 ps, over the specification's 600 ps. The tree builder puts the clock gates deep and
+pads the ungated branch with 13 delay buffers to meet them, after six buffers on the 450 um from the corner pin to
+the tree's root. The SRAMs far from an early enough net stay 47 to 63 ps ahead instead of 100 ps.

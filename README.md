@@ -6,54 +6,65 @@ table, 32 semaphores, a posted-write buffer of two SRAMs per destination and a 6
 `clk_core` at 1.125 GHz. Each peer sits behind one of eight copies of the hardened link partition `rmg_port`, which
 packs requests into 64-bit flits, tracks outstanding reads, checks CRC, runs credit flow control and crosses to its
 own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C). The partition `rmg_port`
-passes the sign-off command; the top is placed but not yet routed, so the design as a whole is not signed off.
+passes the sign-off command. The top is clock-tree built and globally routed but not detail-routed, so the design as
+a whole is not signed off. The RTL is frozen at commit `09a6522`.
 
 ![rmg_top placed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_place.png)
 
 ## Targets and measured results
 
-Function figures come from the sign-off runs on the tree of commit `09a6522`, layout figures from the runs named
-in runs/runs.csv; each run record in runs/ says which tree it ran on.
+Function figures come from the sign-off runs on the tree of commit `1d691b6` (bench) and the port's sign-off run
+signoff-port-02 on `62b6246`; layout figures come from the runs named in runs/runs.csv, each with its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | write beats per kcycle | at least 1000 | 1000 | bench `test=workload` under sign-off |
 | read beats per kcycle | at least 1000 | 1000 | same |
 | link flits per kcycle, lowest port | at least 1000 | 1000 | same |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 12 s of CPU | sign-off bench at both levels |
-| line and branch coverage | 90% and 90% | top 99.4% and 98.2% (476a914), port 99.3% and 98.7% | sign-off coverage, signoff-port-01 |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 16, port 29 and 19 | sign-off mutants in CI and signoff-port-01 |
-| rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | 20,314 at TRACKER_DEPTH 10 | port-07 |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 27 s of CPU (14.5 s in sign-off's build) | `make bench`, bench2_top_after |
+| line and branch coverage | 90% and 90% | top 99.4% and 98.3%, port 99.3% and 98.7% | bench2_top_after, signoff-port-02 |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | top 29 and 18, port 29 and 19 | bench2_top_after, signoff-port-02 |
+| rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | 20,248 at TRACKER_DEPTH 10 | backend-03 |
 | rmg_top cells at synthesis | estimate 17,000; sign-off size limit 51,000 | 54,472 (sign-off size check passes) | top-03 |
-| instances at synthesis, top and eight ports | about 177,000 | about 217,000 | port-07, top-03 |
-| rmg_port placed setup slack at SS, ideal clocks | no worse than -44 ps core, -50 ps link | +89.9 ps core, +190.4 ps link | port-07 |
-| rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -31.9 ps core, +484.9 ps link | top-03 |
-| utilization after placement | 58% port, 52% top | 58.5% port, 52.1% top | port-07, top-03 |
+| instances at synthesis, top and eight ports | about 177,000 | about 216,000 | backend-03, top-03 |
+| rmg_port routed and extracted, worst mode and corner | setup and hold not negative | setup +14.1 ps, hold +3.6 ps, 0 router violations | signoff-port-02 |
+| rmg_port power on the workload, IR drop | drop at most 1.0% | 7.46 mW, 0.31% | signoff-port-02 |
+| port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 160 to 195 ps; clk_lnk 219 to 294 ps, skew 74.9 ps | backend-03 |
+| hold buffers, SLVT share (port) | under 10%, at most 32% | 2.65%, 6.25% | backend-03 |
+| sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-port-02, commit `62b6246` |
+| rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -94.8 ps core, +106.0 ps link | top-04 |
+| utilization after placement | 58% port, 52% top | 58.5% port, 52% top | port-07, top-04 |
 | channels between partitions | at most 12 um | 9.9 to 10.4 um | top-03 |
-| rmg_port routed and extracted, worst mode and corner | setup and hold not negative | setup +33.1 ps, hold +4.2 ps, 0 router violations | signoff-port-01 |
-| rmg_port power on the workload | | 7.42 mW | signoff-port-01 |
-| port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 165 to 196 ps; clk_lnk 217 to 315 ps, skew 97.6 ps (miss) | backend-02 |
-| hold buffers, SLVT share (port) | under 10%, at most 32% | 2.48%, 8.33% | backend-02 |
-| sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-port-01, commit 09a6522 |
-| sign-off, rmg_top | SIGNOFF PASS | not run: the top stops at placement | |
+| top clk_core insertion at SS, partitions included | at most 600 ps | registers about 700 ps (miss), partition registers about 690 ps | top-08 |
+| skew at partition port registers | at most 100 ps | top registers 5% to 95% within 69 ps, partitions' pins 0.4 ps apart | top-08 |
+| skew schedule at SS | every scheduled latency within 25 ps | SRAMs 47 to 103 ps ahead against 100 (miss for 10 of 20), late registers +87 to +100 | top-08 |
+| rmg_top after the tree and repair, SS | setup not negative | -100.9 ps (456 endpoints) | top-06 |
+| rmg_top global route | no overflow | 11,098 (M5 9,129, M3 1,431, M6 538) after 5 iterations | top-07 |
+| sign-off, rmg_top | SIGNOFF PASS | not run: the top is not detail-routed | |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface document and the design review table (doc/); both Murphi models and the
-Python reference model; the whole RTL at full size; the top-level testbench with its twelve runs and mutants at both
-levels; the constraints of both levels in both modes; the flow through placement of both levels on the designed
-floorplan; the port's scan stitching, clock trees, repair, detailed routing, GDS and hand-off views, and its whole
-sign-off run (SIGNOFF PASS, signoff-port-01).
+Python reference model; the whole RTL at full size, frozen at `09a6522`; the top-level testbench with its twelve
+runs on eight link phases, coverage and mutants at both levels, all in CI; the constraints of both levels in both
+modes; the flow through placement of both levels; the port's back end (scan stitching by clock branch, clock
+trees, repair, routing, a timing ECO of SLVT swaps, GDS, hand-off views with one corner a session) and its whole
+sign-off run (SIGNOFF PASS, signoff-port-02); the top's scan stitching, designed clk_core trunk to the partitions,
+SRAM clocks on the register tree, scheduled late registers, repair after the tree and global route; bump positions
+as the power analysis's sources.
 
 Open, each listed in signoff/pending or named here:
-- The top's clock tree, routing and GDS, and so every layout and timing check of the top.
-- The port's link tree misses the specification's 80 ps of skew (97.6 ps at SS); our own clock check fails on it,
-  while the sign-off command's clocks check passes.
+- The top is not detail-routed, so it has no GDS, no whole sign-off run and no routed picture. Its global route ends
+  with 11,098 overflows, mostly one track on M5 in many places, and its detailed route had covered 10% of the die
+  in its first pass after 14 minutes on 12 threads when it was stopped for time.
+- Top timing misses after the tree and repair: -100.9 ps at SS on clock-gate enables, partition resets and the
+  write buffer's commit queue (top-06), and -368.8 ps on the global route's parasitics without repair (top-07).
+- The top's register tree reaches about 700 ps against 600 ps, and half of the SRAMs land 47 to 80 ps ahead of the
+  mean instead of 100 ps (runs/top_backend.rst).
 - The top is over three times its instance estimate of 17,000 (doc/specification.rst says why); no function was cut.
 - The link and core domains of the port meet along a north-south line rather than in bands from the PHY edge.
-- Mutant survivors without a test: a SYNC number wrap after 64 SYNCs on one link, two completions on one port within
-  the crossing time, and an INIT sent before the transmit FIFO drains with an instant remote.
-- The bench drives two link clock phases, not eight, to stay under 40 s.
+- Five mutant survivors change nothing that the interface forbids at the pins (two at the top, two at the port, one
+  equivalent that the prover could not settle); `init_lost` has no test.
 
 ## Using it
 
@@ -62,11 +73,12 @@ read_slang, Verilator, Icarus Verilog, KLayout and rumur, with the ASAP7 platfor
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, sign-off function checks with mutants at both levels, the port through global placement, early sign-off of both levels and the floorplan target check |
+| `make ci` | the test command: model tests, unit benches, sign-off function checks with coverage and mutants at both levels, the port through global placement, early sign-off of both levels and the floorplan target check |
 | `make bench` | the twelve top-level bench runs with Verilator |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make place` | both levels through placement (the port first, then its views, then the top) |
-| `make signoff` | every level rebuilt as far as the flow goes, the sign-off command at each level, and the own checks |
+| `make signoff` | every level rebuilt to GDS, the sign-off command at each level, and the own checks (`make checks LEVEL=...`) |
+| `make backend-rmg_port`, `make gds-rmg_top` | one level's back end from its placed database, a stage at a time (mk/backend.mk) |
 | `signoff run signoff/rmg_port.toml` | the project's sign-off of one level |
 
 The documents are in doc/: the specification, the interface, the design review table and the model findings. The

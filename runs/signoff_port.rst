@@ -37,3 +37,22 @@ cells on a 124.0 by 62.6 um die, 202,658 um of signal wire, 7.42 mW on the workl
 
 Not covered by this pass: our own clock check still fails on the link tree's skew (97.6 ps at SS against 80 ps),
 which stands in signoff/pending.
+
+Rebuilt port (signoff-port-02)
+------------------------------
+
+The port was rebuilt from the frozen RTL (run backend-03), because its netlist of backend-02 had been synthesised
+before the last RTL commit. The new route missed setup at SS by 3.4 ps on one endpoint (``head_entry[1]_reg`` to
+``rsp_data[78]_reg``), so the flow gained an ECO stage that moves the worst path's cells to SLVT. Its first version
+extracted parasitics in the session that wrote the database, which dropped the router's patches: the next run
+failed routing (372 to 2,279 corner-spacing markers on M2 to M6), DRC and LVS (six missing wires). With extraction in
+a session of its own, 11 swaps took setup to +14.1 ps and every check passed.
+
+Command: ``signoff run signoff/rmg_port.toml -j 6 --record --out build/signoff/rmg_port_full``, about 12 minutes::
+
+    SIGNOFF PASS rmg_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Main figures (runs/signoff.csv): setup slack +14.1 ps, hold slack +3.6 ps, 20,248 cells at synthesis, 4,735 um2 of
+cells, 202,187 um of signal wire, 7.46 mW on the workload's activity, IR drop 0.31%, clock latency 239 ps and skew
+74.9 ps on the link tree, port skew 18.1 ps, clock-pin slew 28.7 ps. The link tree now meets the specification's
+80 ps of skew, so its row has left the pending list.

@@ -55,3 +55,35 @@ the register tree with ``clock_tree_synthesis`` (clock wires estimated and route
 The register tree reaches 700 ps, over the specification's 600 ps. The tree builder puts the clock gates deep and
 pads the ungated branch with 13 delay buffers to meet them, after six buffers on the 450 um from the corner pin to
 the tree's root. The SRAMs far from an early enough net stay 47 to 63 ps ahead instead of 100 ps.
+
+Repair, global route and detailed route (top-06 to top-08)
+----------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what ran
+     - result
+   * - 8_repair
+     - SDC read again with the tree built, ``repair_design``, setup and hold repair at SS and FF together
+     - setup -100.9 ps at SS (TNS -7,885 ps over 456 endpoints), hold met at both corners, 4,725 hold buffers
+       (3.03% of cell area), SLVT 8.02% of 67,665 cells
+   * - 9_groute
+     - global route on M2 to M7 at a 0.15 layer adjustment, 5 overflow iterations, overflow allowed
+     - 11,102 overflows, 13.6% of the resources used; setup -368.8 ps at SS, hold -69.3 ps at FF on the global
+       route's parasitics
+   * - 10_route
+     - detailed route on 12 threads
+     - stopped for time: the first pass had covered 10% of the die after 14 minutes
+
+The worst paths after repair are clock-gate enables in the banks' read queues (-96.5 ps), whose gates the tree
+builder cloned and set early in the tree, the partitions' ``rst_core_n`` from the one reset synchroniser in the
+west strip to the east partitions (-89.9 ps), and the write buffer's commit queue (-43.5 ps). The first global
+route, at the 0.25 adjustment of the port and 50 iterations, still had overflow after 37 iterations and 50 minutes,
+and the repair on the global route's parasitics then ran 23 minutes without a line of progress, so the top now
+leaves that repair to the tree stage and to the ECO. The overflow is thin (at most one track a tile), and is on M5
+mostly, which carries the partitions' inner-edge pins and every wire leaving the SRAMs' west edges.
+
+Runs top-05 to top-07 wrote netlists in which eight kinds of added clock net had the name of the buffer that drove
+them, which Icarus refuses. Run top-08 repeated them with the nets renamed and gave the same figures.

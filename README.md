@@ -14,7 +14,7 @@ a whole is not signed off. The RTL is frozen at commit `09a6522`.
 ## Targets and measured results
 
 Function figures come from the sign-off runs on the tree of commit `1d691b6` (bench) and the port's sign-off run
-signoff-port-02 on `62b6246`; layout figures come from the runs named in runs/runs.csv, each with its commit.
+signoff-port-02 on the tree committed as `faa8445`; layout figures come from the runs named in runs/runs.csv, each with its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,15 +31,15 @@ signoff-port-02 on `62b6246`; layout figures come from the runs named in runs/ru
 | rmg_port power on the workload, IR drop | drop at most 1.0% | 7.46 mW, 0.31% | signoff-port-02 |
 | port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 160 to 195 ps; clk_lnk 219 to 294 ps, skew 74.9 ps | backend-03 |
 | hold buffers, SLVT share (port) | under 10%, at most 32% | 2.65%, 6.25% | backend-03 |
-| sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-port-02, commit `62b6246` |
+| sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-port-02, tree of `faa8445` |
 | rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -94.8 ps core, +106.0 ps link | top-04 |
 | utilization after placement | 58% port, 52% top | 58.5% port, 52% top | port-07, top-04 |
 | channels between partitions | at most 12 um | 9.9 to 10.4 um | top-03 |
 | top clk_core insertion at SS, partitions included | at most 600 ps | registers about 700 ps (miss), partition registers about 690 ps | top-08 |
 | skew at partition port registers | at most 100 ps | top registers 5% to 95% within 69 ps, partitions' pins 0.4 ps apart | top-08 |
 | skew schedule at SS | every scheduled latency within 25 ps | SRAMs 47 to 103 ps ahead against 100 (miss for 10 of 20), late registers +87 to +100 | top-08 |
-| rmg_top after the tree and repair, SS | setup not negative | -100.9 ps (456 endpoints) | top-06 |
-| rmg_top global route | no overflow | 11,098 (M5 9,129, M3 1,431, M6 538) after 5 iterations | top-07 |
+| rmg_top after the tree and repair, SS | setup not negative | -100.9 ps (456 endpoints), hold met | top-08 |
+| rmg_top global route | no overflow | 11,102 after 5 iterations (in top-07: M5 9,129, M3 1,431, M6 538) | top-08 |
 | sign-off, rmg_top | SIGNOFF PASS | not run: the top is not detail-routed | |
 
 ## What is closed and what is open

@@ -148,3 +148,9 @@ runs/%_routed.png: build/%/final.png
 
 .PHONY: pictures-routed
 pictures-routed: runs/rmg_port_routed.png runs/rmg_top_routed.png
+
+# global-route congestion of the top, for its run record
+runs/rmg_top_congestion.png: $(TOP_DIR)/8_repair.odb flow/backend/congestion_picture.tcl
+	env $(call backend_env,rmg_top) QT_QPA_PLATFORM=offscreen $(call backend_openroad,rmg_top) -gui \
+	  flow/backend/congestion_picture.tcl > $(TOP_DIR)/logs/congestion_picture.log 2>&1
+	cp $(TOP_DIR)/9_groute_congestion.png $@

@@ -87,3 +87,43 @@ mostly, which carries the partitions' inner-edge pins and every wire leaving the
 
 Runs top-05 to top-07 wrote netlists in which eight kinds of added clock net had the name of the buffer that drove
 them, which Icarus refuses. Run top-08 repeated them with the nets renamed and gave the same figures.
+
+Own checks on the global-routed top (top-08)
+--------------------------------------------
+
+``make checks LEVEL=rmg_top CHECK_ODB=build/rmg_top/9_groute.odb CHECK_PARASITICS=estimated``, with the rebuilt
+port's final database for the eight copies. Both levels' parasitics are estimated from placement and global route
+here, the port's too, so these figures stand until an extracted run of the whole design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - cell share
+     - pass: hold buffers 3.03% of the top's cell area and 2.74% over the hierarchy; SLVT 8.02% and 6.72%
+   * - floorplan
+     - pass: utilization 52.2% without tree and hold buffers; channels 9.94 to 10.37 um
+   * - clock tree
+     - fail: clk_core 598.9 to 859.0 ps over 33,441 sinks, partitions included (600 ps); skew at the partitions'
+       port registers 102.2 to 171.3 ps (100 ps); the link trees read 121.1 ps of skew on estimated port
+       parasitics, against 78.0 ps on the port's extracted ones
+   * - skew schedule
+     - fail: SRAM clock pins -137.0 to -49.1 ps against -100 ps; tag allocator +92.2 to +121.9 ps and retire
+       pointer +122.2 to +123.0 ps pass against +100 ps within 25 ps
+   * - flat timing, func
+     - fail: SS setup -379.2 ps over 2,015 endpoints and hold -50.4 ps; TT setup -171.1 ps and hold -57.7 ps;
+       link hold -139 ps on four endpoints a port; 5,073 drivers without parasitics
+   * - scan shift, reset
+     - not finished: Icarus on the whole hierarchy was still shifting when the runs stopped
+
+Congestion (top-08)
+-------------------
+
+.. image:: rmg_top_congestion.png
+
+The global route's congestion map (``make runs/rmg_top_congestion.png``; the partitions and SRAMs read as full
+because their abstracts block M1 to M6). The overflow sits where the logic is packed: the reorder buffer and AXI4
+logic in the west strip and the band's west half, while the band east of the third column is nearly empty. The next
+placement should spread the logic along the band (a lower target density, or routability-driven placement), and
+widen the SRAMs' pin keep-outs.

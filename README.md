@@ -27,6 +27,7 @@ signoff-port-02 on the tree committed as `faa8445`; layout figures come from the
 | rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | 20,248 at TRACKER_DEPTH 10 | backend-03 |
 | rmg_top cells at synthesis | estimate 17,000; sign-off size limit 51,000 | 54,472 (sign-off size check passes) | top-03 |
 | instances at synthesis, top and eight ports | about 177,000 | about 216,000 | backend-03, top-03 |
+| placed instances after repair, top and eight ports | | 255,425 (67,665 and 8 of 23,470) | top-08, backend-03 |
 | rmg_port routed and extracted, worst mode and corner | setup and hold not negative | setup +14.1 ps, hold +3.6 ps, 0 router violations | signoff-port-02 |
 | rmg_port power on the workload, IR drop | drop at most 1.0% | 7.46 mW, 0.31% | signoff-port-02 |
 | port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 160 to 195 ps; clk_lnk 219 to 294 ps, skew 74.9 ps | backend-03 |
@@ -35,9 +36,11 @@ signoff-port-02 on the tree committed as `faa8445`; layout figures come from the
 | rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -94.8 ps core, +106.0 ps link | top-04 |
 | utilization after placement | 58% port, 52% top | 58.5% port, 52% top | port-07, top-04 |
 | channels between partitions | at most 12 um | 9.9 to 10.4 um | top-03 |
-| top clk_core insertion at SS, partitions included | at most 600 ps | registers about 700 ps (miss), partition registers about 690 ps | top-08 |
-| skew at partition port registers | at most 100 ps | top registers 5% to 95% within 69 ps, partitions' pins 0.4 ps apart | top-08 |
-| skew schedule at SS | every scheduled latency within 25 ps | SRAMs 47 to 103 ps ahead against 100 (miss for 10 of 20), late registers +87 to +100 | top-08 |
+| top clk_core insertion at SS, partitions included | at most 600 ps | 598.9 to 859.0 ps (miss; top registers' mean about 700 ps) | own check on top-08, estimated parasitics |
+| skew at partition port registers | at most 100 ps | 102.2 to 171.3 ps (miss); the eight partition pins lie within 0.4 ps | own check on top-08 |
+| skew schedule at SS | every scheduled latency within 25 ps | SRAMs -137 to -49 ps against -100 (miss); tag allocator and retire pointer within 23 ps of +100 | own check on top-08 |
+| flat timing across the hierarchy, func | setup and hold not negative | SS setup -379.2 ps, hold -50.4 ps (global route, estimated parasitics) | own check on top-08 |
+| hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.74%, 6.72% | own check on top-08 |
 | rmg_top after the tree and repair, SS | setup not negative | -100.9 ps (456 endpoints), hold met | top-08 |
 | rmg_top global route | no overflow | 11,102 after 5 iterations (in top-07: M5 9,129, M3 1,431, M6 538) | top-08 |
 | sign-off, rmg_top | SIGNOFF PASS | not run: the top is not detail-routed | |
@@ -55,12 +58,14 @@ as the power analysis's sources.
 
 Open, each listed in signoff/pending or named here:
 - The top is not detail-routed, so it has no GDS, no whole sign-off run and no routed picture. Its global route ends
-  with 11,098 overflows, mostly one track on M5 in many places, and its detailed route had covered 10% of the die
+  with 11,102 overflows, mostly one track on M5 in many places, and its detailed route had covered 10% of the die
   in its first pass after 14 minutes on 12 threads when it was stopped for time.
 - Top timing misses after the tree and repair: -100.9 ps at SS on clock-gate enables, partition resets and the
-  write buffer's commit queue (top-06), and -368.8 ps on the global route's parasitics without repair (top-07).
-- The top's register tree reaches about 700 ps against 600 ps, and half of the SRAMs land 47 to 80 ps ahead of the
-  mean instead of 100 ps (runs/top_backend.rst).
+  write buffer's commit queue, and -368.8 ps on the global route's parasitics without repair (top-08).
+- The top's register tree reaches about 700 ps against 600 ps, the partitions' port registers spread 102 to 171 ps,
+  and the SRAMs land 49 to 137 ps ahead of the mean instead of 100 ps (runs/top_backend.rst).
+- The own scan-shift and reset simulations of the whole hierarchy (Icarus, about 255,000 cells) have not finished
+  in any run yet, so neither counts as passing at the top.
 - The top is over three times its instance estimate of 17,000 (doc/specification.rst says why); no function was cut.
 - The link and core domains of the port meet along a north-south line rather than in bands from the PHY edge.
 - Five mutant survivors change nothing that the interface forbids at the pins (two at the top, two at the port, one

@@ -123,7 +123,12 @@ Congestion (top-08)
 .. image:: rmg_top_congestion.png
 
 The global route's congestion map (``make runs/rmg_top_congestion.png``; the partitions and SRAMs read as full
-because their abstracts block M1 to M6). The overflow sits where the logic is packed: the reorder buffer and AXI4
-logic in the west strip and the band's west half, while the band east of the third column is nearly empty. The next
-placement should spread the logic along the band (a lower target density, or routability-driven placement), and
-widen the SRAMs' pin keep-outs.
+because their abstracts block M1 to M6). The congestion report (``build/rmg_top/reports/9_groute_congestion.rpt``)
+says more than the picture: 10,000 of its tiles are vertical overflow of one track over the partitions, where every
+layer below M7 has no capacity, on the ``scan_in`` and ``scan_out`` nets of the partitions' chains. Those pins now
+stand on the die edge behind each partition on M5, so each of the 96 nets crosses its partition, and the router's
+layer assignment leaves it on M5 instead of M7. The other 1,429 overflow is horizontal, on eight nets of the window
+table's gated clocks in the west strip, whose non-default rule the router then dropped. The same placement routed
+globally without a tree gives 11,230 overflows, 10,560 on M5. The next run should put those scan pins on M7, or
+give their nets M7 as the lowest layer over the partitions, and route the window's gated clock nets without the
+double-spacing rule.

@@ -124,11 +124,14 @@ Congestion (top-08)
 
 The global route's congestion map (``make runs/rmg_top_congestion.png``; the partitions and SRAMs read as full
 because their abstracts block M1 to M6). The congestion report (``build/rmg_top/reports/9_groute_congestion.rpt``)
-says more than the picture: 10,000 of its tiles are vertical overflow of one track over the partitions, where every
-layer below M7 has no capacity, on the ``scan_in`` and ``scan_out`` nets of the partitions' chains. Those pins now
-stand on the die edge behind each partition on M5, so each of the 96 nets crosses its partition, and the router's
-layer assignment leaves it on M5 instead of M7. The other 1,429 overflow is horizontal, on eight nets of the window
-table's gated clocks in the west strip, whose non-default rule the router then dropped. The same placement routed
-globally without a tree gives 11,230 overflows, 10,560 on M5. The next run should put those scan pins on M7, or
-give their nets M7 as the lowest layer over the partitions, and route the window's gated clock nets without the
-double-spacing rule.
+says more than the picture: 10,000 of its tiles are vertical overflow of one track over the partitions, on the
+``scan_in`` and ``scan_out`` nets of the partitions' chains, which now cross each partition from the die edge
+behind it. The report gives those tiles no vertical capacity at all, so the router sees none on M7 over a
+partition either, though the abstract blocks only M1 to M6; it leaves the nets on M5. The other 1,429 overflow is
+horizontal, on eight nets of the window table's gated clocks in the west strip, whose non-default rule the router
+then dropped. The same placement routed globally without a tree gives 11,230 overflows, 10,560 on M5. A trial with
+those scan pins on M7 instead of M5 (floorplan, placement and global route in a scratch folder, not committed) gave
+11,226 and the same 10,560 on M5, so the pin layer is not the cause. What takes M7 over the partitions away from the
+router is still to be found (the M7 straps and the partitions' grid are the first suspects); until then the scan
+pins could go back to the west edge with pipeline registers, or the chains could enter at the partitions' inner
+edge. The window's gated clock nets should route without the double-spacing rule.

@@ -58,8 +58,9 @@ as the power analysis's sources.
 
 Open, each listed in signoff/pending or named here:
 - The top is not detail-routed, so it has no GDS, no whole sign-off run and no routed picture. Its global route ends
-  with 11,102 overflows: one track over the partitions on the 96 scan nets whose die-edge pins now cross them on M5
-  rather than M7, and eight gated clock nets of the window table (runs/top_backend.rst). Its detailed route had
+  with 11,102 overflows: one track over the partitions on the 96 scan nets whose die-edge pins now cross them, where
+  the router finds no vertical capacity even on M7, and eight gated clock nets of the window table
+  (runs/top_backend.rst). Its detailed route had
   covered 10% of the die in its first pass after 14 minutes on 12 threads when it was stopped for time.
 - Top timing misses after the tree and repair: -100.9 ps at SS on clock-gate enables, partition resets and the
   write buffer's commit queue, and -368.8 ps on the global route's parasitics without repair (top-08).

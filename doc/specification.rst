@@ -512,16 +512,19 @@ Placement and pins
    * - AXI4, register port, the top's own scan chains, resets and ``clk_core``
      - west edge, with ``clk_core`` at the southwest corner
    * - scan pins of a port's chains
-     - on the die edge behind that port, on free tracks nearest the port's own scan pins, so that the chain ends
-       do not cross the die in functional mode
+     - on the die edge at the mouth of the channel west of that port (for P0 and P4, the same width of the west
+       strip), so that the chain ends do not cross the die in functional mode. The wires run up the channel and
+       along the port's inner edge, since the global router leaves no track over a partition while M7 is the top's
+       highest routing layer.
    * - bank d
      - its two SRAMs in the center band at the middle of port d's inner edge, facing each other across the bank's
-       logic. The pins are on the macro's left edge, so the western SRAM of each pair is mirrored.
+       logic. The pins are on the macro's left edge, so the western SRAM of each pair is mirrored. Every SRAM
+       stands where its signal pins are on M4 and M5 tracks, which the detailed router needs to reach them.
    * - reorder buffer
      - its four SRAMs at the west end of the band, pins toward the west strip and the R register
 
-The channels carry little, because every signal of a port leaves through its inner or outer edge. They hold the
-partition halos, the top's taps and the M7 power straps.
+The channels carry little, because every signal of a port leaves through its inner or outer edge: the scan wires
+of the port to their east and the M7 power straps. They hold the partition halos and the top's taps.
 
 Inside a port, the link and core domains meet along a north-south line and not in bands from the outer edge to the
 inner one. The receive buffer's 40-to-1 read multiplexer ties it to the response register more strongly than any

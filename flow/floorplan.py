@@ -271,16 +271,43 @@ def top_floorplan():
     band_low = south_y + port_height + band_offset
     band_high = north_y - band_offset - sram_height
 
+    # An SRAM's pins are small squares on M4 at one edge. Each must sit on an M4 track, and on an M5 track for a via,
+    # or the detailed router finds no path to it: the macro goes down by whole rows and left by under one M5 pitch
+    # until every signal pin's centre is on both grids.
+    def place_on_tracks(sram, x, y):
+        m4_origin, _, m4_pitch = block.findTrackGrid(layer("M4")).getGridPatternY(0)
+        m5_origin, _, m5_pitch = block.findTrackGrid(layer("M5")).getGridPatternX(0)
+        sram.setLocation(0, 0)
+        centres = [(iterm.getBBox().xCenter(), iterm.getBBox().yCenter()) for iterm in sram.getITerms()
+                   if iterm.getMTerm().getSigType() == "SIGNAL"]
+        phases_y = {(cy - m4_origin) % m4_pitch for _, cy in centres}
+        phases_x = {(cx - m5_origin) % m5_pitch for cx, _ in centres}
+        if len(phases_y) != 1 or len(phases_x) != 1:
+            raise SystemExit(f"floorplan: the signal pins of {sram.getName()} lie on more than one track phase")
+        phase_y, phase_x = phases_y.pop(), phases_x.pop()
+        x_dbu = to_dbu(x) - (to_dbu(x) + phase_x) % m5_pitch
+        for rows in range(64):
+            y_dbu = to_dbu(snap_down(y, row_height) - rows * row_height)
+            if (y_dbu + phase_y) % m4_pitch == 0:
+                break
+        else:
+            raise SystemExit(f"floorplan: no row puts the pins of {sram.getName()} on M4 tracks")
+        sram.setLocation(x_dbu, y_dbu)
+        sram.setPlacementStatus("FIRM")
+        for iterm in sram.getITerms():
+            if iterm.getMTerm().getSigType() != "SIGNAL":
+                continue
+            if (iterm.getBBox().yCenter() - m4_origin) % m4_pitch or (iterm.getBBox().xCenter() - m5_origin) % m5_pitch:
+                raise SystemExit(f"floorplan: pin {iterm.getMTerm().getName()} of {sram.getName()} is off the tracks")
+
     def place_pair(pair, centre_x, y, north):
         west, east = pair
         west_x = snap_down(centre_x - bank_gap / 2 - sram_width, 0.432)
         east_x = snap_down(centre_x + bank_gap / 2, 0.432)
         west.setOrient("R180" if north else "MY")
         east.setOrient("MX" if north else "R0")
-        west.setLocation(to_dbu(west_x), to_dbu(snap_down(y, 0.27)))
-        east.setLocation(to_dbu(east_x), to_dbu(snap_down(y, 0.27)))
-        for sram in pair:
-            sram.setPlacementStatus("FIRM")
+        place_on_tracks(west, west_x, y)
+        place_on_tracks(east, east_x, y)
 
     for destination, pair in bank_srams.items():
         centre = column_x[destination % 4] + port_width / 2
@@ -294,8 +321,7 @@ def top_floorplan():
     for index, sram in enumerate(rob_srams):
         sram.setOrient("R0" if index % 2 == 0 else "MX")
         y = band_low if index % 2 == 0 else band_high
-        sram.setLocation(to_dbu(snap_down(rob_columns[index // 2], 0.432)), to_dbu(snap_down(y, 0.27)))
-        sram.setPlacementStatus("FIRM")
+        place_on_tracks(sram, snap_down(rob_columns[index // 2], 0.432), y)
 
     # The role is kept on each SRAM for the target checks.
     for destination, pair in bank_srams.items():
@@ -333,31 +359,24 @@ def top_floorplan():
             for bterm in net.getBTerms():
                 add_pin(bterm, pin_layer, iterm.getBBox().xCenter() / dbu, 0, side)
 
-    # Scan pins of each partition's chains on the die edge behind it, on free tracks nearest its own scan pins,
-    # so that functional-mode timing of the chain ends does not cross the die. The wire passes over the partition.
+    # Scan pins of each partition's chains on the die edge at the mouth of the channel west of it (for the first
+    # column, the same width of the west strip), so that functional-mode timing of the chain ends does not cross the
+    # die. The wire runs up the channel and along the partition's inner edge: the global router gives no track over
+    # a partition while M7 is the top's highest routing layer, so a wire straight across it overflows every tile.
     grid = block.findTrackGrid(layer(pin_layer))
     origin, count, pitch = grid.getGridPatternX(0)
     die = block.getDieArea()
     for destination, inst in port_of.items():
         side = "south" if destination < 4 else "north"
-        edge_y = die.yMin() if side == "south" else die.yMax()
-        used = {bpin.getBBox().xCenter() for bterm in block.getBTerms() for bpin in bterm.getBPins()
-                if abs(bpin.getBBox().yCenter() - edge_y) < to_dbu(1.0)}
-        for iterm in sorted(inst.getITerms(), key=lambda iterm: iterm.getBBox().xCenter()):
-            net = iterm.getNet()
-            if net is None or not re.match(r"scan_(in|out)_", iterm.getMTerm().getName()):
-                continue
-            target = iterm.getBBox().xCenter()
-            track = round((target - origin) / pitch)
-            for offset in sorted(range(-200, 201), key=abs):
-                x = origin + (track + offset) * pitch
-                if all(abs(x - other) >= 2 * pitch for other in used):
-                    break
-            else:
-                raise SystemExit(f"floorplan: no free track for the scan pin of {inst.getName()}")
-            used.add(x)
-            for bterm in net.getBTerms():
-                add_pin(bterm, pin_layer, x / dbu, 0, side)
+        column = destination % 4
+        channel_high = column_x[column]
+        channel_low = channel_high - channel
+        scan_iterms = [iterm for iterm in sorted(inst.getITerms(), key=lambda iterm: iterm.getBBox().xCenter())
+                       if iterm.getNet() is not None and re.match(r"scan_(in|out)_", iterm.getMTerm().getName())]
+        positions = track_positions(pin_layer, channel_low + 1.0, channel_high - 1.0, len(scan_iterms))
+        for iterm, x in zip(scan_iterms, positions):
+            for bterm in iterm.getNet().getBTerms():
+                add_pin(bterm, pin_layer, x, 0, side)
 
     # clock entry at the southwest corner, AXI4, register port and test pins along the west edge
     west_groups = [

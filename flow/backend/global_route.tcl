@@ -8,6 +8,19 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # route
+# A level may take the tree's double-spacing rule off its clock nets. The router drops the rule of a congested
+# net during its iterations, and the incremental route after repair then takes the net's old wires off at the
+# rule's width, which underflows the edge usage (GRT-0229).
+if {!$::env(GROUTE_CLOCK_NDR)} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "groute: non-default rule taken off $cleared clock nets"
+}
 set reports $::env(LEVEL_DIR)/reports
 set_global_routing_layer_adjustment $::env(LAYERS_MIN)-$::env(LAYERS_MAX) $::env(GROUTE_ADJUSTMENT)
 pin_access

@@ -107,7 +107,7 @@ checks-scan: $(CHECK_NETLISTS) $(CHECK_SIM_MODELS)
 	@mkdir -p $(CHECK_DIR)
 	@$(CHECK_PYTHON) scripts/checks/scan_shift.py --level $(LEVEL) --netlist $(CHECK_NETLISTS) \
 	  --chains build/$(LEVEL)/scan_chains.json --port-chains build/rmg_port/scan_chains.json \
-	  --models $(CHECK_SIM_MODELS) --work $(CHECK_DIR)/scan | tee $(CHECK_DIR)/scan.txt; exit $${PIPESTATUS[0]}
+	  --models $(CHECK_SIM_MODELS) --work $(CHECK_DIR)/scan --jobs 3 | tee $(CHECK_DIR)/scan.txt; exit $${PIPESTATUS[0]}
 
 # control outputs after reset, in four states
 checks-reset: $(CHECK_NETLISTS) $(CHECK_SIM_MODELS)

@@ -5,10 +5,11 @@ import json
 import random
 import re
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_bench import instance_text, read_ports, run_icarus
+from netlist_bench import instance_text, read_ports, run_icarus, scan_cone
 
 # extra cycles checked after the first bit arrives
 CHECKED_BITS = 96
@@ -166,6 +167,53 @@ endmodule
 """
 
 
+def chain_groups(chains, runs):
+    """Chains split into runs that share no flop: the level's own chains, and the ports' chains by whole
+    instances in the remaining runs. Port chains are shorter, so their runs take fewer cycles."""
+    own = [index for index, chain in enumerate(chains) if not chain.get("scope")]
+    scopes = sorted({chain["scope"] for chain in chains if chain.get("scope")},
+                    key=lambda scope: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", scope)])
+    groups = [own] if own else []
+    parts = min(len(scopes), max(1, runs - len(groups)))
+    for part in range(parts):
+        members = scopes[len(scopes) * part // parts:len(scopes) * (part + 1) // parts]
+        groups.append([index for index, chain in enumerate(chains) if chain.get("scope") in members])
+    return groups
+
+
+def prepare(args, ports, chains, patterns, work):
+    """Writes the bench that shifts the patterns through the chains, and their scan cone; returns the sources."""
+    cycles = max(chain["length"] for chain in chains) + CHECKED_BITS
+    stimulus_rows = []
+    expected_rows = []
+    for cycle in range(cycles):
+        stimulus_rows.append("".join(str(patterns[index][cycle]) for index in reversed(range(len(chains)))))
+        row = []
+        for index in reversed(range(len(chains))):
+            chain = chains[index]
+            source = cycle - chain["length"]
+            if 0 <= source < CHECKED_BITS:
+                row.append(str(patterns[index][source] ^ int(chain["inverting"])))
+            else:
+                row.append("x")
+        expected_rows.append("".join(row))
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "stimulus.mem").write_text("\n".join(stimulus_rows) + "\n")
+    (work / "expected.mem").write_text("\n".join(expected_rows) + "\n")
+
+    # Functional logic toggles with every shifted bit but can't reach a scan path, so it is left out.
+    flops = [(chain.get("scope"), name) for chain in chains for name in chain["flops"]]
+    outputs = [chain["scan_out"].replace("\\", "") for chain in chains]
+    cone, kept, cells = scan_cone(args.netlist, args.level, args.models, flops, outputs)
+    (work / "scan_cone.v").write_text(cone)
+    print(f"scan shift {args.level}: {len(chains)} chains ({chains[0]['chain']} to {chains[-1]['chain']}) "
+          f"in {cycles} cycles on {kept} of {cells} cells")
+
+    bench = write_bench(args.level, ports, chains, (work / "stimulus.mem").resolve(),
+                        (work / "expected.mem").resolve(), cycles)
+    return bench, [work / "scan_cone.v"] + args.models
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=["rmg_port", "rmg_top"])
@@ -174,6 +222,7 @@ def main():
     parser.add_argument("--port-chains", help="the port's record, for rmg_top")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=1, help="simulations run at once")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
@@ -191,46 +240,59 @@ def main():
         if not chains:
             raise ValueError(f"{args.chains} holds no chain")
         ports = read_ports(args.netlist, args.level)
-        longest = max(chain["length"] for chain in chains)
-        cycles = longest + CHECKED_BITS
-
-        # one random pattern per chain, so that a chain fed from another's input shows it
-        generator = random.Random(20231)
-        patterns = [[generator.randint(0, 1) for _ in range(cycles)] for _ in chains]
-        stimulus_rows = []
-        expected_rows = []
-        for cycle in range(cycles):
-            stimulus_rows.append("".join(str(patterns[index][cycle]) for index in reversed(range(len(chains)))))
-            row = []
-            for index in reversed(range(len(chains))):
-                chain = chains[index]
-                source = cycle - chain["length"]
-                if 0 <= source < CHECKED_BITS:
-                    row.append(str(patterns[index][source] ^ int(chain["inverting"])))
-                else:
-                    row.append("x")
-            expected_rows.append("".join(row))
-        work = Path(args.work)
-        work.mkdir(parents=True, exist_ok=True)
-        (work / "stimulus.mem").write_text("\n".join(stimulus_rows) + "\n")
-        (work / "expected.mem").write_text("\n".join(expected_rows) + "\n")
-
-        bench = write_bench(args.level, ports, chains, (work / "stimulus.mem").resolve(),
-                            (work / "expected.mem").resolve(), cycles)
-        output = run_icarus(work, bench, args.netlist + args.models, "scan_shift_tb", args.timeout)
-    except (OSError, ValueError, RuntimeError, KeyError, json.JSONDecodeError) as error:
+        cycles = max(chain["length"] for chain in chains) + CHECKED_BITS
+    except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"FAIL scan shift {args.level}: can't run: {error}")
         sys.exit(1)
 
-    results = {int(index): (int(checked), int(wrong), int(order_wrong), int(order_first))
-               for index, checked, wrong, order_wrong, order_first in re.findall(
-                   r"(?m)^CHAIN (\d+) checked (\d+) wrong (\d+) order_wrong (\d+) first (-?\d+)$", output)}
-    first = {int(index): line for index, line in re.findall(r"(?m)^MISMATCH (\d+) (.*)$", output)}
+    # one random pattern per chain, so that a chain fed from another's input shows it
+    generator = random.Random(20231)
+    patterns = [[generator.randint(0, 1) for _ in range(cycles)] for _ in chains]
+
+    groups = chain_groups(chains, args.jobs)
+    work = Path(args.work)
+    results = {}
+    first = {}
+
+    def report(members, output):
+        for index, checked, wrong, order_wrong, order_first in re.findall(
+                r"(?m)^CHAIN (\d+) checked (\d+) wrong (\d+) order_wrong (\d+) first (-?\d+)$", output):
+            results[members[int(index)]] = (int(checked), int(wrong), int(order_wrong), int(order_first))
+        for index, line in re.findall(r"(?m)^MISMATCH (\d+) (.*)$", output):
+            first[members[int(index)]] = line
+
+    def cannot_run(members, error):
+        print(f"FAIL scan shift {args.level}: can't run {chains[members[0]]['chain']} to "
+              f"{chains[members[-1]]['chain']}: {error}")
+
+    runs = []
+    for number, members in enumerate(groups):
+        try:
+            bench, sources = prepare(args, ports, [chains[index] for index in members],
+                                     [patterns[index] for index in members], work / f"run{number}")
+        except (OSError, ValueError, KeyError) as error:
+            cannot_run(members, error)
+            continue
+        runs.append((members, work / f"run{number}", bench, sources))
+    sys.stdout.flush()
+
+    # one Icarus process per run, up to --jobs at once
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = [(members, pool.submit(run_icarus, run_work, bench, sources, "scan_shift_tb", args.timeout))
+                   for members, run_work, bench, sources in runs]
+        for members, future in futures:
+            try:
+                report(members, future.result())
+            except (OSError, RuntimeError) as error:
+                cannot_run(members, error)
+
     failed = len(results) != len(chains)
+    passed_count = 0
     for index, chain in enumerate(chains):
         checked, wrong, order_wrong, order_first = results.get(index, (0, -1, -1, -1))
         passed = checked == CHECKED_BITS and wrong == 0 and order_wrong == 0 and len(chain["flops"]) == chain["length"]
         failed |= not passed
+        passed_count += passed
         polarity = "inverted" if chain["inverting"] else "upright"
         detail = f", first at {first[index]}" if index in first else ""
         if order_wrong:
@@ -244,6 +306,7 @@ def main():
               f"bits right{detail}")
     if len(results) != len(chains):
         print(f"FAIL scan shift {args.level}: the simulation reported {len(results)} of {len(chains)} chains")
+    print(f"{'FAIL' if failed else 'PASS'} scan shift {args.level}: {passed_count} of {len(chains)} chains pass")
     sys.exit(1 if failed else 0)
 
 

@@ -19,3 +19,6 @@ top-05,rmg_top,7_cts,-2029.8 (before repair),-193962.0,-740.7,not routed,not rou
 top-06,rmg_top,8_repair,-100.9,-7885.4,+4.7 (FF),not routed,not routed,79543,d6e27c8
 top-07,rmg_top,9_groute (no repair on its parasitics),-368.8,-60121.6,-69.3 (FF),"11,098 (M5 9,129)",not routed,79543,62b6246
 top-08,rmg_top,9_groute (rerun of top-05 to top-07 with the added clock nets renamed),-368.8 at 9_groute; -100.9 at 8_repair,-60128.9,-69.3 (FF),"11,102 (M5 9,129 in top-07)",not routed,79543,faa8445
+top-09,rmg_top,5_place (scan pins at the channel mouths; SRAM pins on tracks),-18.3,-28.4,not timed,not routed,not routed,78442,42cbdd5
+top-09,rmg_top,8_repair,-168.6,-1703.5,+4.7 (FF),not routed,not routed,79496,42cbdd5
+top-09,rmg_top,9_groute (no repair on its parasitics),-300.5,-26774.4,-63.0 (FF),0,detailed route running,79496,42cbdd5 with its global-route settings as in the next commit

@@ -135,3 +135,85 @@ those scan pins on M7 instead of M5 (floorplan, placement and global route in a 
 router is still to be found (the M7 straps and the partitions' grid are the first suspects); until then the scan
 pins could go back to the west edge with pipeline registers, or the chains could enter at the partitions' inner
 edge. The window's gated clock nets should route without the double-spacing rule.
+
+Scan pins, SRAM pin access and a clean global route (top-09)
+------------------------------------------------------------
+
+The detailed route of top-08 stopped in its first iteration with ``DRT-0255`` ("Maze Route cannot find path") on
+the reorder buffer's SRAM pins (``waddr_in[6]``, ``wdata_in[31]``, ``wmask_in[30]`` and others), after more than
+a thousand ``DRT-0419`` warnings that no routing track passes through the centre of an SRAM pin. The SRAM's
+signal pins are 24 nm squares on M4 at its west edge, at 12 nm past a multiple of the M4 pitch from its origin, and
+the floorplan had set the SRAMs on whole rows, 12 to 24 nm off the M4 tracks. It now moves each SRAM down by whole
+rows and left by less than an M5 pitch until every signal pin's centre is on an M4 and an M5 track, and stops if a
+pin is left off them.
+
+To find what took the tracks over the partitions away, the global route of the top-08 database was repeated in a
+scratch folder with one thing changed at a time (two overflow iterations unless stated; none of these is
+committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - overflow
+     - M7 routing resources
+   * - as top-08, M2 to M7
+     - 11,296
+     - 1,744,759
+   * - power grid wires removed
+     - 11,358
+     - 1,965,328
+   * - every obstruction of the partition's abstract removed
+     - 11,296
+     - 1,744,759
+   * - placement blockages removed, or the partitions PLACED instead of FIRM
+     - 11,296
+     - 1,744,759
+   * - M2 to M8 (M8 is kept for power by the specification, so this is a probe only)
+     - 0
+     - 2,221,574
+   * - the 96 scan pins moved to the channel mouths, M2 to M7, five iterations
+     - 0
+     - 1,744,759
+
+Neither the grid, the abstract's obstructions nor the keep-outs take M7 over the partitions away: the global
+router counts no capacity on a macro's area for the highest routing layer, and gives it back once a layer above is
+in the range. Since the top routes M1 to M7, the floorplan now puts each partition's scan pins on the die edge at
+the mouth of the channel west of it (for the first column, the same width of the west strip), and the wires run up
+the channel and along the partition's inner edge.
+
+Top-09 repeated the top from the floorplan with both changes and the rebuilt port's own views
+(``build/rmg_port/views_final``, backend-03):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result at SS, functional mode
+   * - 5_place
+     - clk_core -18.3 ps (TNS -28.4 ps) with ideal clocks, links +134.0 ps, 52% of the core
+   * - 7_cts
+     - registers 493.7 to 811.7 ps, mean 685.1 ps; partitions' pins at 493.0 to 493.6 ps; clock-pin slew 119.7 ps
+   * - 8_repair
+     - setup -168.6 ps over 27 endpoints (TNS -1,703.5 ps), hold met at SS and FF, 4,125 hold buffers (2.65%),
+       SLVT 7.91% of 67,182 cells
+   * - 9_groute without repair
+     - no overflow on any layer after five iterations (M6 20.6% used); setup -300.5 ps over 866 endpoints and FF
+       hold -63.0 ps over 789 endpoints on the global route's parasitics
+
+The worst path after repair is the partitions' ``rst_core_n``: the port's own setup at that pin is 395 ps (its
+reset reaches 2,300 registers inside), and the register tree launches the synchroniser's last stage at 731 ps,
+200 ps of which are twelve delay buffers that the tree builder put at its root to meet the clock gates' deeper
+branches. At global route the worst paths are the banks' write data: the write buffer's one row register (``row_value``,
+named after bank 0's input in the netlist) drives the write data of all sixteen bank SRAMs across the die, and the
+global route's parasitics put 359 ps on one buffer of that wire.
+
+Repair on the global route's parasitics was tried twice at the top and failed both times in the incremental route
+that follows it. The first time ``global_route -end_incremental`` stopped with ``GRT-0229`` (vertical edge usage
+65535, an underflow) after the router had dropped the double-spacing rule of some gated clock nets during its
+iterations. With every clock net's rule taken off before the route (592 nets), the route again had no overflow,
+setup repair started at -202.4 ps (scan ports free of their case analysis), and the end of the incremental route
+stopped with ``GRT-0228`` (horizontal edge usage 65535). The top therefore goes on to detailed routing from the
+global route without repair (``GROUTE_REPAIR = 0``, clock rules kept), with the hold misses of the global route's
+parasitics left to the extracted figures; the database is the one of the first global route of top-09, whose
+command the later settings leave unchanged.

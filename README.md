@@ -6,8 +6,8 @@ table, 32 semaphores, a posted-write buffer of two SRAMs per destination and a 6
 `clk_core` at 1.125 GHz. Each peer sits behind one of eight copies of the hardened link partition `rmg_port`, which
 packs requests into 64-bit flits, tracks outstanding reads, checks CRC, runs credit flow control and crosses to its
 own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C). The partition `rmg_port`
-passes the sign-off command. The top is clock-tree built and globally routed but not detail-routed, so the design as
-a whole is not signed off. The RTL is frozen at commit `09a6522`.
+passes the sign-off command. The top is clock-tree built and globally routed with no overflow, but not yet
+detail-routed, so the design as a whole is not signed off. The RTL is frozen at commit `09a6522`.
 
 ![rmg_top placed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_place.png)
 
@@ -27,22 +27,23 @@ signoff-port-02 on the tree committed as `faa8445`; layout figures come from the
 | rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | 20,248 at TRACKER_DEPTH 10 | backend-03 |
 | rmg_top cells at synthesis | estimate 17,000; sign-off size limit 51,000 | 54,472 (sign-off size check passes) | top-03 |
 | instances at synthesis, top and eight ports | about 177,000 | about 216,000 | backend-03, top-03 |
-| placed instances after repair, top and eight ports | | 255,425 (67,665 and 8 of 23,470) | top-08, backend-03 |
+| placed instances after repair, top and eight ports | | 254,942 (67,182 and 8 of 23,470) | top-09, backend-03 |
 | rmg_port routed and extracted, worst mode and corner | setup and hold not negative | setup +14.1 ps, hold +3.6 ps, 0 router violations | signoff-port-02 |
 | rmg_port power on the workload, IR drop | drop at most 1.0% | 7.46 mW, 0.31% | signoff-port-02 |
 | port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 160 to 195 ps; clk_lnk 219 to 294 ps, skew 74.9 ps | backend-03 |
 | hold buffers, SLVT share (port) | under 10%, at most 32% | 2.65%, 6.25% | backend-03 |
 | sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-port-02, tree of `faa8445` |
-| rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -94.8 ps core, +106.0 ps link | top-04 |
-| utilization after placement | 58% port, 52% top | 58.5% port, 52% top | port-07, top-04 |
-| channels between partitions | at most 12 um | 9.9 to 10.4 um | top-03 |
+| rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -18.3 ps core, +134.0 ps link | top-09 |
+| utilization after placement | 58% port, 52% top | 58.5% port, 52.2% top | port-07, own check on top-09 |
+| channels between partitions | at most 12 um | 9.9 to 10.4 um | own check on top-09 |
 | top clk_core insertion at SS, partitions included | at most 600 ps | 598.9 to 859.0 ps (miss; top registers' mean about 700 ps) | own check on top-08, estimated parasitics |
 | skew at partition port registers | at most 100 ps | 102.2 to 171.3 ps (miss); the eight partition pins lie within 0.4 ps | own check on top-08 |
 | skew schedule at SS | every scheduled latency within 25 ps | SRAMs -137 to -49 ps against -100 (miss); tag allocator and retire pointer within 23 ps of +100 | own check on top-08 |
 | flat timing across the hierarchy, func | setup and hold not negative | SS setup -379.2 ps, hold -50.4 ps (global route, estimated parasitics) | own check on top-08 |
-| hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.74%, 6.72% | own check on top-08 |
-| rmg_top after the tree and repair, SS | setup not negative | -100.9 ps (456 endpoints), hold met | top-08 |
-| rmg_top global route | no overflow | 11,102 after 5 iterations (in top-07: M5 9,129, M3 1,431, M6 538) | top-08 |
+| hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.65%, 6.69% | own check on top-09 |
+| rmg_top after the tree and repair, SS | setup not negative | -168.6 ps (27 endpoints, partition resets), hold met | top-09 |
+| rmg_top global route | no overflow | 0 after 5 iterations; setup -300.5 ps, FF hold -63.0 ps on its parasitics | top-09 |
+| own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (global-routed netlist) | own checks on top-09 |
 | sign-off, rmg_top | SIGNOFF PASS | not run: the top is not detail-routed | |
 
 ## What is closed and what is open
@@ -53,21 +54,22 @@ runs on eight link phases, coverage and mutants at both levels, all in CI; the c
 modes; the flow through placement of both levels; the port's back end (scan stitching by clock branch, clock
 trees, repair, routing, a timing ECO of SLVT swaps, GDS, hand-off views with one corner a session) and its whole
 sign-off run (SIGNOFF PASS, signoff-port-02); the top's scan stitching, designed clk_core trunk to the partitions,
-SRAM clocks on the register tree, scheduled late registers, repair after the tree and global route; bump positions
-as the power analysis's sources.
+SRAM clocks on the register tree, scheduled late registers, repair after the tree and global route with no
+overflow; the own scan-shift and reset simulations of the whole hierarchy (52 chains, 23 control outputs, in minutes);
+bump positions as the power analysis's sources.
 
 Open, each listed in signoff/pending or named here:
-- The top is not detail-routed, so it has no GDS, no whole sign-off run and no routed picture. Its global route ends
-  with 11,102 overflows: one track over the partitions on the 96 scan nets whose die-edge pins now cross them, where
-  the router finds no vertical capacity even on M7, and eight gated clock nets of the window table
-  (runs/top_backend.rst). Its detailed route had
-  covered 10% of the die in its first pass after 14 minutes on 12 threads when it was stopped for time.
-- Top timing misses after the tree and repair: -100.9 ps at SS on clock-gate enables, partition resets and the
-  write buffer's commit queue, and -368.8 ps on the global route's parasitics without repair (top-08).
-- The top's register tree reaches about 700 ps against 600 ps, the partitions' port registers spread 102 to 171 ps,
-  and the SRAMs land 49 to 137 ps ahead of the mean instead of 100 ps (runs/top_backend.rst).
-- The own scan-shift and reset simulations of the whole hierarchy (Icarus, about 255,000 cells) have not finished
-  in any run yet, so neither counts as passing at the top.
+- The top is not detail-routed, so it has no GDS, no whole sign-off run and no routed picture. Its global route now
+  has no overflow (top-09): the partitions' scan wires run up the channels, since the global router gives no
+  capacity over a partition on the top's highest layer, and the SRAMs stand with their pins on tracks, without which
+  the detailed router found no path to them. The detailed route of top-09 was still running when this was written
+  (runs/top_backend.rst).
+- Top timing misses: after the tree and repair, -168.6 ps at SS on 27 endpoints, mostly the partitions' reset, whose
+  pin setup inside the port is 395 ps; on the global route's parasitics, -300.5 ps at SS and -63.0 ps of hold at FF,
+  which repair could not mend there, since the incremental route after it stops with an edge usage underflow.
+- The top's register tree reaches about 685 ps against 600 ps, 200 ps of it twelve delay buffers at its root that
+  balance the clock gates' deeper branches; the partitions' port registers spread 102 to 171 ps and the SRAMs land
+  49 to 137 ps ahead of the mean instead of 100 ps (own checks on top-08; runs/top_backend.rst).
 - The top is over three times its instance estimate of 17,000 (doc/specification.rst says why); no function was cut.
 - The link and core domains of the port meet along a north-south line rather than in bands from the PHY edge.
 - Five mutant survivors change nothing that the interface forbids at the pins (two at the top, two at the port, one

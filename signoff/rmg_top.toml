@@ -1,5 +1,7 @@
 include = ["signoff/rmg_top.limits.toml", "signoff/rmg_top.sources.toml"]
 design = "design.json"
+# The whole hierarchy, about 255,000 cells, takes each tool several times a block's time.
+patience = 3
 
 [files]
 synth = "build/rmg_top/1_synth.v"

@@ -217,3 +217,33 @@ stopped with ``GRT-0228`` (horizontal edge usage 65535). The top therefore goes 
 global route without repair (``GROUTE_REPAIR = 0``, clock rules kept), with the hold misses of the global route's
 parasitics left to the extracted figures; the database is the one of the first global route of top-09, whose
 command the later settings leave unchanged.
+
+Own checks on the global-routed top (top-09)
+--------------------------------------------
+
+The scan-shift and reset simulations of the whole hierarchy now finish: the cell models keep the kit's four-state
+function as one primitive for each cone and leave out the timing checks, the scan run simulates only the logic that
+reaches a chain, and the port chains shift for their own length, four ports a run and three runs at a time.
+``make checks-scan checks-reset LEVEL=rmg_top CHECK_ODB=build/rmg_top/9_groute.odb`` took 3.5 minutes on three
+cores, the netlist's export included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - pass: 52 of 52 chains (the top's four of 3,874 or 3,875 flops, and six a port of 1,119 to 1,464 flops), every
+       flop in its recorded place
+   * - reset
+     - pass: none of the 23 control outputs is unknown after reset, in four states
+   * - cell share
+     - pass: hold buffers 2.65% of the hierarchy's cell area, SLVT 6.69% of 254,942 cells
+   * - floorplan
+     - pass: utilization 52.2% without tree and hold buffers; channels 9.94 to 10.37 um
+
+On the global-routed netlist of the last run, the scan check failed as it should on a swapped SI pair (both chains,
+51 of 96 bits, off the record from position 1000), a reordered record, the port's swapped scan inputs, and one scan
+enable tied low (X at the chain's end); the reset check failed on a reset buffer held high (six AXI outputs
+unknown). The clock, skew-schedule and flat-timing checks were not run on top-09 while the detailed route held most
+of the memory.

@@ -242,7 +242,7 @@ cores, the netlist's export included:
    * - floorplan
      - pass: utilization 52.2% without tree and hold buffers; channels 9.94 to 10.37 um
 
-On the global-routed netlist of the last run, the scan check failed as it should on a swapped SI pair (both chains,
+On the global-routed netlist of top-08, the scan check failed as it should on a swapped SI pair (both chains,
 51 of 96 bits, off the record from position 1000), a reordered record, the port's swapped scan inputs, and one scan
 enable tied low (X at the chain's end); the reset check failed on a reset buffer held high (six AXI outputs
 unknown). The clock, skew-schedule and flat-timing checks were not run on top-09 while the detailed route held most

@@ -245,5 +245,22 @@ cores, the netlist's export included:
 On the global-routed netlist of top-08, the scan check failed as it should on a swapped SI pair (both chains,
 51 of 96 bits, off the record from position 1000), a reordered record, the port's swapped scan inputs, and one scan
 enable tied low (X at the chain's end); the reset check failed on a reset buffer held high (six AXI outputs
-unknown). The clock, skew-schedule and flat-timing checks were not run on top-09 while the detailed route held most
-of the memory.
+unknown). With estimated parasitics for both levels (``CHECK_PARASITICS=estimated`` on the global-routed top and the port's
+final database), the clock checks of top-09 read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock tree
+     - fail: clk_core 602.6 to 850.2 ps over 33,441 sinks with the partitions (600 ps); port-register skew 90.9 to
+       155.1 ps (100 ps; one partition of eight passes); the link trees read 240 to 361 ps and 121.1 ps of skew on
+       the port's estimated parasitics, against 219 to 294 ps and 74.9 ps on its extracted ones
+   * - skew schedule
+     - fail: registers' mean 722.4 ps; SRAM clock pins -119.8 to -19.3 ps against -100 ps; tag allocator +76.9 to
+       +127.6 ps and retire pointer +84.4 to +127.8 ps against +100 ps, each 2.6 to 2.8 ps outside the 25 ps
+   * - clock slew
+     - pass: neither SDC of the top sets a clock-path transition limit
+
+The flat-timing check was not run on top-09 while the detailed route held most of the memory.

@@ -36,9 +36,9 @@ signoff-port-02 on the tree committed as `faa8445`; layout figures come from the
 | rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -18.3 ps core, +134.0 ps link | top-09 |
 | utilization after placement | 58% port, 52% top | 58.5% port, 52.2% top | port-07, own check on top-09 |
 | channels between partitions | at most 12 um | 9.9 to 10.4 um | own check on top-09 |
-| top clk_core insertion at SS, partitions included | at most 600 ps | 598.9 to 859.0 ps (miss; top registers' mean about 700 ps) | own check on top-08, estimated parasitics |
-| skew at partition port registers | at most 100 ps | 102.2 to 171.3 ps (miss); the eight partition pins lie within 0.4 ps | own check on top-08 |
-| skew schedule at SS | every scheduled latency within 25 ps | SRAMs -137 to -49 ps against -100 (miss); tag allocator and retire pointer within 23 ps of +100 | own check on top-08 |
+| top clk_core insertion at SS, partitions included | at most 600 ps | 602.6 to 850.2 ps (miss; top registers' mean 722 ps) | own check on top-09, estimated parasitics |
+| skew at partition port registers | at most 100 ps | 90.9 to 155.1 ps (miss at seven of eight); the eight partition pins lie within 0.6 ps | own check on top-09 |
+| skew schedule at SS | every scheduled latency within 25 ps | SRAMs -120 to -19 ps against -100 (miss); tag allocator and retire pointer +77 to +128 ps against +100 (miss by under 3 ps) | own check on top-09 |
 | flat timing across the hierarchy, func | setup and hold not negative | SS setup -379.2 ps, hold -50.4 ps (global route, estimated parasitics) | own check on top-08 |
 | hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.65%, 6.69% | own check on top-09 |
 | rmg_top after the tree and repair, SS | setup not negative | -168.6 ps (27 endpoints, partition resets), hold met | top-09 |
@@ -68,8 +68,8 @@ Open, each listed in signoff/pending or named here:
   pin setup inside the port is 395 ps; on the global route's parasitics, -300.5 ps at SS and -63.0 ps of hold at FF,
   which repair could not mend there, since the incremental route after it stops with an edge usage underflow.
 - The top's register tree reaches about 685 ps against 600 ps, 200 ps of it twelve delay buffers at its root that
-  balance the clock gates' deeper branches; the partitions' port registers spread 102 to 171 ps and the SRAMs land
-  49 to 137 ps ahead of the mean instead of 100 ps (own checks on top-08; runs/top_backend.rst).
+  balance the clock gates' deeper branches; the partitions' port registers spread 91 to 155 ps and the SRAMs land
+  19 to 120 ps ahead of the mean instead of 100 ps (own checks on top-09; runs/top_backend.rst).
 - The top is over three times its instance estimate of 17,000 (doc/specification.rst says why); no function was cut.
 - The link and core domains of the port meet along a north-south line rather than in bands from the PHY edge.
 - Five mutant survivors change nothing that the interface forbids at the pins (two at the top, two at the port, one

@@ -21,4 +21,4 @@ top-07,rmg_top,9_groute (no repair on its parasitics),-368.8,-60121.6,-69.3 (FF)
 top-08,rmg_top,9_groute (rerun of top-05 to top-07 with the added clock nets renamed),-368.8 at 9_groute; -100.9 at 8_repair,-60128.9,-69.3 (FF),"11,102 (M5 9,129 in top-07)",not routed,79543,faa8445
 top-09,rmg_top,5_place (scan pins at the channel mouths; SRAM pins on tracks),-18.3,-28.4,not timed,not routed,not routed,78442,42cbdd5
 top-09,rmg_top,8_repair,-168.6,-1703.5,+4.7 (FF),not routed,not routed,79496,42cbdd5
-top-09,rmg_top,9_groute (no repair on its parasitics),-300.5,-26774.4,-63.0 (FF),0,detailed route running,79496,42cbdd5 with its global-route settings as in the next commit
+top-09,rmg_top,9_groute (no repair on its parasitics),-300.5,-26774.4,-63.0 (FF),0,"1,026 after six detailed-route passes, unfinished",79496,42cbdd5 with its global-route settings as in the next commit

@@ -264,3 +264,38 @@ final database), the clock checks of top-09 read:
      - pass: neither SDC of the top sets a clock-path transition limit
 
 The flat-timing check was not run on top-09 while the detailed route held most of the memory.
+
+Detailed route (top-09)
+-----------------------
+
+The detailed route of top-09 (12 threads, CPUs 3 to 14) found every SRAM pin this time, with no ``DRT-0419`` or
+``DRT-0255``, but converged slowly and did not finish:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+   * - 0
+     - 41,186
+     - 34 minutes, 35 GB (peak 38.5 GB)
+   * - 1
+     - 10,468
+     - about 45 minutes
+   * - 2
+     - 8,279
+     - about 33 minutes
+   * - 3
+     - 1,761
+     - about 30 minutes
+   * - 4
+     - 1,167
+     - about 35 minutes
+   * - 5
+     - 1,026
+     - about 25 minutes
+
+Most violations are on M2 (end-of-line keep-out, shorts and spacing), then M3 spacing. A higher global-route
+adjustment on M2 and M3, judged at global route, and a limit on the router's passes, so that a run ends with its
+count written, come next.

@@ -62,8 +62,8 @@ Open, each listed in signoff/pending or named here:
 - The top is not detail-routed, so it has no GDS, no whole sign-off run and no routed picture. Its global route now
   has no overflow (top-09): the partitions' scan wires run up the channels, since the global router gives no
   capacity over a partition on the top's highest layer, and the SRAMs stand with their pins on tracks, without which
-  the detailed router found no path to them. The detailed route of top-09 was still running when this was written
-  (runs/top_backend.rst).
+  the detailed router found no path to them. The detailed route of top-09 had 1,026 violations left after six
+  passes and 3.5 hours on 12 threads, and did not finish (runs/top_backend.rst).
 - Top timing misses: after the tree and repair, -168.6 ps at SS on 27 endpoints, mostly the partitions' reset, whose
   pin setup inside the port is 395 ps; on the global route's parasitics, -300.5 ps at SS and -63.0 ps of hold at FF,
   which repair could not mend there, since the incremental route after it stops with an edge usage underflow.

@@ -2,13 +2,60 @@
 set input $::env(LEVEL_DIR)/9_groute.odb
 source flow/backend/load.tcl
 
-# Fill goes in before the router, which then routes around it, so that no decap lands next to a finished wire.
-filler_placement $::env(DROUTE_FILL_CELLS)
-check_placement -verbose
+# A level fills either before the router, which then routes around the fill, or after it, as the stock flow does.
+# The top's rows are three-quarters empty (about 259,000 fill cells beside 81,000 logic cells), and the router
+# carries every fill cell through each of its passes; there the fill goes in after routing, and a level may route
+# a few more passes after it, to repair whatever a decap's M1 shapes meet.
+set fill_first [expr {![info exists ::env(DROUTE_FILL_AFTER)] || !$::env(DROUTE_FILL_AFTER)}]
+if {$fill_first} {
+  filler_placement $::env(DROUTE_FILL_CELLS)
+  check_placement -verbose
+}
 
 # route
+# A level may route in rounds of a few passes each, with the database and the violations written after every
+# round, so that a run that is stopped leaves its last round behind and each round's count is on record. A new
+# round keeps the wires of the last one and works on its violations.
 set reports $::env(LEVEL_DIR)/reports
-detailed_route -output_drc $reports/10_route_drc.rpt -verbose 1
+set rounds [expr {[info exists ::env(DROUTE_ROUNDS)] ? $::env(DROUTE_ROUNDS) : ""}]
+proc violation_count {report} {
+  set count 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $handle
+  # A report with lines but no violation read from them is a format this script doesn't know, not a clean route.
+  if {$count == 0 && [file size $report] > 0} {
+    error "$report has lines but no 'violation type:' line"
+  }
+  return $count
+}
+if {$rounds eq ""} {
+  detailed_route -output_drc $reports/10_route_drc.rpt -verbose 1
+} else {
+  set round 0
+  foreach passes $rounds {
+    incr round
+    detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter $passes -verbose 1
+    set count [violation_count $reports/10_route_drc.rpt]
+    file copy -force $reports/10_route_drc.rpt $reports/10_route_drc_round$round.rpt
+    puts "droute: round $round ($passes passes) ends with $count violations"
+    write_db $::env(LEVEL_DIR)/10_route_round.odb
+    if {$count == 0} break
+  }
+}
+
+if {!$fill_first} {
+  filler_placement $::env(DROUTE_FILL_CELLS)
+  check_placement -verbose
+  if {$::env(DROUTE_FILL_PASSES) > 0} {
+    detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter $::env(DROUTE_FILL_PASSES) -verbose 1
+    puts "droute: after fill, [violation_count $reports/10_route_drc.rpt] violations"
+  }
+}
 
 # ASAP7's technology LEF holds no antenna rules and its library no diode, so the check has nothing to find.
 # It is run so that a rule added to the kit would show here.
@@ -16,3 +63,4 @@ check_antennas -report_file $reports/10_route_antennas.rpt
 report_design_area
 
 write_db $::env(LEVEL_DIR)/10_route.odb
+file delete -force $::env(LEVEL_DIR)/10_route_round.odb

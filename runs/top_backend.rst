@@ -299,3 +299,55 @@ The detailed route of top-09 (12 threads, CPUs 3 to 14) found every SRAM pin thi
 Most violations are on M2 (end-of-line keep-out, shorts and spacing), then M3 spacing. A higher global-route
 adjustment on M2 and M3, judged at global route, and a limit on the router's passes, so that a run ends with its
 count written, come next.
+
+Hold at global route, read path by path (top-09)
+------------------------------------------------
+
+Hold at FF on top-09's global-route parasitics (-63.0 ps over 789 endpoints), grouped by start and end in a scratch
+session of the global-routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - worst
+     - cause read from the worst path
+   * - reorder buffer lanes, stage registers to stage registers (D and SI)
+     - 163
+     - -63.0 ps
+     - local clock skew: two registers of the same gated branch (lane 2, stage 2) arrive at 396.6 and 528.4 ps. The
+       late one hangs on a leaf buffer next to the branch's clock gate, 54 um east of four of its five registers,
+       whose global route goes 25 um north on M5 and back: 32 fF, 240 ps of slew and 80 ps of wire at the
+       register's clock pin. The gate itself stands 30 to 50 um east of the registers that it clocks.
+   * - write-buffer banks' request registers to the partitions' ``req_data``
+     - 522
+     - -47.2 ps
+     - the partitions' views ask for 58 ps of hold at ``req_data`` (the port's clock reaches its input registers
+       180 ps after its pin, and the input path inside is short); the top's data leaves 54 ps after the pin's clock
+   * - banks' read queues to the request registers; flags to ``req_kind``
+     - 44
+     - -37.0 ps
+     - as the first group: gated branches with uneven leaves
+   * - scan inputs to the partitions, register-file writes to the window table
+     - 23
+     - -14.1 ps
+     - port budgets against the tree's latency
+
+Both causes are set before routing: the tree builder's leaves on gated branches, and the hold that the partitions'
+views ask at their inputs. Repair after the tree met hold on estimated parasitics (+4.7 ps at FF), so the next
+tree wants its leaf clusters kept tight on the gated branches and its hold margin at the partitions' inputs taken
+from the views.
+
+A hold ECO on a routed database (trial on a copy of the port's route)
+---------------------------------------------------------------------
+
+A scratch script (not committed) took a copy of the port's routed database: extraction in its own session, the
+SPEF read for SS and FF, fill removed, ``global_route -start_incremental``, ``repair_timing -hold``,
+``detailed_placement``, the wires of every net on an added or moved cell destroyed, ``global_route
+-end_incremental`` and ``detailed_route`` of at most five passes, on three threads. At a 30 ps margin the repair
+found 8,686 endpoints under it and stopped at the buffer limit (RSZ-0060, 2,438 buffers); at 6 ps it added 13 buffers and
+moved 38 cells, and 69 nets lost their wires. The router's first pass then worked over the whole die (18 minutes,
+10.6 GB, 380 violations at 70%) and stopped with ``DRT-1231``: a scan-enable pin of a register that the ECO had not
+touched had no access point. The next trial keeps every unchanged cell locked through ``detailed_placement``, and
+unroutes the nets of any pin that the router then reports.

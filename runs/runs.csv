@@ -22,3 +22,4 @@ top-08,rmg_top,9_groute (rerun of top-05 to top-07 with the added clock nets ren
 top-09,rmg_top,5_place (scan pins at the channel mouths; SRAM pins on tracks),-18.3,-28.4,not timed,not routed,not routed,78442,42cbdd5
 top-09,rmg_top,8_repair,-168.6,-1703.5,+4.7 (FF),not routed,not routed,79496,42cbdd5
 top-09,rmg_top,9_groute (no repair on its parasitics),-300.5,-26774.4,-63.0 (FF),0,"1,026 after six detailed-route passes, unfinished",79496,42cbdd5 with its global-route settings as in the next commit
+top-10,rmg_top,final (top-09's global route; fill after routing; six router passes; 27 SLVT swaps),-108.9 (own extraction; sign-off setup -108.9 and output -135.3),-17667.5,-61.4 (FF; sign-off -66.9),0,"800 after six passes, all in one 40 by 40 um spot",79496,4c6d587

@@ -351,3 +351,104 @@ moved 38 cells, and 69 nets lost their wires. The router's first pass then worke
 10.6 GB, 380 violations at 70%) and stopped with ``DRT-1231``: a scan-enable pin of a register that the ECO had not
 touched had no access point. The next trial keeps every unchanged cell locked through ``detailed_placement``, and
 unroutes the nets of any pin that the router then reports.
+
+Detailed route in one bounded round (top-10)
+--------------------------------------------
+
+Top-10 routes top-09's global route (the same database: the global-route command is unchanged) with the fill
+placed after routing rather than before, and with the router stopped after its iteration 5
+(``detailed_route -droute_end_iter 5``, ``DROUTE_ROUNDS = 5``), so that the stage ends with a database and its
+violations written. A trial with global-route adjustments of 0.5 on M2 and 0.35 on M3 first (0.15 above) was stopped
+at global route: it overflowed, and the router dropped the double-spacing rule of 26 gated clock nets and started
+its overflow iterations again four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time on 12 threads
+   * - 0
+     - 41,189
+     - 30.5 minutes, peak 31.1 GB (top-09, with the fill placed first: 33.8 minutes, 35.2 GB)
+   * - 1
+     - 10,547
+     - 46.0 minutes, peak 34.3 GB
+   * - 2
+     - 8,602
+     - 33.0 minutes
+   * - 3
+     - 1,614
+     - 33.1 minutes
+   * - 4
+     - 1,003
+     - 28.5 minutes (72 CPU minutes)
+   * - 5
+     - 800
+     - 30.2 minutes (53 CPU minutes)
+
+All 800 violations left lie in one spot of 40 by 40 um in the west strip (x 20 to 60 um, y 100 to 140 um; 593 of
+them in x 20 to 40, y 120 to 140). The 22 by 24 um at its centre hold 2,239 cells at 64% of the area without fill:
+the window table's logic with 37 of its 48 clock gates and, for each gate, two BUFx12f clock buffers of the tree
+builder (about 80), whose first net carries the double-spacing rule. The late passes spent their time there, on one or two threads
+of twelve. The next placement wants that spot spread: padding on the clock gates and buffers of small gated
+branches, smaller buffers or no rule on those branches, or a lower density in the west strip, judged at global
+route by the same spot's usage.
+
+ECO, GDS and the first whole sign-off of the top (top-10, signoff-top-01)
+-------------------------------------------------------------------------
+
+After the route, the stages of ``mk/backend.mk`` ran unchanged: extraction in a session of its own, then SLVT swaps
+on the worst setup path, round by round (``10_eco``), the final database, DEF and extraction (``final``), and the
+GDS (``final.gds``), in five minutes together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result (own extraction, SS and FF, functional mode)
+   * - 10_eco
+     - setup -221.9 ps before the swaps, -108.9 ps after 27 cells in five rounds, when the worst path (bank 0's
+       write data register to bank 6's SRAM across the die) had no cell left to swap; TNS -17,667.5 ps over 663
+       endpoints; hold -33.8 ps at SS and -61.4 ps at FF over 1,317 endpoints; SLVT 7.95% of 67,182 cells,
+       hold buffers 2.65%
+   * - final
+     - clk_core at SS 533.5 to 784.7 ps (mean 663.6 ps, 251.2 ps spread over 15,545 sinks), clock-pin slew up to
+       203.1 ps
+
+The first whole sign-off run of the top (``signoff run signoff/rmg_top.toml -j 8 --record``, 44 minutes) found the
+GDS's four north partitions one partition height too low: KLayout's DEF reader placed the mirrored (FS) copies by
+their origin, and lvs said so (``u_port4 (rmg_port) is not at its place in the GDS``). ``flow/backend/stream.py``
+now moves each copy of a hardened block to the box that its DEF component gives, and stops unless every DEF
+component of the block is matched by exactly one copy; fed a DEF with one component written over two lines, it
+stopped as it should (``a rmg_port at (281.664,100.928;405.648,163.568) matches no DEF component``, status 1). Under
+KLayout, ``sys.exit`` with a message returns status 0 without a word, so the script's earlier stops could not have
+failed the make rule; it now prints and exits with status 1. The run was stopped and repeated on the mended GDS
+(signoff-top-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, size, design, bench (23 of 23), coverage, constrained, sdc, mutants, goals; and, failing only on a
+       pending row written before the top was routed: gatesim, equiv, rtl, placement, macros, grid, antenna,
+       power (283.6 mW), corners, parasitics, levels, record
+   * - fail
+     - exceptions: 4 of 24 exceptions match no path (the link-to-core bound and hold false path of the SDCs'
+       partition crossings)
+   * - open, on the pending list
+     - routing (644 markers) and drc (7 rules), all within x 28 to 47 um, y 116 to 127 um; lvs (39 shorts); ir (VDD
+       4.74%, VSS 6.40% against 2%, at bank SRAMs); slack (setup -108.9 ps, output -135.3 ps, hold -74.7 ps at SS
+       and -66.9 ps at FF over 1,734 endpoints); clocks (port-register skew 65.8 ps against 44.4 ps, clock-pin slew
+       198.6 ps against 60 ps at TT); electrical (243 slew pins at SS, worst 567.5 ps against 320 ps); structure
+       and crossings
+   * - verdict
+     - SIGNOFF FAIL, 9 passed
+
+Structure and crossings then passed in a run of their own (``--only structure,crossings``) with entries that the
+interface document gives reasons for: unread register address bits 1:0, AXI address bits 3:0 and register write
+bits 31:28, register read bits 29 and 31 always zero, and the core reset, the link resets and TIMEOUT at the
+partitions' pins. The link resets end at a partition's pin, which the reset scheme does not take, so they are
+listed as ``other``; the partition's own sign-off judges their synchronizer.

@@ -62,3 +62,41 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location after placement"
+
+# Inputs that the interface leaves unread and outputs that the register map holds at zero (interface document,
+# Register port and Accepted bursts)
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_araddr[2]", "s_axi_araddr[3]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_awaddr[2]", "s_axi_awaddr[3]"]
+reason = "the interface ignores register address bits 1:0 and AXI address bits 3:0 (16-byte beats)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the register map has a writable field above bit 27"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[29]", "reg_rdata[31]"]
+reason = "no register of the register map sets bit 29 or 31: the ID value 0x524D4701 has them clear and every other field ends at bit 27"
+
+# clock-domain crossings at the partitions' pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.stage1_reg"]
+reason = "the asynchronous core reset pin meets its two-flop reset synchronizer"
+
+# The check's reset scheme wants a flip-flop at the end, and this crossing ends at a partition's pin; its
+# synchronizer is inside the partition, whose own sign-off judges it as a reset crossing.
+[[crossing]]
+scheme = "other"
+from = ["rst_lnk*_n"]
+to = ["u_port*.rst_lnk_n"]
+reason = "each link reset pin goes straight to its partition, where it meets the partition's two-flop link reset synchronizer, judged by the partition's own sign-off"
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_timeout[*]_reg"]
+to = ["u_port*.cfg_timeout"]
+reason = "TIMEOUT is written by the register port only while the links are down or idle, as the interface states; the partition lists the same crossing at its link-side registers"

@@ -6,15 +6,17 @@ table, 32 semaphores, a posted-write buffer of two SRAMs per destination and a 6
 `clk_core` at 1.125 GHz. Each peer sits behind one of eight copies of the hardened link partition `rmg_port`, which
 packs requests into 64-bit flits, tracks outstanding reads, checks CRC, runs credit flow control and crosses to its
 own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C). The partition `rmg_port`
-passes the sign-off command. The top is clock-tree built and globally routed with no overflow, but not yet
-detail-routed, so the design as a whole is not signed off. The RTL is frozen at commit `09a6522`.
+passes the sign-off command. The top is routed, streamed to GDS and run through the whole sign-off command once
+(signoff-top-01, SIGNOFF FAIL): its router left 800 violations in one spot of the west strip, and its timing, clock,
+IR-drop and electrical misses stand on the pending list, so the design as a whole is not signed off. The RTL is
+frozen at commit `09a6522`.
 
-![rmg_top placed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_place.png)
+![rmg_top routed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_routed.png)
 
 ## Targets and measured results
 
 Function figures come from the sign-off runs on the tree of commit `1d691b6` (bench) and the port's sign-off run
-signoff-port-02 on the tree committed as `faa8445`; layout figures come from the runs named in runs/runs.csv, each with its commit.
+signoff-port-02 on the tree committed as `faa8445`; layout figures come from the runs named in runs/runs.csv, each with its commit, and the top's whole sign-off run signoff-top-01 on the tree of `a539b12`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,8 +45,12 @@ signoff-port-02 on the tree committed as `faa8445`; layout figures come from the
 | hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.65%, 6.69% | own check on top-09 |
 | rmg_top after the tree and repair, SS | setup not negative | -168.6 ps (27 endpoints, partition resets), hold met | top-09 |
 | rmg_top global route | no overflow | 0 after 5 iterations; setup -300.5 ps, FF hold -63.0 ps on its parasitics | top-09 |
+| rmg_top detailed route | no violation | 800 after six passes (3.4 hours on 12 threads), all in one 40 by 40 um spot at the window table's clock gates | top-10 |
+| rmg_top routed and extracted, worst mode and corner | setup and hold not negative | setup -108.9 ps (output -135.3 ps), hold -74.7 ps at SS and -66.9 ps at FF | signoff-top-01 |
+| rmg_top static IR drop | at most 2% | VDD 4.74%, VSS 6.40% (at bank SRAMs) | signoff-top-01 |
+| rmg_top clocks at SS, routed | 600 ps insertion; port-register skew within the limits' 44.4 ps | 533.5 to 784.7 ps (own report); skew 65.8 ps | top-10, signoff-top-01 |
 | own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (global-routed netlist) | own checks on top-09 |
-| sign-off, rmg_top | SIGNOFF PASS | not run: the top is not detail-routed | |
+| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF FAIL: 9 passed, exceptions failed, 9 open on the pending list, 12 failing only on rows written before routing (since removed); structure and crossings pass with the listed entries | signoff-top-01 on the tree of `a539b12`; structure and crossings run alone after it with the entries of the next commit |
 
 ## What is closed and what is open
 
@@ -54,19 +60,25 @@ runs on eight link phases, coverage and mutants at both levels, all in CI; the c
 modes; the flow through placement of both levels; the port's back end (scan stitching by clock branch, clock
 trees, repair, routing, a timing ECO of SLVT swaps, GDS, hand-off views with one corner a session) and its whole
 sign-off run (SIGNOFF PASS, signoff-port-02); the top's scan stitching, designed clk_core trunk to the partitions,
-SRAM clocks on the register tree, scheduled late registers, repair after the tree and global route with no
-overflow; the own scan-shift and reset simulations of the whole hierarchy (52 chains, 23 control outputs, in minutes);
+SRAM clocks on the register tree, scheduled late registers, repair after the tree, global route with no overflow,
+a detailed route that ends after six passes with its count written, the timing ECO, GDS with the mirrored
+partitions in place, and one whole sign-off run (signoff-top-01); the own scan-shift and reset simulations of the whole hierarchy (52 chains, 23 control outputs, in minutes);
 bump positions as the power analysis's sources.
 
 Open, each listed in signoff/pending or named here:
-- The top is not detail-routed, so it has no GDS, no whole sign-off run and no routed picture. Its global route now
-  has no overflow (top-09): the partitions' scan wires run up the channels, since the global router gives no
-  capacity over a partition on the top's highest layer, and the SRAMs stand with their pins on tracks, without which
-  the detailed router found no path to them. The detailed route of top-09 had 1,026 violations left after six
-  passes and 3.5 hours on 12 threads, and did not finish (runs/top_backend.rst).
-- Top timing misses: after the tree and repair, -168.6 ps at SS on 27 endpoints, mostly the partitions' reset, whose
-  pin setup inside the port is 395 ps; on the global route's parasitics, -300.5 ps at SS and -63.0 ps of hold at FF,
-  which repair could not mend there, since the incremental route after it stops with an edge usage underflow.
+- The top's detailed route (top-10) ends after six passes with 800 violations, every one in a 40 by 40 um spot of
+  the west strip where the window table's 37 clock gates and about 80 tree buffers stand at 64% density; sign-off's
+  routing, drc and lvs (39 shorts) misses all lie there. The next placement spreads that spot (runs/top_backend.rst).
+- Static IR drop at the top reads 4.74% on VDD and 6.40% on VSS against 2%, worst at the bank SRAMs.
+- Four exceptions of the top's SDCs (the link-to-core bound and hold false path) match no path; the SDCs change at
+  the next rebuild from the tree, since they are inputs of every stage.
+- No hold ECO after routing yet: a scratch trial on a routed copy of the port stopped in the router with DRT-1231.
+- Top timing misses, routed and extracted (signoff-top-01): setup -108.9 ps at SS, the write buffer's one row
+  register driving all sixteen bank SRAMs across the die; output setup -135.3 ps at scan_out[3]; hold -74.7 ps at SS
+  and -66.9 ps at FF over 1,734 endpoints, from uneven leaves of gated clock branches (one leaf 54 um from its
+  registers, 199 ps of clock slew) and the 58 ps of hold that the partitions' views ask at req_data. Repair on the
+  global route's parasitics could not run, since the incremental route after it stops with an edge usage
+  underflow.
 - The top's register tree reaches about 685 ps against 600 ps, 200 ps of it twelve delay buffers at its root that
   balance the clock gates' deeper branches; the partitions' port registers spread 91 to 155 ps and the SRAMs land
   19 to 120 ps ahead of the mean instead of 100 ps (own checks on top-09; runs/top_backend.rst).

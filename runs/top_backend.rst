@@ -452,3 +452,32 @@ interface document gives reasons for: unread register address bits 1:0, AXI addr
 bits 31:28, register read bits 29 and 31 always zero, and the core reset, the link resets and TIMEOUT at the
 partitions' pins. The link resets end at a partition's pin, which the reset scheme does not take, so they are
 listed as ``other``; the partition's own sign-off judges their synchronizer.
+
+Own checks on the routed top (top-10)
+-------------------------------------
+
+``make checks LEVEL=rmg_top CHECK_PORT_SIGNOFF=build/signoff/rmg_port_full CHECK_TOP_SIGNOFF=build/signoff/rmg_top_full``
+(31 minutes on six cores), on the final databases of both levels with sign-off's extracted parasitics (the port's
+from signoff-port-02, the top's from signoff-top-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, reset
+     - pass: 52 of 52 chains on the final netlist; none of the 23 control outputs unknown after reset
+   * - clock tree
+     - fail: clk_core 555.1 to 799.0 ps over 33,441 sinks with the partitions (600 ps); port-register skew 106.8 to
+       158.1 ps (100 ps), worst at the north partitions u_port4 and u_port5; link trees pass (225.5 to 303.5 ps,
+       78.0 ps of skew against 80 ps)
+   * - skew schedule
+     - fail: registers' mean 676.6 ps; SRAM clock pins -121.5 to -26.5 ps against -100 ps; tag allocator +73.2 to
+       +122.3 ps (1.8 ps outside); retire pointer +78.0 to +122.5 ps passes
+   * - flat timing
+     - fail: func SS setup -147.7 ps over 730 endpoints (TT -7.7 ps on one); hold -55.9 ps at SS, -44.2 ps at TT
+       and -67.1 ps at FF over 2,648 endpoints, the same in shift mode; link hold at FF -2.3 to -8.5 ps on one
+       endpoint of ports 3, 4, 5 and 7; 5,066 drivers without parasitics
+   * - cell share, floorplan, clock slew
+     - pass: hold buffers 2.65%, SLVT 6.70% of 254,942 cells; utilization 52.2%, channels 9.94 to 10.37 um; no SDC
+       sets a clock-path transition limit

@@ -36,20 +36,20 @@ signoff-port-02 on the tree committed as `faa8445`; layout figures come from the
 | hold buffers, SLVT share (port) | under 10%, at most 32% | 2.65%, 6.25% | backend-03 |
 | sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-port-02, tree of `faa8445` |
 | rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -18.3 ps core, +134.0 ps link | top-09 |
-| utilization after placement | 58% port, 52% top | 58.5% port, 52.2% top | port-07, own check on top-09 |
-| channels between partitions | at most 12 um | 9.9 to 10.4 um | own check on top-09 |
-| top clk_core insertion at SS, partitions included | at most 600 ps | 602.6 to 850.2 ps (miss; top registers' mean 722 ps) | own check on top-09, estimated parasitics |
-| skew at partition port registers | at most 100 ps | 90.9 to 155.1 ps (miss at seven of eight); the eight partition pins lie within 0.6 ps | own check on top-09 |
-| skew schedule at SS | every scheduled latency within 25 ps | SRAMs -120 to -19 ps against -100 (miss); tag allocator and retire pointer +77 to +128 ps against +100 (miss by under 3 ps) | own check on top-09 |
-| flat timing across the hierarchy, func | setup and hold not negative | SS setup -379.2 ps, hold -50.4 ps (global route, estimated parasitics) | own check on top-08 |
-| hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.65%, 6.69% | own check on top-09 |
+| utilization after placement | 58% port, 52% top | 58.5% port, 52.2% top | port-07, own check on top-10 |
+| channels between partitions | at most 12 um | 9.9 to 10.4 um | own check on top-10 |
+| top clk_core insertion at SS, partitions included | at most 600 ps | 555.1 to 799.0 ps over 33,441 sinks (miss; top registers' mean 676.6 ps) | own check on top-10, extracted |
+| skew at partition port registers | at most 100 ps | 106.8 to 158.1 ps (miss at all eight) | own check on top-10, extracted |
+| skew schedule at SS | every scheduled latency within 25 ps | SRAMs -121.5 to -26.5 ps against -100 (miss); tag allocator +73.2 to +122.3 ps against +100 (miss by 1.8 ps); retire pointer within | own check on top-10, extracted |
+| flat timing across the hierarchy, both modes | setup and hold not negative | func SS setup -147.7 ps (730 endpoints); hold -55.9 ps SS, -67.1 ps FF (2,648 endpoints); links pass but for one endpoint of four ports at FF (-2.3 to -8.5 ps) | own check on top-10, sign-off's extracted parasitics |
+| hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.65%, 6.70% | own check on top-10 |
 | rmg_top after the tree and repair, SS | setup not negative | -168.6 ps (27 endpoints, partition resets), hold met | top-09 |
 | rmg_top global route | no overflow | 0 after 5 iterations; setup -300.5 ps, FF hold -63.0 ps on its parasitics | top-09 |
 | rmg_top detailed route | no violation | 800 after six passes (3.4 hours on 12 threads), all in one 40 by 40 um spot at the window table's clock gates | top-10 |
 | rmg_top routed and extracted, worst mode and corner | setup and hold not negative | setup -108.9 ps (output -135.3 ps), hold -74.7 ps at SS and -66.9 ps at FF | signoff-top-01 |
 | rmg_top static IR drop | at most 2% | VDD 4.74%, VSS 6.40% (at bank SRAMs) | signoff-top-01 |
 | rmg_top clocks at SS, routed | 600 ps insertion; port-register skew within the limits' 44.4 ps | 533.5 to 784.7 ps (own report); skew 65.8 ps | top-10, signoff-top-01 |
-| own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (global-routed netlist) | own checks on top-09 |
+| own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (final netlist) | own checks on top-10 |
 | sign-off, rmg_top | SIGNOFF PASS | SIGNOFF FAIL: 9 passed, exceptions failed, 9 open on the pending list, 12 failing only on rows written before routing (since removed); structure and crossings pass with the listed entries | signoff-top-01 on the tree of `a539b12`; structure and crossings run alone after it with the entries of the next commit |
 
 ## What is closed and what is open
@@ -79,10 +79,10 @@ Open, each listed in signoff/pending or named here:
   registers, 199 ps of clock slew) and the 58 ps of hold that the partitions' views ask at req_data. Repair on the
   global route's parasitics could not run, since the incremental route after it stops with an edge usage
   underflow.
-- The top's register tree reaches about 685 ps against 600 ps, 200 ps of it twelve delay buffers at its root that
-  balance the clock gates' deeper branches; the partitions' port registers spread 91 to 155 ps and the SRAMs land
-  19 to 120 ps ahead of the mean instead of 100 ps (own checks on top-09; runs/top_backend.rst).
-- The top is over three times its instance estimate of 17,000 (doc/specification.rst says why); no function was cut.
+- The top's register tree reaches a mean of 677 ps against 600 ps, 200 ps of it twelve delay buffers at its root
+  that balance the clock gates' deeper branches; the partitions' port registers spread 107 to 158 ps and the SRAMs
+  land 27 to 122 ps ahead of the mean instead of 100 ps (own checks on top-10; runs/top_backend.rst).
+- The top is over three times its instance estimate of 17,000 (the specification says why); no function was cut.
 - The link and core domains of the port meet along a north-south line rather than in bands from the PHY edge.
 - Five mutant survivors change nothing that the interface forbids at the pins (two at the top, two at the port, one
   equivalent that the prover could not settle); `init_lost` has no test.

@@ -108,13 +108,10 @@ for {set port 0} {$port < 8} {incr port} {
 # crossings inside the ports, seen through their timing models
 # cfg_timeout enters each port's link side as a quasi-static value, and the port bounds its own
 # crossings to one core period. The same bound holds here, where the model shows them as paths
-# between clk_core and the port's link clock.
+# from clk_core to the port's link clock. The models show no path from a link clock back to
+# clk_core (the port's link-to-core crossings end inside it), so no exception names that direction.
 for {set port 0} {$port < 8} {incr port} {
   set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_lnk$port]
-  # The same bound from the link clock back to the core.
-  set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_lnk$port] -to [get_clocks clk_core]
   # No hold check between asynchronous clocks.
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_lnk$port]
-  # No hold check the other way either.
-  set_false_path -hold -from [get_clocks clk_lnk$port] -to [get_clocks clk_core]
 }

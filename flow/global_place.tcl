@@ -11,7 +11,12 @@ check_supply_pins
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# A level may also let the placer inflate cells where its routing estimate is crowded.
+set routability {}
+if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
+  set routability -routability_driven
+}
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

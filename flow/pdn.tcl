@@ -36,9 +36,12 @@ if {$top_layer eq "M9"} {
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
-# SRAMs: their M4 rails meet the M5 straps that pass over them
+# SRAMs: their M4 rails meet M5 straps over them at a fifth of the core's pitch, eight of each rail across an SRAM,
+# since an SRAM's 4 mW through the core grid's one strap of each rail dropped 4.7% (VDD) and 6.4% (VSS) at the bank
+# SRAMs in the top's first sign-off run.
 if {[llength [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *]] > 0} {
   define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
   add_pdn_connect -grid srams -layers {M4 M5}
   add_pdn_connect -grid srams -layers {M5 M6}
 }

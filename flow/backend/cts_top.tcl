@@ -62,6 +62,66 @@ foreach iterm [concat $port_pins $sram_pins] {
 }
 puts "cts: [llength $port_pins] partition and [llength $sram_pins] SRAM clock pins taken off clk_core"
 
+# clock gates beside their registers
+# The placer puts a clock gate by its enable logic, so gates whose enables share a decoder stand together: the
+# window table's 48 gates, their 48 branch roots and 44 of their leaf buffers stood in a 19 by 11 um spot at 75%
+# density, where all of top-10's detailed-routing violations lay. Each gate moves toward the centroid of the
+# registers it drives, at most CTS_GATE_MOVE um, before the tree is built; the tree builder then puts the branch's
+# root beside it, and the legalizer below finds the gate its row.
+set gates_moved 0
+set move_limit $::env(CTS_GATE_MOVE)
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 - [um 2.0] && $x < $x2 + [um 2.0] && $y > $y1 - [um 2.0] && $y < $y2 + [um 2.0]} {
+      return 1
+    }
+  }
+  return 0
+}
+set gates_kept 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sx 0.0
+  set sy 0.0
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_xy $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr sinks
+  }
+  if {$sinks == 0} continue
+  set box [$inst getBBox]
+  set gx [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set gy [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set dx [expr {$sx / $sinks - $gx}]
+  set dy [expr {$sy / $sinks - $gy}]
+  set distance [expr {abs($dx) + abs($dy)}]
+  if {$distance < 1.0} continue
+  set scale [expr {min(1.0, $move_limit / $distance)}]
+  set x [expr {[$box xMin] + [um [expr {$dx * $scale}]]}]
+  set y [expr {[$box yMin] + [um [expr {$dy * $scale}]]}]
+  # A gate whose registers lie on two sides of a macro stays where it is.
+  if {[on_macro $x $y] || [on_macro [expr {$x + [$box getDX]}] [expr {$y + [$box getDY]}]]} {
+    incr gates_kept
+    continue
+  }
+  $inst setLocation $x $y
+  incr gates_moved
+}
+puts "cts: $gates_moved clock gates moved toward their registers, $gates_kept kept off the macros"
+
 # register tree
 # The link clocks go from the pins straight to the partitions, which buffer them inside.
 set_cts_config -skip_nets [get_nets {clk_lnk*}]
@@ -70,6 +130,42 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# gated branches
+# The tree builder gives each clock gate's branch a root buffer of the strongest kind with the root's
+# double-spacing rule, though the root only drives the branch's few leaf buffers close by. In the window table,
+# 48 gates stand within 40 um, and their roots' spaced wires and large buffers were where every detailed-routing
+# violation of top-10 lay. A short root net takes a smaller buffer and the default rule.
+set gated_roots 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  foreach iterm [$gated getITerms] {
+    set root [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match "clkbuf_0_*" [$root getName]]} continue
+    set net [[$root findITerm Y] getNet]
+    set loads 0
+    set xs {}
+    set ys {}
+    foreach load [$net getITerms] {
+      lassign [pin_xy $load] x y
+      lappend xs $x
+      lappend ys $y
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$loads > $::env(CTS_GATED_ROOT_LOADS) || $span > $::env(CTS_GATED_ROOT_SPAN)} continue
+    $root swapMaster [[ord::get_db] findMaster $::env(CTS_GATED_ROOT_BUFFER)]
+    $net setNonDefaultRule NULL
+    incr gated_roots
+  }
+}
+puts "cts: $gated_roots gated branch roots take $::env(CTS_GATED_ROOT_BUFFER) and the default rule"
+
 set register_latency [register_mean]
 puts [format "cts: register tree mean latency %.1f ps" $register_latency]
 

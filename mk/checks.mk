@@ -152,10 +152,13 @@ checks-clock-slew: $(CHECK_STA_INPUTS)
 	  | tee $(CHECK_DIR)/clock_slew.txt; exit $${PIPESTATUS[0]}
 
 # setup and hold over the hierarchy
-checks-flat-timing: $(CHECK_STA_INPUTS)
+# The top's flat view sees inside its partitions, whose link-to-core crossings need the partition's own
+# exceptions; the top's SDCs leave them out, since the partitions' timing models hold no such path.
+CHECK_FLAT_SDC = $(if $(filter rmg_top,$(LEVEL)),constraints/rmg_top.flat.sdc)
+checks-flat-timing: $(CHECK_STA_INPUTS) $(CHECK_FLAT_SDC)
 	@mkdir -p $(CHECK_DIR)
 	@env $(CHECK_STA_ENV) $(CHECK_PYTHON) scripts/checks/flat_timing.py --level $(LEVEL) --work $(CHECK_DIR)/flat_timing \
-	  | tee $(CHECK_DIR)/flat_timing.txt; exit $${PIPESTATUS[0]}
+	  $(if $(CHECK_FLAT_SDC),--flat-sdc $(CHECK_FLAT_SDC)) | tee $(CHECK_DIR)/flat_timing.txt; exit $${PIPESTATUS[0]}
 
 # Every check on a bad input of its own, where it must fail. The port's cases run on SELFTEST_PORT_ODB and the
 # channel case on SELFTEST_TOP_ODB.

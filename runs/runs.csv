@@ -23,3 +23,6 @@ top-09,rmg_top,5_place (scan pins at the channel mouths; SRAM pins on tracks),-1
 top-09,rmg_top,8_repair,-168.6,-1703.5,+4.7 (FF),not routed,not routed,79496,42cbdd5
 top-09,rmg_top,9_groute (no repair on its parasitics),-300.5,-26774.4,-63.0 (FF),0,"1,026 after six detailed-route passes, unfinished",79496,42cbdd5 with its global-route settings as in the next commit
 top-10,rmg_top,final (top-09's global route; fill after routing; six router passes; 27 SLVT swaps),-108.9 (own extraction; sign-off setup -108.9 and output -135.3),-17667.5,-61.4 (FF; sign-off -66.9),0,"800 after six passes, all in one 40 by 40 um spot",79496,4c6d587
+top-11,rmg_top,8_repair (tree after gated-root change; hold margin 5 ps after a 25 ps try stopped at RSZ-0060),-171.9,-2047.9,+4.5 (FF),not routed,not routed,79572,d9838ea
+top-11,rmg_top,9_groute (no repair on its parasitics),-239.3,-11499.9,-18.6 (FF),0,not routed,79572,d9838ea
+top-11,rmg_top,final (six router passes; fill after routing; 3 SLVT swaps),-108.0 (own extraction; sign-off setup -108.0 and output -97.9),-8027.0,-80.0 (FF; sign-off -81.8),0,"158 after six passes, 156 in the window table's clock-gate spot",79572,d9838ea

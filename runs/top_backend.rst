@@ -481,3 +481,112 @@ from signoff-port-02, the top's from signoff-top-01):
    * - cell share, floorplan, clock slew
      - pass: hold buffers 2.65%, SLVT 6.70% of 254,942 cells; utilization 52.2%, channels 9.94 to 10.37 um; no SDC
        sets a clock-path transition limit
+
+The window table's spot and the SRAM grid (top-11)
+--------------------------------------------------
+
+Every one of top-10's 800 router violations lay within x 28 to 47 um, y 116 to 127 um. That spot held all 48 clock
+gates of the window table (each gates one field of an entry), their 48 branch roots (BUFx12f, each root net with the
+double-spacing rule), 44 of their leaf buffers and 71 registers: 1,136 cells at about 75% of the spot's area, against
+55 to 58% over the window table after global placement. Global placement had spread the gates; the tree builder puts
+each gate at the centroid of its registers, and the registers of all 48 fields interleave over the whole table, so
+every centroid falls in the same place. In the violations, 213 of 800 named a gated root net and 48 a gate's output.
+
+Top-11 (the tree of commit d9838ea) repeated the top from the power grid with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason and effect
+   * - gated-branch roots with at most 4 loads within 60 um take a BUFx4f and the default rule
+     - 228 of 281 roots; the root only drives its branch's leaf buffers nearby; the register tree's mean latency
+       rose from 637.1 to 673.7 ps after the tree (the roots are slower), skew 299.7 ps against 318.0 ps, clock-pin
+       slew after the tree 92.7 ps against 119.7 ps
+   * - each clock gate moved toward its registers' centroid before the tree
+     - no effect on the result: the tree builder moves the gates there itself (found afterwards; see below)
+   * - routability-driven global placement
+     - its congestion estimate (which counts every net over the partitions) fell from 1.076 to 1.026 in 20
+       iterations without reaching its target; cells were inflated by under 0.1%; setup at global placement -197.4 ps
+       against -314.8 ps
+   * - M5 straps over each SRAM at 1.08 um pitch
+     - 8 straps and 352 M4-M5 vias per rail over each SRAM, against 1 strap and 44 vias; judged by sign-off's ir
+   * - the top's SDCs lose the link-to-core bound and hold false path
+     - ``signoff run --only exceptions`` on the new SDCs and top-10's netlist (54 minutes on one core): 3 of 4 items
+       pass; the fourth was the pending row, since removed
+   * - repair with a hold margin of 25 ps (then back to 5 ps)
+     - 19,082 endpoints within the margin; the repair stopped at the 10% buffer limit (RSZ-0060) after 7,737
+       buffers, so the margin stays at 5 ps
+
+At global route (9_groute, own reports, SS and FF): no overflow; setup -239.3 ps over 693 endpoints; hold -13.1 ps at
+SS (11 endpoints) and -18.6 ps at FF (401 endpoints), against top-09's -300.5 ps, -45.0 ps and -63.0 ps (789
+endpoints); clock-pin slew 90.6 ps at SS; 5,683 hold buffers (3.63% of the top's cell area).
+
+Detailed route went from top-11's global route in one round of six passes (12 threads): 37,522 / 8,361 / 6,639 / 722 /
+218 / 158 violations after passes 0 to 5, in 1 hour 45 minutes (top-10: 41,189 to 800 in 3.4 hours). Of the 158,
+156 lie in x 20 to 60 um, y 120 to 140 um, the same spot, now without the roots' spaced wires; 32 name
+``u_window.g_entry[11].g_field[2].u_gate.gated_clk``. The timing ECO swapped 3 cells (setup -108.0 ps at SS,
+TNS -8,027.0 ps over 456 endpoints; hold -57.2 ps at SS and -80.0 ps at FF over 1,344 endpoints, own extraction);
+the final clocks read 551.2 to 805.2 ps at SS (mean 694.2 ps) with clock-pin slew up to 96.2 ps (top-10: 203.1 ps).
+
+The whole sign-off run on top-11 (signoff-top-02, ``signoff run signoff/rmg_top.toml -j 8 --record``, 52 minutes
+on nine cores) ended SIGNOFF OPEN:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass (22)
+     - lock, size, design, placement, structure, crossings, equiv, grid, bench, parasitics, corners, coverage, power,
+       macros, gatesim, rtl, exceptions (now 3 of 3), constrained, sdc, mutants, levels, goals
+   * - open, on the pending list
+     - routing (100 markers in 17 rule items, 29 shorts, all near x 36 to 41 um, y 123 to 126 um); drc (M5.S.2 and
+       V5.S.1-2-3, two markers each, at x 36.8 to 37.0 um, y 123.9 to 124.2 um; 313 of 1,564 windows); lvs (12
+       shorts); ir (VDD 3.79%, VSS 5.95%); slack (setup -108.0 ps, output -97.9 ps, hold -56.9 ps at SS, -73.5 ps
+       at TT, -81.8 ps at FF over 1,382 endpoints); clocks (port-register skew 59.0 ps against 44.4 ps on 5 of
+       2,485 registers, clock-pin slew 91.9 ps against 60 ps at TT on 13 pins); electrical (62 slew pins at SS,
+       worst 486.9 ps; one output at 23.41 fF against 23.04 fF)
+   * - not applicable
+     - frozen, antenna, rebuilt, faults, record (figures written to runs/signoff.csv)
+
+The setup misses are the error-ready register's fanout to the eight partitions' core resets and the read queues'
+clock-gate enables; the write buffer's row register to the bank SRAMs is no longer among the worst. The worst hold
+misses end at the partitions' pins, from top pins and registers (``scan_in[29]`` to ``u_port4/scan_in_core[1]``):
+the partition's view asks for hold at its pins that the routed trunk and register tree no longer give at FF, while
+repair after the tree met it on estimated wires.
+
+Own checks on top-11 (``make checks LEVEL=rmg_top`` with signoff-top-02's and signoff-port-02's parasitics, 41
+minutes on six cores): scan shift 52 of 52 chains and reset 23 of 23 outputs pass; clk_core 599.4 to 819.4 ps (600 ps);
+port-register skew 63.1 to 169.0 ps, passing at u_port3 and u_port7 only; the SRAM clock pins at -108.1 to +2.3 ps
+from the registers' mean (707.6 ps) against -100 ps, the tag allocator and retire pointer within 25 ps of +100 ps;
+hold buffers 2.88% and SLVT 6.61% of 256,501 cells; utilization 52.2%, channels 9.94 to 10.37 um.
+
+The first flat-timing run read -530.3 ps of hold at SS (1,682 endpoints), because the top's SDCs no longer carry the
+link-to-core exceptions: flat, the partitions' own link-to-core crossings are visible, and the partition's SDC
+exempts them. The flat check now reads ``constraints/rmg_top.flat.sdc`` after the mode's SDC, with those two
+exceptions for each copy; without it the check fails as above.
+
+Scratch trials on this run (not committed as stages):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - clock gates to slots after the tree (now in ``flow/backend/cts_top.tcl``), from top-11's 6_stitch
+     - 281 gates and their roots moved to 5 by 2.7 um slots; the spot held 16 gates, 15 roots and 140.7 um2 of cells
+       after the tree, against 48, 51 and 153.3 um2; at global route on three threads: no overflow, setup -239.8 ps
+       (788 endpoints), hold -2.1 ps at SS and -35.3 ps at FF (479 endpoints)
+   * - gates moved toward their registers before the tree (in d9838ea)
+     - the tree builder put every gate back at its registers' centroid, to the same place to 0.1 um with or without
+       the move
+   * - a second router round on top-11's route (fill taken out, three more passes, six threads)
+     - stopped by hand after 20 minutes at 20% of its first pass (239 violations so far), to free the cores for the
+       own checks; its first pass covers the whole die again
+   * - hold ECO on top-10's routed database (margin 10 ps, cells beside each new or moved cell unrouted too)
+     - FF hold -61.4 to -22.3 ps with 4,057 buffers (339 cells moved, 4,761 nets unrouted); the router stopped with
+       DRT-1231 on ``u_window.base[127]_reg/D`` at 30% of its first pass, 13.5 minutes in, at 30 GB on six threads
+   * - a row register for each write-buffer bank (RTL in a scratch work tree)
+     - the bench passes 12 of 12; synthesis adds 1,057 flops, 3,481 cells and 548 um2 (57,917 cells), which would
+       take the size check's 50,494 logic cells over its limit of 51,000

@@ -62,14 +62,22 @@ foreach iterm [concat $port_pins $sram_pins] {
 }
 puts "cts: [llength $port_pins] partition and [llength $sram_pins] SRAM clock pins taken off clk_core"
 
-# clock gates beside their registers
-# The placer puts a clock gate by its enable logic, so gates whose enables share a decoder stand together: the
-# window table's 48 gates, their 48 branch roots and 44 of their leaf buffers stood in a 19 by 11 um spot at 75%
-# density, where all of top-10's detailed-routing violations lay. Each gate moves toward the centroid of the
-# registers it drives, at most CTS_GATE_MOVE um, before the tree is built; the tree builder then puts the branch's
-# root beside it, and the legalizer below finds the gate its row.
-set gates_moved 0
-set move_limit $::env(CTS_GATE_MOVE)
+# register tree
+# The link clocks go from the pins straight to the partitions, which buffer them inside.
+set_cts_config -skip_nets [get_nets {clk_lnk*}]
+repair_clock_inverters
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# clock gates apart
+# The tree builder puts each clock gate at the centroid of its registers. Where the registers of many gates
+# interleave, as in the window table, whose 48 gates each clock one field of an entry, the gates and their branch
+# roots pile up in one spot: in top-10 and top-11 all 48 stood in 19 by 11 um at about 75% cell density, where all
+# of top-10's 800 and 156 of top-11's 158 detailed-routing violations lay. Each gate, with its branch root beside
+# it, takes a slot of its own on a lattice of CTS_GATE_SLOT_X by CTS_GATE_SLOT_Y um, the free one nearest its place
+# and off the macros; the legalizer below gives both their rows.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -86,50 +94,59 @@ proc on_macro {x y} {
   }
   return 0
 }
-set gates_kept 0
+set slot_x [um $::env(CTS_GATE_SLOT_X)]
+set slot_y [um $::env(CTS_GATE_SLOT_Y)]
+set slots [dict create]
+set gates_moved 0
+set gates_far 0
 foreach inst [$block getInsts] {
   if {![string match "ICG*" [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
-  set sx 0.0
-  set sy 0.0
-  set sinks 0
+  set root ""
   foreach iterm [$gated getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [pin_xy $iterm] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-    incr sinks
+    if {[$iterm isInputSignal] && [string match "clkbuf_0_*" [[$iterm getInst] getName]]} {
+      set root [$iterm getInst]
+    }
   }
-  if {$sinks == 0} continue
   set box [$inst getBBox]
-  set gx [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-  set gy [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-  set dx [expr {$sx / $sinks - $gx}]
-  set dy [expr {$sy / $sinks - $gy}]
-  set distance [expr {abs($dx) + abs($dy)}]
-  if {$distance < 1.0} continue
-  set scale [expr {min(1.0, $move_limit / $distance)}]
-  set x [expr {[$box xMin] + [um [expr {$dx * $scale}]]}]
-  set y [expr {[$box yMin] + [um [expr {$dy * $scale}]]}]
-  # A gate whose registers lie on two sides of a macro stays where it is.
-  if {[on_macro $x $y] || [on_macro [expr {$x + [$box getDX]}] [expr {$y + [$box getDY]}]]} {
-    incr gates_kept
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set col [expr {int(floor(double($x) / $slot_x))}]
+  set row [expr {int(floor(double($y) / $slot_y))}]
+  set best {}
+  for {set ring 0} {$ring < 8 && $best eq ""} {incr ring} {
+    for {set i -$ring} {$i <= $ring} {incr i} {
+      for {set j -$ring} {$j <= $ring} {incr j} {
+        if {max(abs($i), abs($j)) != $ring} continue
+        set key [list [expr {$col + $i}] [expr {$row + $j}]]
+        if {[dict exists $slots $key]} continue
+        set sx [expr {round(([lindex $key 0] + 0.5) * $slot_x)}]
+        set sy [expr {round(([lindex $key 1] + 0.5) * $slot_y)}]
+        if {[on_macro $sx $sy]} continue
+        set d [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $d < [lindex $best 0]} {
+          set best [list $d $key $sx $sy]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    incr gates_far
     continue
   }
-  $inst setLocation $x $y
-  incr gates_moved
+  lassign $best d key sx sy
+  dict set slots $key 1
+  set width [$box getDX]
+  $inst setLocation [expr {$sx - $width}] [expr {$sy - [$box getDY] / 2}]
+  if {$root ne ""} {
+    $root setLocation $sx [expr {$sy - [[$root getBBox] getDY] / 2}]
+  }
+  if {$d > 0} {
+    incr gates_moved
+  }
 }
-puts "cts: $gates_moved clock gates moved toward their registers, $gates_kept kept off the macros"
-
-# register tree
-# The link clocks go from the pins straight to the partitions, which buffer them inside.
-set_cts_config -skip_nets [get_nets {clk_lnk*}]
-repair_clock_inverters
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets
-set_propagated_clock [all_clocks]
+puts "cts: $gates_moved clock gates and their branch roots moved to slots of their own, $gates_far without a free slot"
 
 # gated branches
 # The tree builder gives each clock gate's branch a root buffer of the strongest kind with the root's

@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--level", required=True, choices=["rmg_port", "rmg_top"])
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--flat-sdc", help="constraints that only the flat view needs, read after the level's SDC")
     args = parser.parse_args()
 
     passed = True
@@ -24,7 +25,8 @@ def main():
             results = Path(args.work) / f"flat_timing_{mode}_{corner}.txt"
             try:
                 run_session(Path(__file__).parent / "flat_timing.tcl", args.level, mode, corner,
-                            Path(args.constraints) / f"{args.level}.{mode}.sdc", results)
+                            Path(args.constraints) / f"{args.level}.{mode}.sdc", results,
+                            extra_sdc=args.flat_sdc)
                 lines = results.read_text().splitlines()
             except (RuntimeError, OSError) as error:
                 print(f"FAIL flat timing {args.level} {mode} {corner}: can't run: {error}")

@@ -29,4 +29,8 @@ if {$::annotated_files == 0} {
 # The SDC places its port budgets against the built tree's mean arrival only when it knows the tree is there.
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
+# A check of the flat hierarchy may add constraints that only the flat view needs.
+if {[info exists ::env(CHECK_SDC_EXTRA)] && $::env(CHECK_SDC_EXTRA) ne ""} {
+  read_sdc $::env(CHECK_SDC_EXTRA)
+}
 set_propagated_clock [all_clocks]

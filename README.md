@@ -6,9 +6,10 @@ table, 32 semaphores, a posted-write buffer of two SRAMs per destination and a 6
 `clk_core` at 1.125 GHz. Each peer sits behind one of eight copies of the hardened link partition `rmg_port`, which
 packs requests into 64-bit flits, tracks outstanding reads, checks CRC, runs credit flow control and crosses to its
 own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C). The partition `rmg_port`
-passes the sign-off command. The top is routed, streamed to GDS and run through the whole sign-off command once
-(signoff-top-01, SIGNOFF FAIL): its router left 800 violations in one spot of the west strip, and its timing, clock,
-IR-drop and electrical misses stand on the pending list, so the design as a whole is not signed off. The RTL is
+passes the sign-off command. The top is routed, streamed to GDS and run through the whole sign-off command
+(signoff-top-02 on the tree of `d9838ea`: SIGNOFF OPEN, 22 checks pass and every miss stands on the pending list).
+Its router left 158 violations, 156 of them in one spot of the window table, and its routing, DRC, LVS, timing,
+clock, IR-drop and electrical misses keep the design as a whole from being signed off. The RTL is
 frozen at commit `09a6522`.
 
 ![rmg_top routed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_routed.png)
@@ -16,7 +17,7 @@ frozen at commit `09a6522`.
 ## Targets and measured results
 
 Function figures come from the sign-off runs on the tree of commit `1d691b6` (bench) and the port's sign-off run
-signoff-port-02 on the tree committed as `faa8445`; layout figures come from the runs named in runs/runs.csv, each with its commit, and the top's whole sign-off run signoff-top-01 on the tree of `a539b12`.
+signoff-port-02 on the tree committed as `faa8445`; layout figures come from the runs named in runs/runs.csv, each with its commit, and the top's whole sign-off run signoff-top-02 on the tree of `d9838ea` (top-11; signoff-top-01 on `a539b12` before it).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,28 +30,28 @@ signoff-port-02 on the tree committed as `faa8445`; layout figures come from the
 | rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | 20,248 at TRACKER_DEPTH 10 | backend-03 |
 | rmg_top cells at synthesis | estimate 17,000; sign-off size limit 51,000 | 54,472 (sign-off size check passes) | top-03 |
 | instances at synthesis, top and eight ports | about 177,000 | about 216,000 | backend-03, top-03 |
-| placed instances after repair, top and eight ports | | 254,942 (67,182 and 8 of 23,470) | top-09, backend-03 |
+| placed instances after repair, top and eight ports | | 256,501 (68,741 and 8 of 23,470) | own check on top-11, backend-03 |
 | rmg_port routed and extracted, worst mode and corner | setup and hold not negative | setup +14.1 ps, hold +3.6 ps, 0 router violations | signoff-port-02 |
 | rmg_port power on the workload, IR drop | drop at most 1.0% | 7.46 mW, 0.31% | signoff-port-02 |
 | port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 160 to 195 ps; clk_lnk 219 to 294 ps, skew 74.9 ps | backend-03 |
 | hold buffers, SLVT share (port) | under 10%, at most 32% | 2.65%, 6.25% | backend-03 |
 | sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-port-02, tree of `faa8445` |
 | rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -18.3 ps core, +134.0 ps link | top-09 |
-| utilization after placement | 58% port, 52% top | 58.5% port, 52.2% top | port-07, own check on top-10 |
-| channels between partitions | at most 12 um | 9.9 to 10.4 um | own check on top-10 |
-| top clk_core insertion at SS, partitions included | at most 600 ps | 555.1 to 799.0 ps over 33,441 sinks (miss; top registers' mean 676.6 ps) | own check on top-10, extracted |
-| skew at partition port registers | at most 100 ps | 106.8 to 158.1 ps (miss at all eight) | own check on top-10, extracted |
-| skew schedule at SS | every scheduled latency within 25 ps | SRAMs -121.5 to -26.5 ps against -100 (miss); tag allocator +73.2 to +122.3 ps against +100 (miss by 1.8 ps); retire pointer within | own check on top-10, extracted |
+| utilization after placement | 58% port, 52% top | 58.5% port, 52.2% top | port-07, own check on top-11 |
+| channels between partitions | at most 12 um | 9.9 to 10.4 um | own check on top-11 |
+| top clk_core insertion at SS, partitions included | at most 600 ps | 599.4 to 819.4 ps over 33,441 sinks (miss; top registers' mean 707.6 ps) | own check on top-11, extracted |
+| skew at partition port registers | at most 100 ps | 63.1 to 169.0 ps (miss at six of eight) | own check on top-11, extracted |
+| skew schedule at SS | every scheduled latency within 25 ps | SRAMs -108.1 to +2.3 ps against -100 (miss); tag allocator and retire pointer within | own check on top-11, extracted |
 | flat timing across the hierarchy, both modes | setup and hold not negative | func SS setup -147.7 ps (730 endpoints); hold -55.9 ps SS, -67.1 ps FF (2,648 endpoints); links pass but for one endpoint of four ports at FF (-2.3 to -8.5 ps) | own check on top-10, sign-off's extracted parasitics |
-| hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.65%, 6.70% | own check on top-10 |
-| rmg_top after the tree and repair, SS | setup not negative | -168.6 ps (27 endpoints, partition resets), hold met | top-09 |
-| rmg_top global route | no overflow | 0 after 5 iterations; setup -300.5 ps, FF hold -63.0 ps on its parasitics | top-09 |
-| rmg_top detailed route | no violation | 800 after six passes (3.4 hours on 12 threads), all in one 40 by 40 um spot at the window table's clock gates | top-10 |
-| rmg_top routed and extracted, worst mode and corner | setup and hold not negative | setup -108.9 ps (output -135.3 ps), hold -74.7 ps at SS and -66.9 ps at FF | signoff-top-01 |
-| rmg_top static IR drop | at most 2% | VDD 4.74%, VSS 6.40% (at bank SRAMs) | signoff-top-01 |
-| rmg_top clocks at SS, routed | 600 ps insertion; port-register skew within the limits' 44.4 ps | 533.5 to 784.7 ps (own report); skew 65.8 ps | top-10, signoff-top-01 |
-| own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (final netlist) | own checks on top-10 |
-| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF FAIL: 9 passed, exceptions failed, 9 open on the pending list, 12 failing only on rows written before routing (since removed); structure and crossings pass with the listed entries | signoff-top-01 on the tree of `a539b12`; structure and crossings run alone after it with the entries of the next commit |
+| hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.88%, 6.61% | own check on top-11 |
+| rmg_top after the tree and repair, SS | setup not negative | -171.9 ps (32 endpoints, partition resets), hold met | top-11 |
+| rmg_top global route | no overflow | no overflow; setup -239.3 ps, hold -13.1 ps at SS and -18.6 ps at FF on its parasitics | top-11 |
+| rmg_top detailed route | no violation | 158 after six passes (1.7 hours on 12 threads), 156 of them in the window table's clock-gate spot | top-11 |
+| rmg_top routed and extracted, worst mode and corner | setup and hold not negative | setup -108.0 ps (output -97.9 ps), hold -56.9 ps at SS and -81.8 ps at FF | signoff-top-02 |
+| rmg_top static IR drop | at most 2% | VDD 3.79%, VSS 5.95% (at bank SRAMs) | signoff-top-02 |
+| rmg_top clocks at SS, routed | 600 ps insertion; port-register skew within the limits' 44.4 ps | 551.2 to 805.2 ps (own report); skew 59.0 ps (5 of 2,485 registers over) | top-11, signoff-top-02 |
+| own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (final netlist) | own checks on top-11 |
+| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN: 22 passed; routing, ir, drc, lvs, slack, clocks and electrical open on the pending list | signoff-top-02 on the tree of `d9838ea` |
 
 ## What is closed and what is open
 
@@ -62,26 +63,30 @@ trees, repair, routing, a timing ECO of SLVT swaps, GDS, hand-off views with one
 sign-off run (SIGNOFF PASS, signoff-port-02); the top's scan stitching, designed clk_core trunk to the partitions,
 SRAM clocks on the register tree, scheduled late registers, repair after the tree, global route with no overflow,
 a detailed route that ends after six passes with its count written, the timing ECO, GDS with the mirrored
-partitions in place, and one whole sign-off run (signoff-top-01); the own scan-shift and reset simulations of the whole hierarchy (52 chains, 23 control outputs, in minutes);
+partitions in place, and whole sign-off runs (signoff-top-01, signoff-top-02); the own scan-shift and reset simulations of the whole hierarchy (52 chains, 23 control outputs, in minutes);
 bump positions as the power analysis's sources.
 
 Open, each listed in signoff/pending or named here:
-- The top's detailed route (top-10) ends after six passes with 800 violations, every one in a 40 by 40 um spot of
-  the west strip where the window table's 37 clock gates and about 80 tree buffers stand at 64% density; sign-off's
-  routing, drc and lvs (39 shorts) misses all lie there. The next placement spreads that spot (runs/top_backend.rst).
-- Static IR drop at the top reads 4.74% on VDD and 6.40% on VSS against 2%, worst at the bank SRAMs.
-- Four exceptions of the top's SDCs (the link-to-core bound and hold false path) match no path; the SDCs change at
-  the next rebuild from the tree, since they are inputs of every stage.
-- No hold ECO after routing yet: a scratch trial on a routed copy of the port stopped in the router with DRT-1231.
-- Top timing misses, routed and extracted (signoff-top-01): setup -108.9 ps at SS, the write buffer's one row
-  register driving all sixteen bank SRAMs across the die; output setup -135.3 ps at scan_out[3]; hold -74.7 ps at SS
-  and -66.9 ps at FF over 1,734 endpoints, from uneven leaves of gated clock branches (one leaf 54 um from its
-  registers, 199 ps of clock slew) and the 58 ps of hold that the partitions' views ask at req_data. Repair on the
-  global route's parasitics could not run, since the incremental route after it stops with an edge usage
-  underflow.
-- The top's register tree reaches a mean of 677 ps against 600 ps, 200 ps of it twelve delay buffers at its root
-  that balance the clock gates' deeper branches; the partitions' port registers spread 107 to 158 ps and the SRAMs
-  land 27 to 122 ps ahead of the mean instead of 100 ps (own checks on top-10; runs/top_backend.rst).
+- The top's detailed route (top-11) ends after six passes with 158 violations, 156 of them where the window
+  table's 48 clock gates, their branch roots and leaf buffers stand at about 75% cell density: the tree builder puts
+  each gate at its registers' centroid, and the 48 fields' registers interleave. Sign-off's routing (100 markers, 29
+  shorts), drc (2 rules) and lvs (12 shorts) misses all lie there. The committed tree script now gives each gate
+  and its root a lattice slot of its own after the tree (tried to global route on a scratch copy: 16 of the 48
+  gates left in the spot, no overflow); the next route judges it (runs/top_backend.rst).
+- Static IR drop at the top reads 3.79% on VDD and 5.95% on VSS against 2%, worst at the bank SRAMs, after denser
+  M5 straps over the SRAMs (from 4.74% and 6.40%).
+- No hold ECO after routing yet: a scratch trial on a routed copy of the top repaired FF hold from -61.4 to -22.3 ps
+  with 4,057 buffers, then stopped in the router with DRT-1231 on a neighbouring register's pin.
+- Top timing misses, routed and extracted (signoff-top-02): setup -108.0 ps at SS on the error-ready register to
+  the partitions' core resets and on read-queue clock-gate enables; output setup -97.9 ps at scan_out[3]; hold
+  -56.9 ps at SS and -81.8 ps at FF over 1,382 endpoints, the worst into the partitions' pins (scan inputs and
+  request data, whose views ask for hold that the top's tree does not give after routing). Repair on the global
+  route's parasitics could not run, since the incremental route after it stops with an edge usage underflow.
+- The top's register tree reaches a mean of 708 ps against 600 ps; the partitions' port registers spread 63 to
+  169 ps; the SRAMs land -108 to +2 ps from the mean instead of -100 ps (own checks on top-11).
+- A copy of the write buffer's row register for each bank would take the write data's long nets off the bank
+  SRAMs (the bench passes 12 of 12 with it), but adds 1,057 flops and about 3,480 cells, over the sign-off size
+  limit of 51,000 logic cells (50,494 now), so the RTL keeps one row register.
 - The top is over three times its instance estimate of 17,000 (the specification says why); no function was cut.
 - The link and core domains of the port meet along a north-south line rather than in bands from the PHY edge.
 - Five mutant survivors change nothing that the interface forbids at the pins (two at the top, two at the port, one

@@ -565,7 +565,10 @@ hold buffers 2.88% and SLVT 6.61% of 256,501 cells; utilization 52.2%, channels 
 The first flat-timing run read -530.3 ps of hold at SS (1,682 endpoints), because the top's SDCs no longer carry the
 link-to-core exceptions: flat, the partitions' own link-to-core crossings are visible, and the partition's SDC
 exempts them. The flat check now reads ``constraints/rmg_top.flat.sdc`` after the mode's SDC, with those two
-exceptions for each copy; without it the check fails as above.
+exceptions for each copy; without it the check fails as above. With it (``make checks-flat-timing``, 30 minutes):
+func SS setup -147.7 ps over 549 endpoints, TT setup met; hold -38.9 ps at SS (210 endpoints), -57.2 ps at TT and
+-80.7 ps at FF (2,898 endpoints), the same in shift mode; the link clocks pass but for 6 endpoints of ports 1, 4 and
+7 at FF (-0.8 to -9.3 ps); 5,068 drivers without parasitics (5,066 in top-10's run).
 
 Scratch trials on this run (not committed as stages):
 

@@ -42,7 +42,7 @@ signoff-port-02 on the tree committed as `faa8445`; layout figures come from the
 | top clk_core insertion at SS, partitions included | at most 600 ps | 599.4 to 819.4 ps over 33,441 sinks (miss; top registers' mean 707.6 ps) | own check on top-11, extracted |
 | skew at partition port registers | at most 100 ps | 63.1 to 169.0 ps (miss at six of eight) | own check on top-11, extracted |
 | skew schedule at SS | every scheduled latency within 25 ps | SRAMs -108.1 to +2.3 ps against -100 (miss); tag allocator and retire pointer within | own check on top-11, extracted |
-| flat timing across the hierarchy, both modes | setup and hold not negative | func SS setup -147.7 ps (730 endpoints); hold -55.9 ps SS, -67.1 ps FF (2,648 endpoints); links pass but for one endpoint of four ports at FF (-2.3 to -8.5 ps) | own check on top-10, sign-off's extracted parasitics |
+| flat timing across the hierarchy, both modes | setup and hold not negative | func SS setup -147.7 ps (549 endpoints), TT setup met; hold -38.9 ps SS, -57.2 ps TT, -80.7 ps FF (2,898 endpoints), the same in shift mode; links pass but for 6 endpoints of three ports at FF (-0.8 to -9.3 ps) | own check on top-11 with the flat SDC, sign-off's extracted parasitics |
 | hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.88%, 6.61% | own check on top-11 |
 | rmg_top after the tree and repair, SS | setup not negative | -171.9 ps (32 endpoints, partition resets), hold met | top-11 |
 | rmg_top global route | no overflow | no overflow; setup -239.3 ps, hold -13.1 ps at SS and -18.6 ps at FF on its parasitics | top-11 |

@@ -593,3 +593,13 @@ Scratch trials on this run (not committed as stages):
    * - a row register for each write-buffer bank (RTL in a scratch work tree)
      - the bench passes 12 of 12; synthesis adds 1,057 flops, 3,481 cells and 548 um2 (57,917 cells), which would
        take the size check's 50,494 logic cells over its limit of 51,000
+
+Of signoff-top-02's 1,382 hold misses at FF in functional mode (its timing table), 901 run from top registers to
+the partitions' ``req_data`` pins, 215 end at the reorder buffer's registers, 97 at the AXI slave's queues and
+write buffer, 56 at the window table from ``reg_wdata``, and 16 from ``scan_in`` pins straight into the partitions'
+``scan_in_core`` pins, where the view asks for 66 ps of hold and no row lies between the die edge and the partition
+for a buffer. Repair after the tree had met all of them on estimated wires (+4.0 ps at FF in top-12's repair). On
+top-12's repaired database, a hold uncertainty of 60 ps set on the partitions' ``clk_core`` pins moved the worst
+``req_data`` hold from +5.0 to -47.0 ps (the pin's value replaces the clock's 8 ps) and left the top's own registers
+as they were (+5.2 ps at ``u_rob.r_data_inverted``): a margin that repair can be given for the partitions' inputs
+alone.

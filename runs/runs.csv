@@ -28,3 +28,4 @@ top-11,rmg_top,9_groute (no repair on its parasitics),-239.3,-11499.9,-18.6 (FF)
 top-11,rmg_top,final (six router passes; fill after routing; 3 SLVT swaps),-108.0 (own extraction; sign-off setup -108.0 and output -97.9),-8027.0,-80.0 (FF; sign-off -81.8),0,"158 after six passes, 156 in the window table's clock-gate spot",79572,d9838ea
 top-12,rmg_top,8_repair (clock gates and their roots in lattice slots after the tree),-171.9,-1891.1,+4.0 (FF),not routed,not routed,79578,75aa4db
 top-12,rmg_top,9_groute (no repair on its parasitics),-239.8,-14711.1,-35.3 (FF),0,not routed when this row was written,79578,75aa4db
+top-12,rmg_top,10_route (top-12's global route; six router passes; fill after routing),not timed,not timed,not timed,0,"6 after six passes (36,076 / 7,551 / 6,091 / 377 / 48 / 6): three M2 shorts at one window-table gated clock net, three M3 spacings to VSS",79578,75aa4db

@@ -603,3 +603,9 @@ top-12's repaired database, a hold uncertainty of 60 ps set on the partitions' `
 ``req_data`` hold from +5.0 to -47.0 ps (the pin's value replaces the clock's 8 ps) and left the top's own registers
 as they were (+5.2 ps at ``u_rob.r_data_inverted``): a margin that repair can be given for the partitions' inputs
 alone.
+
+Top-12 (the tree of 75aa4db, with the clock gates and their roots in lattice slots after the tree) repeated the top
+from the tree and routed in one round of six passes on 12 threads: 36,076 / 7,551 / 6,091 / 377 / 48 / 6
+violations after passes 0 to 5, in about 1 hour 50 minutes. The six left are three M2 shorts between
+``u_window.g_entry[15].g_field[2].u_gate.gated_clk`` and two signals at (37.6, 131.1) um, and three M3 spacings to
+VSS at (29.5, 115.0), (299.5, 87.5) and (310.3, 82.6) um. Top-12 has not been through the ECO, the GDS or sign-off.

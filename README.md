@@ -72,7 +72,8 @@ Open, each listed in signoff/pending or named here:
   each gate at its registers' centroid, and the 48 fields' registers interleave. Sign-off's routing (100 markers, 29
   shorts), drc (2 rules) and lvs (12 shorts) misses all lie there. The committed tree script now gives each gate
   and its root a lattice slot of its own after the tree (tried to global route on a scratch copy: 16 of the 48
-  gates left in the spot, no overflow); the next route judges it (runs/top_backend.rst).
+  gates left in the spot, no overflow). Top-12, built on that tree (commit `75aa4db`), routed with 6 violations
+  after six passes, against 158; it has not yet been through the ECO, the GDS or sign-off (runs/top_backend.rst).
 - Static IR drop at the top reads 3.79% on VDD and 5.95% on VSS against 2%, worst at the bank SRAMs, after denser
   M5 straps over the SRAMs (from 4.74% and 6.40%).
 - No hold ECO after routing yet: a scratch trial on a routed copy of the top repaired FF hold from -61.4 to -22.3 ps

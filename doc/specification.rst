@@ -604,7 +604,8 @@ Power grid
 
 The top is fed by flip-chip bumps on a pitch of 50 um for each rail. VDD and VSS bumps each lie on a 50 um square
 grid, offset from each other by half a pitch in both directions, which gives about 52 bumps per rail over 640 by
-213 um. The power analysis uses the bumps as its sources on M9.
+213 um. A bump is taken as 16 um across and lands on a group of five M9 straps of its rail. The power analysis uses
+the bumps as its sources on M9, at points 4 um apart on each strap of the group under the bump.
 
 .. list-table::
    :header-rows: 1
@@ -612,8 +613,10 @@ grid, offset from each other by half a pitch in both directions, which gives abo
 
    * - layer
      - use
-   * - M9, M8
-     - top mesh, vertical on M9 and horizontal on M8, with straps of each rail at the bump pitch
+   * - M9
+     - vertical groups of five 1.6 um straps on a 4 um pitch, one group of each rail under each column of its bumps
+   * - M8
+     - horizontal 1.6 um straps of both rails alternating, each rail on a 10 um pitch
    * - M7
      - top straps, vertical, joining the ports' M6 pins and the top's own grid
    * - M6, M5

@@ -21,12 +21,21 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Straps above M6 exist at the top only. The cut pitches keep the V6 and V8 arrays at the deck's spacing.
 if {$top_layer eq "M9"} {
-  # Each rail's M8 and M9 straps run under its bumps, VDD and VSS half a bump pitch apart.
+  # Each rail's bumps land on a group of M9 straps, VDD and VSS groups half a bump pitch apart. M8 is a fine mesh
+  # of both rails under them, so that no M7 strap carries current far: with M8 straps only under the bumps, every 50
+  # um for each rail, the bank SRAMs between them dropped 4.5% of VSS from M8 down.
   set bump_pitch $::env(PDN_BUMP_PITCH)
-  set mesh_spacing [expr {$bump_pitch / 2.0 - 1.6}]
+  set group_straps $::env(PDN_BUMP_STRAPS)
+  set group_pitch $::env(PDN_BUMP_STRAP_PITCH)
+  set mesh_pitch $::env(PDN_MESH_PITCH)
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $bump_pitch -offset 12.5
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $bump_pitch -offset 12.5
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2.0 - 1.6}] -pitch $mesh_pitch \
+    -offset [expr {fmod(12.5, $mesh_pitch)}]
+  for {set strap 0} {$strap < $group_straps} {incr strap} {
+    set offset [expr {12.5 + ($strap - ($group_straps - 1) / 2.0) * $group_pitch}]
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2.0 - 1.6}] -pitch $bump_pitch \
+      -offset $offset
+  }
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

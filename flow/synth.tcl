@@ -27,6 +27,18 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::env(DESIGN)
 
+# Registers named in SYNTH_KEEP_REGISTERS keep a cell for each bit, since synthesis merges equal registers: the
+# top's eight per-port reset registers and the reorder buffer's err_ready all load the synchronised reset, and became
+# one flop whose wire crossed the die to every partition.
+if {[info exists ::env(SYNTH_KEEP_REGISTERS)]} {
+  foreach name $::env(SYNTH_KEEP_REGISTERS) {
+    select -assert-min 1 w:$name %ci1:+\[Q\] t:\$*dff* %i
+    simplemap w:$name %ci1:+\[Q\] t:\$*dff* %i
+    setattr -set keep 1 w:$name %ci1:+\[Q\] t:\$_*DFF* %i
+    select -assert-min 1 w:$name %ci1:+\[Q\] t:\$_*DFF* %i a:keep %i
+  }
+}
+
 # generic synthesis, no early ABC and no adder map
 synth -top $::env(DESIGN) -flatten -noabc
 opt -purge

@@ -127,8 +127,11 @@ signoff-rmg_port: backend-rmg_port
 
 # Bump positions for the top's power analysis, committed as signoff/rmg_top.sources.toml
 .PHONY: bump-sources
+# A bump reaches this far from its centre (um), over the straps of its group
+BUMP_REACH := 8
 bump-sources: $(TOP_DIR)/3_pdn.odb scripts/backend/bump_sources.py
-	BUMP_ODB=$(TOP_DIR)/3_pdn.odb BUMP_OUTPUT=signoff/rmg_top.sources.toml \
+	BUMP_ODB=$(TOP_DIR)/3_pdn.odb BUMP_OUTPUT=signoff/rmg_top.sources.toml BUMP_PITCH=$(rmg_top.PDN_BUMP_PITCH) \
+	  BUMP_STRAPS=$(rmg_top.PDN_BUMP_STRAPS) BUMP_STRAP_PITCH=$(rmg_top.PDN_BUMP_STRAP_PITCH) BUMP_REACH=$(BUMP_REACH) \
 	  openroad -no_splash -exit -python scripts/backend/bump_sources.py
 
 # A script of one's own in a level's back-end session, for reports: make script-rmg_top SCRIPT=path.tcl, and

@@ -34,6 +34,24 @@ proc add_net {name} {
   return $net
 }
 
+# A trunk buffer at (x1, y1) fed from (x0, y0), with repeaters on the straight line between them at most
+# CTS_TRUNK_REPEAT um apart. Top-12's trunk had 160 um from buffer to buffer, and those wires were 67 ps slower at FF
+# after routing than the estimate that balanced the partitions' pins against the registers.
+proc add_trunk {name x0 y0 x1 y1 input} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set repeaters [expr {max(0, int(ceil($length / $::env(CTS_TRUNK_REPEAT))) - 1)}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set net [add_net ${name}_repeat_$index]
+    add_buffer ${name}_repeat_$index $::env(CTS_TRUNK_BUFFER) [expr {$x0 + ($x1 - $x0) * $fraction}] \
+      [expr {$y0 + ($y1 - $y0) * $fraction}] $input $net
+    set input $net
+  }
+  set net [add_net $name]
+  add_buffer $name $::env(CTS_TRUNK_BUFFER) $x1 $y1 $input $net
+  return $net
+}
+
 # SS latency of clk_core at a pin, in ps
 proc pin_arrival {name} {
   set pin [sta::find_pin $name]
@@ -182,6 +200,54 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $gated_roots gated branch roots take $::env(CTS_GATED_ROOT_BUFFER) and the default rule"
+
+# wide leaf nets
+# A leaf buffer whose sinks spread over more than CTS_LEAF_SPAN um (half-perimeter) splits them in two along the
+# longer side, with a copy of itself for the second half. In top-12 one window-table leaf of 16 registers over 22 by
+# 28 um reached 100 ps of clock-pin slew at TT after routing, against a limit of 60.
+set leaves_split 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match "clkbuf_*" [$inst getName]] || ![string match "BUF*" [$master getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [[$iterm getInst] getMaster]
+    if {[$load isBlock] || [string match "BUF*" [$load getName]]} {
+      set sinks {}
+      break
+    }
+    lappend sinks [list {*}[pin_xy $iterm] $iterm]
+  }
+  if {[llength $sinks] < 4} continue
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $::env(CTS_LEAF_SPAN)} continue
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set name [$inst getName]
+  set split_net [add_net ${name}_split]
+  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set places {}
+  foreach group $groups {
+    set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+    lappend places [list $cx $cy]
+  }
+  $inst setLocation [um [lindex $places 0 0]] [um [lindex $places 0 1]]
+  add_buffer ${name}_split [$master getName] {*}[lindex $places 1] [[$inst findITerm A] getNet] $split_net
+  foreach sink [lindex $groups 1] {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  incr leaves_split
+}
+puts "cts: $leaves_split leaf nets wider than $::env(CTS_LEAF_SPAN) um split in two"
 
 set register_latency [register_mean]
 puts [format "cts: register tree mean latency %.1f ps" $register_latency]
@@ -369,28 +435,23 @@ set east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
 set trunk $::env(CTS_TRUNK_BUFFER)
 set net [add_net trunk_0]
 set root [add_buffer trunk_root $trunk $west $south $clock_net $net]
-set previous $net
+set previous [add_trunk trunk_strip $west $south $west $band_y $net]
+set previous_x $west
 set stages 3
-for {set stage 1} {$stage <= $stages} {incr stage} {
-  set net [add_net trunk_$stage]
-  if {$stage == 1} {
-    add_buffer trunk_strip $trunk $west $band_y $previous $net
-  } else {
-    add_buffer trunk_band_$stage $trunk [expr {$west + ($middle_x - $west) * ($stage - 1) / ($stages - 1)}] $band_y \
-      $previous $net
-  }
-  set previous $net
+for {set stage 2} {$stage <= $stages} {incr stage} {
+  set x [expr {$west + ($middle_x - $west) * ($stage - 1) / ($stages - 1)}]
+  set previous [add_trunk trunk_band_$stage $previous_x $band_y $x $band_y $previous]
+  set previous_x $x
 }
 set split_nets {}
 foreach side {west east} x [list $west_x $east_x] {
-  set net [add_net trunk_$side]
-  add_buffer trunk_split_$side $trunk $x $band_y $previous $net
-  lappend split_nets $net
+  lappend split_nets [add_trunk trunk_split_$side $middle_x $band_y $x $band_y $previous]
 }
 set index 0
 foreach x $column_x {
-  set net [add_net trunk_column_$index]
-  add_buffer trunk_column_$index $trunk $x $band_y [lindex $split_nets [expr {$index / 2}]] $net
+  set side [expr {$index / 2}]
+  set net [add_trunk trunk_column_$index [lindex [list $west_x $east_x] $side] $band_y $x $band_y \
+    [lindex $split_nets $side]]
   foreach iterm [dict get $columns $x] {
     $iterm connect $net
   }

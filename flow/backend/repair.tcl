@@ -18,7 +18,17 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap
+# The partitions' views time hold at their inputs against their clock pins, which the routed trunk can reach later
+# than its estimate here. Repair gives those checks alone a margin, by a hold uncertainty on the pins, which takes
+# the place of the clock's own.
+if {[info exists ::env(REPAIR_HOLD_PIN_MARGIN)]} {
+  set margin_pins [get_pins $::env(REPAIR_HOLD_PINS)]
+  set_clock_uncertainty -hold $::env(REPAIR_HOLD_PIN_MARGIN) $margin_pins
+}
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent 10
+if {[info exists ::env(REPAIR_HOLD_PIN_MARGIN)]} {
+  unset_clock_uncertainty -hold $margin_pins
+}
 detailed_placement
 check_placement -verbose
 

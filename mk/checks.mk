@@ -91,7 +91,7 @@ CHECK_STA_INPUTS = $(CHECK_NETLISTS) $(call check_liberty,SS) $(call check_liber
   $(if $(filter estimated,$(CHECK_PARASITICS)),$(CHECK_SPEF_FILES))
 
 # Each check writes its result lines to CHECK_DIR and fails the target on any FAIL.
-CHECK_NAMES := scan reset clock-tree skew-schedule cell-share floorplan clock-slew flat-timing
+CHECK_NAMES := scan reset clock-tree skew-schedule cell-share floorplan port-buffers clock-slew flat-timing
 .PHONY: checks checks-selftest $(addprefix checks-,$(CHECK_NAMES))
 
 checks:
@@ -145,6 +145,13 @@ checks-floorplan:
 	@$(CHECK_OPENROAD_PYTHON) scripts/checks/floorplan.py --odb $(CHECK_ODB) 2>&1 | grep -v '^\[[A-Z]* ORD-' \
 	  | tee $(CHECK_DIR)/floorplan.txt; exit $${PIPESTATUS[0]}
 
+# a buffer at every switching pin, at the top also the one inside a partition behind a pin that runs straight in
+checks-port-buffers:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_OPENROAD_PYTHON) scripts/checks/port_buffers.py --odb $(CHECK_ODB) \
+	  $(if $(filter rmg_top,$(LEVEL)),--partition-odb $(CHECK_PORT_ODB)) 2>&1 | grep -av '^\[[A-Z]* ORD-' \
+	  | tee $(CHECK_DIR)/port_buffers.txt; exit $${PIPESTATUS[0]}
+
 # clock-network slew where the SDC limits it
 checks-clock-slew: $(CHECK_STA_INPUTS)
 	@mkdir -p $(CHECK_DIR)
@@ -192,6 +199,8 @@ checks-selftest-cases: $(CHECK_NETLISTS) $(CHECK_MODELS) $(CHECK_STA_INPUTS)
 	  > $(SELFTEST_DIR)/cell_share_mutate.log 2>&1
 	@$(CHECK_OPENROAD_PYTHON) $(CASES)/floorplan_mutate.py $(SELFTEST_TOP_ODB) $(SELFTEST_DIR)/floorplan.odb \
 	  > $(SELFTEST_DIR)/floorplan_mutate.log 2>&1
+	@$(CHECK_OPENROAD_PYTHON) $(CASES)/port_buffers_mutate.py $(CHECK_ODB) $(SELFTEST_DIR)/port_buffers.odb \
+	  > $(SELFTEST_DIR)/port_buffers_mutate.log 2>&1
 	@for table in good late_link; do \
 	  sdc=$$([ $$table = good ] && echo constraints || echo $(CASES)/clock_tree)/rmg_port.func.sdc; \
 	  CHECK_LEVEL=rmg_port CHECK_MODE=func CHECK_CORNER=SS CHECK_SDC=$$sdc CHECK_NETLISTS="$(strip $(CHECK_NETLISTS))" \
@@ -217,6 +226,8 @@ checks-selftest-cases: $(CHECK_NETLISTS) $(CHECK_MODELS) $(CHECK_STA_INPUTS)
 	  --odb $(SELFTEST_DIR)/cell_share.odb) \
 	$(call expect_failure,floorplan,$(CHECK_OPENROAD_PYTHON) scripts/checks/floorplan.py \
 	  --odb $(SELFTEST_DIR)/floorplan.odb) \
+	$(call expect_failure,port_buffers,$(CHECK_OPENROAD_PYTHON) scripts/checks/port_buffers.py \
+	  --odb $(SELFTEST_DIR)/port_buffers.odb) \
 	$(call expect_failure,clock_slew,env $(CHECK_STA_ENV) $(CHECK_PYTHON) scripts/checks/clock_slew.py --level rmg_port \
 	  --constraints $(CASES)/clock_slew --work $(SELFTEST_DIR)/clock_slew) \
 	$(call expect_failure,flat_timing,env $(CHECK_STA_ENV) $(CHECK_PYTHON) scripts/checks/flat_timing.py --level rmg_port \

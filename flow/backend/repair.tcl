@@ -15,7 +15,10 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # repair
-repair_design
+# A level may repair slew with a margin: on the top, long nets' slews that the estimate put just under the limit
+# came out up to 23% over it after routing (top-12: 314 ps estimated, 387.5 ps extracted at SS, against 320).
+set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_SLEW_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap
 # The partitions' views time hold at their inputs against their clock pins, which the routed trunk can reach later

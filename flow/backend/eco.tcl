@@ -43,6 +43,52 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
 }
 puts "eco: $swapped cells swapped to SLVT"
 
+# hold swaps
+# Cells on hold paths that miss at the fast corner move to RVT, the slowest flavour, unless they lie on a path whose
+# setup slack at the slow corner is under ECO_HOLD_SETUP_KEEP ps. Layout and pins are the same in every flavour, so no
+# wire changes.
+set hold_rounds [expr {[info exists ::env(ECO_HOLD_ROUNDS)] ? $::env(ECO_HOLD_ROUNDS) : 0}]
+set slowed 0
+for {set round 0} {$round < $hold_rounds} {incr round} {
+  set critical [dict create]
+  foreach path [find_timing_paths -scenes ss -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_HOLD_SETUP_KEEP)] {
+    foreach point [get_property $path points] {
+      dict set critical [get_full_name [get_property $point pin]] 1
+    }
+  }
+  # The hold paths are found after the setup paths, whose search frees earlier results.
+  set paths [find_timing_paths -scenes ff -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  if {[llength $paths] == 0} break
+  puts [format "eco: hold round %d, %d endpoints, worst %.1f ps" $round [llength $paths] \
+    [get_property [lindex $paths 0] slack]]
+  set candidates [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [dict exists $critical [get_full_name $pin]]} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      if {[dict exists $candidates $name]} continue
+      if {[regexp {^(clkbuf|clkload|trunk|delaybuf|sram_clock|late_delay|tree_delay)} $name]} continue
+      set master [get_property $cell ref_name]
+      if {[regexp {^(ICG|DHL|DLL|TIE)} $master]} continue
+      if {[regexp {^(DFF|SDF)} $master] && [dict exists $critical $name/D]} continue
+      if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem]} continue
+      set slower [get_lib_cells -quiet */${stem}R]
+      if {$slower eq ""} continue
+      dict set candidates $name [lindex $slower 0]
+    }
+  }
+  dict for {name master} $candidates {
+    replace_cell [get_cells $name] $master
+  }
+  incr slowed [dict size $candidates]
+  if {[dict size $candidates] == 0} break
+}
+puts "eco: $slowed cells swapped to RVT for hold"
+
 # reports
 set reports $::env(LEVEL_DIR)/reports
 timing_figures $reports/10_eco_timing.txt

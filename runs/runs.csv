@@ -29,3 +29,8 @@ top-11,rmg_top,final (six router passes; fill after routing; 3 SLVT swaps),-108.
 top-12,rmg_top,8_repair (clock gates and their roots in lattice slots after the tree),-171.9,-1891.1,+4.0 (FF),not routed,not routed,79578,75aa4db
 top-12,rmg_top,9_groute (no repair on its parasitics),-239.8,-14711.1,-35.3 (FF),0,not routed when this row was written,79578,75aa4db
 top-12,rmg_top,10_route (top-12's global route; six router passes; fill after routing),not timed,not timed,not timed,0,"6 after six passes (36,076 / 7,551 / 6,091 / 377 / 48 / 6): three M2 shorts at one window-table gated clock net, three M3 spacings to VSS",79578,75aa4db
+top-12,rmg_top,final (ECO of 3 SLVT swaps; GDS; whole sign-off run signoff-top-03),-105.8 (own extraction; sign-off setup -86.0 and output -98.2),-9604.2,-86.6 (FF; sign-off -84.6),0,"6 after six passes; sign-off: 5 rule markers, 2 shorts",79578,75aa4db
+top-13,rmg_top,5_place (kept per-port reset registers; bump groups on M9 over a fine M8 mesh),-9.6,-36.6,not timed,not routed,not routed,78447,2d6ef81
+top-13,rmg_top,8_repair (repeated trunk; split clock leaves; 30 ps hold uncertainty at the partitions' pins; 25% slew margin),-273.2,-9671.9,+4.4 (FF),not routed,not routed,79735,2d6ef81
+top-13,rmg_top,9_groute (no repair on its parasitics),-387.0,-43929.3,-28.2 (FF),0,not routed,79735,2d6ef81
+top-13,rmg_top,final (nine router passes; 8 SLVT and 247 RVT swaps; GDS; whole sign-off run signoff-top-04),-239.7 (own extraction; sign-off setup -239.8 and output -190.5),-34314.7,-22.5 (FF; sign-off -24.5),0,"23 after nine passes; sign-off: 19 rule markers, 3 shorts",79735,2d6ef81

@@ -609,3 +609,149 @@ from the tree and routed in one round of six passes on 12 threads: 36,076 / 7,55
 violations after passes 0 to 5, in about 1 hour 50 minutes. The six left are three M2 shorts between
 ``u_window.g_entry[15].g_field[2].u_gate.gated_clk`` and two signals at (37.6, 131.1) um, and three M3 spacings to
 VSS at (29.5, 115.0), (299.5, 87.5) and (310.3, 82.6) um. Top-12 has not been through the ECO, the GDS or sign-off.
+
+Top-12 went on through the ECO (setup -105.8 ps at SS over 500 endpoints on its own extraction, hold -61.5 ps at SS
+and -86.6 ps at FF over 1,228 endpoints), the final database and the GDS, and through a whole sign-off run,
+signoff-top-03 (sign-off 1.6d, 8 jobs, about 40 minutes). It ends SIGNOFF FAIL only because the drc row of the
+pending list no longer had anything under it: the deck passes on the 313 windows that it drew. Against top-11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-top-02 (top-11)
+     - signoff-top-03 (top-12)
+   * - routing
+     - 100 markers, 29 shorts
+     - 3 M3 spacings to VSS, 2 M2 shorts at one window-table gated clock net (37.6, 131.1 um)
+   * - drc
+     - M5.S.2, V5.S.1-2-3 at the router's spot
+     - pass (313 of 1,564 windows)
+   * - lvs
+     - 12 shorts
+     - 1 short, the same gated clock net
+   * - setup at SS
+     - -108.0 ps, err_ready_reg to ``u_port6/rst_core_n``
+     - -86.0 ps (499 endpoints), read-queue clock-gate enable; output -98.2 ps at ``scan_out[3]``
+   * - hold
+     - -56.9 ps SS, -81.8 ps FF (1,382)
+     - -53.2 ps SS, -74.6 ps TT, -84.6 ps FF (1,213 at FF), worst ``scan_in[28]`` to ``u_port4/scan_in_core[0]``
+   * - clocks
+     - port skew 59.0 ps (5 registers), TT clock-pin slew 91.9 ps (13 pins)
+     - port skew 57.3 ps (27 of 2,485), TT clock-pin slew 100.7 ps (21 pins, one window-table leaf)
+   * - electrical
+     - 62 slew pins, worst 486.9 ps
+     - 88 slew pins at SS, worst 387.5 ps at ``place19341/A``; ``port_buffers``, new in sign-off 1.6d: 1,392 top
+       pins that run straight into a partition
+   * - ir
+     - VDD 3.79%, VSS 5.95%
+     - the same (the grid had not changed)
+
+The hold misses at the partitions are the trunk's: at FF the estimate after the tree put ``u_port0/clk_core`` at
+363.8 ps and the routed, extracted trunk at 431.2 ps. Its three long segments grew from 61.8, 63.6 and 44.7 ps to
+99.3, 84.8 and 67.7 ps, while the register tree to the launching register came out 10 ps faster than estimated.
+Repair had met those checks at +6.2 ps on the estimate; routed they read -73.7 ps.
+
+``port_buffers`` counts every top pin that runs straight into a partition, because the command stops at the
+partition's pin; the partition's own run passes the same item (``--only electrical`` on the signed-off port). The
+own check ``make checks-port-buffers`` stands in: on top-12 it finds 539 pins buffered at the top, 1,400 inside a
+partition behind a pin that runs straight in, and 14 unread inputs, and it fails on a copy of the port in which one
+input reaches logic ahead of its buffer.
+
+Static IR drop, taken apart on signoff-top-03's own analysis script with other sources (one thread, about four
+minutes each): with every M7 strap as a source the drop was 1.13% (VDD) and 1.23% (VSS), and with every M8 strap
+2.07% and 4.52%, so most of the drop lay between M8 and M7. The M8 straps of each rail stood 50 um apart, and the
+bank SRAMs sat between two VSS rows, 26 um from each, with their current running along 0.544 um M7 straps. A 16 um
+source box on each bump changed nothing, since it met a single 1.6 um strap.
+
+Top-13
+------
+
+Top-13 rebuilt the top from synthesis on the tree of ``2d6ef81``, with the fixes that top-12 and signoff-top-03 called for:
+
+- Synthesis keeps the eight per-port reset registers and the reorder buffer's ``err_ready`` apart
+  (``SYNTH_KEEP_REGISTERS``). All nine load the synchronised reset, and synthesis had merged them into one flop,
+  ``err_ready_reg``, whose wire reached every partition's ``rst_core_n`` (top-11's worst setup path).
+- The grid above M7: each rail's bumps land on a group of five 1.6 um M9 straps on a 4 um pitch, and M8 carries 1.6
+  um straps of both rails alternating, each rail on a 10 um pitch. The power analysis's sources are the points of
+  each group's straps under a 16 um bump, 4 um apart (1,300 for VDD and 1,750 for VSS). Before the run, an estimate
+  with area-shared cell power on top-13's placement read 1.88% and 1.28% (the same estimate read 5.08% and 6.05%
+  on top-12, against sign-off's 3.79% and 5.95%).
+- The clk_core trunk has a repeater at most every 60 um, and repair times the partitions' clock pins with a 30 ps hold
+  uncertainty in place of the SDC's 8 ps.
+- Leaf clock nets whose sinks spread over more than 40 um (half-perimeter) are split between two buffers: 131 nets.
+- repair_design keeps a 25% slew margin; the router runs to its iteration 8; the ECO adds RVT swaps on hold paths
+  that miss at FF, away from paths with under 50 ps of setup slack at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-12
+     - top-13
+   * - placement, ideal clocks
+     - (top-11: -18.3 ps at top-09's placement)
+     - -9.6 ps, 78,447 um2
+   * - after the tree and repair, SS
+     - -171.9 ps, hold met
+     - -273.2 ps (295 endpoints), hold met at +4.4 ps (FF); 7,000 hold buffers, 4.41% of the area
+   * - global route
+     - -239.8 ps; hold -2.1 ps SS, -35.3 ps FF
+     - -387.0 ps (1,054 endpoints); hold -16.8 ps SS, -28.2 ps FF; no overflow
+   * - detailed route
+     - 6 after iteration 5
+     - 37,875 / 8,684 / 6,849 / 516 / 83 / 56 / 51 / 44 / 23 after iterations 0 to 8, 2 hours 15 minutes on 12 threads
+   * - ECO, own extraction
+     - setup -105.8 ps; hold -86.6 ps FF (1,228)
+     - setup -239.7 ps (1,012 endpoints), 8 SLVT swaps; hold -26.0 ps FF (264) before and -22.5 ps (145) after 247 RVT swaps
+
+The whole sign-off run signoff-top-04 (sign-off 1.6d, 8 jobs, about 42 minutes) recorded SIGNOFF FAIL, because the
+pending rows of ir and drc had nothing left under them; the list is updated since. Against signoff-top-03:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-top-03 (top-12)
+     - signoff-top-04 (top-13)
+   * - ir
+     - VDD 3.79%, VSS 5.95%
+     - pass: VDD 1.62%, VSS 1.98% (2%)
+   * - hold
+     - -53.2 ps SS, -74.6 ps TT, -84.6 ps FF (1,213 at FF)
+     - -17.0 ps SS, -19.2 ps TT, -24.5 ps FF (181 at FF), worst ``s_axi_araddr[6]`` to ``lookup_address[38]_reg``
+   * - setup at SS
+     - -86.0 ps (499 endpoints); output -98.2 ps
+     - -239.8 ps (1,011); output -190.5 ps at ``scan_out[3]``
+   * - routing
+     - 5 rule markers, 2 shorts
+     - 19 rule markers in 8 items, 3 shorts, all in the window table at x 29 to 63 um, y 109 to 127 um
+   * - lvs
+     - 1 short
+     - 4 shorts, the router's
+   * - clocks
+     - port skew 57.3 ps (27 registers); TT clock-pin slew 100.7 ps (21 pins)
+     - port skew 105.2 ps at SS (124 registers); TT clock-pin slew 141.4 ps (13 pins, ``u_rob.stage_pair_reg``)
+   * - electrical
+     - 88 slew pins at SS, worst 387.5 ps; port_buffers 1,392
+     - 145 slew pins at SS, worst 406.5 ps; one output at 25.47 fF; port_buffers
+
+The trunk and the hold margin did what they were for: the hold misses at the partitions' pins are gone, and 181
+endpoints miss at FF by 24.5 ps at most, against 1,213 by 84.6 ps. The IR drop passes on both rails, VSS with
+0.02 points to spare. Setup is worse. Its worst paths run from the AR queue's read pointer to the clock-gate
+enables of the read queues in all eight banks: the launching register sits behind about 180 ps of the tree
+builder's delay buffers, while a gate's clock leaves the tree about 200 ps before the registers'. The balanced trunk
+also took away the 67 ps by which top-12's partitions' clocks came late, which that run's paths into the partitions
+had used. ``scan_out[3]``'s chain ends in bank 7 at the east end of the die, 640 um from its pin. The split leaves did
+not bring the clock-pin slew under 60 ps at TT: the worst pin is now ``u_rob.stage_pair_reg``.
+
+Own checks on top-13 (``make checks LEVEL=rmg_top`` with signoff-top-04's and signoff-port-02's parasitics, about
+40 minutes on six cores): scan shift 52 of 52 chains and reset 23 of 23 outputs pass; clk_core 545.8 to 798.3 ps
+over 33,449 sinks (600 ps); port-register skew 154.2 to 203.5 ps, over 100 ps at all eight ports; the registers'
+mean 677.0 ps, the SRAM clock pins -131.2 to -72.0 ps from it against -100 ps (worst 31.2 ps off), the tag allocator
+and retire pointer within 21.3 ps of +100 ps; hold buffers 4.41% at the top and 3.06% over the hierarchy, SLVT
+6.81%; utilization 52.2%, channels 9.94 to 10.37 um; flat timing func SS setup -239.7 ps (1,037 endpoints), hold
+-9.8 ps at SS, -12.9 ps at TT and -19.5 ps at FF (200 endpoints), TT setup -60.3 ps on one endpoint; the link
+clocks pass. The new port-buffer check finds 554 pins buffered at the top, 1,384 inside a partition, 14 unread
+inputs, and one miss: ``scan_en`` also drives ``reg_rdata[11]_reg/SE`` ahead of its buffer, where repair_design
+left it during placement (already so in 5_place).

@@ -7,17 +7,19 @@ table, 32 semaphores, a posted-write buffer of two SRAMs per destination and a 6
 packs requests into 64-bit flits, tracks outstanding reads, checks CRC, runs credit flow control and crosses to its
 own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C). The partition `rmg_port`
 passes the sign-off command. The top is routed, streamed to GDS and run through the whole sign-off command
-(signoff-top-02 on the tree of `d9838ea`: SIGNOFF OPEN, 22 checks pass and every miss stands on the pending list).
-Its router left 158 violations, 156 of them in one spot of the window table, and its routing, DRC, LVS, timing,
-clock, IR-drop and electrical misses keep the design as a whole from being signed off. The RTL is
-frozen at commit `09a6522`.
+(signoff-top-04 on the tree of `2d6ef81`, top-13: 22 checks pass, IR drop and DRC among them; the run recorded
+SIGNOFF FAIL only because the pending rows of those two had nothing left under them, and the list is updated since).
+Its router left 23 violations in the window table, and its routing, LVS, timing, clock and electrical misses keep
+the design as a whole from being signed off. The RTL is frozen at commit `09a6522`.
 
 ![rmg_top routed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_routed.png)
 
 ## Targets and measured results
 
 Function figures come from the sign-off runs on the tree of commit `1d691b6` (bench) and the port's sign-off run
-signoff-port-02 on the tree committed as `faa8445`; layout figures come from the runs named in runs/runs.csv, each with its commit, and the top's whole sign-off run signoff-top-02 on the tree of `d9838ea` (top-11; signoff-top-01 on `a539b12` before it).
+signoff-port-02 on the tree committed as `faa8445`; layout figures come from the runs named in runs/runs.csv, each
+with its commit, and the top's whole sign-off run signoff-top-04 on the tree of `2d6ef81` (top-13; signoff-top-03 on
+top-12, the tree of `75aa4db`, and signoff-top-02 on top-11, the tree of `d9838ea`, before it).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,28 +32,29 @@ signoff-port-02 on the tree committed as `faa8445`; layout figures come from the
 | rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | 20,248 at TRACKER_DEPTH 10 | backend-03 |
 | rmg_top cells at synthesis | estimate 17,000; sign-off size limit 51,000 | 54,472 (sign-off size check passes) | top-03 |
 | instances at synthesis, top and eight ports | about 177,000 | about 216,000 | backend-03, top-03 |
-| placed instances after repair, top and eight ports | | 256,501 (68,741 and 8 of 23,470) | own check on top-11, backend-03 |
+| placed instances after repair, top and eight ports | | 258,195 (70,435 and 8 of 23,470) | own check on top-13, backend-03 |
 | rmg_port routed and extracted, worst mode and corner | setup and hold not negative | setup +14.1 ps, hold +3.6 ps, 0 router violations | signoff-port-02 |
 | rmg_port power on the workload, IR drop | drop at most 1.0% | 7.46 mW, 0.31% | signoff-port-02 |
 | port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 160 to 195 ps; clk_lnk 219 to 294 ps, skew 74.9 ps | backend-03 |
 | hold buffers, SLVT share (port) | under 10%, at most 32% | 2.65%, 6.25% | backend-03 |
 | sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-port-02, tree of `faa8445` |
-| rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -18.3 ps core, +134.0 ps link | top-09 |
-| utilization after placement | 58% port, 52% top | 58.5% port, 52.2% top | port-07, own check on top-11 |
-| channels between partitions | at most 12 um | 9.9 to 10.4 um | own check on top-11 |
-| top clk_core insertion at SS, partitions included | at most 600 ps | 599.4 to 819.4 ps over 33,441 sinks (miss; top registers' mean 707.6 ps) | own check on top-11, extracted |
-| skew at partition port registers | at most 100 ps | 63.1 to 169.0 ps (miss at six of eight) | own check on top-11, extracted |
-| skew schedule at SS | every scheduled latency within 25 ps | SRAMs -108.1 to +2.3 ps against -100 (miss); tag allocator and retire pointer within | own check on top-11, extracted |
-| flat timing across the hierarchy, both modes | setup and hold not negative | func SS setup -147.7 ps (549 endpoints), TT setup met; hold -38.9 ps SS, -57.2 ps TT, -80.7 ps FF (2,898 endpoints), the same in shift mode; links pass but for 6 endpoints of three ports at FF (-0.8 to -9.3 ps) | own check on top-11 with the flat SDC, sign-off's extracted parasitics |
-| hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.88%, 6.61% | own check on top-11 |
-| rmg_top after the tree and repair, SS | setup not negative | -171.9 ps (32 endpoints, partition resets), hold met | top-11 |
-| rmg_top global route | no overflow | no overflow; setup -239.3 ps, hold -13.1 ps at SS and -18.6 ps at FF on its parasitics | top-11 |
-| rmg_top detailed route | no violation | 158 after six passes (1.7 hours on 12 threads), 156 of them in the window table's clock-gate spot | top-11 |
-| rmg_top routed and extracted, worst mode and corner | setup and hold not negative | setup -108.0 ps (output -97.9 ps), hold -56.9 ps at SS and -81.8 ps at FF | signoff-top-02 |
-| rmg_top static IR drop | at most 2% | VDD 3.79%, VSS 5.95% (at bank SRAMs) | signoff-top-02 |
-| rmg_top clocks at SS, routed | 600 ps insertion; port-register skew within the limits' 44.4 ps | 551.2 to 805.2 ps (own report); skew 59.0 ps (5 of 2,485 registers over) | top-11, signoff-top-02 |
-| own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (final netlist) | own checks on top-11 |
-| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN: 22 passed; routing, ir, drc, lvs, slack, clocks and electrical open on the pending list | signoff-top-02 on the tree of `d9838ea` |
+| rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -9.6 ps core, +134.0 ps link | top-13 |
+| utilization after placement | 58% port, 52% top | 58.5% port, 52.2% top | port-07, own check on top-13 |
+| channels between partitions | at most 12 um | 9.9 to 10.4 um | own check on top-13 |
+| top clk_core insertion at SS, partitions included | at most 600 ps | 545.8 to 798.3 ps over 33,449 sinks (miss; top registers' mean 677.0 ps) | own check on top-13, extracted |
+| skew at partition port registers | at most 100 ps | 154.2 to 203.5 ps (miss at all eight) | own check on top-13, extracted |
+| skew schedule at SS | every scheduled latency within 25 ps | SRAMs -131.2 to -72.0 ps against -100 (miss by 6.2 ps); tag allocator and retire pointer within | own check on top-13, extracted |
+| flat timing across the hierarchy, both modes | setup and hold not negative | func SS setup -239.7 ps (1,037 endpoints), TT -60.3 ps on one; hold -9.8 ps SS, -12.9 ps TT, -19.5 ps FF (200 endpoints), the same in shift mode; the link clocks pass | own check on top-13 with the flat SDC, sign-off's extracted parasitics |
+| hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 3.06%, 6.81% (top alone 4.41%, 8.30%) | own check on top-13 |
+| rmg_top after the tree and repair, SS | setup not negative | -273.2 ps (295 endpoints), hold met | top-13 |
+| rmg_top global route | no overflow | no overflow; setup -387.0 ps, hold -16.8 ps at SS and -28.2 ps at FF on its parasitics | top-13 |
+| rmg_top detailed route | no violation | 23 after nine passes (2.25 hours on 12 threads), all in the window table | top-13 |
+| rmg_top routed and extracted, worst mode and corner | setup and hold not negative | setup -239.8 ps (output -190.5 ps), hold -17.0 ps at SS and -24.5 ps at FF (181 endpoints) | signoff-top-04 |
+| rmg_top static IR drop | at most 2% | VDD 1.62%, VSS 1.98% (pass) | signoff-top-04 |
+| rmg_top clocks at SS, routed | 600 ps insertion; port-register skew within the limits' 44.4 ps; clock-pin slew 60 ps at TT | 545.8 to 798.3 ps; skew 105.2 ps (124 of 2,485 registers over); slew 141.4 ps on 13 pins | own check on top-13, signoff-top-04 |
+| own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (final netlist) | own checks on top-13 |
+| a buffer at every switching pin (own check, standing in for sign-off's port_buffers at the top) | every pin | 554 at the top, 1,384 inside a partition; one miss (scan_en) | own check on top-13 |
+| sign-off, rmg_top | SIGNOFF PASS | 22 passed; routing, lvs, slack, clocks and electrical open on the pending list | signoff-top-04 on the tree of `2d6ef81` |
 
 ## What is closed and what is open
 
@@ -62,29 +65,35 @@ modes; the flow through placement of both levels; the port's back end (scan stit
 trees, repair, routing, a timing ECO of SLVT swaps, GDS, hand-off views with one corner a session) and its whole
 sign-off run (SIGNOFF PASS, signoff-port-02); the top's scan stitching, designed clk_core trunk to the partitions,
 SRAM clocks on the register tree, scheduled late registers, repair after the tree, global route with no overflow,
-a detailed route that ends after six passes with its count written, the timing ECO, GDS with the mirrored
-partitions in place, and whole sign-off runs (signoff-top-01, signoff-top-02); the own scan-shift and reset simulations of the whole hierarchy (52 chains, 23 control outputs, in minutes);
-bump positions as the power analysis's sources.
+a detailed route that ends after nine passes with its count written, the timing ECO of SLVT and RVT swaps, GDS
+with the mirrored partitions in place, and whole sign-off runs (signoff-top-01 to signoff-top-04); the top's static
+IR drop (VDD 1.62%, VSS 1.98% against 2%, signoff-top-04) on a grid whose bumps land on groups of M9 straps over a
+fine M8 mesh; the own scan-shift and reset simulations of the whole hierarchy (52 chains, 23 control outputs, in
+minutes); bump positions as the power analysis's sources.
 
 Open, each listed in signoff/pending or named here:
-- The top's detailed route (top-11) ends after six passes with 158 violations, 156 of them where the window
-  table's 48 clock gates, their branch roots and leaf buffers stand at about 75% cell density: the tree builder puts
-  each gate at its registers' centroid, and the 48 fields' registers interleave. Sign-off's routing (100 markers, 29
-  shorts), drc (2 rules) and lvs (12 shorts) misses all lie there. The committed tree script now gives each gate
-  and its root a lattice slot of its own after the tree (tried to global route on a scratch copy: 16 of the 48
-  gates left in the spot, no overflow). Top-12, built on that tree (commit `75aa4db`), routed with 6 violations
-  after six passes, against 158; it has not yet been through the ECO, the GDS or sign-off (runs/top_backend.rst).
-- Static IR drop at the top reads 3.79% on VDD and 5.95% on VSS against 2%, worst at the bank SRAMs, after denser
-  M5 straps over the SRAMs (from 4.74% and 6.40%).
-- No hold ECO after routing yet: a scratch trial on a routed copy of the top repaired FF hold from -61.4 to -22.3 ps
-  with 4,057 buffers, then stopped in the router with DRT-1231 on a neighbouring register's pin.
-- Top timing misses, routed and extracted (signoff-top-02): setup -108.0 ps at SS on the error-ready register to
-  the partitions' core resets and on read-queue clock-gate enables; output setup -97.9 ps at scan_out[3]; hold
-  -56.9 ps at SS and -81.8 ps at FF over 1,382 endpoints, the worst into the partitions' pins (scan inputs and
-  request data, whose views ask for hold that the top's tree does not give after routing). Repair on the global
-  route's parasitics could not run, since the incremental route after it stops with an edge usage underflow.
-- The top's register tree reaches a mean of 708 ps against 600 ps; the partitions' port registers spread 63 to
-  169 ps; the SRAMs land -108 to +2 ps from the mean instead of -100 ps (own checks on top-11).
+- The top's detailed route (top-13) ends after nine passes with 23 violations, all in the window table (x 29 to 63
+  um, y 109 to 127 um, most near (62, 123) um); sign-off reads 19 rule markers and 3 shorts there, and LVS 4 shorts.
+  Top-12, with the same lattice slots for the clock gates but an older grid and tree, had 6 after six passes.
+- Setup at the top, routed and extracted (signoff-top-04): -239.8 ps at SS over 1,011 endpoints, from the AR
+  queue's read pointer to the clock-gate enables of the read queues in all eight banks, where a gate's clock leaves
+  the tree about 200 ps before the launching register's; output setup -190.5 ps at scan_out[3], whose chain ends at
+  the east end of the die. Top-12 read -86.0 ps: the balanced trunk took away the 67 ps by which its partitions'
+  clocks came late, which its paths into the partitions had used. Repair on the global route's parasitics could not
+  run, since the incremental route after it stops with an edge usage underflow.
+- Hold at the top: -17.0 ps at SS and -24.5 ps at FF over 181 endpoints (signoff-top-04), down from -84.6 ps over
+  1,213 (signoff-top-03) with the repeated trunk, the hold margin at the partitions' pins and the ECO's RVT swaps.
+  No post-route hold buffering yet: a scratch trial on a routed copy of the top stopped in the router with DRT-1231
+  on a neighbouring register's pin.
+- Clocks: the register tree reaches 545.8 to 798.3 ps against 600 ps, the partitions' port registers spread 154 to
+  204 ps, the SRAMs land -131 to -72 ps from the mean instead of -100 ps (own checks on top-13); sign-off's
+  port-register skew is 105.2 ps against 44.4 ps and 13 clock pins reach 141.4 ps of slew at TT against 60 ps.
+- Electrical: 145 slew pins at SS (worst 406.5 ps against 320 ps) after repair with a 25% slew margin on estimated
+  wires, and one output at 25.47 fF against 23.04 fF. scan_en also drives one register's SE pin ahead of its port
+  buffer (the own port-buffer check's miss).
+- Sign-off's port_buffers item counts the 1,376 top pins that run straight into a partition, because it stops at
+  the partition's pin; each meets the partition's own port buffer, whose run of the same item passes. It stands as
+  a 'tool:' row, and the own check `make checks-port-buffers` (in `make checks`) stands in.
 - A copy of the write buffer's row register for each bank would take the write data's long nets off the bank
   SRAMs (the bench passes 12 of 12 with it), but adds 1,057 flops and about 3,480 cells, over the sign-off size
   limit of 51,000 logic cells (50,494 now), so the RTL keeps one row register.

@@ -705,8 +705,10 @@ Top-13 rebuilt the top from synthesis on the tree of ``2d6ef81``, with the fixes
      - setup -105.8 ps; hold -86.6 ps FF (1,228)
      - setup -239.7 ps (1,012 endpoints), 8 SLVT swaps; hold -26.0 ps FF (264) before and -22.5 ps (145) after 247 RVT swaps
 
-The whole sign-off run signoff-top-04 (sign-off 1.6d, 8 jobs, about 42 minutes) recorded SIGNOFF FAIL, because the
-pending rows of ir and drc had nothing left under them; the list is updated since. Against signoff-top-03:
+The whole sign-off run signoff-top-04 (sign-off 1.6d, 8 jobs, about 41 minutes) recorded SIGNOFF FAIL with 22 checks
+passed: ir and drc met every limit, but counted as failed because their pending rows had nothing left under them.
+The list is updated since, and a run of ``--only electrical,lvs,ir`` with it ended PARTIAL with ir passing and
+electrical and lvs open. Against signoff-top-03:
 
 .. list-table::
    :header-rows: 1

@@ -7,8 +7,9 @@ table, 32 semaphores, a posted-write buffer of two SRAMs per destination and a 6
 packs requests into 64-bit flits, tracks outstanding reads, checks CRC, runs credit flow control and crosses to its
 own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C). The partition `rmg_port`
 passes the sign-off command. The top is routed, streamed to GDS and run through the whole sign-off command
-(signoff-top-04 on the tree of `2d6ef81`, top-13: 22 checks pass, IR drop and DRC among them; the run recorded
-SIGNOFF FAIL only because the pending rows of those two had nothing left under them, and the list is updated since).
+(signoff-top-04 on the tree of `2d6ef81`, top-13: 22 checks pass, and IR drop and DRC meet every limit but were
+counted as failed, because their pending rows had nothing left under them; the run recorded SIGNOFF FAIL for that
+alone, and the list is updated since).
 Its router left 23 violations in the window table, and its routing, LVS, timing, clock and electrical misses keep
 the design as a whole from being signed off. The RTL is frozen at commit `09a6522`.
 
@@ -54,7 +55,7 @@ top-12, the tree of `75aa4db`, and signoff-top-02 on top-11, the tree of `d9838e
 | rmg_top clocks at SS, routed | 600 ps insertion; port-register skew within the limits' 44.4 ps; clock-pin slew 60 ps at TT | 545.8 to 798.3 ps; skew 105.2 ps (124 of 2,485 registers over); slew 141.4 ps on 13 pins | own check on top-13, signoff-top-04 |
 | own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (final netlist) | own checks on top-13 |
 | a buffer at every switching pin (own check, standing in for sign-off's port_buffers at the top) | every pin | 554 at the top, 1,384 inside a partition; one miss (scan_en) | own check on top-13 |
-| sign-off, rmg_top | SIGNOFF PASS | 22 passed; routing, lvs, slack, clocks and electrical open on the pending list | signoff-top-04 on the tree of `2d6ef81` |
+| sign-off, rmg_top | SIGNOFF PASS | 22 passed; ir and drc meet their limits (recorded as failed on stale pending rows, since removed); routing, lvs, slack, clocks and electrical open on the pending list | signoff-top-04 on the tree of `2d6ef81` |
 
 ## What is closed and what is open
 

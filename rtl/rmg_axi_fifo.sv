@@ -1,7 +1,13 @@
 // Register FIFO with the head word visible while it is valid, each word behind its own clock gate
+//
+// FREE_SLOT_WRITE = 1 is for a caller that pushes only while the FIFO is not full. The free word at the write
+// pointer then takes push_data on every clock, whether or not it is pushed, and its gate's enable comes from the
+// FIFO's own pointers alone: push reaches only the pointer and the words' data inputs. The word becomes visible
+// only once a push moves the write pointer past it, so what the FIFO returns is unchanged.
 module rmg_axi_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit FREE_SLOT_WRITE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -40,9 +46,17 @@ module rmg_axi_fifo #(
     logic             entry_clk;
     logic [WIDTH-1:0] word;
 
+    logic entry_enable;
+
+    if (FREE_SLOT_WRITE) begin : g_free_slot
+      assign entry_enable = ~full & (write_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(entry));
+    end else begin : g_push
+      assign entry_enable = push & (write_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(entry));
+    end
+
     rmg_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(entry))),
+      .enable      (entry_enable),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
@@ -78,6 +92,7 @@ module rmg_axi_fifo #(
     if (rst_n && checks_armed) begin
       assert (!(push && full && !pop)) else $error("rmg_axi_fifo: push while full");
       assert (!(pop && !head_valid)) else $error("rmg_axi_fifo: pop while empty");
+      assert (!(FREE_SLOT_WRITE && push && full)) else $error("rmg_axi_fifo: push while full with free-slot writes");
     end
   end
 

@@ -126,7 +126,9 @@ module rmg_wbuf_bank (
   assign read_space = ~read_full;
   assign read_pop = read_direct | error_grant;
 
-  rmg_axi_fifo #(.WIDTH(36 + 2 + 6 + 8), .DEPTH(4)) u_read_queue (
+  // The write buffer pushes a read only while read_space is high, so the queue writes its free word on every
+  // clock, and push, which comes from the AR queue's head across the die, stays off the words' clock gates.
+  rmg_axi_fifo #(.WIDTH(36 + 2 + 6 + 8), .DEPTH(4), .FREE_SLOT_WRITE(1'b1)) u_read_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),

@@ -122,10 +122,50 @@ def serpentine(items, column_width):
     return ordered
 
 
+def west_bands(members, count):
+    """Orders a domain for scan ports on the west edge: the domain is cut into 2 x count bands of equal flop
+    count, south to north, and chain k runs east along band 2k and back west along band 2k + 1, so that each
+    chain starts and ends at the west edge. A branch of up to BAND_BRANCH_UNITS units stays in one piece at its
+    centre; the units of a larger one (the ungated root) are placed one by one."""
+    blocks = []
+    for net, items in members.items():
+        if len(items) <= BAND_BRANCH_UNITS:
+            ordered = serpentine(items, COLUMN_WIDTH_UM)
+            centre = (sum(item[0][0] for item in items) / len(items),
+                      sum(item[0][1] for item in items) / len(items))
+            blocks.append((centre, [unit for _, unit in ordered]))
+        else:
+            blocks.extend((location, [unit]) for location, unit in items)
+    blocks.sort(key=lambda block: block[0][1])
+    total = sum(len(unit) for _, units in blocks for unit in units)
+    bands = [[] for _ in range(2 * count)]
+    placed = 0
+    for block in blocks:
+        size = sum(len(unit) for unit in block[1])
+        band = min(2 * count - 1, int((placed + size / 2) * 2 * count / total))
+        bands[band].append(block)
+        placed += size
+    chains_units = []
+    for k in range(count):
+        east = serpentine(bands[2 * k], COLUMN_WIDTH_UM) if bands[2 * k] else []
+        west = list(reversed(serpentine(bands[2 * k + 1], COLUMN_WIDTH_UM))) if bands[2 * k + 1] else []
+        chains_units.append([unit for _, units in east + west for unit in units])
+    return chains_units
+
+
 # Branches are visited in a serpentine over their centres, each branch in a serpentine of its own, and the
-# domain's sequence is then cut into chains of equal length.
+# domain's sequence is then cut into chains of equal length (STITCH_ORDER = columns, for scan ports on the
+# north side), or the domain is laid out in bands that start and end at the west edge (west_bands).
+ORDER = env.get("STITCH_ORDER", "columns")
+BAND_BRANCH_UNITS = 64
+if ORDER not in ("columns", "west_bands"):
+    raise SystemExit(f"stitch: unknown STITCH_ORDER {ORDER}")
 chains = {}
 for clock, names in DOMAINS.items():
+    if ORDER == "west_bands":
+        for name, units in zip(names, west_bands(groups[clock], len(names))):
+            chains[name] = [inst for unit in units for inst in unit]
+        continue
     branches = []
     for net, members in groups[clock].items():
         ordered = serpentine(members, COLUMN_WIDTH_UM)

@@ -8,6 +8,43 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
 estimate_parasitics -placement
 
+# An input port's net ends in one buffer. repair_design can leave a load on the port's own net when it splits a
+# large net (in top-13 scan_en kept one register's SE pin there): such a net gets a new buffer at the pin, which
+# takes over every load. Clock ports and the nets into partitions are left alone.
+proc guard_port_buffers {skip_ports skip_nets} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [lsearch -exact $skip_ports [$bterm getName]] >= 0
+        || [lsearch -exact $skip_nets $net] >= 0} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] <= 1} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master "port_guard_$count"]
+    set buffered [odb::dbNet_create $block "port_guard_net_$count"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "port buffer added after repair at [$bterm getName] ([llength $loads] loads)"
+    incr count
+  }
+  return $count
+}
+
 # repair
 # A top pin that runs straight into a partition is served by the partition's own port buffer, and
 # there is no row between the die edge and the partition for another, so such nets are left alone.
@@ -34,6 +71,15 @@ foreach net $partition_nets {
   $net setDoNotTouch 0
 }
 repair_design
+if {[info exists ::env(PLACE_GUARD_PORT_BUFFERS)] && $::env(PLACE_GUARD_PORT_BUFFERS)} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  guard_port_buffers $clock_ports $partition_nets
+}
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement

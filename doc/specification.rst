@@ -927,6 +927,12 @@ in an equal form. The port's routed layout was synthesised just before them, and
 netlist equal to the frozen RTL. A later RTL change needs a reason
 from a report, a review or a failing test, and names it in its commit.
 
+One change has been made since, at commit d2ef3f0, for a report: the top's whole sign-off run signoff-top-04 found
+its worst setup paths (-239.8 ps at SS) from the AR queue's read pointer to the clock-gate enables of the banks'
+read queues, whose gates take their clock about 200 ps ahead of the registers. The read queues now write their
+free word on every clock (``FREE_SLOT_WRITE``), so that their gates' enables come from the queue's own pointers.
+The port's netlist is unchanged by it. The RTL is frozen at d2ef3f0.
+
 Our own short scripts cover what the command does not measure.
 
 .. list-table::

@@ -28,7 +28,15 @@ if {[info exists ::env(REPAIR_HOLD_PIN_MARGIN)]} {
   set margin_pins [get_pins $::env(REPAIR_HOLD_PINS)]
   set_clock_uncertainty -hold $::env(REPAIR_HOLD_PIN_MARGIN) $margin_pins
 }
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent 10
+# A level may allow hold repair more buffers than the stock 10% of its instances. A repair that reaches the limit
+# keeps the buffers it has placed, and the misses left stand in the reports below.
+set hold_buffer_percent [expr {[info exists ::env(REPAIR_HOLD_BUFFER_PERCENT)] ? $::env(REPAIR_HOLD_BUFFER_PERCENT) : 10}]
+if {[catch {repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent $hold_buffer_percent} message]} {
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
+  puts "repair: hold repair reached its limit of $hold_buffer_percent% of instances in buffers"
+}
 if {[info exists ::env(REPAIR_HOLD_PIN_MARGIN)]} {
   unset_clock_uncertainty -hold $margin_pins
 }

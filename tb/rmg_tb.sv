@@ -425,15 +425,14 @@ module rmg_tb;
 
   // Holds the pins low until every clock that they must clear has had 16 rising edges, which is
   // the minimum length (interface, section Resets), and releases core resets on a falling core edge.
-  task automatic reset_pulse(bit core, logic [7:0] links, real delay_ns);
+  // Only the pins of this reset are released, so resets of different links may overlap.
+  task automatic reset_hold(bit core, logic [7:0] links);
     int core_edges;
     int link_edges [8];
     logic core_before;
     logic [7:0] link_before;
     logic [7:0] affected;
     bit done;
-    @(negedge clk_core);
-    #(delay_ns);
     affected = core ? 8'hFF : links;
     if (core) begin
       rst_core_n = 0;
@@ -478,14 +477,22 @@ module rmg_tb;
     end
     if (core) begin
       @(negedge clk_core);
+      rst_core_n = 1;
     end else begin
       #0.02;
     end
-    rst_core_n = 1;
-    rst_lnk_n = '1;
+    rst_lnk_n = rst_lnk_n | links;
     for (int link = 0; link < 8; link++) begin
-      port_in_reset[link] = 0;
+      if (affected[link]) begin
+        port_in_reset[link] = 0;
+      end
     end
+  endtask
+
+  task automatic reset_pulse(bit core, logic [7:0] links, real delay_ns);
+    @(negedge clk_core);
+    #(delay_ns);
+    reset_hold(core, links);
   endtask
 
   task automatic initial_reset();
@@ -1598,6 +1605,63 @@ module rmg_tb;
     send_read(make_read(random_address(other, 0), 3));
   endtask
 
+  // A lost INIT is repeated exactly 2048 link cycles later (interface, section Link up), so a link
+  // reset can be aimed at the repeat. Pins falling 3 to 6 link cycles ahead meet the INIT on the pins,
+  // on its way to them and not yet begun, and the numbers on the link must stay consecutive in each
+  // case. A reset that clears an INIT on its way out has to give its number back.
+  localparam int INIT_RESET_LINKS [4] = '{0, 3, 5, 7};
+  localparam int INIT_RESET_LEADS [4] = '{3, 4, 5, 6};
+
+  int init_resets_done;
+
+  // The simulator shares one copy of a task's arguments between concurrent calls once they appear in an
+  // event control or a wait, so these loops wait on fixed events and test the link afterwards.
+  task automatic reset_into_init(int link, int lead, bit lose_next);
+    int count_before;
+    longint repeat_cycle;
+    count_before = peer_init_count[link];
+    while (peer_init_count[link] == count_before) begin
+      @(posedge clk_core);
+    end
+    repeat_cycle = peer_last_init_cycle[link] + 2048;
+    while (peer_cycle[link] < repeat_cycle - lead - 2) begin
+      @(posedge clk_core);
+    end
+    while (peer_cycle[link] < repeat_cycle - lead) begin
+      @(clk_lnk);
+    end
+    #0.05;
+    peer_ignore_init[link] = lose_next;
+    reset_hold(0, 8'(1 << link));
+    init_resets_done++;
+  endtask
+
+  task automatic start_init_resets();
+    init_resets_done = 0;
+    for (int index = 0; index < 4; index++) begin
+      fork
+        automatic int case_index = index;
+        reset_into_init(INIT_RESET_LINKS[case_index], INIT_RESET_LEADS[case_index], 0);
+      join_none
+    end
+  endtask
+
+  // Each port meets both in-flight leads in turn, with the INIT after the first reset lost as well.
+  task automatic init_reset_pair(int link);
+    reset_into_init(link, INIT_RESET_LEADS[1 + link % 2], 1);
+    reset_into_init(link, INIT_RESET_LEADS[2 - link % 2], 0);
+  endtask
+
+  task automatic start_init_reset_pairs();
+    init_resets_done = 0;
+    for (int link = 0; link < 8; link++) begin
+      fork
+        automatic int pair_link = link;
+        init_reset_pair(pair_link);
+      join_none
+    end
+  endtask
+
   task automatic test_link_down();
     logic [31:0] value;
     int init_before [8];
@@ -1633,7 +1697,8 @@ module rmg_tb;
     check_discards(3, "link reset with work queued");
 
     // lost INITs, a lost INIT_ACK and a late INIT_ACK on three links, and meanwhile a lost
-    // response whose first SYNC_ACK is lost on a fourth
+    // response whose first SYNC_ACK is lost on a fourth, while the other four links lose their first
+    // INIT and are reset again as it is repeated
     for (int link = 0; link < 8; link++) begin
       init_before[link] = peer_init_count[link];
     end
@@ -1642,20 +1707,39 @@ module rmg_tb;
     peer_corrupt_init_ack[2] = 1;
     peer_init_ack_delay[6] = 2100;
     peer_corrupt_sync_ack[4] = 1;
+    foreach (INIT_RESET_LINKS[index]) begin
+      peer_ignore_init[INIT_RESET_LINKS[index]] = 1;
+    end
     add_fault(4, FAULT_DROP, 0);
     lost_read = make_read(random_address(4, 0), 3);
     send_read(lost_read);
-    reset_pulse(0, 8'h46, 0.7);
+    start_init_resets();
+    reset_pulse(0, 8'hEF, 0.7);
     start_background(0, 0);
     repeat (1200) @(posedge clk_core);
     peer_init_ack_delay[6] = 0;
     reg_read32(ADDR_LINK_UP, value);
-    if (value[7:0] != 8'hB9) begin
-      fail($sformatf("link down: LINK_UP %h while links 1, 2 and 6 wait for a good INIT_ACK", value));
+    if (value[7:0] != 8'h10) begin
+      fail($sformatf("link down: LINK_UP %h while links 1, 2 and 6 wait for a good INIT_ACK and links 0, 3, 5 and 7 for their INIT repeat",
+                     value));
     end
     wait_links_up(8'hFF, 6000);
+    wait (init_resets_done == 4);
     stop_background();
     settle(8000, "lost INIT and INIT_ACK");
+
+    // Only the shortest lead, the first, lets the INIT repeat reach the pins, which shows that the
+    // leads straddle the start of the INIT.
+    foreach (INIT_RESET_LINKS[index]) begin
+      int link;
+      int expected;
+      link = INIT_RESET_LINKS[index];
+      expected = (index == 0) ? 3 : 2;
+      if (peer_init_count[link] - init_before[link] != expected) begin
+        fail($sformatf("link down: %0d INITs on link %0d with its second reset %0d link cycles before the INIT repeat, expected %0d",
+                       peer_init_count[link] - init_before[link], link, INIT_RESET_LEADS[index], expected));
+      end
+    end
     if (peer_init_count[1] - init_before[1] != 3 || peer_init_count[2] - init_before[2] != 2 ||
         peer_init_count[6] - init_before[6] != 2) begin
       fail($sformatf("link down: %0d, %0d and %0d INITs on links 1, 2 and 6, expected 3, 2 and 2",
@@ -1665,6 +1749,23 @@ module rmg_tb;
     if (peer_sync_count[4] - syncs_before != 2 || !lost_read.saw_slverr) begin
       fail($sformatf("link down: %0d SYNCs on link 4 for a lost response with a lost SYNC_ACK, expected 2",
                      peer_sync_count[4] - syncs_before));
+    end
+
+    // every port through both in-flight leads
+    for (int link = 0; link < 8; link++) begin
+      init_before[link] = peer_init_count[link];
+      peer_ignore_init[link] = 1;
+    end
+    start_init_reset_pairs();
+    reset_pulse(0, 8'hFF, 0.3);
+    wait (init_resets_done == 16);
+    wait_links_up(8'hFF, 4000);
+    settle(4000, "resets into INIT repeats");
+    for (int link = 0; link < 8; link++) begin
+      if (peer_init_count[link] - init_before[link] != 3) begin
+        fail($sformatf("link down: %0d INITs on link %0d with two resets into its INIT repeats, expected 3",
+                       peer_init_count[link] - init_before[link], link));
+      end
     end
   endtask
 

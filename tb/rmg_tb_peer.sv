@@ -131,7 +131,7 @@ module rmg_tb_peer #(
     sync_repeat_due = 0;
     sync_unanswered = 0;
     peer_seq_restart[LINK] = 0;
-    peer_port_reset[LINK] = 0;
+    peer_port_reset[LINK] = port_in_reset[LINK];
     peer_last_init_seq[LINK] = sequence_number;
     peer_last_init_cycle[LINK] = peer_cycle[LINK];
     peer_init_count[LINK]++;
@@ -156,6 +156,12 @@ module rmg_tb_peer #(
     free_entries();
     link_down_begin(LINK, core_cycle - LINK_EVENT_MARGIN);
 
+    // An INIT that reaches the pins as the port's reset begins goes unanswered, because the port
+    // ignores every received flit until the reset ends.
+    if (port_in_reset[LINK]) begin
+      note($sformatf("link %0d: INIT %0d sent as the reset began", LINK, sequence_number));
+      return;
+    end
     if (peer_ignore_init[LINK] > 0) begin
       peer_ignore_init[LINK]--;
       init_repeat_due = 1;

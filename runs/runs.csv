@@ -34,3 +34,7 @@ top-13,rmg_top,5_place (kept per-port reset registers; bump groups on M9 over a 
 top-13,rmg_top,8_repair (repeated trunk; split clock leaves; 30 ps hold uncertainty at the partitions' pins; 25% slew margin),-273.2,-9671.9,+4.4 (FF),not routed,not routed,79735,2d6ef81
 top-13,rmg_top,9_groute (no repair on its parasitics),-387.0,-43929.3,-28.2 (FF),0,not routed,79735,2d6ef81
 top-13,rmg_top,final (nine router passes; 8 SLVT and 247 RVT swaps; GDS; whole sign-off run signoff-top-04),-239.7 (own extraction; sign-off setup -239.8 and output -190.5),-34314.7,-22.5 (FF; sign-off -24.5),0,"23 after nine passes; sign-off: 19 rule markers, 3 shorts",79735,2d6ef81
+top-14,rmg_top,5_place (read queues write their free word; scan chains in west bands; port buffers kept after repair),-8.6,-192.0,not timed,not routed,not routed,78456,27822bf
+top-14,rmg_top,8_repair (hold repair allowed 15% of instances; the run at 10% stopped with RSZ-0060),-56.4,-4028.8,+4.7 (FF),not routed,not routed,79995,93f9759
+top-14,rmg_top,9_groute (no repair on its parasitics),-227.4,-47833.4,-29.5 (FF),0,not routed,79995,93f9759
+top-14,rmg_top,final (nine router passes to no violation; 88 SLVT and 567 RVT swaps; GDS; whole sign-off runs signoff-top-05 and signoff-top-06),-84.3 (own extraction; sign-off -84.3),-19080.5,-33.7 (FF; sign-off -34.8),0,"0 after nine passes; sign-off routing, drc and lvs pass",79995,93f9759

@@ -70,7 +70,8 @@ SRAM clocks on the register tree, scheduled late registers, repair after the tre
 a detailed route with no violation after nine passes, the timing ECO of SLVT and RVT swaps, GDS with the mirrored
 partitions in place, and whole sign-off runs (signoff-top-01 to signoff-top-06); the top's routing, DRC and LVS
 (signoff-top-06); the top's static IR drop (VDD 1.62%, VSS 1.95% against 2%, signoff-top-06) on a grid whose bumps
-land on groups of M9 straps over a fine M8 mesh; `make signoff` from a clean clone, whose top run ends SIGNOFF OPEN; the own scan-shift and reset simulations of the whole hierarchy (52 chains, 23 control outputs, in
+land on groups of M9 straps over a fine M8 mesh; the steps of `make signoff` run in order from a clean clone (runs/top_backend.rst, section Top-14), whose last top
+run ends SIGNOFF OPEN; the own scan-shift and reset simulations of the whole hierarchy (52 chains, 23 control outputs, in
 minutes); bump positions as the power analysis's sources.
 
 Open, each listed in signoff/pending or named here:

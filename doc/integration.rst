@@ -1,0 +1,455 @@
+=============================
+Iwerne-RMG integration notes
+=============================
+
+Iwerne-RMG is the remote memory gateway of one DSP cluster. It is delivered as one hard block, ``rmg_top``, which
+holds eight copies of the hardened link partition ``rmg_port`` and 20 SRAMs. These notes are for the chip team that
+places the block. They give its outline, pins, clocks, budgets, resets, power and scan, and the state of its
+sign-off. What is seen at the ports and registers is in the interface document, which holds the register map
+(section Register map) and the flit formats (sections Header flit, Messages, Request rows and Response beats).
+
+Every figure below names its source. Layout figures come from the routed top of run top-14 and the routed partition
+of run backend-03. Sign-off figures come from signoff-top-06 on top-14 and signoff-port-04 on backend-03. The
+partition passes sign-off. The top ends SIGNOFF OPEN, so the block as a whole is not signed off (see Open items).
+
+Hand-off views
+==============
+
+``make handoff`` writes the views into ``build/handoff/`` from the final databases and their sign-off runs. It
+never starts the flow, and it stops if an input is missing. ``build/handoff/manifest.txt`` lists every file with its
+size and SHA-256, the commit that made the hand-off and the run behind each file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - view
+     - ``rmg_port``
+     - ``rmg_top``
+   * - layout
+     - ``rmg_port.gds``
+     - ``rmg_top.gds``, with the eight partitions' layouts merged
+   * - abstract
+     - ``rmg_port.lef``, stating ``SYMMETRY X Y`` for the mirrored copies
+     - ``rmg_top.lef``
+   * - timing models
+     - ``rmg_port_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``rmg_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - netlist, without fill and taps
+     - ``rmg_port.v``
+     - ``rmg_top.v``, which instances ``rmg_port`` and ``fakeregfile_128x64``
+   * - parasitics, per corner
+     - ``rmg_port_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``rmg_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+   * - constraints, per mode
+     - ``rmg_port.func.sdc``, ``rmg_port.shift.sdc``
+     - ``rmg_top.func.sdc``, ``rmg_top.shift.sdc``
+   * - skew schedule
+     -
+     - ``skew_schedule.toml``, with the latencies achieved on top-14 beside each group
+
+Each Liberty view is written in an OpenROAD session that loads only its own corner. With several corners loaded,
+the fast view gets the slow clock-to-output and hides hold at the chip level. The views carry no derate and no input
+driving cell, because the chip applies its own. A driving cell on the clock pin would otherwise be counted into
+every arc, about 25 ps. The timing models of ``rmg_top`` rest on the partition's views of the same corner, which are
+also the views that the top was built and signed off with.
+
+The three SPEF files of a level are the same, because the kit has one set of extraction rules, and they are named
+by corner so that a chip flow can read one for each. The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which
+counts the AXI4 and register budgets from the mean clock arrival at the registers. A chip flow without that helper
+must replace those input and output delays by the same budgets against its own reference.
+
+Agreement with sign-off
+-----------------------
+
+A few arcs of every view are compared with the sign-off run of the same database. For each pin, a session on the
+routed database with sign-off's parasitics first reproduces sign-off's slack at that pin within 0.5 ps. The figure
+is then followed as the view's session sees it, without the 5% derates and without the driving cells, and the
+view's arc must lie within 0.5 ps or 1% of it. The two removed terms are the only causes of the difference between a
+sign-off figure and a view's arc. At ``lnk_tx_data[62]`` of the partition at SS, for example, the clock-to-output
+figure goes from 473.4 ps in sign-off to 450.9 ps without derates and 418.8 ps without the driving cell, and the view
+gives 418.3 ps. The tables are in ``build/handoff/view_check/``, and the manifest lists each view as matching or not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - level
+     - pins compared at SS, TT and FF
+   * - ``rmg_port``
+     - ``lnk_tx_data[62]``, ``lnk_tx_valid``, ``rsp_data[21]``, ``req_ready``, ``stat_link_up``,
+       ``lnk_rx_data[5]``, ``lnk_rx_sop``, ``lnk_tx_credit``, ``req_valid``, ``req_kind[1]``
+   * - ``rmg_top``
+     - ``s_axi_arready``, ``s_axi_rdata[5]``, ``reg_ack``, ``lnk0_tx_data[62]``, ``lnk7_tx_valid``,
+       ``s_axi_arvalid``, ``s_axi_rready``, ``s_axi_wdata[0]``, ``reg_req``, ``lnk0_rx_data[5]``,
+       ``lnk3_tx_credit``
+
+Outline and placement
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - ``rmg_top``
+     - ``rmg_port``
+   * - die
+     - 676.512 by 228.42 um (154,529 um\ :sup:`2`)
+     - 123.984 by 62.64 um (7,766 um\ :sup:`2`)
+   * - core inset from the die edge
+     - 2.16 um
+     - 1.08 um
+   * - routing layers
+     - M1 to M7, with M7 over the partitions
+     - M1 to M6
+   * - power layers and pins
+     - M8 and M9 mesh, pins on M9
+     - grid to M6, pins on M6
+   * - utilization, signed off
+     - 53.1% (signoff-top-06)
+     - 64.6% (signoff-port-04)
+
+The partitions sit in two rows along the long edges of the top, facing their PHYs. P0 to P3 run west to east along
+the south edge in orientation R0, and P4 to P7 along the north edge in MX, so that every partition's PHY edge lies on
+the die edge. The plain channels between partitions are 9.9 to 10.4 um wide, against the specification's 12 um.
+Sixteen bank SRAMs fill the center band, each pair at the middle of its port's inner edge, and the four
+reorder-buffer SRAMs sit at the band's west end. The west strip holds the AXI4 slave, the register port, the window
+table and the clock entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - partition
+     - orientation
+     - x extent (um)
+     - y extent (um)
+   * - P0, P1, P2, P3
+     - R0
+     - 148.2 to 272.2, 282.1 to 406.1, 416.0 to 540.0, 550.4 to 674.4
+     - 2.2 to 64.8
+   * - P4, P5, P6, P7
+     - MX
+     - the same as P0 to P3
+     - 163.6 to 226.2
+
+Pins
+----
+
+Every signal pin of the top is on the die edge. The west edge carries the cluster side, and the long edges carry
+the PHYs, each port's link pins straight in front of the partition that they feed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 10 38
+
+   * - pins of ``rmg_top``
+     - edge
+     - layer
+     - count and place
+   * - AXI4 slave ``s_axi_*``
+     - west
+     - M4
+     - 426
+   * - register port ``reg_*``
+     - west
+     - M4
+     - 83
+   * - ``clk_core``, ``rst_core_n``
+     - west
+     - M4
+     - at the southwest corner, ``clk_core`` at (0.12, 2.17) um
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - west
+     - M4
+     - 10
+   * - link N (``lnkN_*``, ``clk_lnkN``, ``rst_lnkN_n``)
+     - south for N of 0 to 3, north for 4 to 7
+     - M5
+     - 167 a link, within its partition's x extent (P0's at 151.3 to 268.2 um)
+   * - scan pins of port N's chains
+     - as link N
+     - M5
+     - 12, at the mouth of the channel west of the partition (P0's at 139.2 to 146.1 um)
+   * - VDD, VSS
+     - over the die
+     - M9
+     - bump landing straps, see Power grid
+
+Inside a partition the PHY pins, ``clk_lnk`` and ``rst_lnk_n`` are on the outer long edge and every core-side pin on
+the inner one, all on M5. The partition's abstract blocks M1 to M6 over its area. The top's abstract blocks every
+routing layer that it uses, and M8 and M9 carry its grid, so the chip routes nothing over the block.
+
+Keep-outs and the PHY abutment
+------------------------------
+
+Each PHY abuts the top's south or north edge in front of its port. The partition's outer edge lies 2.18 um inside
+the die edge, so the wires from the top's link pins to the partition's are 2.18 um long, on M5. The PHY must keep
+its cells and routes outside the top's outline and meet the link pins on M5 at the edge. Because the PHY budget
+counts from ``clk_lnkN`` at the pin, the wire from the PHY's own registers to the edge falls in the PHY's 350 ps.
+
+Inside the top, the rows are cut 2 um around every partition and SRAM, and each SRAM has a 5 um soft placement
+keep-out along its pin edge, where the hold buffers of its inputs go (the top's floorplan settings). These belong to
+the block and ask nothing of the chip.
+
+Clocks
+======
+
+The top's clock distribution is being redesigned, so the latency figures of this section are those of top-14
+(signoff-top-06) and will change with the next routed top. The requirements below come from the specification,
+section Clocks.
+
+``clk_core``
+------------
+
+``clk_core`` comes from the cluster clock spine and enters at the top's southwest corner. Its period is 888.8 ps,
+with 27 ps of setup and 8 ps of hold uncertainty. The specification allows 600 ps of insertion from the pin to any
+sink, the partitions' registers included, and 100 ps of skew at the partitions' port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - at the southwest pin, top-14 (signoff-top-06)
+     - SS
+     - TT
+     - FF
+   * - transition that sign-off assumes (``BUFx4_ASAP7_75t_R`` driving the pin)
+     - 42.1 ps
+     - 28.3 ps
+     - 20.9 ps
+   * - load of the pin
+     - 8.40 fF
+     - 8.68 fF
+     - 9.11 fF
+   * - mean latency from the pin to the top's registers
+     - 641.8 ps
+     - 485.2 ps
+     - 398.9 ps
+
+The spine must deliver at least that transition at the pin. The AXI4 and register-port budgets count from the mean
+latency above, because the cluster's masters sit on the same balanced spine. The spine must therefore clock the
+masters' registers that much later than the southwest pin, at each corner, and the skew schedule's offsets count
+from the same mean (654.4 ps at SS over the top's own registers in the own check on top-14). The own clock check on
+top-14 measures 533.1 to 759.2 ps of insertion over 33,449 sinks, over the 600 ps limit, which is the main item of
+the redesign.
+
+Link clocks
+-----------
+
+Each ``clk_lnkN`` comes from its PHY at 1000 ps, with 30 ps of setup and 8 ps of hold uncertainty, asynchronous to
+``clk_core`` and to the other links. It enters its partition on the outer edge. Each partition's link tree meets the
+specification's 350 ps of insertion and 80 ps of skew: 225.5 to 303.5 ps and 78.0 ps in every copy (own check on
+top-14). The PHY must keep ``clk_lnkN`` running while ``rst_lnkN_n`` is asserted. The PHY budget counts from the clock
+at the pin, because the PHY launches and captures on the clock that it sends.
+
+Port budgets
+============
+
+Each budget is the part of the cycle that the outside takes. The block owns the rest, less the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 28 36
+
+   * - interface of ``rmg_top``
+     - outside, in and out
+     - counted from
+     - the block's part
+   * - AXI4 ``s_axi_*``
+     - 400 ps
+     - mean ``clk_core`` arrival at the registers
+     - 461.8 ps each way
+   * - register port ``reg_*``
+     - 450 ps
+     - mean ``clk_core`` arrival at the registers
+     - 411.8 ps each way, and four cycles from ``reg_write``, ``reg_addr`` and ``reg_wdata``, which the master holds
+       stable for four cycles before ``reg_req``
+   * - PHY of link N
+     - 350 ps
+     - ``clk_lnkN`` at the pin
+     - 620 ps each way
+   * - scan ports, functional mode
+     - 400 ps
+     - the chain's clock, from the mean arrival at ``clk_core``, at the pin for a link clock
+     - 461.8 ps at ``clk_core``, 570 ps at a link clock
+   * - asynchronous resets
+     - none
+     - bounded to one core period, 888.8 ps, without hold
+     - the synchronizer's first flop
+
+In shift mode every interface keeps its functional budget against a 10 ns clock. Minimum input and output delays
+are 0 ps everywhere, so the block closes hold against an input that changes at the clock edge.
+
+Inside the block the partition's core side is budgeted against the top's registers beside it, 200 ps in and 150 ps
+out from the mean arrival, which leaves the partition 662 ps from an input and 712 ps to an output (the partition's
+functional SDC). The partition's PHY pins take the top's PHY budget unchanged, since the top's link pins run straight
+to them.
+
+Resets
+======
+
+``rst_core_n`` and each ``rst_lnkN_n`` are asynchronous, active low, and met first by a two-flop synchronizer on their
+own clock. The top synchronizes ``rst_core_n`` once and passes the synchronized reset to each partition through one
+register placed beside it. Each ``rst_lnkN_n`` runs straight to its partition and is
+synchronized there on ``clk_lnk``. Every flop is a mux-D scan flop without an asynchronous reset, so all clocks must
+run during a reset. The interface document, section Resets, says what each reset does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - reset
+     - minimum length
+     - at the nominal periods
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles and 16 cycles of every ``clk_lnkN``
+     - 16 ns
+   * - ``rst_lnkN_n``
+     - 16 ``clk_lnkN`` cycles and 16 ``clk_core`` cycles
+     - 16 ns
+
+The specification derives these lengths (section Resets, Minimum lengths). The AXI4 and register masters must be
+reset with ``rst_core_n``, because requests in flight at a core reset are lost.
+
+Power grid
+==========
+
+The top is fed by flip-chip bumps on a pitch of 50 um for each rail, VDD and VSS offset by half a pitch in both
+directions. A bump is taken as 16 um across and lands on a group of five 1.6 um M9 straps of its rail on a 4 um
+pitch. M8 carries 1.6 um straps of both rails, alternating, each rail on a 10 um pitch. M7 straps join the
+partitions' M6 pins to the grid. The bump positions that the power analysis uses as sources are in
+``signoff/rmg_top.sources.toml``, and the chip's bumps must land on the same M9 groups.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. The top takes 2.0%
+(12.6 mV at 0.63 V) from the bumps to the partition pins and its own cells, and each partition 1.0% (6.3 mV).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - top static IR drop, VDD and VSS
+     - 2.0%
+     - 1.62% and 1.95%
+     - signoff-top-06
+   * - partition static IR drop
+     - 1.0%
+     - 0.31%
+     - signoff-port-04
+   * - top power on the bench workload, partitions and SRAMs included (estimate)
+     -
+     - 286.0 mW
+     - signoff-top-06
+   * - partition power on the bench workload
+     -
+     - 7.46 mW
+     - signoff-port-04
+
+The analysis assumes 4 mW for each SRAM, 80 mW in all, because the kit gives the SRAM no power data. The top's power
+and IR-drop figures rest on that assumption.
+
+Scan
+====
+
+There are 52 chains, each inside one clock domain of one level, so no chain needs a lockup latch. The interface
+document, section Modes and scan, maps them onto ``scan_in[51:0]`` and ``scan_out[51:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 20 32
+
+   * - chains
+     - clock
+     - ports
+     - length, flops
+   * - top, 4 chains
+     - ``clk_core``
+     - bits 3 to 0
+     - 3,855 to 3,889
+   * - each partition's core side, 2 chains
+     - ``clk_core``
+     - bits 4 + 6p and 5 + 6p
+     - 1,119
+   * - each partition's link side, 4 chains
+     - ``clk_lnkp``
+     - bits 6 + 6p to 9 + 6p
+     - 1,463 or 1,464
+
+The lengths are those of the own scan-shift check on top-14, which shifts every chain of the final netlist (52 of
+52 pass). In shift mode the test controller drives ``clk_core`` and every ``clk_lnkN`` at 100 MHz, and holds
+``scan_en`` and ``test_mode`` high through the whole load and unload. ``test_mode`` enables every clock gate, and
+``scan_en`` holds the SRAM enables off, so the SRAMs keep their contents. In functional mode both pins must be held
+low, which is how the functional SDC sets them. The longest chain takes 3,889 shift cycles, 38.9 us at 100 MHz.
+
+Estimates from the SRAM's typical view
+=====================================
+
+The kit gives ``fakeregfile_128x64`` a typical view only, which every corner uses, so sign-off derates its delays by
+10% either way. Every figure that rests on the SRAM's timing or power is therefore an estimate:
+
+* the SRAM read of about 240 ps at SS (218 ps typical), on which the skew schedule's early SRAM clock pins are based;
+* the setup miss of -84.3 ps at SS, whose paths end at the bank SRAMs' write pins (signoff-top-06);
+* hold at the SRAM inputs at every corner;
+* the top's power and IR drop, which assume 4 mW for each SRAM.
+
+The views' boundary arcs do not pass through an SRAM, since every AXI4 and port path is registered on both sides.
+The top's GDS holds the SRAMs as empty cells, because the kit ships no layout for them, so the chip's own SRAM
+layout must be merged under the name ``fakeregfile_128x64``.
+
+Open items
+==========
+
+The top is not signed off. Each item below stands in the project's pending list or in the open list of the README,
+with the run that measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 54 22
+
+   * - item
+     - figure
+     - run
+   * - setup at the top
+     - -84.3 ps at SS over 811 endpoints, from the write buffer's row register to the bank SRAMs (277), the commit
+       queue (117) and the read queues' words (134), an estimate on the SRAM's view
+     - signoff-top-05 and signoff-top-06
+   * - hold at the top
+     - -26.4 ps at SS (17 endpoints), -19.9 ps at TT (26) and -34.8 ps at FF (170), on the AXI4 and scan inputs
+       into the window lookup's address registers
+     - signoff-top-05 and signoff-top-06
+   * - link-clock hold in flat timing
+     - one FF endpoint in each of three partitions, worst -9.2 ps in P4, which the partition alone meets by 3.6 ps
+     - own flat-timing check on top-14
+   * - ``clk_core`` insertion
+     - 533.1 to 759.2 ps over 33,449 sinks against 600 ps
+     - own clock check on top-14
+   * - skew at the partitions' port registers
+     - 162.7 to 194.9 ps against 100 ps, at all eight partitions
+     - own clock check on top-14
+   * - skew at the top's port registers
+     - 68.1 ps against 44.4 ps at SS (527 of 2,480 registers over), 60.4 ps at TT and 57.0 ps at FF
+     - signoff-top-05
+   * - clock-pin slew
+     - 68.6 ps against 60 ps at TT on 10 pins
+     - signoff-top-05
+   * - skew schedule, SRAM clock pins
+     - -121.4 to -73.4 ps against -100 ps, worst 26.6 ps off where 25 ps is allowed; the tag allocator and the
+       retire pointer are within 4.7 ps
+     - own skew-schedule check on top-14
+   * - slew
+     - 55 pins over at SS, worst 442.8 ps against 320 ps (30 at TT, 85 at FF)
+     - signoff-top-05
+   * - port buffers
+     - sign-off's item counts the 1,392 top pins that run straight into a partition, each of which meets the
+       partition's own port buffer; the own port-buffer check passes in its place
+     - signoff-top-05, own check on top-14
+
+The partition (signoff-port-04) passes with setup +14.1 ps and hold +3.6 ps. Its own open points are in the
+README's open list and do not change its pins. The clock redesign of the top is expected to move the ``clk_core``
+latencies, the port-register skew and the hold figures above, and these notes will be updated from the next routed
+top.

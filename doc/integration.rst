@@ -54,10 +54,11 @@ driving cell, because the chip applies its own. A driving cell on the clock pin 
 every arc, about 25 ps. The timing models of ``rmg_top`` rest on the partition's views of the same corner, which are
 also the views that the top was built and signed off with.
 
-The three SPEF files of a level are the same, because the kit has one set of extraction rules, and they are named
-by corner so that a chip flow can read one for each. The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which
-counts the AXI4 and register budgets from the mean clock arrival at the registers. A chip flow without that helper
-must replace those input and output delays by the same budgets against its own reference.
+The three SPEF files of a level are the same, because the kit has one set of extraction rules. They are named by
+corner so that a chip flow can read one for each. The SDC files source the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which counts the AXI4 and register budgets from the mean clock
+arrival at the registers. A chip flow without that helper must replace those input and output delays by the same
+budgets against its own reference.
 
 Agreement with sign-off
 -----------------------
@@ -65,10 +66,11 @@ Agreement with sign-off
 A few arcs of every view are compared with the sign-off run of the same database. For each pin, a session on the
 routed database with sign-off's parasitics first reproduces sign-off's slack at that pin within 0.5 ps. The figure
 is then followed as the view's session sees it, without the 5% derates and without the driving cells, and the
-view's arc must lie within 0.5 ps or 1% of it. The two removed terms are the only causes of the difference between a
-sign-off figure and a view's arc. At ``lnk_tx_data[62]`` of the partition at SS, for example, the clock-to-output
+view's arc must lie within 0.5 ps and within 1% of it. An output's table is read at the outside load of 4 fF plus
+the view's own pin capacitance, as the timer reads it. The two removed terms are then the only causes of the
+difference between a sign-off figure and a view's arc. At ``lnk_tx_data[62]`` of the partition at SS, for example, the clock-to-output
 figure goes from 473.4 ps in sign-off to 450.9 ps without derates and 418.8 ps without the driving cell, and the view
-gives 418.3 ps. The tables are in ``build/handoff/view_check/``, and the manifest lists each view as matching or not.
+gives 418.6 ps. The tables are in ``build/handoff/view_check/``, and the manifest lists each view as matching or not.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +85,40 @@ gives 418.3 ps. The tables are in ``build/handoff/view_check/``, and the manifes
      - ``s_axi_arready``, ``s_axi_rdata[5]``, ``reg_ack``, ``lnk0_tx_data[62]``, ``lnk7_tx_valid``,
        ``s_axi_arvalid``, ``s_axi_rready``, ``s_axi_wdata[0]``, ``reg_req``, ``lnk0_rx_data[5]``,
        ``lnk3_tx_credit``
+
+The one full run so far started from an empty ``build/handoff/`` at commit ``548abcf`` and took 1,167 s of wall
+time on three cores, with two threads a session. It wrote 29 files of 853 MB, and all six Liberty views matched.
+Setup and hold arcs agree with the session to 0.001 ps. Output arcs agree to 0.22 ps in the partition and to
+0.48 ps in the top, where the worst is ``s_axi_arready`` at FF, close to the 0.5 ps bound. Each check of the
+hand-off was also run once on a bad input of its own (``make handoff-selftest``) and failed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - files
+     - ``rmg_port``, bytes
+     - ``rmg_top``, bytes
+   * - GDS
+     - 42,594,104
+     - 182,911,592
+   * - LEF abstract
+     - 74,528
+     - 315,734
+   * - Liberty, SS, TT and FF
+     - 403,341, 402,746, 402,155
+     - 1,594,360, 1,591,613, 1,588,203
+   * - netlist
+     - 3,455,939
+     - 10,328,452
+   * - SPEF, each corner
+     - 54,668,596
+     - 147,814,944
+   * - SDC, func and shift
+     - 4,280 and 4,469
+     - 6,375 and 6,590
+
+The skew schedule with its achieved latencies takes 2,705 bytes, and the six comparison tables about 3 kB each.
 
 Outline and placement
 =====================
@@ -185,7 +221,7 @@ Keep-outs and the PHY abutment
 ------------------------------
 
 Each PHY abuts the top's south or north edge in front of its port. The partition's outer edge lies 2.18 um inside
-the die edge, so the wires from the top's link pins to the partition's are 2.18 um long, on M5. The PHY must keep
+the die edge, and each of the top's link pins sits in front of the partition pin that it feeds. The PHY must keep
 its cells and routes outside the top's outline and meet the link pins on M5 at the edge. Because the PHY budget
 counts from ``clk_lnkN`` at the pin, the wire from the PHY's own registers to the edge falls in the PHY's 350 ps.
 
@@ -228,10 +264,11 @@ sink, the partitions' registers included, and 100 ps of skew at the partitions' 
      - 485.2 ps
      - 398.9 ps
 
-The spine must deliver at least that transition at the pin. The AXI4 and register-port budgets count from the mean
-latency above, because the cluster's masters sit on the same balanced spine. The spine must therefore clock the
-masters' registers that much later than the southwest pin, at each corner, and the skew schedule's offsets count
-from the same mean (654.4 ps at SS over the top's own registers in the own check on top-14). The own clock check on
+The spine must deliver a transition no slower than that at the pin. The AXI4 and register-port budgets count from
+the mean latency above, because the cluster's masters sit on the same balanced spine. The spine must therefore clock
+the masters' registers that much later than the southwest pin, at each corner. The skew schedule's offsets count
+from a close figure, the mean over the top's own registers off the schedule (654.4 ps at SS in the own check on
+top-14). The own clock check on
 top-14 measures 533.1 to 759.2 ps of insertion over 33,449 sinks, over the 600 ps limit, which is the main item of
 the redesign.
 
@@ -240,8 +277,8 @@ Link clocks
 
 Each ``clk_lnkN`` comes from its PHY at 1000 ps, with 30 ps of setup and 8 ps of hold uncertainty, asynchronous to
 ``clk_core`` and to the other links. It enters its partition on the outer edge. Each partition's link tree meets the
-specification's 350 ps of insertion and 80 ps of skew: 225.5 to 303.5 ps and 78.0 ps in every copy (own check on
-top-14). The PHY must keep ``clk_lnkN`` running while ``rst_lnkN_n`` is asserted. The PHY budget counts from the clock
+specification's 350 ps of insertion and 80 ps of skew, with 225.5 to 303.5 ps and 78.0 ps in every copy (own check
+on top-14). The PHY must keep ``clk_lnkN`` running while ``rst_lnkN_n`` is asserted. The PHY budget counts from the clock
 at the pin, because the PHY launches and captures on the clock that it sends.
 
 Port budgets
@@ -275,9 +312,9 @@ Each budget is the part of the cycle that the outside takes. The block owns the 
      - the chain's clock, from the mean arrival at ``clk_core``, at the pin for a link clock
      - 461.8 ps at ``clk_core``, 570 ps at a link clock
    * - asynchronous resets
-     - none
-     - bounded to one core period, 888.8 ps, without hold
-     - the synchronizer's first flop
+     - asynchronous
+     - the pin
+     - 888.8 ps to the synchronizer's first flop, with no hold check
 
 In shift mode every interface keeps its functional budget against a 10 ns clock. Minimum input and output delays
 are 0 ps everywhere, so the block closes hold against an input that changes at the clock edge.
@@ -292,9 +329,8 @@ Resets
 
 ``rst_core_n`` and each ``rst_lnkN_n`` are asynchronous, active low, and met first by a two-flop synchronizer on their
 own clock. The top synchronizes ``rst_core_n`` once and passes the synchronized reset to each partition through one
-register placed beside it. Each ``rst_lnkN_n`` runs straight to its partition and is
-synchronized there on ``clk_lnk``. Every flop is a mux-D scan flop without an asynchronous reset, so all clocks must
-run during a reset. The interface document, section Resets, says what each reset does.
+register placed beside it. Each ``rst_lnkN_n`` runs straight to its partition and is synchronized there on
+``clk_lnk``. Every flop is a mux-D scan flop without an asynchronous reset, so all clocks must run during a reset. The interface document, section Resets, says what each reset does.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +423,7 @@ The lengths are those of the own scan-shift check on top-14, which shifts every 
 low, which is how the functional SDC sets them. The longest chain takes 3,889 shift cycles, 38.9 us at 100 MHz.
 
 Estimates from the SRAM's typical view
-=====================================
+======================================
 
 The kit gives ``fakeregfile_128x64`` a typical view only, which every corner uses, so sign-off derates its delays by
 10% either way. Every figure that rests on the SRAM's timing or power is therefore an estimate:
@@ -404,8 +440,8 @@ layout must be merged under the name ``fakeregfile_128x64``.
 Open items
 ==========
 
-The top is not signed off. Each item below stands in the project's pending list or in the open list of the README,
-with the run that measured it.
+The top is not signed off. Each item below stands in the sign-off pending list of the project, or in the open list
+of its overview (Iwerne-RMG, section What is closed and what is open), with the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +485,7 @@ with the run that measured it.
        partition's own port buffer; the own port-buffer check passes in its place
      - signoff-top-05, own check on top-14
 
-The partition (signoff-port-04) passes with setup +14.1 ps and hold +3.6 ps. Its own open points are in the
-README's open list and do not change its pins. The clock redesign of the top is expected to move the ``clk_core``
+The partition (signoff-port-04) passes with setup +14.1 ps and hold +3.6 ps. Its own open points, in the same
+open list, do not change its pins. The clock redesign of the top is expected to move the ``clk_core``
 latencies, the port-register skew and the hold figures above, and these notes will be updated from the next routed
 top.

@@ -47,18 +47,15 @@ $(foreach corner,$(HANDOFF_CORNERS),\
 $(foreach level,rmg_port rmg_top,$(foreach mode,func shift,\
   $(eval $(call handoff_copy,$(level)/$(level).$(mode).sdc,constraints/$(level).$(mode).sdc))))
 
-# The top's GDS already holds the partitions' layouts, merged by the flow's stream step.
+# The flow's stream step has merged the partitions' layouts into the top's GDS, and the check below counts them.
 $(eval $(call handoff_copy,rmg_top/rmg_top.gds,$(call handoff_in,build/rmg_top/final.gds)))
-
-# The top's GDS must hold every partition's layout.
 $(HANDOFF_WORK)/gds_rmg_top.txt: $(HANDOFF)/rmg_top/rmg_top.gds scripts/handoff/gds_contents.py
 	@mkdir -p $(@D)
 	taskset -c $(HANDOFF_CPUS) $(KLAYOUT) -b -rd gds=$< -rd design=rmg_top -rd block=rmg_port -rd blocks=8 \
 	  -rd sram=fakeregfile_128x64 -rd srams=20 -rd output=$@ -r scripts/handoff/gds_contents.py
 
 # top views, one corner a session, on the partition's view of the same corner and sign-off's parasitics
-handoff_liberty = $(call corner_liberty,$(1)) $(SRAM_LIBERTY)
-handoff_top_liberty = $(call handoff_liberty,$(1)) $(PORT_VIEWS_IN)/rmg_port_$(1).lib
+handoff_top_liberty = $(call corner_liberty,$(1)) $(SRAM_LIBERTY) $(PORT_VIEWS_IN)/rmg_port_$(1).lib
 
 define handoff_top_view
 $(2): $(TOP_ODB_IN) $(PORT_VIEWS_IN)/rmg_port_$(1).lib $(TOP_SIGNOFF_IN)/parasitics/$(1).spef \
@@ -83,7 +80,7 @@ HANDOFF_PINS_rmg_top := s_axi_arready s_axi_rdata[5] reg_ack lnk0_tx_data[62] ln
   s_axi_arvalid s_axi_rready s_axi_wdata[0] reg_req lnk0_rx_data[5] lnk3_tx_credit
 # the output load of both levels' SDCs, in fF
 HANDOFF_LOAD := 4
-handoff_level_liberty = $(if $(filter rmg_top,$(1)),$(call handoff_top_liberty,$(2)),$(call handoff_liberty,$(2)))
+handoff_level_liberty = $(if $(filter rmg_top,$(1)),$(call handoff_top_liberty,$(2)),$(call corner_liberty,$(2)))
 
 # $(call handoff_arcs,LEVEL,CORNER,DRIVERS): the pins' figures, with the SDC's driving cells kept or none
 define handoff_arcs

@@ -65,12 +65,13 @@ Agreement with sign-off
 
 A few arcs of every view are compared with the sign-off run of the same database. For each pin, a session on the
 routed database with sign-off's parasitics first reproduces sign-off's slack at that pin within 0.5 ps. The figure
-is then followed as the view's session sees it, without the 5% derates and without the driving cells, and the
-view's arc must lie within 0.5 ps and within 1% of it. An output's table is read at the outside load of 4 fF plus
-the view's own pin capacitance, as the timer reads it. The two removed terms are then the only causes of the
-difference between a sign-off figure and a view's arc. At ``lnk_tx_data[62]`` of the partition at SS, for example, the clock-to-output
-figure goes from 473.4 ps in sign-off to 450.9 ps without derates and 418.8 ps without the driving cell, and the view
-gives 418.6 ps. The tables are in ``build/handoff/view_check/``, and the manifest lists each view as matching or not.
+is then followed as the view's session sees it, without the 5% derates and without the driving cells, and the view's
+arc must lie within 0.5 ps and within 1% of it. An output's table is read at the outside load of 4 fF plus the
+view's own pin capacitance, as the timer reads it. The two removed terms are then the only causes of the difference
+between a sign-off figure and a view's arc. At ``lnk_tx_data[62]`` of the partition at SS, for example, the
+clock-to-output figure goes from 473.4 ps in sign-off to 450.9 ps without derates and 418.8 ps without the driving
+cell, and the view gives 418.6 ps. The tables are in ``build/handoff/view_check/``, and the manifest lists each view
+as matching or not.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +279,8 @@ Link clocks
 Each ``clk_lnkN`` comes from its PHY at 1000 ps, with 30 ps of setup and 8 ps of hold uncertainty, asynchronous to
 ``clk_core`` and to the other links. It enters its partition on the outer edge. Each partition's link tree meets the
 specification's 350 ps of insertion and 80 ps of skew, with 225.5 to 303.5 ps and 78.0 ps in every copy (own check
-on top-14). The PHY must keep ``clk_lnkN`` running while ``rst_lnkN_n`` is asserted. The PHY budget counts from the clock
-at the pin, because the PHY launches and captures on the clock that it sends.
+on top-14). The PHY must keep ``clk_lnkN`` running while ``rst_lnkN_n`` is asserted. The PHY budget counts from the
+clock at the pin, because the PHY launches and captures on the clock that it sends.
 
 Port budgets
 ============
@@ -327,10 +328,11 @@ to them.
 Resets
 ======
 
-``rst_core_n`` and each ``rst_lnkN_n`` are asynchronous, active low, and met first by a two-flop synchronizer on their
-own clock. The top synchronizes ``rst_core_n`` once and passes the synchronized reset to each partition through one
-register placed beside it. Each ``rst_lnkN_n`` runs straight to its partition and is synchronized there on
-``clk_lnk``. Every flop is a mux-D scan flop without an asynchronous reset, so all clocks must run during a reset. The interface document, section Resets, says what each reset does.
+``rst_core_n`` and each ``rst_lnkN_n`` are asynchronous, active low, and met first by a two-flop synchronizer on
+their own clock. The top synchronizes ``rst_core_n`` once and passes the synchronized reset to each partition
+through one register placed beside it. Each ``rst_lnkN_n`` runs straight to its partition and is synchronized there
+on ``clk_lnk``. Every flop is a mux-D scan flop without an asynchronous reset, so all clocks must run during a
+reset. The interface document, section Resets, says what each reset does.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +435,8 @@ The kit gives ``fakeregfile_128x64`` a typical view only, which every corner use
 * hold at the SRAM inputs at every corner;
 * the top's power and IR drop, which assume 4 mW for each SRAM.
 
-The views' boundary arcs do not pass through an SRAM, since every AXI4 and port path is registered on both sides.
+The views' boundary arcs do not pass through an SRAM, because the AXI4 channels meet skid buffers on the way in
+and the R output register on the way out. The compared arcs end at registers, clock gates and partition pins.
 The top's GDS holds the SRAMs as empty cells, because the kit ships no layout for them, so the chip's own SRAM
 layout must be merged under the name ``fakeregfile_128x64``.
 
@@ -474,15 +477,15 @@ of its overview (Iwerne-RMG, section What is closed and what is open), with the 
      - 68.6 ps against 60 ps at TT on 10 pins
      - signoff-top-05
    * - skew schedule, SRAM clock pins
-     - -121.4 to -73.4 ps against -100 ps, worst 26.6 ps off where 25 ps is allowed; the tag allocator and the
-       retire pointer are within 4.7 ps
+     - -121.4 to -73.4 ps against -100 ps, worst 26.6 ps off where 25 ps is allowed, while the tag allocator and
+       the retire pointer are within 4.7 ps
      - own skew-schedule check on top-14
    * - slew
      - 55 pins over at SS, worst 442.8 ps against 320 ps (30 at TT, 85 at FF)
      - signoff-top-05
    * - port buffers
      - sign-off's item counts the 1,392 top pins that run straight into a partition, each of which meets the
-       partition's own port buffer; the own port-buffer check passes in its place
+       partition's own port buffer, so the own port-buffer check stands in and passes
      - signoff-top-05, own check on top-14
 
 The partition (signoff-port-04) passes with setup +14.1 ps and hold +3.6 ps. Its own open points, in the same

@@ -55,9 +55,9 @@ every arc, about 25 ps. The timing models of ``rmg_top`` rest on the partition's
 also the views that the top was built and signed off with.
 
 The three SPEF files of a level are the same, because the kit has one set of extraction rules. They are named by
-corner so that a chip flow can read one for each. The SDC files source the sign-off command's helper
+corner so that a chip flow can read one for each. The SDC files source the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which counts the AXI4 and register budgets from the mean clock
-arrival at the registers. A chip flow without that helper must replace those input and output delays by the same
+arrival at the registers. A chip flow without those procedures must replace the input and output delays by the same
 budgets against its own reference.
 
 Agreement with sign-off

@@ -21,7 +21,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing models of the top are written without driving cells, because the model would count the driver into
+# every arc.
+if {![info exists ::timing_model_session]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # on-chip variation

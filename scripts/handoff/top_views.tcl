@@ -6,14 +6,9 @@ set corner $::env(VIEW_CORNER)
 set views $::env(HANDOFF_VIEWS)
 file mkdir $views
 
-# The top's SDC drives every input from a buffer, which the model would count into every arc (about 25 ps), so
-# that command is set aside while the SDC is read.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+set ::timing_model_session 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 # The chip adds its own derates to every arc of the model.

@@ -17,11 +17,13 @@ def main():
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--work", required=True)
     parser.add_argument("--flat-sdc", help="constraints that only the flat view needs, read after the level's SDC")
+    parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
+    parser.add_argument("--corners", nargs="+", choices=CORNERS, default=CORNERS)
     args = parser.parse_args()
 
     passed = True
-    for mode in MODES:
-        for corner in CORNERS:
+    for mode in args.modes:
+        for corner in args.corners:
             results = Path(args.work) / f"flat_timing_{mode}_{corner}.txt"
             try:
                 run_session(Path(__file__).parent / "flat_timing.tcl", args.level, mode, corner,
@@ -33,7 +35,10 @@ def main():
                 passed = False
                 continue
             judged = [line for line in lines if re.match(r"(PASS|FAIL) ", line)]
-            if not judged:
+            if not any(re.match(r"(PASS|FAIL) .* parasitics: ", line) for line in judged):
+                print(f"FAIL flat timing {args.level} {mode} {corner}: can't run, no annotation count")
+                passed = False
+            if not any(re.match(r"(PASS|FAIL) .* (setup|hold) ", line) for line in judged):
                 print(f"FAIL flat timing {args.level} {mode} {corner}: no clock was timed")
                 passed = False
             passed &= all(line.startswith("PASS") for line in judged)

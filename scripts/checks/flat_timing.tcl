@@ -2,10 +2,70 @@
 
 source [file dirname [info script]]/sta_load.tcl
 
-with_output_to_variable annotation { report_parasitic_annotation }
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 set results [open $::env(CHECK_OUTPUT) w]
-puts $results "note flat timing $mode $corner: [expr {[info exists unannotated] ? $unannotated : {no count of}}] unannotated drivers, $::annotated_files SPEF files"
+
+# leaf loads of a driver, or -1 when the name is not found
+proc wire_loads {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return -1
+  }
+  set loads 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      incr loads
+    }
+  }
+  $iterator finish
+  return $loads
+}
+
+# parasitics of every driver
+# The timer lists a driver as unannotated when no SPEF net reaches it. A driver without a load has no wire
+# (the tree builder's dummy loads, unused inputs), so only a driver with a load, or one that the timer
+# annotated in part, fails the check.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set section ""
+set counts {}
+set missing {}
+set listed 0
+set wireless 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+    set section [expr {$partial eq "" ? "unannotated" : "partial"}]
+    dict set counts $section $count
+  } elseif {[string trim $line] eq ""} {
+    continue
+  } elseif {$section eq "unannotated"} {
+    set name [string trim $line]
+    incr listed
+    set loads [wire_loads $name]
+    if {$loads == 0} {
+      incr wireless
+    } else {
+      lappend missing [expr {$loads < 0 ? "$name (not found)" : "$name (loads $loads)"}]
+    }
+  } elseif {$section eq "partial"} {
+    lappend missing "[string trim $line] (in part)"
+  } else {
+    set section unread
+    break
+  }
+}
+set label "flat timing $mode $corner parasitics"
+if {$section eq "unread" || ![dict exists $counts unannotated] || ![dict exists $counts partial]
+    || $listed != [dict get $counts unannotated]} {
+  puts $results "FAIL $label: can't run, the annotation report was not read"
+} elseif {[llength $missing] > 0} {
+  puts $results [format "FAIL %s: %d unannotated drivers with a wire, first %s" $label [llength $missing] \
+    [join [lrange $missing 0 4] ", "]]
+} else {
+  puts $results [format "PASS %s: every driver with a wire annotated from %d SPEF files, %d drivers without a wire" \
+    $label $::annotated_files $wireless]
+}
+flush $results
 
 foreach clock [all_clocks] {
   set name [get_name $clock]

@@ -168,7 +168,8 @@ checks-flat-timing: $(CHECK_STA_INPUTS) $(CHECK_FLAT_SDC)
 	  $(if $(CHECK_FLAT_SDC),--flat-sdc $(CHECK_FLAT_SDC)) | tee $(CHECK_DIR)/flat_timing.txt; exit $${PIPESTATUS[0]}
 
 # Every check on a bad input of its own, where it must fail. The port's cases run on SELFTEST_PORT_ODB and the
-# channel case on SELFTEST_TOP_ODB.
+# channel case on SELFTEST_TOP_ODB. The flat-timing parasitics case drops the SPEF net between the port's
+# rsp_data[0] output buffer and the inverter that drives it.
 SELFTEST_PORT_ODB ?= build/rmg_port/final.odb
 SELFTEST_TOP_ODB ?= build/rmg_top/final.odb
 SELFTEST_DIR := build/checks/selftest
@@ -201,6 +202,8 @@ checks-selftest-cases: $(CHECK_NETLISTS) $(CHECK_MODELS) $(CHECK_STA_INPUTS)
 	  > $(SELFTEST_DIR)/floorplan_mutate.log 2>&1
 	@$(CHECK_OPENROAD_PYTHON) $(CASES)/port_buffers_mutate.py $(CHECK_ODB) $(SELFTEST_DIR)/port_buffers.odb \
 	  > $(SELFTEST_DIR)/port_buffers_mutate.log 2>&1
+	@$(CHECK_PYTHON) $(CASES)/spef_drop_net.py $(firstword $(CHECK_SPEF_FILES)) $(SELFTEST_DIR)/flat_timing_dropped.spef \
+	  net1574 > $(SELFTEST_DIR)/spef_drop_net.log
 	@for table in good late_link; do \
 	  sdc=$$([ $$table = good ] && echo constraints || echo $(CASES)/clock_tree)/rmg_port.func.sdc; \
 	  CHECK_LEVEL=rmg_port CHECK_MODE=func CHECK_CORNER=SS CHECK_SDC=$$sdc CHECK_NETLISTS="$(strip $(CHECK_NETLISTS))" \
@@ -232,4 +235,7 @@ checks-selftest-cases: $(CHECK_NETLISTS) $(CHECK_MODELS) $(CHECK_STA_INPUTS)
 	  --constraints $(CASES)/clock_slew --work $(SELFTEST_DIR)/clock_slew) \
 	$(call expect_failure,flat_timing,env $(CHECK_STA_ENV) $(CHECK_PYTHON) scripts/checks/flat_timing.py --level rmg_port \
 	  --constraints $(CASES)/flat_timing --work $(SELFTEST_DIR)/flat_timing) \
+	$(call expect_failure,flat_timing_parasitics,env $(CHECK_STA_ENV) \
+	  CHECK_SPEF_SS=$(SELFTEST_DIR)/flat_timing_dropped.spef $(CHECK_PYTHON) scripts/checks/flat_timing.py \
+	  --level rmg_port --modes func --corners SS --work $(SELFTEST_DIR)/flat_timing_parasitics) \
 	exit $$failed

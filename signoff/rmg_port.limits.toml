@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+# planned size 20,000 cells; the size bar, 1.5 times cells, is about twice the planned size
+cells = 27000
 
 [limits]
 ir_drop_pct = 1.0
@@ -43,3 +44,8 @@ load_ff = 4.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 2:1 at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7850

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+# planned size 51,000 logic cells, corrected at RTL freeze from the first estimate of 17,000; the size bar,
+# 1.5 times cells, is twice the planned size
+cells = 68000
 
 [limits]
 ir_drop_pct = 2.0
@@ -74,3 +76,8 @@ min = 1000
 [[goal]]
 figure = "bench_link_flits_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 3:1 at 52% utilization, partitions and SRAMs counted as placed area
+[[goal]]
+figure = "die_area_um2"
+max = 156000

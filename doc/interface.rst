@@ -730,6 +730,12 @@ next flit with a good CRC and ``sop`` set, because the link may be in the middle
 INIT handshake again. A message cut short by the link down is not completed, and the INIT that follows marks its end
 to the remote.
 
+The credit timeout is exact at the pins. Take the flit that uses the port's last credit while another flit waits,
+and let it be on the pins in link cycle p. If the next credit pulse is on the pins in cycle p + 16 x TIMEOUT - 4 or
+earlier, the port sends a flit with it and the wait starts again. With a pulse in cycle p + 16 x TIMEOUT - 3 the
+port sends one more flit and the link goes down. A pulse in cycle p + 16 x TIMEOUT - 2 or later comes after the
+link went down and is not counted, so the next flit on the pins is INIT.
+
 The top sees ``stat_link_up`` low and then discards every record and read still queued for that destination. It
 discards records only at record boundaries, so a record whose control row is already on its way to the port is
 finished to the port, which drops it. It then sets the destination's sent count to its committed count, so the
@@ -764,6 +770,13 @@ whose response is still incomplete at the pins TIMEOUT x 16 + 8 core cycles afte
 does. A timed-out read completes with an error in its turn (``stat_timeout``), and its entry is held. A held entry
 is not given to a new read until its late response has arrived and been dropped as stale, a SYNC_ACK frees it, or
 the link goes down. Reads that complete because of a link down are not counted as timeouts.
+
+The timeout counts in steps of 16 core cycles, which end in cycles 16k + 15 of the port's core side. Cycle 0 is the
+first cycle in which the port sees its ``rst_core_n`` high. A read whose row is accepted in cycle a times out at the
+end of the TIMEOUT-th step that ends in cycle a or later. If the responder has nothing else to forward and
+``rsp_ready`` is high, the read's first error beat is valid on ``rsp_*`` three cycles after the last cycle of that
+step. For example, with TIMEOUT 2 a read accepted in cycle 25 meets the steps that end in cycles 31 and 47, and its
+first error beat is on ``rsp_*`` in cycle 50.
 
 The read timeout counts core cycles and the credit timeout counts link cycles, from the same TIMEOUT value. The
 read timeout is therefore the shorter, and a read whose READ is queued behind withheld credits can time out before
@@ -839,7 +852,7 @@ values from 8 to 24 are legal. The entry number is 5 bits on the link whatever t
      - in
      - 2
      - ``clk_core``
-     - 0 write control row, 1 write data row, 2 read row (3 is not used)
+     - 0 write control row, 1 write data row, 2 read row, 3 dropped (see Request rows)
    * - ``req_last``
      - in
      - 1
@@ -962,6 +975,10 @@ and it may also fall while the transmit path is full.
 
 While its link is down the port still accepts rows. It drops the writes and completes each read with error beats,
 after every earlier read of the port and in order.
+
+The top never sends a row of kind 3. If one comes, the port accepts it like any other row and drops it, wherever it
+comes, even between the rows of a record. Nothing is sent for it, and the rows around it are handled as if it had
+not been there.
 
 Response beats
 --------------

@@ -26,10 +26,14 @@ module rmg_port_tb #(
     logic [1:0]  len;
     logic [39:0] address;
     logic        must_fail;
+    logic [31:0] accepted;
   } read_t;
 
   typedef struct packed {
     logic        corrupt;
+    logic        lost;
+    logic [31:0] covered;
+    logic [15:0] epoch;
     logic        sop;
     logic [63:0] data;
     logic [31:0] not_before;
@@ -135,6 +139,15 @@ module rmg_port_tb #(
   endtask
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  // cycle 0 of the core side is the first cycle in which the port sees rst_core_n high
+  int reset_end_cycle = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reset_end_cycle <= core_cycle + 1;
+    end
+  end
   always @(posedge clk_lnk) link_cycle <= link_cycle + 1;
 
   function automatic logic [15:0] crc16(input logic sop, input logic [63:0] data);
@@ -183,7 +196,10 @@ module rmg_port_tb #(
       if (req_valid && req_ready) begin
         rows_accepted++;
         if (req_kind == 2'd2) begin
-          expected.push_back(read_info.pop_front());
+          read_t info;
+          info = read_info.pop_front();
+          info.accepted = 32'(core_cycle);
+          expected.push_back(info);
         end
         void'(row_queue.pop_front());
       end
@@ -250,6 +266,8 @@ module rmg_port_tb #(
   int beats_checked = 0;
   int reads_completed = 0;
   int reads_failed = 0;
+  int accept_cycles [$];
+  int first_beat_cycles [$];
   int beat_index = 0;
   logic read_error;
 
@@ -270,6 +288,8 @@ module rmg_port_tb #(
           end
           if (beat_index == 0) begin
             read_error = rsp_error;
+            accept_cycles.push_back(int'(head.accepted));
+            first_beat_cycles.push_back(core_cycle);
           end else if (rsp_error != read_error) begin
             fail($sformatf("tag %0d changes its error bit within the read", rsp_tag));
           end
@@ -334,6 +354,32 @@ module rmg_port_tb #(
   logic [7:0]   last_sync = '0;
   logic         remote_ready = 1'b1;
 
+  // Entries as the remote sees them: 0 free, 1 response due, 2 response lost and not yet covered by a SYNC_ACK.
+  // A port never reuses an entry in state 1 or 2 (interface, sections Read timeout and SYNC), and every INIT
+  // frees them all, so responses queued before it no longer count.
+  int           entry_state [32] = '{default: 0};
+  int           epoch = 0;
+
+  // SYNCs that the test answers itself
+  logic         hold_syncs = 1'b0;
+  logic [7:0]   held_sync_number [$];
+  logic [31:0]  held_sync_cover [$];
+  int           held_sync_cycle [$];
+
+  // one credit pulse in a chosen link cycle
+  int           credit_cycle = -1;
+  int           last_flit_cycle = 0;
+  int           data_flits = 0;
+  int           init_cycle = 0;
+
+  function automatic logic [31:0] lost_entries();
+    logic [31:0] entries;
+    for (int e = 0; e < 32; e++) begin
+      entries[e] = entry_state[e] == 2;
+    end
+    return entries;
+  endfunction
+
   // message assembly
   logic         in_write = 1'b0;
   logic [63:0]  write_header;
@@ -345,9 +391,15 @@ module rmg_port_tb #(
     return memory.exists(address) ? memory[address] : pattern(address);
   endfunction
 
-  task automatic queue_response(input logic sop, input logic [63:0] data, input logic corrupt, input int delay);
+  // A READ_RSP header says whether the port will lose the response, and a SYNC_ACK header which lost entries it
+  // covers.
+  task automatic queue_response(input logic sop, input logic [63:0] data, input logic corrupt, input int delay,
+                                input logic lost = 1'b0, input logic [31:0] covered = '0);
     wire_flit_t flit;
     flit.corrupt = corrupt;
+    flit.lost = lost;
+    flit.covered = covered;
+    flit.epoch = 16'(epoch);
     flit.sop = sop;
     flit.data = data;
     flit.not_before = 32'(link_cycle + delay);
@@ -360,14 +412,22 @@ module rmg_port_tb #(
     logic        lost;
     logic        remote_error;
     int          delay;
+    int          entry;
     len = header[59:58];
     address = header[39:0];
+    entry = int'(header[57:53]);
     lost = reads_received == lost_read;
     remote_error = reads_received == remote_error_read;
     delay = reads_received == late_read ? late_cycles : response_delay;
+    if (entry_state[entry] == 1) begin
+      fail($sformatf("READ reuses entry %0d while its earlier response is still due", entry));
+    end else if (entry_state[entry] == 2) begin
+      fail($sformatf("READ reuses entry %0d whose lost response no SYNC_ACK has covered", entry));
+    end
+    entry_state[entry] = lost ? 2 : 1;
     if (!lost) begin
       queue_response(1'b1, {KIND_READ_RSP, len, header[57:51], remote_error, 50'd0}, reads_received == corrupt_read &&
-                     corrupt_flit == 0, delay);
+                     corrupt_flit == 0, delay, reads_received == corrupt_read);
       for (int b = 0; b <= int'(len); b++) begin
         logic [127:0] beat_data;
         beat_data = remote_read(address + 40'(16 * b));
@@ -393,6 +453,8 @@ module rmg_port_tb #(
         fail("port flit with a bad CRC");
       end
       if (!(lnk_tx_sop && kind == KIND_INIT)) begin
+        last_flit_cycle = link_cycle;
+        data_flits++;
         credit_balance--;
         credits_owed++;
         if (credit_balance < 0) begin
@@ -421,9 +483,17 @@ module rmg_port_tb #(
               fail($sformatf("INIT %0d follows INIT %0d", lnk_tx_data[47:40], init_number));
             end
             init_number = lnk_tx_data[47:40];
+            init_cycle = link_cycle;
             inits_received++;
             credit_balance = 0;
             credits_owed = 0;
+            epoch++;
+            for (int e = 0; e < 32; e++) begin
+              entry_state[e] = 0;
+            end
+            held_sync_number.delete();
+            held_sync_cover.delete();
+            held_sync_cycle.delete();
             if (drop_inits > 0) begin
               drop_inits--;
             end else if (inits_received - 1 == drop_init_index) begin
@@ -442,9 +512,14 @@ module rmg_port_tb #(
             syncs_received++;
             if (drop_syncs > 0) begin
               drop_syncs--;
+            end else if (hold_syncs) begin
+              held_sync_number.push_back(lnk_tx_data[47:40]);
+              held_sync_cover.push_back(lost_entries());
+              held_sync_cycle.push_back(link_cycle);
             end else begin
               last_sync = lnk_tx_data[47:40];
-              queue_response(1'b1, {KIND_SYNC_ACK, 12'd0, lnk_tx_data[47:40], 40'd0}, 1'b0, response_delay);
+              queue_response(1'b1, {KIND_SYNC_ACK, 12'd0, lnk_tx_data[47:40], 40'd0}, 1'b0, response_delay, 1'b0,
+                             lost_entries());
             end
           end
           default: begin
@@ -505,6 +580,8 @@ module rmg_port_tb #(
 
   always @(posedge clk_lnk) begin
     logic give;
+    logic init_ack_now;
+    init_ack_now = 1'b0;
     lnk_rx_valid <= 1'b0;
     if (response_queue.size() != 0 && remote_ready && link_cycle >= int'(response_queue[0].not_before)) begin
       wire_flit_t flit;
@@ -516,9 +593,21 @@ module rmg_port_tb #(
       if (flit.sop && flit.data[63:60] == KIND_INIT_ACK) begin
         credits_owed = BUFFER;
         credit_balance = 0;
+        init_ack_now = 1'b1;
+      end
+      if (flit.sop && flit.data[63:60] == KIND_READ_RSP && int'(flit.epoch) == epoch) begin
+        entry_state[flit.data[57:53]] = flit.lost ? 2 : 0;
+      end
+      if (flit.sop && flit.data[63:60] == KIND_SYNC_ACK && int'(flit.epoch) == epoch && !flit.corrupt) begin
+        for (int e = 0; e < 32; e++) begin
+          if (flit.covered[e] && entry_state[e] == 2) begin
+            entry_state[e] = 0;
+          end
+        end
       end
     end
-    give = credits_owed > 0 && $urandom_range(99) < credit_percent;
+    // The port counts credits from the link cycle after the INIT_ACK's flit.
+    give = credits_owed > 0 && !init_ack_now && ($urandom_range(99) < credit_percent || link_cycle == credit_cycle);
     lnk_tx_credit <= give;
     if (give) begin
       credits_owed--;
@@ -956,6 +1045,112 @@ module rmg_port_tb #(
              crc_pulses, syncs_received, inits_received);
   endtask
 
+
+  // The credit timeout at the pins. The port spends its last credit on the flit that is on the pins in link cycle
+  // p, with more flits waiting, and the remote then gives one credit, on the pins in link cycle p + 16 x TIMEOUT
+  // + lead.
+  task automatic test_credit_timeout();
+    cfg_timeout = 16'd4;
+    for (int lead = -7; lead <= 1; lead++) begin
+      int inits;
+      int flits;
+      int sent;
+      wait_link_up(4000);
+      while (credit_balance < BUFFER) begin
+        @(posedge clk_lnk);
+      end
+      credit_percent = 0;
+      link_cycles(8);
+      for (int i = 0; i < 4; i++) begin
+        queue_write(40'h4E_0000_0000 + 40'(64 * i), 2'd3, '1, {4{32'(lead)}});
+      end
+      while (credit_balance != 0) begin
+        @(posedge clk_lnk);
+      end
+      inits = inits_received;
+      flits = data_flits;
+      credit_cycle = last_flit_cycle + 64 + lead - 1;
+      while (inits_received == inits && link_cycle < credit_cycle + 2000) begin
+        @(posedge clk_lnk);
+      end
+      sent = data_flits - flits;
+      $display("credit_timeout: credit %0d cycles after 16 x TIMEOUT, %0d flits sent with it, INIT %0d cycles later",
+               lead, sent, init_cycle - credit_cycle - 1);
+      if ((lead <= -4) != (init_cycle - credit_cycle - 1 > 48)) begin
+        fail($sformatf("credit %0d cycles after 16 x TIMEOUT: INIT %0d cycles after it", lead,
+                       init_cycle - credit_cycle - 1));
+      end
+      credit_cycle = -1;
+      credit_percent = 100;
+      if (inits_received == inits) begin
+        fail("no INIT after the credit timeout");
+      end
+      if ((lead <= -4 && sent != 1) || (lead >= -2 && sent != 0) || sent > 1) begin
+        fail($sformatf("credit %0d cycles after 16 x TIMEOUT: %0d flits sent with it", lead, sent));
+      end
+      wait_idle(4000);
+    end
+  endtask
+
+  // The read timeout steps every 16 core cycles, counted from the first cycle in which the port sees rst_core_n
+  // high (interface, section Read timeout). Lost reads are accepted at each phase of the step.
+  task automatic test_timeout_phase();
+    wait_link_up(2000);
+    cfg_timeout = 16'd2;
+    accept_cycles.delete();
+    first_beat_cycles.delete();
+    for (int i = 0; i < 20; i++) begin
+      int failed_before;
+      failed_before = reads_failed;
+      lost_read = reads_received;
+      core_cycles(i % 7);
+      queue_read(40'h4F_0000_0000 + 40'(64 * i), 2'd0, 1'b1);
+      wait_idle(400);
+      // every step counts from the reset's end
+      begin
+        int accepted;
+        int beat;
+        int last_step;
+        accepted = accept_cycles[accept_cycles.size() - 1] - reset_end_cycle;
+        beat = first_beat_cycles[first_beat_cycles.size() - 1] - reset_end_cycle;
+        last_step = 16 * ((accepted + 16) / 16) + 16 * (int'(cfg_timeout) - 1) - 1;
+        $display("timeout_phase: read accepted in cycle %0d, first error beat in cycle %0d", accepted, beat);
+        if (beat != last_step + 3) begin
+          fail($sformatf("read accepted in cycle %0d: first error beat in cycle %0d, expected %0d", accepted, beat,
+                         last_step + 3));
+        end
+      end
+      link_cycles(40);
+    end
+    all_entries_free(40'h4F_0001_0000);
+  endtask
+
+  // Rows of kind 3 are accepted and dropped, between records and inside one, and nothing is sent for them
+  task automatic test_unused_kind();
+    row_t unused;
+    int   syncs;
+    wait_link_up(2000);
+    syncs = syncs_received;
+    unused.kind = 2'd3;
+    unused.last = 1'b1;
+    unused.data = {4{32'hA5A5_5A5A}};
+    for (int i = 0; i < 6; i++) begin
+      queue_write(40'h50_0000_0000 + 40'(64 * i), 2'(i), 64'hFFFF_F0F0_0FF0_FFFF, {4{32'(i)}});
+      row_queue.insert(row_queue.size() - 1 - (i % 2), unused);
+      queue_read(40'h50_0000_0000 + 40'(64 * i), 2'(i));
+      row_queue.push_back(unused);
+      unused.last = !unused.last;
+    end
+    wait_idle(4000);
+    foreach (reference[address]) begin
+      if (!memory.exists(address) || memory[address] != reference[address]) begin
+        fail($sformatf("remote line %h not as written", address));
+      end
+    end
+    check_count("SYNC", syncs_received - syncs, 0, 0);
+    check_count("writes", writes_received, 6, 6);
+  endtask
+
   // ---------------------------------------------------------------------------------------------------------------
   // main
   initial begin
@@ -994,6 +1189,9 @@ module rmg_port_tb #(
       "resets": test_resets();
       "init_reset": test_init_reset();
       "random": test_random();
+      "credit_timeout": test_credit_timeout();
+      "timeout_phase": test_timeout_phase();
+      "unused_kind": test_unused_kind();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

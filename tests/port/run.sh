@@ -54,6 +54,9 @@ run_bench 16 init_reset_phase +test=init_reset +phase_ps=771
 run_bench 16 random_1 +test=random +seed=1
 run_bench 16 random_2 +test=random +seed=2 +phase_ps=610 +verilator+rand+reset+2 +verilator+seed+2
 run_bench 16 random_3 +test=random +seed=3 +phase_ps=955 +verilator+rand+reset+2 +verilator+seed+3
+run_bench 16 credit_timeout +test=credit_timeout
+run_bench 16 timeout_phase +test=timeout_phase
+run_bench 16 unused_kind +test=unused_kind
 run_bench 16 core_reset_random_start +test=core_reset +verilator+rand+reset+2 +verilator+seed+7
 run_bench 16 init_random_start +test=init +verilator+rand+reset+2 +verilator+seed+8
 run_bench 8 held_depth_8 +test=held

@@ -793,6 +793,14 @@ SYNC was sent. A SYNC without a matching SYNC_ACK after 2048 link cycles is sent
 numbers go up by one from each SYNC to the next on a count of their own. Like the INIT count, it is not reset
 and goes on across resets, and its value after power-up is not specified.
 
+The repeat is exact at the pins. Let the SYNC be on the pins in link cycle s. Without a SYNC_ACK the port sends it
+again, on the pins in cycle s + 2049 at the earliest (later if it waits for a credit or for the end of a message). A
+matching SYNC_ACK on the receive pins in cycle s + 2045 or earlier is taken, and the SYNC is not sent again. This
+holds for s + 2045 too, the cycle in which the port would start the repeat. A SYNC_ACK in cycle s + 2046 or later
+meets the repeated SYNC, carries the old number and is dropped as stale, and the repeat is answered in its turn.
+Either way no SYNC is left outstanding that no held entry needs, so a later SYNC_ACK frees only the entries that
+were held when its own SYNC was sent.
+
 Obligations of the remote
 -------------------------
 

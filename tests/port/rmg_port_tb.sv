@@ -1046,6 +1046,128 @@ module rmg_port_tb #(
   endtask
 
 
+  // The SYNC_ACK of a held SYNC is put on the receive pins after the given link cycle, ahead of any response to a
+  // later request.
+  task automatic answer_sync(input int index, input int cycle);
+    wire_flit_t flit;
+    flit.corrupt = 1'b0;
+    flit.lost = 1'b0;
+    flit.covered = held_sync_cover[index];
+    flit.epoch = 16'(epoch);
+    flit.sop = 1'b1;
+    flit.data = {KIND_SYNC_ACK, 12'd0, held_sync_number[index], 40'd0};
+    flit.not_before = 32'(cycle);
+    response_queue.push_front(flit);
+  endtask
+
+  task automatic wait_syncs(input int count, input int limit);
+    int start;
+    start = link_cycle;
+    while (held_sync_number.size() < count && link_cycle - start < limit) begin
+      @(posedge clk_lnk);
+    end
+    if (held_sync_number.size() < count) begin
+      fail($sformatf("%0d SYNC held after %0d link cycles, expected %0d", held_sync_number.size(), limit, count));
+    end
+  endtask
+
+  // One round of test_sync_retry. The first SYNC_ACK reaches the pins offset link cycles away from the cycle in
+  // which the port would repeat the SYNC.
+  task automatic sync_retry_round(input int offset);
+    logic [39:0] base;
+    int          ack_cycle;
+    int          stale_before;
+    int          failed_before;
+    int          retried;
+    int          fillers;
+    base = 40'h4D_0000_0000 + 40'(offset + 8) * 40'h1_0000;
+    held_sync_number.delete();
+    held_sync_cover.delete();
+    held_sync_cycle.delete();
+
+    // a lost response holds its entry, and the port sends SYNC
+    lost_read = reads_received;
+    queue_read(base, 2'd0, 1'b1);
+    wait_syncs(1, 2000);
+
+    // The port repeats an unanswered SYNC 2049 link cycles after it was on the pins, and takes a SYNC_ACK four
+    // cycles after it is on the pins. An offset of 0 puts both in one cycle (interface, section SYNC).
+    ack_cycle = held_sync_cycle[0] + 2044 + offset;
+    stale_before = stale_pulses;
+    answer_sync(0, ack_cycle);
+    while (link_cycle < ack_cycle + 40) begin
+      @(posedge clk_lnk);
+    end
+    retried = held_sync_number.size() - 1;
+    $display("sync_retry: offset %0d, SYNC repeated %0d times, %0d stale", offset, retried,
+             stale_pulses - stale_before);
+    if (retried != int'(offset > 0) || stale_pulses - stale_before != int'(offset > 0)) begin
+      fail($sformatf("offset %0d: SYNC repeated %0d times and %0d messages stale, expected %0d and %0d", offset,
+                     retried, stale_pulses - stale_before, int'(offset > 0), int'(offset > 0)));
+    end
+
+    // The port spends its last credits on reads. The last read is answered late, times out and is held, and the
+    // SYNC for it waits for a credit.
+    credit_percent = 0;
+    link_cycles(8);
+    fillers = credit_balance - 1;
+    for (int i = 0; i < fillers; i++) begin
+      queue_read(base + 40'(64 * (i + 1)), 2'd0);
+    end
+    late_read = reads_received + fillers;
+    late_cycles = 900;
+    failed_before = reads_failed;
+    queue_read(base + 40'h800, 2'd0, 1'b1);
+    while (reads_failed == failed_before && link_cycle < ack_cycle + 2000) begin
+      @(posedge clk_core);
+    end
+    if (reads_failed == failed_before) begin
+      fail($sformatf("offset %0d: the late read did not time out", offset));
+    end
+    core_cycles(40);
+    if (credit_balance != 0) begin
+      fail($sformatf("offset %0d: %0d credits left", offset, credit_balance));
+    end
+
+    // The SYNC_ACK of a repeated SYNC comes now. The entry held since that SYNC was sent must stay held.
+    if (retried > 0) begin
+      answer_sync(1, link_cycle + 1);
+    end
+    link_cycles(30);
+    hold_syncs = 1'b0;
+    for (int i = 1 + retried; i < held_sync_number.size(); i++) begin
+      queue_response(1'b1, {KIND_SYNC_ACK, 12'd0, held_sync_number[i], 40'd0}, 1'b0, 0, 1'b0, held_sync_cover[i]);
+    end
+
+    // With credits back, the remote holds its answers behind the late response. Every entry but the held one
+    // must take a read.
+    cfg_timeout = 16'd0;
+    credit_percent = 100;
+    for (int i = 0; i < DEPTH; i++) begin
+      queue_read(base + 40'h1000 + 40'(64 * i), 2'd1);
+    end
+    core_cycles(200);
+    if (read_info.size() != 1) begin
+      fail($sformatf("offset %0d: %0d of %0d reads taken with one entry held", offset, DEPTH - read_info.size(),
+                     DEPTH));
+    end
+    wait_idle(8000);
+    cfg_timeout = 16'd16;
+    hold_syncs = 1'b1;
+  endtask
+
+  // A SYNC_ACK that arrives in the link cycle in which the port repeats its SYNC, and in the cycles around it
+  task automatic test_sync_retry();
+    wait_link_up(2000);
+    cfg_timeout = 16'd16;
+    hold_syncs = 1'b1;
+    for (int offset = -3; offset <= 3; offset++) begin
+      sync_retry_round(offset);
+    end
+    hold_syncs = 1'b0;
+    all_entries_free(40'h4D_0100_0000);
+  endtask
+
   // The credit timeout at the pins. The port spends its last credit on the flit that is on the pins in link cycle
   // p, with more flits waiting, and the remote then gives one credit, on the pins in link cycle p + 16 x TIMEOUT
   // + lead.
@@ -1189,6 +1311,7 @@ module rmg_port_tb #(
       "resets": test_resets();
       "init_reset": test_init_reset();
       "random": test_random();
+      "sync_retry": test_sync_retry();
       "credit_timeout": test_credit_timeout();
       "timeout_phase": test_timeout_phase();
       "unused_kind": test_unused_kind();

@@ -54,6 +54,7 @@ run_bench 16 init_reset_phase +test=init_reset +phase_ps=771
 run_bench 16 random_1 +test=random +seed=1
 run_bench 16 random_2 +test=random +seed=2 +phase_ps=610 +verilator+rand+reset+2 +verilator+seed+2
 run_bench 16 random_3 +test=random +seed=3 +phase_ps=955 +verilator+rand+reset+2 +verilator+seed+3
+run_bench 16 sync_retry +test=sync_retry
 run_bench 16 credit_timeout +test=credit_timeout
 run_bench 16 timeout_phase +test=timeout_phase
 run_bench 16 unused_kind +test=unused_kind

@@ -938,6 +938,13 @@ read queues, whose gates take their clock about 200 ps ahead of the registers. T
 free word on every clock (``FREE_SLOT_WRITE``), so that their gates' enables come from the queue's own pointers.
 The port's netlist is unchanged by it. The RTL is frozen at d2ef3f0.
 
+A second change, in ``rmg_port_tx_link``, answers a failing test, the port unit testbench's ``test=sync_retry``. A
+SYNC_ACK matched in the very link cycle in which the transmitter repeated its unanswered SYNC freed the held
+entries, but the repeat still went out and stayed outstanding with no request from the core. When a later entry
+timed out and its SYNC waited for a credit, the repeat's SYNC_ACK was taken for it and freed that entry while its
+response was still due, so the entry could be reused (interface, section SYNC). The matched SYNC_ACK now stops the
+repeat in that cycle. This changes the port's netlist, so the port's layout and sign-off must be run again on it.
+
 Our own short scripts cover what the command does not measure.
 
 .. list-table::

@@ -81,7 +81,10 @@ module rmg_port_tx_link (
   logic [3:0] fifo_kind;
 
   assign fifo_kind = fifo_flit[63:60];
-  assign retry_go = link_up && sync_retry && between_messages && have_credit;
+
+  // A SYNC_ACK matched in the cycle of a repeat stops the repeat. Sent anyway, the repeat would stay outstanding with
+  // no request from the core, and its SYNC_ACK would later free entries that a newer SYNC covers.
+  assign retry_go = link_up && sync_retry && between_messages && have_credit && !sync_ack;
   assign fifo_go = link_up && fifo_not_empty && have_credit && !retry_go;
   assign marker_go = fifo_go && between_messages && fifo_kind == KIND_SYNC;
   assign sync_go = retry_go || marker_go;

@@ -778,6 +778,12 @@ end of the TIMEOUT-th step that ends in cycle a or later. If the responder has n
 step. For example, with TIMEOUT 2 a read accepted in cycle 25 meets the steps that end in cycles 31 and 47, and its
 first error beat is on ``rsp_*`` in cycle 50.
 
+At the pins of ``rmg_top``, take as cycle 0 the cycle that ends with the first rising edge of ``clk_core`` at which
+``rst_core_n`` is high. The pin's two synchronizer flops and the register to the ports make that cycle 3 of every
+port. If the gateway has nothing else to return and RREADY is high, a single-beat read that times out has its R
+beat in a cycle 16k + 11, six cycles after the port's error beat (section Throughput and latency). A pin that
+rises close to the clock edge may be taken one cycle later, and the phase then moves by one.
+
 The read timeout counts core cycles and the credit timeout counts link cycles, from the same TIMEOUT value. The
 read timeout is therefore the shorter, and a read whose READ is queued behind withheld credits can time out before
 the credit timeout takes the link down. Such a read gets SLVERR either way, and whether it counts in

@@ -20,6 +20,13 @@ module rmg_tb;
     core_cycle++;
   end
 
+  // cycle 0 after a core reset ends with the first rising edge of clk_core that sees rst_core_n high
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_release_cycle <= core_cycle + 1;
+    end
+  end
+
   // Each link has a phase of its own, 125 ps from the next. Every distinct edge time costs the
   // simulator a full evaluation, so the phases are placed for link k's falling edge to meet link
   // k + 4's rising edge.
@@ -1130,6 +1137,11 @@ module rmg_tb;
       count_outcome(link, lost[index]);
       took = lost[index].done_cycle - lost[index].read_cycle;
       lost_took_max = (took > lost_took_max) ? took : lost_took_max;
+      // The first of the three meets an idle gateway, so its R beat keeps the phase of the timeout's steps.
+      if (index == 0 && (lost[index].done_cycle - core_release_cycle) % 16 != 11) begin
+        fail($sformatf("errors: lost read on link %0d ends on R in cycle %0d after the core reset, not 16k + 11",
+                       link, lost[index].done_cycle - core_release_cycle));
+      end
       if (lost[index].read_cycle < 0 || took > 16 * timeout_setting + 8 + TIMEOUT_TO_R) begin
         fail($sformatf("errors: lost read %0d on link %0d ends on R %0d core cycles after its READ", index,
                        link, took));
@@ -1488,6 +1500,41 @@ module rmg_tb;
       send_read(make_read(random_address(5, 0), 3));
     end
     settle(4000, "after the credit timeout");
+
+    // The credit timeout at the pins (interface, section Link down). The flit that uses the port's last credit
+    // is on the pins in link cycle p, and a credit in cycle p + 16 x TIMEOUT - 2 comes too late, so INIT is the
+    // next flit.
+    reg_write32(ADDR_TIMEOUT, 32'h4);
+    init_before = peer_init_count[3];
+    peer_withhold[3] = 1;
+    begin
+      longint flits_before;
+      flits_before = peer_request_flits[3];
+      for (int index = 0; index < 6; index++) begin
+        send_write(make_write(random_address(3, 0), 3));
+      end
+      while (peer_request_flits[3] == flits_before || peer_cycle[3] - peer_last_flit_cycle[3] < 24) begin
+        @(posedge clk_core);
+      end
+      flits_before = peer_request_flits[3];
+      peer_credit_at[3] = peer_last_flit_cycle[3] + 16 * 4 - 3;
+      for (int waited = 0; waited < 3000 && peer_init_count[3] == init_before; waited++) begin
+        @(posedge clk_core);
+      end
+      if (peer_init_count[3] == init_before) begin
+        fail("credits: no link restart after the credit timeout on link 3");
+      end
+      if (peer_request_flits[3] != flits_before) begin
+        fail($sformatf("credits: %0d flits sent with a credit that came after the credit timeout",
+                       peer_request_flits[3] - flits_before));
+      end
+    end
+    peer_credit_at[3] = -1;
+    peer_withhold[3] = 0;
+    wait_links_up(8'h08, 4000);
+    reg_write32(ADDR_TIMEOUT, 32'h40);
+    settle(4000, "after a late credit");
+    mark_link_counts();
 
     // Credit timeout on every link at once, with full transmit FIFOs and remotes that answer INIT
     // at once and give credits from the next cycle. A port sends INIT only once its FIFO has

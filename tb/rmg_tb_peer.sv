@@ -96,6 +96,8 @@ module rmg_tb_peer #(
                      data, credits_usable, flits_received));
     end
     flits_received++;
+    peer_request_flits[LINK]++;
+    peer_last_flit_cycle[LINK] = peer_cycle[LINK];
     inbox_requests++;
     inbox.push_back({sop, data});
   endfunction
@@ -522,6 +524,9 @@ module rmg_tb_peer #(
         credit = 1;
         credits_given++;
       end
+    end else if (credit_enable && peer_cycle[LINK] == peer_credit_at[LINK]) begin
+      credit = 1;
+      credits_given++;
     end
     tx_credit <= credit;
 

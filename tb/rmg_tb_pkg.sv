@@ -43,6 +43,7 @@ package rmg_tb_pkg;
   // run state
   int errors;
   longint core_cycle;
+  longint core_release_cycle;
   real core_period_ns = 0.8888;
   real link_period_ns [8] = '{default: 1.0};
   bit checks_on;
@@ -281,6 +282,9 @@ package rmg_tb_pkg;
   int peer_responses_due [8];
   bit peer_ready [8];
   longint peer_last_init_cycle [8];
+  longint peer_credit_at [8] = '{default: -1};
+  longint peer_last_flit_cycle [8];
+  longint peer_request_flits [8];
   logic [7:0] peer_last_init_seq [8];
 
   // The scoreboard lives in a class, because the simulator inlines package functions into every

@@ -784,6 +784,12 @@ port. If the gateway has nothing else to return and RREADY is high, a single-bea
 beat in a cycle 16k + 11, six cycles after the port's error beat (section Throughput and latency). A pin that
 rises close to the clock edge may be taken one cycle later, and the phase then moves by one.
 
+The port takes ``cfg_timeout`` on its core clock, so a change applies cleanly to every read from the next cycle. A
+read's age counts steps modulo 65,536, except that the oldest read that has not completed stops at 65,535 steps.
+When TIMEOUT is raised from zero after the oldest read has waited 65,535 steps or more, that read therefore times
+out at once, and its first error beat is on ``rsp_*`` within 8 cycles of the change. At the top, software writes
+TIMEOUT only while the links are down or idle (section Register map), so this is seen only at the port.
+
 The read timeout counts core cycles and the credit timeout counts link cycles, from the same TIMEOUT value. The
 read timeout is therefore the shorter, and a read whose READ is queued behind withheld credits can time out before
 the credit timeout takes the link down. Such a read gets SLVERR either way, and whether it counts in

@@ -1247,6 +1247,35 @@ module rmg_port_tb #(
     all_entries_free(40'h4F_0001_0000);
   endtask
 
+  // TIMEOUT raised from zero after the oldest read has waited more than 65,535 steps: its age has stopped at
+  // 65,535, so it times out at once (interface, section Read timeout).
+  task automatic test_timeout_raise();
+    int failed_before;
+    int raised;
+    wait_link_up(2000);
+    cfg_timeout = 16'd0;
+    lost_read = reads_received;
+    failed_before = reads_failed;
+    queue_read(40'h51_0000_0000, 2'd1, 1'b1);
+    core_cycles(65536 * 16 + 100);
+    if (reads_failed != failed_before) begin
+      fail("read timed out with TIMEOUT zero");
+    end
+    cfg_timeout = 16'h8000;
+    raised = core_cycle;
+    while (reads_failed == failed_before && core_cycle - raised < 200) begin
+      @(posedge clk_core);
+    end
+    if (reads_failed == failed_before || core_cycle - raised > 8) begin
+      fail("read that waited 65,536 steps did not time out within 8 cycles of TIMEOUT being raised");
+    end else begin
+      $display("timeout_raise: error beats %0d cycles after TIMEOUT was raised", core_cycle - raised);
+    end
+    cfg_timeout = 16'd4;
+    link_cycles(200);
+    all_entries_free(40'h51_0001_0000);
+  endtask
+
   // Rows of kind 3 are accepted and dropped, between records and inside one, and nothing is sent for them
   task automatic test_unused_kind();
     row_t unused;
@@ -1315,6 +1344,7 @@ module rmg_port_tb #(
       "credit_timeout": test_credit_timeout();
       "timeout_phase": test_timeout_phase();
       "unused_kind": test_unused_kind();
+      "timeout_raise": test_timeout_raise();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1328,9 +1358,13 @@ module rmg_port_tb #(
     $finish;
   end
 
-  // watchdog
+  // watchdog, longer for a run that asks for it
   initial begin
-    #(MAX_NS);
+    int limit_ns;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) begin
+      limit_ns = MAX_NS;
+    end
+    #(limit_ns);
     fail("watchdog");
     $display("BENCH FAIL");
     $finish;

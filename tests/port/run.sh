@@ -58,6 +58,7 @@ run_bench 16 sync_retry +test=sync_retry
 run_bench 16 credit_timeout +test=credit_timeout
 run_bench 16 timeout_phase +test=timeout_phase
 run_bench 16 unused_kind +test=unused_kind
+run_bench 16 timeout_raise +test=timeout_raise +watchdog_ns=1400000
 run_bench 16 core_reset_random_start +test=core_reset +verilator+rand+reset+2 +verilator+seed+7
 run_bench 16 init_random_start +test=init +verilator+rand+reset+2 +verilator+seed+8
 run_bench 8 held_depth_8 +test=held

@@ -1,0 +1,20 @@
+# Proofs with SymbiYosys, each in its own folder under build/formal
+
+FORMAL_DIR := build/formal
+
+# The mutant is made from the RTL at each run and never committed.
+$(FORMAL_DIR)/rmg_port_tracker_head_mutant.sv: rtl/rmg_port_tracker.sv
+	mkdir -p $(FORMAL_DIR)
+	sed -e 's/^module rmg_port_tracker #(/module rmg_port_tracker_head_mutant #(/' \
+	    -e 's/if (alloc_valid && tail == head_next) begin/if (tail == head_next) begin/' $< > $@
+	grep -q '^module rmg_port_tracker_head_mutant' $@
+	grep -q 'if (tail == head_next) begin' $@
+
+.PHONY: formal formal-head-entry
+formal: formal-head-entry
+
+formal-head-entry: $(FORMAL_DIR)/rmg_port_tracker_head_mutant.sv
+	sby -f -d $(FORMAL_DIR)/head_entry formal/head_entry.sby > $(FORMAL_DIR)/head_entry.log 2>&1 \
+	  || { tail -n 20 $(FORMAL_DIR)/head_entry.log; exit 1; }
+	grep -q 'DONE (PASS' $(FORMAL_DIR)/head_entry.log
+	@echo "PASS head_entry: tracker with alloc_valid stuck at 1 in the head-entry reload equals the RTL at its outputs"

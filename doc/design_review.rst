@@ -121,6 +121,28 @@ flow run or the sign-off check that covers it.
        SYNC_ACK frees the entries that were held when SYNC was sent. A SYNC without an answer is sent again after
        2048 link cycles.
      - message model, ``test=errors`` (lost response freed by SYNC)
+   * - C6
+     - Six mutants survive the benches at sign-off, and none is answered by a test or a proof: a row of kind 3
+       pushed as a SYNC, link_up stuck at 1 in the transmit FIFO's go term, an inverted sync_request, a read age
+       that no longer stops at 65,535 steps, the timeout prescaler reset to 8, and alloc_valid stuck at 1 in the
+       tracker's head-entry reload. The interface left open the outcomes that four of them change.
+     - medium
+     - The interface now fixes these outcomes: a row of kind 3 is dropped, the credit timeout's cycle at the pins,
+       the read timeout's steps counted from the core reset, and the oldest read's age when TIMEOUT is raised from
+       zero. The head-entry mutant changes no output, which a proof shows. The inverted sync_request matters only
+       with a SYNC_ACK while no SYNC is outstanding, which the fix of C7 rules out. That one is argued, not proved.
+     - port unit runs ``unused_kind``, ``credit_timeout``, ``timeout_phase`` and ``timeout_raise``,
+       ``test=credits`` (late credit on link 3), ``test=errors`` (R phase of timed-out reads), ``make formal``
+       (head entry)
+   * - C7
+     - A SYNC_ACK is matched in the very link cycle in which the port repeats its unanswered SYNC. The held entries
+       are freed, but the repeat still goes out and stays outstanding with no request from the core. When a later
+       entry times out and its SYNC waits for a credit, the repeat's SYNC_ACK frees that entry while its response
+       is still due, and the entry is reused.
+     - high
+     - The matched SYNC_ACK stops the repeat in that cycle (an RTL change after the freeze, see the
+       specification, section RTL freeze). The interface gives the repeat's cycle at the pins.
+     - port unit run ``sync_retry`` (a SYNC_ACK in each of seven cycles around the repeat)
 
 Smaller points from the first review were also taken into the plan. An error read returns ARLEN + 1 beats
 (``test=errors``). The SRAM enables are held off while ``scan_en`` is high (scan shift simulation). The PHY keeps

@@ -129,11 +129,12 @@ flow run or the sign-off check that covers it.
      - medium
      - The interface now fixes these outcomes: a row of kind 3 is dropped, the credit timeout's cycle at the pins,
        the read timeout's steps counted from the core reset, and the oldest read's age when TIMEOUT is raised from
-       zero. The head-entry mutant changes no output, which a proof shows. The inverted sync_request matters only
-       with a SYNC_ACK while no SYNC is outstanding, which the fix of C7 rules out. That one is argued, not proved.
+       zero. Proofs show that the head-entry mutant changes no output and that the top never sends a row of kind 3.
+       The inverted sync_request matters only with a SYNC_ACK while no SYNC is outstanding, which the fix of C7
+       rules out. That one is argued, not proved.
      - port unit runs ``unused_kind``, ``credit_timeout``, ``timeout_phase`` and ``timeout_raise``,
        ``test=credits`` (late credit on link 3), ``test=errors`` (R phase of timed-out reads), ``make formal``
-       (head entry)
+       (head entry, request kind)
    * - C7
      - A SYNC_ACK is matched in the very link cycle in which the port repeats its unanswered SYNC. The held entries
        are freed, but the repeat still goes out and stays outstanding with no request from the core. When a later

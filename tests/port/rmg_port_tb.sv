@@ -1104,6 +1104,9 @@ module rmg_port_tb #(
     if (retried != int'(offset > 0) || stale_pulses - stale_before != int'(offset > 0)) begin
       fail($sformatf("offset %0d: SYNC repeated %0d times and %0d messages stale, expected %0d and %0d", offset,
                      retried, stale_pulses - stale_before, int'(offset > 0), int'(offset > 0)));
+    end else if (retried > 0 && held_sync_cycle[1] - held_sync_cycle[0] != 2049) begin
+      fail($sformatf("offset %0d: SYNC repeated %0d link cycles after the first", offset,
+                     held_sync_cycle[1] - held_sync_cycle[0]));
     end
 
     // The port spends its last credits on reads. The last read is answered late, times out and is held, and the

@@ -139,6 +139,7 @@ module rmg_port_tb #(
   endtask
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
+  always @(posedge clk_lnk) link_cycle <= link_cycle + 1;
 
   // cycle 0 of the core side is the first cycle in which the port sees rst_core_n high
   int reset_end_cycle = 0;
@@ -148,7 +149,6 @@ module rmg_port_tb #(
       reset_end_cycle <= core_cycle + 1;
     end
   end
-  always @(posedge clk_lnk) link_cycle <= link_cycle + 1;
 
   function automatic logic [15:0] crc16(input logic sop, input logic [63:0] data);
     logic [15:0] crc;

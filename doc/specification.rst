@@ -542,23 +542,39 @@ M8 and M9 carry power only.
 Clock trees
 ===========
 
-The ``clk_core`` trunk runs from the southwest corner up the west strip and east along the middle of the center
-band. Its taps are balanced at each port's ``clk_core`` pin and at each SRAM group. We budget 350 ps from the corner
-to a port's pin (about 700 um of wire to the far port) and 250 ps inside the port, which meets the 600 ps insertion
-limit. The SRAMs' clock pins are taken off the macro tree and hung on the register tree, so that they land where the
-skew schedule puts them and not late at the end of a long branch.
+The ``clk_core`` distribution of the top is designed, not left to the tree builder (flow/backend/cts_top.tcl).
+It has four parts.
 
-As built (runs/top_backend.rst), the tree builder makes the register tree from the corner, and the trunk feeds only
-the ports' pins. The trunk runs up the west strip to the middle of the band, east to the ports' midpoint, then
-splits in two and in two again, so that all four columns are reached through the same buffers and wire. Its delay is
-padded until the ports' pins lead the top's registers by the ports' own insertion. Each SRAM takes an ungated
-register-tree net through a buffer at the tap and one beside the macro, with repeaters between, and delay buffers
-bring it toward the schedule. The register tree reaches about 700 ps, over the 600 ps limit, because the tree
-builder sets the clock gates deep and pads the ungated branch to meet them.
+The trunk is one line of BUFx12f repeaters, evenly spaced at most 120 um apart, from the pin at the southwest
+corner up the west strip to the centre line of the band and east along it to the last column of partitions. The
+trunk drives only its next repeater and, where anything hangs on a node, one branch buffer beside the node. On
+estimated parasitics a stage takes 0.38 to 0.42 ps/um at SS, so the far column is reached about 330 ps after the
+pin.
 
-Each link clock enters its port on the outer edge and has its own tree of 350 ps insertion and 80 ps skew. The
-registers that face the top on the core side of each port are balanced to within 100 ps of the top's registers at
-the other end.
+Each partition's ``clk_core`` pin has a buffer of its own beside the pin, fed from the branch of the trunk node
+nearest its column. The partitions' registers sit a further 180 ps inside (the port's own tree), and delay
+buffers ahead of the pin buffers bring the four columns together.
+
+The top's registers fall into regions 74 um wide, south and north of the band's centre line. Each clock gate is
+copied so that every copy drives one leaf cluster of at most 16 registers within 20 um, with no buffer after it.
+In each region the free registers and the gates have trees of their own, built by the tree builder from a tap on
+the nearest branch. The two trees of a region, and all regions, are brought to one latency by delay buffers at
+their taps, so that gated and free registers land together and no register carries padding below its tap. The
+regions stand at most 70 ps ahead of the partitions' registers, which keeps the skew at the partitions' port
+registers within 100 ps.
+
+Each bank's two SRAMs, and each pair of the reorder buffer, take their read clocks (``rclk``) and write clocks
+(``wclk``) from two taps of their own on the trunk, each with one buffer beside the macros. The read clocks lead
+the registers' mean by the skew schedule's 100 ps. The write clocks sit at the mean, because their data, mask,
+address and enable come from the write buffer's row register and the commit queue across the band, and an early
+write clock would take its lead straight off those paths.
+
+Every step that times the tree legalizes the new buffers first, since the legalizer moves them by up to tens of
+um in the crowded band. The stage writes the latency of every group against the registers' mean, and the clock
+cells on a register's path, to its report (``7_cts_groups.txt``). runs/top_clock.rst gives the figures of each
+version of the tree.
+
+Each link clock enters its port on the outer edge and has its own tree of 350 ps insertion and 80 ps skew.
 
 Skew schedule
 -------------
@@ -575,12 +591,12 @@ as timing offsets in the level's sign-off configuration, which holds the final v
      - direction
      - planned
      - reason
-   * - reorder-buffer and bank SRAM clock pins
+   * - reorder-buffer and bank SRAM read clock pins (``rclk``)
      - early
      - 100 ps
      - The read takes 240 ps (218 ps typical, derated by 10%, an estimate), and the data must reach the R register
-       in the west strip or the ``req_*`` registers at a port pin in the same cycle. The macros are far from the
-       trunk and their clock pins would otherwise land late.
+       in the west strip or the ``req_*`` registers at a port pin in the same cycle. The write clock pins
+       (``wclk``) are not in the schedule and sit at the registers' mean.
    * - tag allocator registers
      - late
      - 100 ps
@@ -592,8 +608,9 @@ as timing offsets in the level's sign-off configuration, which holds the final v
      - RREADY arrives 400 ps into the cycle and must step the retire pointer and the full flag. It also enables the
        R register, the skid pointers and the pending count, but never reaches the SRAM read (see Top units).
 
-The cost falls on the paths next to these groups. The SRAM inputs (the fetch cursor's read enable and address, and
-the write registers of the reorder buffer and the banks) lose 100 ps to the early clock pins. The allocation
+The cost falls on the paths next to these groups. The SRAM read inputs (the fetch cursor's read enable and
+address, and the read queues' words) lose 100 ps to the early read clock pins. The write inputs lose nothing, since
+the write clock pins sit at the mean. The allocation
 pointer's paths to the tag table and the AR path lose 100 ps and keep about 690 ps. The retire pointer feeds only
 itself and the full flag, which sits with the allocation pointer in a late group, so its paths lose nothing. The
 late groups need about 100 ps more hold delay on their input paths from ARVALID and RREADY, and that delay counts in

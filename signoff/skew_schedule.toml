@@ -8,19 +8,19 @@ limit_ps = 150
 tolerance_ps = 25
 
 [[group]]
-name = "sram_clock_pins"
+name = "sram_read_clock_pins"
 offset_ps = -100
 pins = [
   "u_rob.g_pair*.u_sram_*.u_macro/rclk",
-  "u_rob.g_pair*.u_sram_*.u_macro/wclk",
   "u_wbuf.g_bank*.u_bank.u_sram_*.u_macro/rclk",
-  "u_wbuf.g_bank*.u_bank.u_sram_*.u_macro/wclk",
 ]
 reason = """
 A read takes about 240 ps at SS (218 ps typical, derated by 10%), and its data must reach the R register in the
 west strip, or the req_* registers at a port's inner edge, in the same cycle. The macros sit far out on the
-trunk, so their pins would land late without the offset. The write side moves with the read side because both
-clocks of the macro come from one pin of the wrapper.
+trunk, so their read clock pins would land late without the offset. The write clock pins (wclk) are driven
+apart from the read clock pins and sit at the registers' mean, because the write data, mask, address and enable
+come from the write buffer's row register and the commit queue across the band, and an early wclk would take its
+lead straight off those paths.
 """
 
 [[group]]

@@ -1,5 +1,4 @@
-# Clock trees of the top: the register tree of clk_core, a designed trunk to the partitions, and the SRAMs hung
-# on the register tree at their scheduled latency
+# clk_core distribution of the top (the specification, section Clock trees)
 set input $::env(LEVEL_DIR)/6_stitch.odb
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
@@ -18,7 +17,19 @@ proc pin_xy {iterm} {
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
+# Buffers are legalized before anything is timed, since the legalizer moves them by up to tens of um in the
+# crowded band and every latency that was balanced before would move with them.
+set ::moved 0
+proc legalize {} {
+  if {$::moved} {
+    detailed_placement
+    set ::moved 0
+  }
+  estimate_parasitics -placement
+}
+
 proc add_buffer {name master x y input output} {
+  set ::moved 1
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus PLACED
@@ -34,37 +45,62 @@ proc add_net {name} {
   return $net
 }
 
-# A trunk buffer at (x1, y1) fed from (x0, y0), with repeaters on the straight line between them at most
-# CTS_TRUNK_REPEAT um apart. Top-12's trunk had 160 um from buffer to buffer, and those wires were 67 ps slower at FF
-# after routing than the estimate that balanced the partitions' pins against the registers.
-proc add_trunk {name x0 y0 x1 y1 input} {
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set repeaters [expr {max(0, int(ceil($length / $::env(CTS_TRUNK_REPEAT))) - 1)}]
-  for {set index 1} {$index <= $repeaters} {incr index} {
-    set fraction [expr {double($index) / ($repeaters + 1)}]
-    set net [add_net ${name}_repeat_$index]
-    add_buffer ${name}_repeat_$index $::env(CTS_TRUNK_BUFFER) [expr {$x0 + ($x1 - $x0) * $fraction}] \
-      [expr {$y0 + ($y1 - $y0) * $fraction}] $input $net
-    set input $net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
   }
-  set net [add_net $name]
-  add_buffer $name $::env(CTS_TRUNK_BUFFER) $x1 $y1 $input $net
-  return $net
+  return ""
 }
 
 # SS latency of clk_core at a pin, in ps
 proc pin_arrival {name} {
+  sta::worst_slack_cmd max
   set pin [sta::find_pin $name]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found clk_core ss]} {
+    error "cts: clk_core does not reach $name"
+  }
   return [sta::time_sta_ui [dict get $found clk_core ss]]
 }
 
 proc register_mean {} {
-  estimate_parasitics -placement
+  legalize
   return [mean_clock_arrival clk_core ss]
 }
 
-# macro clock pins off the register tree
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# Splits sinks, each {x y iterm}, in halves across their longer side until each group has at most size sinks
+# within a half-perimeter of span um.
+proc leaf_groups {sinks size span} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [leaf_groups [lrange $sorted $half end] $size $span]]
+}
+
+proc centroid {sinks} {
+  set count [llength $sinks]
+  return [list [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]]
+}
+
+# macro clock pins off clk_core
 set port_pins {}
 set sram_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -80,126 +116,197 @@ foreach iterm [concat $port_pins $sram_pins] {
 }
 puts "cts: [llength $port_pins] partition and [llength $sram_pins] SRAM clock pins taken off clk_core"
 
-# register tree
-# The link clocks go from the pins straight to the partitions, which buffer them inside.
-set_cts_config -skip_nets [get_nets {clk_lnk*}]
-repair_clock_inverters
+# clock gates, one for each leaf cluster
+# A gate of many registers gets copies, each placed at and driving one cluster of its registers with no buffer
+# between. One register of each cluster stands in for the gate while the gates' own tree is built, and the gate
+# then takes its place. Each region's gates and free registers have trees of their own, balanced at their taps, so
+# that gated and free registers land together with no delay buffers below the taps.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_MASTER)]
+set gates {}
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list {*}[pin_xy $iterm] $iterm]
+    }
+  }
+  set groups [leaf_groups $sinks $::env(CTS_GATE_LEAF_SIZE) $::env(CTS_GATE_LEAF_SPAN)]
+  set name [$inst getName]
+  set copy 0
+  foreach group $groups {
+    if {$copy == 0} {
+      set gate $inst
+      set net $gated
+    } else {
+      set gate [odb::dbInst_create $block $gate_master ${name}_leaf_$copy]
+      foreach pin {ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [add_net [$gated getName]_leaf_$copy]
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    if {[$gate getMaster] ne $gate_master} {
+      $gate swapMaster $gate_master
+    }
+    lassign [centroid $group] x y
+    $gate setLocation [um $x] [um $y]
+    $gate setPlacementStatus PLACED
+    set stand_in [lindex [lsort -real -index 0 [lmap sink $group {
+      list [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}] [lindex $sink 2]
+    }]] 0 1]
+    $stand_in disconnect
+    [$gate findITerm CLK] disconnect
+    $stand_in connect $clock_net
+    lappend gates [list $gate $stand_in $net]
+    incr copy
+  }
+  incr gate_count
+}
+puts "cts: $gate_count clock gates drive [llength $gates] leaf clusters of at most $::env(CTS_GATE_LEAF_SIZE) registers"
+
+# trunk
+# One line of evenly spaced repeaters from the clock pin at the southwest corner up the west strip to the centre
+# of the band, and east along the band to the last column of partitions. Each column's partition clock pins and
+# each region of the top's registers hang on the trunk node nearest to them, and the regions that hang early are
+# delayed to the latest below.
+set core [$block getCoreArea]
+set west [expr {double([$core xMin]) / $dbu + 4.0}]
+set south [expr {double([$core yMin]) / $dbu + 4.0}]
+set band_y [expr {double([$core yMin] + [$core yMax]) / 2 / $dbu}]
+set columns {}
+foreach iterm $port_pins {
+  lassign [pin_xy $iterm] x y
+  dict lappend columns [format %.3f $x] $iterm
+}
+set column_x [lsort -real [dict keys $columns]]
+set east [lindex $column_x end]
+
+set trunk_nodes {}
+set net [add_net trunk_0]
+add_buffer trunk_root $::env(CTS_TRUNK_BUFFER) $west $south $clock_net $net
+lappend trunk_nodes [list $net $west $south]
+set length [expr {($band_y - $south) + ($east - $west)}]
+set stages [expr {int(ceil($length / $::env(CTS_TRUNK_REPEAT)))}]
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set along [expr {$length * $stage / $stages}]
+  if {$along <= $band_y - $south} {
+    set x $west
+    set y [expr {$south + $along}]
+  } else {
+    set x [expr {$west + $along - ($band_y - $south)}]
+    set y $band_y
+  }
+  set next [add_net trunk_$stage]
+  add_buffer trunk_$stage $::env(CTS_TRUNK_BUFFER) $x $y $net $next
+  set net $next
+  lappend trunk_nodes [list $net $x $y]
+}
+puts "cts: trunk of $stages repeaters over [format %.0f $length] um"
+
+proc nearest_node {x y} {
+  set best ""
+  foreach node $::trunk_nodes {
+    lassign $node net node_x node_y
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The trunk drives its next repeater and, where anything hangs on a node, one branch buffer beside it, so that
+# the wires to partitions, SRAMs and regions stay off the trunk.
+set branches [dict create]
+proc branch_near {x y} {
+  return [branch_of [lsearch -exact $::trunk_nodes [nearest_node $x $y]]]
+}
+proc branch_of {index} {
+  lassign [lindex $::trunk_nodes $index] node node_x node_y
+  set name [$node getName]
+  if {![dict exists $::branches $name]} {
+    set net [add_net ${name}_branch]
+    add_buffer ${name}_branch $::env(CTS_TRUNK_BUFFER) $node_x [expr {$node_y + 1.0}] $node $net
+    dict set ::branches $name [list $net $node_x $node_y $index]
+  }
+  return [dict get $::branches $name]
+}
+
+# partition clock pins
+# Each partition's clk_core pin has a buffer of its own beside the pin, fed from the nearest trunk node's branch,
+# so that the pin sees a sharp edge and the trunk carries no long stub.
+set column_pins {}
+foreach x $column_x index {0 1 2 3} {
+  set pins {}
+  lassign [branch_near $x $band_y] node node_x node_y
+  foreach iterm [dict get $columns $x] {
+    lassign [pin_xy $iterm] pin_x pin_y
+    set side [expr {$pin_y < $band_y ? "south" : "north"}]
+    set net [add_net trunk_column_${index}_$side]
+    set buffer [add_buffer trunk_column_${index}_$side $::env(CTS_TRUNK_BUFFER) $pin_x \
+      [expr {$pin_y + ($pin_y < $band_y ? 4.0 : -4.0)}] $node $net]
+    $iterm connect $net
+    lappend pins [$buffer findITerm A]
+  }
+  lappend column_pins $pins
+}
+
+# register regions
+# The top's registers and the clock gates' stand-ins fall into regions CTS_REGION_WIDTH um wide, south and north
+# of the band's centre line.
+set stand_ins [dict create]
+foreach entry $gates {
+  dict set stand_ins [lindex $entry 1] 1
+}
+set regions [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "trunk_root"} continue
+  lassign [pin_xy $iterm] x y
+  set region [format "%d_%s%s" [expr {int($x / $::env(CTS_REGION_WIDTH))}] [expr {$y < $band_y ? "south" : "north"}] \
+    [expr {[dict exists $stand_ins $iterm] ? "_gates" : ""}]]
+  dict lappend regions $region [list $x $y $iterm]
+}
+set tap_nets {}
+set region_entries [dict create]
+dict for {region sinks} $regions {
+  set net [add_net tap_$region]
+  lassign [branch_near {*}[centroid $sinks]] node node_x node_y
+  set tap [add_buffer tap_$region $::env(CTS_ROOT_BUFFER) $node_x $node_y $node $net]
+  foreach sink $sinks {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tap_nets [$net getName]
+  dict set region_entries $region [$tap findITerm A]
+  puts "cts: region $region, [llength $sinks] sinks"
+}
+
+# register trees, one for each tap
+legalize
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -clk_nets $tap_nets
 set_propagated_clock [all_clocks]
 
-# clock gates apart
-# The tree builder puts each clock gate at the centroid of its registers. Where the registers of many gates
-# interleave, as in the window table, whose 48 gates each clock one field of an entry, the gates and their branch
-# roots pile up in one spot: in top-10 and top-11 all 48 stood in 19 by 11 um at about 75% cell density, where all
-# of top-10's 800 and 156 of top-11's 158 detailed-routing violations lay. Each gate, with its branch root beside
-# it, takes a slot of its own on a lattice of CTS_GATE_SLOT_X by CTS_GATE_SLOT_Y um, the free one nearest its place
-# and off the macros; the legalizer below gives both their rows.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+# gates onto their tree, in place of their stand-ins
+foreach entry $gates {
+  lassign $entry gate stand_in gated
+  [$gate findITerm CLK] connect [$stand_in getNet]
+  $stand_in disconnect
+  $stand_in connect $gated
 }
-proc on_macro {x y} {
-  foreach box $::macro_boxes {
-    lassign $box x1 y1 x2 y2
-    if {$x > $x1 - [um 2.0] && $x < $x2 + [um 2.0] && $y > $y1 - [um 2.0] && $y < $y2 + [um 2.0]} {
-      return 1
-    }
-  }
-  return 0
-}
-set slot_x [um $::env(CTS_GATE_SLOT_X)]
-set slot_y [um $::env(CTS_GATE_SLOT_Y)]
-set slots [dict create]
-set gates_moved 0
-set gates_far 0
-foreach inst [$block getInsts] {
-  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  set root ""
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal] && [string match "clkbuf_0_*" [[$iterm getInst] getName]]} {
-      set root [$iterm getInst]
-    }
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set col [expr {int(floor(double($x) / $slot_x))}]
-  set row [expr {int(floor(double($y) / $slot_y))}]
-  set best {}
-  for {set ring 0} {$ring < 8 && $best eq ""} {incr ring} {
-    for {set i -$ring} {$i <= $ring} {incr i} {
-      for {set j -$ring} {$j <= $ring} {incr j} {
-        if {max(abs($i), abs($j)) != $ring} continue
-        set key [list [expr {$col + $i}] [expr {$row + $j}]]
-        if {[dict exists $slots $key]} continue
-        set sx [expr {round(([lindex $key 0] + 0.5) * $slot_x)}]
-        set sy [expr {round(([lindex $key 1] + 0.5) * $slot_y)}]
-        if {[on_macro $sx $sy]} continue
-        set d [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$best eq "" || $d < [lindex $best 0]} {
-          set best [list $d $key $sx $sy]
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    incr gates_far
-    continue
-  }
-  lassign $best d key sx sy
-  dict set slots $key 1
-  set width [$box getDX]
-  $inst setLocation [expr {$sx - $width}] [expr {$sy - [$box getDY] / 2}]
-  if {$root ne ""} {
-    $root setLocation $sx [expr {$sy - [[$root getBBox] getDY] / 2}]
-  }
-  if {$d > 0} {
-    incr gates_moved
-  }
-}
-puts "cts: $gates_moved clock gates and their branch roots moved to slots of their own, $gates_far without a free slot"
-
-# gated branches
-# The tree builder gives each clock gate's branch a root buffer of the strongest kind with the root's
-# double-spacing rule, though the root only drives the branch's few leaf buffers close by. In the window table,
-# 48 gates stand within 40 um, and their roots' spaced wires and large buffers were where every detailed-routing
-# violation of top-10 lay. A short root net takes a smaller buffer and the default rule.
-set gated_roots 0
-foreach inst [$block getInsts] {
-  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  foreach iterm [$gated getITerms] {
-    set root [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match "clkbuf_0_*" [$root getName]]} continue
-    set net [[$root findITerm Y] getNet]
-    set loads 0
-    set xs {}
-    set ys {}
-    foreach load [$net getITerms] {
-      lassign [pin_xy $load] x y
-      lappend xs $x
-      lappend ys $y
-      if {[$load isInputSignal]} {
-        incr loads
-      }
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$loads > $::env(CTS_GATED_ROOT_LOADS) || $span > $::env(CTS_GATED_ROOT_SPAN)} continue
-    $root swapMaster [[ord::get_db] findMaster $::env(CTS_GATED_ROOT_BUFFER)]
-    $net setNonDefaultRule NULL
-    incr gated_roots
-  }
-}
-puts "cts: $gated_roots gated branch roots take $::env(CTS_GATED_ROOT_BUFFER) and the default rule"
+puts "cts: [llength $gates] clock gates on their regions' trees"
 
 # wide leaf nets
 # A leaf buffer whose sinks spread over more than CTS_LEAF_SPAN um (half-perimeter) splits them in two along the
@@ -215,7 +322,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set load [[$iterm getInst] getMaster]
-    if {[$load isBlock] || [string match "BUF*" [$load getName]]} {
+    if {[$load isBlock] || [string match "BUF*" [$load getName]] || [string match "ICG*" [$load getName]]} {
       set sinks {}
       break
     }
@@ -232,14 +339,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set split_net [add_net ${name}_split]
   set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-  set places {}
-  foreach group $groups {
-    set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group])}]
-    set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
-    lappend places [list $cx $cy]
-  }
-  $inst setLocation [um [lindex $places 0 0]] [um [lindex $places 0 1]]
-  add_buffer ${name}_split [$master getName] {*}[lindex $places 1] [[$inst findITerm A] getNet] $split_net
+  $inst setLocation [um [lindex [centroid [lindex $groups 0]] 0]] [um [lindex [centroid [lindex $groups 0]] 1]]
+  add_buffer ${name}_split [$master getName] {*}[centroid [lindex $groups 1]] [[$inst findITerm A] getNet] $split_net
   foreach sink [lindex $groups 1] {
     set iterm [lindex $sink 2]
     $iterm disconnect
@@ -249,125 +350,149 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $leaves_split leaf nets wider than $::env(CTS_LEAF_SPAN) um split in two"
 
-set register_latency [register_mean]
-puts [format "cts: register tree mean latency %.1f ps" $register_latency]
-
 # SRAM clock pins
-# The SRAMs hang on the register-tree nets near them whose drivers' latency is nearest the schedule, a fixed lead
-# on the registers' mean. Only buffers that no clock gate feeds can serve.
-proc ungated {inst} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set net [[$inst findITerm A] getNet]
-    if {[$net getName] eq "clk_core"} {
-      return 1
+# Read clock pins (rclk) lead the registers' mean by the skew schedule's offset. Write clock pins (wclk) sit at the
+# mean, because their data, mask, address and enable come from registers across the band. Each bank's (or
+# reorder-buffer pair's) two pins of a kind hang on a tap of their own on the nearest trunk node's branch, with one
+# buffer beside the macros, and are balanced with the regions below. A group that lands more than 20 ps late moves
+# its tap one trunk node back.
+# delay buffers left without a load
+proc remove_chain {net} {
+  while {[llength [$net getITerms]] == 1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match "*_delay_*" [$driver getName]]} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set sram_groups [dict create]
+foreach iterm $sram_pins {
+  set pin [[$iterm getMTerm] getName]
+  regsub {\.u_sram_[a-z]+\.u_macro$} [[$iterm getInst] getName] "" owner
+  dict lappend sram_groups "[string map {. _ \\ {} [ {} ] {}} $owner]_$pin" [list {*}[pin_xy $iterm] $iterm]
+}
+set sram_entries [dict create]
+dict for {group sinks} $sram_groups {
+  set lead [expr {[string match "*_rclk" $group] ? $::env(CTS_SRAM_LEAD) : 0}]
+  lassign [centroid $sinks] x y
+  lassign [branch_near $x $y] node node_x node_y index
+  set wire [add_net sram_tap_$group]
+  set tap [add_buffer sram_tap_$group $::env(CTS_SRAM_BUFFER) $node_x $node_y $node $wire]
+  set net [add_net sram_clock_$group]
+  add_buffer sram_clock_$group $::env(CTS_SRAM_BUFFER) $x $y $wire $net
+  foreach sink $sinks {
+    [lindex $sink 2] connect $net
+  }
+  dict set sram_entries $group [list $tap $index $lead [lmap sink $sinks {lindex $sink 2}]]
+}
+puts "cts: [dict size $sram_groups] SRAM clock groups on the trunk"
+
+# regions, partitions and SRAMs
+# Each region's registers are brought to the latest region's mean by delay buffers ahead of its tap, and each
+# column's partition registers (its clk_core pin plus the partition's own insertion) to the latest column's.
+# The partitions' registers stand behind the far end of the trunk and their own tree, and land later than the
+# top's, by at most CTS_PORT_LAG ps.
+proc delay_ahead {name load steps} {
+  lassign [pin_xy $load] x y
+  for {set step 0} {$step < $steps} {incr step} {
+    set net [add_net ${name}_$step]
+    set input [$load getNet]
+    set delay [add_buffer ${name}_$step $::env(CTS_DELAY_BUFFER) $x $y $input $net]
+    $load disconnect
+    $load connect $net
+  }
+}
+
+set region_of [dict create]
+dict for {region sinks} $regions {
+  foreach sink $sinks {
+    dict set region_of [lindex $sink 2] $region
+  }
+}
+set region_sinks [dict create]
+dict for {region sinks} $regions {
+  foreach sink $sinks {
+    dict lappend region_sinks $region [lindex $sink 2]
+  }
+}
+foreach entry $gates {
+  lassign $entry gate stand_in gated
+  set region [dict get $region_of $stand_in]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $stand_in} {
+      dict lappend region_sinks $region $iterm
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+  }
+}
+set port_insertion $::env(CTS_PORT_INSERTION)
+set column_loads [lmap x $column_x {dict get $columns $x}]
+for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+  legalize
+  set latencies [dict create]
+  dict for {region iterms} $region_sinks {
+    dict set latencies $region [mean_arrival $iterms]
+  }
+  foreach pins $column_loads index {0 1 2 3} {
+    dict set latencies ports_$index [expr {[mean_arrival $pins] + $port_insertion}]
+  }
+  set sram_latencies [dict create]
+  dict for {group entry} $sram_entries {
+    dict set sram_latencies $group [mean_arrival [lindex $entry 3]]
+  }
+  # targets of the first round hold, so that a group that the legalizer pushes late does not lift the others
+  if {$round == 0} {
+    set targets [dict create]
+    dict for {group latency} $latencies {
+      set kind [expr {[string match "ports_*" $group] ? "ports" : "regions"}]
+      if {![dict exists $targets $kind] || $latency > [dict get $targets $kind]} {
+        dict set targets $kind $latency
       }
     }
-    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set inst $driver
+    dict set targets regions [expr {max([dict get $targets regions], [dict get $targets ports] - $::env(CTS_PORT_LAG))}]
   }
-  return 0
-}
-
-set sram_lead $::env(CTS_SRAM_LEAD)
-set register_latency [register_mean]
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match "BUF*" [[$inst getMaster] getName]] || [string match "trunk_*" [$inst getName]]} continue
-  set output [$inst findITerm Y]
-  if {[$output getNet] eq "NULL" || ![ungated $inst]} continue
-  lappend taps [list [$inst getName] [$output getNet] {*}[pin_xy $output] [pin_arrival [$inst getName]/Y]]
-}
-puts "cts: [llength $taps] ungated register-tree nets can take SRAM clock pins"
-set srams {}
-foreach iterm $sram_pins {
-  dict lappend srams [[$iterm getInst] getName] $iterm
-}
-
-# Each SRAM gets two buffers of its own: one at its tap, so that the long wire to the SRAM leaves the tap's latency
-# and the registers below it alone, and one beside the SRAM, which gives its two pins a sharp edge. The wire between
-# them gets repeaters. The tap is the latest one that is still early by a cautious guess of that path's delay. Each
-# round then times all SRAMs at once and puts delay buffers ahead of the SRAM's own buffer while it is early. A trial
-# of one SRAM at a time would retime the whole clock network for each.
-proc pick_tap {x y wanted} {
-  set best {}
-  set best_arrival -1e9
-  set earliest {}
-  foreach tap $::taps {
-    lassign $tap tap_name tap_net tap_x tap_y tap_arrival
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance > $::env(CTS_SRAM_REACH)} continue
-    set arrival [expr {$tap_arrival + $::env(CTS_SRAM_BUFFER_DELAY) + $::env(CTS_SRAM_WIRE_DELAY) * $distance}]
-    if {$arrival <= $wanted && $arrival > $best_arrival} {
-      set best_arrival $arrival
-      set best $tap
-    }
-    if {$earliest eq "" || $arrival < $earliest_arrival} {
-      set earliest $tap
-      set earliest_arrival $arrival
-    }
-  }
-  if {$earliest eq ""} {
-    error "cts: no ungated register-tree net within $::env(CTS_SRAM_REACH) um of ($x, $y)"
-  }
-  return [expr {$best eq "" ? $earliest : $best}]
-}
-
-set sram_buffers {}
-set index 0
-dict for {name iterms} $srams {
-  lassign [pin_xy [lindex $iterms 0]] x y
-  set tap [pick_tap $x $y [expr {$register_latency - $sram_lead}]]
-  set wire [add_net sram_wire_$index]
-  add_buffer sram_tap_$index $::env(CTS_SRAM_BUFFER) [lindex $tap 2] [lindex $tap 3] [lindex $tap 1] $wire
-  set net [add_net sram_clock_$index]
-  set buffer [add_buffer sram_clock_$index $::env(CTS_SRAM_BUFFER) $x $y $wire $net]
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  dict set sram_buffers $name [list $buffer "$name/[[[lindex $iterms 0] getMTerm] getName]"]
-  incr index
-}
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $::env(CTS_SRAM_REPEATER_DISTANCE)
-
-for {set round 0} {$round < $::env(CTS_SRAM_ROUNDS)} {incr round} {
-  set register_latency [register_mean]
-  set wanted [expr {$register_latency - $sram_lead}]
+  set report {}
   set changed 0
-  set worst 0.0
-  dict for {name entry} $sram_buffers {
-    lassign $entry buffer pin
-    set error [expr {[pin_arrival $pin] - $wanted}]
-    set worst [expr {max($worst, abs($error))}]
-    if {$error > -10.0} continue
-    set input [$buffer findITerm A]
-    lassign [pin_xy $input] x y
-    # about 16 ps a delay buffer
-    for {set stage 0} {$stage < max(1, int(-$error / 16.0))} {incr stage} {
-      set net [add_net sram_delay_${round}_${changed}_$stage]
-      add_buffer sram_delay_${round}_${changed}_$stage $::env(CTS_DELAY_BUFFER) $x $y [$input getNet] $net
-      $input disconnect
-      $input connect $net
+  dict for {group latency} $latencies {
+    lappend report [format "%s %.1f" $group $latency]
+    set target [dict get $targets [expr {[string match "ports_*" $group] ? "ports" : "regions"}]]
+    set steps [expr {int(($target - $latency) / $::env(CTS_DELAY_STEP))}]
+    if {$steps < 1} continue
+    if {[string match "ports_*" $group]} {
+      set index [string range $group 6 end]
+      foreach input [lindex $column_pins $index] {
+        delay_ahead column_delay_${round}_[[$input getInst] getName] $input $steps
+      }
+    } else {
+      delay_ahead region_delay_${round}_$group [dict get $region_entries $group] $steps
     }
     incr changed
   }
-  puts [format "cts: SRAM round %d, worst %.1f ps off the schedule, %d delayed" $round $worst $changed]
-  if {$changed == 0} break
-}
-set register_latency [register_mean]
-dict for {name iterms} $srams {
-  foreach iterm $iterms {
-    set pin "$name/[[$iterm getMTerm] getName]"
-    puts [format "cts: %s at %.1f ps, %.1f ps against the registers' mean" $pin [pin_arrival $pin] \
-      [expr {[pin_arrival $pin] - $register_latency}]]
+  dict for {group latency} $sram_latencies {
+    lassign [dict get $sram_entries $group] tap index lead pins
+    set target [expr {[dict get $targets regions] - $lead}]
+    lappend report [format "%s %+.1f" $group [expr {$latency - $target}]]
+    if {$latency > $target + 20.0 && $index > 0} {
+      incr index -1
+      lassign [branch_of $index] node node_x node_y
+      set input [$tap findITerm A]
+      set chain [$input getNet]
+      $input disconnect
+      $input connect $node
+      $tap setLocation [um $node_x] [um $node_y]
+      remove_chain $chain
+      dict set sram_entries $group [list $tap $index $lead $pins]
+      set ::moved 1
+      incr changed
+    } elseif {$latency < $target - 10.0} {
+      delay_ahead sram_delay_${round}_$group [$tap findITerm A] [expr {int(($target - $latency) / $::env(CTS_DELAY_STEP))}]
+      incr changed
+    }
   }
+  puts "cts: balance round $round, targets [dict map {kind value} $targets {format %.1f $value}] ps: [join $report {, }]"
+  if {$changed == 0} break
 }
 
 # late registers of the skew schedule
@@ -381,20 +506,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-proc late_mean {pins} {
-  set total 0.0
-  foreach iterm $pins {
-    set total [expr {$total + [pin_arrival "[[$iterm getInst] getName]/CLK"]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
 set ::late_index 0
 for {set step 0} {$step < 16} {incr step} {
   set register_latency [register_mean]
-  set late_latency [late_mean $late_pins]
+  set late_latency [mean_arrival $late_pins]
   puts [format "cts: %d late registers at %.1f ps, %.1f ps behind the mean" [llength $late_pins] $late_latency \
     [expr {$late_latency - $register_latency}]]
-  if {$late_latency - $register_latency > $::env(CTS_LATE_OFFSET) - 8.0} break
+  if {$late_latency - $register_latency > $::env(CTS_LATE_OFFSET) - $::env(CTS_LATE_TOLERANCE)} break
   set nets {}
   foreach iterm $late_pins {
     dict lappend nets [[$iterm getNet] getName] $iterm
@@ -410,83 +528,6 @@ for {set step 0} {$step < 16} {incr step} {
   }
 }
 
-# trunk
-# From the clock pin at the southwest corner up the west strip to the centre of the band, east along the band to
-# the partitions' midpoint, then split in two and in two again, so that every column of partitions is reached
-# through the same number of buffers and the same length of wire. A column's tap drives the clk_core pins of its
-# south and north partitions, which face each other across the band.
-set core [$block getCoreArea]
-set west [expr {double([$core xMin]) / $dbu + 4.0}]
-set south [expr {double([$core yMin]) / $dbu + 4.0}]
-set band_y [expr {double([$core yMin] + [$core yMax]) / 2 / $dbu}]
-set columns {}
-foreach iterm $port_pins {
-  lassign [pin_xy $iterm] x y
-  dict lappend columns [format %.3f $x] $iterm
-}
-set column_x [lsort -real [dict keys $columns]]
-if {[llength $column_x] != 4} {
-  error "cts: partitions stand in [llength $column_x] columns, not 4"
-}
-set middle_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
-set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
-set east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
-
-set trunk $::env(CTS_TRUNK_BUFFER)
-set net [add_net trunk_0]
-set root [add_buffer trunk_root $trunk $west $south $clock_net $net]
-set previous [add_trunk trunk_strip $west $south $west $band_y $net]
-set previous_x $west
-set stages 3
-for {set stage 2} {$stage <= $stages} {incr stage} {
-  set x [expr {$west + ($middle_x - $west) * ($stage - 1) / ($stages - 1)}]
-  set previous [add_trunk trunk_band_$stage $previous_x $band_y $x $band_y $previous]
-  set previous_x $x
-}
-set split_nets {}
-foreach side {west east} x [list $west_x $east_x] {
-  lappend split_nets [add_trunk trunk_split_$side $middle_x $band_y $x $band_y $previous]
-}
-set index 0
-foreach x $column_x {
-  set side [expr {$index / 2}]
-  set net [add_trunk trunk_column_$index [lindex [list $west_x $east_x] $side] $band_y $x $band_y \
-    [lindex $split_nets $side]]
-  foreach iterm [dict get $columns $x] {
-    $iterm connect $net
-  }
-  incr index
-}
-
-# trunk against the register tree
-# A partition's registers sit a fixed insertion behind its clk_core pin, so the pins must lead the top's registers
-# by that much. Delay buffers go in ahead of whichever side is early, at its root.
-set port_insertion $::env(CTS_PORT_INSERTION)
-set trunk_entry [$root findITerm A]
-set tree_entry {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "trunk_root"} {
-    lappend tree_entry $iterm
-  }
-}
-if {[llength $tree_entry] != 1} {
-  error "cts: clk_core drives [llength $tree_entry] cells besides the trunk, not the tree's one root"
-}
-for {set step 0} {$step < 12} {incr step} {
-  set register_latency [register_mean]
-  set port_latency [expr {[pin_arrival u_port0/clk_core] + $port_insertion}]
-  set lead [expr {$port_latency - $register_latency}]
-  puts [format "cts: registers %.1f ps, partition registers about %.1f ps" $register_latency $port_latency]
-  if {abs($lead) < 12.0} break
-  set side [expr {$lead < 0 ? "trunk" : "tree"}]
-  set load [set ${side}_entry]
-  set net [add_net ${side}_delay_${step}_net]
-  lassign [pin_xy $load] x y
-  set delay [add_buffer ${side}_delay_$step $::env(CTS_DELAY_BUFFER) $x $y $clock_net $net]
-  $load disconnect
-  $load connect $net
-  set ${side}_entry [$delay findITerm A]
-}
 foreach iterm $port_pins {
   set name "[[$iterm getInst] getName]/clk_core"
   puts [format "cts: %s at %.1f ps" $name [pin_arrival $name]]
@@ -496,16 +537,90 @@ foreach iterm $port_pins {
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
+write_db $::env(LEVEL_DIR)/7_cts.odb
 
 # reports
 set reports $::env(LEVEL_DIR)/reports
 file mkdir $reports
 estimate_parasitics -placement
 clock_figures $reports/7_cts_clocks.txt
-report_clock_skew
+
+# latency by group against the registers' mean, and clock cells on each register's path
+proc group_line {handle name pins mean} {
+  set arrivals [lmap pin $pins {pin_arrival [get_full_name $pin]}]
+  if {![llength $arrivals]} return
+  set line [format "%-24s %6d  mean %6.1f  %+6.1f to %+6.1f against the mean" $name [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+  puts "cts: $line"
+  puts $handle $line
+}
+set mean [register_mean]
+set handle [open $reports/7_cts_groups.txt w]
+puts $handle [format "clk_core registers' mean at SS: %.1f ps" $mean]
+set inputs [get_ports -quiet {s_axi_* reg_*} -filter "direction == input"]
+set outputs [get_ports -quiet {s_axi_* reg_*} -filter "direction == output"]
+proc register_clock_pins {pins} {
+  set found [dict create]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set inst [$iterm getInst]
+    if {![string match "SDF*" [[$inst getMaster] getName]]} continue
+    dict set found [$inst getName] [sta::find_pin "[$inst getName]/CLK"]
+  }
+  return [dict values $found]
+}
+set capture [register_clock_pins [lmap path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 \
+  -endpoint_path_count 1] {get_property $path endpoint}]]
+set launch [register_clock_pins [lmap path [find_timing_paths -to $outputs -path_delay min -group_path_count 100000 \
+  -endpoint_path_count 1] {get_property $path startpoint}]]
+group_line $handle "input capture" $capture $mean
+group_line $handle "output launch" $launch $mean
+dict for {region iterms} $region_sinks {
+  group_line $handle "region $region" [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/CLK"}] $mean
+}
+puts $handle "partition registers (pin plus $port_insertion ps) against the mean: [join [lmap iterm $port_pins {
+  format "%s %+.1f" [[$iterm getInst] getName] [expr {[pin_arrival "[[$iterm getInst] getName]/clk_core"] + $port_insertion - $mean}]
+}] {, }]"
+foreach pin {rclk wclk} {
+  group_line $handle "SRAM $pin" [get_pins */$pin] $mean
+}
+set depths {}
+set kinds [dict create]
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set depth 0
+  while {$net ne "NULL" && [$net getName] ne "clk_core"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    incr depth
+    set master [[$driver getMaster] getName]
+    set kind [expr {[string match "ICG*" $master] ? "gate" : [regsub {_.*} [$driver getName] ""]}]
+    dict incr kinds $kind
+    set net [[$driver findITerm [expr {[string match "ICG*" $master] ? "CLK" : "A"}]] getNet]
+  }
+  lappend depths $depth
+}
+set count [llength $depths]
+set line [format "clock cells on a register's path: %.1f on average, %d to %d; by kind: %s" \
+  [expr {double([tcl::mathop::+ {*}$depths]) / $count}] [tcl::mathfunc::min {*}$depths] \
+  [tcl::mathfunc::max {*}$depths] [join [lmap {kind number} $kinds {format "%s %.1f" $kind [expr {double($number) / $count}]}] ", "]]
+puts "cts: $line"
+puts $handle $line
+set slews {}
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+  lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
+  set net [[sta::sta_to_db_pin [get_pins [lindex $entry 1]]] getNet]
+  set line [format "clock-pin slew %.1f ps at %s, net %s of %d pins" {*}$entry [$net getName] [llength [$net getITerms]]]
+  puts "cts: $line"
+  puts $handle $line
+}
+close $handle
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
 
-write_db $::env(LEVEL_DIR)/7_cts.odb

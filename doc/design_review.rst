@@ -121,6 +121,41 @@ flow run or the sign-off check that covers it.
        SYNC_ACK frees the entries that were held when SYNC was sent. A SYNC without an answer is sent again after
        2048 link cycles.
      - message model, ``test=errors`` (lost response freed by SYNC)
+   * - K1
+     - With the 60 um repeater rule the trunk to the farthest column takes 16 stages, about 430 ps at SS before
+       wire, against the 405 ps left after a partition's own 195 ps, so every partition misses 600 ps.
+     - high
+     - The trunk is one line of BUFx12f about 117 um apart that drives only its next repeater and one branch a
+       node (0.38 to 0.45 ps/um on estimates, from a bench of repeater chains). The far column's pins land at
+       about 393 ps, the partitions' registers at 571 to 575 ps. Still open: after global routing the latencies
+       grew by about 25 ps (the partitions' registers and the late registers reach about 630 ps), so the
+       partitions' own tree must be made shallower, which reopens the port.
+     - runs/top_clock.rst (tree-01 to tree-13 at the tree stage, global route of tree-11); own clock check on the
+       routed top not yet run
+   * - K2
+     - With clock gates as ordinary sinks and no padding, every gated register lands one gated branch late, a
+       bank's ungated ``req_valid`` and gated ``req_data`` spread 160 ps, and a shift hop from a free to a gated
+       flop misses hold at FF.
+     - high
+     - Each gate is copied so that one copy drives one leaf cluster of at most 16 registers within 20 um. The
+       gates and the free registers of each region have trees of their own, balanced at their taps, so that both
+       land together.
+     - runs/top_clock.rst: spread inside each region 20 to 35 ps at the tree stage (7_cts_groups); shift-mode hold
+       at FF and sign-off clocks not yet run on a routed top
+   * - K3
+     - ``cells = 102000`` sets a size bar three times the corrected plan, and the total mixed bases.
+     - medium
+     - ``cells`` is 68,000 at the top and 27,000 at the port, copied from the locked limits; the specification's
+       instance counts give the plan and the total (216,480 cells at synthesis) on one basis.
+     - sign-off design check (size) at both levels in CI
+   * - K4
+     - A window of 44.4 ps around the I/O registers' own mean leaves an input capture register 44.4 ps late with
+       about -22 ps of hold at FF, and sign-off's mean is that of all registers.
+     - medium
+     - The I/O registers are measured against the mean of all registers. At the tree stage the input capture
+       registers sit within -41 to +20 ps of it (the scheduled late registers aside) and the output launch
+       registers within -5 to +20 ps.
+     - 7_cts_groups of tree-11; sign-off hold at FF and clocks on a routed top not yet run
    * - C6
      - Six mutants survive the benches at sign-off, and none is answered by a test or a proof: a row of kind 3
        pushed as a SYNC, link_up stuck at 1 in the transmit FIFO's go term, an inverted sync_request, a read age

@@ -547,21 +547,23 @@ It has four parts.
 
 The trunk is one line of BUFx12f repeaters, evenly spaced at most 120 um apart, from the pin at the southwest
 corner up the west strip to the centre line of the band and east along it to the last column of partitions. The
-trunk drives only its next repeater and, where anything hangs on a node, one branch buffer beside the node. On
-estimated parasitics a stage takes 0.38 to 0.42 ps/um at SS, so the far column is reached about 330 ps after the
+trunk drives only its next repeater and, where anything hangs on a node, branch buffers beside the node. On
+estimated parasitics a stage takes 0.38 to 0.45 ps/um at SS, so the far column is reached about 330 ps after the
 pin.
 
-Each partition's ``clk_core`` pin has a buffer of its own beside the pin, fed from the branch of the trunk node
-nearest its column. The partitions' registers sit a further 180 ps inside (the port's own tree), and delay
-buffers ahead of the pin buffers bring the four columns together.
+Each partition's ``clk_core`` pin has a buffer of its own beside the pin, fed from a branch of the trunk node
+nearest its column. The partitions' registers sit a further 125 to 172 ps inside, the clock-tree paths of the
+port's slow view, and the stage balances on the middle of the two. Delay buffers ahead of the pin buffers bring
+the four columns together. A branch buffer takes at most four loads.
 
 The top's registers fall into regions 74 um wide, south and north of the band's centre line. Each clock gate is
 copied so that every copy drives one leaf cluster of at most 16 registers within 20 um, with no buffer after it.
 In each region the free registers and the gates have trees of their own, built by the tree builder from a tap on
 the nearest branch. The two trees of a region, and all regions, are brought to one latency by delay buffers at
 their taps, so that gated and free registers land together and no register carries padding below its tap. The
-regions stand at most 70 ps ahead of the partitions' registers, which keeps the skew at the partitions' port
-registers within 100 ps.
+regions stand at most 50 ps ahead of the partitions' registers, which keeps the skew at the partitions' port
+registers within 100 ps. The scheduled late registers are delayed behind their leaf buffers to about 85 ps
+behind the mean, inside the schedule's tolerance, so that they stay under the 600 ps limit.
 
 Each bank's two SRAMs, and each pair of the reorder buffer, take their read clocks (``rclk``) and write clocks
 (``wclk``) from two taps of their own on the trunk, each with one buffer beside the macros. The read clocks lead

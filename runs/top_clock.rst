@@ -63,5 +63,99 @@ Versions
      - regions 497 to 523 ps, partitions 571 to 575 ps; SS insertion 390.5 (partition pins) to 603.1 ps (the
        late registers one buffer past their offset), mean 508.1 ps, clock-pin slew 90.2 ps
 
-Tree-11 is the design. Its late registers stopped one delay buffer past 80 ps behind the mean (602.6 ps), so the
-stop moved to 24 ps short of the schedule's 100 ps, inside its tolerance.
+   * - tree-12
+     - partitions on a trunk of their own with a node at each column
+     - worse: the legs between columns were cut into 67 um parts, and the partitions landed at 591 ps
+   * - tree-13
+     - tree-11 with the review's fixes below: SRAM pins aimed at the registers' mean, delay steps rounded to the
+       nearest buffer, late registers aimed 15 ps short of their offset
+     - regions 500 to 523 ps, partitions' pins 393 to 412 ps (registers about 573 to 592), SS insertion 392.6 to
+       602.1 ps, mean 513.2 ps, clock-pin slew 90.2 ps; late registers 77.8 ps behind the mean at 591.2 ps
+
+   * - tree-14
+     - the partitions' own insertion taken from their slow view (clock-tree paths 125.4 to 172.1 ps, balanced on
+       148.7) in place of the 180 ps of the port's own report, which counts its SDC's driving cell; branches of at
+       most four loads; regions held at most 50 ps ahead of the partitions
+     - regions 495 to 515 ps, partitions' pins 397 to 410 ps (registers about 546 to 559, latest 582), SS
+       insertion 397.0 to 601.8 ps, mean 505.3 ps, FF mean 304.0 ps; late registers 89.1 ps behind the mean at
+       594.5 ps
+
+Tree-11's report, against the registers' mean at SS (7_cts_groups):
+
+::
+
+   input capture              2356  mean  511.9   -40.5 to  +94.8 against the mean
+   output launch               184  mean  517.6    -5.4 to  +19.8 against the mean
+   SRAM rclk                    20  mean  412.7  -111.7 to  -79.4 against the mean
+   SRAM wclk                    20  mean  511.8    -9.5 to  +19.2 against the mean
+   clock cells on a register's path: 17.8 on average, 0 to 26; by kind: clkbuf 2.8, tap 1.0, region 8.4,
+   net 1.0, trunk 3.8, late 0.0, gate 0.8
+
+The input capture group's +94.8 ps are the scheduled late registers, which capture ARVALID and RREADY. The
+region delay chains (8.4 cells on an average path) bring the western regions, which hang on early trunk nodes, to
+the eastern ones; each chain is shared by its region's registers (about 400 delay buffers in all, against top-14's
+delay buffers on every ungated register path).
+
+Repair and global route
+=======================
+
+Tree-11 went on through the stage scripts of timing repair and global routing in the scratch folder, still with
+top-14's placement and the earlier port views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - top-14
+     - tree-11
+   * - setup after repair, SS
+     - -56.4 ps (233 endpoints)
+     - -42.7 ps (46), AW queue pointer to the banks' write pointers and row register
+   * - hold buffers at repair
+     - 8,534
+     - 2,928 (start -94.8 ps against -146.9)
+   * - setup at global route, SS
+     - -227.4 ps
+     - -193.2 ps (481)
+   * - hold at global route, FF
+     - -29.5 ps
+     - -13.8 ps (130)
+   * - clk_core at global route, SS
+     - 
+     - 411.0 to 630.6 ps, mean 533.1 (25 ps over the estimate)
+
+Global routing put about 25 ps on every latency, so the partitions' registers and the late registers reach
+about 630 ps. Detailed routing was not started.
+
+Review
+======
+
+The change, with the specification, went to one reviewer who had no part in it. It showed:
+
+- The partitions' registers (pins at about 393 ps plus 180 ps inside) leave under 30 ps for routing against the
+  600 ps limit, and the late registers, 80 ps behind a mean that must stay within about 70 ps of the partitions'
+  registers, meet the same limit. The budgets close only with a faster path to the partitions' registers, most
+  simply a shallower tree inside the port (high, open).
+- The late registers were parked 1 ps inside their tolerance (high). They now aim 15 ps short of the offset.
+- Skew at the partitions' port registers reaches 99 to 119 ps with 5% OCV on the paths that share only the first
+  trunk nodes (high, open with the first).
+- The SRAM pins were aimed at the latest region, not the registers' mean (medium, fixed in tree-13).
+- The tree is balanced on estimated parasitics, and nothing balances it again after routing (medium, open).
+- A group 10 to 16 ps early counted as changed but got no buffer (low, fixed: steps round to the nearest
+  buffer).
+
+A trial tree inside the port (tree builder from the pin for the free registers, the gates copied as above) gave
+178 ps for the free registers alone, so the port's depth comes from the builder's levels, not from padding. A
+shallower port tree needs its own design.
+
+Verdict
+=======
+
+Tree-14 is the design carried forward (flow/backend/cts_top.tcl and its settings at the commit of this record).
+It meets the tree budgets on estimates except the insertion limit, which the late registers miss by 1.8 ps at the
+tree stage, and which global routing will move about 25 ps further. Tree-11's repair also left setup at -42.7 ps,
+outside the rule that setup after repair be within about 20 ps. Detailed routing was therefore not started, and
+the routed top stays top-14. What is left: a faster path to the partitions' registers and the far regions (a
+wide M7 rule on the trunk, checked on a routed bare trunk), balancing again on global-route parasitics, and the
+AW queue's pointer paths to the banks.

@@ -231,23 +231,30 @@ set branches [dict create]
 proc branch_near {x y} {
   return [branch_of [lsearch -exact $::trunk_nodes [nearest_node $x $y]]]
 }
+# A branch takes at most CTS_BRANCH_LOADS loads; the next ones get another branch on the same node.
 proc branch_of {index} {
   lassign [lindex $::trunk_nodes $index] node node_x node_y
   set name [$node getName]
-  if {![dict exists $::branches $name]} {
-    set net [add_net ${name}_branch]
-    add_buffer ${name}_branch $::env(CTS_TRUNK_BUFFER) $node_x [expr {$node_y + 1.0}] $node $net
-    dict set ::branches $name [list $net $node_x $node_y $index]
+  set count 0
+  if {[dict exists $::branches $name]} {
+    lassign [dict get $::branches $name] net node_x node_y index count
+    if {[llength [$net getITerms]] <= $::env(CTS_BRANCH_LOADS)} {
+      return [list $net $node_x $node_y $index]
+    }
   }
-  return [dict get $::branches $name]
+  incr count
+  set net [add_net ${name}_branch_$count]
+  add_buffer ${name}_branch_$count $::env(CTS_TRUNK_BUFFER) $node_x [expr {$node_y + 1.0}] $node $net
+  dict set ::branches $name [list $net $node_x $node_y $index $count]
+  return [list $net $node_x $node_y $index]
 }
 
 # partition clock pins
 # Each partition's clk_core pin has a buffer of its own beside the pin, fed from the nearest trunk node's branch,
 # so that the pin sees a sharp edge and the trunk carries no long stub.
-set column_pins {}
+set column_inputs {}
 foreach x $column_x index {0 1 2 3} {
-  set pins {}
+  set inputs {}
   lassign [branch_near $x $band_y] node node_x node_y
   foreach iterm [dict get $columns $x] {
     lassign [pin_xy $iterm] pin_x pin_y
@@ -256,9 +263,9 @@ foreach x $column_x index {0 1 2 3} {
     set buffer [add_buffer trunk_column_${index}_$side $::env(CTS_TRUNK_BUFFER) $pin_x \
       [expr {$pin_y + ($pin_y < $band_y ? 4.0 : -4.0)}] $node $net]
     $iterm connect $net
-    lappend pins [$buffer findITerm A]
+    lappend inputs [$buffer findITerm A]
   }
-  lappend column_pins $pins
+  lappend column_inputs $inputs
 }
 
 # register regions
@@ -427,7 +434,28 @@ foreach entry $gates {
     }
   }
 }
-set port_insertion $::env(CTS_PORT_INSERTION)
+# The partitions' registers sit behind their pin by the clock-tree paths of the port's slow view, from its
+# earliest to its latest register; we balance on the middle of the two.
+set port_view ""
+foreach lib $::env(LIBERTY_SS) {
+  if {[string match "*rmg_port_SS.lib" $lib]} {
+    set port_view $lib
+  }
+}
+set handle [open $port_view]
+set text [read $handle]
+close $handle
+set tree_paths {}
+foreach kind {min max} {
+  set pattern [string map [list KIND $kind] \
+    {pin\("clk_core"\).*?timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)}]
+  if {![regexp $pattern $text -> value]} {
+    error "cts: no ${kind}_clock_tree_path for clk_core in $port_view"
+  }
+  lappend tree_paths $value
+}
+set port_insertion [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}]
+puts [format "cts: partitions' registers %.1f to %.1f ps behind their pin, balanced on %.1f" {*}$tree_paths $port_insertion]
 set column_loads [lmap x $column_x {dict get $columns $x}]
 for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   legalize
@@ -458,11 +486,11 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   dict for {group latency} $latencies {
     lappend report [format "%s %.1f" $group $latency]
     set target [dict get $targets [expr {[string match "ports_*" $group] ? "ports" : "regions"}]]
-    set steps [expr {int(($target - $latency) / $::env(CTS_DELAY_STEP))}]
-    if {$steps < 1} continue
+    if {$target - $latency < $::env(CTS_DELAY_STEP) / 2.0} continue
+    set steps [expr {max(1, round(($target - $latency) / $::env(CTS_DELAY_STEP)))}]
     if {[string match "ports_*" $group]} {
       set index [string range $group 6 end]
-      foreach input [lindex $column_pins $index] {
+      foreach input [lindex $column_inputs $index] {
         delay_ahead column_delay_${round}_[[$input getInst] getName] $input $steps
       }
     } else {
@@ -470,9 +498,10 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     }
     incr changed
   }
+  set mean [mean_clock_arrival clk_core ss]
   dict for {group latency} $sram_latencies {
     lassign [dict get $sram_entries $group] tap index lead pins
-    set target [expr {[dict get $targets regions] - $lead}]
+    set target [expr {$mean - $lead}]
     lappend report [format "%s %+.1f" $group [expr {$latency - $target}]]
     if {$latency > $target + 20.0 && $index > 0} {
       incr index -1
@@ -486,8 +515,9 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
       dict set sram_entries $group [list $tap $index $lead $pins]
       set ::moved 1
       incr changed
-    } elseif {$latency < $target - 10.0} {
-      delay_ahead sram_delay_${round}_$group [$tap findITerm A] [expr {int(($target - $latency) / $::env(CTS_DELAY_STEP))}]
+    } elseif {$latency < $target - $::env(CTS_DELAY_STEP) / 2.0} {
+      delay_ahead sram_delay_${round}_$group [$tap findITerm A] \
+        [expr {max(1, round(($target - $latency) / $::env(CTS_DELAY_STEP)))}]
       incr changed
     }
   }
@@ -512,7 +542,8 @@ for {set step 0} {$step < 16} {incr step} {
   set late_latency [mean_arrival $late_pins]
   puts [format "cts: %d late registers at %.1f ps, %.1f ps behind the mean" [llength $late_pins] $late_latency \
     [expr {$late_latency - $register_latency}]]
-  if {$late_latency - $register_latency > $::env(CTS_LATE_OFFSET) - $::env(CTS_LATE_TOLERANCE)} break
+  if {$late_latency - $register_latency > $::env(CTS_LATE_OFFSET) - $::env(CTS_LATE_SHORT) - \
+    $::env(CTS_DELAY_STEP) / 2.0} break
   set nets {}
   foreach iterm $late_pins {
     dict lappend nets [[$iterm getNet] getName] $iterm

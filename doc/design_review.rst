@@ -127,10 +127,10 @@ flow run or the sign-off check that covers it.
      - high
      - The trunk is one line of BUFx12f about 117 um apart that drives only its next repeater and one branch a
        node (0.38 to 0.45 ps/um on estimates, from a bench of repeater chains). The far column's pins land at
-       about 393 ps, the partitions' registers at 571 to 575 ps. Still open: after global routing the latencies
-       grew by about 25 ps (the partitions' registers and the late registers reach about 630 ps), so the
-       partitions' own tree must be made shallower, which reopens the port.
-     - runs/top_clock.rst (tree-01 to tree-13 at the tree stage, global route of tree-11); own clock check on the
+       about 410 ps and the partitions' registers, 125 to 172 ps further in by the port's slow view, at 582 ps at
+       the latest. Still open: the late registers reach 601.8 ps at the tree stage, and global routing added about
+       25 ps to every latency (tree-11), so the trunk needs a wide M7 rule checked on a routed bare trunk.
+     - runs/top_clock.rst (tree-01 to tree-14 at the tree stage, global route of tree-11); own clock check on the
        routed top not yet run
    * - K2
      - With clock gates as ordinary sinks and no padding, every gated register lands one gated branch late, a

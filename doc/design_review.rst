@@ -156,6 +156,45 @@ flow run or the sign-off check that covers it.
        registers sit within -41 to +20 ps of it (the scheduled late registers aside) and the output launch
        registers within -5 to +20 ps.
      - 7_cts_groups of tree-11; sign-off hold at FF and clocks on a routed top not yet run
+   * - C1
+     - On top-14 each register's clock passes 24.6 cells: 8.0 delay buffers that the tree builder adds to the free
+       registers to meet the 273 clock gates on a tree of their own, 6.3 repeaters to a root at the die's centre
+       and 8.3 tree buffers. That padding sets the insertion and port-register skew misses and most of the 8,534
+       hold buffers.
+     - high
+     - The distribution is designed (specification, section Clock trees): a repeated trunk with branches, gates
+       copied to leaf clusters, per-region trees for gates and free registers balanced at their taps. Clock cells
+       on a register's path fall to 17.8 (8.4 of them region delay buffers, shared by each region), and hold
+       repair after the tree needs 2,928 buffers against 8,534. Insertion is still open (K1).
+     - runs/top_clock.rst (tree-11 with repair and global route, tree-14)
+   * - C2
+     - The wrapper joins ``rclk`` and ``wclk``, so both land 100 ps early, and the 277 write endpoints from the
+       row register lose that lead.
+     - high
+     - The macro's two pins take taps of their own: ``rclk`` 100 ps early, ``wclk`` at the registers' mean, and
+       the skew schedule's SRAM group names ``rclk`` alone. At the tree stage ``rclk`` lands -111.7 to -79.4 ps and
+       ``wclk`` -9.5 to +19.2 ps from the mean; after repair no write pin is among the setup misses (worst -42.7 ps,
+       the AW queue's pointer to the banks' write pointers). Write-pin hold at FF on a routed top is not yet run.
+     - runs/top_clock.rst (tree-11); sign-off and own skew-schedule check on a routed top not yet run
+   * - C3
+     - The 2,480 I/O registers spread 68.1 ps against 44.4 ps, and the AXI and ``scan_in`` hold misses come from
+       registers clocked late against inputs with a minimum delay of 0.
+     - high
+     - The west strip's registers sit in regions balanced to the same latency as the rest, measured against the
+       mean of all registers: input capture -38.0 ps to +22 ps (the scheduled late registers aside), output
+       launch -6.6 to +22.3 ps at the tree stage.
+     - tree-14's 7_cts_groups; sign-off clocks and hold at FF on a routed top not yet run
+   * - C5
+     - The flat timing check leaves 5,096 drivers without parasitics, and three link-clock hold endpoints at FF
+       inside u_port0, u_port1 and u_port4 (worst -9.2 ps) were never read.
+     - medium
+     - The 5,096 are drivers with no wire (4,248 clock-tree dummy loads in the ports, 834 at the top, 14 unused
+       inputs). The check now fails on any driver with a wire that no SPEF net reaches, and is seen to fail on a
+       SPEF with one net removed. The three endpoints are top ``scan_in`` bits into the ports' first link-domain
+       scan flops: the port's SDC counts ``scan_in_lnk`` from the link clock's mean arrival while the top counts
+       from the pin, and the port's timing model has no derates (about 10 ps). Open: count ``scan_in_lnk`` from
+       the pin in the port's SDC, so that the port pads these inputs itself.
+     - own flat timing on top-14 (every driver with a wire annotated at every corner and mode), checks self-test
    * - C6
      - Six mutants survive the benches at sign-off, and none is answered by a test or a proof: a row of kind 3
        pushed as a SYNC, link_up stuck at 1 in the transmit FIFO's go term, an inverted sync_request, a read age

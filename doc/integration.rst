@@ -233,9 +233,12 @@ the block and ask nothing of the chip.
 Clocks
 ======
 
-The top's clock distribution is being redesigned, so the latency figures of this section are those of top-14
-(signoff-top-06) and will change with the next routed top. The requirements below come from the specification,
-section Clocks.
+The top's clock distribution has been redesigned (the specification, section Clock trees) and built so far to
+the tree stage on top-14's placement, so the routed latency figures of this section are still those of top-14
+(signoff-top-06) and will change with the next routed top. On the redesigned tree (tree-14 in
+runs/top_clock.rst, estimated parasitics) the mean latency from the southwest pin to the top's registers is
+505.3 ps at SS and 304.0 ps at FF, and the partitions' ``clk_core`` pins are reached at 397 to 410 ps at SS. The
+requirements below come from the specification, section Clocks.
 
 ``clk_core``
 ------------

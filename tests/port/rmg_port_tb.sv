@@ -247,7 +247,10 @@ module rmg_port_tb #(
       logic [127:0] beat_data;
       logic [127:0] old;
       beat_data = seed_data ^ {4{32'(b * 32'h01010101)}};
-      old = reference.exists(base + 40'(16 * b)) ? reference[base + 40'(16 * b)] : pattern(base + 40'(16 * b));
+      old = pattern(base + 40'(16 * b));
+      if (reference.exists(base + 40'(16 * b))) begin
+        old = reference[base + 40'(16 * b)];
+      end
       for (int i = 0; i < 16; i++) begin
         if (strobes[16 * b + i]) begin
           old[8 * i +: 8] = beat_data[8 * i +: 8];
@@ -303,7 +306,10 @@ module rmg_port_tb #(
             logic [39:0] beat_address;
             logic [127:0] want;
             beat_address = head.address + 40'(16 * beat_index);
-            want = served.exists(beat_address) ? served[beat_address] : pattern(beat_address);
+            want = pattern(beat_address);
+            if (served.exists(beat_address)) begin
+              want = served[beat_address];
+            end
             if (rsp_data != want) begin
               fail($sformatf("tag %0d beat %0d data %h, expected %h", rsp_tag, beat_index, rsp_data, want));
             end
@@ -388,7 +394,12 @@ module rmg_port_tb #(
   logic [63:0]  write_low;
 
   function automatic logic [127:0] remote_read(input logic [39:0] address);
-    return memory.exists(address) ? memory[address] : pattern(address);
+    // In random-start runs a conditional expression here gave a random line for a missing key under Verilator,
+    // so the key is tested first.
+    if (memory.exists(address)) begin
+      return memory[address];
+    end
+    return pattern(address);
   endfunction
 
   // A READ_RSP header says whether the port will lose the response, and a SYNC_ACK header which lost entries it

@@ -141,6 +141,9 @@ module rmg_port_tb #(
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
   always @(posedge clk_lnk) link_cycle <= link_cycle + 1;
 
+  // checks of the reset runs, off in the other runs
+  logic reset_checks = 1'b0;
+
   // cycle 0 of the core side is the first cycle in which the port sees rst_core_n high
   int reset_end_cycle = 0;
 
@@ -189,16 +192,33 @@ module rmg_port_tb #(
   int    req_gap_percent = 0;
   int    rows_accepted = 0;
 
+  // A test that offers a row in the first cycle after a core reset drives req_* itself in the release cycle.
+  logic  driver_hold = 1'b0;
+  logic  valid_at_release = 1'b0;
+  int    last_accept_cycle = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && core_cycle == reset_end_cycle) begin
+      valid_at_release <= req_valid;
+    end
+  end
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      req_valid <= 1'b0;
+      if (!driver_hold) begin
+        req_valid <= 1'b0;
+      end
     end else begin
       if (req_valid && req_ready) begin
         rows_accepted++;
+        last_accept_cycle = core_cycle;
         if (req_kind == 2'd2) begin
           read_t info;
           info = read_info.pop_front();
           info.accepted = 32'(core_cycle);
+          if (reset_checks && !stat_link_up) begin
+            info.must_fail = 1'b1;
+          end
           expected.push_back(info);
         end
         void'(row_queue.pop_front());
@@ -455,7 +475,51 @@ module rmg_port_tb #(
   // receive side, from the time the resets have acted
   logic monitoring = 1'b0;
 
+  // set once a reset has reached the transmitter, until the next INIT
+  logic expect_init = 1'b0;
+  logic headers_sent [logic [43:0]];
+
+  // reset windows
+  realtime core_low_since = -1.0;
+  realtime link_low_since = -1.0;
+  logic    core_low_before = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n && core_low_since < 0.0) begin
+      core_low_since = $realtime;
+    end else if (rst_core_n) begin
+      core_low_since = -1.0;
+    end
+  end
+
+  always @(negedge rst_lnk_n) link_low_since = $realtime;
+  always @(posedge rst_lnk_n) link_low_since = -1.0;
+
+  // The port's outputs are registers, so they are checked from the second cycle of a core reset on.
+  always @(posedge clk_core) begin
+    if (reset_checks && !rst_core_n && core_low_before) begin
+      if (req_ready || rsp_valid || stat_link_up || stat_crc_error || stat_timeout || stat_stale) begin
+        fail($sformatf("core reset: req_ready %0d rsp_valid %0d link_up %0d crc %0d timeout %0d stale %0d", req_ready,
+                       rsp_valid, stat_link_up, stat_crc_error, stat_timeout, stat_stale));
+      end
+    end
+    core_low_before <= !rst_core_n;
+  end
+
+  // A reset notice reaches the transmitter within four link cycles: sampling and two synchronizer flops, then the
+  // link-side reset register (specification, section Minimum lengths).
+  function automatic logic transmit_quiet();
+    return core_low_since >= 0.0 && $realtime >= core_low_since + 4.0 ||
+           link_low_since >= 0.0 && $realtime >= link_low_since + 4.0;
+  endfunction
+
   always @(posedge clk_lnk) begin
+    if (reset_checks && monitoring && transmit_quiet()) begin
+      expect_init = 1'b1;
+      if (lnk_tx_valid) begin
+        fail($sformatf("flit %h on the pins during a reset", lnk_tx_data));
+      end
+    end
     if (monitoring && lnk_tx_valid) begin
       logic [3:0] kind;
       kind = lnk_tx_data[63:60];
@@ -471,6 +535,18 @@ module rmg_port_tb #(
         if (credit_balance < 0) begin
           fail("port sent a flit without a credit");
         end
+      end
+      if (expect_init && !(lnk_tx_sop && kind == KIND_INIT)) begin
+        fail($sformatf("flit %h (sop %0d) before the INIT that follows a reset", lnk_tx_data, lnk_tx_sop));
+      end
+      if (lnk_tx_sop && kind == KIND_INIT) begin
+        expect_init = 1'b0;
+      end
+      if (reset_checks && lnk_tx_sop && (kind == KIND_WRITE || kind == KIND_READ)) begin
+        if (headers_sent.exists({kind, lnk_tx_data[39:0]})) begin
+          fail($sformatf("second message of kind %h to address %h", kind, lnk_tx_data[39:0]));
+        end
+        headers_sent[{kind, lnk_tx_data[39:0]}] = 1'b1;
       end
       if (lnk_tx_sop) begin
         if (in_write && kind != KIND_INIT) begin
@@ -1316,6 +1392,334 @@ module rmg_port_tb #(
     check_count("writes", writes_received, 6, 6);
   endtask
 
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // reset runs at the minimum lengths
+
+  // A core reset lasts until the port has seen rst_core_n low at 16 core edges and 16 link edges have passed. The
+  // queues are emptied in its first cycle, so a test can queue the rows that it offers at the release.
+  int reset_core_edges = 0;
+  int reset_first_link = 0;
+
+  task automatic core_reset_begin(input logic offer = 1'b0);
+    @(posedge clk_core);
+    driver_hold = offer;
+    rst_core_n <= 1'b0;
+    reset_first_link = link_cycle;
+    @(posedge clk_core);
+    reset_core_edges = 1;
+    if (offer) begin
+      req_valid <= 1'b0;
+    end
+    row_queue.delete();
+    read_info.delete();
+    expected.delete();
+  endtask
+
+  // With offer set, the head of the row queue is on req_* in the port's first cycle out of reset.
+  task automatic core_reset_end(input logic offer = 1'b0);
+    while (reset_core_edges < 16 || link_cycle - reset_first_link < 16) begin
+      @(posedge clk_core);
+      reset_core_edges++;
+    end
+    rst_core_n <= 1'b1;
+    if (offer) begin
+      req_valid <= 1'b1;
+      req_kind <= row_queue[0].kind;
+      req_last <= row_queue[0].last;
+      req_data <= row_queue[0].data;
+    end
+  endtask
+
+  task automatic core_reset_minimum();
+    core_reset_begin();
+    core_reset_end();
+  endtask
+
+  task automatic wait_accept();
+    do begin
+      @(posedge clk_core);
+    end while (!(req_valid && req_ready));
+  endtask
+
+  // Traffic after a reset must all arrive once and the reads must return data.
+  task automatic after_reset_traffic(input logic [39:0] base, input string name);
+    int failed;
+    int writes;
+    wait_link_up(8000);
+    failed = reads_failed;
+    writes = writes_received;
+    queue_write(base, 2'd1, 64'hFFFF_0FF0, {4{base[31:0] ^ 32'h3C3C_A5A5}});
+    queue_read(base, 2'd1);
+    queue_read(base + 40'h40, 2'd3);
+    wait_idle(4000);
+    if (reads_failed != failed) begin
+      fail($sformatf("%s: %0d reads after the reset returned errors", name, reads_failed - failed));
+    end
+    if (writes_received != writes + 1) begin
+      fail($sformatf("%s: %0d writes after the reset reached the remote, expected 1", name, writes_received - writes));
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (!memory.exists(base + 40'(16 * b)) || memory[base + 40'(16 * b)] != reference[base + 40'(16 * b)]) begin
+        fail($sformatf("%s: remote line %h not as written after the reset", name, base + 40'(16 * b)));
+      end
+    end
+  endtask
+
+  // A write and a four-beat read go through both crossings. The rounds of a sweep start a reset in each core cycle
+  // from the first row's acceptance until the read's last beat has left the port, measured without a reset first.
+  int sweep_span = 0;
+
+  task automatic sweep_traffic(input logic [39:0] base, input int offset);
+    queue_write(base, 2'd1, '1, {4{32'(offset)}});
+    queue_read(base + 40'h40, 2'd3);
+  endtask
+
+  task automatic measure_sweep_span(input logic [39:0] base);
+    int start;
+    int completed;
+    wait_link_up(4000);
+    completed = reads_completed;
+    sweep_traffic(base, -1);
+    wait_accept();
+    start = core_cycle;
+    while (reads_completed == completed) begin
+      @(posedge clk_core);
+    end
+    sweep_span = core_cycle - start;
+    wait_idle(4000);
+    $display("sweep: the read's last beat leaves the port %0d cycles after the first row", sweep_span);
+  endtask
+
+  task automatic sweep_round(input string name, input int offset, input logic [39:0] base, input logic core,
+                             input real phase);
+    int inits;
+    int beats;
+    int writes;
+    int failed;
+    wait_link_up(8000);
+    wait_idle(4000);
+    inits = inits_received;
+    beats = beats_checked;
+    writes = writes_received;
+    failed = reads_failed;
+    sweep_traffic(base, offset);
+    wait_accept();
+    core_cycles(offset);
+    if (core) begin
+      core_reset_minimum();
+    end else begin
+      link_reset(16, phase);
+    end
+    wait_idle(4000);
+    after_reset_traffic(base + 40'h1000, $sformatf("%s offset %0d", name, offset));
+    $display("%s: offset %0d, write %0s, read %0d beats (%0s), %0d INIT", name, offset,
+             writes_received > writes + 1 ? "sent" : "lost", beats_checked - beats - 6,
+             reads_failed > failed ? "error" : "data", inits_received - inits);
+    if (inits_received == inits) begin
+      fail($sformatf("%s offset %0d: no INIT after the reset", name, offset));
+    end
+  endtask
+
+  // The core reset alone, started in each cycle of a write's and a read's passage through the transmit FIFO, the
+  // link, the receive buffer and the completion crossing
+  task automatic test_core_sweep();
+    reset_checks = 1'b1;
+    measure_sweep_span(40'h52_0000_0000);
+    for (int offset = 0; offset <= sweep_span + 2; offset++) begin
+      sweep_round("core_sweep", offset, 40'h52_0000_0000 + 40'(offset + 1) * 40'h1_0000, 1'b1, 0.0);
+    end
+  endtask
+
+  // The link reset alone over the same passage. Reads must all complete, with data or with an error.
+  task automatic test_link_sweep();
+    int  phase_ps;
+    real phase;
+    if (!$value$plusargs("reset_phase_ps=%d", phase_ps)) begin
+      phase_ps = 300;
+    end
+    phase = real'(phase_ps) / 1000.0;
+    reset_checks = 1'b1;
+    measure_sweep_span(40'h53_0000_0000);
+    for (int offset = 0; offset <= sweep_span + 2; offset++) begin
+      sweep_round("link_sweep", offset, 40'h53_0000_0000 + 40'(offset + 1) * 40'h1_0000, 1'b0, phase);
+    end
+  endtask
+
+  // A core reset started in each cycle of the release handshake and INIT exchange of an earlier core reset, and of
+  // an earlier link reset
+  task automatic test_reset_handshake();
+    int span;
+    int start;
+    reset_checks = 1'b1;
+    wait_link_up(4000);
+    core_reset_minimum();
+    start = core_cycle;
+    wait_link_up(4000);
+    span = core_cycle - start;
+    $display("reset_handshake: link up %0d cycles after a core reset", span);
+    for (int first = 0; first < 2; first++) begin
+      for (int offset = 0; offset <= span + 2; offset++) begin
+        logic [39:0] base;
+        int inits;
+        base = 40'h54_0000_0000 + 40'(first) * 40'h100_0000 + 40'(offset) * 40'h1_0000;
+        wait_link_up(8000);
+        wait_idle(4000);
+        inits = inits_received;
+        queue_read(base, 2'd1);
+        wait_accept();
+        if (first == 0) begin
+          core_reset_minimum();
+        end else begin
+          link_reset(16, 0.3);
+        end
+        core_cycles(offset);
+        core_reset_minimum();
+        after_reset_traffic(base + 40'h1000, $sformatf("reset_handshake %0s offset %0d",
+                                                       first == 0 ? "core" : "link", offset));
+        $display("reset_handshake: core reset %0d cycles after a %0s reset, %0d INIT", offset,
+                 first == 0 ? "core" : "link", inits_received - inits);
+      end
+    end
+  endtask
+
+  // Core and link resets at their minimum lengths, the link reset starting from 20 link cycles before the core
+  // reset to 20 after it. Between those ends are link first, core first, together, and either ending first.
+  task automatic test_reset_orders();
+    reset_checks = 1'b1;
+    for (int lead = -20; lead <= 20; lead++) begin
+      logic [39:0] base;
+      int          inits;
+      realtime     core_start;
+      realtime     core_end;
+      realtime     link_start;
+      realtime     link_end;
+      base = 40'h55_0000_0000 + 40'(lead + 20) * 40'h1_0000;
+      wait_link_up(8000);
+      wait_idle(4000);
+      inits = inits_received;
+      for (int i = 0; i < 4; i++) begin
+        queue_write(base + 40'(64 * i), 2'd3, '1, {4{32'(lead)}});
+        queue_read(base + 40'h800 + 40'(64 * i), 2'(i));
+      end
+      wait_accept();
+      core_cycles(6);
+      fork
+        begin
+          link_cycles(lead < 0 ? 0 : lead);
+          core_start = $realtime;
+          core_reset_minimum();
+          core_end = $realtime;
+        end
+        begin
+          link_cycles(lead < 0 ? -lead : 0);
+          link_start = $realtime;
+          link_reset(16, 0.3);
+          link_end = $realtime;
+        end
+      join
+      after_reset_traffic(base + 40'h1000, $sformatf("reset_orders %0d", -lead));
+      $display("reset_orders: link reset %0d link cycles after the core reset, %0s, %0s, %0d INIT", -lead,
+               link_start < core_start ? "link starts first" : "core starts first",
+               link_end > core_end ? "link ends last" : "core ends last", inits_received - inits);
+    end
+
+    // one reset held longer, with the other at its minimum inside it, near either end
+    for (int round = 0; round < 4; round++) begin
+      logic [39:0] base;
+      int          inits;
+      base = 40'h55_1000_0000 + 40'(round) * 40'h1_0000;
+      wait_link_up(8000);
+      wait_idle(4000);
+      inits = inits_received;
+      for (int i = 0; i < 4; i++) begin
+        queue_write(base + 40'(64 * i), 2'd3, '1, {4{32'(round)}});
+        queue_read(base + 40'h800 + 40'(64 * i), 2'(i));
+      end
+      wait_accept();
+      core_cycles(6);
+      if (round < 2) begin
+        fork
+          link_reset(40, 0.3);
+          begin
+            link_cycles(round == 0 ? 2 : 20);
+            core_reset_minimum();
+          end
+        join
+      end else begin
+        core_reset_begin();
+        link_cycles(round == 2 ? 2 : 22);
+        link_reset(16, 0.3);
+        core_cycles(round == 2 ? 20 : 1);
+        core_reset_end();
+      end
+      after_reset_traffic(base + 40'h1000, $sformatf("reset_orders nested %0d", round));
+      $display("reset_orders: %0s reset inside the %0s reset, near its %0s, %0d INIT", round < 2 ? "core" : "link",
+               round < 2 ? "link" : "core", round % 2 == 0 ? "start" : "end", inits_received - inits);
+    end
+  endtask
+
+  // A row on req_* in the first cycle in which the port sees rst_core_n high. The link is down then, so a read
+  // completes with error beats and a write is dropped (interface, section Request rows).
+  task automatic first_row_round(input string name, input logic [39:0] base, input logic write_first,
+                                 input int link_hold, input logic link_was_up = 1'b1);
+    int failed;
+    int accepted;
+    logic [43:0] write_key;
+    if (link_was_up) begin
+      wait_link_up(8000);
+      wait_idle(4000);
+    end
+    failed = reads_failed;
+    if (link_hold > 0) begin
+      fork
+        link_reset(link_hold, 0.3);
+      join_none
+      link_cycles(2);
+    end
+    core_reset_begin(1'b1);
+    if (write_first) begin
+      queue_write(base, 2'd1, '1, {4{32'hF1F1_0000}});
+      queue_read(base, 2'd0);
+    end else begin
+      queue_read(base, 2'd3);
+      queue_read(base + 40'h40, 2'd0);
+    end
+    core_reset_end(1'b1);
+    accepted = rows_accepted;
+    while (rows_accepted == accepted) begin
+      @(posedge clk_core);
+    end
+    if (!valid_at_release) begin
+      fail($sformatf("%s: no row on req_* in the first cycle after the reset", name));
+    end
+    $display("%s: first row accepted in cycle %0d after the reset, link %0s", name,
+             last_accept_cycle - reset_end_cycle, stat_link_up ? "up" : "down");
+    wait_idle(8000);
+    write_key = {KIND_WRITE, base};
+    if (write_first && headers_sent.exists(write_key)) begin
+      fail($sformatf("%s: the write offered while the link was down reached the remote", name));
+    end
+    if (reads_failed - failed != 2 - int'(write_first)) begin
+      fail($sformatf("%s: %0d of %0d reads accepted while the link was down returned errors", name,
+                     reads_failed - failed, 2 - int'(write_first)));
+    end
+    after_reset_traffic(base + 40'h1000, name);
+  endtask
+
+  task automatic test_first_row();
+    reset_checks = 1'b1;
+    first_row_round("first_row read", 40'h56_0000_0000, 1'b0, 0);
+    first_row_round("first_row write", 40'h56_0001_0000, 1'b1, 0);
+    // the link side still in reset when the core's ends
+    first_row_round("first_row read, link held", 40'h56_0002_0000, 1'b0, 40);
+    first_row_round("first_row write, link held", 40'h56_0003_0000, 1'b1, 40);
+    // the core reset again while the link comes up
+    core_reset_minimum();
+    core_cycles(8);
+    first_row_round("first_row read, during INIT", 40'h56_0004_0000, 1'b0, 0, 1'b0);
+  endtask
+
   // ---------------------------------------------------------------------------------------------------------------
   // main
   initial begin
@@ -1359,6 +1763,11 @@ module rmg_port_tb #(
       "timeout_phase": test_timeout_phase();
       "unused_kind": test_unused_kind();
       "timeout_raise": test_timeout_raise();
+      "first_row": test_first_row();
+      "core_sweep": test_core_sweep();
+      "link_sweep": test_link_sweep();
+      "reset_handshake": test_reset_handshake();
+      "reset_orders": test_reset_orders();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -61,6 +61,16 @@ run_bench 16 unused_kind +test=unused_kind
 run_bench 16 timeout_raise +test=timeout_raise +watchdog_ns=1400000
 run_bench 16 core_reset_random_start +test=core_reset +verilator+rand+reset+2 +verilator+seed+7
 run_bench 16 init_random_start +test=init +verilator+rand+reset+2 +verilator+seed+8
+run_bench 16 first_row +test=first_row
+run_bench 16 first_row_random_start +test=first_row +verilator+rand+reset+2 +verilator+seed+9
+run_bench 16 core_sweep +test=core_sweep
+run_bench 16 core_sweep_phase +test=core_sweep +phase_ps=720
+run_bench 16 link_sweep +test=link_sweep
+run_bench 16 link_sweep_phase +test=link_sweep +phase_ps=560 +reset_phase_ps=850
+run_bench 16 reset_handshake +test=reset_handshake
+run_bench 16 reset_handshake_phase +test=reset_handshake +phase_ps=650
+run_bench 16 reset_orders +test=reset_orders
+run_bench 16 reset_orders_random_start +test=reset_orders +phase_ps=480 +verilator+rand+reset+2 +verilator+seed+10
 run_bench 8 held_depth_8 +test=held
 run_bench 8 random_depth_8 +test=random +seed=5 +phase_ps=120
 run_bench 24 held_depth_24 +test=held

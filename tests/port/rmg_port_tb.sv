@@ -457,8 +457,9 @@ module rmg_port_tb #(
     end
     entry_state[entry] = lost ? 2 : 1;
     if (!lost) begin
+      // A corrupt flit number beyond the response's last flit corrupts nothing, and the response is not lost.
       queue_response(1'b1, {KIND_READ_RSP, len, header[57:51], remote_error, 50'd0}, reads_received == corrupt_read &&
-                     corrupt_flit == 0, delay, reads_received == corrupt_read);
+                     corrupt_flit == 0, delay, reads_received == corrupt_read && corrupt_flit <= 2 * int'(len) + 2);
       for (int b = 0; b <= int'(len); b++) begin
         logic [127:0] beat_data;
         beat_data = remote_read(address + 40'(16 * b));

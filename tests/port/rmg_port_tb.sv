@@ -507,6 +507,20 @@ module rmg_port_tb #(
     core_low_before <= !rst_core_n;
   end
 
+  // stat_link_up falls within 16 core cycles of the link reset pin (interface, section Link up)
+  int link_low_core_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_lnk_n) begin
+      link_low_core_edges <= 0;
+    end else begin
+      link_low_core_edges <= link_low_core_edges + 1;
+      if (reset_checks && link_low_core_edges >= 16 && stat_link_up) begin
+        fail($sformatf("stat_link_up still high %0d cycles into a link reset", link_low_core_edges));
+      end
+    end
+  end
+
   // A reset notice reaches the transmitter within four link cycles: sampling and two synchronizer flops, then the
   // link-side reset register (specification, section Minimum lengths).
   function automatic logic transmit_quiet();

@@ -1065,8 +1065,10 @@ each crossing are held in reset until each has seen the other's reset end, and t
      - as for the core alone, once the last of the resets has ended. The resets may start and end in any order,
        provided each lasts its own minimum length.
 
-During a reset of ``rmg_port``'s core side, ``req_ready``, ``rsp_valid`` and the stat outputs are low, and
-``lnk_tx_valid`` is low. During a reset of its link side alone, ``lnk_tx_valid`` and ``stat_link_up`` are low,
+During a reset of ``rmg_port``'s core side, ``req_ready``, ``rsp_valid`` and the stat outputs are low from the
+second core cycle of the reset. ``lnk_tx_valid`` falls low at most 4 link cycles after the reset reaches the port,
+the time that the reset notice takes to cross to the link side (sampling, two synchronizer flops and the link-side
+reset register, see the specification, section Minimum lengths), and the first flit after the reset is INIT. During a reset of its link side alone, ``lnk_tx_valid`` and ``stat_link_up`` are low,
 the port still accepts rows as for a link down, and its tracker and responder go on returning the error beats of
 the reads that it holds.
 

@@ -54,7 +54,7 @@ $(call backend_stage,$(1),7_cts,$(2),6_stitch,backend_openroad,$(BACKEND_TCL) co
 $(call backend_stage,$(1),8_repair,flow/backend/repair.tcl,7_cts,backend_openroad,$(BACKEND_TCL) constraints/$(1).func.sdc $(3),LAYERS REPAIR)
 $(call backend_stage,$(1),9_groute,flow/backend/global_route.tcl,8_repair,backend_openroad,$(BACKEND_TCL) constraints/$(1).func.sdc $(3),LAYERS REPAIR GROUTE)
 $(call backend_stage,$(1),10_route,flow/backend/detail_route.tcl,9_groute,backend_route_openroad,$(BACKEND_TCL),LAYERS DROUTE)
-$(call backend_stage,$(1),10_eco,flow/backend/eco.tcl,10_route,backend_openroad,$(BACKEND_TCL) flow/backend/extract.tcl constraints/$(1).func.sdc $(3),LAYERS ECO)
+$(call backend_stage,$(1),10_eco,flow/backend/eco.tcl,10_route,backend_openroad,$(BACKEND_TCL) flow/backend/eco_route.tcl flow/backend/extract.tcl constraints/$(1).func.sdc $(3),LAYERS GROUTE ECO DROUTE)
 
 build/$(1)/scan_chains.json: build/$(1)/6_stitch.odb
 

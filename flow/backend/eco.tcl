@@ -1,5 +1,5 @@
 # Timing ECO on the routed database: cells on the worst setup paths move to SLVT, whose layout and pins are the
-# same in every threshold voltage, so no wire changes
+# same in every threshold voltage, so no wire changes. A level may then repair hold and slew and route again.
 set input $::env(LEVEL_DIR)/10_route.odb
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
@@ -89,10 +89,16 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
 }
 puts "eco: $slowed cells swapped to RVT for hold"
 
+# A level may go on with hold and slew repair, which changes wires.
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
+  source flow/backend/eco_route.tcl
+}
+
 # reports
 set reports $::env(LEVEL_DIR)/reports
 timing_figures $reports/10_eco_timing.txt
 cell_figures $reports/10_eco_cells.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_eco_electrical.rpt
 file delete $::env(LEVEL_DIR)/10_eco.spef
 
 write_db $::env(LEVEL_DIR)/10_eco.odb

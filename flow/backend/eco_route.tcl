@@ -1,0 +1,167 @@
+# Hold and slew repair on the extracted parasitics, then a route of the changed nets inside the routed layout
+set block [ord::get_db_block]
+set reports $::env(LEVEL_DIR)/reports
+
+# cells before repair
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets]
+}
+
+# repair
+# Every net keeps its extracted parasitics, and only the nets that repair makes or changes are estimated, from
+# placement. Those estimates take the wire resistance of a lower layer, since the routed signal wires came out far
+# more resistive than the platform's average and repair then left long nets over the slew limit.
+est::set_parasitics_src placement
+set_wire_rc -signal -layer $::env(ECO_SIGNAL_RC)
+set_global_routing_layer_adjustment $::env(LAYERS_MIN)-$::env(LAYERS_MAX) $::env(GROUTE_ADJUSTMENT)
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
+  puts "eco: hold repair reached its limit of $::env(ECO_HOLD_BUFFER_PERCENT)% of instances in buffers"
+}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# legalize new and resized cells
+# A cell whose layout did not change is locked, so that it keeps its pins under the wires that reach them. Flavours
+# of one cell share their layout.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+  return $stem
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# changed nets
+set changed [dict create]
+set added 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y orient nets
+    if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && [list $x $y] eq [$inst getLocation]
+        && $orient eq [$inst getOrient]} continue
+    incr moved
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+dict for {name record} $before {
+  if {[$block findInst $name] ne "NULL"} continue
+  foreach net_name [lindex $record 4] {
+    if {[$block findNet $net_name] ne "NULL"} {
+      dict set changed $net_name 1
+    }
+  }
+}
+# Changed nets that carry a non-default rule are listed, so that an edge usage underflow of the incremental route
+# (GRT-0228, GRT-0229) can be traced to its nets.
+set unrouted 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    puts "eco: changed net $name has the rule [[$net getNonDefaultRule] getName]"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: $added cells added, $moved changed or moved, $unrouted of [dict size $changed] changed nets unrouted"
+
+# global route
+set congestion [expr {$::env(GROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -end_incremental -congestion_report_file $reports/10_eco_congestion.rpt {*}$congestion
+
+# detailed route
+# The router can stop on a pin that it finds without an access point (DRT-1231). Each pin that it names is reported
+# with its net, and the net loses its wires too, so that the next try routes it from its guides.
+set passes $::env(ECO_ROUTE_PASSES)
+set tries 1
+set route [list detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $passes -verbose 1]
+while {[catch {tee -variable route_log $route} message]} {
+  set stopped {}
+  foreach line [split $route_log "\n"] {
+    if {![string match "*DRT-1231*" $line]} continue
+    foreach word [split [string map {\\ {}} $line] " '\"(),"] {
+      set word [string trimright $word ".:;"]
+      set iterm [$block findITerm $word]
+      set net [expr {$iterm eq "NULL" ? [$block findNet $word] : [$iterm getNet]}]
+      if {$net eq "NULL" || [lsearch -exact $stopped $net] >= 0} continue
+      lappend stopped $net
+      set where ""
+      if {$iterm ne "NULL"} {
+        set inst [$iterm getInst]
+        set age [expr {[dict exists $before [$inst getName]] ? "unchanged" : "new"}]
+        set where " on $age [[$inst getMaster] getName] at [$inst getLocation]"
+      }
+      puts [format "eco: router stopped on %s, net %s (%s, rule %s, %d pins, %s)%s" $word [$net getName] \
+        [$net getSigType] [$net getNonDefaultRule] [llength [$net getITerms]] \
+        [expr {[$net getWire] eq "NULL" ? "unrouted" : "routed"}] $where]
+    }
+  }
+  if {[llength $stopped] == 0 || $tries == $::env(ECO_ROUTE_TRIES)} {
+    error "detailed route stopped after $tries tries: $message"
+  }
+  foreach net $stopped {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr tries
+}
+set violations 0
+set handle [open $reports/10_eco_drc.rpt]
+while {[gets $handle line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $handle
+puts "eco: detailed route ends with $violations violations after $tries tries of at most $passes passes"
+
+# fill
+filler_placement $::env(DROUTE_FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# parasitics of the new route
+# Extraction runs on the written database in a session of its own, as before the repair.
+write_db $::env(LEVEL_DIR)/10_eco.odb
+exec env EXTRACT_INPUT=$::env(LEVEL_DIR)/10_eco.odb EXTRACT_OUTPUT=$spef openroad -no_init -no_splash -exit \
+  -threads $::env(THREADS) flow/backend/extract.tcl > $::env(LEVEL_DIR)/logs/10_eco_extract_repaired.log 2>@1
+read_spef -corner ss $spef
+read_spef -corner ff $spef

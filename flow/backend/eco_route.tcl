@@ -151,7 +151,7 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
-puts "eco: detailed route ends with $violations violations after $tries tries of at most $passes passes"
+puts "eco: detailed route ends with $violations violations, stopped after its iteration $passes, in $tries tries"
 
 # fill
 filler_placement $::env(DROUTE_FILL_CELLS)

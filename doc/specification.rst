@@ -962,7 +962,8 @@ SYNC_ACK matched in the very link cycle in which the transmitter repeated its un
 entries, but the repeat still went out and stayed outstanding with no request from the core. When a later entry
 timed out and its SYNC waited for a credit, the repeat's SYNC_ACK was taken for it and freed that entry while its
 response was still due, so the entry could be reused (interface, section SYNC). The matched SYNC_ACK now stops the
-repeat in that cycle. This changes the port's netlist, so the port's layout and sign-off must be run again on it.
+repeat in that cycle, at commit 2782731. This changes the port's netlist, so the port's layout and sign-off were
+run again on it. The RTL is frozen at 2782731.
 
 Our own short scripts cover what the command does not measure.
 

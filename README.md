@@ -5,13 +5,16 @@ clusters and sockets through sixteen address windows. The top level, `rmg_top`, 
 table, 32 semaphores, a posted-write buffer of two SRAMs per destination and a 64-entry read reorder buffer, all on
 `clk_core` at 1.125 GHz. Each peer sits behind one of eight copies of the hardened link partition `rmg_port`, which
 packs requests into 64-bit flits, tracks outstanding reads, checks CRC, runs credit flow control and crosses to its
-own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C). The partition `rmg_port`
-passes the sign-off command (signoff-port-04). The top is routed with no violation, streamed to GDS and run through
-the whole sign-off command, which ends SIGNOFF OPEN (signoff-top-06 on top-14: 26 checks pass, among them routing,
-DRC, LVS and IR drop; slack, clocks and electrical are open, each on the pending list). Setup misses by 84.3 ps
-and hold by 34.8 ps at FF, and the clock tree misses its insertion and port-register skew, so the design as a whole
-is not signed off. The RTL is frozen at commit `d2ef3f0` (one change since the freeze at
-`09a6522`, for signoff-top-04's worst setup paths; see the specification, section RTL freeze).
+own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C).
+
+Status: {PORT_STATUS} The routed top is still top-14, whose whole sign-off run ends SIGNOFF OPEN
+(signoff-top-06: 26 checks pass, among them routing, DRC, LVS and IR drop; setup misses by 84.3 ps, hold by 34.8 ps
+at FF, and its clock tree misses insertion and port-register skew). The top's clock distribution has since been
+redesigned and judged at the tree stage on top-14's placement (runs/top_clock.rst, tree-14): insertion 397.0 to
+601.8 ps at SS against top-14's 490.7 to 774.7, and 2,928 hold buffers after repair against 8,534. It still misses
+the 600 ps limit by the width of global routing's extra delay, so it was not routed. The design as a whole is not
+signed off. The RTL is frozen at commit `2782731` (the SYNC_ACK fix below; see the specification, section RTL
+freeze).
 
 ![rmg_top routed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_routed.png)
 

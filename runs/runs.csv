@@ -38,3 +38,7 @@ top-14,rmg_top,5_place (read queues write their free word; scan chains in west b
 top-14,rmg_top,8_repair (hold repair allowed 15% of instances; the run at 10% stopped with RSZ-0060),-56.4,-4028.8,+4.7 (FF),not routed,not routed,79995,93f9759
 top-14,rmg_top,9_groute (no repair on its parasitics),-227.4,-47833.4,-29.5 (FF),0,not routed,79995,93f9759
 top-14,rmg_top,final (nine router passes to no violation; 88 SLVT and 567 RVT swaps; GDS; whole sign-off runs signoff-top-05 and signoff-top-06),-84.3 (own extraction; sign-off -84.3),-19080.5,-33.7 (FF; sign-off -34.8),0,"0 after nine passes; sign-off routing, drc and lvs pass",79995,93f9759
+tree-11,rmg_top,8_repair (redesigned clock distribution on top-14's placement; scratch run of the stage scripts with the earlier port views),-42.7,-714.9,+3.9 (SS; 2928 hold buffers),not routed,not routed,79647,6555341 with the tree of tree-11
+tree-11,rmg_top,9_groute (no repair on its parasitics),-193.2,-12259.0,-13.8 (FF),0,not routed,79647,6555341 with the tree of tree-11
+tree-14,rmg_top,7_cts (tree stage only; SS insertion 397.0 to 601.8 ps),not repaired,not repaired,not repaired,not routed,not routed,79151,e9b54e3
+eco-repair-01,rmg_top,10_eco on a copy of top-14's routed database (hold and slew repair on extracted parasitics; detailed route stopped in its second pass),-77.2 (estimate after repair),not read,+5.0 (estimate after repair),0,"5,622 after the first pass",not read,637f5c3

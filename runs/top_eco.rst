@@ -1,0 +1,58 @@
+=====================================
+Post-route hold and slew repair, top
+=====================================
+
+Top-14's ECO stage only swapped threshold voltages, so sign-off still saw hold at -34.8 ps at FF (170 endpoints)
+and 55 slew pins (104 by the stage's own report), and an earlier scratch trial of post-route hold buffering had
+stopped in the router with DRT-1231. The stage (flow/backend/eco.tcl and eco_route.tcl) now goes on, where
+``ECO_REPAIR`` is set, with ``repair_design`` at a 20% slew margin and ``repair_timing -hold`` at a 5 ps margin on
+the extracted SPEF read for SS and FF, scan inputs left free. Unchanged cells are locked through
+``detailed_placement``, every net of an added, resized, moved or removed cell loses its wires, and an incremental
+global route and a detailed route follow, with a retry that destroys the wires of the nets named in a DRT-1231 stop.
+The port leaves it off (``ECO_REPAIR = 0``); its ECO stage then gives reports identical to the earlier ones.
+
+New wires are estimated as M2: the extracted signal wires average about 48 ohm/um against the platform's estimate
+of 32, and with the default estimate repair left 51 of the 104 slew misses.
+
+Trial on top-14 (eco-repair-01)
+===============================
+
+Run on a copy of top-14's 10_route.odb through the stage script, on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - top-14's ECO stage
+     - after repair, on the extracted wires plus estimates
+   * - hold, clk_core
+     - -29.5 ps SS (25 endpoints), -35.1 ps FF (169)
+     - +5.0 ps at every corner (1,303 endpoints under the margin were repaired)
+   * - setup SS
+     - -84.3 ps (811)
+     - -77.2 ps
+   * - slew pins over the limit
+     - 104 (worst 442.8 ps)
+     - 0
+   * - buffers added
+     -
+     - 147 for slew, 1,345 for hold
+   * - hold-buffer share of the cell area
+     - 6.58% (10,676 cells)
+     - 7.33% (12,021 cells)
+
+Repair and the incremental global route took about 4 minutes. The detailed route then rerouted the whole die: its
+pin access took 9 minutes and its first pass 57 minutes at a 32 GB peak, ending with 5,622 violations; it was
+stopped early in the second pass. A second start from the database saved before the router repeated the first pass
+exactly. No routed, filled and extracted result exists yet, so none of the figures above is a sign-off figure.
+
+The two earlier tool stops did not occur. DRT-1231 never appeared in about two hours of the router's first pass
+over the two runs; placement moved no existing cell, while the trial that stopped had moved 339, which points at
+moved cells as the cause without proving it. The retry path was exercised only against a stand-in router in a
+small session. The global route's edge-usage underflow (GRT-0228 and GRT-0229) did not occur on 2,938 changed
+nets, none of them with a routing rule, nor in a test that moved a clock buffer on two nets with the tree's rule,
+so its cause in the global-route stage is still not known; the stage now lists any changed net that has a rule.
+
+Open: the detailed route of the ECO costs about as much as the first one (the router starts over on the whole die),
+so the stage needs about two hours on the top; it has not yet run through ``make`` to the end.

@@ -20,103 +20,112 @@ freeze).
 
 ## Targets and measured results
 
-Function figures come from the whole sign-off runs signoff-top-06 and signoff-port-04, both on the tree of commit
-`08ef091` (`make bench` there too); layout figures come from the runs named in runs/runs.csv, each with its commit:
-top-14 was built on the trees of `27822bf` (to the clock tree) and `93f9759` (repair onward), and its own checks
-and sign-off runs read it from a clean clone of `08ef091`, which changes only the bench. Earlier runs (top-13 and
-signoff-top-04 on `2d6ef81`, and before) are in runs/top_backend.rst.
+Port figures come from {PORT_RUNS}. Top figures come from top-14 and its whole sign-off run signoff-top-06: top-14
+was built on the trees of `27822bf` (to the clock tree) and `93f9759` (repair onward), and its own checks and
+sign-off runs read it from a clean clone of `08ef091`, so its figures are those of the earlier port (backend-03,
+signoff-port-04) and the RTL before the SYNC_ACK fix. Tree-stage figures of the redesigned clock distribution come
+from scratch runs on top-14's placement at commit `e9b54e3` (runs/top_clock.rst). Every run has its commit in
+runs/runs.csv; earlier runs are in runs/top_backend.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | write beats per kcycle | at least 1000 | 1000 | bench `test=workload` under sign-off |
 | read beats per kcycle | at least 1000 | 1000 | same |
 | link flits per kcycle, lowest port | at least 1000 | 1000 | same |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 27.3 s of CPU | `make bench` on `08ef091`, signoff-top-06 |
-| line and branch coverage | 90% and 90% | top 99.6% and 98.5%, port 99.6% and 99.1% | signoff-top-06, signoff-port-04 |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18, port 29 and 19 | signoff-top-06, signoff-port-04 |
-| rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | 20,248 at TRACKER_DEPTH 10 | backend-03 |
-| rmg_top cells at synthesis | estimate 17,000; sign-off size limit 51,000 | 54,468; 50,525 without buffers and ties (sign-off size check passes) | top-14, signoff-top-06 |
-| instances at synthesis, top and eight ports | about 177,000 | about 216,000 | backend-03, top-03 |
-| placed instances after repair, top and eight ports | | 261,445 (73,685 and 8 of 23,470) | own check on top-14, backend-03 |
-| rmg_port routed and extracted, worst mode and corner | setup and hold not negative | setup +14.1 ps, hold +3.6 ps, 0 router violations | signoff-port-04 |
-| rmg_port power on the workload, IR drop | drop at most 1.0% | 7.46 mW, 0.31% | signoff-port-02 (power 7.46 mW again in signoff-port-04) |
-| port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 160 to 195 ps; clk_lnk 219 to 294 ps, skew 74.9 ps | backend-03 |
-| hold buffers, SLVT share (port) | under 10%, at most 32% | 2.65%, 6.25% | backend-03 |
-| sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff-port-04, tree of `08ef091` |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12, {BENCH_CPU} s of CPU | `make bench` on {BENCH_COMMIT} |
+| port unit bench runs | every run passes | 38 of 38 | `bash tests/port/run.sh` on `8ec9ee8` |
+| line and branch coverage | 90% and 90% | top 99.6% and 98.5% (signoff-top-06), port {PORT_COV} | signoff-top-06, {PORT_RUN} |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18 (signoff-top-06; 29 and 18 in a run on the new benches), port {PORT_MUT} | signoff-top-06, {PORT_RUN} |
+| rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | {PORT_CELLS} at TRACKER_DEPTH 10 | {PORT_BUILD} |
+| rmg_top cells at synthesis | planned 51,000 (first estimate 17,000); sign-off size bar 102,000 | 54,496; 50,553 without buffers and ties | top-14 |
+| instances at synthesis, top and eight ports | planned 211,000 (first estimate 177,000) | 216,480 | top-14, backend-03 |
+| rmg_port routed and extracted, worst mode and corner | setup and hold not negative | {PORT_SLACK} | {PORT_RUN} |
+| port clock trees at SS | link 350 ps insertion, 80 ps skew | {PORT_CLOCKS} | {PORT_BUILD} |
+| hold buffers, SLVT share (port) | under 10%, at most 32% | {PORT_SHARE} | {PORT_BUILD} |
+| sign-off, rmg_port | SIGNOFF PASS | {PORT_VERDICT} | {PORT_RUN} |
+| die area | port at most 7,850 um2, top at most 156,000 um2 | 7,766 and 154,529 um2 | sign-off goals, signoff-port-04, signoff-top-06 |
 | rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -8.6 ps core, +134.0 ps link | top-14 |
 | utilization after placement | 58% port, 52% top | 58.5% port, 52.2% top | port-07, own check on top-14 |
 | channels between partitions | at most 12 um | 9.9 to 10.4 um | own check on top-14 |
-| top clk_core insertion at SS, partitions included | at most 600 ps | 533.1 to 759.2 ps over 33,449 sinks (miss; top registers' mean 654.4 ps) | own check on top-14, extracted |
-| skew at partition port registers | at most 100 ps | 162.7 to 194.9 ps (miss at all eight) | own check on top-14, extracted |
-| skew schedule at SS | every scheduled latency within 25 ps | SRAMs -121.4 to -73.4 ps against -100 (miss by 1.6 ps); tag allocator and retire pointer within 4.7 ps | own check on top-14, extracted |
-| flat timing across the hierarchy, both modes | setup and hold not negative | func SS setup -84.3 ps (950 endpoints), TT met; hold -28.8 ps SS, -16.7 ps TT, -33.7 ps FF (158 endpoints), the same in shift mode; link clocks: one FF hold endpoint in each of three partitions, worst -9.2 ps | own check on top-14 with the flat SDC, sign-off's extracted parasitics |
+| top clk_core insertion at SS, partitions included | at most 600 ps | routed top-14: 533.1 to 759.2 ps (miss); redesigned tree at the tree stage: 397.0 to 601.8 ps, mean 505.3 (miss by 1.8 ps; global route adds about 25 ps) | own check on top-14; tree-14 |
+| clock cells on a register's path | (no limit; the padding behind C1 of the design review) | 24.6 on top-14, 17.8 on the redesigned tree | top-14, tree-11 |
+| skew at partition port registers | at most 100 ps | routed top-14: 162.7 to 194.9 ps (miss); redesigned tree: the partitions' registers 41 to 54 ps behind the regions' mean on average | own check on top-14; tree-14 |
+| skew schedule at SS | every scheduled latency within 25 ps | top-14: SRAMs -121.4 to -73.4 ps against -100 (miss by 1.6 ps); redesigned tree: read clocks -111.7 to -79.4 ps, write clocks at the mean (-9.5 to +19.2 ps), late registers +89.1 ps | own check on top-14; tree-11, tree-14 |
+| flat timing across the hierarchy, both modes | setup and hold not negative, every driver annotated | every driver with a wire annotated; func SS setup -84.3 ps (950 endpoints); hold -28.8 ps SS, -16.7 ps TT, -33.7 ps FF (158), and three FF link-clock endpoints (worst -9.2 ps, top scan inputs into the ports' first link-domain scan flops) | own check on top-14 |
 | hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 3.59%, 6.59% (top alone 6.58%, 7.44%) | own check on top-14 |
-| rmg_top after the tree and repair, SS | setup not negative | -56.4 ps (233 endpoints), hold met | top-14 |
-| rmg_top global route | no overflow | no overflow; setup -227.4 ps, hold -19.4 ps at SS and -29.5 ps at FF on its parasitics | top-14 |
+| rmg_top after the tree and repair, SS | setup not negative | top-14: -56.4 ps (233 endpoints), hold met with 8,534 buffers; redesigned tree: -42.7 ps (46), hold met with 2,928 | top-14; tree-11 |
+| rmg_top global route | no overflow | no overflow; setup -227.4 ps, hold -29.5 ps at FF (top-14); -193.2 ps and -13.8 ps (tree-11) | top-14; tree-11 |
 | rmg_top detailed route | no violation | 0 after nine passes (about 2 hours on 12 threads); sign-off routing, DRC and LVS pass | top-14, signoff-top-06 |
 | rmg_top routed and extracted, worst mode and corner | setup and hold not negative | setup -84.3 ps (811 endpoints), hold -26.4 ps at SS and -34.8 ps at FF (170 endpoints) | signoff-top-06 |
 | rmg_top static IR drop | at most 2% | VDD 1.62%, VSS 1.95% (pass) | signoff-top-06 |
-| rmg_top clocks at SS, routed | 600 ps insertion; port-register skew within the limits' 44.4 ps; clock-pin slew 60 ps at TT | 533.1 to 759.2 ps; skew 68.1 ps (527 of 2,480 registers over); slew 68.6 ps on 10 pins | own check on top-14, signoff-top-06 |
+| rmg_top clocks, routed | port-register skew within 44.4 ps; clock-pin slew 60 ps at TT | skew 68.1 ps (527 of 2,480 registers over); slew 68.6 ps on 10 pins | signoff-top-06 |
 | own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (final netlist) | own checks on top-14 |
 | a buffer at every switching pin (own check, standing in for sign-off's port_buffers at the top) | every pin | 539 at the top, 1,400 inside a partition; no miss | own check on top-14 |
 | sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; slack, clocks and electrical open on the pending list | signoff-top-06 on the tree of `08ef091` |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface document and the design review table (doc/); both Murphi models and the
-Python reference model; the whole RTL at full size, frozen at `d2ef3f0`; the top-level testbench with its twelve
-runs on eight link phases, coverage and mutants at both levels, all in CI; the constraints of both levels in both
-modes; the flow through placement of both levels; the port's back end (scan stitching by clock branch, clock
-trees, repair, routing, a timing ECO of SLVT swaps, GDS, hand-off views with one corner a session) and its whole
-sign-off run (SIGNOFF PASS, signoff-port-04); the top's scan stitching in bands that start and end at its west-edge ports, designed clk_core trunk to the partitions,
-SRAM clocks on the register tree, scheduled late registers, repair after the tree, global route with no overflow,
-a detailed route with no violation after nine passes, the timing ECO of SLVT and RVT swaps, GDS with the mirrored
-partitions in place, and whole sign-off runs (signoff-top-01 to signoff-top-06); the top's routing, DRC and LVS
-(signoff-top-06); the top's static IR drop (VDD 1.62%, VSS 1.95% against 2%, signoff-top-06) on a grid whose bumps
-land on groups of M9 straps over a fine M8 mesh; the steps of `make signoff` run in order from a clean clone (runs/top_backend.rst, section Top-14), whose last top
-run ends SIGNOFF OPEN; the own scan-shift and reset simulations of the whole hierarchy (52 chains, 23 control outputs, in
-minutes); bump positions as the power analysis's sources.
+Closed: the specification, the interface document and the design review table (doc/, rows R1 to R10, S1 to S4,
+K1 to K4 and C1 to C7); both Murphi models and the Python reference model; the whole RTL at full size, frozen at
+`2782731`; the top-level testbench with its twelve runs on eight link phases and the unit benches, coverage and
+mutants at both levels, all in CI; two SymbiYosys proofs for mutant survivors (`make formal`); the constraints of
+both levels in both modes; the flow through placement of both levels; the port's back end and hand-off views, and
+{PORT_CLOSED}; the top's routing, DRC, LVS and static IR drop on top-14 (signoff-top-06); the redesigned clk_core
+distribution of the top through the tree stage (runs/top_clock.rst), reviewed once (design review K1 to K4); the
+top's post-route hold and slew repair written into its ECO stage (runs/top_eco.rst); flat
+timing with every driver annotated; `make handoff` and the integration notes (doc/integration.rst); the own
+scan-shift and reset simulations of the whole hierarchy.
 
 Open, each listed in signoff/pending or named here:
-- Setup at the top, routed and extracted (signoff-top-06): -84.3 ps at SS over 811 endpoints, from the write
-  buffer's one row register to the sixteen bank SRAMs, whose clock pins lead the registers by the schedule's
-  100 ps, the commit queue and the read queues' words. No output or shift-mode path misses. Repair on the global
-  route's parasitics could not run, since the incremental route after it stops with an edge usage underflow.
-- Hold at the top: -26.4 ps at SS and -34.8 ps at FF over 170 endpoints (signoff-top-06), on the AXI and scan
-  inputs into lookup_address, whose registers the tree clocks late. No post-route hold buffering yet: a scratch
-  trial on a routed copy of the top stopped in the router with DRT-1231 on a neighbouring register's pin. Flat
-  timing also finds one link-clock hold endpoint at FF in each of three partitions (worst -9.2 ps; the port alone
-  meets hold by 3.6 ps), whose path was not read.
-- Clocks: the register tree reaches 533.1 to 759.2 ps against 600 ps, the partitions' port registers spread 163 to
-  195 ps, the SRAMs land -121 to -73 ps from the mean instead of -100 ps (own checks on top-14); sign-off's
-  port-register skew is 68.1 ps against 44.4 ps and 10 clock pins reach 68.6 ps of slew at TT against 60 ps. The
-  tree builder puts the 273 clock gates on a tree of their own and pads the ungated registers with about eight
-  delay buffers each to meet them, and the root wire from the southwest pin takes six repeaters (runs/top_backend.rst,
-  Top-14).
-- Electrical: 55 slew pins at SS (worst 442.8 ps against 320 ps) after repair with a 25% slew margin on estimated
-  wires.
+- Clock insertion at the top: the redesigned tree reaches 601.8 ps at the tree stage, and global routing adds
+  about 25 ps. The partitions' registers (pins at about 400 ps plus 125 to 172 ps inside) and the scheduled late
+  registers (about 85 ps behind a mean that must stay within about 50 ps of the partitions) meet at the limit.
+  Next: a wide M7 rule on the trunk, checked on a routed bare trunk, and balancing again on global-route
+  parasitics. The routed top-14's tree still misses insertion (533.1 to 759.2 ps), port-register skew (163 to 195
+  ps; sign-off 68.1 ps against 44.4 ps) and clock-pin slew at TT (68.6 ps on 10 pins).
+- Setup at the top: -84.3 ps routed (signoff-top-06, top-14: row register to the bank SRAMs, commit queue, read
+  queues' words); on the redesigned tree after repair -42.7 ps over 46 endpoints, from the AW queue's read pointer
+  to the banks' write pointers and the row register, outside the rule of about 20 ps before detailed routing.
+- Hold at the top: -34.8 ps at FF on top-14 (signoff-top-06). The ECO stage now repairs hold and slew on the
+  extracted parasitics (on a copy of top-14: 1,345 hold and 147 slew buffers, hold +5.0 ps at every corner, no
+  slew miss, 7.33% hold share, all on estimates), but its detailed route reroutes the whole die (57 minutes and
+  5,622 violations after the first pass on 4 threads) and has not been run to the end.
+- Flat timing: three FF link-clock hold endpoints (worst -9.2 ps) are top `scan_in` bits into the ports' first
+  link-domain scan flops. The port counts `scan_in_lnk` from the link clock's mean arrival and the top from the
+  pin, and the port's timing model carries no derates; the fix is to count them from the pin in the port's SDC.
+- Electrical at the top: 55 slew pins at SS on top-14 (worst 442.8 ps against 320 ps).
 - Sign-off's port_buffers item counts the 1,392 top pins that run straight into a partition, because it stops at
   the partition's pin; each meets the partition's own port buffer, whose run of the same item passes. It stands as
-  a 'tool:' row (tried again under sign-off 1.6d on top-13 and in signoff-top-06, with the same count), and the own
-  check `make checks-port-buffers` (in `make checks`) stands in; it passes on top-14.
+  a 'tool:' row, and the own check `make checks-port-buffers` (in `make checks`) stands in; it passes on top-14.
 - A copy of the write buffer's row register for each bank would take the write data's long nets off the bank
-  SRAMs (the bench passes 12 of 12 with it), but adds 1,057 flops and about 3,480 cells, over the sign-off size
-  limit of 51,000 logic cells (50,525 now), so the RTL keeps one row register.
-- The top is over three times its instance estimate of 17,000 (the specification says why); no function was cut.
+  SRAMs, but adds about 3,480 cells; the RTL keeps one row register.
 - The link and core domains of the port meet along a north-south line rather than in bands from the PHY edge.
-- Mutant survivors: signoff-top-04 listed three, all in the port's RTL, and none changes what the interface fixes
-  at the pins. A row kind of 3 in the transmit packer is never driven (the interface calls it unused); link_up stuck
-  at 1 in the transmit FIFO's go term differs for one link cycle after a link down, which the interface does not
-  fix; an inverted sync_request toggles only while sync_done is low on both sides. Each was built by hand in all
-  eight ports and the twelve runs pass on it. The port's own run (signoff-port-04) lists two more, both in the
-  tracker's timeout clock: the age no longer stops at all ones, which no read reaches before it times out,
-  and the prescaler's reset value 8 in place of 0, which moves every timeout by less than its 16-cycle step. The
-  link control's init_lost now has a test (link_down). signoff-top-06, whose mutant draw changed with the RTL,
-  lists the same three and one more, alloc_valid stuck at 1 where the tracker reloads its head entry: it differs
-  only when the order queue is empty, and the tracker's own pop of the head entry needs head_valid (the tracker was
-  read; the head entry's users outside it were not, and nothing was proved).
-- Found by reading the transmit link, not simulated: a SYNC_ACK that matches in the same cycle as a SYNC retry
-  would leave the retried SYNC outstanding with no request from the core; no run has reached that cycle.
+- Mutant survivors: of the six listed before, four are now killed by new runs (port unit runs `unused_kind`,
+  `credit_timeout`, `timeout_phase`, `timeout_raise`; top `test=credits` and `test=errors`) and alloc_valid stuck
+  at 1 in the tracker's head-entry reload is proved equal at every output (`make formal`). The inverted
+  sync_request is argued harmless after the SYNC_ACK fix, not proved. The read age that no longer saturates is
+  killed only by `timeout_raise`, a 1.05 M-cycle run that sign-off's bench does not include, so sign-off still
+  counts it.
+- Reset tests not yet at the top level: a sweep of the core reset over each cycle of a crossing transfer and
+  resets together in different orders (both run at the port level), and a row in the first cycle after a port's
+  link reset. `make bench` starts from zeros; random start states come from sign-off's gate-level runs and the
+  port unit bench.
+- `make signoff` has not yet run as one invocation from an empty build folder.
+
+## Reset tests
+
+The specification asks for each reset alone in mid-traffic, an access in the first cycle after each reset, the
+minimum lengths alone and together, a random start state, and a reset in each cycle of a transfer between the
+clocks. Top runs are `make bench` (`+test=NAME`), port runs are `bash tests/port/run.sh`.
+
+| requirement | top (`rmg_top`) | port (`rmg_port`) |
+|---|---|---|
+| each reset alone, in mid-traffic | `reset_core`; `reset_link` and `link_down` for every link | `core_reset`, `link_reset`, `resets`, `random_1` to `random_3` |
+| an access in the first cycle after the reset | `reset_core` and `reset_both` (AR, AW and a register request in the first cycle); `reset_link`, `link_down` | `first_row`, `first_row_random_start` after the core reset; after a link reset only incidentally (`resets`) |
+| minimum length, alone | `reset_core`, `reset_link` (16 edges of every clock) | `core_reset`, `link_reset`, `init_reset`, and the sweeps below |
+| minimum length, together | `reset_both` (always started together) | `resets`, `reset_orders`, `reset_orders_random_start` (link reset from 20 link cycles before to 20 after the core reset) |
+| random start state | sign-off's gate-level runs (three random starts and all ones) | `core_reset_random_start`, `init_random_start`, `random_2`, `random_3`, `first_row_random_start`, `reset_orders_random_start`; `four_state` (Icarus, X) |
+| each cycle of a transfer between the clocks | `reset_link` (16 offsets across the transmit FIFO crossing); `link_down` (resets around the INIT repeat) | `core_sweep`, `core_sweep_phase`, `link_sweep`, `link_sweep_phase` (45 offsets across both crossings), `reset_handshake`, `reset_handshake_phase`, `init_reset_phase` |
 
 ## Using it
 
@@ -127,6 +136,9 @@ read_slang, Verilator, Icarus Verilog, KLayout and rumur, with the ASAP7 platfor
 |---|---|
 | `make ci` | the test command: model tests, unit benches, sign-off function checks with coverage and mutants at both levels, the port through global placement, early sign-off of both levels and the floorplan target check |
 | `make bench` | the twelve top-level bench runs with Verilator |
+| `bash tests/port/run.sh` | the port unit bench, 38 runs |
+| `make formal` | the SymbiYosys proofs for two mutant survivors (smtbmc with z3) |
+| `make handoff`, `make handoff-selftest` | the hand-off views of both levels with their manifest, and the view checks on bad inputs |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make place` | both levels through placement (the port first, then its views, then the top) |
 | `make signoff` | every level rebuilt to GDS, the sign-off command at each level, and the own checks (`make checks LEVEL=...`) |

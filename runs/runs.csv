@@ -42,3 +42,5 @@ tree-11,rmg_top,8_repair (redesigned clock distribution on top-14's placement; s
 tree-11,rmg_top,9_groute (no repair on its parasitics),-193.2,-12259.0,-13.8 (FF),0,not routed,79647,6555341 with the tree of tree-11
 tree-14,rmg_top,7_cts (tree stage only; SS insertion 397.0 to 601.8 ps),not repaired,not repaired,not repaired,not routed,not routed,79151,e9b54e3
 eco-repair-01,rmg_top,10_eco on a copy of top-14's routed database (hold and slew repair on extracted parasitics; detailed route stopped in its second pass),-77.2 (estimate after repair),not read,+5.0 (estimate after repair),0,"5,622 after the first pass",not read,637f5c3
+tree-14,rmg_top,8_repair (scratch run on 4 threads with the earlier port views),-34.1,-13441.7,+5.0 (6176 hold buffers),not routed,not routed,79712,e9b54e3
+tree-14,rmg_top,9_groute (no repair on its parasitics),-174.2,-16593.0,-17.1 (FF),0,not routed,79712,e9b54e3

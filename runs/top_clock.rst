@@ -128,6 +128,36 @@ top-14's placement and the earlier port views.
 Global routing put about 25 ps on every latency, so the partitions' registers and the late registers reach
 about 630 ps. Detailed routing was not started.
 
+Tree-14 went through the same two stages in the scratch folder on 4 threads (the stages run on 8), with the
+earlier port views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - tree-11 (8 threads)
+     - tree-14 (4 threads)
+   * - setup after repair, SS
+     - -42.7 ps (46 endpoints)
+     - -34.1 ps, the banks' write pointers again
+   * - hold at repair: start, endpoints, buffers
+     - -94.8 ps, 5,272, 2,928
+     - -99.3 ps, 5,863, 6,176 (area +0.6% against +0.5%)
+   * - setup at global route, SS
+     - -193.2 ps (481)
+     - -174.2 ps (606)
+   * - hold at global route
+     - -10.8 ps SS, -13.8 ps FF (130)
+     - -15.8 ps SS, -17.1 ps FF (121)
+   * - clk_core at global route, SS
+     - 411.0 to 630.6 ps, mean 533.1
+     - 412.4 to 628.7 ps, mean 526.0 (20.7 ps over the estimate)
+
+Why tree-14's hold repair took twice tree-11's buffers for a similar start was not found; the two ran on
+different thread counts and with different partition lags (tree-11's partitions about 65 ps behind the regions,
+tree-14's about 48).
+
 Review
 ======
 

@@ -152,6 +152,11 @@ runs/%_routed.png: build/%/final.png
 .PHONY: pictures-routed
 pictures-routed: runs/rmg_port_routed.png runs/rmg_top_routed.png
 
+# picture of the top's clk_core distribution at the tree stage
+runs/rmg_top_clock_tree.png: build/rmg_top/7_cts.odb scripts/backend/clock_picture_dump.py scripts/backend/clock_picture.py
+	openroad -python -no_splash -exit scripts/backend/clock_picture_dump.py $< build/rmg_top/clock_tree.json
+	$(PYTHON_EXE) scripts/backend/clock_picture.py build/rmg_top/clock_tree.json $@ 1200
+
 # global-route congestion of the top, for its run record
 runs/rmg_top_congestion.png: $(TOP_DIR)/8_repair.odb flow/backend/congestion_picture.tcl
 	env $(call backend_env,rmg_top) QT_QPA_PLATFORM=offscreen $(call backend_openroad,rmg_top) -gui \

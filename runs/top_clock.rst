@@ -14,6 +14,12 @@ Clock trees) and judged each version at the tree stage on estimated parasitics, 
 (6_stitch.odb, synthesis and placement unchanged). Each version ran in a scratch folder with the stage's own
 settings on 8 threads, about 12 minutes each.
 
+.. image:: rmg_top_clock_tree.png
+
+Tree-14's clk_core distribution at the tree stage (``make runs/rmg_top_clock_tree.png`` on its 7_cts.odb): the
+trunk in red from the southwest pin, the partitions' column and pin buffers in red, branches in orange, region taps
+in green, SRAM taps in magenta and the region trees below the taps in blue.
+
 Versions
 ========
 

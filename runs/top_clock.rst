@@ -183,7 +183,34 @@ The change, with the specification, went to one reviewer who had no part in it. 
 
 A trial tree inside the port (tree builder from the pin for the free registers, the gates copied as above) gave
 178 ps for the free registers alone, so the port's depth comes from the builder's levels, not from padding. A
-shallower port tree needs its own design.
+second trial built the port's clk_core tree by hand on the rebuilt port's stitched database (port-tree-01, scratch,
+4 threads, estimated parasitics): BUFx24 roots at the pin, BUFx24 branches, BUFx16f leaves for clusters of free
+registers, and each gate copied to clusters of about 17 registers as an ICGx8DC, so that every register's path has
+three clock cells (5.5 on the current tree).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - port clk_core at SS
+     - current tree
+     - port-tree-01
+   * - without the SDC's driving cell (as the top sees it): min, mean, max
+     - 130.1, 154.5, 169.8 ps
+     - 86.5, 108.3, 120.4 ps
+   * - with the driving cell, skew
+     - 193.0 mean, 39.4 ps
+     - 138.1 mean, 34.0 ps
+   * - clock-pin slew at the registers
+     - 82.2 ps
+     - 32.2 ps (67.4 ps at the gates' clock pins)
+   * - after repair: setup SS, hold FF, hold buffers
+     - +37.2 ps, +4.8 ps, 1,175
+     - +17.9 ps, +4.8 ps, 1,306
+
+It would take about 45 ps off the partitions' registers at the top, which is the margin the top's insertion
+limit lacks. It was not routed, and it reopens the port's layout and sign-off, so it is the next step rather than
+part of this record's design.
 
 Verdict
 =======

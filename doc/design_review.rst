@@ -146,7 +146,7 @@ flow run or the sign-off check that covers it.
      - ``cells = 102000`` sets a size bar three times the corrected plan, and the total mixed bases.
      - medium
      - ``cells`` is 68,000 at the top and 27,000 at the port, copied from the locked limits; the specification's
-       instance counts give the plan and the total (216,480 cells at synthesis) on one basis.
+       instance counts give the plan and the total (216,552 cells at synthesis) on one basis.
      - sign-off design check (size) at both levels in CI
    * - K4
      - A window of 44.4 ps around the I/O registers' own mean leaves an input capture register 44.4 ps late with

@@ -758,7 +758,7 @@ count without buffers and ties. All counts below are cells at synthesis of the f
      - size bar of sign-off
    * - ``rmg_port``, each
      - 20,000
-     - 20,248 (18,824 without buffers and ties)
+     - 20,257 (18,832 without buffers and ties)
      - 40,500 (``cells`` 27,000)
    * - ``rmg_top`` without ports and SRAMs
      - 51,000 (first estimate 17,000)
@@ -766,7 +766,7 @@ count without buffers and ties. All counts below are cells at synthesis of the f
      - 102,000 (``cells`` 68,000)
    * - total, top and eight ports
      - 211,000
-     - 216,480
+     - 216,552
      -
 
 The size bar of sign-off's design check is 1.5 times the level's ``cells`` limit, which is set at about twice the

@@ -44,3 +44,4 @@ tree-14,rmg_top,7_cts (tree stage only; SS insertion 397.0 to 601.8 ps),not repa
 eco-repair-01,rmg_top,10_eco on a copy of top-14's routed database (hold and slew repair on extracted parasitics; detailed route stopped in its second pass),-77.2 (estimate after repair),not read,+5.0 (estimate after repair),0,"5,622 after the first pass",not read,637f5c3
 tree-14,rmg_top,8_repair (scratch run on 4 threads with the earlier port views),-34.1,-13441.7,+5.0 (6176 hold buffers),not routed,not routed,79712,e9b54e3
 tree-14,rmg_top,9_groute (no repair on its parasitics),-174.2,-16593.0,-17.1 (FF),0,not routed,79712,e9b54e3
+backend-04,rmg_port,final (rebuilt from synthesis for the SYNC_ACK fix; 20,257 cells at synthesis; routed to no violation after the sixth pass; backend checks fail on clk_lnk skew 115.3 ps and clk_core clock-pin slew 80.3 ps at SS),+23.4,0,+2.1 (FF),0,0,4772,67944a9 to route; 00fab89 for the ECO stage onward

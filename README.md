@@ -38,7 +38,7 @@ runs/runs.csv; earlier runs are in runs/top_backend.rst.
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18 (signoff-top-06; 29 and 18 in a run on the new benches), port {PORT_MUT} | signoff-top-06, {PORT_RUN} |
 | rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | {PORT_CELLS} at TRACKER_DEPTH 10 | {PORT_BUILD} |
 | rmg_top cells at synthesis | planned 51,000 (first estimate 17,000); sign-off size bar 102,000 | 54,496; 50,553 without buffers and ties | top-14 |
-| instances at synthesis, top and eight ports | planned 211,000 (first estimate 177,000) | 216,480 | top-14, backend-03 |
+| instances at synthesis, top and eight ports | planned 211,000 (first estimate 177,000) | 216,552 | top-14, backend-04 |
 | rmg_port routed and extracted, worst mode and corner | setup and hold not negative | {PORT_SLACK} | {PORT_RUN} |
 | port clock trees at SS | link 350 ps insertion, 80 ps skew | {PORT_CLOCKS} | {PORT_BUILD} |
 | hold buffers, SLVT share (port) | under 10%, at most 32% | {PORT_SHARE} | {PORT_BUILD} |

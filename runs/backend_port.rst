@@ -177,3 +177,33 @@ is in the clock tree, not in repair. We plan to route the clock nets on M5 and M
 24% and 13% of the tracks, and to spread the 40 clock gates with their first buffers over the middle of the
 receive buffer, so that the trunks stop leaving from one spot. That takes another detailed route of about two hours, which
 did not fit into this run.
+
+Backend-04: the SYNC_ACK fix
+----------------------------
+
+The transmitter's SYNC_ACK fix (specification, section RTL freeze) changed the port's netlist, so the port was
+rebuilt from synthesis with the flow unchanged (20,257 cells at synthesis, nine more than before). Detailed
+routing reached no violation after its sixth pass (16,406, 2,517, 2,035, 137, 4, 1, 0), in about 2 h 20 min on 6
+threads while other runs shared the cores. Timing closes: setup +23.4 ps (clk_core) and +128.2 ps (clk_lnk) at SS,
+hold +2.1 ps at FF, 1,905 hold buffers (2.93% of the area), SLVT 7.50% of the cells. The backend check fails on two
+clock figures that backend-03 met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - at SS, routed
+     - backend-03
+     - backend-04
+   * - clk_core insertion, skew, clock-pin slew
+     - 160 to 195 ps, 34.8 ps, 36.4 ps
+     - 158.7 to 204.9 ps, 46.3 ps, 80.3 ps (over 60)
+   * - clk_lnk insertion, skew
+     - 219 to 294 ps, 74.9 ps
+     - 205.7 to 321.0 ps, 115.3 ps (over 80)
+
+The link skew has the cause found for backend-02: the receive buffer's entry trees start from one spot, and the
+router takes some of their first-level nets far around (``clknet_0_u_rx_buffer.g_slot[28].slot_clock`` 295 um, the
+next four 158 to 200 um, most about 120 to 150 um). The tree builder's outcome on the new placement moved the
+clk_core slew too. Both need the port's tree designed rather than built by the stock builder; a hand-built clk_core
+tree (port-tree-01 in runs/top_clock.rst) already gives 32 ps of clock-pin slew at the registers on estimates.

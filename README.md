@@ -7,7 +7,7 @@ table, 32 semaphores, a posted-write buffer of two SRAMs per destination and a 6
 packs requests into 64-bit flits, tracks outstanding reads, checks CRC, runs credit flow control and crosses to its
 own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C).
 
-Status: {PORT_STATUS} The routed top is still top-14, whose whole sign-off run ends SIGNOFF OPEN
+Status: The partition `rmg_port` was rebuilt from synthesis for an RTL fix that a new directed test found (backend-04); its whole sign-off run passes 26 checks and fails one, clocks, on two registers' link-clock skew and one clock pin's slew at TT (signoff-port-05, SIGNOFF FAIL, the items on the pending list), where the earlier layout passed (signoff-port-04). The routed top is still top-14, whose whole sign-off run ends SIGNOFF OPEN
 (signoff-top-06: 26 checks pass, among them routing, DRC, LVS and IR drop; setup misses by 84.3 ps, hold by 34.8 ps
 at FF, and its clock tree misses insertion and port-register skew). The top's clock distribution has since been
 redesigned and judged at the tree stage on top-14's placement (runs/top_clock.rst, tree-14): insertion 397.0 to
@@ -20,7 +20,7 @@ freeze).
 
 ## Targets and measured results
 
-Port figures come from {PORT_RUNS}. Top figures come from top-14 and its whole sign-off run signoff-top-06: top-14
+Port figures come from backend-04 and its whole sign-off run signoff-port-05, on the tree of `98ec761` (backend-04 was built at `67944a9` to the route and `00fab89` for the ECO stage onward; the flow's stages are the same). Top figures come from top-14 and its whole sign-off run signoff-top-06: top-14
 was built on the trees of `27822bf` (to the clock tree) and `93f9759` (repair onward), and its own checks and
 sign-off runs read it from a clean clone of `08ef091`, so its figures are those of the earlier port (backend-03,
 signoff-port-04) and the RTL before the SYNC_ACK fix. Tree-stage figures of the redesigned clock distribution come
@@ -32,17 +32,18 @@ runs/runs.csv; earlier runs are in runs/top_backend.rst.
 | write beats per kcycle | at least 1000 | 1000 | bench `test=workload` under sign-off |
 | read beats per kcycle | at least 1000 | 1000 | same |
 | link flits per kcycle, lowest port | at least 1000 | 1000 | same |
-| bench runs | 12 of 12 pass, under 40 s | 12 of 12, {BENCH_CPU} s of CPU | `make bench` on {BENCH_COMMIT} |
+| bench runs | 12 of 12 pass, under 40 s | 12 of 12, 33.3 s of CPU | `make bench` on `8ec9ee8` |
 | port unit bench runs | every run passes | 38 of 38 | `bash tests/port/run.sh` on `8ec9ee8` |
-| line and branch coverage | 90% and 90% | top 99.6% and 98.5% (signoff-top-06), port {PORT_COV} | signoff-top-06, {PORT_RUN} |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18 (signoff-top-06; 29 and 18 in a run on the new benches), port {PORT_MUT} | signoff-top-06, {PORT_RUN} |
-| rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | {PORT_CELLS} at TRACKER_DEPTH 10 | {PORT_BUILD} |
+| line and branch coverage | 90% and 90% | top 99.6% and 98.5% (signoff-top-06), port 99.6% and 99.1% | signoff-top-06, signoff-port-05 |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 18 (signoff-top-06; 29 and 18 in a run on the new benches), port 29 and 20 | signoff-top-06, signoff-port-05 |
+| rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | 20,257 at TRACKER_DEPTH 10 | backend-04 |
 | rmg_top cells at synthesis | planned 51,000 (first estimate 17,000); sign-off size bar 102,000 | 54,496; 50,553 without buffers and ties | top-14 |
 | instances at synthesis, top and eight ports | planned 211,000 (first estimate 177,000) | 216,552 | top-14, backend-04 |
-| rmg_port routed and extracted, worst mode and corner | setup and hold not negative | {PORT_SLACK} | {PORT_RUN} |
-| port clock trees at SS | link 350 ps insertion, 80 ps skew | {PORT_CLOCKS} | {PORT_BUILD} |
-| hold buffers, SLVT share (port) | under 10%, at most 32% | {PORT_SHARE} | {PORT_BUILD} |
-| sign-off, rmg_port | SIGNOFF PASS | {PORT_VERDICT} | {PORT_RUN} |
+| rmg_port routed and extracted, worst mode and corner | setup and hold not negative | setup +23.4 ps, hold +2.6 ps, 0 router violations | signoff-port-05 |
+| rmg_port power on the workload, IR drop | drop at most 1.0% | 7.52 mW, 0.34% | signoff-port-05 |
+| port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 158.7 to 204.9 ps; clk_lnk 205.7 to 321.0 ps, skew 115.3 ps (miss; 74.9 ps on backend-03) | backend-04 |
+| hold buffers, SLVT share (port) | under 10%, at most 32% | 2.93%, 7.50% | backend-04 |
+| sign-off, rmg_port | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, clocks failed (link-clock port-register skew 71.0 ps against 50 ps on 2 of 173 registers; clock-pin slew 71.9 ps at TT on 1 pin); signoff-port-04 on the earlier layout passed | signoff-port-05 |
 | die area | port at most 7,850 um2, top at most 156,000 um2 | 7,766 and 154,529 um2 | sign-off goals, signoff-port-04, signoff-top-06 |
 | rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -8.6 ps core, +134.0 ps link | top-14 |
 | utilization after placement | 58% port, 52% top | 58.5% port, 52.2% top | port-07, own check on top-14 |
@@ -70,13 +71,20 @@ K1 to K4 and C1 to C7); both Murphi models and the Python reference model; the w
 `2782731`; the top-level testbench with its twelve runs on eight link phases and the unit benches, coverage and
 mutants at both levels, all in CI; two SymbiYosys proofs for mutant survivors (`make formal`); the constraints of
 both levels in both modes; the flow through placement of both levels; the port's back end and hand-off views, and
-{PORT_CLOSED}; the top's routing, DRC, LVS and static IR drop on top-14 (signoff-top-06); the redesigned clk_core
+the port's rebuild for the SYNC_ACK fix (backend-04: timing closes, routing, DRC, LVS, IR drop 0.34% and the rest of its sign-off pass; its clocks are open); the top's routing, DRC, LVS and static IR drop on top-14 (signoff-top-06); the redesigned clk_core
 distribution of the top through the tree stage (runs/top_clock.rst), reviewed once (design review K1 to K4); the
 top's post-route hold and slew repair written into its ECO stage (runs/top_eco.rst); flat
 timing with every driver annotated; `make handoff` and the integration notes (doc/integration.rst); the own
 scan-shift and reset simulations of the whole hierarchy.
 
 Open, each listed in signoff/pending or named here:
+- The port's clocks after its rebuild (signoff-port-05 on backend-04): the link clock's port-register skew is 71.0 ps
+  against 50 ps on 2 of 173 registers, both in one receive-buffer entry whose tree's first-level net the router
+  took 295 um around (the cause first found on backend-02), and one clock pin reaches 71.9 ps of slew at TT against
+  60 ps. The own backend check also fails on the link skew (115.3 ps over all sinks) and the core clock-pin slew
+  (80.3 ps at SS). The earlier layout, before the SYNC_ACK fix, passed both (signoff-port-04). Next: the port's
+  tree designed rather than left to the stock builder (a hand-built clk_core tree gave 32 ps of clock-pin slew on
+  estimates, runs/top_clock.rst, port-tree-01), with the receive buffer's entry trees spread out.
 - Clock insertion at the top: the redesigned tree reaches 601.8 ps at the tree stage, and global routing adds
   about 25 ps. The partitions' registers (pins at about 400 ps plus 125 to 172 ps inside) and the scheduled late
   registers (about 85 ps behind a mean that must stay within about 50 ps of the partitions) meet at the limit.

@@ -129,9 +129,11 @@ flow run or the sign-off check that covers it.
        node (0.38 to 0.45 ps/um on estimates, from a bench of repeater chains). The far column's pins land at
        about 410 ps and the partitions' registers, 125 to 172 ps further in by the port's slow view, at 582 ps at
        the latest. Still open: the late registers reach 601.8 ps at the tree stage, and global routing added about
-       25 ps to every latency (tree-11), so the trunk needs a wide M7 rule checked on a routed bare trunk.
-     - runs/top_clock.rst (tree-01 to tree-14 at the tree stage, global route of tree-11); own clock check on the
-       routed top not yet run
+       25 ps to every latency (tree-11). A bare trunk routed and timed shows that M7 runs vertically, so the band
+       runs on M6; a double-width rule with clock nets on M6 and M7 takes 40 to 50 ps off the far node, and a
+       hand-built port tree about 45 ps off the partitions' registers. Neither is in the design yet.
+     - runs/top_clock.rst (tree-01 to tree-14 at the tree stage, global route of tree-11 and tree-14, trunk-01,
+       port-tree-01); own clock check on the routed top not yet run
    * - K2
      - With clock gates as ordinary sinks and no padding, every gated register lands one gated branch late, a
        bank's ungated ``req_valid`` and gated ``req_data`` spread 160 ps, and a shift hop from a free to a gated

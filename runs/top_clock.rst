@@ -212,6 +212,47 @@ It would take about 45 ps off the partitions' registers at the top, which is the
 limit lacks. It was not routed, and it reopens the port's layout and sign-off, so it is the next step rather than
 part of this record's design.
 
+Bare trunk, routed and timed
+============================
+
+Tree-14's trunk alone was timed at SS stage by stage on a copy of its tree-stage database (trunk-01, scratch, 4
+threads), from the southwest pin to the far node (trunk_6, about 705 um of trunk):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - parasitics
+     - west leg, ps/um
+     - band, ps/um
+     - far node, ps
+   * - estimated (the flow's M6 figure for clock wires)
+     - 0.355
+     - 0.435
+     - 305.7
+   * - global route, the flow's settings (band on M6, west leg on M5)
+     - 0.407
+     - 0.445
+     - 318.0
+   * - global route, double width and spacing on the trunk nets
+     - 0.335
+     - 0.392
+     - 278.5
+   * - the same with clock nets on M6 and M7 (west leg on M7)
+     - 0.298
+     - 0.378
+     - 265.4
+   * - detailed route of the trunk nets alone, extracted (optimistic: no neighbours)
+     - 0.290
+     - 0.344
+     - 243.1
+
+M7 runs vertically in the kit's technology, so only the west leg can use it; the band, about 590 of the 705 um,
+runs on M6 under any rule. OpenROAD gives no layer range for single nets, only for all clock nets together. The
+trunk accounts for about 12 ps of the 20 to 25 ps that global routing added to every latency, and the branches for
+up to 7 ps more. A double-width rule on the trunk, with clock nets on M6 and M7, takes about 40 to 50 ps off the
+far node on global-route parasitics, which is the margin that the late registers and the partitions lack.
+
 Verdict
 =======
 
@@ -219,6 +260,7 @@ Tree-14 is the design carried forward (flow/backend/cts_top.tcl and its settings
 It meets the tree budgets on estimates except the insertion limit, which the late registers miss by 1.8 ps at the
 tree stage, and which global routing will move about 25 ps further. Tree-11's repair also left setup at -42.7 ps,
 outside the rule that setup after repair be within about 20 ps. Detailed routing was therefore not started, and
-the routed top stays top-14. What is left: a faster path to the partitions' registers and the far regions (a
-wide M7 rule on the trunk, checked on a routed bare trunk), balancing again on global-route parasitics, and the
-AW queue's pointer paths to the banks.
+the routed top stays top-14. What is left: a faster path to the partitions' registers and the far regions (the
+trunk's double-width rule with clock nets on M6 and M7, about 40 to 50 ps at the far node, and the port's
+hand-built tree, about 45 ps), balancing again on global-route parasitics, and the AW queue's pointer paths to the
+banks.

@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan went through two reviews before design work, in which concrete cases were worked through it. Rows R1 to
-R10 are the faults found by the first review and S1 to S4 those found by the second. Each was accepted and the plan
+R10 are the faults found by the first review and S1 to S4 those found by the second. Rows K1 to K4 come from the
+review of the clock plan after the first full pass, and C1 to C7 from reading what that pass produced. Each was accepted and the plan
 was changed. The last column names the testbench run (``+test=...``), the Murphi model, the RTL assertion, the
 flow run or the sign-off check that covers it.
 

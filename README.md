@@ -7,25 +7,28 @@ table, 32 semaphores, a posted-write buffer of two SRAMs per destination and a 6
 packs requests into 64-bit flits, tracks outstanding reads, checks CRC, runs credit flow control and crosses to its
 own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C).
 
-Status: The partition `rmg_port` was rebuilt from synthesis for an RTL fix that a new directed test found (backend-04); its whole sign-off run passes 26 checks and fails one, clocks, on two registers' link-clock skew and one clock pin's slew at TT (signoff-port-05, SIGNOFF FAIL, the items on the pending list), where the earlier layout passed (signoff-port-04). The routed top is still top-14, whose whole sign-off run ends SIGNOFF OPEN
-(signoff-top-06: 26 checks pass, among them routing, DRC, LVS and IR drop; setup misses by 84.3 ps, hold by 34.8 ps
-at FF, and its clock tree misses insertion and port-register skew). The top's clock distribution has since been
-redesigned and judged at the tree stage on top-14's placement (runs/top_clock.rst, tree-14): insertion 397.0 to
-601.8 ps at SS against top-14's 490.7 to 774.7, and 2,928 hold buffers after repair against 8,534. It still misses
-the 600 ps limit by the width of global routing's extra delay, so it was not routed. The design as a whole is not
-signed off. The RTL is frozen at commit `2782731` (the SYNC_ACK fix below; see the specification, section RTL
-freeze).
+Status: the partition `rmg_port` was rebuilt from synthesis for an RTL fix that a new directed test found
+(backend-04). Its whole sign-off run passes 26 checks and fails one, clocks, on two registers' link-clock skew and
+one clock pin's slew at TT (signoff-port-05, SIGNOFF FAIL, the item on the pending list), where the earlier layout
+passed (signoff-port-04). The routed top is still top-14, whose whole sign-off run ends SIGNOFF OPEN (signoff-
+top-06: 26 checks pass, among them routing, DRC, LVS and IR drop; setup misses by 84.3 ps, hold by 34.8 ps at FF,
+and its clock tree misses insertion and port-register skew). The top's clock distribution has since been redesigned
+and judged at the tree stage on top-14's placement (runs/top_clock.rst, tree-14): insertion 397.0 to 601.8 ps at SS
+against top-14's 490.7 to 774.7, and far fewer hold buffers after repair. It still misses the 600 ps limit (601.8 ps
+at the tree stage, 628.7 ps at global route), so it was not routed. The design as a whole is not signed off. The RTL
+is frozen at commit `2782731`, the transmitter's SYNC_ACK fix (see the specification, section RTL freeze).
 
 ![rmg_top routed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_routed.png)
 
 ## Targets and measured results
 
-Port figures come from backend-04 and its whole sign-off run signoff-port-05, on the tree of `98ec761` (backend-04 was built at `67944a9` to the route and `00fab89` for the ECO stage onward; the flow's stages are the same). Top figures come from top-14 and its whole sign-off run signoff-top-06: top-14
-was built on the trees of `27822bf` (to the clock tree) and `93f9759` (repair onward), and its own checks and
-sign-off runs read it from a clean clone of `08ef091`, so its figures are those of the earlier port (backend-03,
-signoff-port-04) and the RTL before the SYNC_ACK fix. Tree-stage figures of the redesigned clock distribution come
-from scratch runs on top-14's placement at commit `e9b54e3` (runs/top_clock.rst). Every run has its commit in
-runs/runs.csv; earlier runs are in runs/top_backend.rst.
+Port figures come from backend-04 and its whole sign-off run signoff-port-05, on the tree of `98ec761` (backend-04
+was built at `67944a9` to the route and at `00fab89` from the ECO stage on, with the same stages). Top figures come
+from top-14 and its whole sign-off run signoff-top-06: top-14 was built on the trees of `27822bf` (to the clock
+tree) and `93f9759` (repair onward), and its own checks and sign-off runs read it from a clean clone of `08ef091`,
+so its figures are those of the earlier port (backend-03, signoff-port-04) and the RTL before the SYNC_ACK fix.
+Tree-stage figures of the redesigned clock distribution come from scratch runs on top-14's placement at commit
+`e9b54e3` (runs/top_clock.rst). Every run has its commit in runs/runs.csv; earlier runs are in runs/top_backend.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|

@@ -10,8 +10,8 @@ own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V,
 Status: the partition `rmg_port` was rebuilt from synthesis for an RTL fix that a new directed test found
 (backend-04). Its whole sign-off run passes 26 checks and fails one, clocks, on two registers' link-clock skew and
 one clock pin's slew at TT (signoff-port-05, SIGNOFF FAIL, the item on the pending list), where the earlier layout
-passed (signoff-port-04). The routed top is still top-14, whose whole sign-off run ends SIGNOFF OPEN (signoff-
-top-06: 26 checks pass, among them routing, DRC, LVS and IR drop; setup misses by 84.3 ps, hold by 34.8 ps at FF,
+passed (signoff-port-04). The routed top is still top-14, whose whole sign-off run ends SIGNOFF OPEN (signoff-top-06:
+26 checks pass, among them routing, DRC, LVS and IR drop; setup misses by 84.3 ps, hold by 34.8 ps at FF,
 and its clock tree misses insertion and port-register skew). The top's clock distribution has since been redesigned
 and judged at the tree stage on top-14's placement (runs/top_clock.rst, tree-14): insertion 397.0 to 601.8 ps at SS
 against top-14's 490.7 to 774.7, and far fewer hold buffers after repair. It still misses the 600 ps limit (601.8 ps

@@ -433,7 +433,8 @@ Estimates from the SRAM's typical view
 The kit gives ``fakeregfile_128x64`` a typical view only, which every corner uses, so sign-off derates its delays by
 10% either way. Every figure that rests on the SRAM's timing or power is therefore an estimate:
 
-* the SRAM read of about 240 ps at SS (218 ps typical), on which the skew schedule's early SRAM read clock pins are based;
+* the SRAM read of about 240 ps at SS (218 ps typical), on which the skew schedule's early SRAM read clock pins
+  are based;
 * the setup miss of -84.3 ps at SS, whose paths end at the bank SRAMs' write pins (signoff-top-06);
 * hold at the SRAM inputs at every corner;
 * the top's power and IR drop, which assume 4 mW for each SRAM.

@@ -69,14 +69,15 @@ Tree-stage figures of the redesigned clock distribution come from scratch runs o
 
 ## What is closed and what is open
 
-Closed: the specification, the interface document and the design review table (doc/, rows R1 to R10, S1 to S4,
-K1 to K4 and C1 to C7); both Murphi models and the Python reference model; the whole RTL at full size, frozen at
+Closed: the specification, the interface document and the design review table (doc/, rows R1 to R10, S1 to S4, K1 to
+K4 and C1 to C7); both Murphi models and the Python reference model; the whole RTL at full size, frozen at
 `2782731`; the top-level testbench with its twelve runs on eight link phases and the unit benches, coverage and
 mutants at both levels, all in CI; two SymbiYosys proofs for mutant survivors (`make formal`); the constraints of
 both levels in both modes; the flow through placement of both levels; the port's back end and hand-off views, and
-the port's rebuild for the SYNC_ACK fix (backend-04: timing closes, routing, DRC, LVS, IR drop 0.34% and the rest of its sign-off pass; its clocks are open); the top's routing, DRC, LVS and static IR drop on top-14 (signoff-top-06); the redesigned clk_core
-distribution of the top through the tree stage (runs/top_clock.rst), reviewed once (design review K1 to K4); the
-top's post-route hold and slew repair written into its ECO stage (runs/top_eco.rst); flat
+the port's rebuild for the SYNC_ACK fix (backend-04: timing closes, routing, DRC, LVS, IR drop 0.34% and the rest of
+its sign-off pass; its clocks are open); the top's routing, DRC, LVS and static IR drop on top-14 (signoff-top-06);
+the redesigned clk_core distribution of the top through the tree stage (runs/top_clock.rst), reviewed once (design
+review K1 to K4); the top's post-route hold and slew repair written into its ECO stage (runs/top_eco.rst); flat
 timing with every driver annotated; `make handoff` and the integration notes (doc/integration.rst); the own
 scan-shift and reset simulations of the whole hierarchy.
 
@@ -91,12 +92,14 @@ Open, each listed in signoff/pending or named here:
 - Clock insertion at the top: the redesigned tree reaches 601.8 ps at the tree stage, and global routing adds
   about 25 ps. The partitions' registers (pins at about 400 ps plus 125 to 172 ps inside) and the scheduled late
   registers (about 85 ps behind a mean that must stay within about 50 ps of the partitions) meet at the limit.
-  Next: a wide M7 rule on the trunk, checked on a routed bare trunk, and balancing again on global-route
-  parasitics. The routed top-14's tree still misses insertion (533.1 to 759.2 ps), port-register skew (163 to 195
+  Next: a double-width rule on the trunk with clock nets on M6 and M7 (M7 runs vertically; the bare trunk routed
+  and timed, trunk-01, gains 40 to 50 ps at the far node), the port's hand-built tree (about 45 ps off the
+  partitions' registers, port-tree-01), and balancing again on global-route parasitics. The routed top-14's tree still misses insertion (533.1 to 759.2 ps), port-register skew (163 to 195
   ps; sign-off 68.1 ps against 44.4 ps) and clock-pin slew at TT (68.6 ps on 10 pins).
 - Setup at the top: -84.3 ps routed (signoff-top-06, top-14: row register to the bank SRAMs, commit queue, read
-  queues' words); on the redesigned tree after repair -42.7 ps over 46 endpoints, from the AW queue's read pointer
-  to the banks' write pointers and the row register, outside the rule of about 20 ps before detailed routing.
+  queues' words); on the redesigned tree after repair -34.1 ps (tree-14; -42.7 ps over 46 endpoints on tree-11),
+  from the AW queue's read pointer to the banks' write pointers and the row register, outside the rule of about
+  20 ps before detailed routing.
 - Hold at the top: -34.8 ps at FF on top-14 (signoff-top-06). The ECO stage now repairs hold and slew on the
   extracted parasitics (on a copy of top-14: 1,345 hold and 147 slew buffers, hold +5.0 ps at every corner, no
   slew miss, 7.33% hold share, all on estimates), but its detailed route reroutes the whole die (57 minutes and

@@ -6,10 +6,10 @@ include flow/backend/rmg_port.cfg flow/backend/rmg_top.cfg
 
 # Each level runs at a fixed thread count on its own cores, so that its results repeat. The top's detailed route
 # takes most of the machine.
-rmg_port_THREADS := 6
-rmg_port_CPUS ?= 9-14
-rmg_port_ROUTE_THREADS := 6
-rmg_port_ROUTE_CPUS ?= 9-14
+rmg_port_THREADS := 8
+rmg_port_CPUS ?= 0-7
+rmg_port_ROUTE_THREADS := 8
+rmg_port_ROUTE_CPUS ?= 0-7
 rmg_top_THREADS := 8
 rmg_top_CPUS ?= 1-8
 rmg_top_ROUTE_THREADS := 12

@@ -564,6 +564,21 @@ foreach iterm $port_pins {
   puts [format "cts: %s at %.1f ps" $name [pin_arrival $name]]
 }
 
+# trunk wire rule
+# The trunk, its branches and the wires to the partitions' pin buffers are wired at twice the width and spacing.
+# On the bare trunk routed globally this took the band from 0.445 to 0.392 ps/um at SS (trunk-01 in the clock
+# record).
+create_ndr -name trunk_wide -width {M5:M7 *2} -spacing {M5:M7 *2}
+set wide 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match *trunk_* $name] && ![string match *delay* $name]} {
+    assign_ndr -ndr trunk_wide -net $name
+    incr wide
+  }
+}
+puts "cts: $wide trunk nets at double width and spacing"
+
 # legal placement
 estimate_parasitics -placement
 detailed_placement

@@ -1,4 +1,4 @@
-# Clock trees of clk_core and clk_lnk, built by hand in three levels from each clock pin
+# Clock trees: clk_lnk by the tree builder from its spread clock gates, clk_core by hand in three levels
 set input $::env(LEVEL_DIR)/6_stitch.odb
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
@@ -193,10 +193,93 @@ proc build_tree {clock} {
   puts "cts: $clock, [llength $branch_groups] branches under $roots root buffers"
 }
 
-# trees
-foreach clock {clk_core clk_lnk} {
-  build_tree $clock
+# link clock gates apart
+# The placer puts the receive buffer's 40 entry gates on one spot at the buffer's west edge, since each entry's
+# registers lie along all of its bit columns, and the router took some of their first-level nets far around that
+# spot (295 um for a 34 um span on backend-04). The gates are set on a grid at the centre of their registers
+# before the tree builder starts from them.
+proc spread_gates {clock columns pitch_x pitch_y} {
+  set gates {}
+  set sinks {}
+  foreach sink [sinks_of [$::block findNet $clock]] {
+    set inst [[lindex $sink 2] getInst]
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      lappend gates $inst
+      lappend sinks {*}[sinks_of [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  lassign [centroid $sinks] x y
+  set rows [expr {([llength $gates] + $columns - 1) / $columns}]
+  set index 0
+  foreach gate $gates {
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    $gate setLocation [um [expr {$x + ($column - ($columns - 1) / 2.0) * $pitch_x}]] \
+      [um [expr {$y + ($row - ($rows - 1) / 2.0) * $pitch_y}]]
+    incr index
+  }
+  puts [format "cts: %s, %d clock gates on a grid of %d by %d at %.1f, %.1f" $clock [llength $gates] $columns $rows $x $y]
 }
+spread_gates clk_lnk {*}$::env(CTS_GATE_GRID_clk_lnk)
+detailed_placement
+
+# both trees by the tree builder
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_BUILDER_ROOT_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets
+
+# clk_core buffers of the tree builder out again
+# The builder runs on both clocks, because with -clk_nets it leaves the gated nets of clk_lnk unbuffered. Its
+# clk_core buffers are then removed and every sink goes back to the net it had before.
+set removed 0
+set unloaded {}
+set restore [dict create]
+set pending [list [$block findNet clk_core]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    } elseif {[string match "BUF*" $master] || [string match "*INV*" $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        lappend unloaded $inst
+        continue
+      }
+      lappend pending $output
+      dict set restore $output $net
+    }
+  }
+}
+dict for {output net} $restore {
+  while {[dict exists $restore $net]} {
+    set net [dict get $restore $net]
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+dict for {output net} $restore {
+  foreach iterm [$output getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+    incr removed
+  }
+  odb::dbNet_destroy $output
+}
+foreach inst $unloaded {
+  odb::dbInst_destroy $inst
+  incr removed
+}
+puts "cts: $removed clk_core buffers of the tree builder removed"
+
+# clk_core by hand
+build_tree clk_core
 
 # legal placement
 set_propagated_clock [all_clocks]

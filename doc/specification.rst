@@ -9,8 +9,8 @@ top, ``rmg_top``, with eight copies of one hardened partition, ``rmg_port``, bui
 read reorder buffer, all on ``clk_core``. Each port packs requests into 64-bit flits, tracks its outstanding reads,
 checks the link CRC, runs credit flow control and crosses to the clock of its PHY.
 
-What is seen at the ports and registers, with every rule that the testbench checks, is in the interface document.
-This specification explains how the design meets it, and derives its sizes, floorplan, clocking and margins.
+What is seen at the ports and registers, with every rule that the testbench checks, is specified in the interface
+document. This document explains how the design meets it.
 
 Data flow
 =========
@@ -132,7 +132,7 @@ Top units
      - 32 test-and-set bits
    * - wrappers
      - ``rmg_sram_2p_128x64``, ``rmg_clock_gate``, ``rmg_sync``, ``rmg_reset_sync``
-     - the only modules that instance kit cells or macros
+     - the only modules that instance PDK cells or macros
 
 The window lookup's first stage compares ``addr[39:12]`` with the base and limit of every enabled entry and keeps
 the lowest match, which takes 64 comparators for the two lookups. Its second stage keeps the selected entry's
@@ -205,14 +205,14 @@ Every outstanding read owns a receive-buffer entry, so the remote never needs cr
 cannot block the request path. Credits therefore run in the request direction only.
 
 A completed entry crosses to the core clock as a flag through a two-flop synchronizer. Its data and the response's
-generation are held until the core side frees the entry, so the data crossing is qualified by the flag. The
-transmit FIFO crosses the other way with Gray-coded pointers. The link control carries single levels through
-two-flop synchronizers (the reset notices and their replies, link up, the tracker's link-down and SYNC requests and
-the SYNC done level) and the CRC and stale events as 3-bit Gray counts. ``cfg_timeout`` reaches the link side
+generation are held until the core side frees the entry, so the data crossing is qualified by the flag. The transmit
+FIFO crosses the other way with Gray-coded pointers. The link control carries single levels through two-flop
+synchronizers. These are the reset notices and their replies, link up, the tracker's link-down and SYNC requests, and
+the SYNC done level. The CRC and stale events cross as 3-bit Gray counts. ``cfg_timeout`` reaches the link side
 without a handshake, because it is quasi-static. Every crossing is bounded by a maximum delay of one core period,
-ignoring clock latency, with its hold check removed. The top's SDC does the same for every path between
-``clk_core`` and each link clock, because the ports' timing models show ``cfg_timeout`` into the link side as such a
-path (top-01 failed by up to 594 ps without it).
+ignoring clock latency, with its hold check removed. The top's SDC does the same for every path between ``clk_core``
+and each link clock, because the ports' timing models show ``cfg_timeout`` into the link side as such a path (top-01
+failed by up to 594 ps without it).
 
 The link state machine is described in the interface document (sections Link up, Link down, Read timeout and SYNC).
 Read timeouts are counted on the core clock by a prescaler of 16 and an age per entry. A read that times out is
@@ -237,9 +237,9 @@ to errors while they are forwarded.
 Memories
 ========
 
-All 20 SRAMs are the kit's ``fakeregfile_128x64`` behind ``rmg_sram_2p_128x64``. The macro has one read port and
+All 20 SRAMs are the PDK's ``fakeregfile_128x64`` behind ``rmg_sram_2p_128x64``. The macro has one read port and
 one write port, 128 rows of 64 bits, a bit write mask and both ports on ``clk_core``. It measures 8.36 by 33.6 um,
-with every signal pin on M4 at its left edge. The kit gives it a typical timing view only (218 ps from clock to
+with every signal pin on M4 at its left edge. The PDK gives it a typical timing view only (218 ps from clock to
 read data), so sign-off derates it by 10%, and every figure in this document that rests on it is an estimate.
 
 .. list-table::
@@ -248,7 +248,7 @@ read data), so sign-off derates it by 10%, and every figure in this document tha
 
    * - memory
      - SRAMs
-     - organisation
+     - organization
    * - posted-write bank, one per destination
      - 16
      - two SRAMs side by side, 128 rows of 128 bits, 24 to 60 records
@@ -257,9 +257,9 @@ read data), so sign-off derates it by 10%, and every figure in this document tha
      - two pairs of 128 rows of 128 bits. Tag bit 0 selects the pair, and the row is ``{tag[5:1], beat[1:0]}``.
 
 The controllers never read a row in the cycle in which it is written. The simulation model flags such a read,
-because the macro's behaviour there is not defined. The wrapper holds both enables off while ``scan_en`` is high.
+because the macro's behavior there is not defined. The wrapper holds both enables off while ``scan_en`` is high.
 
-The kit ships no usable simulation model of the macro, so the project keeps its own, with the macro's pin names.
+The PDK ships no usable simulation model of the macro, so the project keeps its own, with the macro's pin names.
 
 Clocks
 ======
@@ -523,8 +523,8 @@ Placement and pins
    * - reorder buffer
      - its four SRAMs at the west end of the band, pins toward the west strip and the R register
 
-The channels carry little, because every signal of a port leaves through its inner or outer edge: the scan wires
-of the port to their east and the M7 power straps. They hold the partition halos and the top's taps.
+The channels carry little, because every signal of a port leaves through its inner or outer edge. They carry the
+scan wires of the port to their east and the M7 power straps, and they hold the partition halos and the top's taps.
 
 Inside a port, the link and core domains meet along a north-south line and not in bands from the outer edge to the
 inner one. The receive buffer's 40-to-1 read multiplexer ties it to the response register more strongly than any
@@ -543,10 +543,9 @@ Clock trees
 ===========
 
 The ``clk_core`` distribution of the top is designed, not left to the tree builder (flow/backend/cts_top.tcl).
-It has four parts.
 
 The trunk is one line of BUFx12f repeaters, evenly spaced at most 120 um apart, from the pin at the southwest
-corner up the west strip to the centre line of the band and east along it to the last column of partitions. The
+corner up the west strip to the center line of the band and east along it to the last column of partitions. The
 trunk drives only its next repeater and, where anything hangs on a node, branch buffers beside the node. On
 estimated parasitics a stage takes 0.38 to 0.45 ps/um at SS, so the far column is reached about 330 ps after the
 pin.
@@ -556,7 +555,7 @@ nearest its column. The partitions' registers sit a further 125 to 172 ps inside
 port's slow view, and the stage balances on the middle of the two. Delay buffers ahead of the pin buffers bring
 the four columns together. A branch buffer takes at most four loads.
 
-The top's registers fall into regions 74 um wide, south and north of the band's centre line. Each clock gate is
+The top's registers fall into regions 74 um wide, south and north of the band's center line. Each clock gate is
 copied so that every copy drives one leaf cluster of at most 16 registers within 20 um, with no buffer after it.
 In each region the free registers and the gates have trees of their own, built by the tree builder from a tap on
 the nearest branch. The two trees of a region, and all regions, are brought to one latency by delay buffers at
@@ -573,8 +572,8 @@ write clock would take its lead straight off those paths.
 
 Every step that times the tree legalizes the new buffers first, since the legalizer moves them by up to tens of
 um in the crowded band. The stage writes the latency of every group against the registers' mean, and the clock
-cells on a register's path, to its report (``7_cts_groups.txt``). runs/top_clock.rst gives the figures of each
-version of the tree.
+cells on a register's path, to its report (``7_cts_groups.txt``). The figures of each version of the tree are in
+the run record clk_core distribution, top.
 
 Each link clock enters its port on the outer edge and has its own tree of 350 ps insertion and 80 ps skew.
 
@@ -610,13 +609,12 @@ as timing offsets in the level's sign-off configuration, which holds the final v
      - RREADY arrives 400 ps into the cycle and must step the retire pointer and the full flag. It also enables the
        R register, the skid pointers and the pending count, but never reaches the SRAM read (see Top units).
 
-The cost falls on the paths next to these groups. The SRAM read inputs (the fetch cursor's read enable and
-address, and the read queues' words) lose 100 ps to the early read clock pins. The write inputs lose nothing, since
-the write clock pins sit at the mean. The allocation
-pointer's paths to the tag table and the AR path lose 100 ps and keep about 690 ps. The retire pointer feeds only
-itself and the full flag, which sits with the allocation pointer in a late group, so its paths lose nothing. The
-late groups need about 100 ps more hold delay on their input paths from ARVALID and RREADY, and that delay counts in
-the hold-buffer share.
+The cost falls on the paths next to these groups. The SRAM read inputs (the fetch cursor's read enable and address,
+and the read queues' words) lose 100 ps to the early read clock pins. The write inputs lose nothing, since the write
+clock pins sit at the mean. The allocation pointer's paths to the tag table and the AR path lose 100 ps and keep
+about 690 ps. The retire pointer feeds only itself and the full flag, which sits with the allocation pointer in a
+late group, so its paths lose nothing. The late groups need about 100 ps more hold delay on their input paths from
+ARVALID and RREADY, and that delay counts in the hold-buffer share.
 
 Power grid
 ==========
@@ -737,9 +735,9 @@ size and TRACKER_DEPTH), in Yosys cells after mapping with buffers and ties.
      - 6,144
      - 22,538
 
-TRACKER_DEPTH is therefore 10, in the RTL's default and in the flow. The plan was 16. At depth 10 the flow's port
-synthesises to 20,268 cells (port-02). Each entry costs about 1,400 cells, about twice the plan's estimate of 730,
-most of it in the receive buffer's flops and its read multiplexer.
+TRACKER_DEPTH is therefore 10, both as the RTL's default and in the flow. The plan was 16. At depth 10 the flow's
+port synthesizes to 20,268 cells (port-02). Each entry costs about 1,400 cells, about twice the plan's estimate of
+730, most of it in the receive buffer's flops and its read multiplexer.
 
 Instance counts
 ---------------
@@ -777,8 +775,8 @@ each of two lookups. The eight banks each carry record pointers, a read queue an
 register. No function was padded or cut to move the count. Placed counts add the buffers of repair and the clock
 trees.
 
-The outlines were derived from the frozen RTL's placed area and are now fixed as goals of sign-off: the port's die
-at most 7,850 um2 (7,766 um2 now, 58% utilization) and the top's at most 156,000 um2 (154,529 um2 now, 52%).
+The outlines were derived from the frozen RTL's placed area and are now fixed as goals of sign-off. The port's die
+is at most 7,850 um2 (7,766 um2 now, 58% utilization), and the top's at most 156,000 um2 (154,529 um2 now, 52%).
 
 Other sizes
 -----------
@@ -844,11 +842,11 @@ Testbench runs
 --------------
 
 The top testbench (``rmg_tb``, with ``rmg_top`` as instance ``dut``) has twelve runs, each selected by plusargs.
-Together they take under 40 s, and each ends with the line ``BENCH PASS`` or ``BENCH FAIL``. On the RTL as built
-all twelve pass in about 27 s of CPU time (14.5 s in sign-off's own build), the workload run gives 1000 for each
-of the three throughput figures, and the pin-level latency bound is checked on 327 beats across the runs. A peer model behind each link
-keeps the remote's obligations (the interface document, section Obligations of the remote). Every run
-checks every response against the interface document, and the pin-level bound of the 9-cycle rule on every beat
+Together they take under 40 s, and each ends with the line ``BENCH PASS`` or ``BENCH FAIL``. On the RTL as built all
+twelve pass in about 27 s of CPU time (14.5 s in sign-off's own build). The workload run gives 1000 for each of the
+three throughput figures, and the pin-level latency bound is checked on 327 beats across the runs. A peer model
+behind each link keeps the remote's obligations (the interface document, section Obligations of the remote). Every
+run checks every response against the interface document, and the pin-level bound of the 9-cycle rule on every beat
 that meets its conditions. The rule itself is held inside the design by the assertion in ``rmg_rob`` (see Read
 latency), which every run executes.
 
@@ -890,7 +888,7 @@ latency), which every run executes.
    * - ``+test=latency``
      - the directed case of R5, with tags spread two per port
 
-The ids in brackets are rows of the design review. Each counterexample that the models find becomes a directed case
+The ids in parentheses are rows of the design review. Each counterexample that the models find becomes a directed case
 in one of these runs.
 
 Unit testbenches run ahead of the top testbench. One takes the port alone, one the reorder buffer with the register
@@ -942,30 +940,7 @@ setup and hold in both modes at the slow and fast corners, port budgets, skew at
 fanout, placement, routing, antennas, the power grid, static IR drop, DRC and LVS. CI runs the lock, design, bench,
 coverage and mutants checks and the early checks on every level.
 
-RTL freeze
-----------
-
-The RTL is frozen at commit 09a6522, the last one that changed ``rtl/``. Its last two changes armed the
-simulation assertions at the first reset, which synthesis drops, and rewrote one part-select of the write buffer
-in an equal form. The port's routed layout was synthesised just before them, and sign-off's rtl check proved its
-netlist equal to the frozen RTL. A later RTL change needs a reason
-from a report, a review or a failing test, and names it in its commit.
-
-One change has been made since, at commit d2ef3f0, for a report: the top's whole sign-off run signoff-top-04 found
-its worst setup paths (-239.8 ps at SS) from the AR queue's read pointer to the clock-gate enables of the banks'
-read queues, whose gates take their clock about 200 ps ahead of the registers. The read queues now write their
-free word on every clock (``FREE_SLOT_WRITE``), so that their gates' enables come from the queue's own pointers.
-The port's netlist is unchanged by it. The RTL is frozen at d2ef3f0.
-
-A second change, in ``rmg_port_tx_link``, answers a failing test, the port unit testbench's ``test=sync_retry``. A
-SYNC_ACK matched in the very link cycle in which the transmitter repeated its unanswered SYNC freed the held
-entries, but the repeat still went out and stayed outstanding with no request from the core. When a later entry
-timed out and its SYNC waited for a credit, the repeat's SYNC_ACK was taken for it and freed that entry while its
-response was still due, so the entry could be reused (interface, section SYNC). The matched SYNC_ACK now stops the
-repeat in that cycle, at commit 2782731. This changes the port's netlist, so the port's layout and sign-off were
-run again on it. The RTL is frozen at 2782731.
-
-Our own short scripts cover what the command does not measure.
+Short scripts of the project cover what ``signoff`` does not measure.
 
 .. list-table::
    :header-rows: 1
@@ -989,3 +964,26 @@ Our own short scripts cover what the command does not measure.
    * - floorplan
      - utilization, channels, keep-outs, pin sides, macro orientation, chains and routing layers, at placement and
        on the final layout
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 09a6522, the last one that changed ``rtl/``. Its last two changes armed the
+simulation assertions at the first reset, which synthesis drops, and rewrote one part-select of the write buffer
+in an equal form. The port's routed layout was synthesized just before them, and sign-off's rtl check proved its
+netlist equal to the frozen RTL. A later RTL change needs a reason from a report, a review or a failing test, and
+names it in its commit.
+
+One change has been made since, at commit d2ef3f0, in answer to a report. The top's whole sign-off run
+signoff-top-04 found its worst setup paths (-239.8 ps at SS) from the AR queue's read pointer to the clock-gate
+enables of the banks' read queues, whose gates take their clock about 200 ps ahead of the registers. The read
+queues now write their free word on every clock (``FREE_SLOT_WRITE``), so that their gates' enables come from the
+queue's own pointers. The port's netlist is unchanged by it. The RTL is frozen at d2ef3f0.
+
+A second change, in ``rmg_port_tx_link``, answers a failing test, the port unit testbench's ``test=sync_retry``. A
+SYNC_ACK matched in the very link cycle in which the transmitter repeated its unanswered SYNC freed the held
+entries, but the repeat still went out and stayed outstanding with no request from the core. When a later entry
+timed out and its SYNC waited for a credit, the repeat's SYNC_ACK was taken for it and freed that entry while its
+response was still due, so the entry could be reused (interface, section SYNC). The matched SYNC_ACK now stops the
+repeat in that cycle, at commit 2782731. This changes the port's netlist, so the port's layout and sign-off were
+run again on it. The RTL is frozen at 2782731.

@@ -17,7 +17,7 @@ cycle is called its handshake cycle. Once a valid is high, it stays high and its
 handshake, on every interface in this document.
 
 Where this document says that an order or outcome is free, each of the outcomes it names is correct and a
-testbench must accept all of them. Behaviour after an input breaks a rule of this document or of the AXI4
+testbench must accept all of them. Behavior after an input breaks a rule of this document or of the AXI4
 protocol is not specified.
 
 No output of ``rmg_top`` or ``rmg_port`` has a combinational path from an input.
@@ -340,12 +340,12 @@ a timeout.
 RDATA of beat *b* of an OKAY read is the 16 bytes that the remote returned for remote address ``remote + 16b``,
 where ``remote`` is the translated address of the first beat. BID and RID echo the request's ID.
 
-An OKAY write response means that the write is committed to the gateway's posted-write bank of its destination.
-It does not mean that the remote has performed it. A committed write is lost if its link goes down before the
-write is sent. Writes discarded from the bank are counted in ``DISCARDS_p``, but writes already handed to the port,
-up to the length of its transmit path and including a record whose control row was already on its way to the port,
-are dropped without a count, and the remote may or may not have performed those that it received. The link has no
-retry, so a WRITE that the remote receives with a bad CRC is lost too, and only the remote can count it.
+An OKAY write response means that the write is committed to the gateway's posted-write bank of its destination. It
+does not mean that the remote has performed it. A committed write is lost if its link goes down before the write is
+sent. Writes discarded from the bank are counted in ``DISCARDS_p``. Writes already handed to the port are dropped
+without a count, up to the length of its transmit path and including a record whose control row was already on its
+way to the port. The remote may or may not have performed those that it received. The link has no retry, so a WRITE
+that the remote receives with a bad CRC is lost too, and only the remote can count it.
 
 Order of responses
 ------------------
@@ -762,14 +762,14 @@ Read timeout
 ------------
 
 A read times out when its response has not completed TIMEOUT x 16 core cycles after the port accepted its read row.
-The port measures the time in units of 16 cycles, so a read times out no earlier than (TIMEOUT - 1) x 16 and no
-later than TIMEOUT x 16 + 8 core cycles after that row. A response that completes in the same cycle as the timeout
-wins, and the read returns its data. At the pins this gives a margin on each side. A read whose response has fully
-arrived at the link pins by (TIMEOUT - 1) x 16 - 16 core cycles after its AR handshake never times out, and one
-whose response is still incomplete at the pins TIMEOUT x 16 + 8 core cycles after its READ flit was sent always
-does. A timed-out read completes with an error in its turn (``stat_timeout``), and its entry is held. A held entry
-is not given to a new read until its late response has arrived and been dropped as stale, a SYNC_ACK frees it, or
-the link goes down. Reads that complete because of a link down are not counted as timeouts.
+The port measures the time in units of 16 cycles, so a read times out no earlier than (TIMEOUT - 1) x 16 and no later
+than TIMEOUT x 16 + 8 core cycles after that row. A response that completes in the same cycle as the timeout wins,
+and the read returns its data. At the pins this gives a margin on each side. A read whose response has fully arrived
+at the link pins by (TIMEOUT - 1) x 16 - 16 core cycles after its AR handshake never times out. One whose response is
+still incomplete at the pins TIMEOUT x 16 + 8 core cycles after its READ flit was sent always does. A timed-out read
+completes with an error in its turn (``stat_timeout``), and its entry is held. A held entry is not given to a new
+read until its late response has arrived and been dropped as stale, a SYNC_ACK frees it, or the link goes down. Reads
+that complete because of a link down are not counted as timeouts.
 
 The timeout counts in steps of 16 core cycles, which end in cycles 16k + 15 of the port's core side. Cycle 0 is the
 first cycle in which the port sees its ``rst_core_n`` high. A read whose row is accepted in cycle a times out at the
@@ -1066,11 +1066,13 @@ each crossing are held in reset until each has seen the other's reset end, and t
        provided each lasts its own minimum length.
 
 During a reset of ``rmg_port``'s core side, ``req_ready``, ``rsp_valid`` and the stat outputs are low from the
-second core cycle of the reset. ``lnk_tx_valid`` falls low at most 4 link cycles after the reset reaches the port,
-the time that the reset notice takes to cross to the link side (sampling, two synchronizer flops and the link-side
-reset register, see the specification, section Minimum lengths), and the first flit after the reset is INIT. During a reset of its link side alone, ``lnk_tx_valid`` and ``stat_link_up`` are low,
-the port still accepts rows as for a link down, and its tracker and responder go on returning the error beats of
-the reads that it holds.
+second core cycle of the reset. ``lnk_tx_valid`` falls low at most 4 link cycles after the reset reaches the port.
+That is the time the reset notice takes to cross to the link side, through sampling, two synchronizer flops and the
+link-side reset register (the specification, section Minimum lengths). The first flit after the reset is INIT.
+
+During a reset of the port's link side alone, ``lnk_tx_valid`` and ``stat_link_up`` are low, and the port still
+accepts rows as for a link down. Its tracker and responder go on returning the error beats of the reads that it
+holds.
 
 Modes and scan
 ==============
@@ -1152,7 +1154,7 @@ resource, with the outcome of each.
    * - Zero credits
      - The port sends no flit while its link is up and its count is zero. The credit timeout then takes the link
        down, and the destination's queued work completes as at any link down. A read already accepted by the port
-       may time out with SLVERR first (see Read timeout). With TIMEOUT zero the port waits for ever, the bank fills,
+       may time out with SLVERR first (see Read timeout). With TIMEOUT zero the port waits forever, the bank fills,
        and writes to every destination stop, because they share one write pipeline.
    * - Timeout against a late response
      - At the port, a response completing in the same cycle as the timeout wins, and a later one is dropped as
@@ -1212,9 +1214,9 @@ the beat in cycle 9 or earlier. The design holds itself to this rule with an ass
 requires RVALID within 8 cycles of the beat's handshake at the port.
 
 At the pins, the port's receive path takes at most 3 link cycles from the last flit of a beat to the receive
-buffer, and the completion flag at most 3 core cycles to reach the responder. So if the last flit of a response is
-on the link pins in link cycle t, every earlier beat has had its R handshake by then, and RREADY is high from then
-on, beat *b* of the read must be on R within 3 link cycles and 12 + *b* core cycles after t. The testbench checks
+buffer, and the completion flag at most 3 core cycles to reach the responder. Take a response whose last flit is on
+the link pins in link cycle t, with the R handshake of every earlier beat done by then and RREADY high from then on.
+Beat *b* of the read must then be on R within 3 link cycles and 12 + *b* core cycles after t. The testbench checks
 this bound on every such beat.
 
 Port timing

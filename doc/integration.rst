@@ -4,8 +4,7 @@ Iwerne-RMG integration notes
 
 Iwerne-RMG is the remote memory gateway of one DSP cluster. It is delivered as one hard block, ``rmg_top``, which
 holds eight copies of the hardened link partition ``rmg_port`` and 20 SRAMs. These notes are for the chip team that
-places the block. They give its outline, pins, clocks, budgets, resets, power and scan, and the state of its
-sign-off. What is seen at the ports and registers is in the interface document, which holds the register map
+places the block. What is seen at the ports and registers is in the interface document, which holds the register map
 (section Register map) and the flit formats (sections Header flit, Messages, Request rows and Response beats).
 
 Every figure below names its source. Layout figures come from the routed top of run top-14 and the routed partition
@@ -54,7 +53,7 @@ driving cell, because the chip applies its own. A driving cell on the clock pin 
 every arc, about 25 ps. The timing models of ``rmg_top`` rest on the partition's views of the same corner, which are
 also the views that the top was built and signed off with.
 
-The three SPEF files of a level are the same, because the kit has one set of extraction rules. They are named by
+The three SPEF files of a level are the same, because the PDK has one set of extraction rules. They are named by
 corner so that a chip flow can read one for each. The SDC files source the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which counts the AXI4 and register budgets from the mean clock
 arrival at the registers. A chip flow without those procedures must replace the input and output delays by the same
@@ -233,12 +232,12 @@ the block and ask nothing of the chip.
 Clocks
 ======
 
-The top's clock distribution has been redesigned (the specification, section Clock trees) and built so far to
-the tree stage on top-14's placement, so the routed latency figures of this section are still those of top-14
-(signoff-top-06) and will change with the next routed top. On the redesigned tree (tree-14 in
-runs/top_clock.rst, estimated parasitics) the mean latency from the southwest pin to the top's registers is
-505.3 ps at SS and 304.0 ps at FF, and the partitions' ``clk_core`` pins are reached at 397 to 410 ps at SS. The
-requirements below come from the specification, section Clocks.
+The top's clock distribution has been redesigned (the specification, section Clock trees). The new tree has been
+built so far to the tree stage on top-14's placement, so the routed latency figures of this section are still those
+of top-14 (signoff-top-06) and will change with the next routed top. On the redesigned tree, with estimated
+parasitics, the mean latency from the southwest pin to the top's registers is 505.3 ps at SS and 304.0 ps at FF, and
+the partitions' ``clk_core`` pins are reached at 397 to 410 ps at SS (tree-14 in the run record clk_core
+distribution, top). The requirements below come from the specification, section Clocks.
 
 ``clk_core``
 ------------
@@ -268,21 +267,20 @@ sink, the partitions' registers included, and 100 ps of skew at the partitions' 
      - 485.2 ps
      - 398.9 ps
 
-The spine must deliver a transition no slower than that at the pin. The AXI4 and register-port budgets count from
-the mean latency above, because the cluster's masters sit on the same balanced spine. The spine must therefore clock
-the masters' registers that much later than the southwest pin, at each corner. The skew schedule's offsets count
-from a close figure, the mean over the top's own registers off the schedule (654.4 ps at SS in the own check on
-top-14). The own clock check on
-top-14 measures 533.1 to 759.2 ps of insertion over 33,449 sinks, over the 600 ps limit, which is the main item of
-the redesign.
+The spine must deliver a transition no slower than that at the pin. The AXI4 and register-port budgets count from the
+mean latency above, because the cluster's masters sit on the same balanced spine. The spine must therefore clock the
+masters' registers that much later than the southwest pin, at each corner. The skew schedule's offsets count from a
+close figure, the mean over the top's own registers off the schedule (654.4 ps at SS in our check on top-14). Our
+clock check on top-14 measures 533.1 to 759.2 ps of insertion over 33,449 sinks, over the 600 ps limit. This is the
+main item of the redesign.
 
 Link clocks
 -----------
 
 Each ``clk_lnkN`` comes from its PHY at 1000 ps, with 30 ps of setup and 8 ps of hold uncertainty, asynchronous to
 ``clk_core`` and to the other links. It enters its partition on the outer edge. Each partition's link tree meets the
-specification's 350 ps of insertion and 80 ps of skew, with 225.5 to 303.5 ps and 78.0 ps in every copy (own check
-on top-14). The PHY must keep ``clk_lnkN`` running while ``rst_lnkN_n`` is asserted. The PHY budget counts from the
+specification's 350 ps of insertion and 80 ps of skew, with 225.5 to 303.5 ps and 78.0 ps in every copy (our check on
+top-14). The PHY must keep ``clk_lnkN`` running while ``rst_lnkN_n`` is asserted. The PHY budget counts from the
 clock at the pin, because the PHY launches and captures on the clock that it sends.
 
 Port budgets
@@ -323,10 +321,10 @@ Each budget is the part of the cycle that the outside takes. The block owns the 
 In shift mode every interface keeps its functional budget against a 10 ns clock. Minimum input and output delays
 are 0 ps everywhere, so the block closes hold against an input that changes at the clock edge.
 
-Inside the block the partition's core side is budgeted against the top's registers beside it, 200 ps in and 150 ps
-out from the mean arrival, which leaves the partition 662 ps from an input and 712 ps to an output (the partition's
-functional SDC). The partition's PHY pins take the top's PHY budget unchanged, since the top's link pins run straight
-to them.
+Inside the block, the partition's core side is budgeted against the top's registers beside it, at 200 ps in and
+150 ps out from the mean arrival (the partition's functional SDC). This leaves the partition 662 ps from an input and
+712 ps to an output. The partition's PHY pins take the top's PHY budget unchanged, since the top's link pins run
+straight to them.
 
 Resets
 ======
@@ -391,7 +389,7 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
      - 7.46 mW
      - signoff-port-04
 
-The analysis assumes 4 mW for each SRAM, 80 mW in all, because the kit gives the SRAM no power data. The top's power
+The analysis assumes 4 mW for each SRAM, 80 mW in all, because the PDK gives the SRAM no power data. The top's power
 and IR-drop figures rest on that assumption.
 
 Scan
@@ -421,7 +419,7 @@ document, section Modes and scan, maps them onto ``scan_in[51:0]`` and ``scan_ou
      - bits 6 + 6p to 9 + 6p
      - 1,463 or 1,464
 
-The lengths are those of the own scan-shift check on top-14, which shifts every chain of the final netlist (52 of
+The lengths are those of our scan-shift check on top-14, which shifts every chain of the final netlist (52 of
 52 pass). In shift mode the test controller drives ``clk_core`` and every ``clk_lnkN`` at 100 MHz, and holds
 ``scan_en`` and ``test_mode`` high through the whole load and unload. ``test_mode`` enables every clock gate, and
 ``scan_en`` holds the SRAM enables off, so the SRAMs keep their contents. In functional mode both pins must be held
@@ -430,18 +428,18 @@ low, which is how the functional SDC sets them. The longest chain takes 3,889 sh
 Estimates from the SRAM's typical view
 ======================================
 
-The kit gives ``fakeregfile_128x64`` a typical view only, which every corner uses, so sign-off derates its delays by
+The PDK gives ``fakeregfile_128x64`` a typical view only, which every corner uses, so sign-off derates its delays by
 10% either way. Every figure that rests on the SRAM's timing or power is therefore an estimate:
 
 * the SRAM read of about 240 ps at SS (218 ps typical), on which the skew schedule's early SRAM read clock pins
-  are based;
-* the setup miss of -84.3 ps at SS, whose paths end at the bank SRAMs' write pins (signoff-top-06);
-* hold at the SRAM inputs at every corner;
+  are based,
+* the setup miss of -84.3 ps at SS, whose paths end at the bank SRAMs' write pins (signoff-top-06),
+* hold at the SRAM inputs at every corner,
 * the top's power and IR drop, which assume 4 mW for each SRAM.
 
 The views' boundary arcs do not pass through an SRAM, because the AXI4 channels meet skid buffers on the way in
 and the R output register on the way out. The compared arcs end at registers, clock gates and partition pins.
-The top's GDS holds the SRAMs as empty cells, because the kit ships no layout for them, so the chip's own SRAM
+The top's GDS holds the SRAMs as empty cells, because the PDK ships no layout for them, so the chip's own SRAM
 layout must be merged under the name ``fakeregfile_128x64``.
 
 Open items
@@ -467,13 +465,13 @@ of its overview (Iwerne-RMG, section What is closed and what is open), with the 
      - signoff-top-05 and signoff-top-06
    * - link-clock hold in flat timing
      - one FF endpoint in each of three partitions, worst -9.2 ps in P4, which the partition alone meets by 3.6 ps
-     - own flat-timing check on top-14
+     - our flat-timing check on top-14
    * - ``clk_core`` insertion
      - 533.1 to 759.2 ps over 33,449 sinks against 600 ps
-     - own clock check on top-14
+     - our clock check on top-14
    * - skew at the partitions' port registers
      - 162.7 to 194.9 ps against 100 ps, at all eight partitions
-     - own clock check on top-14
+     - our clock check on top-14
    * - skew at the top's port registers
      - 68.1 ps against 44.4 ps at SS (527 of 2,480 registers over), 60.4 ps at TT and 57.0 ps at FF
      - signoff-top-05
@@ -483,16 +481,16 @@ of its overview (Iwerne-RMG, section What is closed and what is open), with the 
    * - skew schedule, SRAM clock pins
      - -121.4 to -73.4 ps against -100 ps, worst 26.6 ps off where 25 ps is allowed, while the tag allocator and
        the retire pointer are within 4.7 ps
-     - own skew-schedule check on top-14
+     - our skew-schedule check on top-14
    * - slew
      - 55 pins over at SS, worst 442.8 ps against 320 ps (30 at TT, 85 at FF)
      - signoff-top-05
    * - port buffers
      - sign-off's item counts the 1,392 top pins that run straight into a partition, each of which meets the
-       partition's own port buffer, so the own port-buffer check stands in and passes
-     - signoff-top-05, own check on top-14
+       partition's own port buffer, so our port-buffer check stands in and passes
+     - signoff-top-05, our check on top-14
 
-The partition (signoff-port-04) passes with setup +14.1 ps and hold +3.6 ps. Its own open points, in the same
+The partition (signoff-port-04) passes with setup +14.1 ps and hold +3.6 ps. Its open points, in the same
 open list, do not change its pins. The clock redesign of the top is expected to move the ``clk_core``
 latencies, the port-register skew and the hold figures above, and these notes will be updated from the next routed
 top.

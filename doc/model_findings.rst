@@ -5,9 +5,8 @@ The link protocol between a port and its remote, and the top's ordering pipeline
 models before their RTL was written. The message model (``murphi/link.m``) has one port and one remote with two
 tracker entries, two generations, a remote buffer of two credits and a transmit queue of two flits. The pipeline
 model (``murphi/pipeline.m``) runs the top's write pipeline, fence stage, drains and reorder buffer one core cycle
-per step, for two destinations, three tags and banks of two records. This note records what the models found and
-every decision that we had to make where the interface contract leaves a choice open. Each counterexample is also
-a testbench case.
+per step, for two destinations, three tags and banks of two records. Wherever the interface leaves a choice open,
+the models needed a decision, and every counterexample that they found is also a testbench case.
 
 Each rule of the design that the models depend on is a constant at the top of its model. ``make model`` checks
 both models with every rule in place, and ``make model-counterexamples`` clears one rule at a time and requires
@@ -62,7 +61,7 @@ behind a full bank while a read to any destination waits at the fence stage.
 Decisions
 ---------
 
-These choices are not fixed by the contract. The models assume them, and the RTL should follow them.
+These choices are not fixed by the interface document. The models assume them, and the RTL should follow them.
 
 Link
 ~~~~
@@ -81,20 +80,20 @@ Link
 4. **SYNC through the transmit FIFO.** SYNC is queued behind every READ already in the transmit FIFO, and the
    held entries are marked when SYNC is queued. A SYNC placed ahead of a timed-out READ that has not yet left
    gets its SYNC_ACK before that READ's response (L3). In the RTL the packer puts SYNC into the FIFO between
-   records, and a retry after 2048 link cycles is inserted by the transmitter, which is safe because the READs of
-   the marked entries left ahead of the first SYNC.
+   records. A retry after 2048 link cycles is inserted by the transmitter, which is safe because the READs of the
+   marked entries left ahead of the first SYNC.
 5. **Credits for bad flits.** The remote returns a credit for every flit it receives, including one with a bad
    CRC, because it cannot tell what the flit was. If it does not, credits leak until a credit timeout takes the
    link down.
 6. **Data that arrived before a link down.** The model forwards a read whose response had completed before the
    link went down with its data, and completes only reads still without data with rsp_error. The checks hold
    as well if such a read's remaining beats turn to errors, which the interface allows. The RTL follows the
-   model: a read whose completion has reached the core side is returned with its data.
+   model and returns a read with its data once its completion has reached the core side.
 7. **Late responses.** A held entry is freed when the last flit of its late response arrives, not on its header.
 8. **Read timeout start.** The timeout may start at tracker allocation, while the READ still waits in the
    transmit FIFO. The model lets a timeout fire at any time, and the held entry makes both choices safe.
 9. **Generation.** With held entries and SYNC in order, a conforming remote never sends a response with an old
-   generation or for an entry that is not awaiting one. The generation check and the stale drop are a defence
+   generation or for an entry that is not awaiting one. The generation check and the stale drop are a defense
    against a misbehaving remote and never fire in the model.
 10. **SYNC and liveness.** Without SYNC the model still completes every read, because a port whose entries are
     all held takes its link down. SYNC avoids those link downs, so it matters for throughput, not for progress.
@@ -119,8 +118,8 @@ Top
 15. **Read first at the drain.** Once a queued read's fence is reached, the drain sends nothing else to that
     port before it, even while the port cannot take the read (req_ready low with a full tracker). Then the sent
     count never passes the fence of a queued read, and an equality compare is enough (P2). During development
-    the model found the case of a port that is full for reads: a drain that sends records while the read waits
-    moves the sent count past the read's fence.
+    the model found the case that needs this rule, a port that is full for reads. There a drain that sends
+    records while the read waits moves the sent count past the read's fence.
 16. **Records ahead of waiting reads.** Records must be able to leave while the head read's fence is not yet
     reached, or a read that waits for records in its own destination's queue never leaves (P3).
 17. **Count width.** The counts are mod 256 and compared by the sign of their difference. This is exact while
@@ -146,7 +145,7 @@ becomes a directed case in the named testbench run.
    * - L1
      - HOLD_TIMED_OUT_ENTRIES
      - A read times out and its entry is freed at once. The entry is given to two new reads, its generation wraps,
-       and the first read's late response is taken as the new read's data (review case R1).
+       and the first read's late response is taken as the new read's data (design review, R1).
      - errors
    * - L2
      - TIME_OUT_READS
@@ -175,7 +174,8 @@ becomes a directed case in the named testbench run.
    * - P1
      - FENCE_WAITS_FOR_COMMITS
      - AW and W in cycle 0, AR to the same destination in cycle 1. The read reaches its fence in cycle 4 and takes
-       the committed count before the write's commit in that cycle, so it leaves ahead of the write (review case R6).
+       the committed count before the write's commit in that cycle, so it leaves ahead of the write (design
+       review, R6).
      - ordering
    * - P2
      - READ_FIRST_AT_DRAIN
@@ -202,9 +202,9 @@ of one beat, single-beat writes, one read per port and one port action per cycle
 windows, B responses, RREADY low and the port side, which takes a row or returns its oldest read whenever the
 model chooses. A link down is an event between cycles that discards what is queued for its destination. The
 counts are kept as differences (commits still needed at the fence stage, records still to be sent before a
-queued read), so the mod-256 compare itself is not modelled.
+queued read), so the mod-256 compare itself is not modeled.
 
-The Python reference model (``model/rmg_model.py``) gives the visible behaviour at transaction level: window
+The Python reference model (``model/rmg_model.py``) gives the visible behavior at transaction level: window
 lookup and translation, burst checks and error codes, the ordering rule, remote memories, registers and
 semaphores, the flit formats with their CRC-16, and the tracker's completion rules. Its tests run with
 ``make model-python``.

@@ -349,6 +349,42 @@ module rmg_port_tb #(
     end
   end
 
+  // State of the link when each write and read row was taken. The interface leaves open how a row is handled that is
+  // taken in the cycle at whose end stat_link_up rises, and the port decides it a cycle after the handshake, so such
+  // a read may return data and is released from its error here.
+  localparam int ACCEPT_DOWN = 0;
+  localparam int ACCEPT_EDGE = 1;
+  localparam int ACCEPT_UP = 2;
+
+  int          accept_state [logic [43:0]];
+  logic        down_accept = 1'b0;
+  logic [43:0] down_accept_key;
+  logic [5:0]  down_accept_tag;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      down_accept <= 1'b0;
+    end else begin
+      if (down_accept && stat_link_up) begin
+        accept_state[down_accept_key] = ACCEPT_EDGE;
+        for (int i = 0; i < expected.size(); i++) begin
+          if (down_accept_key[43:40] == KIND_READ && expected[i].tag == down_accept_tag) begin
+            expected[i].must_fail = 1'b0;
+          end
+        end
+      end
+      down_accept <= 1'b0;
+      if (req_valid && req_ready && (req_kind == 2'd0 || req_kind == 2'd2)) begin
+        logic [43:0] key;
+        key = {req_kind == 2'd0 ? KIND_WRITE : KIND_READ, req_data[39:0]};
+        accept_state[key] = stat_link_up ? ACCEPT_UP : ACCEPT_DOWN;
+        down_accept <= !stat_link_up;
+        down_accept_key <= key;
+        down_accept_tag <= req_data[47:42];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------------------------
   // remote model
   logic [127:0] memory [logic [39:0]];
@@ -1733,6 +1769,162 @@ module rmg_port_tb #(
     core_reset_minimum();
     core_cycles(8);
     first_row_round("first_row read, during INIT", 40'h56_0004_0000, 1'b0, 0, 1'b0);
+    // No response is in flight at any of these resets, so a stat pulse would report an event that never happened.
+    check_count("stale", stale_pulses, 0, 0);
+    check_count("CRC errors", crc_pulses, 0, 0);
+    check_count("timeouts", timeout_pulses, 0, 0);
+  endtask
+
+  // A row on req_* in the first core cycle after rst_lnk_n rises, then rows without a gap until the link is up
+  // again and a few after. The pin rises at a chosen point of a core cycle, after 16 edges of each clock.
+  task automatic link_first_row_round(input string name, input logic [39:0] base, input logic write_first,
+                                      input real delay);
+    int          failed;
+    int          accepted;
+    int          release_cycle;
+    int          release_link_cycle;
+    int          inits;
+    int          core_edges;
+    int          link_start;
+    int          count;
+    int          down_reads;
+    int          edge_reads;
+    int          edge_rows;
+    int          writes_sent;
+    int          first_accept;
+    logic [43:0] first_key;
+    wait_link_up(8000);
+    wait_idle(4000);
+    failed = reads_failed;
+    inits = inits_received;
+
+    @(posedge clk_core);
+    #(delay);
+    rst_lnk_n = 1'b0;
+    link_start = link_cycle;
+    core_edges = 0;
+    while (core_edges < 16 || link_cycle - link_start < 16) begin
+      @(posedge clk_core);
+      core_edges++;
+    end
+    #(delay);
+    if (write_first) begin
+      queue_write(base, 2'd0, '1, {4{32'hF2F2_0000}});
+      first_key = {KIND_WRITE, base};
+    end else begin
+      queue_read(base, 2'd1);
+      first_key = {KIND_READ, base};
+    end
+    rst_lnk_n = 1'b1;
+    release_cycle = core_cycle;
+    release_link_cycle = link_cycle;
+    req_valid <= 1'b1;
+    req_kind <= row_queue[0].kind;
+    req_last <= row_queue[0].last;
+    req_data <= row_queue[0].data;
+
+    // rows without a gap until the link is up, then a few more
+    count = 1;
+    accepted = rows_accepted;
+    first_accept = -1;
+    while (!stat_link_up && core_cycle - release_cycle < 4000) begin
+      if (row_queue.size() < 4) begin
+        if (count % 3 == 2) begin
+          queue_read(base + 40'(64 * count), 2'd0);
+        end else begin
+          queue_write(base + 40'(64 * count), 2'd0, '1, {4{32'(count)}});
+        end
+        count++;
+      end
+      @(posedge clk_core);
+      if (first_accept < 0 && rows_accepted != accepted) begin
+        first_accept = last_accept_cycle - release_cycle;
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (count % 3 == 2) begin
+        queue_read(base + 40'(64 * count), 2'd0);
+      end else begin
+        queue_write(base + 40'(64 * count), 2'd0, '1, {4{32'(count)}});
+      end
+      count++;
+    end
+    wait_idle(8000);
+
+    // the first row, taken while the link was down
+    if (!accept_state.exists(first_key) || accept_state[first_key] != ACCEPT_DOWN) begin
+      fail($sformatf("%s: the row offered in the first cycle was not taken while the link was down", name));
+    end
+    if (write_first && headers_sent.exists(first_key)) begin
+      fail($sformatf("%s: the write offered in the first cycle reached the remote", name));
+    end
+
+    // every row after it, by the state of the link when it was taken
+    down_reads = 0;
+    edge_reads = 0;
+    edge_rows = 0;
+    writes_sent = 0;
+    for (int i = 0; i < count; i++) begin
+      logic [39:0] address;
+      logic        write;
+      logic [43:0] key;
+      address = base + 40'(64 * i);
+      write = i == 0 ? write_first : i % 3 != 2;
+      key = {write ? KIND_WRITE : KIND_READ, address};
+      if (!accept_state.exists(key)) begin
+        fail($sformatf("%s: row %0d never taken", name, i));
+        continue;
+      end
+      edge_rows += int'(accept_state[key] == ACCEPT_EDGE);
+      if (write) begin
+        if (headers_sent.exists(key)) begin
+          writes_sent++;
+          if (accept_state[key] == ACCEPT_DOWN) begin
+            fail($sformatf("%s: write %0d taken while the link was down reached the remote", name, i));
+          end
+          if (!memory.exists(address) || memory[address] != reference[address]) begin
+            fail($sformatf("%s: remote line %h not as written", name, address));
+          end
+        end else if (accept_state[key] == ACCEPT_UP) begin
+          fail($sformatf("%s: write %0d taken while the link was up never reached the remote", name, i));
+        end else if (memory.exists(address)) begin
+          fail($sformatf("%s: remote line %h written by a dropped write", name, address));
+        end
+      end else begin
+        down_reads += int'(accept_state[key] == ACCEPT_DOWN);
+        edge_reads += int'(accept_state[key] == ACCEPT_EDGE);
+      end
+    end
+    if (reads_failed - failed < down_reads || reads_failed - failed > down_reads + edge_reads) begin
+      fail($sformatf("%s: %0d reads returned errors, %0d were taken while the link was down", name,
+                     reads_failed - failed, down_reads));
+    end
+    if (inits_received - inits != 1) begin
+      fail($sformatf("%s: %0d INIT after one link reset", name, inits_received - inits));
+    end
+    $display("%s: first row taken in cycle %0d, INIT %0d link cycles after the pin rose, %0d rows", name,
+             first_accept, init_cycle - release_link_cycle, count);
+    $display("%s: %0d rows taken in the cycle of the link up, %0d reads taken while down, %0d writes sent", name,
+             edge_rows, down_reads, writes_sent);
+    after_reset_traffic(base + 40'h10_0000, name);
+  endtask
+
+  task automatic test_link_first_row();
+    reset_checks = 1'b1;
+    wait_link_up(4000);
+    // reads on several entries first, so that completion toggles stand at one when the first reset comes
+    for (int i = 0; i < 7; i++) begin
+      queue_read(40'h57_F000_0000 + 40'(64 * i), 2'(i));
+    end
+    wait_idle(4000);
+    for (int round = 0; round < 16; round++) begin
+      link_first_row_round($sformatf("link_first_row %0d", round), 40'h57_0000_0000 + 40'(round) * 40'h100_0000,
+                           round % 2 == 1, 0.05 + 0.05 * real'(round));
+    end
+    // No response is in flight at any of these resets, so a stat pulse would report an event that never happened.
+    check_count("stale", stale_pulses, 0, 0);
+    check_count("CRC errors", crc_pulses, 0, 0);
+    check_count("timeouts", timeout_pulses, 0, 0);
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1779,6 +1971,7 @@ module rmg_port_tb #(
       "unused_kind": test_unused_kind();
       "timeout_raise": test_timeout_raise();
       "first_row": test_first_row();
+      "link_first_row": test_link_first_row();
       "core_sweep": test_core_sweep();
       "link_sweep": test_link_sweep();
       "reset_handshake": test_reset_handshake();

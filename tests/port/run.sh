@@ -63,6 +63,8 @@ run_bench 16 core_reset_random_start +test=core_reset +verilator+rand+reset+2 +v
 run_bench 16 init_random_start +test=init +verilator+rand+reset+2 +verilator+seed+8
 run_bench 16 first_row +test=first_row
 run_bench 16 first_row_random_start +test=first_row +verilator+rand+reset+2 +verilator+seed+9
+run_bench 16 link_first_row +test=link_first_row
+run_bench 16 link_first_row_random_start +test=link_first_row +phase_ps=350 +verilator+rand+reset+2 +verilator+seed+11
 run_bench 16 core_sweep +test=core_sweep
 run_bench 16 core_sweep_phase +test=core_sweep +phase_ps=720
 run_bench 16 link_sweep +test=link_sweep

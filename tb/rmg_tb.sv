@@ -1951,6 +1951,253 @@ module rmg_tb;
     end
   endtask
 
+  // The core reset at its minimum length, started in each cycle of a write's and a read's passage
+  // to one remote and back: the write through its port's transmit FIFO crossing, and the read's
+  // response through the completion crossing to R. Only the swept window is set up again after
+  // each reset, so the first accesses, to windows 0 and 1, get DECERR.
+  localparam int SWEEP_DEST = 5;
+
+  task automatic sweep_pair(int page, output WriteRecord write, output ReadRecord read);
+    write = make_write(window_address(SWEEP_DEST, page, 7, 0), 1);
+    read = make_read(window_address(SWEEP_DEST, page, 40, 0), 3);
+    send_write(write);
+    send_read(read);
+  endtask
+
+  task automatic test_reset_sweep();
+    WriteRecord write;
+    ReadRecord read;
+    int span;
+    longint start;
+    peers_default();
+    sweep_pair(0, write, read);
+    while (write.aw_cycle < 0 || write.wlast_cycle < 0) begin
+      @(posedge clk_core);
+    end
+    start = write.accept_cycle();
+    wait_done(read, 2000);
+    span = int'(read.done_cycle - start);
+    note($sformatf("reset sweep: the read's last beat is on R %0d cycles after the write is accepted", span));
+    settle(4000, "reset sweep, no reset");
+
+    for (int offset = 0; offset <= span + 2; offset++) begin
+      ReadRecord first;
+      int init_before [8];
+      for (int link = 0; link < 8; link++) begin
+        init_before[link] = peer_init_count[link];
+      end
+      sweep_pair(2 * offset + 1, write, read);
+      while (write.aw_cycle < 0 || write.wlast_cycle < 0) begin
+        @(posedge clk_core);
+      end
+      while (core_cycle < write.accept_cycle() + offset) begin
+        @(posedge clk_core);
+      end
+      fork
+        reset_pulse(1, 8'h00, 0.0);
+        begin
+          wait (!rst_core_n);
+          @(posedge clk_core);
+          reset_request_ignored();
+          queue_first_accesses(first);
+          register_request_at_release();
+        end
+      join
+      wait_done(first, 200);
+      if (!first.saw_decerr) begin
+        fail($sformatf("reset sweep offset %0d: first read after the core reset did not get DECERR", offset));
+      end
+      program_window(SWEEP_DEST, window_base(SWEEP_DEST), window_limit(SWEEP_DEST),
+                     window_xlate(SWEEP_DEST), SWEEP_DEST, 1);
+      wait_links_up(8'hFF, 4000);
+      for (int link = 0; link < 8; link++) begin
+        if (peer_init_count[link] == init_before[link]) begin
+          fail($sformatf("reset sweep offset %0d: link %0d sent no INIT after the core reset", offset, link));
+        end
+      end
+      note($sformatf("reset sweep offset %0d: the write %0s the remote, the read %0s", offset,
+                     write.delivered ? "reached" : "never reached",
+                     read.done_cycle >= 0 ? "completed" : read.matched ? "lost its response" : "never reached it"));
+      sweep_pair(2 * offset + 2, write, read);
+      settle(4000, $sformatf("reset sweep offset %0d", offset));
+      if (write.bresp != RESP_OKAY || !write.delivered || !read.saw_okay || read.saw_slverr) begin
+        fail($sformatf("reset sweep offset %0d: traffic after the reset not carried (B %0d, read %0s)", offset,
+                       write.bresp, read.saw_okay && !read.saw_slverr ? "OKAY" : "failed"));
+      end
+    end
+    program_windows();
+  endtask
+
+  // Core and link resets, each at its minimum length and then held for its extra time, with every
+  // link pin falling lead_ns after the core pin (before it when lead_ns is negative). Each pin is
+  // released on its own count of edges, so the resets can start and end in either order, overlap or
+  // follow each other.
+  task automatic hold_port(int link, int allowance);
+    if (!port_in_reset[link]) begin
+      port_in_reset[link] = 1;
+      port_reset_edges[link] = 0;
+      port_reset_allowance[link] = allowance;
+    end
+    link_down_begin(link, core_cycle);
+    peer_port_reset[link] = 1;
+  endtask
+
+  bit core_pin_low;
+  bit links_pin_low;
+  realtime core_pin_rise;
+  realtime links_pin_rise;
+
+  // Each branch counts its own edges inline, because the simulator shares a task's arguments between
+  // concurrent calls (see reset_into_init).
+  task automatic reset_pair(real lead_ns, real core_extra_ns, real link_extra_ns);
+    fork
+      begin
+        int core_edges;
+        int link_edges [8];
+        logic core_before;
+        logic [7:0] link_before;
+        bit done;
+        if (lead_ns < 0.0) begin
+          #(-lead_ns);
+        end
+        rst_core_n = 0;
+        core_pin_low = 1;
+        core_reset_flush(core_cycle);
+        window_reset(core_cycle);
+        for (int link = 0; link < 8; link++) begin
+          hold_port(link, 12);
+        end
+        core_before = clk_core;
+        link_before = clk_lnk;
+        core_edges = 0;
+        link_edges = '{default: 0};
+        done = 0;
+        while (!done) begin
+          @(clk_core or clk_lnk);
+          if (clk_core && !core_before) begin
+            core_edges++;
+          end
+          for (int link = 0; link < 8; link++) begin
+            if (clk_lnk[link] && !link_before[link]) begin
+              link_edges[link]++;
+            end
+          end
+          core_before = clk_core;
+          link_before = clk_lnk;
+          done = core_edges >= 16;
+          for (int link = 0; link < 8; link++) begin
+            if (link_edges[link] < 16) begin
+              done = 0;
+            end
+          end
+        end
+        if (core_extra_ns > 0.0) begin
+          #(core_extra_ns);
+        end
+        @(negedge clk_core);
+        rst_core_n = 1;
+        core_pin_low = 0;
+        core_pin_rise = $realtime;
+        for (int link = 0; link < 8; link++) begin
+          port_in_reset[link] = links_pin_low;
+        end
+      end
+      begin
+        int core_count;
+        int link_count [8];
+        logic core_last;
+        logic [7:0] link_last;
+        bit finished;
+        if (lead_ns > 0.0) begin
+          #(lead_ns);
+        end
+        rst_lnk_n = '0;
+        links_pin_low = 1;
+        for (int link = 0; link < 8; link++) begin
+          hold_port(link, 4);
+        end
+        core_last = clk_core;
+        link_last = clk_lnk;
+        core_count = 0;
+        link_count = '{default: 0};
+        finished = 0;
+        while (!finished) begin
+          @(clk_core or clk_lnk);
+          if (clk_core && !core_last) begin
+            core_count++;
+          end
+          for (int link = 0; link < 8; link++) begin
+            if (clk_lnk[link] && !link_last[link]) begin
+              link_count[link]++;
+            end
+          end
+          core_last = clk_core;
+          link_last = clk_lnk;
+          finished = core_count >= 16;
+          for (int link = 0; link < 8; link++) begin
+            if (link_count[link] < 16) begin
+              finished = 0;
+            end
+          end
+        end
+        #(0.02 + link_extra_ns);
+        rst_lnk_n = '1;
+        links_pin_low = 0;
+        links_pin_rise = $realtime;
+        for (int link = 0; link < 8; link++) begin
+          port_in_reset[link] = core_pin_low;
+        end
+      end
+    join
+  endtask
+
+  // From 24 ns of link first to 24 ns of core first, through overlaps that end either way round. In
+  // the last two rounds one reset is held 24 ns longer with the other inside it.
+  real order_leads [15] = '{-24.0, -16.0, -12.0, -8.0, -4.0, -1.0, 0.0, 1.0, 4.0, 8.0, 12.0, 16.0, 24.0,
+                            -2.0, 2.0};
+  real order_core_extra [15] = '{14: 24.0, default: 0.0};
+  real order_link_extra [15] = '{13: 24.0, default: 0.0};
+
+  task automatic test_reset_orders();
+    peers_default();
+    foreach (order_leads[round]) begin
+      ReadRecord first;
+      int init_before [8];
+      real lead_ns;
+      lead_ns = order_leads[round];
+      for (int link = 0; link < 8; link++) begin
+        init_before[link] = peer_init_count[link];
+      end
+      start_background(0, 0);
+      repeat (rand_range(100, 300)) @(posedge clk_core);
+      stop_background();
+      @(negedge clk_core);
+      #(0.05 * round);
+      fork
+        reset_pair(lead_ns, order_core_extra[round], order_link_extra[round]);
+        begin
+          wait (core_pin_low);
+          @(posedge clk_core);
+          reset_request_ignored();
+          queue_first_accesses(first);
+          register_request_at_release();
+        end
+      join
+      note($sformatf("reset orders: link pins fall %0.1f ns after the core pin and rise %0.2f ns after it",
+                     lead_ns, links_pin_rise - core_pin_rise));
+      after_core_reset(first);
+      for (int link = 0; link < 8; link++) begin
+        if (peer_init_count[link] == init_before[link]) begin
+          fail($sformatf("reset orders, links %0.1f ns after the core: link %0d sent no INIT", lead_ns, link));
+        end
+      end
+      start_background(4, 4);
+      repeat (200) @(posedge clk_core);
+      stop_background();
+      settle(8000, $sformatf("reset orders, links %0.1f ns after the core", lead_ns));
+    end
+  endtask
+
   // register map, semaphores, counters and window changes under traffic
   localparam logic [15:0] UNUSED [8] = '{16'h000C, 16'h0010, 16'h0180, 16'h01F0, 16'h0300, 16'h0480,
                                          16'h0800, 16'hFFFC};
@@ -2217,6 +2464,8 @@ module rmg_tb;
       "reset_core": test_reset_core();
       "reset_link": test_reset_link();
       "reset_both": test_reset_both();
+      "reset_sweep": test_reset_sweep();
+      "reset_orders": test_reset_orders();
       "registers": test_registers();
       "latency": test_latency();
       default: fail($sformatf("no run named %s", test));

@@ -207,3 +207,52 @@ router takes some of their first-level nets far around (``clknet_0_u_rx_buffer.g
 next four 158 to 200 um, most about 120 to 150 um). The tree builder's outcome on the new placement moved the
 clk_core slew too. Both need the port's tree designed rather than built by the stock builder; a hand-built clk_core
 tree (port-tree-01 in runs/top_clock.rst) already gives 32 ps of clock-pin slew at the registers on estimates.
+
+Backend-05: clock trees designed
+--------------------------------
+
+Backend-04 failed sign-off's clocks on the link clock's port-register skew and one clock pin's slew, and the
+top's insertion limit needs a shallower clk_core tree in the partition. Backend-05 rebuilds the port from
+placement with two changes. The clk_core tree is built by hand (flow/backend/cts.tcl): BUFx24 root buffers at
+the pin, BUFx24 branch buffers, and for each cluster of registers either a BUFx16f leaf buffer or a copy of the
+registers' clock gate (ICGx8DC), so that every register has three clock cells. The link clock stays with the tree
+builder, but its 40 receive-buffer gates are first set on a grid of 8 columns, 4 um apart across and 3 um up,
+around the centre of their registers at (81.5, 33.0) um; the placer had left all of them on one spot at the
+buffer's west edge, which is where backend-02 and backend-04 saw the first-level nets detour. The link scan ports
+are timed from the link clock's pin (the design review's C5).
+
+The trees were judged at the tree stage on backend-04's stitched database, which the rebuild's placement
+reproduced exactly (estimated parasitics, SS, with the SDC's driving cell, hold endpoints at FF before repair):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - tree
+     - clk_core (skew, pin slew)
+     - clk_lnk (skew, pin slew)
+     - FF hold endpoints
+   * - backend-04, tree builder
+     - 169.0 to 208.4 ps (39.4, 82.2)
+     - 218.1 to 253.6 ps (35.5, 26.4)
+     - not counted
+   * - port-tree-01: clk_core by hand, link gates where the placer left them
+     - as below
+     - as backend-04
+     - 203
+   * - both by hand, link gates copied to 28 registers within 50 um (280 copies)
+     - 116.7 to 150.6 ps (33.8, 32.2)
+     - 152.8 to 191.1 ps (38.3, 43.8)
+     - 941, of which 725 receive-buffer chain hops
+   * - clk_core by hand, link gates on a grid (backend-05)
+     - 116.2 to 150.4 ps (34.1, 32.2)
+     - 216.4 to 248.1 ps (31.7, 26.4)
+     - 204
+
+Copying the link gates was dropped. A receive-buffer entry's 128 registers lie along all of the buffer's bit
+columns, so the copies' clusters are wide (other sizes gave 43 to 627 copies and 54.7 to 76.4 ps of skew or up to
+157 ps of slew), and neighbours on a scan chain fall on different copies. Those chain hops missed hold by up to
+28 ps, and repair stopped at its limit of 10% of instances with 132 link-clock misses at FF. With the builder's
+tree every entry's tree starts from the same few um, so neighbours of any entry land together. The grid's pitch
+was chosen from three trials (8 columns at 6 by 4 um: skew 37.9 ps; 10 columns at 5 by 5 um: 32.9 ps; 8 at 4 by 3
+um: 31.7 ps).

@@ -994,7 +994,9 @@ incremented on each allocation. ``req_ready`` is low whenever no tracker entry i
 and it may also fall while the transmit path is full.
 
 While its link is down the port still accepts rows. It drops the writes and completes each read with error beats,
-after every earlier read of the port and in order.
+after every earlier read of the port and in order. The port judges a row by ``stat_link_up`` one cycle after the
+row's handshake, so a row taken in the cycle at whose end ``stat_link_up`` rises is handled as taken with the link
+up. Its write is sent, and its read returns data.
 
 The top never sends a row of kind 3. If one comes, the port accepts it like any other row and drops it, wherever it
 comes, even between the rows of a record. Nothing is sent for it, and the rows around it are handled as if it had

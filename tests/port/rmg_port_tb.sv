@@ -26,6 +26,7 @@ module rmg_port_tb #(
     logic [1:0]  len;
     logic [39:0] address;
     logic        must_fail;
+    logic        must_pass;
     logic [31:0] accepted;
   } read_t;
 
@@ -243,6 +244,7 @@ module rmg_port_tb #(
     info.len = len;
     info.address = {address[39:4], 4'd0};
     info.must_fail = must_fail;
+    info.must_pass = 1'b0;
     next_tag++;
     read_info.push_back(info);
     row.kind = 2'd2;
@@ -322,6 +324,9 @@ module rmg_port_tb #(
           if (head.must_fail && !rsp_error) begin
             fail($sformatf("tag %0d returned data where an error was due", rsp_tag));
           end
+          if (head.must_pass && rsp_error) begin
+            fail($sformatf("tag %0d returned an error where data was due", rsp_tag));
+          end
           if (!rsp_error) begin
             logic [39:0] beat_address;
             logic [127:0] want;
@@ -349,9 +354,8 @@ module rmg_port_tb #(
     end
   end
 
-  // State of the link when each write and read row was taken. The interface leaves open how a row is handled that is
-  // taken in the cycle at whose end stat_link_up rises, and the port decides it a cycle after the handshake, so such
-  // a read may return data and is released from its error here.
+  // State of the link when each write and read row was taken. A row taken in the cycle at whose end stat_link_up
+  // rises is handled as taken with the link up (interface, section Request rows), so its read must return data.
   localparam int ACCEPT_DOWN = 0;
   localparam int ACCEPT_EDGE = 1;
   localparam int ACCEPT_UP = 2;
@@ -370,6 +374,7 @@ module rmg_port_tb #(
         for (int i = 0; i < expected.size(); i++) begin
           if (down_accept_key[43:40] == KIND_READ && expected[i].tag == down_accept_tag) begin
             expected[i].must_fail = 1'b0;
+            expected[i].must_pass = 1'b1;
           end
         end
       end
@@ -1885,7 +1890,7 @@ module rmg_port_tb #(
           if (!memory.exists(address) || memory[address] != reference[address]) begin
             fail($sformatf("%s: remote line %h not as written", name, address));
           end
-        end else if (accept_state[key] == ACCEPT_UP) begin
+        end else if (accept_state[key] != ACCEPT_DOWN) begin
           fail($sformatf("%s: write %0d taken while the link was up never reached the remote", name, i));
         end else if (memory.exists(address)) begin
           fail($sformatf("%s: remote line %h written by a dropped write", name, address));
@@ -1895,7 +1900,7 @@ module rmg_port_tb #(
         edge_reads += int'(accept_state[key] == ACCEPT_EDGE);
       end
     end
-    if (reads_failed - failed < down_reads || reads_failed - failed > down_reads + edge_reads) begin
+    if (reads_failed - failed != down_reads) begin
       fail($sformatf("%s: %0d reads returned errors, %0d were taken while the link was down", name,
                      reads_failed - failed, down_reads));
     end

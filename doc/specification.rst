@@ -551,8 +551,8 @@ estimated parasitics a stage takes 0.38 to 0.45 ps/um at SS, so the far column i
 pin.
 
 Each partition's ``clk_core`` pin has a buffer of its own beside the pin, fed from a branch of the trunk node
-nearest its column. The partitions' registers sit a further 125 to 172 ps inside, the clock-tree paths of the
-port's slow view, and the stage balances on the middle of the two. Delay buffers ahead of the pin buffers bring
+nearest its column. The partitions' registers sit further inside by the clock-tree paths of the port's slow view,
+and the stage balances on the middle of the shortest and the longest. Delay buffers ahead of the pin buffers bring
 the four columns together. A branch buffer takes at most four loads.
 
 The top's registers fall into regions 74 um wide, south and north of the band's center line. Each clock gate is
@@ -575,7 +575,17 @@ um in the crowded band. The stage writes the latency of every group against the 
 cells on a register's path, to its report (``7_cts_groups.txt``). The figures of each version of the tree are in
 the run record clk_core distribution, top.
 
-Each link clock enters its port on the outer edge and has its own tree of 350 ps insertion and 80 ps skew.
+Inside each port the ``clk_core`` tree is built by hand in three levels (flow/backend/cts.tcl). Root buffers
+(BUFx24) stand at the pin, and each drives branch buffers (BUFx24) only. A branch drives the leaves of one area,
+each a BUFx16f for up to 32 free registers or a copy of a clock gate (ICGx8DC) for up to 17 of its registers,
+every leaf within 30 um. The transmit FIFO's 16 gates become 64 in this way. Every register is three
+clock cells from the pin, and gated and free registers land together.
+
+Each link clock enters its port on the outer edge and has its own tree of 350 ps insertion and 80 ps skew. The
+tree builder makes it, after the receive buffer's 40 entry gates are set on a grid at the centre of their
+registers. An entry's registers lie along every bit column of the buffer, so each entry's tree spans the whole
+buffer, and trees that start from one spot crowd the clock layers there. The port's clock nets are routed without
+the builder's double-spacing rule for the same reason.
 
 Skew schedule
 -------------

@@ -360,9 +360,9 @@ puts "cts: $leaves_split leaf nets wider than $::env(CTS_LEAF_SPAN) um split in 
 # SRAM clock pins
 # Read clock pins (rclk) lead the registers' mean by the skew schedule's offset. Write clock pins (wclk) sit at the
 # mean, because their data, mask, address and enable come from registers across the band. Each bank's (or
-# reorder-buffer pair's) two pins of a kind hang on a tap of their own on the nearest trunk node's branch, with one
-# buffer beside the macros, and are balanced with the regions below. A group that lands more than 20 ps late moves
-# its tap one trunk node back.
+# reorder-buffer pair's) two pins of a kind hang on a tap of their own at the nearest trunk node, with one buffer
+# beside the macros, and are balanced with the regions below. A group that lands more than 20 ps late moves its tap
+# one trunk node back.
 # delay buffers left without a load
 proc remove_chain {net} {
   while {[llength [$net getITerms]] == 1} {
@@ -381,11 +381,34 @@ foreach iterm $sram_pins {
   regsub {\.u_sram_[a-z]+\.u_macro$} [[$iterm getInst] getName] "" owner
   dict lappend sram_groups "[string map {. _ \\ {} [ {} ] {}} $owner]_$pin" [list {*}[pin_xy $iterm] $iterm]
 }
+# Read clocks hang on the trunk node itself, which saves a branch buffer's delay toward their lead. Write clocks
+# take a branch like the regions.
+proc sram_feed {index lead} {
+  if {$lead > 0} {
+    return [lrange [lindex $::trunk_nodes $index] 0 2]
+  }
+  return [lrange [branch_of $index] 0 2]
+}
+
+proc move_sram {group index state} {
+  lassign [dict get $::sram_entries $group] tap old lead pins
+  lassign [sram_feed $index $lead] node node_x node_y
+  set input [$tap findITerm A]
+  set chain [$input getNet]
+  $input disconnect
+  $input connect $node
+  $tap setLocation [um $node_x] [um $node_y]
+  remove_chain $chain
+  dict set ::sram_entries $group [list $tap $index $lead $pins $state]
+  set ::moved 1
+}
+
 set sram_entries [dict create]
 dict for {group sinks} $sram_groups {
   set lead [expr {[string match "*_rclk" $group] ? $::env(CTS_SRAM_LEAD) : 0}]
   lassign [centroid $sinks] x y
-  lassign [branch_near $x $y] node node_x node_y index
+  set index [lsearch -exact $trunk_nodes [nearest_node $x $y]]
+  lassign [sram_feed $index $lead] node node_x node_y
   set wire [add_net sram_tap_$group]
   set tap [add_buffer sram_tap_$group $::env(CTS_SRAM_BUFFER) $node_x $node_y $node $wire]
   set net [add_net sram_clock_$group]
@@ -393,7 +416,7 @@ dict for {group sinks} $sram_groups {
   foreach sink $sinks {
     [lindex $sink 2] connect $net
   }
-  dict set sram_entries $group [list $tap $index $lead [lmap sink $sinks {lindex $sink 2}]]
+  dict set sram_entries $group [list $tap $index $lead [lmap sink $sinks {lindex $sink 2}] ""]
 }
 puts "cts: [dict size $sram_groups] SRAM clock groups on the trunk"
 
@@ -499,21 +522,18 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     incr changed
   }
   set mean [mean_clock_arrival clk_core ss]
+  # The SRAMs follow from the second round, once the regions and partitions stand at their targets. A group that
+  # an earlier node made later goes back and stays there.
   dict for {group latency} $sram_latencies {
-    lassign [dict get $sram_entries $group] tap index lead pins
+    lassign [dict get $sram_entries $group] tap index lead pins before
     set target [expr {$mean - $lead}]
     lappend report [format "%s %+.1f" $group [expr {$latency - $target}]]
-    if {$latency > $target + 20.0 && $index > 0} {
-      incr index -1
-      lassign [branch_of $index] node node_x node_y
-      set input [$tap findITerm A]
-      set chain [$input getNet]
-      $input disconnect
-      $input connect $node
-      $tap setLocation [um $node_x] [um $node_y]
-      remove_chain $chain
-      dict set sram_entries $group [list $tap $index $lead $pins]
-      set ::moved 1
+    if {$round == 0} continue
+    if {[string is double -strict $before] && $latency > $before} {
+      move_sram $group [expr {$index + 1}] kept
+      incr changed
+    } elseif {$latency > $target + 20.0 && $index > 0 && $before ne "kept"} {
+      move_sram $group [expr {$index - 1}] $latency
       incr changed
     } elseif {$latency < $target - $::env(CTS_DELAY_STEP) / 2.0} {
       delay_ahead sram_delay_${round}_$group [$tap findITerm A] \

@@ -256,3 +256,69 @@ columns, so the copies' clusters are wide (other sizes gave 43 to 627 copies and
 tree every entry's tree starts from the same few um, so neighbours of any entry land together. The grid's pitch
 was chosen from three trials (8 columns at 6 by 4 um: skew 37.9 ps; 10 columns at 5 by 5 um: 32.9 ps; 8 at 4 by 3
 um: 31.7 ps).
+
+On backend-05's own global route the link clock still spread to 222.3 to 310.0 ps (skew 87.7 ps). Its latest
+sinks were receive-buffer entry 10, whose first-level net the router took 272 um around (entry 11's: 102 um), in
+stairs of M4 and M5 out to the port's east edge. Four routes of the same repaired database on 2 or 4 threads
+separated the causes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - global route of backend-05's repaired database
+     - clk_core at SS (skew)
+     - clk_lnk at SS (skew)
+   * - clock nets on M4 to M6 with the tree builder's double-spacing rule (as before)
+     - 120.2 to 163.9 ps (43.6)
+     - 222.3 to 310.0 ps (87.7)
+   * - M4 to M6 without the rule
+     - 119.3 to 161.3 ps (42.0)
+     - 222.4 to 256.5 ps (34.0)
+   * - M3 to M6, with or without the rule
+     - 119.8 to 178.1 ps (57.3, 57.7)
+     - 220.5 to 256.8 ps (34.9, 35.8)
+   * - M2 to M6, with or without the rule
+     - 121.1 to 186.6 ps (64.4, 64.9)
+     - 219.9 to 258.2 ps (36.5, 38.3)
+
+The rule doubles the tracks that each root-level clock net takes, and the 40 entry trees all run over the buffer
+on the clock layers, so the router went around. Lower clock layers relieve the crowding too, but slow the
+hand-built clk_core tree. The port now routes its clock nets without the rule (``GROUTE_CLOCK_NDR = 0``). Two
+trials that copied each entry's gate into two or four parts ahead of the tree builder left 62 to 63 ps of skew at
+global route and were dropped.
+
+Backend-05 then routed to no violation after the sixth pass (14,168, 1,857, 1,457, 20, 11, 4, 0) in 28 minutes on
+8 threads, with 199,864 um of wire and 312,984 vias. The ECO stage found setup at +6.7 ps, above its 5 ps margin,
+and changed nothing. The own backend checks pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - routed and extracted, SS
+     - backend-04
+     - backend-05
+   * - clk_core insertion, skew, clock-pin slew
+     - 158.7 to 204.9 ps, 46.3 ps, 80.3 ps
+     - 101.2 to 117.9 ps, 16.8 ps, 35.4 ps
+   * - clk_lnk insertion, skew, clock-pin slew
+     - 205.7 to 321.0 ps, 115.3 ps
+     - 212.1 to 260.6 ps, 48.5 ps, 32.6 ps
+   * - setup clk_core, clk_lnk (flow's own timing)
+     - +33.1 ps, +130.0 ps
+     - +6.7 ps, +122.6 ps
+   * - hold at FF, clk_core, clk_lnk
+     - +4.3 ps, +5.2 ps
+     - +7.0 ps, +4.1 ps
+   * - hold buffers, SLVT cells
+     - 1,606 (2.48%), 8.33%
+     - 1,384 (2.14%), 7.63%
+   * - cells, area, utilization
+     - 22,969, 4,772 um2
+     - 22,947, 4,715.5 um2, 64%
+
+The worst setup path runs from ``read_beat[0]_reg`` through the receive buffer's 40-to-1 read multiplexer to
+``rsp_data[6]_reg`` (802 ps of data path), and its capture register is clocked 27.6 ps before its launch register:
+they hang on different roots, and the response register's leaves lie nearest the pin. The ECO stage's margin of
+5 ps let it stand at +6.7 ps.

@@ -45,3 +45,4 @@ eco-repair-01,rmg_top,10_eco on a copy of top-14's routed database (hold and sle
 tree-14,rmg_top,8_repair (scratch run on 4 threads with the earlier port views),-34.1,-13441.7,+5.0 (6176 hold buffers),not routed,not routed,79712,e9b54e3
 tree-14,rmg_top,9_groute (no repair on its parasitics),-174.2,-16593.0,-17.1 (FF),0,not routed,79712,e9b54e3
 backend-04,rmg_port,final (rebuilt from synthesis for the SYNC_ACK fix; 20,257 cells at synthesis; routed to no violation after the sixth pass; backend checks fail on clk_lnk skew 115.3 ps and clk_core clock-pin slew 80.3 ps at SS),+23.4,0,+2.1 (FF),0,0,4772,67944a9 to route; 00fab89 for the ECO stage onward
+backend-05,rmg_port,final (clk_core tree by hand; link gates on a grid; clock nets without the double-spacing rule; link scan ports timed from the pin; routed to no violation after the sixth pass in 28 min on 8 threads; backend checks pass),+6.7,0,+4.1 (FF),0,0,4716,b385a20

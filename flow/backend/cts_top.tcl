@@ -522,8 +522,9 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     incr changed
   }
   set mean [mean_clock_arrival clk_core ss]
-  # The SRAMs follow from the second round, once the regions and partitions stand at their targets. A group that
-  # an earlier node made later goes back and stays there.
+  # The SRAMs follow from the second round, once the regions and partitions stand at their targets. Only a read
+  # clock group moves, once, and goes back if the earlier node made it later. A late write clock group stays,
+  # since moving it toward the pin lands it far early and a long delay chain would follow.
   dict for {group latency} $sram_latencies {
     lassign [dict get $sram_entries $group] tap index lead pins before
     set target [expr {$mean - $lead}]
@@ -532,7 +533,7 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     if {[string is double -strict $before] && $latency > $before} {
       move_sram $group [expr {$index + 1}] kept
       incr changed
-    } elseif {$latency > $target + 20.0 && $index > 0 && $before ne "kept"} {
+    } elseif {$latency > $target + 20.0 && $lead > 0 && $index > 0 && $before eq ""} {
       move_sram $group [expr {$index - 1}] $latency
       incr changed
     } elseif {$latency < $target - $::env(CTS_DELAY_STEP) / 2.0} {

@@ -60,12 +60,10 @@ set_input_delay {*}$core_clock -max 200 [get_ports scan_in_core*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in_core*]
 set_output_delay {*}$core_clock -max 150 [get_ports scan_out_core*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out_core*]
-# The top drives the link chains from its own scan pins, timed on the link clock at its pin, so the
-# partition counts them from the pin too. Hold at the first link flop then covers the whole tree.
-set_input_delay -clock clk_lnk -max 200 [get_ports scan_in_lnk*]
-set_input_delay -clock clk_lnk -min 0 [get_ports scan_in_lnk*]
-set_output_delay -clock clk_lnk -max 150 [get_ports scan_out_lnk*]
-set_output_delay -clock clk_lnk -min 0 [get_ports scan_out_lnk*]
+set_input_delay {*}$link_clock -max 200 [get_ports scan_in_lnk*]
+set_input_delay {*}$link_clock -min 0 [get_ports scan_in_lnk*]
+set_output_delay {*}$link_clock -max 150 [get_ports scan_out_lnk*]
+set_output_delay {*}$link_clock -min 0 [get_ports scan_out_lnk*]
 
 # link reset
 # rst_lnk_n is asynchronous and meets a two-flop synchronizer first, so it is bounded, not timed.

@@ -32,16 +32,9 @@ name = "rst_core_n"
 input_ns = [0.0, 0.20]
 
 [[timing.port]]
-name = "scan_*_core*"
+name = "scan_*"
 input_ns = [0.0, 0.20]
 output_ns = [0.0, 0.15]
-
-# The link chains run from the top's scan pins, which the top times on each link clock at its pin.
-[[timing.port]]
-name = "scan_*_lnk*"
-input_ns = [0.0, 0.20]
-output_ns = [0.0, 0.15]
-against = "pin"
 
 # In shift mode the PHY pins keep their functional budget, counted from the mean clock arrival like the rest.
 [[timing.port]]

@@ -16,8 +16,9 @@ proc pin_xy {iterm} {
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
+# A net never takes the name of a cell, which the netlist would then declare twice.
 proc add_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block net_$name]
   $net setSigType CLOCK
   return $net
 }

@@ -322,3 +322,15 @@ The worst setup path runs from ``read_beat[0]_reg`` through the receive buffer's
 ``rsp_data[6]_reg`` (802 ps of data path), and its capture register is clocked 27.6 ps before its launch register:
 they hang on different roots, and the response register's leaves lie nearest the pin. The ECO stage's margin of
 5 ps let it stand at +6.7 ps.
+
+Backend-06: backend-05 as sign-off reads it
+-------------------------------------------
+
+The first whole sign-off run on backend-05 stopped at its netlist. The hand-built buffers shared their names with
+their output nets (``clk_core_branch_0`` was both), which Yosys rejects, so rtl, structure, crossings, equiv,
+power and ir could not run, and the 105 nets of that kind had no parasitics. The lock check also rejected the
+configuration's ``against = "pin"`` for the link scan ports: only the locked limits may move a port budget's
+reference. Every other check passed, clocks among them (only its stale pending row failed). Backend-06 rebuilds
+the port from placement with the hand-built nets named ``net_...`` and the link scan ports counted from the mean
+clock arrival again, as on backend-04. The top holds its link scan inputs to 20 ps more hold instead (the design
+review's C5).

@@ -195,9 +195,12 @@ flow run or the sign-off check that covers it.
        inputs). The check now fails on any driver with a wire that no SPEF net reaches, and is seen to fail on a
        SPEF with one net removed. The three endpoints are top ``scan_in`` bits into the ports' first link-domain
        scan flops: the port's SDC counts ``scan_in_lnk`` from the link clock's mean arrival while the top counts
-       from the pin, and the port's timing model has no derates (about 10 ps). Open: count ``scan_in_lnk`` from
-       the pin in the port's SDC, so that the port pads these inputs itself.
-     - own flat timing on top-14 (every driver with a wire annotated at every corner and mode), checks self-test
+       from the pin, and the port's timing model has no derates (about 10 ps). Counting them from the pin in the
+       port's SDC was tried on backend-05, and sign-off's lock check rejects it, since only the locked limits may
+       move a port budget's reference. The top's SDC holds those 32 scan inputs to a minimum input delay of
+       -20 ps instead, so that the top's repair covers the model's gap.
+     - own flat timing on top-14 (every driver with a wire annotated at every corner and mode), checks self-test;
+       flat timing of the next routed top not yet run
    * - C6
      - Six mutants survive the benches at sign-off, and none is answered by a test or a proof: a row of kind 3
        pushed as a SYNC, link_up stuck at 1 in the transmit FIFO's go term, an inverted sync_request, a read age

@@ -20,7 +20,7 @@ unset_case_analysis [get_ports test_mode]
 set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_SLEW_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 # The partitions' views time hold at their inputs against their clock pins, which the routed trunk can reach later
 # than its estimate here. Repair gives those checks alone a margin, by a hold uncertainty on the pins, which takes
 # the place of the clock's own.
@@ -40,6 +40,10 @@ if {[catch {repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buf
 if {[info exists ::env(REPAIR_HOLD_PIN_MARGIN)]} {
   unset_clock_uncertainty -hold $margin_pins
 }
+# Hold repair can put its buffers on a path that setup repair has already met. On tree-14 two of them went onto
+# s_axi_arvalid ahead of the tag allocator and the AR count, which then missed setup by 29.9 ps. A last setup pass
+# sizes cells and swaps pins and threshold voltages only, so that it takes no hold buffer out again.
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -sequence "vt_swap,sizeup,swap"
 detailed_placement
 check_placement -verbose
 

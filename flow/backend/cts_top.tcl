@@ -357,6 +357,25 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $leaves_split leaf nets wider than $::env(CTS_LEAF_SPAN) um split in two"
 
+# weak leaf buffers
+# A buffer that drives registers whose clock pins see more than CTS_LEAF_SLEW ps at SS takes the root buffer's
+# master. In the crowded west strip the legalizer leaves some leaf buffers well away from their registers.
+set ::moved 1
+legalize
+set weak [dict create]
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+  if {[get_property $pin slew_max] <= $::env(CTS_LEAF_SLEW)} continue
+  set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver ne "" && [string match "BUF*" [[$driver getMaster] getName]]} {
+    dict set weak [$driver getName] $driver
+  }
+}
+dict for {name driver} $weak {
+  $driver swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+}
+set ::moved 1
+puts "cts: [dict size $weak] leaf buffers sized up for clock-pin slew over $::env(CTS_LEAF_SLEW) ps"
+
 # SRAM clock pins
 # Read clock pins (rclk) lead the registers' mean by the skew schedule's offset. Write clock pins (wclk) sit at the
 # mean, because their data, mask, address and enable come from registers across the band. Each bank's (or
@@ -548,7 +567,8 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
 
 # late registers of the skew schedule
 # Their clock pins move behind a chain of delay buffers, one buffer at a time, until their mean latency reaches the
-# schedule's lag on the registers' mean.
+# schedule's lag on the registers' mean, or until one more buffer would take them past CTS_LATE_CAP, which keeps
+# room under the insertion limit for the latency that routing adds.
 set late_pins {}
 foreach inst [$block getInsts] {
   foreach pattern $::env(CTS_LATE_REGISTERS) {
@@ -565,6 +585,7 @@ for {set step 0} {$step < 16} {incr step} {
     [expr {$late_latency - $register_latency}]]
   if {$late_latency - $register_latency > $::env(CTS_LATE_OFFSET) - $::env(CTS_LATE_SHORT) - \
     $::env(CTS_DELAY_STEP) / 2.0} break
+  if {$late_latency + $::env(CTS_DELAY_STEP) > $::env(CTS_LATE_CAP)} break
   set nets {}
   foreach iterm $late_pins {
     dict lappend nets [[$iterm getNet] getName] $iterm

@@ -3,19 +3,19 @@ rmg_port,bench_cycles,9349
 rmg_port,bench_link_flits_per_kcycle,1000
 rmg_port,bench_read_beats_per_kcycle,1000
 rmg_port,bench_write_beats_per_kcycle,1000
-rmg_port,cell_area_um2,4746.13
+rmg_port,cell_area_um2,4712.71
 rmg_port,core_area_um2,7367.92
 rmg_port,die_area_um2,7766.36
 rmg_port,excepted_endpoints,1216
 rmg_port,exceptions,16
-rmg_port,hold_slack_ns,0.002569
+rmg_port,hold_slack_ns,0.000573
 rmg_port,max_delays_ns,0.8888
 rmg_port,period_ns,0.8888
-rmg_port,power_mw,7.5152
-rmg_port,setup_slack_ns,0.02342
+rmg_port,power_mw,8.12488
+rmg_port,setup_slack_ns,0.030615
 rmg_port,synth_cells,20257
-rmg_port,timed_endpoints,32946
-rmg_port,wire_length_um,203609
+rmg_port,timed_endpoints,33042
+rmg_port,wire_length_um,199780
 rmg_top,bench_cycles,9349
 rmg_top,bench_link_flits_per_kcycle,1000
 rmg_top,bench_read_beats_per_kcycle,1000

@@ -56,3 +56,42 @@ Main figures (runs/signoff.csv): setup slack +14.1 ps, hold slack +3.6 ps, 20,24
 cells, 202,187 um of signal wire, 7.46 mW on the workload's activity, IR drop 0.31%, clock latency 239 ps and skew
 74.9 ps on the link tree, port skew 18.1 ps, clock-pin slew 28.7 ps. The link tree now meets the specification's
 80 ps of skew, so its row has left the pending list.
+
+Port with designed clock trees (signoff-port-06)
+------------------------------------------------
+
+The port was rebuilt with its clock trees designed (backend-06 in runs/backend_port.rst: ``clk_core`` by hand in
+three levels, the link tree from its gates set on a grid, clock nets without the double-spacing rule). The first
+run on backend-05 had stopped at the netlist, whose hand-built buffers shared their names with their nets; backend-06
+names those nets apart.
+
+Command: ``signoff run signoff/rmg_port.toml -j 4 --record --out build/signoff/rmg_port_full`` on the tree of
+commit 2e57ec9 (the port's layout from eb4f4f1), about 27 minutes on 4 cores::
+
+    SIGNOFF PASS rmg_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-port-05 (backend-04)
+     - signoff-port-06 (backend-06)
+   * - clocks
+     - FAIL: link port skew 71.0 ps, TT clock-pin slew 71.9 ps
+     - pass: port skew 25.5 ps (clk_core 19.5 ps against 44.4), clock-pin slew 29.5 ps, link skew 45.5 ps
+   * - setup and hold slack, worst corner
+     - +23.4 ps, +2.6 ps
+     - +30.6 ps, +0.6 ps (FF)
+   * - power on the workload, IR drop
+     - 7.52 mW, 0.34%
+     - 8.12 mW, 0.68% (VSS; VDD 0.59%, worst at a clk_core branch buffer)
+   * - cells, wire
+     - 4,746 um2, 203,609 um
+     - 4,713 um2, 199,780 um
+   * - mutants, control mutants, line coverage
+     - 29 of 30, 20 of 20, 99.6%
+     - 29 of 30, 20 of 20, 99.6%
+
+Hold at FF is met by 0.6 ps only. The flow's repair aims 5 ps above hold, and the routed clock took that margin.
+The shallower ``clk_core`` tree costs power in its BUFx24 roots and branches (8% more on the workload). Our own
+backend checks pass (``make checks-rmg_port``), including the link tree's skew, 45.5 ps at SS against 80 ps.

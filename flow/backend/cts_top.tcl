@@ -440,10 +440,9 @@ dict for {group sinks} $sram_groups {
 puts "cts: [dict size $sram_groups] SRAM clock groups on the trunk"
 
 # regions, partitions and SRAMs
-# Each region's registers are brought to the latest region's mean by delay buffers ahead of its tap, and each
-# column's partition registers (its clk_core pin plus the partition's own insertion) to the latest column's.
-# The partitions' registers stand behind the far end of the trunk and their own tree, and land later than the
-# top's, by at most CTS_PORT_LAG ps.
+# Each column's partition registers (its clk_core pin plus the partition's own insertion) are brought to the
+# latest column's by delay buffers ahead of its pin buffers, and each region's registers to CTS_PORT_LAG ps ahead
+# of them by delay buffers ahead of its tap.
 proc delay_ahead {name load steps} {
   lassign [pin_xy $load] x y
   for {set step 0} {$step < $steps} {incr step} {
@@ -521,7 +520,9 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
         dict set targets $kind $latency
       }
     }
-    dict set targets regions [expr {max([dict get $targets regions], [dict get $targets ports] - $::env(CTS_PORT_LAG))}]
+    # Regions are lifted to the partitions' target less CTS_PORT_LAG and no further, so that the trunk's far end
+    # does not set every register's latency. A region that lands later by its own trunk node stays as it is.
+    dict set targets regions [expr {[dict get $targets ports] - $::env(CTS_PORT_LAG)}]
   }
   set report {}
   set changed 0

@@ -315,6 +315,48 @@ foreach entry $gates {
 }
 puts "cts: [llength $gates] clock gates on their regions' trees"
 
+# registers on inner tree nets
+# The tree builder hangs a few registers on nets that also drive its leaf buffers, up to 90 um long, and their
+# clock pins reached 111 ps of slew at SS. Each moves to the output of the nearest leaf buffer on its net.
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set inner_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "BUF*" $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [is_leaf $output]} {
+        lappend leaves [list {*}[pin_xy [$inst findITerm Y]] $output]
+      }
+    } elseif {[string match "*DF*" $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $leaves]} continue
+  foreach iterm $registers {
+    lassign [pin_xy $iterm] x y
+    set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves {
+      list [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}] [lindex $leaf 2]
+    }]] 0 1]
+    $iterm disconnect
+    $iterm connect $nearest
+    incr inner_registers
+  }
+}
+puts "cts: $inner_registers registers moved from inner tree nets to their nearest leaf"
+
 # wide leaf nets
 # A leaf buffer whose sinks spread over more than CTS_LEAF_SPAN um (half-perimeter) splits them in two along the
 # longer side, with a copy of itself for the second half. In top-12 one window-table leaf of 16 registers over 22 by

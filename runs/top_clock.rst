@@ -264,3 +264,60 @@ the routed top stays top-14. What is left: a faster path to the partitions' regi
 trunk's double-width rule with clock nets on M6 and M7, about 40 to 50 ps at the far node, and the port's
 hand-built tree, about 45 ps), balancing again on global-route parasitics, and the AW queue's pointer paths to the
 banks.
+
+Tree-15: the rebuilt top on the port's designed trees
+=====================================================
+
+The top was rebuilt from its floorplan (tree-15, commit 70fd479 for the tree stage, 8 threads) on the views of
+backend-06, whose slow view puts the partitions' registers 88.3 to 132.1 ps behind their ``clk_core`` pin (125.4
+to 172.1 ps before). Four things changed in the tree stage on the way, each found on a scratch tree stage first:
+
+* The balance loop judged the SRAM groups against the mean of its first round, before the regions were delayed,
+  and moved bank 3's and bank 7's read clocks back a node every round, each move making them later (+252 ps). SRAM
+  groups now follow from the second round, only read-clock groups move, once, and a move that makes a group later
+  is undone. Read clocks hang on the trunk node itself, which saves a branch buffer toward their lead.
+* Every region was delayed to the latest one, a gated region at the trunk's far east end (501.6 ps), although
+  the partitions' registers only need the top's regions within 50 ps of them. Regions are now lifted to the
+  partitions' target less 50 ps (472.7 ps) and no further. The registers' mean fell from about 509 to 478 ps, and
+  the average register's path from 17.9 to 16.2 clock cells.
+* The scheduled late registers step behind delay buffers of 16.6 ps, and the last step took them from 76.0 to
+  92.5 ps behind the mean, to 608.0 ps. They now stop before a step that would pass 585 ps.
+* Gate copies are ICGx4 (85.9 ps of clock-pin slew on ICGx2 copies), and leaf buffers whose registers see more
+  than 70 ps are sized up.
+
+Hanging the gated regions' taps on the trunk nodes themselves was tried too: the extra loads on the trunk slowed
+its far end by about 90 ps, and it was dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - at the tree stage, SS, estimates
+     - tree-14 (top-14's placement)
+     - tree-15
+   * - clk_core insertion over all sinks, mean
+     - 397.0 to 601.8 ps, 505.3 ps
+     - 370.2 to 563.1 ps, 478.0 ps
+   * - partitions' registers against the mean
+     - 41 to 54 ps behind
+     - 37.5 to 51.3 ps behind
+   * - scheduled late registers
+     - +89.1 ps
+     - +83.0 ps
+   * - SRAM read clocks, write clocks
+     - -111.7 to -79.4 ps, -9.5 to +19.2 ps (tree-11)
+     - -107.9 to -70.2 ps, -2.9 to +24.6 ps
+   * - input capture, output launch registers
+     - -38.0 to +22 ps, -6.6 to +22.3 ps
+     - -38.4 to +19.2 ps (late registers aside), -7.0 to +11.4 ps
+   * - clock cells on a register's path
+     - 17.8 (tree-11)
+     - 16.2
+   * - worst clock-pin slew at SS
+     - 95.9 ps
+     - 87.0 ps, on a register that the tree builder hung on an inner net
+
+The farthest SRAM read clocks (-70.2 ps) miss the schedule's 25 ps tolerance by 4.8 ps: they hang on the trunk's
+far node, which the lower mean now leaves too close. Two registers sat on inner nets of the tree builder's trees,
+47 and 86 um long; a later commit (54ef719) moves such registers to the nearest leaf, which took the worst
+clock-pin slew to 58.1 ps on a scratch tree stage of the same database. It is not in tree-15.

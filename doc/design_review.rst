@@ -127,14 +127,13 @@ flow run or the sign-off check that covers it.
        wire, against the 405 ps left after a partition's own 195 ps, so every partition misses 600 ps.
      - high
      - The trunk is one line of BUFx12f about 117 um apart that drives only its next repeater and one branch a
-       node (0.38 to 0.45 ps/um on estimates, from a bench of repeater chains). The far column's pins land at
-       about 410 ps and the partitions' registers, 125 to 172 ps further in by the port's slow view, at 582 ps at
-       the latest. Still open: the late registers reach 601.8 ps at the tree stage, and global routing added about
-       25 ps to every latency (tree-11). A bare trunk routed and timed shows that M7 runs vertically, so the band
-       runs on M6; a double-width rule with clock nets on M6 and M7 takes 40 to 50 ps off the far node, and a
-       hand-built port tree about 45 ps off the partitions' registers. Neither is in the design yet.
-     - runs/top_clock.rst (tree-01 to tree-14 at the tree stage, global route of tree-11 and tree-14, trunk-01,
-       port-tree-01); own clock check on the routed top not yet run
+       node, its nets and branches at double width and spacing. The port's ``clk_core`` tree is built by hand in
+       three levels, which puts the partitions' registers 88 to 132 ps behind their pin (125 to 172 ps before),
+       and the top's regions are lifted only to those registers less 44 ps. On the rebuilt top at the tree stage
+       every sink lands at 387.0 to 561.6 ps at SS, and global routing leaves it at 364.6 to 571.3 ps (it had added
+       20 to 25 ps without the wide rule). Still open: that global route overflows M6.
+     - runs/top_clock.rst (tree-01 to tree-16, global route of tree-11, tree-14, tree-15 and tree-16, trunk-01,
+       port-tree-01), runs/backend_port.rst (backend-05, backend-06); own clock check on a routed top not yet run
    * - K2
      - With clock gates as ordinary sinks and no padding, every gated register lands one gated branch late, a
        bank's ungated ``req_valid`` and gated ``req_data`` spread 160 ps, and a shift hop from a free to a gated
@@ -168,8 +167,10 @@ flow run or the sign-off check that covers it.
      - The distribution is designed (specification, section Clock trees): a repeated trunk with branches, gates
        copied to leaf clusters, per-region trees for gates and free registers balanced at their taps. Clock cells
        on a register's path fall to 17.8 (8.4 of them region delay buffers, shared by each region), and hold
-       repair after the tree needs 2,928 buffers against 8,534. Insertion is still open (K1).
-     - runs/top_clock.rst (tree-11 with repair and global route, tree-14)
+       repair after the tree needs 2,928 buffers against 8,534. On the rebuilt top (tree-16) the regions are
+       lifted only as far as the partitions need: 16.4 cells a register, 5,474 hold buffers (3.45% of cell
+       area), setup after repair -21.7 ps.
+     - runs/top_clock.rst (tree-11 with repair and global route, tree-14, tree-15, tree-16)
    * - C2
      - The wrapper joins ``rclk`` and ``wclk``, so both land 100 ps early, and the 277 write endpoints from the
        row register lose that lead.
@@ -177,16 +178,19 @@ flow run or the sign-off check that covers it.
      - The macro's two pins take taps of their own: ``rclk`` 100 ps early, ``wclk`` at the registers' mean, and
        the skew schedule's SRAM group names ``rclk`` alone. At the tree stage ``rclk`` lands -111.7 to -79.4 ps and
        ``wclk`` -9.5 to +19.2 ps from the mean; after repair no write pin is among the setup misses (worst -42.7 ps,
-       the AW queue's pointer to the banks' write pointers). Write-pin hold at FF on a routed top is not yet run.
-     - runs/top_clock.rst (tree-11); sign-off and own skew-schedule check on a routed top not yet run
+       the AW queue's pointer to the banks' write pointers). On tree-16 the read clocks hang on the trunk node
+       itself and land -94.9 to -75.6 ps from the mean, the write clocks -8.2 to +20.7 ps. Write-pin hold at FF on
+       a routed top is not yet run.
+     - runs/top_clock.rst (tree-11, tree-16); sign-off and own skew-schedule check on a routed top not yet run
    * - C3
      - The 2,480 I/O registers spread 68.1 ps against 44.4 ps, and the AXI and ``scan_in`` hold misses come from
        registers clocked late against inputs with a minimum delay of 0.
      - high
      - The west strip's registers sit in regions balanced to the same latency as the rest, measured against the
        mean of all registers: input capture -38.0 ps to +22 ps (the scheduled late registers aside), output
-       launch -6.6 to +22.3 ps at the tree stage.
-     - tree-14's 7_cts_groups; sign-off clocks and hold at FF on a routed top not yet run
+       launch -6.6 to +22.3 ps at the tree stage (tree-14); -42.3 to +19.2 ps and -5.8 to +20.9 ps on tree-16,
+       where registers that the tree builder hung on inner nets now move to a leaf (worst clock-pin slew 58.1 ps).
+     - 7_cts_groups of tree-14 and tree-16; sign-off clocks and hold at FF on a routed top not yet run
    * - C5
      - The flat timing check leaves 5,096 drivers without parasitics, and three link-clock hold endpoints at FF
        inside u_port0, u_port1 and u_port4 (worst -9.2 ps) were never read.

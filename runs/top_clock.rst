@@ -321,3 +321,62 @@ The farthest SRAM read clocks (-70.2 ps) miss the schedule's 25 ps tolerance by 
 far node, which the lower mean now leaves too close. Two registers sat on inner nets of the tree builder's trees,
 47 and 86 um long; a later commit (54ef719) moves such registers to the nearest leaf, which took the worst
 clock-pin slew to 58.1 ps on a scratch tree stage of the same database. It is not in tree-15.
+
+Tree-15 after repair and at global route
+----------------------------------------
+
+Repair (flow/backend/repair.tcl with pin swaps and a last setup pass after hold repair, 8 threads) left setup at
+-3.9 ps at SS over 5 endpoints and hold at +4.0 ps at FF, with 5,652 hold buffers (3.56% of the top's cell area;
+tree-14 needed 6,176). Global route kept the clock where the estimates put it (347.2 to 573.3 ps, mean 474.4 ps):
+the trunk's double-width rule took out the 20 to 25 ps that global routing had added on tree-11 and tree-14. It
+left setup at -172.7 ps over 692 endpoints and hold at -28.0 ps at SS, and M6 with 1,342 overflowed edges, which
+tree-14's route on top-14's placement did not have (the router dropped the double-width rule of the four north
+column nets and two tree roots to reduce it).
+
+Tree-16: the tree with its fixes
+================================
+
+Tree-16 (commit dcc3d89, 8 threads) adds the move of registers off inner tree nets and lifts the regions to the
+partitions' registers less 44 ps instead of 50, so that the far SRAM read clocks keep their lead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SS
+     - tree-15
+     - tree-16
+   * - tree stage: insertion, mean
+     - 370.2 to 563.1 ps, 478.0 ps
+     - 387.0 to 561.6 ps, 481.8 ps
+   * - tree stage: partitions' registers against the mean
+     - +37.5 to +51.3 ps
+     - +31.7 to +45.8 ps
+   * - tree stage: SRAM read clocks, write clocks against the mean
+     - -107.9 to -70.2 ps, -2.9 to +24.6 ps
+     - -94.9 to -75.6 ps, -8.2 to +20.7 ps
+   * - tree stage: late registers, input capture (late aside), output launch
+     - +83.0 ps, -38.4 ps to +19.2 ps, -7.0 to +11.4 ps
+     - +77.7 ps, -42.3 ps to +19.2 ps, -5.8 to +20.9 ps
+   * - tree stage: worst clock-pin slew
+     - 87.0 ps
+     - 58.1 ps
+   * - after repair: setup, hold at FF, hold buffers
+     - -3.9 ps (5), +4.0 ps, 5,652
+     - -21.7 ps (3), +4.0 ps, 5,474
+   * - global route: insertion, mean
+     - 347.2 to 573.3 ps, 474.4 ps
+     - 364.6 to 571.3 ps, 478.3 ps
+   * - global route: setup, hold SS, hold FF
+     - -172.7 ps (692), -28.0 ps, -19.4 ps
+     - -312.2 ps (1,129), -14.6 ps, -6.9 ps
+   * - global route: M6 overflow
+     - 1,342
+     - 1,335
+
+Tree-16 meets every clock budget of the tree stage on estimates: insertion under 600 ps, the partitions' port
+registers within 100 ps of the top's, the SRAM read clocks and the late registers within the schedule's 25 ps,
+the I/O registers within 44.4 ps of the mean, and clock-pin slew under 60 ps. Setup after repair (-21.7 ps over
+3 endpoints, the AW queue's read pointer to bank 6's write pointer, 21 levels of logic) is at the edge of the
+20 ps rule. Global route is not ready for detailed routing: M6 overflows, and setup at -312.2 ps is worse than
+tree-15's on the same placement.

@@ -650,15 +650,14 @@ foreach iterm $port_pins {
 }
 
 # trunk wire rule
-# The trunk, its branches and the wires to the partitions' pin buffers are wired at twice the width and spacing.
-# On the bare trunk routed globally this took the band from 0.445 to 0.392 ps/um at SS (trunk-01 in the clock
-# record).
+# The trunk's own nets are wired at twice the width and spacing. On the bare trunk routed globally this took the
+# band from 0.445 to 0.392 ps/um at SS (trunk-01 in the clock record). The same rule on its branch and column
+# nets overflowed M6 at global route by 1,335 edges (tree-16).
 create_ndr -name trunk_wide -width {M5:M7 *2} -spacing {M5:M7 *2}
 set wide 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[string match *trunk_* $name] && ![string match *delay* $name]} {
-    assign_ndr -ndr trunk_wide -net $name
+  if {[regexp {^net_trunk_[0-9]+$} [$net getName]]} {
+    assign_ndr -ndr trunk_wide -net [$net getName]
     incr wide
   }
 }

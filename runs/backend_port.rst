@@ -318,6 +318,10 @@ and changed nothing. The own backend checks pass.
      - 22,969, 4,772 um2
      - 22,947, 4,715.5 um2, 64%
 
+The routed clock figures of this table are wrong for ``clk_core``: 105 of its hand-built nets shared their names
+with their buffers and were extracted without parasitics (found by sign-off, below), so their wires counted as
+none. Backend-06's figures stand instead.
+
 The worst setup path runs from ``read_beat[0]_reg`` through the receive buffer's 40-to-1 read multiplexer to
 ``rsp_data[6]_reg`` (802 ps of data path), and its capture register is clocked 27.6 ps before its launch register:
 they hang on different roots, and the response register's leaves lie nearest the pin. The ECO stage's margin of
@@ -334,3 +338,30 @@ reference. Every other check passed, clocks among them (only its stale pending r
 the port from placement with the hand-built nets named ``net_...`` and the link scan ports counted from the mean
 clock arrival again, as on backend-04. The top holds its link scan inputs to 20 ps more hold instead (the design
 review's C5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - routed and extracted, SS
+     - backend-04
+     - backend-06
+   * - clk_core insertion, skew, clock-pin slew
+     - 158.7 to 204.9 ps, 46.3 ps, 80.3 ps
+     - 120.0 to 154.4 ps, 34.4 ps, 37.9 ps
+   * - clk_lnk insertion, skew, clock-pin slew
+     - 205.7 to 321.0 ps, 115.3 ps
+     - 216.2 to 261.7 ps, 45.5 ps, 35.2 ps
+   * - setup clk_core, clk_lnk (flow's own timing after the ECO stage)
+     - +33.1 ps, +130.0 ps
+     - +30.6 ps, +139.0 ps
+   * - hold at FF, clk_core, clk_lnk
+     - +4.3 ps, +5.2 ps
+     - +0.6 ps, +0.4 ps
+   * - hold buffers, SLVT cells
+     - 1,606 (2.48%), 8.33%
+     - 1,346 (2.08%), 7.71%
+
+Backend-06 routed to no violation after the sixth pass (13,567, 1,878, 1,414, 76, 10, 10, 0) in 27 minutes on 8
+threads, with 199,780 um of wire. Its ECO stage took setup from -1.2 ps to +30.6 ps in three rounds of SLVT swaps.
+The own backend checks pass, and so does its whole sign-off run (signoff-port-06 in runs/signoff_port.rst).

@@ -44,5 +44,9 @@ tree-14,rmg_top,7_cts (tree stage only; SS insertion 397.0 to 601.8 ps),not repa
 eco-repair-01,rmg_top,10_eco on a copy of top-14's routed database (hold and slew repair on extracted parasitics; detailed route stopped in its second pass),-77.2 (estimate after repair),not read,+5.0 (estimate after repair),0,"5,622 after the first pass",not read,637f5c3
 tree-14,rmg_top,8_repair (scratch run on 4 threads with the earlier port views),-34.1,-13441.7,+5.0 (6176 hold buffers),not routed,not routed,79712,e9b54e3
 tree-14,rmg_top,9_groute (no repair on its parasitics),-174.2,-16593.0,-17.1 (FF),0,not routed,79712,e9b54e3
-backend-04,rmg_port,final (rebuilt from synthesis for the SYNC_ACK fix; 20,257 cells at synthesis; routed to no violation after the sixth pass; backend checks fail on clk_lnk skew 115.3 ps and clk_core clock-pin slew 80.3 ps at SS),+23.4,0,+2.1 (FF),0,0,4772,67944a9 to route; 00fab89 for the ECO stage onward
-backend-05,rmg_port,final (clk_core tree by hand; link gates on a grid; clock nets without the double-spacing rule; link scan ports timed from the pin; routed to no violation after the sixth pass in 28 min on 8 threads; backend checks pass),+6.7,0,+4.1 (FF),0,0,4716,b385a20
+backend-04,rmg_port,final (rebuilt from synthesis for the SYNC_ACK fix; 20257 cells at synthesis; routed to no violation after the sixth pass; backend checks fail on clk_lnk skew 115.3 ps and clk_core clock-pin slew 80.3 ps at SS),+23.4,0,+2.1 (FF),0,0,4772,67944a9 to route; 00fab89 for the ECO stage onward
+backend-05,rmg_port,final (clk_core tree by hand; link gates on a grid; clock nets without the double-spacing rule; link scan ports timed from the pin; routed to no violation after the sixth pass in 28 min on 8 threads; backend checks pass but its clock figures are wrong: 105 hand-built nets shared their cells' names and had no parasitics),+6.7,0,+4.1 (FF),0,0,4716,b385a20
+backend-06,rmg_port,final (backend-05 with the hand-built nets named apart from their cells and the link scan ports on the mean clock arrival again; routed to no violation after the sixth pass in 27 min on 8 threads; backend checks and own checks pass; signoff-port-06 SIGNOFF PASS),+30.6,0,+0.6 (FF),0,0,4713,eb4f4f1
+tree-15,rmg_top,9_groute (rebuilt from the floorplan on backend-06's views; SS insertion 370.2 to 563.1 ps at the tree stage and 347.2 to 573.3 ps at global route; 1342 M6 overflow),-172.7,-16685.8 (692 endpoints),-28.0 (SS),1346,not routed,79751,70fd479
+tree-16,rmg_top,8_repair (insertion 387.0 to 561.6 ps at the tree stage; setup after repair -21.7 ps over 3 endpoints; 5474 hold buffers),-21.7,-32.9,+4.0 (FF),not routed,not routed,79737,dcc3d89
+tree-16,rmg_top,9_groute (insertion 364.6 to 571.3 ps; double-width rule on trunk; branch and column nets; 1335 M6 overflow),-312.2,-41862.4 (1129 endpoints),-14.6 (SS),1349,not routed,79737,dcc3d89

@@ -380,3 +380,34 @@ the I/O registers within 44.4 ps of the mean, and clock-pin slew under 60 ps. Se
 3 endpoints, the AW queue's read pointer to bank 6's write pointer, 21 levels of logic) is at the edge of the
 20 ps rule. Global route is not ready for detailed routing: M6 overflows, and setup at -312.2 ps is worse than
 tree-15's on the same placement.
+
+Global route of tree-16 with the rule on fewer nets (scratch, 4 threads, the repaired database, no repair at
+global route):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - double-width rule on
+     - M6 overflow
+     - clk_core at SS (mean)
+     - setup at SS
+   * - trunk, branch and column nets, and the tree builder's roots (tree-16)
+     - 1,335
+     - 364.6 to 571.3 ps (478.3)
+     - -312.2 ps (1,129)
+   * - the 7 trunk nets only
+     - 0
+     - 364.0 to 582.3 ps (480.9)
+     - -206.1 ps (824)
+   * - no net
+     - 0
+     - 405.3 to 592.0 ps (505.7)
+     - -133.3 ps (473)
+
+The rule on the branch and column nets causes the overflow: the router gives up the rule on some of them and still
+overflows M6 along their way. The trunk's own rule does not. It keeps the clock about 25 ps earlier than without
+any rule, but setup comes out worse, because the trunk's far end gains against the regions near the pin, which
+were balanced on estimates, and the worst paths run from the west strip (AW queue, ROB pointers) eastward. The
+flow now keeps the rule on the trunk's own nets only (commit 2737c6c, tree-17). Balancing on the trunk's routed
+delay rather than its estimate is the next step for setup. The picture runs/rmg_top_clock_tree.png shows tree-16.

@@ -7,9 +7,11 @@ holds eight copies of the hardened link partition ``rmg_port`` and 20 SRAMs. The
 places the block. What is seen at the ports and registers is in the interface document, which holds the register map
 (section Register map) and the flit formats (sections Header flit, Messages, Request rows and Response beats).
 
-Every figure below names its source. Layout figures come from the routed top of run top-14 and the routed partition
-of run backend-03. Sign-off figures come from signoff-top-06 on top-14 and signoff-port-04 on backend-03. The
-partition passes sign-off. The top ends SIGNOFF OPEN, so the block as a whole is not signed off (see Open items).
+Every figure below names its source. Layout figures of the top come from the routed top of run top-14, which was
+built on the views of an earlier partition (backend-03). Partition figures come from the routed partition of run
+backend-06, with its clock trees designed. Sign-off figures come from signoff-top-06 on top-14 and signoff-port-06
+on backend-06. The partition passes sign-off. The top ends SIGNOFF OPEN, so the block as a whole is not signed off
+(see Open items).
 
 Hand-off views
 ==============
@@ -144,7 +146,7 @@ Outline and placement
      - grid to M6, pins on M6
    * - utilization, signed off
      - 53.1% (signoff-top-06)
-     - 64.6% (signoff-port-04)
+     - 64.0% (signoff-port-06)
 
 The partitions sit in two rows along the long edges of the top, facing their PHYs. P0 to P3 run west to east along
 the south edge in orientation R0, and P4 to P7 along the north edge in MX, so that every partition's PHY edge lies on
@@ -233,11 +235,12 @@ Clocks
 ======
 
 The top's clock distribution has been redesigned (the specification, section Clock trees). The new tree has been
-built so far to the tree stage on top-14's placement, so the routed latency figures of this section are still those
-of top-14 (signoff-top-06) and will change with the next routed top. On the redesigned tree, with estimated
-parasitics, the mean latency from the southwest pin to the top's registers is 505.3 ps at SS and 304.0 ps at FF, and
-the partitions' ``clk_core`` pins are reached at 397 to 410 ps at SS (tree-14 in the run record clk_core
-distribution, top). The requirements below come from the specification, section Clocks.
+built so far to global route on the rebuilt top, so the routed latency figures of this section are still those of
+top-14 (signoff-top-06) and will change with the next routed top. On the rebuilt top (tree-16 in the run record
+clk_core distribution, top), with estimated parasitics, the mean latency from the southwest pin to the top's
+registers is 481.8 ps at SS and 291.7 ps at FF, the partitions' ``clk_core`` pins are reached at about 405 to 420
+ps at SS, and their registers sit 88 to 132 ps further in by the partition's slow view. The requirements below come
+from the specification, section Clocks.
 
 ``clk_core``
 ------------
@@ -279,8 +282,8 @@ Link clocks
 
 Each ``clk_lnkN`` comes from its PHY at 1000 ps, with 30 ps of setup and 8 ps of hold uncertainty, asynchronous to
 ``clk_core`` and to the other links. It enters its partition on the outer edge. Each partition's link tree meets the
-specification's 350 ps of insertion and 80 ps of skew, with 225.5 to 303.5 ps and 78.0 ps in every copy (our check on
-top-14). The PHY must keep ``clk_lnkN`` running while ``rst_lnkN_n`` is asserted. The PHY budget counts from the
+specification's 350 ps of insertion and 80 ps of skew, with 216.2 to 261.7 ps and 45.5 ps at SS in the partition
+(backend-06; 225.5 to 303.5 ps and 78.0 ps in every copy of the earlier partition in our check on top-14). The PHY must keep ``clk_lnkN`` running while ``rst_lnkN_n`` is asserted. The PHY budget counts from the
 clock at the pin, because the PHY launches and captures on the clock that it sends.
 
 Port budgets
@@ -378,16 +381,16 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
      - signoff-top-06
    * - partition static IR drop
      - 1.0%
-     - 0.31%
-     - signoff-port-04
+     - 0.68%
+     - signoff-port-06
    * - top power on the bench workload, partitions and SRAMs included (estimate)
      -
      - 286.0 mW
      - signoff-top-06
    * - partition power on the bench workload
      -
-     - 7.46 mW
-     - signoff-port-04
+     - 8.12 mW
+     - signoff-port-06
 
 The analysis assumes 4 mW for each SRAM, 80 mW in all, because the PDK gives the SRAM no power data. The top's power
 and IR-drop figures rest on that assumption.
@@ -490,7 +493,7 @@ of its overview (Iwerne-RMG, section What is closed and what is open), with the 
        partition's own port buffer, so our port-buffer check stands in and passes
      - signoff-top-05, our check on top-14
 
-The partition (signoff-port-04) passes with setup +14.1 ps and hold +3.6 ps. Its open points, in the same
+The partition (signoff-port-06) passes with setup +30.6 ps and hold +0.6 ps at FF. Its open points, in the same
 open list, do not change its pins. The clock redesign of the top is expected to move the ``clk_core``
 latencies, the port-register skew and the hold figures above, and these notes will be updated from the next routed
 top.

@@ -238,7 +238,7 @@ The top's clock distribution has been redesigned (the specification, section Clo
 built so far to global route on the rebuilt top, so the routed latency figures of this section are still those of
 top-14 (signoff-top-06) and will change with the next routed top. On the rebuilt top (tree-16 in the run record
 clk_core distribution, top), with estimated parasitics, the mean latency from the southwest pin to the top's
-registers is 481.8 ps at SS and 291.7 ps at FF, the partitions' ``clk_core`` pins are reached at about 405 to 420
+registers is 481.8 ps at SS and 291.7 ps at FF, the partitions' ``clk_core`` pins are reached at about 403 to 417
 ps at SS, and their registers sit 88 to 132 ps further in by the partition's slow view. The requirements below come
 from the specification, section Clocks.
 

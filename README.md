@@ -24,7 +24,8 @@ RTL freeze).
 ## Targets and measured results
 
 Port figures come from backend-06 and its whole sign-off run signoff-port-06, on the tree of `2e57ec9` (backend-06
-was built at `eb4f4f1`; the later commits change only the top's flow and the documents). Routed top figures come
+was built at `eb4f4f1`; `a795061` later changed the repair stage that both levels share, so a rebuild of the port
+at a later commit repairs it with pin swaps and a last setup pass, which backend-06 did not have). Routed top figures come
 from top-14 and its whole sign-off run signoff-top-06: top-14 was built on the trees of `27822bf` (to the clock
 tree) and `93f9759` (repair onward), and its own checks and sign-off runs read it from a clean clone of `08ef091`,
 so its figures are those of an earlier port (backend-03, signoff-port-04) and the RTL before the SYNC_ACK fix.

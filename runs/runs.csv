@@ -50,3 +50,4 @@ backend-06,rmg_port,final (backend-05 with the hand-built nets named apart from 
 tree-15,rmg_top,9_groute (rebuilt from the floorplan on backend-06's views; SS insertion 370.2 to 563.1 ps at the tree stage and 347.2 to 573.3 ps at global route; 1342 M6 overflow),-172.7,-16685.8 (692 endpoints),-28.0 (SS),1346,not routed,79751,70fd479
 tree-16,rmg_top,8_repair (insertion 387.0 to 561.6 ps at the tree stage; setup after repair -21.7 ps over 3 endpoints; 5474 hold buffers),-21.7,-32.9,+4.0 (FF),not routed,not routed,79737,dcc3d89
 tree-16,rmg_top,9_groute (insertion 364.6 to 571.3 ps; double-width rule on trunk; branch and column nets; 1335 M6 overflow),-312.2,-41862.4 (1129 endpoints),-14.6 (SS),1349,not routed,79737,dcc3d89
+tree-17,rmg_top,9_groute (tree-16 with the double-width rule on the 7 trunk nets only; insertion 361.7 to 578.2 ps; no overflow),-253.3,-28112.1 (1141 endpoints),-11.6 (SS),0,not routed,79737,2737c6c

@@ -411,3 +411,19 @@ any rule, but setup comes out worse, because the trunk's far end gains against t
 were balanced on estimates, and the worst paths run from the west strip (AW queue, ROB pointers) eastward. The
 flow now keeps the rule on the trunk's own nets only (commit 2737c6c, tree-17). Balancing on the trunk's routed
 delay rather than its estimate is the next step for setup. The picture runs/rmg_top_clock_tree.png shows tree-16.
+
+Tree-17 (commit 2737c6c) is tree-16 with the rule on the 7 trunk nets only; its tree stage and repair came out the
+same as tree-16's. Its global route has no overflow (one net's rule dropped), keeps clk_core at 361.7 to 578.2 ps
+(mean 478.1 ps, clock-pin slew 67.9 ps at SS), and leaves setup at -253.3 ps over 1,141 endpoints, hold at -11.6
+ps at SS and -6.8 ps at FF.
+
+Verdict after tree-17
+---------------------
+
+Tree-17 is the design carried forward. Its clock meets the tree-stage budgets on estimates and stays under the
+insertion limit at global route, and the route has no overflow. Setup at global route (-253.3 ps) is not nearly
+met, so detailed routing was not started. Two causes are known: the trunk's far end gains about 25 ps on routed
+parasitics against the regions near the pin, which were balanced on estimates, and the worst paths run from the
+west strip eastward; and the AW queue's read pointer path is 21 levels deep (749 of 770 ps after repair on
+tree-14). The next steps are to balance on the trunk's routed delay, to repair on global-route parasitics, and to
+decide on a registered head for the AXI FIFO, which is an RTL change.

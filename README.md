@@ -14,8 +14,9 @@ top-14, whose whole sign-off run ends SIGNOFF OPEN (signoff-top-06: 26 checks pa
 and IR drop; setup misses by 84.3 ps, hold by 34.8 ps at FF, and its clock tree misses insertion and port-register
 skew). The top was rebuilt on the new port to global route with its redesigned clock distribution (tree-16 in
 runs/top_clock.rst): at the tree stage it meets every clock budget on estimates (insertion 387.0 to 561.6 ps at SS
-against 600 ps), setup after repair is -21.7 ps, and global route keeps the clock at 364.6 to 571.3 ps, but leaves
-setup at -312.2 ps and 1,335 overflowed M6 edges, so detailed routing was not started. The design as a whole is not
+against 600 ps), setup after repair is -21.7 ps, and global route (tree-17, the trunk's double-width rule on its own nets only)
+keeps the clock at 361.7 to 578.2 ps with no overflow, but leaves setup at -253.3 ps, so detailed routing was not
+started. The design as a whole is not
 signed off. The RTL is frozen at commit `2782731`, the transmitter's SYNC_ACK fix (see the specification, section
 RTL freeze).
 
@@ -29,8 +30,9 @@ at a later commit repairs it with pin swaps and a last setup pass, which backend
 from top-14 and its whole sign-off run signoff-top-06: top-14 was built on the trees of `27822bf` (to the clock
 tree) and `93f9759` (repair onward), and its own checks and sign-off runs read it from a clean clone of `08ef091`,
 so its figures are those of an earlier port (backend-03, signoff-port-04) and the RTL before the SYNC_ACK fix.
-Tree-stage, repair and global-route figures of the rebuilt top come from tree-16, built at `dcc3d89` on
-backend-06's views (runs/top_clock.rst). Every run has its commit in runs/runs.csv; earlier runs are in runs/top_backend.rst.
+Tree-stage and repair figures of the rebuilt top come from tree-16, built at `dcc3d89` on backend-06's views, and
+its global-route figures from tree-17 at `2737c6c`, whose tree stage and repair came out the same
+(runs/top_clock.rst). Every run has its commit in runs/runs.csv; earlier runs are in runs/top_backend.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,14 +55,14 @@ backend-06's views (runs/top_clock.rst). Every run has its commit in runs/runs.c
 | rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -8.6 ps core, +134.0 ps link | top-14 |
 | utilization after placement | 58% port, 52% top | 58.5% port, 52.2% top | port-07, own check on top-14 |
 | channels between partitions | at most 12 um | 9.9 to 10.4 um | own check on top-14 |
-| top clk_core insertion at SS, partitions included | at most 600 ps | routed top-14: 533.1 to 759.2 ps (miss); rebuilt top: 387.0 to 561.6 ps at the tree stage (mean 481.8), 364.6 to 571.3 ps at global route | own check on top-14; tree-16 |
+| top clk_core insertion at SS, partitions included | at most 600 ps | routed top-14: 533.1 to 759.2 ps (miss); rebuilt top: 387.0 to 561.6 ps at the tree stage (mean 481.8), 361.7 to 578.2 ps at global route | own check on top-14; tree-16, tree-17 |
 | clock cells on a register's path | (no limit; the padding behind C1 of the design review) | 24.6 on top-14, 16.4 on the rebuilt top | top-14, tree-16 |
 | skew at partition port registers | at most 100 ps | routed top-14: 162.7 to 194.9 ps (miss); rebuilt top at the tree stage: the partitions' registers 31.7 to 45.8 ps behind the mean, the top's regions -42.3 to +25 ps around it | own check on top-14; tree-16 |
 | skew schedule at SS | every scheduled latency within 25 ps | top-14: SRAMs -121.4 to -73.4 ps against -100 (miss by 1.6 ps); rebuilt top at the tree stage: read clocks -94.9 to -75.6 ps, write clocks at the mean (-8.2 to +20.7 ps), late registers +77.7 ps | own check on top-14; tree-16 |
 | flat timing across the hierarchy, both modes | setup and hold not negative, every driver annotated | every driver with a wire annotated; func SS setup -84.3 ps (950 endpoints); hold -28.8 ps SS, -16.7 ps TT, -33.7 ps FF (158), and three FF link-clock endpoints (worst -9.2 ps, top scan inputs into the ports' first link-domain scan flops) | own check on top-14 |
 | hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 3.59%, 6.59% (top alone 6.58%, 7.44%) | own check on top-14 |
 | rmg_top after the tree and repair, SS | setup not negative | top-14: -56.4 ps (233 endpoints), hold met with 8,534 buffers; rebuilt top: -21.7 ps (3 endpoints), hold +4.0 ps at FF with 5,474 buffers (3.45%) | top-14; tree-16 |
-| rmg_top global route | no overflow | top-14: no overflow, setup -227.4 ps, hold -29.5 ps at FF; rebuilt top: 1,335 overflowed M6 edges (miss), setup -312.2 ps (1,129 endpoints), hold -14.6 ps at SS, -6.9 ps at FF | top-14; tree-16 |
+| rmg_top global route | no overflow | top-14: no overflow, setup -227.4 ps, hold -29.5 ps at FF; rebuilt top: no overflow, setup -253.3 ps (1,141 endpoints), hold -11.6 ps at SS, -6.8 ps at FF (tree-17; tree-16 with the rule on the trunk's branches too overflowed 1,335 M6 edges) | top-14; tree-17 |
 | rmg_top detailed route | no violation | 0 after nine passes (about 2 hours on 12 threads); sign-off routing, DRC and LVS pass | top-14, signoff-top-06 |
 | rmg_top routed and extracted, worst mode and corner | setup and hold not negative | setup -84.3 ps (811 endpoints), hold -26.4 ps at SS and -34.8 ps at FF (170 endpoints) | signoff-top-06 |
 | rmg_top static IR drop | at most 2% | VDD 1.62%, VSS 1.95% (pass) | signoff-top-06 |
@@ -85,9 +87,10 @@ simulations of the whole hierarchy; the release rebuild as two invocations (`mak
 `make release-part2`).
 
 Open, each listed in signoff/pending or named here:
-- The rebuilt top's global route (tree-16) leaves 1,335 overflowed M6 edges and setup at -312.2 ps, so it was not
-  routed. Tree-14's route on top-14's placement had no overflow with the same trunk rule (a scratch trial), and the
-  router dropped the rule on the four north column nets and three tree roots. The cause is not yet found.
+- The rebuilt top's global route (tree-17) leaves setup at -253.3 ps over 1,141 endpoints, so it was not routed.
+  The trunk's far end gains about 25 ps on routed parasitics against the regions near the pin, which were balanced
+  on estimates, and the worst paths run from the west strip eastward. The double-width rule on the trunk's branch
+  and column nets overflowed M6 (tree-16) and was taken off them.
 - Setup at the top after repair: -21.7 ps over 3 endpoints (tree-16), the AW queue's read pointer to the banks'
   write pointers, 21 levels of logic taking 749 of 770 ps. Repair with pin swaps and a last setup pass took the
   class from -30.0 to -14.7 ps on tree-14. A registered head in the AXI FIFO would take about 200 ps off it, but

@@ -131,8 +131,9 @@ flow run or the sign-off check that covers it.
        three levels, which puts the partitions' registers 88 to 132 ps behind their pin (125 to 172 ps before),
        and the top's regions are lifted only to those registers less 44 ps. On the rebuilt top at the tree stage
        every sink lands at 387.0 to 561.6 ps at SS, and global routing leaves it at 364.6 to 571.3 ps (it had added
-       20 to 25 ps without the wide rule). Still open: that global route overflows M6.
-     - runs/top_clock.rst (tree-01 to tree-16, global route of tree-11, tree-14, tree-15 and tree-16, trunk-01,
+       20 to 25 ps without the wide rule). With the rule on the trunk's own nets only (tree-17) the global route
+       has no overflow and keeps every sink at 361.7 to 578.2 ps. Still open: setup at global route.
+     - runs/top_clock.rst (tree-01 to tree-17, global route of tree-11 and tree-14 to tree-17, trunk-01,
        port-tree-01), runs/backend_port.rst (backend-05, backend-06); own clock check on a routed top not yet run
    * - K2
      - With clock gates as ordinary sinks and no padding, every gated register lands one gated branch late, a

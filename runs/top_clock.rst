@@ -1,6 +1,6 @@
-=========================
+==========================
 clk_core distribution, top
-=========================
+==========================
 
 Top-14's tree came from the tree builder, rooted at the die's sink centroid. Each register's clock passed 24.6
 cells on average: 8.3 tree buffers, 8.0 delay buffers that the builder added to the 3,591 free registers to match

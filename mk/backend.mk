@@ -15,7 +15,9 @@ rmg_top_CPUS ?= 1-8
 rmg_top_ROUTE_THREADS := 12
 rmg_top_ROUTE_CPUS ?= 3-14
 backend_openroad = taskset -c $($(1)_CPUS) openroad -no_init -no_splash -threads $($(1)_THREADS) -exit
-backend_route_openroad = taskset -c $($(1)_ROUTE_CPUS) openroad -no_init -no_splash -threads $($(1)_ROUTE_THREADS) -exit
+# THREADS is set again here, since the stage scripts set the thread count from it (load.tcl)
+backend_route_openroad = env THREADS=$($(1)_ROUTE_THREADS) taskset -c $($(1)_ROUTE_CPUS) openroad -no_init -no_splash \
+  -threads $($(1)_ROUTE_THREADS) -exit
 backend_openroad_python = taskset -c $($(1)_CPUS) openroad -no_splash -threads $($(1)_THREADS) -exit -python
 
 # The top reads the routed port's views, unless PORT_VIEWS names others.
@@ -54,7 +56,7 @@ $(call backend_stage,$(1),7_cts,$(2),6_stitch,backend_openroad,$(BACKEND_TCL) co
 $(call backend_stage,$(1),8_repair,flow/backend/repair.tcl,7_cts,backend_openroad,$(BACKEND_TCL) constraints/$(1).func.sdc $(3),LAYERS REPAIR)
 $(call backend_stage,$(1),9_groute,flow/backend/global_route.tcl,8_repair,backend_openroad,$(BACKEND_TCL) constraints/$(1).func.sdc $(3),LAYERS REPAIR GROUTE)
 $(call backend_stage,$(1),10_route,flow/backend/detail_route.tcl,9_groute,backend_route_openroad,$(BACKEND_TCL),LAYERS DROUTE)
-$(call backend_stage,$(1),10_eco,flow/backend/eco.tcl,10_route,backend_openroad,$(BACKEND_TCL) flow/backend/eco_route.tcl flow/backend/extract.tcl constraints/$(1).func.sdc $(3),LAYERS GROUTE ECO DROUTE)
+$(call backend_stage,$(1),10_eco,flow/backend/eco.tcl,10_route,backend_route_openroad,$(BACKEND_TCL) flow/backend/eco_route.tcl flow/backend/extract.tcl constraints/$(1).func.sdc $(3),LAYERS GROUTE ECO DROUTE)
 
 build/$(1)/scan_chains.json: build/$(1)/6_stitch.odb
 

@@ -427,3 +427,63 @@ parasitics against the regions near the pin, which were balanced on estimates, a
 west strip eastward; and the AW queue's read pointer path is 21 levels deep (749 of 770 ps after repair on
 tree-14). The next steps are to balance on the trunk's routed delay, to repair on global-route parasitics, and to
 decide on a registered head for the AXI FIFO, which is an RTL change.
+
+Tree-18: the clock routed without a rule
+----------------------------------------
+
+Tree-18 is tree-17's tree and repair, routed globally with no non-default rule on any clock net
+(``GROUTE_CLOCK_NDR = 0``, commit after 0246d83; 9_groute on 8 threads). It reproduces the scratch route of
+tree-16 without a rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - tree-17 (trunk rule)
+     - tree-18 (no rule)
+   * - setup at SS
+     - -253.3 ps (1,141 endpoints)
+     - -133.3 ps (473), total -10,092.6 ps
+   * - hold
+     - -11.6 ps SS, -6.8 ps FF
+     - -12.0 ps SS (19), -11.8 ps FF (104)
+   * - clk_core at SS
+     - 361.7 to 578.2 ps, mean 478.1
+     - 405.3 to 592.0 ps, mean 505.7
+   * - clock-pin slew at SS
+     - 67.9 ps
+     - 66.0 ps
+   * - overflow
+     - 0
+     - 0
+
+Setup at global route has read 131 to 147 ps worse than after detailed routing, extraction and the ECO's SLVT
+swaps on every top routed so far (runs.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global route
+     - final (own extraction)
+     - difference
+   * - top-11
+     - -239.3 ps
+     - -108.0 ps
+     - 131.3 ps
+   * - top-12
+     - -239.8 ps
+     - -105.8 ps
+     - 134.0 ps
+   * - top-13
+     - -387.0 ps
+     - -239.7 ps
+     - 147.3 ps
+   * - top-14
+     - -227.4 ps
+     - -84.3 ps
+     - 143.1 ps
+
+On that record tree-18's -133.3 ps comes to about 0 after routing, and tree-17's -253.3 ps to about -110 ps, so
+tree-18 goes to detailed routing. Its risk is the insertion limit: the latest clock pin is at 592.0 ps at global
+route against 600 ps.

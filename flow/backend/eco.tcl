@@ -17,27 +17,37 @@ read_spef -corner ss $::env(LEVEL_DIR)/10_eco.spef
 read_spef -corner ff $::env(LEVEL_DIR)/10_eco.spef
 
 # swaps
+# Each round takes the worst path to each of up to ECO_SWAP_PATHS endpoints under the margin. repair_timing with
+# only its threshold-voltage move would do the same, but it stops with a segmentation fault in the global router's
+# callback (GlobalRouter::addDirtyNet from dbInst::swapMaster) on a database without a global route loaded.
 set margin $::env(ECO_SETUP_MARGIN)
+set path_count [expr {[info exists ::env(ECO_SWAP_PATHS)] ? $::env(ECO_SWAP_PATHS) : 1}]
 set swapped 0
 for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-  set slack [get_property $path slack]
-  puts [format "eco: round %d, worst setup %.1f ps" $round $slack]
-  if {$slack >= $margin} break
+  set paths [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
+    -slack_max [expr {$margin - 1e-3}] -sort_by_slack]
+  if {[llength $paths] == 0} {
+    puts [format "eco: round %d, no endpoint under %.1f ps" $round $margin]
+    break
+  }
+  puts [format "eco: round %d, worst setup %.1f ps, %d endpoints taken" $round \
+    [get_property [lindex $paths 0] slack] [llength $paths]]
   set changed 0
-  foreach point [get_property $path points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell eq ""} continue
-    set master [get_property $cell ref_name]
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
-    set faster [get_lib_cells -quiet */${stem}SL]
-    if {$faster eq ""} continue
-    replace_cell $cell [lindex $faster 0]
-    incr changed
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+      set faster [get_lib_cells -quiet */${stem}SL]
+      if {$faster eq ""} continue
+      replace_cell $cell [lindex $faster 0]
+      incr changed
+    }
   }
   incr swapped $changed
   if {$changed == 0} {
-    puts "eco: the worst path has no cell left to swap"
+    puts "eco: the paths taken have no cell left to swap"
     break
   }
 }

@@ -56,3 +56,38 @@ so its cause in the global-route stage is still not known; the stage now lists a
 
 Open: the detailed route of the ECO costs about as much as the first one (the router starts over on the whole die),
 so the stage needs about two hours on the top; it has not yet run through ``make`` to the end.
+
+The stage on top-15
+===================
+
+Top-15 is tree-18's global route routed in detail (flow/backend/detail_route.tcl on 12 threads, 44.7 minutes, a
+33.0 GB peak): 34,283, 7,435, 6,002, 540, 91, 6, 3, 3 and 0 violations after iterations 0 to 8. Its ECO stage
+(``make eco-rmg_top``, 12 threads) read the extracted SPEF and found setup at -93.2 ps before its swaps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - step
+     - result
+   * - SLVT swaps, worst paths of up to 200 endpoints a round
+     - 977 cells in 9 rounds, worst setup -93.2 to -2.2 ps (that path has no cell left to swap)
+   * - RVT swaps on FF hold paths
+     - 296 cells in 3 rounds, FF hold endpoints 377 (worst -20.5 ps) to 118 (-10.9 ps)
+   * - hold and slew repair, legalization
+     - 930 cells added, 1 moved, 879 of 1,809 changed nets unrouted
+
+The first try of the detailed route stopped ten minutes into its first pass with DRT-1231 on the SE pin of an
+unchanged scan flop (``u_rob.g_lane[7].u_lane.stage1_beat[8]_reg``, net ``net24146`` of 30 pins). The retry could
+not read the pin's name, since it took the backslashes out of the router's line while the database keeps them, and
+the stage failed. With the name read as the router writes it, the retry destroyed that net's wires and the router's
+second try went through its first pass (6,630 violations) but stopped in its third on the SE pin of another
+unchanged scan flop (``u_rob.g_lane[0].u_lane.g_entry[0].word[9]_reg``, ``net23851``), and the third try in its
+third pass on an SI pin (``u_rob.g_lane[1].u_lane.g_entry[0].word[128]_reg``, ``_11594_``); the stage failed after
+its three tries, about 75 minutes in all.
+
+The stage's own placement, repeated in a scratch session, put a new hold buffer (``hold30959``) in the row above
+the first flop, against its left edge. A new or moved cell can take an access point from a pin of an unchanged
+neighbour, and the router finds that out only when a later pass rips up the neighbour's net. The stage now unroutes
+the signal nets of every standard cell within one row and one row height sideways of an added or moved cell as well:
+6,433 nets beside the 930 new cells, among them all three nets that stopped the router.

@@ -62,6 +62,7 @@ check_placement -verbose
 set changed [dict create]
 set added 0
 set moved 0
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -72,6 +73,7 @@ foreach inst [$block getInsts] {
   } else {
     incr added
   }
+  lappend touched $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -87,6 +89,46 @@ dict for {name record} $before {
     }
   }
 }
+# Unchanged cells beside a new or moved one keep their wires but can lose a pin's access point to it, and the router
+# stops on that pin (DRT-1231) when it reroutes the net in a later pass. Their signal nets are rerouted too.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bin_width 5000
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+    dict lappend bins [list [expr {[$box yMin] / $row_height}] $bin] $inst
+  }
+}
+set neighbours 0
+foreach inst $touched {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set near [dict create]
+  for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
+    for {set bin [expr {([$box xMin] - $row_height) / $bin_width}]} {$bin <= ([$box xMax] + $row_height) / $bin_width} {incr bin} {
+      if {![dict exists $bins [list $r $bin]]} continue
+      foreach other [dict get $bins [list $r $bin]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $row_height || [$other_box xMin] > [$box xMax] + $row_height} continue
+        dict set near $other 1
+      }
+    }
+  }
+  foreach other [dict keys $near] {
+    if {[[$other getMaster] isBlock]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+      if {![dict exists $changed [$net getName]]} {
+        dict set changed [$net getName] 1
+        incr neighbours
+      }
+    }
+  }
+}
+puts "eco: $neighbours nets of cells beside new or moved ones unrouted as well"
+
 # Changed nets that carry a non-default rule are listed, so that an edge usage underflow of the incremental route
 # (GRT-0228, GRT-0229) can be traced to its nets.
 set unrouted 0
@@ -116,7 +158,8 @@ while {[catch {tee -variable route_log $route} message]} {
   set stopped {}
   foreach line [split $route_log "\n"] {
     if {![string match "*DRT-1231*" $line]} continue
-    foreach word [split [string map {\\ {}} $line] " '\"(),"] {
+    # The router names the pin as the database does, brackets escaped.
+    foreach word [split $line " '\"(),"] {
       set word [string trimright $word ".:;"]
       set iterm [$block findITerm $word]
       set net [expr {$iterm eq "NULL" ? [$block findNet $word] : [$iterm getNet]}]

@@ -91,3 +91,9 @@ the first flop, against its left edge. A new or moved cell can take an access po
 neighbour, and the router finds that out only when a later pass rips up the neighbour's net. The stage now unroutes
 the signal nets of every standard cell within one row and one row height sideways of an added or moved cell as well:
 6,433 nets beside the 930 new cells, among them all three nets that stopped the router.
+
+That run (commit 6514306) stopped again in the third pass of its first try, on the SI pin of an unchanged flop
+(``u_rob.g_lane[1].u_lane.stage2_beat_inverted[77]_reg``, ``_11637_``) that lies beside no new cell, and was ended in
+its second try. The stops come from pins of unchanged cells that a later pass rips up, not only from new
+neighbours. The stage now destroys the wires of every net and routes the whole die again from the global route's
+guides (``ECO_ROUTE_ALL = 1``), as the first detailed route did.

@@ -148,6 +148,18 @@ puts "eco: $added cells added, $moved changed or moved, $unrouted of [dict size 
 set congestion [expr {$::env(GROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 global_route -end_incremental -congestion_report_file $reports/10_eco_congestion.rpt {*}$congestion
 
+# A level may route every net again from its guides. With only the changed nets unrouted, the router stopped with
+# DRT-1231 on top-15 in five of six tries, each time on a pin of an unchanged flop that a later pass ripped up.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco: wires of all $cleared routed nets destroyed"
+}
+
 # detailed route
 # The router can stop on a pin that it finds without an access point (DRT-1231). Each pin that it names is reported
 # with its net, and the net loses its wires too, so that the next try routes it from its guides.

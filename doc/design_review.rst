@@ -132,9 +132,11 @@ flow run or the sign-off check that covers it.
        and the top's regions are lifted only to those registers less 44 ps. On the rebuilt top at the tree stage
        every sink lands at 387.0 to 561.6 ps at SS, and global routing leaves it at 364.6 to 571.3 ps (it had added
        20 to 25 ps without the wide rule). With the rule on the trunk's own nets only (tree-17) the global route
-       has no overflow and keeps every sink at 361.7 to 578.2 ps. Still open: setup at global route.
-     - runs/top_clock.rst (tree-01 to tree-17, global route of tree-11 and tree-14 to tree-17, trunk-01,
-       port-tree-01), runs/backend_port.rst (backend-05, backend-06); own clock check on a routed top not yet run
+       has no overflow and keeps every sink at 361.7 to 578.2 ps. Routed without any rule (tree-18, top-15), the
+       clock reaches every sink at 382.1 to 558.7 ps at SS with the partitions, extracted. Still open: skew at the
+       partitions' port registers, 126.8 to 153.7 ps against 100 ps.
+     - runs/top_clock.rst (tree-01 to tree-18, trunk-01, port-tree-01), runs/backend_port.rst (backend-05,
+       backend-06), runs/top_eco.rst; own clock check on top-15
    * - K2
      - With clock gates as ordinary sinks and no padding, every gated register lands one gated branch late, a
        bank's ungated ``req_valid`` and gated ``req_data`` spread 160 ps, and a shift hop from a free to a gated
@@ -143,8 +145,8 @@ flow run or the sign-off check that covers it.
      - Each gate is copied so that one copy drives one leaf cluster of at most 16 registers within 20 um. The
        gates and the free registers of each region have trees of their own, balanced at their taps, so that both
        land together.
-     - runs/top_clock.rst: spread inside each region 20 to 35 ps at the tree stage (7_cts_groups); shift-mode hold
-       at FF and sign-off clocks not yet run on a routed top
+     - runs/top_clock.rst: spread inside each region 20 to 35 ps at the tree stage (7_cts_groups); on top-15
+       shift-mode hold passes at every corner and sign-off's clocks pass (signoff-top-07)
    * - K3
      - ``cells = 102000`` sets a size bar three times the corrected plan, and the total mixed bases.
      - medium
@@ -158,7 +160,8 @@ flow run or the sign-off check that covers it.
      - The I/O registers are measured against the mean of all registers. At the tree stage the input capture
        registers sit within -41 to +20 ps of it (the scheduled late registers aside) and the output launch
        registers within -5 to +20 ps.
-     - 7_cts_groups of tree-11; sign-off hold at FF and clocks on a routed top not yet run
+     - 7_cts_groups of tree-11; on top-15 sign-off's port-register skew is 39.9 ps at SS (0 of 2,481 over) and
+       hold passes at FF (signoff-top-07)
    * - C1
      - On top-14 each register's clock passes 24.6 cells: 8.0 delay buffers that the tree builder adds to the free
        registers to meet the 273 clock gates on a tree of their own, 6.3 repeaters to a root at the die's centre
@@ -170,8 +173,9 @@ flow run or the sign-off check that covers it.
        on a register's path fall to 17.8 (8.4 of them region delay buffers, shared by each region), and hold
        repair after the tree needs 2,928 buffers against 8,534. On the rebuilt top (tree-16) the regions are
        lifted only as far as the partitions need: 16.4 cells a register, 5,474 hold buffers (3.45% of cell
-       area), setup after repair -21.7 ps.
-     - runs/top_clock.rst (tree-11 with repair and global route, tree-14, tree-15, tree-16)
+       area), setup after repair -21.7 ps. Routed and repaired (top-15): 6,296 hold cells (3.94%), insertion
+       within 600 ps, setup -7.4 ps at sign-off.
+     - runs/top_clock.rst (tree-11 with repair and global route, tree-14 to tree-18), runs/top_eco.rst (top-15)
    * - C2
      - The wrapper joins ``rclk`` and ``wclk``, so both land 100 ps early, and the 277 write endpoints from the
        row register lose that lead.
@@ -181,8 +185,9 @@ flow run or the sign-off check that covers it.
        ``wclk`` -9.5 to +19.2 ps from the mean; after repair no write pin is among the setup misses (worst -42.7 ps,
        the AW queue's pointer to the banks' write pointers). On tree-16 the read clocks hang on the trunk node
        itself and land -94.9 to -75.6 ps from the mean, the write clocks -8.2 to +20.7 ps. Write-pin hold at FF on
-       a routed top is not yet run.
-     - runs/top_clock.rst (tree-11, tree-16); sign-off and own skew-schedule check on a routed top not yet run
+       a routed top is not yet run. On top-15, extracted, the read clocks land -103.9 to -92.0 ps from the mean,
+       write-pin hold at FF passes and no SRAM pin is among the setup misses.
+     - runs/top_clock.rst (tree-11, tree-16); signoff-top-07 and the own skew-schedule check on top-15
    * - C3
      - The 2,480 I/O registers spread 68.1 ps against 44.4 ps, and the AXI and ``scan_in`` hold misses come from
        registers clocked late against inputs with a minimum delay of 0.
@@ -191,7 +196,8 @@ flow run or the sign-off check that covers it.
        mean of all registers: input capture -38.0 ps to +22 ps (the scheduled late registers aside), output
        launch -6.6 to +22.3 ps at the tree stage (tree-14); -42.3 to +19.2 ps and -5.8 to +20.9 ps on tree-16,
        where registers that the tree builder hung on inner nets now move to a leaf (worst clock-pin slew 58.1 ps).
-     - 7_cts_groups of tree-14 and tree-16; sign-off clocks and hold at FF on a routed top not yet run
+     - 7_cts_groups of tree-14 and tree-16; on top-15 sign-off's port-register skew is 39.9 ps and hold passes
+       at every corner (signoff-top-07)
    * - C5
      - The flat timing check leaves 5,096 drivers without parasitics, and three link-clock hold endpoints at FF
        inside u_port0, u_port1 and u_port4 (worst -9.2 ps) were never read.
@@ -204,8 +210,9 @@ flow run or the sign-off check that covers it.
        port's SDC was tried on backend-05, and sign-off's lock check rejects it, since only the locked limits may
        move a port budget's reference. The top's SDC holds those 32 scan inputs to a minimum input delay of
        -20 ps instead, so that the top's repair covers the model's gap.
-     - own flat timing on top-14 (every driver with a wire annotated at every corner and mode), checks self-test;
-       flat timing of the next routed top not yet run
+     - own flat timing on top-14 and top-15 (every driver with a wire annotated at every corner and mode), checks
+       self-test; on top-15 two FF link-clock hold endpoints remain (-2.2 ps on clk_lnk1, -0.5 ps on clk_lnk4),
+       not yet read path by path
    * - C6
      - Six mutants survive the benches at sign-off, and none is answered by a test or a proof: a row of kind 3
        pushed as a SYNC, link_up stuck at 1 in the transmit FIFO's go term, an inverted sync_request, a read age

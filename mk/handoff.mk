@@ -7,10 +7,10 @@ HANDOFF_THREADS := 2
 handoff_openroad = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
 # The runs that made the final databases, named in the manifest
-HANDOFF_PORT_RUN ?= backend-03
-HANDOFF_PORT_SIGNOFF_RUN ?= signoff-port-04
-HANDOFF_TOP_RUN ?= top-14
-HANDOFF_TOP_SIGNOFF_RUN ?= signoff-top-06
+HANDOFF_PORT_RUN ?= backend-06
+HANDOFF_PORT_SIGNOFF_RUN ?= signoff-port-06
+HANDOFF_TOP_RUN ?= top-15
+HANDOFF_TOP_SIGNOFF_RUN ?= signoff-top-07
 
 # Inputs are named by their absolute paths, so that the hand-off never starts the flow's own rules. A missing
 # input fails the target.

@@ -51,4 +51,6 @@ tree-15,rmg_top,9_groute (rebuilt from the floorplan on backend-06's views; SS i
 tree-16,rmg_top,8_repair (insertion 387.0 to 561.6 ps at the tree stage; setup after repair -21.7 ps over 3 endpoints; 5474 hold buffers),-21.7,-32.9,+4.0 (FF),not routed,not routed,79737,dcc3d89
 tree-16,rmg_top,9_groute (insertion 364.6 to 571.3 ps; double-width rule on trunk; branch and column nets; 1335 M6 overflow),-312.2,-41862.4 (1129 endpoints),-14.6 (SS),1349,not routed,79737,dcc3d89
 tree-17,rmg_top,9_groute (tree-16 with the double-width rule on the 7 trunk nets only; insertion 361.7 to 578.2 ps; no overflow),-253.3,-28112.1 (1141 endpoints),-11.6 (SS),0,not routed,79737,2737c6c
-tree-18,rmg_top,9_groute (tree-17 with no non-default rule on any clock net; insertion 405.3 to 592.0 ps; no overflow),-133.3,-10092.6 (473 endpoints),-12.0 (SS; -11.8 FF over 104),0,not routed when this row was written,79737,0246d83 with GROUTE_CLOCK_NDR = 0
+tree-18,rmg_top,9_groute (tree-17 with no non-default rule on any clock net; insertion 405.3 to 592.0 ps; no overflow),-133.3,-10092.6 (473 endpoints),-12.0 (SS; -11.8 FF over 104),0,routed as top-15,79737,0246d83 with GROUTE_CLOCK_NDR = 0
+top-15,rmg_top,10_route (tree-18's global route; 12 threads; 44.7 min; violations 34283 / 7435 / 6002 / 540 / 91 / 6 / 3 / 3 / 0 after iterations 0 to 8),-93.2 (own extraction at the ECO's start),not read,not read,0,0,79737,60ae6eb
+top-15,rmg_top,final (ECO: 977 SLVT and 296 RVT swaps; 108 slew buffers and 822 hold cells; every net routed again from its guides on 12 threads in 35.8 min; clk_core 374.6 to 547.0 ps at SS),-7.4 (own extraction; 8 endpoints),-18.5,+0.2 (FF; +2.6 SS),0,0 after iteration 6,79818,973b8f5

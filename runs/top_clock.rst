@@ -487,3 +487,14 @@ swaps on every top routed so far (runs.csv):
 On that record tree-18's -133.3 ps comes to about 0 after routing, and tree-17's -253.3 ps to about -110 ps, so
 tree-18 goes to detailed routing. Its risk is the insertion limit: the latest clock pin is at 592.0 ps at global
 route against 600 ps.
+
+Tree-18 routed (top-15)
+-----------------------
+
+Detailed routing and the ECO bore the record out (runs/top_eco.rst): setup at SS -93.2 ps on the routed wires
+before the ECO and -7.4 ps after its Vt swaps and repair (signoff-top-07). On the extracted wires clk_core reaches
+the top's sinks at 374.6 to 547.0 ps (mean 474.1 ps, clock-pin slew 58.2 ps), earlier than the global route's
+405.3 to 592.0 ps. With the partitions the own clock check reads 382.1 to 558.7 ps over 33,449 sinks, within
+600 ps, and sign-off's port-register skew is 39.9 ps at SS against 44.4 ps. The partitions' port registers still
+spread 126.8 to 153.7 ps against the top registers they talk to (100 ps allowed), and the late registers of the
+skew schedule land +68.2 to +72.7 ps after the mean against +100 ps within 25 ps.

@@ -97,3 +97,88 @@ That run (commit 6514306) stopped again in the third pass of its first try, on t
 its second try. The stops come from pins of unchanged cells that a later pass rips up, not only from new
 neighbours. The stage now destroys the wires of every net and routes the whole die again from the global route's
 guides (``ECO_ROUTE_ALL = 1``), as the first detailed route did.
+
+With every net routed again (commit 973b8f5, ``make gds-rmg_top``), the stage repeated its swaps and repair
+exactly, and the router, in one try, ended with no violation after iteration 6 (34,232, 7,398, 5,428, 491, 105, 16,
+0), in 35.8 minutes on 12 threads at a 36.4 GB peak. The stage's own figures on the re-extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO (top-15's route)
+     - after the ECO
+   * - setup at SS
+     - -93.2 ps
+     - -7.4 ps (8 endpoints, total -18.5 ps)
+   * - hold
+     - FF: 377 endpoints, worst -20.5 ps
+     - +2.6 ps SS, +0.2 ps FF
+   * - slew pins over the limit (stage report)
+     - 82 found by repair
+     - 0
+   * - cells, hold cells
+     - 68,266, 5,474
+     - 69,196, 6,296 (3.94% of the cell area)
+   * - SLVT cells
+     - 4,684
+     - 5,665 (8.19%)
+   * - clk_core at SS, the top's sinks
+     - 405.3 to 592.0 ps at global route
+     - 374.6 to 547.0 ps (mean 474.1), clock-pin slew 58.2 ps
+
+
+Sizing in the ECO, tried and dropped
+------------------------------------
+
+A scratch session on top-14's routed database and final SPEF (3 threads) ran the stage's swaps and then
+``repair_timing -setup -sequence "sizeup,swap,buffer"`` inside the incremental global route, with resized nets
+estimated as M2. Worst setup went from -86.1 ps to -55.8 ps and back to -105.1 ps as later moves traded on the
+estimates, and buffering stopped with RSZ-0074 (no tree from the global routes for a net). ``repair_timing`` with
+only its Vt move crashed in the global router's callback. The stage keeps its own Vt swaps; pin swaps would also
+change wires that the stage does not reroute.
+
+Sign-off of top-15 (signoff-top-07)
+-----------------------------------
+
+``signoff run signoff/rmg_top.toml -j 12 --record`` in the working tree at ``973b8f5``, 24.5 minutes, ended
+SIGNOFF FAIL with 26 checks passed: clocks and electrical failed only on their pending rows, which no longer held
+(every item under them passed), and slack was open. The rows were removed and the run repeated as signoff-top-08.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-top-06 (top-14)
+     - signoff-top-07 (top-15)
+   * - setup at SS
+     - -84.3 ps (811 endpoints)
+     - -7.4 ps (8), u_window.select_q[1]_reg to u_window.offset_q[27]_reg
+   * - hold
+     - -26.4 ps SS, -19.9 ps TT, -34.8 ps FF (170)
+     - +0.06 ps SS, +3.0 ps TT, +0.2 ps FF
+   * - port-register skew at SS
+     - 68.1 ps (527 of 2,480 over 44.4 ps)
+     - 39.9 ps (0 of 2,481 over)
+   * - clock-pin slew at TT
+     - 68.6 ps (10 pins over 60 ps)
+     - 45.1 ps
+   * - slew pins over the limit at SS
+     - 55 (worst 442.8 ps)
+     - 0 (worst 307 ps against 320 ps)
+   * - port_buffers
+     - 1,392 pins ('tool:' row)
+     - 1,376 pins ('tool:' row)
+   * - routing, DRC, LVS, IR drop
+     - pass
+     - pass; VDD 1.62%, VSS 1.97%
+   * - power on the workload at TT
+     - 286.0 mW
+     - 294.4 mW
+
+The own checks (``make checks LEVEL=rmg_top`` with signoff-top-07's and signoff-port-06's parasitics) pass scan shift
+(52 of 52 chains), reset (23 outputs), clk_core insertion (382.1 to 558.7 ps over 33,449 sinks with the
+partitions), the SRAM read clocks' schedule (-103.9 to -92.0 ps), cell share (hold cells 2.52% over the hierarchy)
+and floorplan. They fail on skew at the partitions' port registers (126.8 to 153.7 ps against 100 ps), the late
+registers' schedule (+68.2 to +72.7 ps against +100 ps within 25 ps), flat setup at SS (-19.2 ps, 17 endpoints) and
+FF hold on one clk_lnk1 endpoint (-2.2 ps) and one clk_lnk4 endpoint (-0.5 ps).

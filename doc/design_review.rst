@@ -211,8 +211,8 @@ flow run or the sign-off check that covers it.
        move a port budget's reference. The top's SDC holds those 32 scan inputs to a minimum input delay of
        -20 ps instead, so that the top's repair covers the model's gap.
      - own flat timing on top-14 and top-15 (every driver with a wire annotated at every corner and mode), checks
-       self-test; on top-15 two FF link-clock hold endpoints remain (-2.2 ps on clk_lnk1, -0.5 ps on clk_lnk4),
-       not yet read path by path
+       self-test; on top-15 two FF hold endpoints of the same class remain (scan_in[12] and scan_in[30] into the
+       ports' u_tx_link.flit_data[3]_reg, -2.2 and -0.5 ps), so -20 ps is not quite enough
    * - C6
      - Six mutants survive the benches at sign-off, and none is answered by a test or a proof: a row of kind 3
        pushed as a SYNC, link_up stuck at 1 in the transmit FIFO's go term, an inverted sync_request, a read age

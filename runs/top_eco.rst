@@ -181,4 +181,8 @@ The own checks (``make checks LEVEL=rmg_top`` with signoff-top-07's and signoff-
 partitions), the SRAM read clocks' schedule (-103.9 to -92.0 ps), cell share (hold cells 2.52% over the hierarchy)
 and floorplan. They fail on skew at the partitions' port registers (126.8 to 153.7 ps against 100 ps), the late
 registers' schedule (+68.2 to +72.7 ps against +100 ps within 25 ps), flat setup at SS (-19.2 ps, 17 endpoints) and
-FF hold on one clk_lnk1 endpoint (-2.2 ps) and one clk_lnk4 endpoint (-0.5 ps).
+FF hold on one clk_lnk1 endpoint (-2.2 ps) and one clk_lnk4 endpoint (-0.5 ps), in both modes. The flat check,
+which now names its worst path, gives u_rob.g_lane[3].u_lane.rsp_ready_reg to u_port3/head_entry[2]_reg for setup
+(a path into a partition, whose timing model carries no derates, so sign-off at the top sees it as met), and
+scan_in[12] and scan_in[30] to the ports' u_tx_link.flit_data[3]_reg/SI for hold (the class of C5 in the design
+review, which the top's -20 ps minimum input delay on those inputs does not quite cover).

@@ -83,8 +83,13 @@ foreach clock [all_clocks] {
     }
     set slack [get_property [lindex $worst 0] slack]
     set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
-    puts $results [format "%s flat timing %s %s %s %s: WNS %.1f ps, TNS %.1f ps over %d endpoints" \
-      $verdict $mode $corner $check $name $slack $total [llength $failing]]
+    set where ""
+    if {$slack < 0} {
+      set where [format ", worst %s to %s" [get_full_name [get_property [lindex $worst 0] startpoint]] \
+        [get_full_name [get_property [lindex $worst 0] endpoint]]]
+    }
+    puts $results [format "%s flat timing %s %s %s %s: WNS %.1f ps, TNS %.1f ps over %d endpoints%s" \
+      $verdict $mode $corner $check $name $slack $total [llength $failing] $where]
   }
 }
 close $results

@@ -57,7 +57,7 @@ top-14, and its runs are in runs/top_backend.rst. Every run has its commit in ru
 | clock cells on a register's path | (no limit; the padding behind C1 of the design review) | 24.6 on top-14, 16.4 on the rebuilt top | top-14, tree-16 |
 | skew at partition port registers | at most 100 ps | 126.8 to 153.7 ps (miss at all eight ports; top-14 had 162.7 to 194.9) | own check on top-15 |
 | skew schedule at SS | every scheduled latency within 25 ps | SRAM read clocks -103.9 to -92.0 ps against -100 (pass); tag allocator +68.2 to +71.8 ps and retire pointer +72.1 to +72.7 ps against +100 (miss by 6.8 and 2.9 ps) | own check on top-15 |
-| flat timing across the hierarchy, both modes | setup and hold not negative, every driver annotated | every driver with a wire annotated; func SS setup -19.2 ps (17 endpoints); clk_core hold +4.3 ps SS, +3.0 ps TT, +0.1 ps FF; FF hold -2.2 ps on one clk_lnk1 endpoint and -0.5 ps on one clk_lnk4 endpoint; shift mode passes at SS | own check on top-15 |
+| flat timing across the hierarchy, both modes | setup and hold not negative, every driver annotated | every driver with a wire annotated; func SS setup -19.2 ps (17 endpoints); clk_core hold +4.3 ps SS, +3.0 ps TT, +0.1 ps FF; FF hold -2.2 ps on one clk_lnk1 endpoint and -0.5 ps on one clk_lnk4 endpoint (top scan inputs into a port's link-domain scan flop), in both modes; shift mode otherwise passes at every corner | own check on top-15 |
 | hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.52%, 7.84% (top alone 3.94%, 8.19%) | own check on top-15 |
 | rmg_top after the tree and repair, SS | setup not negative | -21.7 ps (3 endpoints), hold +4.0 ps at FF with 5,474 buffers (3.45%) | tree-16 (tree-17 the same) |
 | rmg_top global route | no overflow | no overflow; setup -133.3 ps (473 endpoints), hold -12.0 ps SS, -11.8 ps FF, clk_core 405.3 to 592.0 ps | tree-18 |
@@ -87,16 +87,18 @@ rebuild as two invocations (`make release-part1`, `make release-part2`).
 Open, each listed in signoff/pending or named here:
 - Setup at the top misses by 7.4 ps at SS on 8 endpoints (signoff-top-07), u_window.select_q to u_window.offset_q,
   a path on which the ECO's Vt swaps left nothing to swap. Flat timing with the partitions' own wires reads -19.2 ps
-  on 17 endpoints, which have not been read path by path. Sizing on the routed database was tried in a scratch
+  on 17 endpoints, worst u_rob.g_lane[3].u_lane.rsp_ready_reg to u_port3/head_entry[2]_reg, a path into a partition
+  that the partition's timing model, which carries no derates, shows as met. Sizing on the routed database was tried in a scratch
   session on top-14: resized nets estimated as M2 made the worst path worse, and buffering stopped on RSZ-0074, so
   the ECO keeps to Vt swaps. The AW queue's read pointer path (21 levels) no longer limits setup after routing.
 - Skew at the partitions' port registers is 126.8 to 153.7 ps against 100 ps (own check). The partitions' registers
   sit 88 to 132 ps behind their clock pin, and the top's regions are lifted to them less 44 ps (CTS_PORT_LAG).
 - The skew schedule's late registers (tag allocator, retire pointer) are 68.2 to 72.7 ps behind the mean against
   100 ps and a 25 ps tolerance: their tree stops short of 585 ps to keep the insertion limit.
-- Flat timing at FF has one hold endpoint of clk_lnk1 at -2.2 ps and one of clk_lnk4 at -0.5 ps; the port alone
-  meets hold at FF by 0.6 ps (signoff-port-06), and flat timing of a block is 4 to 6 ps worse in this kit. The
-  endpoints have not been read.
+- Flat timing at FF, in both modes, has one hold endpoint of clk_lnk1 at -2.2 ps (scan_in[12] to
+  u_port1/u_tx_link.flit_data[3]_reg/SI) and one of clk_lnk4 at -0.5 ps (scan_in[30], the same flop in u_port4):
+  the C5 class of top scan inputs into the ports' first link-domain scan flops, which the top's -20 ps minimum
+  input delay on those 32 inputs does not quite cover.
 - Sign-off's port_buffers item counts the 1,376 top pins that run straight into a partition, because it stops at
   the partition's pin; each meets the partition's own port buffer, whose run of the same item passes. It stands as
   a 'tool:' row (tried again with sign-off 1.6d on top-15), and the own check `make checks-port-buffers` stands in.

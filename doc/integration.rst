@@ -7,11 +7,12 @@ holds eight copies of the hardened link partition ``rmg_port`` and 20 SRAMs. The
 places the block. What is seen at the ports and registers is in the interface document, which holds the register map
 (section Register map) and the flit formats (sections Header flit, Messages, Request rows and Response beats).
 
-Every figure below names its source. Layout figures of the top come from the routed top of run top-14, which was
-built on the views of an earlier partition (backend-03). Partition figures come from the routed partition of run
-backend-06, with its clock trees designed. Sign-off figures come from signoff-top-06 on top-14 and signoff-port-06
-on backend-06. The partition passes sign-off. The top ends SIGNOFF OPEN, so the block as a whole is not signed off
-(see Open items).
+Every figure below names its source. Layout figures of the top come from the routed top of run top-15, built on the
+views of backend-06 with the redesigned clock distribution, unless a figure names top-14, the earlier routed top
+(built on the views of backend-03). Partition figures come from the routed partition of run backend-06, with its
+clock trees designed. Sign-off figures come from signoff-top-07 on top-15 (signoff-top-06 on top-14 where named)
+and signoff-port-06 on backend-06. The partition passes sign-off. The top misses setup by 7.4 ps, so the block as a
+whole is not signed off (see Open items).
 
 Hand-off views
 ==============
@@ -47,7 +48,7 @@ size and SHA-256, the commit that made the hand-off and the run behind each file
      - ``rmg_top.func.sdc``, ``rmg_top.shift.sdc``
    * - skew schedule
      -
-     - ``skew_schedule.toml``, with the latencies achieved on top-14 beside each group
+     - ``skew_schedule.toml``, with the latencies achieved on top-15 beside each group
 
 Each Liberty view is written in an OpenROAD session that loads only its own corner. With several corners loaded,
 the fast view gets the slow clock-to-output and hides hold at the chip level. The views carry no derate and no input
@@ -234,12 +235,10 @@ the block and ask nothing of the chip.
 Clocks
 ======
 
-The top's clock distribution has been redesigned (the specification, section Clock trees). The new tree has been
-built so far to global route on the rebuilt top, so the routed latency figures of this section are still those of
-top-14 (signoff-top-06) and will change with the next routed top. On the rebuilt top (tree-16 in the run record
-clk_core distribution, top), with estimated parasitics, the mean latency from the southwest pin to the top's
-registers is 481.8 ps at SS and 291.7 ps at FF, the partitions' ``clk_core`` pins are reached at about 403 to 417
-ps at SS, and their registers sit 88 to 132 ps further in by the partition's slow view. The requirements below come
+The top's clock distribution has been redesigned (the specification, section Clock trees) and routed as top-15.
+Sign-off (signoff-top-07) puts the mean latency from the southwest pin to the top's registers at 474.2 ps at SS,
+359.0 ps at TT and 293.7 ps at FF, and the partitions' registers sit 88 to 132 ps behind their ``clk_core`` pins by
+the partition's slow view. The requirements below come
 from the specification, section Clocks.
 
 ``clk_core``
@@ -269,13 +268,17 @@ sink, the partitions' registers included, and 100 ps of skew at the partitions' 
      - 641.8 ps
      - 485.2 ps
      - 398.9 ps
+   * - mean latency from the pin to the top's registers, top-15 (signoff-top-07)
+     - 474.2 ps
+     - 359.0 ps
+     - 293.7 ps
 
 The spine must deliver a transition no slower than that at the pin. The AXI4 and register-port budgets count from the
 mean latency above, because the cluster's masters sit on the same balanced spine. The spine must therefore clock the
 masters' registers that much later than the southwest pin, at each corner. The skew schedule's offsets count from a
-close figure, the mean over the top's own registers off the schedule (654.4 ps at SS in our check on top-14). Our
-clock check on top-14 measures 533.1 to 759.2 ps of insertion over 33,449 sinks, over the 600 ps limit. This is the
-main item of the redesign.
+close figure, the mean over the top's own registers off the schedule (486.0 ps at SS in our check on top-15). Our
+clock check on top-15 measures 382.1 to 558.7 ps of insertion over 33,449 sinks, within the 600 ps limit (top-14:
+533.1 to 759.2 ps). The pin's transition and load in the table were measured on top-14 and not again on top-15.
 
 Link clocks
 -----------
@@ -283,7 +286,8 @@ Link clocks
 Each ``clk_lnkN`` comes from its PHY at 1000 ps, with 30 ps of setup and 8 ps of hold uncertainty, asynchronous to
 ``clk_core`` and to the other links. It enters its partition on the outer edge. Each partition's link tree meets the
 specification's 350 ps of insertion and 80 ps of skew, with 216.2 to 261.7 ps and 45.5 ps at SS in the partition
-(backend-06; 225.5 to 303.5 ps and 78.0 ps in every copy of the earlier partition in our check on top-14). The PHY must keep ``clk_lnkN`` running while ``rst_lnkN_n`` is asserted. The PHY budget counts from the
+(backend-06; 223.9 to 270.6 ps and 46.7 ps in every copy in our check on top-15). The PHY must keep ``clk_lnkN``
+running while ``rst_lnkN_n`` is asserted. The PHY budget counts from the
 clock at the pin, because the PHY launches and captures on the clock that it sends.
 
 Port budgets
@@ -377,16 +381,16 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
      - run
    * - top static IR drop, VDD and VSS
      - 2.0%
-     - 1.62% and 1.95%
-     - signoff-top-06
+     - 1.62% and 1.97%
+     - signoff-top-07
    * - partition static IR drop
      - 1.0%
      - 0.68%
      - signoff-port-06
    * - top power on the bench workload, partitions and SRAMs included (estimate)
      -
-     - 286.0 mW
-     - signoff-top-06
+     - 294.4 mW
+     - signoff-top-07
    * - partition power on the bench workload
      -
      - 8.12 mW
@@ -412,7 +416,7 @@ document, section Modes and scan, maps them onto ``scan_in[51:0]`` and ``scan_ou
    * - top, 4 chains
      - ``clk_core``
      - bits 3 to 0
-     - 3,855 to 3,889
+     - 3,843 to 3,893
    * - each partition's core side, 2 chains
      - ``clk_core``
      - bits 4 + 6p and 5 + 6p
@@ -422,11 +426,11 @@ document, section Modes and scan, maps them onto ``scan_in[51:0]`` and ``scan_ou
      - bits 6 + 6p to 9 + 6p
      - 1,463 or 1,464
 
-The lengths are those of our scan-shift check on top-14, which shifts every chain of the final netlist (52 of
+The lengths are those of our scan-shift check on top-15, which shifts every chain of the final netlist (52 of
 52 pass). In shift mode the test controller drives ``clk_core`` and every ``clk_lnkN`` at 100 MHz, and holds
 ``scan_en`` and ``test_mode`` high through the whole load and unload. ``test_mode`` enables every clock gate, and
 ``scan_en`` holds the SRAM enables off, so the SRAMs keep their contents. In functional mode both pins must be held
-low, which is how the functional SDC sets them. The longest chain takes 3,889 shift cycles, 38.9 us at 100 MHz.
+low, which is how the functional SDC sets them. The longest chain takes 3,893 shift cycles, 38.9 us at 100 MHz.
 
 Estimates from the SRAM's typical view
 ======================================
@@ -436,7 +440,7 @@ The PDK gives ``fakeregfile_128x64`` a typical view only, which every corner use
 
 * the SRAM read of about 240 ps at SS (218 ps typical), on which the skew schedule's early SRAM read clock pins
   are based,
-* the setup miss of -84.3 ps at SS, whose paths end at the bank SRAMs' write pins (signoff-top-06),
+* the SRAM paths in the setup figures (no SRAM pin is among the 8 setup misses of signoff-top-07),
 * hold at the SRAM inputs at every corner,
 * the top's power and IR drop, which assume 4 mW for each SRAM.
 
@@ -459,41 +463,26 @@ of its overview (Iwerne-RMG, section What is closed and what is open), with the 
      - figure
      - run
    * - setup at the top
-     - -84.3 ps at SS over 811 endpoints, from the write buffer's row register to the bank SRAMs (277), the commit
-       queue (117) and the read queues' words (134), an estimate on the SRAM's view
-     - signoff-top-05 and signoff-top-06
-   * - hold at the top
-     - -26.4 ps at SS (17 endpoints), -19.9 ps at TT (26) and -34.8 ps at FF (170), on the AXI4 and scan inputs
-       into the window lookup's address registers
-     - signoff-top-05 and signoff-top-06
+     - -7.4 ps at SS over 8 endpoints, u_window.select_q to u_window.offset_q; flat timing with the partitions'
+       own wires -19.2 ps over 17 endpoints, worst from the reorder buffer into u_port3's head entry
+     - signoff-top-07, our flat-timing check on top-15
    * - link-clock hold in flat timing
-     - one FF endpoint in each of three partitions, worst -9.2 ps in P4, which the partition alone meets by 3.6 ps
-     - our flat-timing check on top-14
-   * - ``clk_core`` insertion
-     - 533.1 to 759.2 ps over 33,449 sinks against 600 ps
-     - our clock check on top-14
+     - one FF endpoint in each of P1 (-2.2 ps) and P4 (-0.5 ps), a top ``scan_in`` bit into the partition's first
+       link-domain scan flop, in both modes
+     - our flat-timing check on top-15
    * - skew at the partitions' port registers
-     - 162.7 to 194.9 ps against 100 ps, at all eight partitions
-     - our clock check on top-14
-   * - skew at the top's port registers
-     - 68.1 ps against 44.4 ps at SS (527 of 2,480 registers over), 60.4 ps at TT and 57.0 ps at FF
-     - signoff-top-05
-   * - clock-pin slew
-     - 68.6 ps against 60 ps at TT on 10 pins
-     - signoff-top-05
-   * - skew schedule, SRAM clock pins
-     - -121.4 to -73.4 ps against -100 ps, worst 26.6 ps off where 25 ps is allowed, while the tag allocator and
-       the retire pointer are within 4.7 ps
-     - our skew-schedule check on top-14
-   * - slew
-     - 55 pins over at SS, worst 442.8 ps against 320 ps (30 at TT, 85 at FF)
-     - signoff-top-05
+     - 126.8 to 153.7 ps against 100 ps, at all eight partitions
+     - our clock check on top-15
+   * - skew schedule, late registers
+     - tag allocator +68.2 to +71.8 ps and retire pointer +72.1 to +72.7 ps against +100 ps, where 25 ps is
+       allowed; the SRAM read clock pins pass (-103.9 to -92.0 ps)
+     - our skew-schedule check on top-15
    * - port buffers
-     - sign-off's item counts the 1,392 top pins that run straight into a partition, each of which meets the
+     - sign-off's item counts the 1,376 top pins that run straight into a partition, each of which meets the
        partition's own port buffer, so our port-buffer check stands in and passes
-     - signoff-top-05, our check on top-14
+     - signoff-top-07, our check on top-15
 
-The partition (signoff-port-06) passes with setup +30.6 ps and hold +0.6 ps at FF. Its open points, in the same
-open list, do not change its pins. The clock redesign of the top is expected to move the ``clk_core``
-latencies, the port-register skew and the hold figures above, and these notes will be updated from the next routed
-top.
+Hold at every corner, ``clk_core`` insertion (382.1 to 558.7 ps), skew at the top's port registers (39.9 ps at SS),
+clock-pin slew (45.1 ps at TT) and every slew and capacitance limit now pass (signoff-top-07 and our checks on
+top-15). The partition (signoff-port-06) passes with setup +30.6 ps and hold +0.6 ps at FF. Its open points, in the
+same open list, do not change its pins.

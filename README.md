@@ -81,7 +81,9 @@ on the routed top-15 (signoff-top-07): routing, DRC, LVS, static IR drop, hold a
 slew and capacitance limit, sign-off's clock checks (port-register skew and clock-pin slew), and the own checks of
 insertion (600 ps with the partitions), the SRAM read clocks' schedule, scan shift, reset, cell share and floorplan;
 the top's post-route ECO stage with hold and slew repair, run to the end through `make` (runs/top_eco.rst); flat
-timing with every driver annotated; `make handoff` and the integration notes (doc/integration.rst); the release
+timing with every driver annotated; `make handoff` on backend-06 and top-15 (29 files with their manifest, the six
+Liberty views each within 0.5 ps and 1% of their sign-off run, 12.6 minutes) and the integration notes
+(doc/integration.rst); the release
 rebuild as two invocations (`make release-part1`, `make release-part2`).
 
 Open, each listed in signoff/pending or named here:

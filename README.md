@@ -111,7 +111,10 @@ Open, each listed in signoff/pending or named here:
 - Mutant survivors: the inverted sync_request is argued harmless after the SYNC_ACK fix, not proved; the read age
   that no longer saturates is killed only by `timeout_raise`, a 1.05 M-cycle run that sign-off's bench does not
   include. A bad copy of the port with the transmit FIFO's link-side pointers never reset survives every two-state
-  run; the interface allows its only visible effect, a later first INIT.
+  run; the interface allows its only visible effect, a later first INIT. Sign-off's draw on top-15 (signoff-top-07)
+  left two control survivors: the inverted sync_request in u_port4 (above), and bit 0 of the ROW_READ case label
+  in u_port7's transmit packer (rmg_port_tx_pack, the read row's case), which no bench run kills; it has not been
+  analysed, and needs a test.
 - The two top reset runs `reset_sweep` and `reset_orders` run in `make bench` only, since sign-off takes twelve
   runs. `make bench` starts from zeros; random start states come from sign-off's gate-level runs and the port unit
   bench.

@@ -143,7 +143,10 @@ Sign-off of top-15 (signoff-top-07)
 
 ``signoff run signoff/rmg_top.toml -j 12 --record`` in the working tree at ``973b8f5``, 24.5 minutes, ended
 SIGNOFF FAIL with 26 checks passed: clocks and electrical failed only on their pending rows, which no longer held
-(every item under them passed), and slack was open. The rows were removed and the run repeated as signoff-top-08.
+(every item under them passed), and slack was open. The rows were removed and the run repeated as signoff-top-08
+(``-j 8 --record`` at ``0a10a76``, 35.6 minutes beside other runs), which ended SIGNOFF OPEN with 27 checks passed:
+slack (setup -7.4 ps) and electrical (port_buffers, a 'tool:' row) open on the pending list, every figure as in
+signoff-top-07.
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,8 @@ with its redesigned clock distribution and routed as top-15 (tree-18's tree, clo
 Its whole sign-off run signoff-top-07 passes 26 checks, among them routing, DRC, LVS, IR drop, clocks (port-register
 skew 39.9 ps against 44.4 ps, clock-pin slew 45.1 ps against 60 ps) and every slew and capacitance limit. Hold
 passes at every corner. Setup misses by 7.4 ps at SS on 8 endpoints, and sign-off's port_buffers item stands as a
-'tool:' row, so the top is not signed off. The own checks add flat setup at -19.2 ps, two link-clock hold endpoints
+'tool:' row, so the top is not signed off: the repeat with the pending list brought up to date, signoff-top-08,
+ends SIGNOFF OPEN with 27 checks passed. The own checks add flat setup at -19.2 ps, two link-clock hold endpoints
 inside partitions (-2.2 and -0.5 ps at FF), skew at the partitions' port registers of 126.8 to 153.7 ps against
 100 ps, and the late registers of the skew schedule 28 to 32 ps short of their offset. The RTL is frozen at commit
 `2782731`, the transmitter's SYNC_ACK fix (see the specification, section RTL freeze).
@@ -67,7 +68,7 @@ top-14, and its runs are in runs/top_backend.rst. Every run has its commit in ru
 | rmg_top clocks, routed | port-register skew within 44.4 ps; clock-pin slew 60 ps at TT | skew 39.9 ps at SS (0 of 2,481 registers over); slew 45.1 ps | signoff-top-07 |
 | own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (final netlist) | own checks on top-15 |
 | a buffer at every switching pin (own check, standing in for sign-off's port_buffers at the top) | every pin | 555 at the top, 1,384 inside a partition; no miss | own check on top-15 |
-| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; clocks and electrical failed only on pending rows that no longer held (removed), slack open; the repeat with the rows removed is signoff-top-08 | signoff-top-07 at `973b8f5` |
+| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; slack (setup -7.4 ps) and electrical (port_buffers, a 'tool:' row) open on the pending list | signoff-top-08 at `0a10a76` (signoff-top-07 at `973b8f5` ended FAIL only on two pending rows that no longer held) |
 
 ## What is closed and what is open
 

@@ -189,3 +189,15 @@ which now names its worst path, gives u_rob.g_lane[3].u_lane.rsp_ready_reg to u_
 (a path into a partition, whose timing model carries no derates, so sign-off at the top sees it as met), and
 scan_in[12] and scan_in[30] to the ports' u_tx_link.flit_data[3]_reg/SI for hold (the class of C5 in the design
 review, which the top's -20 ps minimum input delay on those inputs does not quite cover).
+
+The worst setup path after the ECO
+----------------------------------
+
+signoff-top-08's worst path at SS (setup.rpt) runs from ``u_window.select_q[1]_reg`` through two buffers of
+fanout 15 and 18 and 17 cells of logic to ``u_window.offset_q[27]_reg``: 1.3683 ns of arrival on a launch clock of
+530.3 ps. Six of its cells are still RVT or LVT (``_49744_`` OA22x2 R, ``_49746_`` OA211x2 R, ``place18420``
+BUFx2 L, ``_49763_`` AND3x1 R, ``_49764_`` OA21x2 R, ``place20252`` BUFx6f L). The stage's SLVT swaps ran on the
+wires before its repair and reroute, where this path was not the worst, and its RVT swaps for hold then slowed
+cells off the worst path of each endpoint. A pass of Vt swaps on the rerouted wires, checked against hold at FF,
+changes no wire and is the next step; it was not run.
+

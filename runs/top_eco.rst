@@ -199,5 +199,9 @@ fanout 15 and 18 and 17 cells of logic to ``u_window.offset_q[27]_reg``: 1.3683 
 BUFx2 L, ``_49763_`` AND3x1 R, ``_49764_`` OA21x2 R, ``place20252`` BUFx6f L). The stage's SLVT swaps ran on the
 wires before its repair and reroute, where this path was not the worst, and its RVT swaps for hold then slowed
 cells off the worst path of each endpoint. A pass of Vt swaps on the rerouted wires, checked against hold at FF,
-changes no wire and is the next step; it was not run.
+changes no wire and is the next step. A scratch session on top-15's final database with signoff-top-07's SPEF
+ran the stage's swap loop once more (``make script-rmg_top``, 8 threads): 81 cells to SLVT in 6 rounds, setup -7.4 to
+-5.3 ps on one endpoint (total -18.5 to -5.3 ps), hold at its worst unchanged (+0.2 ps over both corners) with no
+endpoint under zero. The last endpoint's path has no cell left to swap, so the pass alone does not close setup. It
+was not written to the database.
 

@@ -90,7 +90,8 @@ rebuild as two invocations (`make release-part1`, `make release-part2`).
 Open, each listed in signoff/pending or named here:
 - Setup at the top misses by 7.4 ps at SS on 8 endpoints (signoff-top-07), u_window.select_q to u_window.offset_q,
   a path that still holds six RVT or LVT cells, since the ECO's SLVT swaps ran before its repair and reroute (a Vt
-  pass on the rerouted wires, checked against hold at FF, is the next step; not run). Flat timing with the partitions' own wires reads -19.2 ps
+  pass on the rerouted wires in a scratch session swapped 81 cells and left -5.3 ps on one endpoint, hold
+  unchanged; not written to the database). Flat timing with the partitions' own wires reads -19.2 ps
   on 17 endpoints, worst u_rob.g_lane[3].u_lane.rsp_ready_reg to u_port3/head_entry[2]_reg, a path into a partition
   that the partition's timing model, which carries no derates, shows as met. Sizing on the routed database was tried in a scratch
   session on top-14: resized nets estimated as M2 made the worst path worse, and buffering stopped on RSZ-0074, so

@@ -17,7 +17,7 @@ passes at every corner. Setup misses by 7.4 ps at SS on 8 endpoints, and sign-of
 'tool:' row, so the top is not signed off: the repeat with the pending list brought up to date, signoff-top-08,
 ends SIGNOFF OPEN with 27 checks passed. The own checks add flat setup at -19.2 ps, two link-clock hold endpoints
 inside partitions (-2.2 and -0.5 ps at FF), skew at the partitions' port registers of 126.8 to 153.7 ps against
-100 ps, and the late registers of the skew schedule 28 to 32 ps short of their offset. The RTL is frozen at commit
+100 ps, and the late registers of the skew schedule 27 to 32 ps short of their offset. The RTL is frozen at commit
 `2782731`, the transmitter's SYNC_ACK fix (see the specification, section RTL freeze).
 
 ![rmg_top routed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_routed.png)

@@ -149,7 +149,7 @@ set congestion [expr {$::env(GROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""
 global_route -end_incremental -congestion_report_file $reports/10_eco_congestion.rpt {*}$congestion
 
 # A level may route every net again from its guides. With only the changed nets unrouted, the router stopped with
-# DRT-1231 on top-15 in five of six tries, each time on a pin of an unchanged flop that a later pass ripped up.
+# DRT-1231 on top-15 five times in six tries (the sixth was ended), each time on a pin of an unchanged flop.
 if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   set cleared 0
   foreach net [$block getNets] {

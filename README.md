@@ -108,7 +108,8 @@ Open, each listed in signoff/pending or named here:
   the partition's pin; each meets the partition's own port buffer, whose run of the same item passes. It stands as
   a 'tool:' row (tried again with sign-off 1.6d on top-15), and the own check `make checks-port-buffers` stands in.
 - The ECO's detailed route reroutes every net (ECO_ROUTE_ALL), since with only the changed nets unrouted the router
-  stopped with DRT-1231 on pins of unchanged flops in five of six tries; the cause inside the router is not known.
+  stopped with DRT-1231 on pins of unchanged flops five times in six tries (the sixth was ended); the cause inside
+  the router is not known.
 - A copy of the write buffer's row register for each bank would take the write data's long nets off the bank
   SRAMs, but adds about 3,480 cells; the RTL keeps one row register.
 - Mutant survivors: the inverted sync_request is argued harmless after the SYNC_ACK fix, not proved; the read age

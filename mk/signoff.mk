@@ -1,20 +1,21 @@
 # Full rebuild and sign-off of every level, outside CI; its failures are the next work.
-# It takes longer than a working session, so it also runs as two parts split at the top's global-routed
-# database, each one invocation: the port to its sign-off with the top to global route beside it, then the
-# top's detailed route, sign-off and the own checks.
+# It takes longer than a working session, so it also runs as two parts split at the port's signed-off databases,
+# each one invocation: the port to GDS, its sign-off and own checks, with the top's synthesis; then the top from
+# its floorplan to GDS, its sign-off and the own checks.
 .PHONY: signoff signoff-rmg_top release-part1 release-part2 signoff-port-checks
 signoff:
 	$(MAKE) release-part1
 	$(MAKE) release-part2
 
-release-part1: backend-rmg_port
-	-$(MAKE) -j2 signoff-port-checks groute-rmg_top
+release-part1: backend-rmg_port synth-rmg_top
+	-$(MAKE) signoff-port-checks
 
 signoff-port-checks:
 	-$(MAKE) signoff-rmg_port
 	-$(MAKE) checks LEVEL=rmg_port CHECK_PORT_SIGNOFF=build/signoff/rmg_port_full
 
 release-part2:
+	$(MAKE) backend-rmg_top
 	-$(MAKE) signoff-rmg_top
 	-$(MAKE) checks LEVEL=rmg_top CHECK_PORT_SIGNOFF=build/signoff/rmg_port_full CHECK_TOP_SIGNOFF=build/signoff/rmg_top_full
 	$(MAKE) checks-selftest

@@ -154,7 +154,7 @@ read_slang, Verilator, Icarus Verilog, KLayout and rumur, with the ASAP7 platfor
 | `make handoff`, `make handoff-selftest` | the hand-off views of both levels with their manifest, and the view checks on bad inputs |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make place` | both levels through placement (the port first, then its views, then the top) |
-| `make signoff` | every level rebuilt to GDS, the sign-off command at each level, and the own checks (`make checks LEVEL=...`), as `make release-part1` (the port to its sign-off, the top to global route) then `make release-part2` (the top's route, sign-off and checks) |
+| `make signoff` | every level rebuilt to GDS, the sign-off command at each level, and the own checks (`make checks LEVEL=...`), as `make release-part1` (the port to GDS, its sign-off and own checks, and the top's synthesis) then `make release-part2` (the top from its floorplan to GDS, its sign-off and own checks) |
 | `make backend-rmg_port`, `make gds-rmg_top` | one level's back end from its placed database, a stage at a time (mk/backend.mk) |
 | `signoff run signoff/rmg_port.toml` | the project's sign-off of one level |
 

@@ -20,38 +20,51 @@ read_spef -corner ff $::env(LEVEL_DIR)/10_eco.spef
 # Each round takes the worst path to each of up to ECO_SWAP_PATHS endpoints under the margin. repair_timing with
 # only its threshold-voltage move would do the same, but it stops with a segmentation fault in the global router's
 # callback (GlobalRouter::addDirtyNet from dbInst::swapMaster) on a database without a global route loaded.
-set margin $::env(ECO_SETUP_MARGIN)
-set path_count [expr {[info exists ::env(ECO_SWAP_PATHS)] ? $::env(ECO_SWAP_PATHS) : 1}]
-set swapped 0
-for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
-    -slack_max [expr {$margin - 1e-3}] -sort_by_slack]
-  if {[llength $paths] == 0} {
-    puts [format "eco: round %d, no endpoint under %.1f ps" $round $margin]
-    break
-  }
-  puts [format "eco: round %d, worst setup %.1f ps, %d endpoints taken" $round \
-    [get_property [lindex $paths 0] slack] [llength $paths]]
-  set changed 0
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq ""} continue
-      set master [get_property $cell ref_name]
-      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
-      set faster [get_lib_cells -quiet */${stem}SL]
-      if {$faster eq ""} continue
-      replace_cell $cell [lindex $faster 0]
-      incr changed
+# The cells swapped are returned with their former masters.
+proc swap_to_slvt {label} {
+  set margin $::env(ECO_SETUP_MARGIN)
+  set path_count [expr {[info exists ::env(ECO_SWAP_PATHS)] ? $::env(ECO_SWAP_PATHS) : 1}]
+  set swapped [dict create]
+  for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
+      -slack_max [expr {$margin - 1e-3}] -sort_by_slack]
+    if {[llength $paths] == 0} {
+      puts [format "eco: %s round %d, no endpoint under %.1f ps" $label $round $margin]
+      break
+    }
+    puts [format "eco: %s round %d, worst setup %.1f ps, %d endpoints taken" $label $round \
+      [get_property [lindex $paths 0] slack] [llength $paths]]
+    set changed 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} continue
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+        set faster [get_lib_cells -quiet */${stem}SL]
+        if {$faster eq ""} continue
+        replace_cell $cell [lindex $faster 0]
+        set name [get_full_name $cell]
+        if {![dict exists $swapped $name]} {
+          dict set swapped $name $master
+        }
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      puts "eco: $label, the paths taken have no cell left to swap"
+      break
     }
   }
-  incr swapped $changed
-  if {$changed == 0} {
-    puts "eco: the paths taken have no cell left to swap"
-    break
-  }
+  puts "eco: $label, [dict size $swapped] cells swapped to SLVT"
+  return $swapped
 }
-puts "eco: $swapped cells swapped to SLVT"
+# Paths into the partitions take a setup margin, as in repair.
+if {[info exists ::env(ECO_SETUP_PIN_MARGIN)]} {
+  set setup_margin_pins [get_pins $::env(ECO_SETUP_PINS)]
+  set_clock_uncertainty -setup $::env(ECO_SETUP_PIN_MARGIN) $setup_margin_pins
+}
+swap_to_slvt swaps
 
 # hold swaps
 # Cells on hold paths that miss at the fast corner move to RVT, the slowest flavour, unless they lie on a path whose
@@ -102,6 +115,28 @@ puts "eco: $slowed cells swapped to RVT for hold"
 # A level may go on with hold and slew repair, which changes wires.
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
   source flow/backend/eco_route.tcl
+
+  # swaps on the final wires
+  # The route moves wires on the worst paths, and repair puts cells of every flavour on them, so the swaps run
+  # again on the new parasitics. A swapped cell on a path that then misses hold goes back to its former flavour.
+  set swapped [swap_to_slvt "final swaps"]
+  set restored 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      if {![dict exists $swapped $name]} continue
+      replace_cell $cell [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+      dict unset swapped $name
+      incr restored
+    }
+  }
+  puts "eco: final swaps, $restored cells restored for hold"
+}
+
+if {[info exists ::env(ECO_SETUP_PIN_MARGIN)]} {
+  unset_clock_uncertainty -setup $setup_margin_pins
 }
 
 # reports

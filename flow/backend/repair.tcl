@@ -20,6 +20,13 @@ unset_case_analysis [get_ports test_mode]
 set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_SLEW_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin
 estimate_parasitics -placement
+# The partitions' views leave out on-chip variation and the wire behind their pins, so that paths into a
+# partition time better against its view than flat. Setup repair gives those checks alone a margin, by a setup
+# uncertainty on the partitions' clock pins, which takes the place of the clock's own.
+if {[info exists ::env(REPAIR_SETUP_PIN_MARGIN)]} {
+  set setup_margin_pins [get_pins $::env(REPAIR_SETUP_PINS)]
+  set_clock_uncertainty -setup $::env(REPAIR_SETUP_PIN_MARGIN) $setup_margin_pins
+}
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 # The partitions' views time hold at their inputs against their clock pins, which the routed trunk can reach later
 # than its estimate here. Repair gives those checks alone a margin, by a hold uncertainty on the pins, which takes
@@ -44,6 +51,9 @@ if {[info exists ::env(REPAIR_HOLD_PIN_MARGIN)]} {
 # s_axi_arvalid ahead of the tag allocator and the AR count, which then missed setup by 29.9 ps. A last setup pass
 # sizes cells and swaps pins and threshold voltages only, so that it takes no hold buffer out again.
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -sequence "vt_swap,sizeup,swap"
+if {[info exists ::env(REPAIR_SETUP_PIN_MARGIN)]} {
+  unset_clock_uncertainty -setup $setup_margin_pins
+}
 detailed_placement
 check_placement -verbose
 

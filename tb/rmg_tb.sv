@@ -796,6 +796,9 @@ module rmg_tb;
     int write_beats;
     int read_beats;
     int lowest_flits;
+    int reads_sent [8];
+    int matched_start [8];
+    string matched_text;
     localparam int WARM_CYCLES = 400;
     localparam int MEASURE_CYCLES = 1500;
     localparam int LINK_WARM = 200;
@@ -808,6 +811,7 @@ module rmg_tb;
     mark_link_counts();
 
     // reads and writes to all destinations in turn
+    matched_start = reads_matched;
     next_write_dest = 0;
     next_read_dest = 0;
     for (int cycle = 0; cycle < WARM_CYCLES + MEASURE_CYCLES; cycle++) begin
@@ -821,6 +825,7 @@ module rmg_tb;
       end
       while (ar_queue.size() < 4) begin
         send_read(make_read(random_address(next_read_dest, 0), 3));
+        reads_sent[next_read_dest]++;
         next_read_dest = (next_read_dest + 1) % 8;
       end
       @(posedge clk_core);
@@ -828,6 +833,19 @@ module rmg_tb;
     write_beats = w_beats_handshaken - write_beats;
     read_beats = r_beats_handshaken - read_beats;
     settle(4000, "workload, all destinations");
+
+    // every read through every port
+    matched_text = "";
+    for (int dest = 0; dest < 8; dest++) begin
+      int matched;
+      matched = reads_matched[dest] - matched_start[dest];
+      matched_text = {matched_text, $sformatf(" %0d", matched)};
+      if (reads_sent[dest] == 0 || matched != reads_sent[dest]) begin
+        fail($sformatf("workload: port %0d returned %0d of %0d reads with its remote's data", dest, matched,
+                       reads_sent[dest]));
+      end
+    end
+    note({"workload: reads returned with the remote's data, ports 0 to 7:", matched_text});
 
     // writes to one destination at a time, remote returning a credit every cycle
     lowest_flits = 1 << 30;

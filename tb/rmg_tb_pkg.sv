@@ -164,6 +164,7 @@ package rmg_tb_pkg;
     longint done_cycle = -1;
     longint read_cycle = -1;
     int beats_seen;
+    int beats_matched;
     bit saw_okay;
     bit saw_slverr;
     bit saw_decerr;
@@ -216,6 +217,7 @@ package rmg_tb_pkg;
   real rready_low_ns;
   real last_read_done_ns;
   int latency_beats_checked;
+  int reads_matched [8];
   int w_beats_before_aw;
 
   // scoreboard queues
@@ -561,6 +563,8 @@ package rmg_tb_pkg;
             fail($sformatf("read %h beat %0d (AR cycle %0d) data %h, remote %0d gave %h",
                            record.address, beat, record.ar_cycle, data, record.dest,
                            record.expected[beat]));
+          end else begin
+            record.beats_matched++;
           end
         end
         RESP_SLVERR: begin
@@ -578,6 +582,9 @@ package rmg_tb_pkg;
       end
       record.beats_seen++;
       if (beat == int'(record.len)) begin
+        if (record.beats_matched == int'(record.len) + 1) begin
+          reads_matched[record.dest]++;
+        end
         last_read_done_ns = $realtime;
         record.done_cycle = cycle;
         void'(r_queue.pop_front());

@@ -1,6 +1,6 @@
-# Checks used by the placement stages, each of which stops the stage on a fault
+# Placement stage checks
 
-# Reads an SDC and fails on any name that it matches to nothing.
+# SDC read, unmatched names fail
 proc read_constraints {sdc} {
   utl::redirectStringBegin
   set failed [catch {source $sdc} message]
@@ -15,9 +15,8 @@ proc read_constraints {sdc} {
   }
 }
 
-# Unconstrained endpoints, unclocked registers, missing port delays, loops and multiply clocked registers.
-# Until the chains are stitched after placement, an SI pin on no net and a scan output port (whose
-# partition drives it low until then) are the endpoints allowed to be open.
+# We let an SI pin on no net and a scan output port stay unconstrained, because the chains are stitched only
+# after placement and the partition drives its scan outputs low until then.
 proc check_constraints {} {
   utl::redirectStringBegin
   check_setup -verbose -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
@@ -70,7 +69,7 @@ proc check_supply_pins {} {
   puts "supply pins: all connected"
 }
 
-# Macros lie inside the core, on the manufacturing grid, in an orientation their LEF allows, apart
+# macro legality
 proc check_macro_placement {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

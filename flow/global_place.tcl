@@ -1,4 +1,4 @@
-# Timing-driven global placement with ideal clocks at the slow corner
+# Global placement, ideal clocks
 set input $::env(LEVEL_DIR)/4_scan.odb
 source flow/load.tcl
 source flow/checks.tcl
@@ -11,7 +11,7 @@ check_supply_pins
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
 
-# A level may also let the placer inflate cells where its routing estimate is crowded.
+# optional routability mode
 set routability {}
 if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
   set routability -routability_driven

@@ -1,4 +1,4 @@
-# Libraries of the slow corner and the stage's input database
+# slow corner libraries and database
 foreach lib $::env(LIBERTY) {
   read_liberty $lib
 }
@@ -6,6 +6,6 @@ read_db $input
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The kit gives M8 and M9 no resistance, which stops the grid analysis. These are the extraction rules' values.
+# We take M8 and M9 resistance from the extraction rules, because the kit gives none and the grid analysis stops.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,4 +1,4 @@
-# Power grid of either level, from the rails up to its top supply layer
+# Power grid
 set input $::env(LEVEL_DIR)/2_floorplan.odb
 source flow/load.tcl
 
@@ -8,7 +8,6 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell grid
-# The supply pins are the top straps: M6 for a partition, M9 under the bumps at the top.
 set top_layer $::env(PDN_TOP_LAYER)
 define_pdn_grid -name core -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -19,11 +18,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Straps above M6 exist at the top only. The cut pitches keep the V6 and V8 arrays at the deck's spacing.
+# top straps above M6
 if {$top_layer eq "M9"} {
-  # Each rail's bumps land on a group of M9 straps, VDD and VSS groups half a bump pitch apart. M8 is a fine mesh
-  # of both rails under them, so that no M7 strap carries current far: with M8 straps only under the bumps, every 50
-  # um for each rail, the bank SRAMs between them dropped 4.5% of VSS from M8 down.
+  # Each rail's bumps land on a group of M9 straps, the VDD and VSS groups half a bump pitch apart. We mesh M8
+  # finely under them so that no M7 strap carries current far. With M8 only under the bumps (every 50 um for each
+  # rail) the bank SRAMs between them dropped 4.5% of VSS from M8 down.
   set bump_pitch $::env(PDN_BUMP_PITCH)
   set group_straps $::env(PDN_BUMP_STRAPS)
   set group_pitch $::env(PDN_BUMP_STRAP_PITCH)
@@ -36,18 +35,19 @@ if {$top_layer eq "M9"} {
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2.0 - 1.6}] -pitch $bump_pitch \
       -offset $offset
   }
+  # V6 and V8 arrays at deck spacing
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # partitions: their M6 pins meet the M7 straps
+  # partition M6 to M7
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rmg_port -halo {1.0 1.0 1.0 1.0}
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
-# SRAMs: their M4 rails meet M5 straps over them at a fifth of the core's pitch, eight of each rail across an SRAM,
-# since an SRAM's 4 mW through the core grid's one strap of each rail dropped 4.7% (VDD) and 6.4% (VSS) at the bank
-# SRAMs in the top's first sign-off run.
+# We strap the SRAMs' M4 rails with M5 at a fifth of the core pitch (eight of each rail across an SRAM), because
+# 4 mW through the core grid's one strap of each rail dropped 4.7% (VDD) and 6.4% (VSS) at the bank SRAMs in the
+# top's first sign-off run.
 if {[llength [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *]] > 0} {
   define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2.0 2.0 2.0 2.0}
   add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
@@ -57,7 +57,7 @@ if {[llength [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *]] > 0}
 
 pdngen
 
-# Every supply pin is on a net, and each net reaches the grid.
+# supply checks
 source flow/checks.tcl
 check_supply_pins
 check_power_grid -net VDD

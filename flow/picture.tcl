@@ -1,4 +1,4 @@
-# Picture of the placed level: supply straps hidden, registers coloured by clock in the order of all_clocks
+# Placed level picture, registers by clock
 set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "5_place"}]
 set input $::env(LEVEL_DIR)/$stage.odb
 source flow/load.tcl

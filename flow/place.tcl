@@ -1,4 +1,4 @@
-# Port buffers, design repair and detailed placement, then the placed timing and a picture
+# Placement repair and legalization
 set input $::env(LEVEL_DIR)/5_1_gpl.odb
 source flow/load.tcl
 source flow/checks.tcl
@@ -8,9 +8,9 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
 estimate_parasitics -placement
 
-# An input port's net ends in one buffer. repair_design can leave a load on the port's own net when it splits a
-# large net (in top-13 scan_en kept one register's SE pin there): such a net gets a new buffer at the pin, which
-# takes over every load. Clock ports and the nets into partitions are left alone.
+# We put a new buffer at an input pin whose net still has several loads, because repair_design can leave a load
+# on the port's net when it splits a large one (in top-13 scan_en kept one register's SE pin there). Clock ports
+# and the nets into partitions are left alone.
 proc guard_port_buffers {skip_ports skip_nets} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -46,8 +46,8 @@ proc guard_port_buffers {skip_ports skip_nets} {
 }
 
 # repair
-# A top pin that runs straight into a partition is served by the partition's own port buffer, and
-# there is no row between the die edge and the partition for another, so such nets are left alone.
+# Top pins that run straight into a partition get no buffer, because the partition's own port buffer serves them
+# and there is no row between the die edge and the partition for another.
 set partition_nets {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -62,8 +62,8 @@ foreach net $partition_nets {
   $net setDoNotTouch 1
 }
 
-# scan_en and test_mode switch in shift, so repair sees them free and gives them buffer trees. The
-# functional case analysis returns for the timing below.
+# We lift the case analysis on scan_en and test_mode for repair, because they switch in shift and need buffer
+# trees. It returns for the timing below.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
@@ -87,7 +87,7 @@ if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap
 }
 
-# legal placement
+# legalization
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,4 +1,4 @@
-# Synthesis at the slow corner, run as yosys -c flow/synth.tcl with the level's settings in the environment
+# Synthesis at the slow corner
 yosys -import
 
 set period $::env(CLOCK_PERIOD_PS)
@@ -23,13 +23,13 @@ foreach {key value} $::env(SYNTH_PARAMETERS) {
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 
-# Slang leaves init attributes on flops without a reset, which dfflibmap would refuse.
+# We drop init attributes, because slang leaves them on flops without a reset and dfflibmap refuses them.
 setattr -unset init
 hierarchy -check -top $::env(DESIGN)
 
-# Registers named in SYNTH_KEEP_REGISTERS keep a cell for each bit, since synthesis merges equal registers: the
-# top's eight per-port reset registers and the reorder buffer's err_ready all load the synchronised reset, and became
-# one flop whose wire crossed the die to every partition.
+# We keep a cell for each bit of the registers in SYNTH_KEEP_REGISTERS, because synthesis merged the top's eight
+# per-port reset registers and the reorder buffer's err_ready (all load the synchronised reset) into one flop whose
+# wire crossed the die to every partition.
 if {[info exists ::env(SYNTH_KEEP_REGISTERS)]} {
   foreach name $::env(SYNTH_KEEP_REGISTERS) {
     select -assert-min 1 w:$name %ci1:+\[Q\] t:\$*dff* %i
@@ -39,15 +39,15 @@ if {[info exists ::env(SYNTH_KEEP_REGISTERS)]} {
   }
 }
 
-# generic synthesis, no early ABC and no adder map
+# generic synthesis, no early ABC or adder map
 synth -top $::env(DESIGN) -flatten -noabc
 opt -purge
 
-# Register cells take the names of the registers that they drive, which dfflibmap keeps.
+# register cell names
 splitnets
 yosys rename -wire -suffix _reg {t:$_*FF*}
 
-# flops from the first threshold voltage only
+# flops, first threshold only
 set dont_use_args {}
 foreach pattern $::env(DONT_USE) {
   lappend dont_use_args -dont_use $pattern
@@ -68,7 +68,7 @@ foreach lib $::env(SYNTH_LIBERTY) {
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $period
 
-# clean-up, ties and pass-through buffers
+# ties and pass-through buffers
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
@@ -82,8 +82,8 @@ tee -o $reports/synth_stat.txt stat {*}$liberty_args
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $::env(LEVEL_DIR)/1_synth.v.new
 
-# Slang puts every parameter of a black box on its instances, which the timer cannot read. The
-# partition is instantiated with no override, so the parameter lists are dropped.
+# We drop the parameter lists that slang puts on black box instances, because the timer cannot read them and
+# the partition has no override.
 set handle [open $::env(LEVEL_DIR)/1_synth.v.new]
 set netlist [read $handle]
 close $handle

@@ -1,4 +1,4 @@
-# Views of the placed partition for the top: abstract LEF once, Liberty for one corner a session
+# Placed partition views for the top
 set input $::env(LEVEL_DIR)/5_place.odb
 source flow/load.tcl
 
@@ -6,7 +6,7 @@ set corner $::env(VIEW_CORNER)
 set views $::env(LEVEL_DIR)/views
 file mkdir $views
 
-# The port's derates stay out of the model, because the top derates every arc it reads.
+# We keep the port's derates out of the model, because the top derates every arc that it reads.
 set ::timing_model_session 1
 read_sdc $::env(SDC)
 unset_timing_derate
@@ -14,7 +14,7 @@ estimate_parasitics -placement
 write_timing_model -library_name rmg_port_$corner -cell_name rmg_port $views/rmg_port_$corner.lib.new
 file rename -force $views/rmg_port_$corner.lib.new $views/rmg_port_$corner.lib
 
-# The abstract states no symmetry, but the partition is placed mirrored (MX) along the top's north edge.
+# We add SYMMETRY X Y to the abstract, because the partition is placed mirrored (MX) along the top's north edge.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/rmg_port.lef.new
   set handle [open $views/rmg_port.lef.new]

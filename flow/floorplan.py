@@ -1,4 +1,4 @@
-# Floorplan of rmg_port or rmg_top: outline from the measured area, pins, partitions, SRAMs, keep-outs and taps
+# Floorplan of either level
 import math
 import os
 import re
@@ -57,8 +57,8 @@ core_area = (cell_area * growth + macro_area) / utilization
 print(f"floorplan: {len(cells)} cells of {cell_area:.1f} um2, {len(macros)} macros of {macro_area:.1f} um2, "
       f"growth {growth}, core {core_area:.1f} um2 at {utilization:.0%}")
 
-# The width is a multiple of the site and M5 pitches, so that a partition's pins land on the top's
-# tracks; the height is an even number of rows.
+# We keep the width a multiple of the site and M5 pitches so that a partition's pins land on the top's tracks.
+# The height is an even number of rows.
 width_grid = 0.432
 height_grid = 2 * row_height
 core_height = round(math.sqrt(core_area / aspect) / height_grid) * height_grid
@@ -161,9 +161,9 @@ def port_floorplan():
     low = margin + 2.0
     high = die_width - margin - 2.0
 
-    # Transmit and receive pins share the PHY edge (south), and request and response pins the core edge
-    # (north), each pair interleaved bit by bit. The link logic then spreads along the south edge, the
-    # core logic along the north edge, and the receive buffer settles between the two.
+    # We interleave transmit and receive pins bit by bit on the PHY edge (south), and request and response pins
+    # on the core edge (north). The link logic then spreads along the south edge, the core logic along the north
+    # edge, and the receive buffer settles between them.
     transmit = pins_matching([r"lnk_tx_valid", r"lnk_tx_sop", r"lnk_tx_credit", r"lnk_tx_crc", r"lnk_tx_data"])
     receive = pins_matching([r"lnk_rx_valid", r"lnk_rx_sop", r"lnk_rx_crc", r"lnk_rx_data"])
     requests = pins_matching([r"req_valid", r"req_ready", r"req_kind", r"req_last", r"req_data"])
@@ -211,7 +211,7 @@ def top_floorplan():
     if len(ports) != 8 or len(srams) != 20:
         raise SystemExit(f"floorplan: expected 8 ports and 20 SRAMs, found {len(ports)} and {len(srams)}")
 
-    # port d is the instance whose clk_lnk pin is fed by clk_lnkd
+    # port by link clock
     port_of = {}
     for inst in ports:
         net = inst.findITerm("clk_lnk").getNet()
@@ -227,7 +227,7 @@ def top_floorplan():
         raise SystemExit(f"floorplan: west strip of {west_strip:.1f} um is too narrow for the partitions")
     print(f"floorplan: partitions {port_width:.3f} x {port_height:.3f} um, west strip {west_strip:.1f} um")
 
-    # Partitions P0 to P3 along the south edge (R0), P4 to P7 along the north edge (MX).
+    # partitions, P0 to P3 south (R0), P4 to P7 north (MX)
     # Origins sit on the M5 and M6 track grids so that partition pins are on the top's tracks.
     column_x = []
     for column in range(4):
@@ -245,7 +245,7 @@ def top_floorplan():
             inst.setLocation(to_dbu(column_x[column]), to_dbu(north_y))
         inst.setPlacementStatus("FIRM")
 
-    # Which SRAM serves which bank: its read data is followed up to 20 cells forward, to a partition or to R.
+    # SRAM roles, read data traced 20 cells
     bank_srams = {destination: [] for destination in range(8)}
     rob_srams = []
     for sram in sorted(srams, key=lambda inst: inst.getName()):
@@ -262,8 +262,9 @@ def top_floorplan():
     if len(rob_srams) != 4 or any(len(group) != 2 for group in bank_srams.values()):
         raise SystemExit("floorplan: SRAMs do not split into eight banks of two and four for the reorder buffer")
 
-    # Bank d's pair sits in the band at the middle of port d's inner edge, the two facing each
-    # other across the bank's logic: pins are on the macro's west edge, so the west one is mirrored.
+    # bank d at port d's inner edge
+    # We mirror the west SRAM of each bank's pair, because the macro's pins are on its west edge and the two face
+    # each other across the bank's logic.
     sram_width = srams[0].getMaster().getWidth() / dbu
     sram_height = srams[0].getMaster().getHeight() / dbu
     bank_gap = float(env["FLOORPLAN_BANK_GAP"])
@@ -271,9 +272,8 @@ def top_floorplan():
     band_low = south_y + port_height + band_offset
     band_high = north_y - band_offset - sram_height
 
-    # An SRAM's pins are small squares on M4 at one edge. Each must sit on an M4 track, and on an M5 track for a via,
-    # or the detailed router finds no path to it: the macro goes down by whole rows and left by under one M5 pitch
-    # until every signal pin's centre is on both grids.
+    # We move each SRAM down by whole rows and left by under one M5 pitch until every signal pin's centre is on an
+    # M4 and an M5 track, because otherwise the detailed router finds no path to the small M4 pin squares.
     def place_on_tracks(sram, x, y):
         m4_origin, _, m4_pitch = block.findTrackGrid(layer("M4")).getGridPatternY(0)
         m5_origin, _, m5_pitch = block.findTrackGrid(layer("M5")).getGridPatternX(0)
@@ -314,8 +314,7 @@ def top_floorplan():
         north = destination >= 4
         place_pair(pair, centre, band_high if north else band_low, north)
 
-    # Reorder-buffer SRAMs at the west end of the band, two columns of two, all with their pins toward the
-    # west strip and the R register.
+    # reorder buffer SRAMs, two columns of two
     rob_east = column_x[0] - channel - sram_width
     rob_columns = [rob_east - sram_width - bank_gap, rob_east]
     for index, sram in enumerate(rob_srams):
@@ -323,14 +322,14 @@ def top_floorplan():
         y = band_low if index % 2 == 0 else band_high
         place_on_tracks(sram, snap_down(rob_columns[index // 2], 0.432), y)
 
-    # The role is kept on each SRAM for the target checks.
+    # SRAM roles for target checks
     for destination, pair in bank_srams.items():
         for sram in pair:
             odb.dbStringProperty_create(sram, "rmg_role", f"bank{destination}")
     for sram in rob_srams:
         odb.dbStringProperty_create(sram, "rmg_role", "reorder")
 
-    # Soft keep-outs on the SRAM pin edges leave room for hold buffers at every input.
+    # soft keep-outs for hold buffers
     pin_keepout = to_dbu(float(env["FLOORPLAN_SRAM_PIN_KEEPOUT"]))
     for sram in srams:
         box = sram.getBBox()
@@ -341,14 +340,14 @@ def top_floorplan():
             blockage = odb.dbBlockage_create(block, box.xMin() - pin_keepout, box.yMin(), box.xMin(), box.yMax())
         blockage.setSoft()
 
-    # Channels between partitions stay free of logic for buffers and routing.
+    # channel keep-outs
     for column in range(3):
         x_low = to_dbu(column_x[column] + port_width)
         x_high = to_dbu(column_x[column + 1])
         for y_low, y_high in ((south_y, south_y + port_height), (north_y, north_y + port_height)):
             odb.dbBlockage_create(block, x_low, to_dbu(y_low), x_high, to_dbu(y_high)).setSoft()
 
-    # link pins straight in front of the partition pins that they feed
+    # link pins at partitions
     pin_layer = env["FLOORPLAN_PIN_LAYER"]
     for destination, inst in port_of.items():
         side = "south" if destination < 4 else "north"
@@ -359,10 +358,10 @@ def top_floorplan():
             for bterm in net.getBTerms():
                 add_pin(bterm, pin_layer, iterm.getBBox().xCenter() / dbu, 0, side)
 
-    # Scan pins of each partition's chains on the die edge at the mouth of the channel west of it (for the first
-    # column, the same width of the west strip), so that functional-mode timing of the chain ends does not cross the
-    # die. The wire runs up the channel and along the partition's inner edge: the global router gives no track over
-    # a partition while M7 is the top's highest routing layer, so a wire straight across it overflows every tile.
+    # We put each partition's scan pins at the mouth of the channel west of it (the west strip for the first
+    # column), so that the chain ends' functional timing does not cross the die. The wire runs up the channel and
+    # along the inner edge, because with M7 as the top's highest layer the global router has no track over a
+    # partition and a straight wire overflows every tile.
     grid = block.findTrackGrid(layer(pin_layer))
     origin, count, pitch = grid.getGridPatternX(0)
     die = block.getDieArea()
@@ -378,7 +377,7 @@ def top_floorplan():
             for bterm in iterm.getNet().getBTerms():
                 add_pin(bterm, pin_layer, x, 0, side)
 
-    # clock entry at the southwest corner, AXI4, register port and test pins along the west edge
+    # west edge pins, clock at southwest
     west_groups = [
         pins_matching([r"clk_core", r"rst_core_n", r"rst_lnk\d_n"]),
         pins_matching([r"s_axi_aw.*", r"s_axi_w.*", r"s_axi_b.*"]),
@@ -397,7 +396,7 @@ if design_name == "rmg_port":
 else:
     top_floorplan()
 
-# Rows are cut around macros by the tap step's halo.
+# taps and macro halos
 design.evalTclString(
     f"tapcell -distance {env['FLOORPLAN_TAP_DISTANCE']}"
     f" -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L"

@@ -1,4 +1,4 @@
-# Scan flop swap: every DFFHQN becomes the SDFH of the same drive and threshold voltage, SE on scan_en
+# Scan flop swap, DFFHQN to SDFH
 import os
 import re
 
@@ -16,7 +16,7 @@ db = design.getDb()
 
 scan_enable = block.findBTerm("scan_en").getNet()
 swapped = 0
-# The scan flop has two more pins, which swapMaster refuses, so each flop is made anew under its own name.
+# We make each scan flop anew under the old name, because swapMaster refuses a master with two more pins.
 for inst in list(block.getInsts()):
     match = re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(\w+)", inst.getMaster().getName())
     if not match:
@@ -32,7 +32,7 @@ for inst in list(block.getInsts()):
     scan_flop.findITerm("SE").connect(scan_enable)
     swapped += 1
 
-# The chains are stitched by location after placement, so SI stays open until then.
+# SI open until stitching
 left = [inst.getName() for inst in block.getInsts()
         if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
         and not inst.getMaster().getName().startswith(("SDFH", "ICG"))]

@@ -1,4 +1,4 @@
-# Picture of a level's global-route congestion, routed again from its repaired database as the stage routes it
+# Global route congestion picture
 set input $::env(LEVEL_DIR)/8_repair.odb
 source flow/backend/load.tcl
 set_global_routing_layer_adjustment $::env(LAYERS_MIN)-$::env(LAYERS_MAX) $::env(GROUTE_ADJUSTMENT)

@@ -1,4 +1,4 @@
-# Clock trees: clk_lnk by the tree builder from its spread clock gates, clk_core by hand in three levels
+# Partition clock trees
 set input $::env(LEVEL_DIR)/6_stitch.odb
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
@@ -16,7 +16,7 @@ proc pin_xy {iterm} {
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
-# A net never takes the name of a cell, which the netlist would then declare twice.
+# A net must not take a cell's name, or the netlist declares it twice.
 proc add_net {name} {
   set net [odb::dbNet_create $::block net_$name]
   $net setSigType CLOCK
@@ -30,8 +30,7 @@ proc add_cell {name master x y} {
   return $inst
 }
 
-# Splits sinks, each {x y iterm name}, in halves across their longer side until each group has at most size
-# sinks within a half-perimeter of span um.
+# sink groups by halving, each {x y iterm name}
 proc leaf_groups {sinks size span} {
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
@@ -52,7 +51,7 @@ proc centroid {sinks} {
     [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]]
 }
 
-# A setting of the cfg, where CTS_NAME_clock wins over CTS_NAME
+# per-clock setting first
 proc setting {clock name} {
   if {[info exists ::env(CTS_${name}_$clock)]} {
     return $::env(CTS_${name}_$clock)
@@ -67,13 +66,12 @@ proc sinks_of {net} {
       lappend sinks [list {*}[pin_xy $iterm] $iterm [[$iterm getInst] getName]]
     }
   }
-  # Name order, so that ties in the split do not follow the database's order
+  # name order for repeatable ties
   return [lsort -index 3 $sinks]
 }
 
-# One clock's tree: each clock gate is copied once for each leaf cluster of its registers and drives that
-# cluster itself, free registers get a leaf buffer for each cluster, and branch buffers between the pin's root
-# buffers and the leaves give every register three clock cells.
+# Each clock gate is cloned for each leaf cluster of its registers and drives it itself, so that gated and free
+# registers both sit three clock cells below the root buffers.
 proc build_tree {clock} {
   set clock_net [$::block findNet $clock]
   set free {}
@@ -121,7 +119,7 @@ proc build_tree {clock} {
   }
   puts "cts: $clock, [llength $gates] clock gates and $copies copies"
 
-  # leaf buffers of the free registers
+  # free register leaves
   set leaves {}
   set index 0
   foreach group [leaf_groups $free [setting $clock LEAF_SIZE] [setting $clock LEAF_SPAN]] {
@@ -138,7 +136,7 @@ proc build_tree {clock} {
   }
   puts "cts: $clock, [llength $free] free registers in $index leaf clusters"
 
-  # root position, at the pin just inside the core
+  # root position
   set core [$::block getCoreArea]
   set pin [[lindex [[$::block findBTerm $clock] getBPins] 0] getBBox]
   set root_x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $::dbu}]
@@ -147,8 +145,7 @@ proc build_tree {clock} {
   set root_y [expr {min(max($root_y, double([$core yMin]) / $::dbu + 0.5), double([$core yMax]) / $::dbu - 1.0)}]
 
   # branches
-  # Gates and free leaves have branches of their own, and a gate's branch takes fewer leaves, so that the
-  # gate's slower stage is made up before it.
+  # A gate's branch takes fewer leaves than a free one, to make up the gate's slower stage.
   set gate_groups [leaf_groups $gate_leaves [setting $clock GATE_BRANCH_SIZE] [setting $clock BRANCH_SPAN]]
   set branch_groups [concat $gate_groups [leaf_groups $leaves [setting $clock BRANCH_SIZE] [setting $clock BRANCH_SPAN]]]
   set gate_points {}
@@ -165,9 +162,8 @@ proc build_tree {clock} {
   }
 
   # roots
-  # Each root buffer beside the pin drives one group of branches, and its wires end at branch buffers only,
-  # so that the long wires carry no leaf load. The gates' roots take fewer branches, which keeps their
-  # slower leaves level with the free ones.
+  # Root wires end at branch buffers only, so that the long wires carry no leaf load. The gates' roots take
+  # fewer branches to keep their slower leaves level with the free ones.
   set roots 0
   set root_groups [concat [leaf_groups $gate_points [setting $clock GATE_ROOT_LOADS] 100000] \
     [leaf_groups $free_points [setting $clock ROOT_LOADS] 100000]]
@@ -195,10 +191,9 @@ proc build_tree {clock} {
 }
 
 # link clock gates apart
-# The placer puts the receive buffer's 40 entry gates on one spot at the buffer's west edge, since each entry's
-# registers lie along all of its bit columns, and the router took some of their first-level nets far around that
-# spot (295 um for a 34 um span on backend-04). The gates are set on a grid at the centre of their registers
-# before the tree builder starts from them.
+# We set the receive buffer's 40 entry gates on a grid at the centre of their registers, because the placer
+# stacks them at the buffer's west edge and the router took some first-level nets far around that spot (295 um
+# for a 34 um span on backend-04).
 proc spread_gates {clock columns pitch_x pitch_y} {
   set gates {}
   set sinks {}
@@ -224,14 +219,14 @@ proc spread_gates {clock columns pitch_x pitch_y} {
 spread_gates clk_lnk {*}$::env(CTS_GATE_GRID_clk_lnk)
 detailed_placement
 
-# both trees by the tree builder
+# tree builder, both clocks
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_BUILDER_ROOT_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets
 
-# clk_core buffers of the tree builder out again
-# The builder runs on both clocks, because with -clk_nets it leaves the gated nets of clk_lnk unbuffered. Its
-# clk_core buffers are then removed and every sink goes back to the net it had before.
+# clk_core builder buffers out
+# We run the builder on both clocks and then take its clk_core buffers out, because with -clk_nets it leaves
+# the gated nets of clk_lnk unbuffered.
 set removed 0
 set unloaded {}
 set restore [dict create]
@@ -282,7 +277,7 @@ puts "cts: $removed clk_core buffers of the tree builder removed"
 # clk_core by hand
 build_tree clk_core
 
-# legal placement
+# legalization
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

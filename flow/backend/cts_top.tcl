@@ -1,4 +1,4 @@
-# clk_core distribution of the top (the specification, section Clock trees)
+# Top clk_core distribution (the specification, section Clock trees)
 set input $::env(LEVEL_DIR)/6_stitch.odb
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
@@ -17,8 +17,8 @@ proc pin_xy {iterm} {
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
-# Buffers are legalized before anything is timed, since the legalizer moves them by up to tens of um in the
-# crowded band and every latency that was balanced before would move with them.
+# We legalize new buffers before any timing, because the legalizer moves them by up to tens of um in the crowded
+# band and every balanced latency would move with them.
 set ::moved 0
 proc legalize {} {
   if {$::moved} {
@@ -38,7 +38,7 @@ proc add_buffer {name master x y input output} {
   return $inst
 }
 
-# A net never takes the name of a cell, which the netlist would then declare twice.
+# A net must not take a cell's name, or the netlist declares it twice.
 proc add_net {name} {
   set net [odb::dbNet_create $::block net_$name]
   $net setSigType CLOCK
@@ -54,7 +54,7 @@ proc driver_of {net} {
   return ""
 }
 
-# SS latency of clk_core at a pin, in ps
+# SS pin latency in ps
 proc pin_arrival {name} {
   sta::worst_slack_cmd max
   set pin [sta::find_pin $name]
@@ -78,8 +78,7 @@ proc mean_arrival {iterms} {
   return [expr {$total / [llength $iterms]}]
 }
 
-# Splits sinks, each {x y iterm}, in halves across their longer side until each group has at most size sinks
-# within a half-perimeter of span um.
+# sink groups by halving, each {x y iterm}
 proc leaf_groups {sinks size span} {
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
@@ -117,10 +116,9 @@ foreach iterm [concat $port_pins $sram_pins] {
 puts "cts: [llength $port_pins] partition and [llength $sram_pins] SRAM clock pins taken off clk_core"
 
 # clock gates, one for each leaf cluster
-# A gate of many registers gets copies, each placed at and driving one cluster of its registers with no buffer
-# between. One register of each cluster stands in for the gate while the gates' own tree is built, and the gate
-# then takes its place. Each region's gates and free registers have trees of their own, balanced at their taps, so
-# that gated and free registers land together with no delay buffers below the taps.
+# Each gate copy drives one cluster of its registers with no buffer between, and one of those registers stands in
+# for it while the tree is built. Gated and free registers of a region get their own trees, balanced at their taps,
+# so that they land together with no delay buffers below the taps.
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_MASTER)]
 set gates {}
 set gate_count 0
@@ -173,11 +171,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gate_count clock gates drive [llength $gates] leaf clusters of at most $::env(CTS_GATE_LEAF_SIZE) registers"
 
-# trunk
-# One line of evenly spaced repeaters from the clock pin at the southwest corner up the west strip to the centre
-# of the band, and east along the band to the last column of partitions. Each column's partition clock pins and
-# each region of the top's registers hang on the trunk node nearest to them, and the regions that hang early are
-# delayed to the latest below.
+# trunk, southwest pin to last column
+# Partition clock pins and register regions hang on their nearest trunk node, and the early ones are delayed to the
+# latest below.
 set core [$block getCoreArea]
 set west [expr {double([$core xMin]) / $dbu + 4.0}]
 set south [expr {double([$core yMin]) / $dbu + 4.0}]
@@ -225,13 +221,12 @@ proc nearest_node {x y} {
   return $best
 }
 
-# The trunk drives its next repeater and, where anything hangs on a node, one branch buffer beside it, so that
-# the wires to partitions, SRAMs and regions stay off the trunk.
+# branch buffers, keeping wires off the trunk
 set branches [dict create]
 proc branch_near {x y} {
   return [branch_of [lsearch -exact $::trunk_nodes [nearest_node $x $y]]]
 }
-# A branch takes at most CTS_BRANCH_LOADS loads; the next ones get another branch on the same node.
+# branch of at most CTS_BRANCH_LOADS
 proc branch_of {index} {
   lassign [lindex $::trunk_nodes $index] node node_x node_y
   set name [$node getName]
@@ -250,8 +245,7 @@ proc branch_of {index} {
 }
 
 # partition clock pins
-# Each partition's clk_core pin has a buffer of its own beside the pin, fed from the nearest trunk node's branch,
-# so that the pin sees a sharp edge and the trunk carries no long stub.
+# Each pin gets its own buffer beside it, so that it sees a sharp edge and the trunk carries no long stub.
 set column_inputs {}
 foreach x $column_x index {0 1 2 3} {
   set inputs {}
@@ -268,9 +262,7 @@ foreach x $column_x index {0 1 2 3} {
   lappend column_inputs $inputs
 }
 
-# register regions
-# The top's registers and the clock gates' stand-ins fall into regions CTS_REGION_WIDTH um wide, south and north
-# of the band's centre line.
+# register regions, south and north
 set stand_ins [dict create]
 foreach entry $gates {
   dict set stand_ins [lindex $entry 1] 1
@@ -306,7 +298,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -clk_nets $tap_nets
 set_propagated_clock [all_clocks]
 
-# gates onto their tree, in place of their stand-ins
+# gates replace their stand-ins
 foreach entry $gates {
   lassign $entry gate stand_in gated
   [$gate findITerm CLK] connect [$stand_in getNet]
@@ -316,8 +308,8 @@ foreach entry $gates {
 puts "cts: [llength $gates] clock gates on their regions' trees"
 
 # registers on inner tree nets
-# The tree builder hangs a few registers on nets that also drive its leaf buffers, up to 90 um long, and their
-# clock pins reached 111 ps of slew at SS. Each moves to the output of the nearest leaf buffer on its net.
+# We move each register to the nearest leaf buffer's output, because the tree builder hangs a few on nets up to
+# 90 um long that also drive its leaf buffers, and their clock pins reached 111 ps of slew at SS.
 proc is_leaf {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
@@ -358,9 +350,9 @@ foreach net [$block getNets] {
 puts "cts: $inner_registers registers moved from inner tree nets to their nearest leaf"
 
 # wide leaf nets
-# A leaf buffer whose sinks spread over more than CTS_LEAF_SPAN um (half-perimeter) splits them in two along the
-# longer side, with a copy of itself for the second half. In top-12 one window-table leaf of 16 registers over 22 by
-# 28 um reached 100 ps of clock-pin slew at TT after routing, against a limit of 60.
+# We split a leaf wider than CTS_LEAF_SPAN um (half-perimeter) in two with a copy of its buffer, because in top-12
+# one window-table leaf of 16 registers over 22 by 28 um reached 100 ps of clock-pin slew at TT after routing,
+# against a limit of 60.
 set leaves_split 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -400,8 +392,8 @@ foreach inst [$block getInsts] {
 puts "cts: $leaves_split leaf nets wider than $::env(CTS_LEAF_SPAN) um split in two"
 
 # weak leaf buffers
-# A buffer that drives registers whose clock pins see more than CTS_LEAF_SLEW ps at SS takes the root buffer's
-# master. In the crowded west strip the legalizer leaves some leaf buffers well away from their registers.
+# A leaf buffer whose registers see more than CTS_LEAF_SLEW ps at SS takes the root buffer's master, because in
+# the crowded west strip the legalizer leaves some leaf buffers far from their registers.
 set ::moved 1
 legalize
 set weak [dict create]
@@ -419,12 +411,10 @@ set ::moved 1
 puts "cts: [dict size $weak] leaf buffers sized up for clock-pin slew over $::env(CTS_LEAF_SLEW) ps"
 
 # SRAM clock pins
-# Read clock pins (rclk) lead the registers' mean by the skew schedule's offset. Write clock pins (wclk) sit at the
-# mean, because their data, mask, address and enable come from registers across the band. Each bank's (or
-# reorder-buffer pair's) two pins of a kind hang on a tap of their own at the nearest trunk node, with one buffer
-# beside the macros, and are balanced with the regions below. A group that lands more than 20 ps late moves its tap
-# one trunk node back.
-# delay buffers left without a load
+# Write clock pins (wclk) sit at the registers' mean, not early like rclk, because their data, mask, address and
+# enable come from registers across the band. A group that lands more than 20 ps late moves its tap one trunk
+# node back.
+# unloaded delay buffers
 proc remove_chain {net} {
   while {[llength [$net getITerms]] == 1} {
     set driver [driver_of $net]
@@ -442,8 +432,7 @@ foreach iterm $sram_pins {
   regsub {\.u_sram_[a-z]+\.u_macro$} [[$iterm getInst] getName] "" owner
   dict lappend sram_groups "[string map {. _ \\ {} [ {} ] {}} $owner]_$pin" [list {*}[pin_xy $iterm] $iterm]
 }
-# Read clocks hang on the trunk node itself, which saves a branch buffer's delay toward their lead. Write clocks
-# take a branch like the regions.
+# Read clocks hang on the trunk node itself, saving a branch buffer's delay toward their lead.
 proc sram_feed {index lead} {
   if {$lead > 0} {
     return [lrange [lindex $::trunk_nodes $index] 0 2]
@@ -481,10 +470,8 @@ dict for {group sinks} $sram_groups {
 }
 puts "cts: [dict size $sram_groups] SRAM clock groups on the trunk"
 
-# regions, partitions and SRAMs
-# Each column's partition registers (its clk_core pin plus the partition's own insertion) are brought to the
-# latest column's by delay buffers ahead of its pin buffers, and each region's registers to CTS_PORT_LAG ps ahead
-# of them by delay buffers ahead of its tap.
+# balance regions, partitions and SRAMs
+# Partition registers are balanced to the latest column, and region registers to CTS_PORT_LAG ps ahead of them.
 proc delay_ahead {name load steps} {
   lassign [pin_xy $load] x y
   for {set step 0} {$step < $steps} {incr step} {
@@ -517,8 +504,8 @@ foreach entry $gates {
     }
   }
 }
-# The partitions' registers sit behind their pin by the clock-tree paths of the port's slow view, from its
-# earliest to its latest register; we balance on the middle of the two.
+# partition register spread
+# We balance a partition on the middle of its earliest and latest register paths in the port's slow view.
 set port_view ""
 foreach lib $::env(LIBERTY_SS) {
   if {[string match "*rmg_port_SS.lib" $lib]} {
@@ -553,7 +540,7 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   dict for {group entry} $sram_entries {
     dict set sram_latencies $group [mean_arrival [lindex $entry 3]]
   }
-  # targets of the first round hold, so that a group that the legalizer pushes late does not lift the others
+  # We keep the first round's targets, so that a group that the legalizer pushes late does not lift the others.
   if {$round == 0} {
     set targets [dict create]
     dict for {group latency} $latencies {
@@ -562,8 +549,8 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
         dict set targets $kind $latency
       }
     }
-    # Regions are lifted to the partitions' target less CTS_PORT_LAG and no further, so that the trunk's far end
-    # does not set every register's latency. A region that lands later by its own trunk node stays as it is.
+    # Regions go no later than the partitions' target less CTS_PORT_LAG, so that the trunk's far end does not set
+    # every register's latency. A region made later by its own trunk node stays.
     dict set targets regions [expr {[dict get $targets ports] - $::env(CTS_PORT_LAG)}]
   }
   set report {}
@@ -584,9 +571,9 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     incr changed
   }
   set mean [mean_clock_arrival clk_core ss]
-  # The SRAMs follow from the second round, once the regions and partitions stand at their targets. Only a read
-  # clock group moves, once, and goes back if the earlier node made it later. A late write clock group stays,
-  # since moving it toward the pin lands it far early and a long delay chain would follow.
+  # SRAMs from the second round
+  # Only a read clock group moves, once, and goes back if the earlier node made it later. A late write clock group
+  # stays, because moving it toward the pin lands it far early behind a long delay chain.
   dict for {group latency} $sram_latencies {
     lassign [dict get $sram_entries $group] tap index lead pins before
     set target [expr {$mean - $lead}]
@@ -609,9 +596,8 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
 }
 
 # late registers of the skew schedule
-# Their clock pins move behind a chain of delay buffers, one buffer at a time, until their mean latency reaches the
-# schedule's lag on the registers' mean, or until one more buffer would take them past CTS_LATE_CAP, which keeps
-# room under the insertion limit for the latency that routing adds.
+# We add delay buffers one at a time until the mean latency reaches the schedule's lag, and stop at CTS_LATE_CAP
+# to keep room under the insertion limit for the latency that routing adds.
 set late_pins {}
 foreach inst [$block getInsts] {
   foreach pattern $::env(CTS_LATE_REGISTERS) {
@@ -650,9 +636,9 @@ foreach iterm $port_pins {
 }
 
 # trunk wire rule
-# The trunk's own nets are wired at twice the width and spacing. On the bare trunk routed globally this took the
-# band from 0.445 to 0.392 ps/um at SS (trunk-01 in the clock record). The same rule on its branch and column
-# nets overflowed M6 at global route by 1,335 edges (tree-16).
+# We double width and spacing on the trunk's own nets only. This took the bare trunk's band from 0.445 to 0.392
+# ps/um at SS (trunk-01 in the clock record), and on the branch and column nets it overflowed M6 at global route
+# by 1,335 edges (tree-16).
 create_ndr -name trunk_wide -width {M5:M7 *2} -spacing {M5:M7 *2}
 set wide 0
 foreach net [$block getNets] {
@@ -663,7 +649,7 @@ foreach net [$block getNets] {
 }
 puts "cts: $wide trunk nets at double width and spacing"
 
-# legal placement
+# legalization
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
@@ -675,7 +661,7 @@ file mkdir $reports
 estimate_parasitics -placement
 clock_figures $reports/7_cts_clocks.txt
 
-# latency by group against the registers' mean, and clock cells on each register's path
+# group latency and clock depth
 proc group_line {handle name pins mean} {
   set arrivals [lmap pin $pins {pin_arrival [get_full_name $pin]}]
   if {![llength $arrivals]} return

@@ -1,11 +1,11 @@
-# Fill, detailed route and the antenna check
+# Detailed route
 set input $::env(LEVEL_DIR)/9_groute.odb
 source flow/backend/load.tcl
 
-# A level fills either before the router, which then routes around the fill, or after it, as the stock flow does.
-# The top's rows are three-quarters empty (about 259,000 fill cells beside 81,000 logic cells), and the router
-# carries every fill cell through each of its passes; there the fill goes in after routing, and a level may route
-# a few more passes after it, to repair whatever a decap's M1 shapes meet.
+# fill, before or after routing
+# The top fills after routing, because its rows are three-quarters empty (about 259,000 fill cells beside 81,000
+# logic cells) and the router carries every fill cell through each pass. A few more passes then repair whatever
+# a decap's M1 shapes meet.
 set fill_first [expr {![info exists ::env(DROUTE_FILL_AFTER)] || !$::env(DROUTE_FILL_AFTER)}]
 if {$fill_first} {
   filler_placement $::env(DROUTE_FILL_CELLS)
@@ -13,9 +13,8 @@ if {$fill_first} {
 }
 
 # route
-# A level may route in rounds of a few passes each, with the database and the violations written after every
-# round, so that a run that is stopped leaves its last round behind and each round's count is on record. A new
-# round keeps the wires of the last one and works on its violations.
+# A level may route in rounds of a few passes, writing the database and violations after each, so that a stopped
+# run leaves its last round and every count is on record. Each round keeps the last one's wires.
 set reports $::env(LEVEL_DIR)/reports
 set rounds [expr {[info exists ::env(DROUTE_ROUNDS)] ? $::env(DROUTE_ROUNDS) : ""}]
 proc violation_count {report} {
@@ -27,7 +26,7 @@ proc violation_count {report} {
     }
   }
   close $handle
-  # A report with lines but no violation read from them is a format this script doesn't know, not a clean route.
+  # A report with lines but no violation read is an unknown format, not a clean route.
   if {$count == 0 && [file size $report] > 0} {
     error "$report has lines but no 'violation type:' line"
   }
@@ -57,8 +56,8 @@ if {!$fill_first} {
   }
 }
 
-# ASAP7's technology LEF holds no antenna rules and its library no diode, so the check has nothing to find.
-# It is run so that a rule added to the kit would show here.
+# antenna check
+# ASAP7 has no antenna rules or diode, so the check finds nothing. It runs so that a rule added to the kit shows.
 check_antennas -report_file $reports/10_route_antennas.rpt
 report_design_area
 

@@ -1,5 +1,4 @@
-# Timing ECO on the routed database: cells on the worst setup paths move to SLVT, whose layout and pins are the
-# same in every threshold voltage, so no wire changes. A level may then repair hold and slew and route again.
+# Timing ECO on the routed database
 set input $::env(LEVEL_DIR)/10_route.odb
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
@@ -8,19 +7,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The extracted parasitics reach the timer only through a SPEF, read once for each corner. Extraction runs in a
-# session of its own, since it drops the router's patches from the database that this stage writes.
+# extracted parasitics
+# We extract in a session of its own, because extraction drops the router's patches from this stage's database.
+# The timer sees the parasitics only through a SPEF, read once for each corner.
 set spef $::env(LEVEL_DIR)/10_eco.spef
 exec env EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef openroad -no_init -no_splash -exit -threads $::env(THREADS) \
   flow/backend/extract.tcl > $::env(LEVEL_DIR)/logs/10_eco_extract.log 2>@1
 read_spef -corner ss $::env(LEVEL_DIR)/10_eco.spef
 read_spef -corner ff $::env(LEVEL_DIR)/10_eco.spef
 
-# swaps
-# Each round takes the worst path to each of up to ECO_SWAP_PATHS endpoints under the margin. repair_timing with
-# only its threshold-voltage move would do the same, but it stops with a segmentation fault in the global router's
-# callback (GlobalRouter::addDirtyNet from dbInst::swapMaster) on a database without a global route loaded.
-# The cells swapped are returned with their former masters.
+# SLVT swaps
+# We swap by hand, because repair_timing with only its threshold-voltage move crashes in the global router's
+# callback (GlobalRouter::addDirtyNet from dbInst::swapMaster) without a global route loaded. SLVT has the same
+# layout and pins, so no wire changes.
 proc swap_to_slvt {label} {
   set margin $::env(ECO_SETUP_MARGIN)
   set path_count [expr {[info exists ::env(ECO_SWAP_PATHS)] ? $::env(ECO_SWAP_PATHS) : 1}]
@@ -59,17 +58,15 @@ proc swap_to_slvt {label} {
   puts "eco: $label, [dict size $swapped] cells swapped to SLVT"
   return $swapped
 }
-# Paths into the partitions take a setup margin, as in repair.
+# partition pin setup margin
 if {[info exists ::env(ECO_SETUP_PIN_MARGIN)]} {
   set setup_margin_pins [get_pins $::env(ECO_SETUP_PINS)]
   set_clock_uncertainty -setup $::env(ECO_SETUP_PIN_MARGIN) $setup_margin_pins
 }
 swap_to_slvt swaps
 
-# hold swaps
-# Cells on hold paths that miss at the fast corner move to RVT, the slowest flavour, unless they lie on a path whose
-# setup slack at the slow corner is under ECO_HOLD_SETUP_KEEP ps. Layout and pins are the same in every flavour, so no
-# wire changes.
+# hold swaps to RVT
+# Cells on a path with setup slack under ECO_HOLD_SETUP_KEEP ps at SS stay as they are.
 set hold_rounds [expr {[info exists ::env(ECO_HOLD_ROUNDS)] ? $::env(ECO_HOLD_ROUNDS) : 0}]
 set slowed 0
 for {set round 0} {$round < $hold_rounds} {incr round} {
@@ -80,7 +77,7 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
       dict set critical [get_full_name [get_property $point pin]] 1
     }
   }
-  # The hold paths are found after the setup paths, whose search frees earlier results.
+  # The hold paths must be found after the setup paths, because that search frees earlier results.
   set paths [find_timing_paths -scenes ff -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   if {[llength $paths] == 0} break
   puts [format "eco: hold round %d, %d endpoints, worst %.1f ps" $round [llength $paths] \
@@ -112,13 +109,13 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
 }
 puts "eco: $slowed cells swapped to RVT for hold"
 
-# A level may go on with hold and slew repair, which changes wires.
+# optional repair and route
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
   source flow/backend/eco_route.tcl
 
   # swaps on the final wires
-  # The route moves wires on the worst paths, and repair puts cells of every flavour on them, so the swaps run
-  # again on the new parasitics. A swapped cell on a path that then misses hold goes back to its former flavour.
+  # We swap again, because the route moves wires on the worst paths and repair puts cells of every flavour on
+  # them. A swapped cell on a path that then misses hold goes back.
   set swapped [swap_to_slvt "final swaps"]
   set restored 0
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {

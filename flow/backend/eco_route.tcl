@@ -1,4 +1,4 @@
-# Hold and slew repair on the extracted parasitics, then a route of the changed nets inside the routed layout
+# Post-route repair and incremental route
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
 
@@ -17,9 +17,9 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# Every net keeps its extracted parasitics, and only the nets that repair makes or changes are estimated, from
-# placement. Those estimates take the wire resistance of a lower layer, since the routed signal wires came out far
-# more resistive than the platform's average and repair then left long nets over the slew limit.
+# Nets that repair makes or changes are estimated from placement at a lower layer's wire resistance, because the
+# routed signal wires came out far more resistive than the platform's average and repair then left long nets over
+# the slew limit. Every other net keeps its extracted parasitics.
 est::set_parasitics_src placement
 set_wire_rc -signal -layer $::env(ECO_SIGNAL_RC)
 set_global_routing_layer_adjustment $::env(LAYERS_MIN)-$::env(LAYERS_MAX) $::env(GROUTE_ADJUSTMENT)
@@ -38,8 +38,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # legalize new and resized cells
-# A cell whose layout did not change is locked, so that it keeps its pins under the wires that reach them. Flavours
-# of one cell share their layout.
+# We lock every cell whose layout did not change (flavours of one cell share it), so that it keeps its pins under
+# the wires that reach them.
 proc footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
   return $stem
@@ -89,8 +89,9 @@ dict for {name record} $before {
     }
   }
 }
-# Unchanged cells beside a new or moved one keep their wires but can lose a pin's access point to it, and the router
-# stops on that pin (DRT-1231) when it reroutes the net in a later pass. Their signal nets are rerouted too.
+# neighbours of moved cells
+# We reroute the signal nets of unchanged cells beside a new or moved one, because such a cell can lose a pin's
+# access point and the router stops on that pin (DRT-1231) in a later pass.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bin_width 5000
 set bins [dict create]
@@ -129,8 +130,7 @@ foreach inst $touched {
 }
 puts "eco: $neighbours nets of cells beside new or moved ones unrouted as well"
 
-# Changed nets that carry a non-default rule are listed, so that an edge usage underflow of the incremental route
-# (GRT-0228, GRT-0229) can be traced to its nets.
+# changed nets with a rule, for GRT-0228 and GRT-0229
 set unrouted 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -148,8 +148,9 @@ puts "eco: $added cells added, $moved changed or moved, $unrouted of [dict size 
 set congestion [expr {$::env(GROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 global_route -end_incremental -congestion_report_file $reports/10_eco_congestion.rpt {*}$congestion
 
-# A level may route every net again from its guides. With only the changed nets unrouted, the router stopped with
-# DRT-1231 on top-15 five times in six tries (the sixth was ended), each time on a pin of an unchanged flop.
+# optional full reroute
+# With only the changed nets unrouted, the router stopped with DRT-1231 on top-15 five times in six tries (the
+# sixth was ended), each time on a pin of an unchanged flop.
 if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   set cleared 0
   foreach net [$block getNets] {
@@ -161,8 +162,8 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
 }
 
 # detailed route
-# The router can stop on a pin that it finds without an access point (DRT-1231). Each pin that it names is reported
-# with its net, and the net loses its wires too, so that the next try routes it from its guides.
+# When the router stops on a pin without an access point (DRT-1231), we report the pin and its net and take the
+# net's wires off, so that the next try routes it from its guides.
 set passes $::env(ECO_ROUTE_PASSES)
 set tries 1
 set route [list detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $passes -verbose 1]
@@ -170,7 +171,7 @@ while {[catch {tee -variable route_log $route} message]} {
   set stopped {}
   foreach line [split $route_log "\n"] {
     if {![string match "*DRT-1231*" $line]} continue
-    # The router names the pin as the database does, brackets escaped.
+    # pin name, brackets escaped
     foreach word [split $line " '\"(),"] {
       set word [string trimright $word ".:;"]
       set iterm [$block findITerm $word]
@@ -213,8 +214,7 @@ filler_placement $::env(DROUTE_FILL_CELLS)
 check_placement -verbose
 global_connect
 
-# parasitics of the new route
-# Extraction runs on the written database in a session of its own, as before the repair.
+# parasitics of the new route, own session
 write_db $::env(LEVEL_DIR)/10_eco.odb
 exec env EXTRACT_INPUT=$::env(LEVEL_DIR)/10_eco.odb EXTRACT_OUTPUT=$spef openroad -no_init -no_splash -exit \
   -threads $::env(THREADS) flow/backend/extract.tcl > $::env(LEVEL_DIR)/logs/10_eco_extract_repaired.log 2>@1

@@ -1,4 +1,4 @@
-# Final database and DEF of the routed partition, then its extracted timing and figures
+# Final routed partition
 set input $::env(LEVEL_DIR)/10_eco.odb
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
@@ -16,7 +16,7 @@ if {$unrouted > 0} {
   error "$unrouted signal nets have no wires"
 }
 
-# Written before extraction, which drops the router's patches.
+# We write the database before extraction, because extraction drops the router's patches.
 write_db $::env(LEVEL_DIR)/final.odb
 write_def $::env(LEVEL_DIR)/final.def
 
@@ -25,7 +25,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The extracted parasitics reach the timer only through a SPEF, read once for each corner.
+# The timer sees extracted parasitics only through a SPEF, so it is read once for each corner.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(LEVEL_DIR)/final.spef
 read_spef -corner ss $::env(LEVEL_DIR)/final.spef

@@ -1,4 +1,4 @@
-# Global route, then repair on its parasitics while the routes are kept incremental
+# Global route and repair
 set input $::env(LEVEL_DIR)/8_repair.odb
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
@@ -8,9 +8,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # route
-# A level may take the tree's double-spacing rule off its clock nets. The router drops the rule of a congested
-# net during its iterations, and the incremental route after repair then takes the net's old wires off at the
-# rule's width, which underflows the edge usage (GRT-0229).
+# A level may take the double-spacing rule off its clock nets, because the router drops the rule of a congested
+# net and the incremental route after repair then removes the old wires at the rule's width, which underflows the
+# edge usage (GRT-0229).
 if {!$::env(GROUTE_CLOCK_NDR)} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
@@ -24,14 +24,14 @@ if {!$::env(GROUTE_CLOCK_NDR)} {
 set reports $::env(LEVEL_DIR)/reports
 set_global_routing_layer_adjustment $::env(LAYERS_MIN)-$::env(LAYERS_MAX) $::env(GROUTE_ADJUSTMENT)
 pin_access
-# A level may go on with overflow left after its iterations, so that detailed routing shows what remains.
+# optional overflow left
 set congestion [expr {$::env(GROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 global_route -congestion_report_file $reports/9_groute_congestion.rpt -verbose \
   -congestion_iterations $::env(GROUTE_ITERATIONS) {*}$congestion
 
 # repair
-# On a congested route, incremental rerouting after each buffer can make this repair run for hours, so a level may
-# leave it to the repair after the tree and the ECO after routing.
+# A level may skip this repair, because on a congested route the incremental reroute after each buffer can take
+# hours. The repair after the tree and the ECO after routing cover it.
 estimate_parasitics -global_routing
 if {$::env(GROUTE_REPAIR)} {
   unset_case_analysis [get_ports scan_en]

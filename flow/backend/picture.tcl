@@ -1,4 +1,4 @@
-# Picture of the routed level: signal and clock wiring by layer over the cells, supply straps hidden
+# Routed level picture
 set input $::env(LEVEL_DIR)/final.odb
 source flow/load.tcl
 

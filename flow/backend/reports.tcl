@@ -1,4 +1,4 @@
-# Figures of a stage: clock insertion, skew and slew, and slack by clock and corner
+# Stage figures
 
 proc clock_figures {report} {
   sta::worst_slack_cmd max
@@ -31,7 +31,7 @@ proc clock_figures {report} {
   close $handle
 }
 
-# Worst slack and total negative slack of each clock's paths at each corner, setup and hold
+# slack by clock and corner
 proc timing_figures {report} {
   set handle [open $report w]
   foreach corner {ss ff} {
@@ -56,7 +56,7 @@ proc timing_figures {report} {
   close $handle
 }
 
-# Hold buffers against standard-cell area, and the share of SLVT cells, taps and fill left out
+# hold buffer and SLVT shares
 proc cell_figures {report} {
   set cells 0
   set slvt 0

@@ -1,5 +1,4 @@
-# Hand-off views of the routed partition for the top: Liberty of one corner a session, and with the slow
-# corner the abstract, the netlist and the parasitics
+# Routed partition views for the top
 set input $::env(LEVEL_DIR)/final.odb
 source flow/load.tcl
 
@@ -7,14 +6,14 @@ set corner $::env(VIEW_CORNER)
 set views $::env(LEVEL_DIR)/views_final
 file mkdir $views
 
-# The model is written without the port's driving cells and derates, because the top adds its own.
+# We leave the port's driving cells and derates out of the model, because the top adds its own.
 set ::timing_model_session 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_timing_derate
 
-# The extracted parasitics reach the timer only through a SPEF, and the same one serves every corner.
+# The timer sees extracted parasitics only through a SPEF, and one serves every corner.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $views/rmg_port.spef
 read_spef $views/rmg_port.spef
@@ -24,10 +23,10 @@ if {$corner ne "SS"} {
   exit
 }
 
-# netlist, without fill and taps
+# netlist without fill
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $views/rmg_port.v
 
-# The abstract states no symmetry, but the partition is placed mirrored (MX) along the top's north edge.
+# We add SYMMETRY X Y to the abstract, because the partition is placed mirrored (MX) along the top's north edge.
 write_abstract_lef -bloat_occupied_layers $views/rmg_port.lef.new
 set handle [open $views/rmg_port.lef.new]
 set abstract [read $handle]

@@ -1,4 +1,4 @@
-# Scan chains stitched by location, inside one clock domain each
+# Scan stitching by location
 import json
 import os
 import re
@@ -16,7 +16,7 @@ block = design.getBlock()
 db = design.getDb()
 dbu = block.getDbUnitsPerMicron()
 
-# chains of each domain, with the ports that the RTL declares for them: NAME:CLOCK:SCAN_IN:SCAN_OUT
+# chains, NAME:CLOCK:SCAN_IN:SCAN_OUT
 DOMAINS = {}
 PORTS = {}
 for entry in env["STITCH_CHAINS"].split():
@@ -85,15 +85,17 @@ for inst in block.getInsts():
         raise SystemExit(f"stitch: {inst.getName()} is clocked from {root}")
     flops[root].append(inst)
 
-# A synchronizer's first stage is kept right ahead of its second stage, so that it feeds that flop alone and
-# never ends a chain. The pair moves as one unit, placed where the first stage is.
+# synchronizer pairs
+# We stitch a synchronizer's two stages as one unit, first stage right ahead of the second, so that the first
+# feeds that flop alone and never ends a chain.
 first_stages = {inst.getName(): inst for clock in flops for inst in flops[clock]
                 if re.search(r"\.stage1_reg$", inst.getName())}
 second_stages = {name: next_stage(inst) for name, inst in first_stages.items()}
 paired = {inst.getName() for inst in second_stages.values()}
 
-# Units are grouped by the net on their clock pins, so that a chain runs through one gated branch before it
-# moves to the next. Neighbours on one branch share a leaf of the tree, which keeps shift-mode hold repair small.
+# groups by clock net
+# A chain runs through one gated branch before the next. Neighbours on one branch share a leaf of the tree, which
+# keeps shift-mode hold repair small.
 groups = {clock: {} for clock in DOMAINS}
 for clock, members in flops.items():
     for inst in members:
@@ -153,9 +155,7 @@ def west_bands(members, count):
     return chains_units
 
 
-# Branches are visited in a serpentine over their centres, each branch in a serpentine of its own, and the
-# domain's sequence is then cut into chains of equal length (STITCH_ORDER = columns, for scan ports on the
-# north side), or the domain is laid out in bands that start and end at the west edge (west_bands).
+# chain order, columns (north scan ports) or west_bands
 ORDER = env.get("STITCH_ORDER", "columns")
 BAND_BRANCH_UNITS = 64
 if ORDER not in ("columns", "west_bands"):
@@ -202,7 +202,7 @@ records = []
 for name, chain in chains.items():
     scan_in, scan_out = PORTS[name]
 
-    # input buffer at the pin
+    # scan input buffer
     in_bterm = block.findBTerm(scan_in)
     in_net = in_bterm.getNet()
     if any(True for _ in in_net.getITerms()):
@@ -225,7 +225,7 @@ for name, chain in chains.items():
         si.connect(previous)
         previous = output_net(inst)
 
-    # The RTL's tie-low behind the port's output buffer gives way to the chain's last flop.
+    # last flop replaces the tie-low
     out_net = block.findBTerm(scan_out).getNet()
     out_buffer = driver(out_net)
     if out_buffer is None or not out_buffer.getInst().getMaster().getName().startswith("BUF"):
@@ -248,7 +248,7 @@ for name, chain in chains.items():
         "flops": [inst.getName() for inst in chain],
     })
 
-# tie cells and nets left without loads
+# unloaded ties and nets
 for net in emptied_nets:
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
     if loads:
@@ -258,7 +258,7 @@ for net in emptied_nets:
         odb.dbInst_destroy(source.getInst())
     odb.dbNet_destroy(net)
 
-# legal placement
+# legalization
 design.evalTclString("detailed_placement")
 design.evalTclString("check_placement -verbose")
 design.evalTclString("global_connect")

@@ -1,4 +1,4 @@
-# GDS of the routed DEF: the platform's layer map from its KLayout technology, cells from the kit's GDS
+# GDS of the routed DEF
 import re
 import sys
 
@@ -42,16 +42,16 @@ top = layout.cell(design)
 if top is None:
     fail(f"stream: no cell {design} in {def_file}")
 
-# The LEF abstracts of the cells are emptied and the kit's layouts read over them by name. Vias that the
-# DEF reader made as cells keep their shapes.
+# kit layouts over cell abstracts, vias kept
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 for gds in gds_files.split():
     layout.read(gds)
 
-# A hardened block's layout replaces its abstract. Cells that its GDS shares with the top by name, the kit's cells
-# and vias, keep the top's copy, so that no shape is doubled.
+# hardened block layouts
+# Cells that a block's GDS shares with the top by name (kit cells and vias) keep the top's copy, so that no shape
+# is doubled.
 for gds in macro_gds_files.split():
     macro_layout = pya.Layout()
     macro_layout.read(gds)
@@ -69,9 +69,8 @@ for gds in macro_gds_files.split():
             instance.cell_index = block.cell_index()
     layout.delete_cell(abstract.cell_index())
 
-    # The DEF reader places a block's abstract by its origin, so a mirrored copy (FS) lands one block height below
-    # its place. Each copy is moved so that its box starts at its DEF location, as DEF defines it, and every DEF
-    # component of the block must then be matched by exactly one copy.
+    # block copies at DEF locations
+    # The DEF reader places a copy by its origin, so a mirrored copy (FS) lands one block height below its place.
     places = def_places(def_file, macro_top.name)
     width, height = block.dbbox().width(), block.dbbox().height()
     matched = set()
@@ -96,12 +95,12 @@ for gds in macro_gds_files.split():
     if len(matched) != len(places):
         fail(f"stream: {len(places) - len(matched)} DEF components of {macro_top.name} have no copy in the GDS")
 
-# Only the design's own tree is written, so the kit's unused cells stay out.
+# design tree only
 output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(design).copy_tree(top)
 
-# Black boxes, the SRAMs without a layout, stay empty and are judged by their pins.
+# SRAMs stay empty black boxes
 empty_allowed = set(black_boxes.split())
 faults = [cell.name for cell in output.each_cell() if cell.is_empty() and cell.name not in empty_allowed]
 faults += [f"{cell.name} (orphan)" for cell in output.each_cell()

@@ -1,11 +1,11 @@
-# Back end of each level after placement: scan chains, clock trees, repair, routing, GDS, and the port's hand-off views
+# Back end after placement
 
 KLAYOUT ?= klayout
 
 include flow/backend/rmg_port.cfg flow/backend/rmg_top.cfg
 
-# Each level runs at a fixed thread count on its own cores, so that its results repeat. The top's detailed route
-# takes most of the machine.
+# We pin each level's threads and cores so that its results repeat. The top's detailed route takes most of the
+# machine.
 rmg_port_THREADS := 8
 rmg_port_CPUS ?= 0-7
 rmg_port_ROUTE_THREADS := 8
@@ -15,12 +15,12 @@ rmg_top_CPUS ?= 1-8
 rmg_top_ROUTE_THREADS := 12
 rmg_top_ROUTE_CPUS ?= 3-14
 backend_openroad = taskset -c $($(1)_CPUS) openroad -no_init -no_splash -threads $($(1)_THREADS) -exit
-# THREADS is set again here, since the stage scripts set the thread count from it (load.tcl)
+# THREADS again, since the stage scripts read it
 backend_route_openroad = env THREADS=$($(1)_ROUTE_THREADS) taskset -c $($(1)_ROUTE_CPUS) openroad -no_init -no_splash \
   -threads $($(1)_ROUTE_THREADS) -exit
 backend_openroad_python = taskset -c $($(1)_CPUS) openroad -no_splash -threads $($(1)_THREADS) -exit -python
 
-# The top reads the routed port's views, unless PORT_VIEWS names others.
+# routed port views by default
 PORT_VIEWS ?= build/rmg_port/views_final
 PORT_LIBERTY = $(foreach corner,SS FF TT,$(PORT_VIEWS)/rmg_port_$(corner).lib)
 
@@ -29,7 +29,8 @@ TOP_DIR := build/rmg_top
 PORT_FINAL_VIEWS := $(PORT_DIR)/views_final
 BACKEND_TCL := flow/backend/load.tcl flow/backend/reports.tcl
 
-# Liberty of each corner: the top adds its SRAM, whose one typical view serves both, and the routed port's views.
+# Liberty by corner
+# The SRAM's one typical view serves both corners.
 rmg_port_LIBERTY_SS = $(call corner_liberty,SS)
 rmg_port_LIBERTY_FF = $(call corner_liberty,FF)
 rmg_top_LIBERTY_SS = $(call corner_liberty,SS) $(SRAM_LIBERTY) $(PORT_VIEWS)/rmg_port_SS.lib
@@ -60,7 +61,7 @@ $(call backend_stage,$(1),10_eco,flow/backend/eco.tcl,10_route,backend_route_ope
 
 build/$(1)/scan_chains.json: build/$(1)/6_stitch.odb
 
-# final database and DEF, then the GDS streamed by KLayout with the platform's layer map
+# final database, DEF and GDS
 build/$(1)/final.stamp: build/$(1)/10_eco.odb FORCE
 	$$(call stamp,$$@,flow/backend/final.tcl $(BACKEND_TCL) constraints/$(1).func.sdc $(3) build/$(1)/10_eco.odb,$$(call settings,$(1),LAYERS))
 
@@ -89,7 +90,7 @@ endef
 $(eval $(call backend_level,rmg_port,flow/backend/cts.tcl,,))
 $(eval $(call backend_level,rmg_top,flow/backend/cts_top.tcl,$(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),$(PORT_VIEWS)/rmg_port.gds))
 
-# hand-off views of the routed partition, one corner a session
+# routed partition views
 define final_view_session
 	env $(call backend_env,rmg_port) LIBERTY="$(call corner_liberty,$(1))" VIEW_CORNER=$(1) \
 	  $(call backend_openroad,rmg_port) flow/backend/views.tcl > $(PORT_DIR)/logs/views_final_$(1).log 2>&1 \
@@ -105,7 +106,7 @@ $(PORT_FINAL_VIEWS)/rmg_port.lef $(PORT_FINAL_LIBERTY) $(PORT_FINAL_VIEWS)/rmg_p
     $(PORT_FINAL_VIEWS)/views.stamp
 	$(foreach corner,SS TT FF,$(call final_view_session,$(corner)))
 
-# The top merges the routed port's layout, kept beside its views.
+# port layout beside its views
 $(PORT_FINAL_VIEWS)/rmg_port.gds: $(PORT_DIR)/final.gds
 	cp $< $@
 
@@ -122,27 +123,26 @@ checks-rmg_port: $(PORT_DIR)/reports/backend_checks.txt
 backend-rmg_port: gds-rmg_port views-final-rmg_port checks-rmg_port
 backend-rmg_top: gds-rmg_top
 
-# The full sign-off run takes tens of minutes; its verdict is the last line of the log.
+# full sign-off, tens of minutes
 signoff-rmg_port: backend-rmg_port
 	signoff run signoff/rmg_port.toml -j $(rmg_port_THREADS) --out build/signoff/rmg_port_full > build/signoff/rmg_port_full.log 2>&1; \
 	  tail -3 build/signoff/rmg_port_full.log
 
-# Bump positions for the top's power analysis, committed as signoff/rmg_top.sources.toml
+# bump positions for power analysis
 .PHONY: bump-sources
-# A bump reaches this far from its centre (um), over the straps of its group
+# bump reach (um)
 BUMP_REACH := 8
 bump-sources: $(TOP_DIR)/3_pdn.odb scripts/backend/bump_sources.py
 	BUMP_ODB=$(TOP_DIR)/3_pdn.odb BUMP_OUTPUT=signoff/rmg_top.sources.toml BUMP_PITCH=$(rmg_top.PDN_BUMP_PITCH) \
 	  BUMP_STRAPS=$(rmg_top.PDN_BUMP_STRAPS) BUMP_STRAP_PITCH=$(rmg_top.PDN_BUMP_STRAP_PITCH) BUMP_REACH=$(BUMP_REACH) \
 	  openroad -no_splash -exit -python scripts/backend/bump_sources.py
 
-# A script of one's own in a level's back-end session, for reports: make script-rmg_top SCRIPT=path.tcl, and
-# SCRIPT_DIR=folder to read and write stages there
+# own script, for example make script-rmg_top SCRIPT=path.tcl
 script-%:
 	@env $(call backend_env,$*) $(if $(SCRIPT_DIR),LEVEL_DIR=$(SCRIPT_DIR)) \
 	  $(if $(filter %.py,$(SCRIPT)),$(call backend_openroad_python,$*),$(call backend_openroad,$*)) $(SCRIPT)
 
-# pictures of the routed levels, for the run records and the README
+# routed level pictures
 build/%/final.png: build/%/final.odb flow/backend/picture.tcl
 	env $($*_ENV) PICTURE_WIDTH=$(if $(filter rmg_top,$*),960,480) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 2 -gui flow/backend/picture.tcl > build/$*/logs/picture_final.log 2>&1
@@ -154,12 +154,12 @@ runs/%_routed.png: build/%/final.png
 .PHONY: pictures-routed
 pictures-routed: runs/rmg_port_routed.png runs/rmg_top_routed.png
 
-# picture of the top's clk_core distribution at the tree stage
+# top clock tree picture
 runs/rmg_top_clock_tree.png: build/rmg_top/7_cts.odb scripts/backend/clock_picture_dump.py scripts/backend/clock_picture.py
 	openroad -python -no_splash -exit scripts/backend/clock_picture_dump.py $< build/rmg_top/clock_tree.json
 	$(PYTHON_EXE) scripts/backend/clock_picture.py build/rmg_top/clock_tree.json $@ 1200
 
-# global-route congestion of the top, for its run record
+# top congestion picture
 runs/rmg_top_congestion.png: $(TOP_DIR)/8_repair.odb flow/backend/congestion_picture.tcl
 	env $(call backend_env,rmg_top) QT_QPA_PLATFORM=offscreen $(call backend_openroad,rmg_top) -gui \
 	  flow/backend/congestion_picture.tcl > $(TOP_DIR)/logs/congestion_picture.log 2>&1

@@ -1,4 +1,4 @@
-# Top-level testbench on the RTL, built and run as sign-off does (Verilator, from the project root)
+# Top-level testbench on the RTL
 
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/Vrmg_tb
@@ -8,7 +8,8 @@ BENCH_RTL := $(filter-out rtl/rmg_top.sv rtl/rmg_port.sv,$(sort $(wildcard rtl/*
 BENCH_TB := tb/fakeregfile_128x64.sv tb/rmg_tb_pkg.sv tb/rmg_tb_axi.sv tb/rmg_tb_peer.sv tb/rmg_tb.sv
 BENCH_ICG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# Sign-off takes at most twelve bench runs, the ones in design.json, so reset_sweep and reset_orders run here only.
+# reset_sweep and reset_orders run here only, because sign-off takes at most twelve bench runs (those in
+# design.json).
 BENCH_RUNS := workload random,seed=1 random,seed=2 ordering errors credits link_down reset_core \
               reset_link reset_both registers latency reset_sweep reset_orders
 
@@ -20,7 +21,7 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB)
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(BENCH_ICG) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
-# RUN is a test name with its options after commas, for example RUN=random,seed=2
+# one run, for example RUN=random,seed=2
 .PHONY: bench bench-one
 bench: $(BENCH_BIN)
 	@failed=0; total=0; \

@@ -1,4 +1,4 @@
-# Own checks of a level for what the sign-off command does not measure: make checks LEVEL=rmg_port|rmg_top
+# Own checks beyond sign-off
 
 LEVEL ?= rmg_port
 CHECK_CPUS ?= 6-8
@@ -8,8 +8,8 @@ CHECK_OPENROAD_PYTHON := $(CHECK_RUN) openroad -no_splash -threads 3 -exit -pyth
 CHECK_PYTHON := $(CHECK_RUN) python3
 
 # inputs
-# Until the final files exist, name the latest stage, for example CHECK_ODB=build/rmg_port/9_groute.odb
-# CHECK_PARASITICS=estimated.
+# Before the final files exist, name the latest stage (CHECK_ODB=build/rmg_port/9_groute.odb
+# CHECK_PARASITICS=estimated).
 CHECK_DIR = build/checks/$(LEVEL)
 CHECK_ODB ?= build/$(LEVEL)/final.odb
 CHECK_PORT_ODB ?= $(if $(filter rmg_port,$(LEVEL)),$(CHECK_ODB),build/rmg_port/final.odb)
@@ -25,8 +25,8 @@ CHECK_NETLIST = $(CHECK_DIR)/$(call stage_of,$(CHECK_ODB)).v
 CHECK_PORT_NETLIST = build/checks/rmg_port/$(call stage_of,$(CHECK_PORT_ODB)).v
 CHECK_NETLISTS = $(if $(filter rmg_top,$(LEVEL)),$(CHECK_PORT_NETLIST)) $(CHECK_NETLIST)
 
-# Liberty of a corner, with the clock gate's CLK to GCLK arc freed of its 'when', because OpenSTA passes no
-# clock edge through a gate whose ENA or SE is held high, which leaves shift mode without its gated registers.
+# We free the clock gate's CLK to GCLK arc of its 'when', because OpenSTA passes no clock edge through a gate
+# whose ENA or SE is held high, which leaves shift mode without its gated registers.
 CHECK_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_LIB_DIR := build/checks/liberty
 check_liberty = $(foreach vt,L R SL,\
@@ -41,7 +41,7 @@ $(CHECK_LIB_DIR)/%.lib: $(CHECK_KIT_LIB)/%.lib
 	@mkdir -p $(dir $@)
 	sed 's/^\(\s*\)when : "(ENA) + (!ENA \* SE)";/\1/' $< > $@
 
-# parasitics of a corner, extracted by sign-off or estimated here
+# corner parasitics, sign-off or estimated
 ifeq ($(CHECK_PARASITICS),estimated)
 check_spef = $(CHECK_DIR)/$(call stage_of,$(CHECK_ODB)).spef \
   $(if $(filter rmg_top,$(LEVEL)),$(foreach copy,$(PORT_COPIES),u_port$(copy)=build/checks/rmg_port/$(call stage_of,$(CHECK_PORT_ODB)).spef))
@@ -56,9 +56,8 @@ CHECK_STA_ENV = CHECK_NETLISTS="$(strip $(CHECK_NETLISTS))" \
   $(foreach corner,$(CHECK_CORNERS),CHECK_LIBERTY_$(corner)="$(strip $(call check_liberty,$(corner)))" \
   CHECK_SPEF_$(corner)="$(strip $(call check_spef,$(corner)))")
 
-# netlists and estimated parasitics of a level's database
-# The database is not a prerequisite, so that these rules never start the flow. A file is rewritten when its
-# database is newer, and a missing database fails the target.
+# netlists and estimated parasitics
+# The database is not a prerequisite, so that these rules never start the flow.
 define check_exports
 build/checks/$(1)/%.v: scripts/checks/write_netlist.tcl FORCE
 	@mkdir -p $$(dir $$@)
@@ -90,7 +89,7 @@ CHECK_SIM_MODELS = $(CHECK_MODELS) $(if $(filter rmg_top,$(LEVEL)),tb/fakeregfil
 CHECK_STA_INPUTS = $(CHECK_NETLISTS) $(call check_liberty,SS) $(call check_liberty,TT) $(call check_liberty,FF) \
   $(if $(filter estimated,$(CHECK_PARASITICS)),$(CHECK_SPEF_FILES))
 
-# Each check writes its result lines to CHECK_DIR and fails the target on any FAIL.
+# check list
 CHECK_NAMES := scan reset clock-tree skew-schedule cell-share floorplan port-buffers clock-slew flat-timing
 .PHONY: checks checks-selftest $(addprefix checks-,$(CHECK_NAMES))
 
@@ -115,7 +114,7 @@ checks-reset: $(CHECK_NETLISTS) $(CHECK_SIM_MODELS)
 	@$(CHECK_PYTHON) scripts/checks/reset_x.py --level $(LEVEL) --netlist $(CHECK_NETLISTS) \
 	  --models $(CHECK_SIM_MODELS) --work $(CHECK_DIR)/reset | tee $(CHECK_DIR)/reset.txt; exit $${PIPESTATUS[0]}
 
-# clock latency at SS, for the tree and the skew schedule
+# clock latency at SS
 $(CHECK_DIR)/clock_latency.tsv: $(CHECK_STA_INPUTS) scripts/checks/clock_latency.tcl scripts/checks/sta_load.tcl FORCE
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_LEVEL=$(LEVEL) CHECK_MODE=func CHECK_CORNER=SS CHECK_SDC=constraints/$(LEVEL).func.sdc \
@@ -145,7 +144,7 @@ checks-floorplan:
 	@$(CHECK_OPENROAD_PYTHON) scripts/checks/floorplan.py --odb $(CHECK_ODB) 2>&1 | grep -v '^\[[A-Z]* ORD-' \
 	  | tee $(CHECK_DIR)/floorplan.txt; exit $${PIPESTATUS[0]}
 
-# a buffer at every switching pin, at the top also the one inside a partition behind a pin that runs straight in
+# port buffers
 checks-port-buffers:
 	@mkdir -p $(CHECK_DIR)
 	@$(CHECK_OPENROAD_PYTHON) scripts/checks/port_buffers.py --odb $(CHECK_ODB) \
@@ -159,17 +158,17 @@ checks-clock-slew: $(CHECK_STA_INPUTS)
 	  | tee $(CHECK_DIR)/clock_slew.txt; exit $${PIPESTATUS[0]}
 
 # setup and hold over the hierarchy
-# The top's flat view sees inside its partitions, whose link-to-core crossings need the partition's own
-# exceptions; the top's SDCs leave them out, since the partitions' timing models hold no such path.
+# The top's flat timing needs its own SDC, because it sees the partitions' link-to-core crossings, which the top's
+# SDCs leave out since the partitions' timing models hold no such path.
 CHECK_FLAT_SDC = $(if $(filter rmg_top,$(LEVEL)),constraints/rmg_top.flat.sdc)
 checks-flat-timing: $(CHECK_STA_INPUTS) $(CHECK_FLAT_SDC)
 	@mkdir -p $(CHECK_DIR)
 	@env $(CHECK_STA_ENV) $(CHECK_PYTHON) scripts/checks/flat_timing.py --level $(LEVEL) --work $(CHECK_DIR)/flat_timing \
 	  $(if $(CHECK_FLAT_SDC),--flat-sdc $(CHECK_FLAT_SDC)) | tee $(CHECK_DIR)/flat_timing.txt; exit $${PIPESTATUS[0]}
 
-# Every check on a bad input of its own, where it must fail. The port's cases run on SELFTEST_PORT_ODB and the
-# channel case on SELFTEST_TOP_ODB. The flat-timing parasitics case drops the SPEF net between the port's
-# rsp_data[0] output buffer and the inverter that drives it.
+# bad inputs, each must fail
+# The flat-timing parasitics case drops the SPEF net between the port's rsp_data[0] output buffer and the
+# inverter that drives it.
 SELFTEST_PORT_ODB ?= build/rmg_port/final.odb
 SELFTEST_TOP_ODB ?= build/rmg_top/final.odb
 SELFTEST_DIR := build/checks/selftest
@@ -178,7 +177,7 @@ CASES := tests/cases/checks
 checks-selftest:
 	@$(MAKE) --no-print-directory checks-selftest-cases LEVEL=rmg_port CHECK_ODB=$(SELFTEST_PORT_ODB)
 
-# $(call expect_failure,CASE,COMMAND): passes when the command fails with a FAIL line of its own
+# $(call expect_failure,CASE,COMMAND)
 define expect_failure
 if $(2) > $(SELFTEST_DIR)/$(1).txt 2>&1; then \
   echo "FAIL selftest $(1): the check passed on its bad input"; failed=1; \

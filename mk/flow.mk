@@ -1,4 +1,4 @@
-# Physical flow through placement for rmg_port and rmg_top
+# Physical flow through placement
 
 FLOW_THREADS ?= 4
 FLOW_RTL ?= rtl
@@ -15,7 +15,7 @@ CELL_LEF := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIBERTY := $(LIB_DIR)/fakeregfile_128x64.lib
 
-# Liberty of one corner for every threshold voltage, the first one named giving flops and clock buffers
+# Liberty by corner, first threshold for flops and clock buffers
 corner_liberty = $(foreach vt,$(VT_TAGS),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
@@ -24,7 +24,7 @@ corner_liberty = $(foreach vt,$(VT_TAGS),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 
 # synthesis
-# Flops without a scan twin are barred, so that every flop maps to DFFHQN and swaps to SDFH after the floorplan.
+# We bar flops without a scan twin, so that every flop maps to DFFHQN and swaps to SDFH after the floorplan.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*
 SYNTH_ENV := SYNTH_LIBERTY="$(call corner_liberty,SS)" \
   FLOP_LIBERTY=$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
@@ -39,10 +39,10 @@ SYNTH_ENV := SYNTH_LIBERTY="$(call corner_liberty,SS)" \
 
 include flow/rmg_port.cfg flow/rmg_top.cfg
 
-# $(call settings,LEVEL,STAGE PREFIXES): the level's settings of those stages as NAME='value' words
+# $(call settings,LEVEL,STAGE PREFIXES)
 settings = $(foreach prefix,$(2),$(foreach name,$(sort $(filter $(1).$(prefix)_%,$(.VARIABLES))),$(patsubst $(1).%,%,$(name))='$($(name))'))
 
-# $(call stamp,FILE,INPUT FILES,WORDS): rewritten only when the inputs' content or the words change
+# $(call stamp,FILE,INPUT FILES,WORDS), rewritten only on changed content or words
 define stamp
 @mkdir -p $(dir $(1))
 @{ sha256sum $(2); echo "$(3)"; } > $(1).new
@@ -108,11 +108,10 @@ clean-$(1):
 	rm -rf build/$(1)
 endef
 
-# The port is synthesised alone. The top sees it as a black box and, from the floorplan on, through its views.
+# port alone, a black box at the top
 PORT_RTL := $(sort $(filter-out %/rmg_top.sv,$(wildcard $(FLOW_RTL)/*.sv)))
 TOP_RTL := $(sort $(wildcard $(FLOW_RTL)/*.sv))
-# The top reads the routed partition's views (mk/backend.mk), or those named by PORT_VIEWS; the placed
-# partition's views remain for trials.
+# placed port views, for trials
 PORT_PLACED_VIEWS := build/rmg_port/views
 PORT_PLACED_LIBERTY := $(foreach corner,SS FF TT,$(PORT_PLACED_VIEWS)/rmg_port_$(corner).lib)
 PORT_VIEWS ?= build/rmg_port/views_final
@@ -121,7 +120,7 @@ PORT_LIBERTY := $(foreach corner,SS FF TT,$(PORT_VIEWS)/rmg_port_$(corner).lib)
 $(eval $(call level_rules,rmg_port,$(PORT_RTL),,,))
 $(eval $(call level_rules,rmg_top,$(TOP_RTL),$(PORT_VIEWS)/rmg_port.lef,$(PORT_VIEWS)/rmg_port_SS.lib,$(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY)))
 
-# port views, one session a corner
+# port views by corner
 $(PORT_PLACED_VIEWS)/views.stamp: build/rmg_port/5_place.odb FORCE
 	$(call stamp,$@,flow/views.tcl flow/load.tcl constraints/rmg_port.func.sdc build/rmg_port/5_place.odb,)
 
@@ -140,14 +139,14 @@ floorplan: floorplan-rmg_port floorplan-rmg_top
 views: $(PORT_PLACED_VIEWS)/rmg_port.lef
 place: place-rmg_port place-rmg_top
 
-# CI: the port through global placement, then the placed design against the floorplan and scan targets
+# CI: port to global placement
 ci-flow: gpl-rmg_port
 
 ci-targets:
 	$(PYTHON) scripts/check_targets.py --selftest tests/cases/targets
 	$(PYTHON) scripts/check_targets.py build/rmg_port
 
-# pictures of the placed levels, for the run records
+# placed level pictures
 build/%/5_place.png: build/%/5_place.odb flow/picture.tcl
 	env $($*_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui flow/picture.tcl > build/$*/logs/picture.log 2>&1
 

@@ -1,8 +1,8 @@
-# Proofs with SymbiYosys, each in its own folder under build/formal
+# SymbiYosys proofs
 
 FORMAL_DIR := build/formal
 
-# The mutant is made from the RTL at each run and never committed.
+# mutant made at each run
 $(FORMAL_DIR)/rmg_port_tracker_head_mutant.sv: rtl/rmg_port_tracker.sv
 	mkdir -p $(FORMAL_DIR)
 	sed -e 's/^module rmg_port_tracker #(/module rmg_port_tracker_head_mutant #(/' \

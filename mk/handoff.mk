@@ -1,4 +1,4 @@
-# Hand-off views of both levels for chip integration, from the final databases and their sign-off runs
+# Hand-off views for chip integration
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
@@ -6,14 +6,13 @@ HANDOFF_CPUS ?= 12-14
 HANDOFF_THREADS := 2
 handoff_openroad = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
-# The runs that made the final databases, named in the manifest
+# final runs, for the manifest
 HANDOFF_PORT_RUN ?= backend-06
 HANDOFF_PORT_SIGNOFF_RUN ?= signoff-port-06
 HANDOFF_TOP_RUN ?= top-15
 HANDOFF_TOP_SIGNOFF_RUN ?= signoff-top-07
 
-# Inputs are named by their absolute paths, so that the hand-off never starts the flow's own rules. A missing
-# input fails the target.
+# Inputs are named by absolute path, so that the hand-off never starts the flow's own rules.
 handoff_in = $(CURDIR)/$(1)
 $(CURDIR)/build/%:
 	@echo "FAIL handoff: build/$* is missing (make signoff, and make checks LEVEL=rmg_top, write it)"; exit 1
@@ -34,7 +33,7 @@ $(HANDOFF)/$(1): $(2)
 
 endef
 
-# partition: the views that the top was built on, its layout, and sign-off's parasitics
+# partition views, layout and parasitics
 $(eval $(call handoff_copy,rmg_port/rmg_port.lef,$(PORT_VIEWS_IN)/rmg_port.lef))
 $(eval $(call handoff_copy,rmg_port/rmg_port.v,$(PORT_VIEWS_IN)/rmg_port.v))
 $(eval $(call handoff_copy,rmg_port/rmg_port.gds,$(call handoff_in,build/rmg_port/final.gds)))
@@ -47,14 +46,14 @@ $(foreach corner,$(HANDOFF_CORNERS),\
 $(foreach level,rmg_port rmg_top,$(foreach mode,func shift,\
   $(eval $(call handoff_copy,$(level)/$(level).$(mode).sdc,constraints/$(level).$(mode).sdc))))
 
-# The flow's stream step has merged the partitions' layouts into the top's GDS, and the check below counts them.
+# top GDS, partitions merged
 $(eval $(call handoff_copy,rmg_top/rmg_top.gds,$(call handoff_in,build/rmg_top/final.gds)))
 $(HANDOFF_WORK)/gds_rmg_top.txt: $(HANDOFF)/rmg_top/rmg_top.gds scripts/handoff/gds_contents.py
 	@mkdir -p $(@D)
 	taskset -c $(HANDOFF_CPUS) $(KLAYOUT) -b -rd gds=$< -rd design=rmg_top -rd block=rmg_port -rd blocks=8 \
 	  -rd sram=fakeregfile_128x64 -rd srams=20 -rd output=$@ -r scripts/handoff/gds_contents.py
 
-# top views, one corner a session, on the partition's view of the same corner and sign-off's parasitics
+# top views by corner
 handoff_top_liberty = $(call corner_liberty,$(1)) $(SRAM_LIBERTY) $(PORT_VIEWS_IN)/rmg_port_$(1).lib
 
 define handoff_top_view
@@ -72,17 +71,17 @@ $(eval $(call handoff_top_view,SS,$(HANDOFF)/rmg_top/rmg_top_SS.lib $(HANDOFF)/r
 $(eval $(call handoff_top_view,TT,$(HANDOFF)/rmg_top/rmg_top_TT.lib))
 $(eval $(call handoff_top_view,FF,$(HANDOFF)/rmg_top/rmg_top_FF.lib))
 
-# Boundary pins whose arcs are compared with sign-off: outputs and inputs of every interface, each of which
-# sign-off's timing table names as the start or end of a worst path
+# boundary pins compared with sign-off
+# Each is the start or end of a worst path in sign-off's timing table.
 HANDOFF_PINS_rmg_port := lnk_tx_data[62] lnk_tx_valid rsp_data[21] req_ready stat_link_up \
   lnk_rx_data[5] lnk_rx_sop lnk_tx_credit req_valid req_kind[1]
 HANDOFF_PINS_rmg_top := s_axi_arready s_axi_rdata[5] reg_ack lnk0_tx_data[62] lnk7_tx_valid \
   s_axi_arvalid s_axi_rready s_axi_wdata[0] reg_req lnk0_rx_data[5] lnk3_tx_credit
-# the output load of both levels' SDCs, in fF
+# SDC output load (fF)
 HANDOFF_LOAD := 4
 handoff_level_liberty = $(if $(filter rmg_top,$(1)),$(call handoff_top_liberty,$(2)),$(call corner_liberty,$(2)))
 
-# $(call handoff_arcs,LEVEL,CORNER,DRIVERS): the pins' figures, with the SDC's driving cells kept or none
+# $(call handoff_arcs,LEVEL,CORNER,DRIVERS)
 define handoff_arcs
 $(HANDOFF_WORK)/arcs_$(1)_$(2)_$(3).tsv: $(call handoff_in,build/$(1)/final.odb) \
     $(call handoff_in,build/signoff/$(1)_full)/parasitics/$(2).spef scripts/handoff/arc_figures.tcl flow/load.tcl \
@@ -97,8 +96,8 @@ $(HANDOFF_WORK)/arcs_$(1)_$(2)_$(3).tsv: $(call handoff_in,build/$(1)/final.odb)
 
 endef
 
-# $(call handoff_compare,LEVEL,CORNER): the level's Liberty view of a corner against its sign-off run. A view that
-# does not match is listed as such in the manifest; a comparison that can't run fails.
+# $(call handoff_compare,LEVEL,CORNER)
+# A view that does not match is listed in the manifest, but a comparison that can't run fails.
 define handoff_compare
 $(HANDOFF)/view_check/$(1)_$(2).tsv: $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF_WORK)/arcs_$(1)_$(2)_kept.tsv \
     $(HANDOFF_WORK)/arcs_$(1)_$(2)_none.tsv $(call handoff_in,build/signoff/$(1)_full)/timing/func/$(2)/sta.tsv \
@@ -116,8 +115,7 @@ $(foreach level,rmg_port rmg_top,$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_compare,$(level),$(corner)))))
 HANDOFF_CHECKS := $(foreach level,rmg_port rmg_top,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/view_check/$(level)_$(corner).tsv))
 
-# The schedule with the latencies achieved on the final top. The latency table is the own check's, which must
-# be newer than the database.
+# skew schedule as achieved
 $(HANDOFF)/skew_schedule.toml: signoff/skew_schedule.toml $(TOP_LATENCY_IN) $(TOP_ODB_IN) scripts/checks/skew_schedule.py \
     scripts/handoff/skew_schedule.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)
@@ -166,8 +164,9 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/gds_rmg_top.txt script
 .PHONY: handoff
 handoff: $(HANDOFF)/manifest.txt
 
-# Each hand-off check on a bad input of its own, where it must fail: a view with one arc 1000 ps off, the partition's
-# GDS in place of the top's, a sign-off run of the other level, and the skew check's output cut after one group
+# bad inputs, each must fail
+# The cases are a view with one arc 1000 ps off, the partition's GDS in place of the top's, a sign-off run of the
+# other level, and the skew check's output cut after one group.
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 .PHONY: handoff-selftest
 handoff-selftest: $(HANDOFF)/view_check/rmg_port_SS.tsv $(HANDOFF)/skew_schedule.toml

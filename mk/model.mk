@@ -1,16 +1,16 @@
-# Murphi models of the link protocol and the ordering pipeline, and the Python reference model's tests
+# Protocol models and reference model tests
 MODEL_DIR := build/model
 MODEL_THREADS := 2
 MODEL_SECONDS := 300
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuttering
 MODEL_CFLAGS := -O2 -mcx16
 
-# Each of these constants is a rule of the design, and with it set to false the model must find an error
+# design rules, each must fail when false
 LINK_RULES := HOLD_TIMED_OUT_ENTRIES TIME_OUT_READS SYNC_THROUGH_TX_QUEUE KEEP_SEQUENCE_OVER_RESET \
               CREDITS_IN_FLIT_ORDER RECEIVER_DISCARDS_AFTER_FLUSH
 PIPELINE_RULES := FENCE_WAITS_FOR_COMMITS READ_FIRST_AT_DRAIN RECORDS_PASS_WAITING_READS
 
-# The deadlock without RECORDS_PASS_WAITING_READS is only reached when no link goes down
+# The deadlock without RECORDS_PASS_WAITING_READS is only reached when no link goes down.
 ALSO_CLEARED_RECORDS_PASS_WAITING_READS := LINK_DOWN_EVENTS
 
 .PHONY: model model-counterexamples model-python
@@ -33,7 +33,7 @@ $(MODEL_DIR)/%.pass: murphi/%.m | $(MODEL_DIR)
 	grep -q "No error found" $(MODEL_DIR)/$*.log
 	tail -3 $(MODEL_DIR)/$*.log | tee $@
 
-# A variant that still passes, or whose constant is not found, fails its target.
+# counterexample variants, a missing constant fails
 define model_counterexample
 $(MODEL_DIR)/$(1)-$(2).fail: murphi/$(1).m | $(MODEL_DIR)
 	sed $(foreach rule,$(2) $(ALSO_CLEARED_$(2)),-e 's/^  $(rule): true;/  $(rule): false;/') $$< > $(MODEL_DIR)/$(1)-$(2).m

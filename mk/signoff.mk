@@ -1,7 +1,6 @@
-# Full rebuild and sign-off of every level, outside CI; its failures are the next work.
-# It takes longer than a working session, so it also runs as two parts split at the port's signed-off databases,
-# each one invocation: the port to GDS, its sign-off and own checks, with the top's synthesis; then the top from
-# its floorplan to GDS, its sign-off and the own checks.
+# Full rebuild and sign-off, outside CI
+# It also runs as two parts split at the port's signed-off databases, because the whole takes longer than a
+# working session.
 .PHONY: signoff signoff-rmg_top release-part1 release-part2 signoff-port-checks
 signoff:
 	$(MAKE) release-part1
@@ -21,7 +20,7 @@ release-part2:
 	$(MAKE) checks-selftest
 	@grep -h '^SIGNOFF' build/signoff/rmg_port_full.log build/signoff/rmg_top_full.log
 
-# The top's level check reads the port's whole run, so the port is signed off first.
+# The port is signed off first, because the top's level check reads its whole run.
 signoff-rmg_top: backend-rmg_top
 	signoff run signoff/rmg_top.toml -j $(rmg_top_THREADS) --out build/signoff/rmg_top_full > build/signoff/rmg_top_full.log 2>&1; \
 	  tail -3 build/signoff/rmg_top_full.log

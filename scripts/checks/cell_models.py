@@ -17,7 +17,7 @@ MODEL_FILES = [
     "empty.v",
 ]
 GATE = re.compile(r"(?m)^\s*(\w+)\s*(#[\d.]+\s*)?\(([^)]*)\);")
-# Verilog promises combinational primitives of up to ten inputs.
+# Verilog primitive input limit
 TABLE_INPUTS = 10
 
 
@@ -35,7 +35,7 @@ def split_modules(text):
     return "".join(outside), modules
 
 
-# four-state gate values, with z taken as x as the gate primitives do
+# four-state values, z as x
 def invert(value):
     return {"0": "1", "1": "0"}.get(value, "x")
 
@@ -112,7 +112,7 @@ def reduce_module(module, name, tables):
             raise ValueError(f"{name}: gate '{kind}' is not understood")
     drivers = {output: (kind, inputs) for kind, output, inputs in gates}
 
-    # each net that a sequential primitive or a port reads is the root of one cone
+    # cone roots
     roots = [port for port in ports if directions.get(port) == "output" and port in drivers]
     for _, terminals in sequential:
         roots += [terminal for terminal in terminals[1:] if terminal in drivers and terminal not in roots]
@@ -176,7 +176,7 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    # The kit ships RVT models only, and the LVT and SLVT cells have the same function and pins.
+    # We use the RVT models for every threshold, because the kit ships no others and the functions and pins match.
     folder = Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7/verilog/stdcell"
     lines = ["`timescale 1ns/10ps\n"]
     names = set()
@@ -191,7 +191,7 @@ def main():
             name = re.match(r"module\s+(\w+)_R\b", module)
             if not name:
                 sys.exit(f"FAIL cell models: unexpected module in {file_name}: {module.splitlines()[0]}")
-            # Flop and latch outputs get 10 ps, so that a zero-delay clock tree can't race its own data.
+            # We give flop and latch outputs 10 ps, so that a zero-delay clock tree can't race its own data.
             module = re.sub(r"\bbuf \((QN?), int_fwire_IQN?\)", lambda found: found.group(0).replace("buf ", "buf #0.01 "),
                             module)
             base = name.group(1).removesuffix("_ASAP7_75t")

@@ -29,7 +29,7 @@ def count_cells(odb_path):
         counts["cells"] += 1
         counts["area"] += size
         counts["slvt"] += master.getName().endswith("_SL")
-        # repair_timing names every hold buffer that it inserts hold<N>
+        # hold buffers, named hold<N>
         if inst.getName().startswith("hold"):
             counts["hold_cells"] += 1
             counts["hold_area"] += size

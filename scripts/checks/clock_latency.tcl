@@ -1,8 +1,8 @@
-# Clock arrival at every sink, and the registers on each partition's core-side pins, as a table
+# Clock arrival table
 
 source [file dirname [info script]]/sta_load.tcl
 
-# Insertion and skew are properties of the tree, so they are read without the SDC's on-chip variation.
+# tree only, no derates
 unset_timing_derate
 
 proc latency {pin} {
@@ -16,7 +16,7 @@ proc clock_names {pin} {
 set table [open $::env(CHECK_OUTPUT) w]
 puts $table "kind\tgroup\tclock\tpin\tlatency_ps"
 
-# register clock pins and macro clock pins, partitions included
+# register and macro clock pins
 set written {}
 proc write_sinks {table kind pins} {
   foreach pin $pins {
@@ -41,7 +41,7 @@ if {[llength $macros]} {
 }
 write_sinks $table sink [all_registers -clock_pins]
 
-# Registers on either side of each partition's core-side pins, where the top's and the port's trees meet.
+# partition port registers, both sides
 foreach partition [get_cells -quiet u_port*] {
   set name [get_name $partition]
   set registers {}

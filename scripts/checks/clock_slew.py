@@ -44,7 +44,7 @@ def main():
     if missing:
         print(f"FAIL clock slew {args.level}: can't run: {', '.join(missing)} missing")
         sys.exit(1)
-    # A limit can only come from a set_max_transition -clock_path line in the level's SDC or a file that it sources.
+    # limits from the SDC only
     limited = []
     for mode, path in sdc_files.items():
         texts = [path.read_text()]

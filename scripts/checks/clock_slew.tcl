@@ -1,6 +1,6 @@
-# Slew at every pin of the clock network against the SDC's set_max_transition -clock_path
+# Clock network slew against the SDC
 
-# The SDC's clock-path limits are recorded as it is read, since OpenSTA has no query for them.
+# We record the SDC's clock-path limits while it is read, because OpenSTA has no query for them.
 set ::clock_path_limits {}
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {

@@ -70,7 +70,7 @@ def main():
             print(f"FAIL clock tree {clock}: a clock that the specification does not name")
             passed = False
 
-    # Partition port registers are judged where both trees are seen, at the top.
+    # port registers judged at the top
     if args.level == "rmg_top":
         groups = sorted({row["group"] for row in rows if row["kind"] == "port_register"})
         if len(groups) != 8:

@@ -1,10 +1,10 @@
-# Setup and hold of every clock over the whole hierarchy, at one corner in one mode
+# Flat setup and hold
 
 source [file dirname [info script]]/sta_load.tcl
 
 set results [open $::env(CHECK_OUTPUT) w]
 
-# leaf loads of a driver, or -1 when the name is not found
+# driver leaf loads, -1 if unknown
 proc wire_loads {name} {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} {
@@ -23,9 +23,8 @@ proc wire_loads {name} {
 }
 
 # parasitics of every driver
-# The timer lists a driver as unannotated when no SPEF net reaches it. A driver without a load has no wire
-# (the tree builder's dummy loads, unused inputs), so only a driver with a load, or one that the timer
-# annotated in part, fails the check.
+# Only an unannotated driver with a load, or one annotated in part, fails, because a driver without a load has no
+# wire (the tree builder's dummy loads, unused inputs).
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set section ""
 set counts {}

@@ -5,8 +5,8 @@ import sys
 from pathlib import Path
 
 TARGET_PCT = {"rmg_port": 58.0, "rmg_top": 52.0}
-# The target is a placement density (the specification, section Where 58% and 52% come from), so it is measured
-# without the clock-tree and hold buffers that come after placement, and held to within 2 points.
+# The target is a placement density (the specification, section Where 58% and 52% come from), so we measure it
+# without the clock-tree and hold buffers that come later, within 2 points.
 TOLERANCE_PCT = 2.0
 # A port routes without detours up to about 65% with every cell counted.
 FINAL_MAX_PCT = {"rmg_port": 65.0}

@@ -151,7 +151,7 @@ def scan_cone(netlist_files, top, model_files, flops, outputs):
             inputs.remove("ENA")
         return inputs
 
-    # roots of each module, by instance name without escapes
+    # module roots, unescaped names
     roots = {name: set() for name in modules}
     kinds = {instance.lstrip("\\"): kind for kind, instance, _, _ in modules[top].instances}
     for scope, flop in flops:
@@ -229,7 +229,7 @@ def scan_cone(netlist_files, top, model_files, flops, outputs):
                 keep(index)
         return kept, read, grown
 
-    # Modules are walked from the bottom up, and again while a parent needs more of a child's outputs.
+    # bottom-up walk, repeated as needed
     order = []
 
     def visit(name):

@@ -6,7 +6,7 @@ import sys
 BUFFER = re.compile(r"^(BUF|HB|INV)")
 TIE = re.compile(r"^TIE")
 SUPPLY = ("POWER", "GROUND")
-# databases stay open while their blocks are read
+# open databases
 DATABASES = []
 
 

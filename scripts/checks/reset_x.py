@@ -10,11 +10,11 @@ from netlist_bench import instance_text, read_ports, run_icarus
 
 CORE_PERIOD_NS = 0.8888
 LINK_PERIOD_NS = 1.0
-# Both resets stay low for 16 cycles of every clock (the specification, section Minimum lengths).
+# both resets, 16 cycles of every clock (the specification, section Minimum lengths)
 RESET_CYCLES = 16
 CHECKED_CORE_CYCLES = 400
 CONTROL = re.compile(r".*(valid|ready|ack|sop|last)$|stat_\w+")
-# Ready and acknowledge inputs from outside are held high, so that nothing waits on them.
+# outside ready inputs held high
 HIGH_INPUTS = re.compile(r"s_axi_(b|r)ready|rsp_ready")
 
 
@@ -54,7 +54,7 @@ def write_bench(module, ports):
             generators.append(f"  initial begin\n    #{link_phase_ns(name):.2f};\n"
                               f"    forever #{LINK_PERIOD_NS / 2} {name} = !{name};\n  end")
 
-    # Each output is sampled in the middle of the low phase of the clock that launches it.
+    # sample mid low phase of the launching clock
     checks = []
     for index, (name, width) in enumerate(watched):
         link = re.match(r"lnk(\d*)_", name)

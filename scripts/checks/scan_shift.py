@@ -11,10 +11,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist_bench import instance_text, read_ports, run_icarus, scan_cone
 
-# extra cycles checked after the first bit arrives
+# cycles after the first bit
 CHECKED_BITS = 96
-# Each flop is read in the last cycles, and what changes between two reads must be the pattern step that reaches
-# its place in the recorded order. The change does not depend on the inversions ahead of the flop.
+# We check each flop by the change between two reads in the last cycles, which must be the pattern step at its
+# place in the recorded order, because the change does not depend on the inversions ahead of the flop.
 ORDER_READS = 9
 SHIFT_PERIOD_NS = 10.0
 
@@ -201,7 +201,8 @@ def prepare(args, ports, chains, patterns, work):
     (work / "stimulus.mem").write_text("\n".join(stimulus_rows) + "\n")
     (work / "expected.mem").write_text("\n".join(expected_rows) + "\n")
 
-    # Functional logic toggles with every shifted bit but can't reach a scan path, so it is left out.
+    # scan cones only
+    # Functional logic toggles with every shifted bit but can't reach a scan path.
     flops = [(chain.get("scope"), name) for chain in chains for name in chain["flops"]]
     outputs = [chain["scan_out"].replace("\\", "") for chain in chains]
     cone, kept, cells = scan_cone(args.netlist, args.level, args.models, flops, outputs)
@@ -245,7 +246,7 @@ def main():
         print(f"FAIL scan shift {args.level}: can't run: {error}")
         sys.exit(1)
 
-    # one random pattern per chain, so that a chain fed from another's input shows it
+    # one random pattern per chain, to expose a chain fed from another's input
     generator = random.Random(20231)
     patterns = [[generator.randint(0, 1) for _ in range(cycles)] for _ in chains]
 
@@ -276,7 +277,7 @@ def main():
         runs.append((members, work / f"run{number}", bench, sources))
     sys.stdout.flush()
 
-    # one Icarus process per run, up to --jobs at once
+    # parallel Icarus runs
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = [(members, pool.submit(run_icarus, run_work, bench, sources, "scan_shift_tb", args.timeout))
                    for members, run_work, bench, sources in runs]

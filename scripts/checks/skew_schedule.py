@@ -51,7 +51,7 @@ def main():
         members[group["name"]] = [row for row in sinks
                                   if any(fnmatch.fnmatchcase(row["pin"], pattern) for pattern in group["pins"])]
     scheduled = {row["pin"] for rows_of_group in members.values() for row in rows_of_group}
-    # The schedule's zero is the mean arrival at the level's own registers off the schedule.
+    # zero at the mean of unscheduled registers
     reference = [row["latency_ps"] for row in sinks
                  if row["kind"] == "sink" and row["group"] == level and row["pin"] not in scheduled]
     if not reference:

@@ -1,4 +1,4 @@
-# One corner and one mode of a level, from its netlists, parasitics and SDC
+# Timing session of one corner and mode
 
 set level $::env(CHECK_LEVEL)
 set mode $::env(CHECK_MODE)
@@ -12,7 +12,7 @@ foreach netlist $::env(CHECK_NETLISTS) {
 }
 link_design $level
 
-# An entry INSTANCE=FILE annotates one copy of a partition, a bare FILE the level itself.
+# INSTANCE=FILE for a partition copy
 set ::annotated_files 0
 foreach entry $::env(CHECK_SPEF) {
   if {[regexp {^([^=]+)=(.+)$} $entry -> instance spef]} {
@@ -26,10 +26,10 @@ if {$::annotated_files == 0} {
   error "no parasitics were given for $level at $corner"
 }
 
-# The SDC places its port budgets against the built tree's mean arrival only when it knows the tree is there.
+# The SDC counts port budgets from the built tree's mean arrival only when this flag is set.
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
-# A check of the flat hierarchy may add constraints that only the flat view needs.
+# flat view constraints
 if {[info exists ::env(CHECK_SDC_EXTRA)] && $::env(CHECK_SDC_EXTRA) ne ""} {
   read_sdc $::env(CHECK_SDC_EXTRA)
 }

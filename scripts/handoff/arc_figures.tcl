@@ -1,16 +1,16 @@
-# Timing of a few boundary pins of a routed level at one corner, as the Liberty view states it
+# Boundary pin timing at one corner
 set input $::env(HANDOFF_ODB)
 source flow/load.tcl
 
-# Without the driving cells the SDC is read as the view sessions read it, with them as sign-off reads it.
+# driving cells as sign-off, or none as the views
 set drivers $::env(ARC_DRIVERS)
 if {$drivers eq "none"} {
   set ::timing_model_session 1
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
 }
-# The SDC's mean clock arrivals are taken on the parasitics, which are read again after it, as sign-off does,
-# because a load set after the first reading is timed wrongly until then.
+# We read the parasitics again after the SDC, as sign-off does, because a load set after the first reading is
+# timed wrongly until then.
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -21,8 +21,8 @@ proc ps {seconds} {
   format %.3f [expr {$seconds * 1e12}]
 }
 
-# An output's figure is its arrival, clock pin to port. An input's setup figure is its path to the worst
-# register plus the setup time less that register's clock arrival, and its hold figure the reverse.
+# An input's setup figure is its path to the worst register plus the setup time less that register's clock
+# arrival, and its hold figure the reverse. An output's is its arrival, clock pin to port.
 proc arc_figures {handle step pins} {
   foreach name $pins {
     set port [get_ports $name]
@@ -57,7 +57,7 @@ set handle [open $::env(ARC_OUTPUT).new w]
 puts $handle [join {step pin kind edge clock figure_ps slack_ps endpoint} \t]
 arc_figures $handle derated $::env(ARC_PINS)
 
-# The views carry no derate, because the chip adds its own.
+# no derates, the chip adds its own
 unset_timing_derate
 arc_figures $handle underated $::env(ARC_PINS)
 

@@ -9,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-# A figure may move by at most 0.5 ps and at most 1%.
+# tolerance, 0.5 ps and 1%
 TOLERANCE_PS = 0.5
 TOLERANCE_SHARE = 0.01
 KIND_OF_TYPE = {"rising_edge": "delay", "setup_rising": "setup", "hold_rising": "hold"}
@@ -120,8 +120,8 @@ def main():
         print(f"FAIL views {name}: can't run: an input holds no arc, figure or slack")
         sys.exit(2)
 
-    # Each figure goes from sign-off's (this session's slack must equal sign-off's) through the derates and the
-    # driving cells, which the view leaves out, to the view's own; only the last step must be within tolerance.
+    # Each figure goes from sign-off's, which this session must equal, through the derates and driving cells that
+    # the view leaves out, to the view's own. Only the last step is held to the tolerance.
     columns = ["pin", "kind", "edge", "clock", "signoff_slack_ps", "session_slack_ps", "signoff_figure_ps",
                "without_derates_ps", "without_drivers_ps", "view_ps", "view_error_ps", "verdict"]
     lines = []
@@ -130,8 +130,8 @@ def main():
     for (step, pin, kind, edge), row in sorted(driven.items()):
         if step != "derated":
             continue
-        # The session's worst path from or to the pin is compared to sign-off's worst path at the same endpoint: equal
-        # where sign-off's starts at the same pin, and no better where it starts elsewhere.
+        # The session's worst path at the pin must equal sign-off's where that starts at the same pin, and be no
+        # better where it starts elsewhere.
         worst_row = min((other for key, other in driven.items()
                          if key[0] == "derated" and key[1:3] == (pin, kind) and other["slack_ps"] != "-"),
                         key=lambda other: float(other["slack_ps"]), default=None)

@@ -1,4 +1,4 @@
-# The top's GDS: each partition's layout merged, and the SRAMs left as the empty cells that the kit allows
+# Top GDS contents
 import sys
 
 import pya

@@ -59,7 +59,7 @@ def main():
         commits = run_commits(args.runs)
         databases = {level: (database, sha256(database), run, signoff_run, signoff)
                      for level, database, run, signoff_run, signoff in args.level}
-        # The views and the sign-off runs must come from the databases named here.
+        # views and runs from these databases
         for level, (database, digest, run, signoff_run, signoff) in databases.items():
             if sha256(Path(signoff) / "layout" / "final.odb") != digest:
                 problems.append(f"{signoff_run} ran on another database than {database}")

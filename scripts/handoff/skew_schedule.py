@@ -44,7 +44,7 @@ def main():
               f"{', '.join(missing) or 'any group'}")
         sys.exit(1)
 
-    # The run's figures go after the schedule's own keys and at the end of each group.
+    # run figures after the schedule keys
     header = (f"\n# Achieved at {schedule['corner']} on {args.run}: the own skew-schedule check against the mean "
               f"{mean.group(1)} arrival at {mean.group(2)} registers\n"
               f"achieved_run = \"{args.run}\"\n"

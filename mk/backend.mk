@@ -125,8 +125,9 @@ backend-rmg_top: gds-rmg_top
 
 # full sign-off, tens of minutes
 signoff-rmg_port: backend-rmg_port
+	@mkdir -p build/signoff
 	signoff run signoff/rmg_port.toml -j $(rmg_port_THREADS) --out build/signoff/rmg_port_full > build/signoff/rmg_port_full.log 2>&1; \
-	  tail -3 build/signoff/rmg_port_full.log
+	  status=$$?; tail -3 build/signoff/rmg_port_full.log; exit $$status
 
 # bump positions for power analysis
 .PHONY: bump-sources

@@ -22,5 +22,6 @@ release-part2:
 
 # The port is signed off first, because the top's level check reads its whole run.
 signoff-rmg_top: backend-rmg_top
+	@mkdir -p build/signoff
 	signoff run signoff/rmg_top.toml -j $(rmg_top_THREADS) --out build/signoff/rmg_top_full > build/signoff/rmg_top_full.log 2>&1; \
-	  tail -3 build/signoff/rmg_top_full.log
+	  status=$$?; tail -3 build/signoff/rmg_top_full.log; exit $$status

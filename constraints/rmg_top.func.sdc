@@ -85,11 +85,12 @@ for {set port 0} {$port < 8} {incr port} {
     set_output_delay {*}$core_clock -max 400 [get_ports "scan_out\[$bit\]"]
     set_output_delay {*}$core_clock -min 0 [get_ports "scan_out\[$bit\]"]
   }
-  # The partition's timing model leaves out on-chip variation, so that flat timing of top-15 found 22.2 ps more hold
-  # at FF on its link chains' first flops than the model. Their inputs are held to 30 ps more.
+  # The partition's timing model leaves out on-chip variation, so that flat timing at FF misses hold on its link
+  # chains' first flops where the model meets it: by 2.2 ps with 20 ps more on top-15 and by 2.4 ps with 30 ps more
+  # on top-17. Their inputs are held to 40 ps more.
   for {set bit [expr {$first + 2}]} {$bit < $first + 6} {incr bit} {
     set_input_delay -clock clk_lnk$port -max 400 [get_ports "scan_in\[$bit\]"]
-    set_input_delay -clock clk_lnk$port -min -30 [get_ports "scan_in\[$bit\]"]
+    set_input_delay -clock clk_lnk$port -min -40 [get_ports "scan_in\[$bit\]"]
     set_output_delay -clock clk_lnk$port -max 400 [get_ports "scan_out\[$bit\]"]
     set_output_delay -clock clk_lnk$port -min 0 [get_ports "scan_out\[$bit\]"]
   }

@@ -198,6 +198,21 @@ flow run or the sign-off check that covers it.
        where registers that the tree builder hung on inner nets now move to a leaf (worst clock-pin slew 58.1 ps).
      - 7_cts_groups of tree-14 and tree-16; on top-15 sign-off's port-register skew is 39.9 ps and hold passes
        at every corner (signoff-top-07)
+   * - C4
+     - There is no repair after routing. A trial of post-route hold repair stopped in the router with DRT-1231,
+       and slew repair on the global route's parasitics stopped with an edge-usage underflow; neither cause was
+       found.
+     - high
+     - The ECO stage repairs slew and hold on the extracted parasitics of the routed top, legalizes only new and
+       resized cells, and routes again. DRT-1231 came from pins of unchanged cells that a later pass of the
+       incremental route rips up (five stops in six tries on top-15, one on a flop beside no new cell), so the
+       stage destroys every wire and routes the whole die again from the global route's guides. The edge-usage
+       underflow did not recur, on 2,938 changed nets nor on a clock buffer moved on two nets with the tree's
+       rule, so its cause is still not known; the stage lists any changed net that carries a rule. The stage
+       then gives the worst setup endpoints useful skew and swaps cells to SLVT again on the final wires.
+       Hold cells stay at 3.95% of the top's cell area (2.52% over the hierarchy on top-15).
+     - runs/top_eco.rst (eco-repair-01, top-15 to top-18); signoff-top-09 on top-17 (setup +5.6 ps, hold
+       -0.23 ps at SS on one endpoint)
    * - C5
      - The flat timing check leaves 5,096 drivers without parasitics, and three link-clock hold endpoints at FF
        inside u_port0, u_port1 and u_port4 (worst -9.2 ps) were never read.
@@ -209,10 +224,14 @@ flow run or the sign-off check that covers it.
        from the pin, and the port's timing model has no derates (about 10 ps). Counting them from the pin in the
        port's SDC was tried on backend-05, and sign-off's lock check rejects it, since only the locked limits may
        move a port budget's reference. The top's SDC holds those 32 scan inputs to a minimum input delay of
-       -20 ps instead, so that the top's repair covers the model's gap.
-     - own flat timing on top-14 and top-15 (every driver with a wire annotated at every corner and mode), checks
-       self-test; on top-15 two FF hold endpoints of the same class remain (scan_in[12] and scan_in[30] into the
-       ports' u_tx_link.flit_data[3]_reg, -2.2 and -0.5 ps), so -20 ps is not quite enough
+       -20 ps instead, so that the top's repair covers the model's gap. Flat timing still missed hold at FF there
+       by 2.2 ps on top-15 and, at -30 ps, by 2.4 ps on top-17, so -40 ps is used now. Paths into the partitions
+       also time better
+       against the views than flat (the worst by 55.6 ps on top-15, -19.2 against +36.4 ps), so repair and the
+       ECO time them with 60 ps more setup uncertainty on the partitions' clock pins.
+     - own flat timing on top-14, top-15 and top-18 (every driver with a wire annotated at every corner and
+       mode), checks self-test; on top-15 two FF hold endpoints of the same class remained (scan_in[12] and
+       scan_in[30], -2.2 and -0.5 ps) and flat setup read -19.2 ps; top-18: FLAT_RESULT
    * - C6
      - Six mutants survive the benches at sign-off, and none is answered by a test or a proof: a row of kind 3
        pushed as a SYNC, link_up stuck at 1 in the transmit FIFO's go term, an inverted sync_request, a read age
@@ -223,8 +242,13 @@ flow run or the sign-off check that covers it.
        the read timeout's steps counted from the core reset, and the oldest read's age when TIMEOUT is raised from
        zero. Proofs show that the head-entry mutant changes no output and that the top never sends a row of kind 3.
        The inverted sync_request matters only with a SYNC_ACK while no SYNC is outstanding, which the fix of C7
-       rules out. That one is argued, not proved.
-     - port unit runs ``unused_kind``, ``credit_timeout``, ``timeout_phase`` and ``timeout_raise``,
+       rules out. That one is argued, not proved. Sign-off's draws on top-15 and top-17 keep two control
+       survivors: that one in u_port4, and the row of kind 3 in u_port7's transmit packer. Sign-off names the
+       second by its case label (ROW_READ), but its mutated netlist changes only the default arm, which a row of
+       kind 3 alone reaches. Its own proof ran out of time on the flat top; ``make formal`` proves that no bank
+       offers a row of kind 3, so the mutant changes nothing at the top's pins.
+     - port unit runs ``unused_kind``, ``credit_timeout``, ``timeout_phase`` and ``timeout_raise``; the top's
+       ``test=workload`` checks every read through each of the eight ports;
        ``test=credits`` (late credit on link 3), ``test=errors`` (R phase of timed-out reads), ``make formal``
        (head entry, request kind)
    * - C7

@@ -54,3 +54,7 @@ tree-17,rmg_top,9_groute (tree-16 with the double-width rule on the 7 trunk nets
 tree-18,rmg_top,9_groute (tree-17 with no non-default rule on any clock net; insertion 405.3 to 592.0 ps; no overflow),-133.3,-10092.6 (473 endpoints),-12.0 (SS; -11.8 FF over 104),0,routed as top-15,79737,0246d83 with GROUTE_CLOCK_NDR = 0
 top-15,rmg_top,10_route (tree-18's global route; 12 threads; 44.7 min; violations 34283 / 7435 / 6002 / 540 / 91 / 6 / 3 / 3 / 0 after iterations 0 to 8),-93.2 (own extraction at the ECO's start),not read,not read,0,0,79737,60ae6eb
 top-15,rmg_top,final (ECO: 977 SLVT and 296 RVT swaps; 108 slew buffers and 822 hold cells; every net routed again from its guides on 12 threads in 35.8 min; clk_core 374.6 to 547.0 ps at SS),-7.4 (own extraction; 8 endpoints),-18.5,+0.2 (FF; +2.6 SS),0,0 after iteration 6,79818,973b8f5
+top-16,rmg_top,final (top-15's detailed route with the ECO of af0f645: 87 ps setup uncertainty on the partitions' clock pins; scan inputs of the link chains held to -30 ps; 976 SLVT and 296 RVT swaps; 942 cells added; every net routed again in 48.7 min on 12 threads on 9 cores; 45 SLVT swaps on the final wires),-13.9 (own extraction; 1 endpoint),-13.9,+0.3 (FF; +4.5 SS),0,0 after iteration 8,not read,af0f645
+top-17,rmg_top,final (top-16's stage with useful skew before hold repair: 37 delay buffers on 36 capture registers; 984 cells added; every net routed again in 39.5 min on 12 threads; 14 SLVT swaps on the final wires; signoff-top-09 SIGNOFF OPEN: setup +5.6 ps at SS; hold -0.23 ps at SS on one endpoint),+5.6 (sign-off; own extraction the same),0,-0.23 (SS; +0.76 FF),0,0 after iteration 8,79823,901bdb1
+top-18,rmg_top,10_eco (top-17's stage with a hold margin of 10 ps: 3652 cells added; ended by the machine's memory in the second pass of its detailed route beside the release's port route),not read,not read,not read,0,not routed,not read,901bdb1 with ECO_HOLD_MARGIN = 10
+release-1a,rmg_port,final and views (make release-part1 from an empty build folder on cores 0 to 5; port to GDS and views in 37.4 min; DEF and views identical to backend-06's; sign-off never started because build/signoff did not exist),+30.6,0,+0.6 (FF),0,0,4713,901bdb1

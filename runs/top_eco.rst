@@ -205,3 +205,132 @@ ran the stage's swap loop once more (``make script-rmg_top``, 8 threads): 81 cel
 endpoint under zero. The last endpoint's path has no cell left to swap, so the pass alone does not close setup. It
 was not written to the database.
 
+
+Top-16: margins into the partitions, and swaps on the final wires
+-----------------------------------------------------------------
+
+Flat timing of top-15 had read its worst path into a partition (``u_rob.g_lane[3].u_lane.rsp_ready_reg`` to
+``u_port3/head_entry[2]_reg``) at -19.2 ps, while the same path against the partition's view met by +36.4 ps: 55.6 ps
+that the view does not carry. The view has no on-chip variation (a scratch view written with the SDC's derates
+loaded came out identical, so ``write_timing_model`` ignores them), and the partition's input buffer sits behind a
+28.8 fF load of which the view states only the pin. Repair and the ECO now time paths into the partitions with a
+setup uncertainty of 87 ps on their clock pins (the SDC's 27 plus 60), and the SDCs hold the link chains' scan inputs
+to -30 ps (was -20, with which flat timing missed hold at FF by 2.2 ps). The ECO also runs its SLVT swaps once
+more after the reroute, on the re-extracted wires, and puts back any swapped cell on a path that then misses hold.
+
+Top-16 is top-15's detailed route with that ECO stage (``make gds-rmg_top`` with the route held, commit ``af0f645``,
+59.9 minutes on 12 threads on nine cores): 976 SLVT and 296 RVT swaps as before, 942 cells added, every net routed
+again in 48.7 minutes (0 violations after iteration 8, a 37.1 GB peak), then 45 cells to SLVT on the final wires
+and none put back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the stage's own extraction)
+     - top-15
+     - top-16
+   * - setup at SS
+     - -7.4 ps (8 endpoints, -18.5 ps in all)
+     - -13.9 ps (1 endpoint)
+   * - worst path into a partition, against its view
+     - +36.4 ps (u_port3/rsp_ready)
+     - +76.8 ps (u_port3/req_valid); rsp_ready +91.7 ps
+   * - hold at FF into the link chains' scan inputs
+     - +0.2 ps over the -20 ps budget
+     - +3.4 ps over the -30 ps budget
+   * - hold
+     - +2.6 ps SS, +0.2 ps FF
+     - +4.5 ps SS, +0.3 ps FF
+   * - cells, hold cells, SLVT
+     - 69,196, 6,296 (3.94%), 8.19%
+     - 69,208, 6,308 (3.95%), 8.25%
+
+The worst endpoint is again the AW queue's read pointer to bank 6's write pointer, every cell SLVT. The reroute moved
+it by 8.6 ps against top-15's final wires (the AND4x2 ``_72108_`` drives 12.1 fF for 9.9), so swaps alone leave it
+short. Its launch register sits in region 2_south behind twelve region delay buffers and lands at 509.3 ps at SS,
+its capture register in region 4_north at 439.4 ps (1327.2 - 888.8): 69.9 ps apart, where the tree stage had put the
+two regions' means 14.1 ps apart. Of that, the late and early derates on the branches below the trunk's second node
+take about 46 ps and the reconvergence credit gives back 18.
+
+Top-17: useful skew before hold repair
+--------------------------------------
+
+The stage now gives useful skew to the worst setup endpoints after its swaps and before its hold repair
+(flow/backend/eco_route.tcl): a register whose input path is under 15 ps once no cell is left to swap, and whose own
+paths keep at least 40 ps, takes a BUFx4f ahead of its clock pin, one a round for three rounds. Hold repair then
+covers the later capture. A scratch session on top-16's final wires with its SPEF took setup from -13.9 to +10.5 ps
+on the estimate with 56 buffers on 52 registers; FF hold then missed on five scan inputs (worst -20.5 ps at bank 6's
+write pointer), which the stage's hold repair covers.
+
+Top-17 is top-15's detailed route with that stage (``make gds-rmg_top`` with the route held, commit ``901bdb1``,
+49.4 minutes on 12 threads on twelve cores): the same 976 SLVT and 296 RVT swaps, then 37 delay buffers on 36
+registers (the estimate went from -2.2 to +9.6 ps), 984 cells added in all, every net routed again in 39.5 minutes
+(34,268, 7,126, 5,593, 446, 93, 10, 2, 2 and 0 violations after iterations 0 to 8, a 36.6 GB peak), and 14 cells to
+SLVT on the final wires, none put back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the stage's own extraction)
+     - top-16
+     - top-17
+   * - setup at SS
+     - -13.9 ps (1 endpoint)
+     - +5.6 ps
+   * - hold
+     - +4.5 ps SS, +0.3 ps FF
+     - +3.3 ps SS, +1.0 ps FF
+   * - cells, hold cells, SLVT
+     - 69,208, 6,308 (3.95%), 8.25%
+     - 69,250, 6,313 (3.95%), 8.20%
+
+Sign-off of top-17 (signoff-top-09)
+-----------------------------------
+
+``signoff run signoff/rmg_top.toml -j 9 --record`` in the working tree at ``901bdb1`` (nine cores, 35.2 minutes
+beside the release's port build) ended SIGNOFF OPEN with 27 checks passed; open are slack and electrical, both on
+the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-top-07 (top-15)
+     - signoff-top-09 (top-17)
+   * - setup at SS
+     - -7.4 ps (8 endpoints)
+     - +5.6 ps
+   * - hold
+     - +0.06 ps SS, +3.0 ps TT, +0.2 ps FF
+     - -0.23 ps SS on one endpoint in both modes (s_axi_rready to alloc_ready_reg), +3.9 ps TT, +0.76 ps FF
+   * - port-register skew at SS
+     - 39.9 ps
+     - 40.5 ps (0 of 2,481 over 44.4 ps)
+   * - clock-pin slew at TT
+     - 45.1 ps
+     - 47.6 ps
+   * - port_buffers
+     - 1,376 pins ('tool:' row)
+     - 1,376 pins ('tool:' row)
+   * - IR drop, power at TT
+     - VDD 1.62%, VSS 1.97%; 294.4 mW
+     - VDD 1.62%, VSS 1.97%; 294.5 mW
+   * - mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20 (survivors 94 and 99 as before)
+
+The hold miss is an AXI input into a late register of the skew schedule: the ECO's hold repair had left it 5 ps
+above its margin on the estimate, and the reroute took 5.2 ps. The stage's hold margin is 8 ps from the next build
+(flow/backend/rmg_top.cfg). A run at 10 ps (top-18, ``901bdb1`` with the margin changed) added 3,652 cells against
+984 and was ended by the machine's memory in the second pass of its reroute, while the release's port route ran
+beside it (37.3 GB and 12 GB against 47 GB).
+
+The own checks on top-17 (``make checks LEVEL=rmg_top`` with signoff-top-09's parasitics) pass scan shift (52 of 52
+chains), reset, clk_core insertion (383.1 to 559.5 ps), the SRAM read clocks' schedule, cell share (hold cells
+3.95% at the top, 2.52% over the hierarchy) and floorplan. Paths into the partitions now pass flat. They fail on
+skew at the partitions' port registers (124.6 to 153.7 ps), the late registers' schedule (+67.2 to +73.0 ps against
++100 ps), FF hold on five scan inputs into the ports' first link-domain scan flops (-0.5 to -2.4 ps, with the
+-30 ps budget), and on eleven AXI input paths for setup (worst -7.9 ps, s_axi_arvalid to u_axi_slave.ar_count[3])
+and four s_axi_rdata outputs for FF hold (worst -3.2 ps). The last two are the check's own: flat, the SDC places
+the AXI budgets against the mean clock arrival of every clk_core register of the hierarchy, partitions' registers
+included (538.6 ps at SS), while sign-off uses the top's own registers (474.8 ps), 63.8 ps earlier.

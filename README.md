@@ -7,31 +7,33 @@ table, 32 semaphores, a posted-write buffer of two SRAMs per destination and a 6
 packs requests into 64-bit flits, tracks outstanding reads, checks CRC, runs credit flow control and crosses to its
 own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C).
 
-Status: the partition `rmg_port` is signed off. It was rebuilt with its clock trees designed (backend-06:
-`clk_core` by hand in three levels, the link tree from its clock gates set on a grid), and its whole sign-off run
-ends SIGNOFF PASS (signoff-port-06, 27 checks passed), with its own checks passing too. The top was rebuilt on it
-with its redesigned clock distribution and routed as top-15 (tree-18's tree, clock nets without a routing rule).
-Its whole sign-off run signoff-top-07 passes 26 checks, among them routing, DRC, LVS, IR drop, clocks (port-register
-skew 39.9 ps against 44.4 ps, clock-pin slew 45.1 ps against 60 ps) and every slew and capacitance limit. Hold
-passes at every corner. Setup misses by 7.4 ps at SS on 8 endpoints, and sign-off's port_buffers item stands as a
-'tool:' row, so the top is not signed off: the repeat with the pending list brought up to date, signoff-top-08,
-ends SIGNOFF OPEN with 27 checks passed. The own checks add flat setup at -19.2 ps, two link-clock hold endpoints
-inside partitions (-2.2 and -0.5 ps at FF), skew at the partitions' port registers of 126.8 to 153.7 ps against
-100 ps, and the late registers of the skew schedule 27 to 32 ps short of their offset. The RTL is frozen at commit
-`2782731`, the transmitter's SYNC_ACK fix (see the specification, section RTL freeze).
+Status: the partition `rmg_port` is signed off (backend-06, signoff-port-06, SIGNOFF PASS), with its own checks
+passing. The top is routed on it as top-15 (tree-18's tree, clock nets without a routing rule) and repaired after
+routing by the ECO stage of top-17, which adds a setup margin on paths into the partitions, useful skew on the worst
+capture registers and a last round of SLVT swaps on the final wires. Its whole sign-off run signoff-top-09 ends
+SIGNOFF OPEN with 27 checks passed. Setup passes at every corner (+5.6 ps at SS), as do routing, DRC, LVS, IR drop,
+clocks (port-register skew 40.5 ps against 44.4 ps, clock-pin slew 47.6 ps against 60 ps) and every slew and
+capacitance limit. Open at sign-off are hold at SS, 0.23 ps short on one endpoint (s_axi_rready to
+alloc_ready_reg), and the port_buffers item, which stands as a 'tool:' row. The own checks add skew at the
+partitions' port registers of 124.6 to 153.7 ps against 100 ps, the skew schedule's late registers 27.6 to 32.8 ps
+short of their offset, and flat hold at FF short on scan inputs into the ports' link-domain chains (up to 2.4 ps in
+functional mode, 12.4 ps in shift mode). The flat check's misses on AXI ports come from its own clock reference
+(below). The release's first part ran from an empty build folder at `116ea3a` in 56.5 minutes: the port rebuilt
+byte for byte equal to backend-06, SIGNOFF PASS with 28 checks passed, and its own checks pass (runs/release.rst).
+The second part, the top from its floorplan, has not run. The RTL is frozen at commit `2782731`, the transmitter's
+SYNC_ACK fix (see the specification, section RTL freeze).
 
 ![rmg_top routed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_routed.png)
 
 ## Targets and measured results
 
-Port figures come from backend-06 and its whole sign-off run signoff-port-06, on the tree of `2e57ec9` (backend-06
-was built at `eb4f4f1`; `a795061` later changed the repair stage that both levels share, so a rebuild of the port
-at a later commit repairs it with pin swaps and a last setup pass, which backend-06 did not have). Routed top
-figures come from top-15, its whole sign-off run signoff-top-07 and its own checks, run in the working tree at
-`973b8f5` on backend-06's views. Top-15's tree stage and repair were built at `2737c6c` (tree-17), its global and
-detailed route at `60ae6eb` (tree-18) and its ECO at `973b8f5` (runs/top_clock.rst, runs/top_eco.rst). Tree-stage
-figures come from tree-16 at `dcc3d89`, whose tree stage and repair tree-17 repeated. The earlier routed top,
-top-14, and its runs are in runs/top_backend.rst. Every run has its commit in runs/runs.csv.
+Port figures come from backend-06 and its whole sign-off run signoff-port-06. The release's first part rebuilt the
+port from an empty build folder at `116ea3a` with the same DEF and the same Liberty views and abstract, byte for
+byte (runs/release.rst). Routed top figures come from top-17, its whole sign-off run signoff-top-09 and its own
+checks, run in the working tree at `901bdb1` on backend-06's views. Top-17's tree stage and repair were built at
+`2737c6c` (tree-17), its global and detailed route at `60ae6eb` (tree-18, top-15) and its ECO at `901bdb1`
+(runs/top_clock.rst, runs/top_eco.rst). Tree-stage figures come from tree-16 at `dcc3d89`, whose tree stage and
+repair tree-17 repeated. Every run has its commit in runs/runs.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,8 +42,8 @@ top-14, and its runs are in runs/top_backend.rst. Every run has its commit in ru
 | link flits per kcycle, lowest port | at least 1000 | 1000 | same |
 | bench runs | 12 of 12 pass, under 40 s | 12 of 12 in sign-off's bench check (23 of 23 items); the twelve took 38 to 43 s of CPU on a loaded machine (33.3 s unloaded on `8ec9ee8`, not measured again); `make bench` 14 of 14 with the two new reset runs | CI trial on `719ad04`; `make bench` on `e2f598b` |
 | port unit bench runs | every run passes | 40 of 40 | `bash tests/port/run.sh` on `ff9839c` |
-| line and branch coverage | 90% and 90% | top 99.6% and 98.5%, port 99.6% and 99.1% | signoff-top-07, signoff-port-06 |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | top 30 (one more proved equivalent) and 18, port 29 and 20 | signoff-top-07, signoff-port-06 |
+| line and branch coverage | 90% and 90% | top 99.6% and 98.5%, port 99.6% and 99.1% | signoff-top-09, signoff-port-06 |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | top 30 (one more proved equivalent) and 18, port 29 and 20 | signoff-top-09, signoff-port-06 |
 | rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | 20,257 at TRACKER_DEPTH 10 | backend-06 |
 | rmg_top cells at synthesis | planned 51,000 (first estimate 17,000); sign-off size bar 102,000 | 54,496; 50,553 without buffers and ties | top-14 |
 | instances at synthesis, top and eight ports | planned 211,000 (first estimate 177,000) | 216,552 | top-14, backend-04 |
@@ -50,25 +52,26 @@ top-14, and its runs are in runs/top_backend.rst. Every run has its commit in ru
 | port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 120.0 to 154.4 ps (by hand, three clock cells a register, skew 34.4 ps); clk_lnk 216.2 to 261.7 ps, skew 45.5 ps; sign-off's port skew 25.5 ps, clock-pin slew 29.5 ps | backend-06, signoff-port-06 |
 | hold buffers, SLVT share (port) | under 10%, at most 32% | 2.08%, 7.71% | backend-06 |
 | sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 27 passed | signoff-port-06 on the tree of `2e57ec9` |
-| die area | port at most 7,850 um2, top at most 156,000 um2 | 7,766 and 154,530 um2 | sign-off goals, signoff-port-06, signoff-top-07 |
+| die area | port at most 7,850 um2, top at most 156,000 um2 | 7,766 and 154,529 um2 | sign-off goals, signoff-port-06, signoff-top-09 |
 | rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -8.6 ps core, +134.0 ps link | top-14 |
-| utilization after placement | 58% port, 52% top | 58.5% port; top 52.6% without tree and hold buffers, 53.0% with every cell | port-07, own check on top-15 |
-| channels between partitions | at most 12 um | 9.94 to 10.37 um | own check on top-15 |
-| top clk_core insertion at SS, partitions included | at most 600 ps | 382.1 to 558.7 ps over 33,449 sinks (pass; top-14 had 533.1 to 759.2) | own check on top-15 |
+| utilization after placement | 58% port, 52% top | 58.5% port; top 52.6% without tree and hold buffers, 53.0% with every cell | port-07, own check on top-17 |
+| channels between partitions | at most 12 um | 9.94 to 10.37 um | own check on top-17 |
+| top clk_core insertion at SS, partitions included | at most 600 ps | 383.1 to 559.5 ps over 33,449 sinks (pass; top-14 had 533.1 to 759.2) | own check on top-17 |
 | clock cells on a register's path | (no limit; the padding behind C1 of the design review) | 24.6 on top-14, 16.4 on the rebuilt top | top-14, tree-16 |
-| skew at partition port registers | at most 100 ps | 126.8 to 153.7 ps (miss at all eight ports; top-14 had 162.7 to 194.9) | own check on top-15 |
-| skew schedule at SS | every scheduled latency within 25 ps | SRAM read clocks -103.9 to -92.0 ps against -100 (pass); tag allocator +68.2 to +71.8 ps and retire pointer +72.1 to +72.7 ps against +100 (miss by 6.8 and 2.9 ps) | own check on top-15 |
-| flat timing across the hierarchy, both modes | setup and hold not negative, every driver annotated | every driver with a wire annotated; func SS setup -19.2 ps (17 endpoints); clk_core hold +4.3 ps SS, +3.0 ps TT, +0.1 ps FF; FF hold -2.2 ps on one clk_lnk1 endpoint and -0.5 ps on one clk_lnk4 endpoint (top scan inputs into a port's link-domain scan flop), in both modes; shift mode otherwise passes at every corner | own check on top-15 |
-| hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.52%, 7.84% (top alone 3.94%, 8.19%) | own check on top-15 |
+| skew at partition port registers | at most 100 ps | 124.6 to 153.7 ps (miss at all eight ports; top-14 had 162.7 to 194.9) | own check on top-17 |
+| skew schedule at SS | every scheduled latency within 25 ps | SRAM read clocks -103.5 to -76.7 ps against -100 (pass, worst +23.3 ps); tag allocator +67.2 to +72.1 ps and retire pointer +72.4 to +73.0 ps against +100 (miss by 7.8 and 2.6 ps) | own check on top-17 |
+| flat timing across the hierarchy, both modes | setup and hold not negative, every driver annotated | every driver with a wire annotated; func SS setup -7.9 ps on 11 AXI input paths (s_axi_arvalid, s_axi_rready, s_axi_bready), and FF hold -3.2 ps on 4 paths to s_axi_rdata, both read against the whole hierarchy's mean clock arrival (538.6 ps), 63.8 ps later than the top's own (474.8 ps) that sign-off uses; paths into the partitions now pass; FF hold on scan inputs into the ports' first link-domain scan flops -0.5 to -2.4 ps on 5 endpoints (functional), -5.2 to -12.4 ps on 31 (shift) | own check on top-17 |
+| hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.52%, 7.85% (top alone 3.95%, 8.20%) | own check on top-17 |
 | rmg_top after the tree and repair, SS | setup not negative | -21.7 ps (3 endpoints), hold +4.0 ps at FF with 5,474 buffers (3.45%) | tree-16 (tree-17 the same) |
 | rmg_top global route | no overflow | no overflow; setup -133.3 ps (473 endpoints), hold -12.0 ps SS, -11.8 ps FF, clk_core 405.3 to 592.0 ps | tree-18 |
-| rmg_top detailed route | no violation | 0 after iteration 8 (44.7 minutes on 12 threads); after the ECO's reroute of every net, 0 after iteration 6 (35.8 minutes); sign-off routing, DRC and LVS pass | top-15, signoff-top-07 |
-| rmg_top routed and extracted, worst mode and corner | setup and hold not negative | setup -7.4 ps at SS (8 endpoints, -18.5 ps in all); hold +0.06 ps at SS, +0.2 ps at FF | signoff-top-07 |
-| rmg_top static IR drop | at most 2% | VDD 1.62%, VSS 1.97% (pass); 294.4 mW on the workload at TT | signoff-top-07 |
-| rmg_top clocks, routed | port-register skew within 44.4 ps; clock-pin slew 60 ps at TT | skew 39.9 ps at SS (0 of 2,481 registers over); slew 45.1 ps | signoff-top-07 |
-| own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (final netlist) | own checks on top-15 |
-| a buffer at every switching pin (own check, standing in for sign-off's port_buffers at the top) | every pin | 555 at the top, 1,384 inside a partition; no miss | own check on top-15 |
-| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; slack (setup -7.4 ps) and electrical (port_buffers, a 'tool:' row) open on the pending list | signoff-top-08 at `0a10a76` (signoff-top-07 at `973b8f5` ended FAIL only on two pending rows that no longer held) |
+| rmg_top detailed route | no violation | 0 after iteration 8 (44.7 minutes on 12 threads); after the ECO's reroute of every net, 0 after iteration 8 (39.5 minutes); sign-off routing, DRC and LVS pass | top-15, top-17, signoff-top-09 |
+| rmg_top routed and extracted, worst mode and corner | setup and hold not negative | setup +5.6 ps at SS; hold -0.23 ps at SS on one endpoint (s_axi_rready to alloc_ready_reg), +3.9 ps at TT, +0.76 ps at FF | signoff-top-09 |
+| rmg_top static IR drop | at most 2% | VDD 1.62%, VSS 1.97% (pass); 294.5 mW on the workload at TT | signoff-top-09 |
+| rmg_top clocks, routed | port-register skew within 44.4 ps; clock-pin slew 60 ps at TT | skew 40.5 ps at SS (0 of 2,481 registers over); slew 47.6 ps | signoff-top-09 |
+| own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (final netlist) | own checks on top-17 |
+| a buffer at every switching pin (own check, standing in for sign-off's port_buffers at the top) | every pin | 555 at the top, 1,384 inside a partition; no miss | own check on top-17 |
+| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; slack (hold -0.23 ps at SS on one endpoint) and electrical (port_buffers, a 'tool:' row) open on the pending list | signoff-top-09 on top-17, in the working tree at `901bdb1` |
+| release rebuild from an empty build folder | every level to GDS, sign-off and own checks | part 1 (port, its sign-off and own checks, top synthesis) in 56.5 minutes: SIGNOFF PASS, 28 passed, own checks pass, port identical to backend-06; part 2 (the top) not run | release part 1 at `116ea3a` |
 
 ## What is closed and what is open
 
@@ -78,52 +81,60 @@ K4 and C1 to C7); both Murphi models and the Python reference model; the whole R
 tests that the specification asks for at both levels (table below); two SymbiYosys proofs for mutant survivors
 (`make formal`); the constraints of both levels in both modes; the flow through placement of both levels; the port
 signed off with its clock trees designed (backend-06, signoff-port-06, SIGNOFF PASS) and its own checks passing;
-on the routed top-15 (signoff-top-07): routing, DRC, LVS, static IR drop, hold at every corner in both modes, every
-slew and capacitance limit, sign-off's clock checks (port-register skew and clock-pin slew), and the own checks of
-insertion (600 ps with the partitions), the SRAM read clocks' schedule, scan shift, reset, cell share and floorplan;
-the top's post-route ECO stage with hold and slew repair, run to the end through `make` (runs/top_eco.rst); flat
-timing with every driver annotated; `make handoff` on backend-06 and top-15 (29 files with their manifest, the six
-Liberty views each within 0.5 ps and 1% of their sign-off run, 12.6 minutes) and the integration notes
-(doc/integration.rst); the release
-rebuild as two invocations (`make release-part1`, `make release-part2`).
+on the routed top-17 (signoff-top-09): setup at every corner in both modes, routing, DRC, LVS, static IR drop,
+every slew and capacitance limit, sign-off's clock checks (port-register skew and clock-pin slew), and the own
+checks of insertion (600 ps with the partitions), the SRAM read clocks' schedule, scan shift, reset, cell share
+and floorplan; the top's post-route ECO stage (hold and slew repair, useful skew, Vt swaps on the final wires,
+runs/top_eco.rst) run to the end through `make`; flat timing with every driver annotated and paths into the
+partitions met; `make handoff` on backend-06 and top-15 (29 files with their manifest, the six Liberty views each
+within 0.5 ps and 1% of their sign-off run, 12.6 minutes) and the integration notes (doc/integration.rst); the
+release's first part from an empty build folder, which rebuilt the port byte for byte (runs/release.rst).
 
 Open, each listed in signoff/pending or named here:
-- Setup at the top misses by 7.4 ps at SS on 8 endpoints (signoff-top-07), u_window.select_q to u_window.offset_q,
-  a path that still holds six RVT or LVT cells, since the ECO's SLVT swaps ran before its repair and reroute (a Vt
-  pass on the rerouted wires in a scratch session swapped 81 cells and left -5.3 ps on one endpoint, hold
-  unchanged; not written to the database). Flat timing with the partitions' own wires reads -19.2 ps
-  on 17 endpoints, worst u_rob.g_lane[3].u_lane.rsp_ready_reg to u_port3/head_entry[2]_reg, a path into a partition
-  that the partition's timing model, which carries no derates, shows as met. Sizing on the routed database was tried in a scratch
-  session on top-14: resized nets estimated as M2 made the worst path worse, and buffering stopped on RSZ-0074, so
-  the ECO keeps to Vt swaps. The AW queue's read pointer path (21 levels) no longer limits setup after routing.
-- Skew at the partitions' port registers is 126.8 to 153.7 ps against 100 ps (own check). The partitions' registers
+- Hold at the top misses by 0.23 ps at SS on one endpoint, s_axi_rready to alloc_ready_reg (signoff-top-09): the
+  ECO's reroute took 5.2 ps of the 5 ps margin that its hold repair had left. The margin is 8 ps for the next
+  build. A trial at 10 ps (top-18) added 3,652 cells and was ended by the machine's memory in its reroute, beside
+  the release's port route.
+- Flat timing (own check) reads the top's AXI port budgets against the mean clock arrival of the whole hierarchy,
+  partitions' registers included (538.6 ps at SS), while sign-off measures them from the top's own registers
+  (474.8 ps). Its setup misses on 11 AXI input paths (worst -7.9 ps) and its FF hold misses on four s_axi_rdata
+  outputs (worst -3.2 ps) come from that difference; the check is to measure from the top's registers.
+- Flat FF hold misses on the scan inputs into the ports' first link-domain scan flops, the C5 class: by 0.5 to
+  2.4 ps on five endpoints in functional mode and by 5.2 to 12.4 ps on 31 in shift mode (worst scan_in[38] into
+  u_port5's receive buffer). Top-15 had missed by 2.2 ps at most in both modes. The -30 ps minimum input delay that
+  top-17 was built with is not enough, and the SDCs hold those inputs to -40 ps for the next build, which covers
+  the functional misses but not all of shift mode's. That the partition's view is written in functional mode,
+  where the scan flops' SI hold differs from shift, is the likely cause; it has not been checked. Top-17 was
+  built and signed off with -30 ps; at -40 ps it would miss at sign-off too.
+- Skew at the partitions' port registers is 124.6 to 153.7 ps against 100 ps (own check). The partitions' registers
   sit 88 to 132 ps behind their clock pin, and the top's regions are lifted to them less 44 ps (CTS_PORT_LAG).
-- The skew schedule's late registers (tag allocator, retire pointer) are 68.2 to 72.7 ps behind the mean against
+- The skew schedule's late registers (tag allocator, retire pointer) are 67.2 to 73.0 ps behind the mean against
   100 ps and a 25 ps tolerance: their tree stops short of 585 ps to keep the insertion limit.
-- Flat timing at FF, in both modes, has one hold endpoint of clk_lnk1 at -2.2 ps (scan_in[12] to
-  u_port1/u_tx_link.flit_data[3]_reg/SI) and one of clk_lnk4 at -0.5 ps (scan_in[30], the same flop in u_port4):
-  the C5 class of top scan inputs into the ports' first link-domain scan flops, which the top's -20 ps minimum
-  input delay on those 32 inputs does not quite cover.
 - Sign-off's port_buffers item counts the 1,376 top pins that run straight into a partition, because it stops at
   the partition's pin; each meets the partition's own port buffer, whose run of the same item passes. It stands as
-  a 'tool:' row (tried again with sign-off 1.6d on top-15), and the own check `make checks-port-buffers` stands in.
+  a 'tool:' row (tried again with sign-off 1.6d on top-17), and the own check `make checks-port-buffers` stands in.
 - The ECO's detailed route reroutes every net (ECO_ROUTE_ALL), since with only the changed nets unrouted the router
   stopped with DRT-1231 on pins of unchanged flops five times in six tries (the sixth was ended); the cause inside
-  the router is not known.
+  the router is not known. The reroute moves setup by up to 9 ps and hold by up to 5 ps on single paths.
+- Long clock branches cost on-chip variation: the AW queue's read pointer to bank 6's write pointer lost 69.9 ps to
+  skew at SS on top-16, about 46 ps of it from the derates on the branches below the trunk's second node. Useful
+  skew in the ECO (37 delay buffers on top-17) covers it; the clock structure itself is unchanged.
 - A copy of the write buffer's row register for each bank would take the write data's long nets off the bank
   SRAMs, but adds about 3,480 cells; the RTL keeps one row register.
 - Mutant survivors: the inverted sync_request is argued harmless after the SYNC_ACK fix, not proved; the read age
   that no longer saturates is killed only by `timeout_raise`, a 1.05 M-cycle run that sign-off's bench does not
   include. A bad copy of the port with the transmit FIFO's link-side pointers never reset survives every two-state
-  run; the interface allows its only visible effect, a later first INIT. Sign-off's draw on top-15 (signoff-top-07)
-  left two control survivors: the inverted sync_request in u_port4 (above), and bit 0 of the ROW_READ case label
-  in u_port7's transmit packer (rmg_port_tx_pack, the read row's case), which no bench run kills; it has not been
-  analysed, and needs a test.
+  run; the interface allows its only visible effect, a later first INIT. Sign-off's draws on top-15 and top-17
+  leave two control survivors: the inverted sync_request in u_port4 (above), and a row of kind 3 pushed in u_port7's
+  transmit packer. Sign-off names the second by its ROW_READ case label, but its mutated netlist changes only the
+  default arm, which only a row of kind 3 reaches; `make formal` proves that no bank offers one, and the port unit
+  run `unused_kind` kills it in the port. Its own proof ran out of time on the flat top.
 - The two top reset runs `reset_sweep` and `reset_orders` run in `make bench` only, since sign-off takes twelve
   runs. `make bench` starts from zeros; random start states come from sign-off's gate-level runs and the port unit
   bench.
-- The release rebuild (`make release-part1`, then `make release-part2`) has not yet run from an empty build folder.
-  The repair stage changed after backend-06 (`a795061`), so that rebuild will make a new port and a new top.
+- The release's second part (the top from its floorplan to sign-off and own checks, about four hours) has not run.
+  Its top will differ from top-17, since the repair stage's setup margin on the partitions' pins, the ECO's hold
+  margin of 8 ps and the -40 ps scan input budget came after top-17's tree, repair and route.
 
 ## Reset tests
 

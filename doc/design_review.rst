@@ -225,14 +225,13 @@ flow run or the sign-off check that covers it.
        port's SDC was tried on backend-05, and sign-off's lock check rejects it, since only the locked limits may
        move a port budget's reference. The top's SDC holds those 32 scan inputs to a minimum input delay of
        -20 ps instead, so that the top's repair covers the model's gap. Flat timing still missed hold at FF there
-       by 2.2 ps on top-15 and, at -30 ps, by 2.4 ps in functional mode and 12.4 ps in shift mode on top-17, so
-       -40 ps is used now; shift mode needs more, or a view of the scan arcs as shift times them. Paths into the
+       by 2.2 ps on top-15 and, at -30 ps, by 2.4 ps on top-17, so -40 ps is used now. Paths into the
        partitions also time better against the views than flat (the worst by 55.6 ps on top-15, -19.2 against
        +36.4 ps), so repair and the ECO time them with 60 ps more setup uncertainty on the partitions' clock pins.
      - own flat timing on top-14, top-15 and top-17 (every driver with a wire annotated at every corner and
        mode), checks self-test; on top-15 two FF hold endpoints of the same class remained (scan_in[12] and
        scan_in[30], -2.2 and -0.5 ps) and flat setup read -19.2 ps; on top-17 paths into the partitions pass
-       flat, and FF hold misses by up to 2.4 ps (functional) and 12.4 ps (shift) on those scan inputs
+       flat, and FF hold misses by up to 2.4 ps on five of those scan inputs in both modes
    * - C6
      - Six mutants survive the benches at sign-off, and none is answered by a test or a proof: a row of kind 3
        pushed as a SYNC, link_up stuck at 1 in the transmit FIFO's go term, an inverted sync_request, a read age

@@ -329,9 +329,13 @@ The own checks on top-17 (``make checks LEVEL=rmg_top`` with signoff-top-09's pa
 chains), reset, clk_core insertion (383.1 to 559.5 ps), the SRAM read clocks' schedule, cell share (hold cells
 3.95% at the top, 2.52% over the hierarchy) and floorplan. Paths into the partitions now pass flat. They fail on
 skew at the partitions' port registers (124.6 to 153.7 ps), the late registers' schedule (+67.2 to +73.0 ps against
-+100 ps), FF hold on scan inputs into the ports' first link-domain scan flops (-0.5 to -2.4 ps on 5 endpoints in
-functional mode and -5.2 to -12.4 ps on 31 in shift mode, with the -30 ps budget; top-15 had -2.2 ps at most in
-both), and on eleven AXI input paths for setup (worst -7.9 ps, s_axi_arvalid to u_axi_slave.ar_count[3])
++100 ps), FF hold on five scan inputs into the ports' first link-domain scan flops (-0.5 to -2.4 ps in both modes, with the
+-30 ps budget; top-15 had -2.2 ps at most), and on eleven AXI input paths for setup (worst -7.9 ps, s_axi_arvalid to u_axi_slave.ar_count[3])
 and four s_axi_rdata outputs for FF hold (worst -3.2 ps). The last two are the check's own: flat, the SDC places
 the AXI budgets against the mean clock arrival of every clk_core register of the hierarchy, partitions' registers
 included (538.6 ps at SS), while sign-off uses the top's own registers (474.8 ps), 63.8 ps earlier.
+
+The shift-mode sessions at TT and FF of that run read the SDCs after they had been changed to -40 ps for the next
+build, and gave FF hold misses of 5.2 to 12.4 ps on 31 of those inputs. Repeated alone with the SDCs of ``901bdb1``
+(``scripts/checks/flat_timing.py --modes shift --corners FF TT``), shift mode gives the functional figures: -0.5 to
+-2.4 ps on five endpoints at FF, and TT passes.

@@ -16,8 +16,8 @@ clocks (port-register skew 40.5 ps against 44.4 ps, clock-pin slew 47.6 ps again
 capacitance limit. Open at sign-off are hold at SS, 0.23 ps short on one endpoint (s_axi_rready to
 alloc_ready_reg), and the port_buffers item, which stands as a 'tool:' row. The own checks add skew at the
 partitions' port registers of 124.6 to 153.7 ps against 100 ps, the skew schedule's late registers 27.6 to 32.8 ps
-short of their offset, and flat hold at FF short on scan inputs into the ports' link-domain chains (up to 2.4 ps in
-functional mode, 12.4 ps in shift mode). The flat check's misses on AXI ports come from its own clock reference
+short of their offset, and flat hold at FF 0.5 to 2.4 ps short on five scan inputs into the ports' link-domain chains
+in both modes. The flat check's misses on AXI ports come from its own clock reference
 (below). The release's first part ran from an empty build folder at `116ea3a` in 56.5 minutes: the port rebuilt
 byte for byte equal to backend-06, SIGNOFF PASS with 28 checks passed, and its own checks pass (runs/release.rst).
 The second part, the top from its floorplan, has not run. The RTL is frozen at commit `2782731`, the transmitter's
@@ -60,7 +60,7 @@ repair tree-17 repeated. Every run has its commit in runs/runs.csv.
 | clock cells on a register's path | (no limit; the padding behind C1 of the design review) | 24.6 on top-14, 16.4 on the rebuilt top | top-14, tree-16 |
 | skew at partition port registers | at most 100 ps | 124.6 to 153.7 ps (miss at all eight ports; top-14 had 162.7 to 194.9) | own check on top-17 |
 | skew schedule at SS | every scheduled latency within 25 ps | SRAM read clocks -103.5 to -76.7 ps against -100 (pass, worst +23.3 ps); tag allocator +67.2 to +72.1 ps and retire pointer +72.4 to +73.0 ps against +100 (miss by 7.8 and 2.6 ps) | own check on top-17 |
-| flat timing across the hierarchy, both modes | setup and hold not negative, every driver annotated | every driver with a wire annotated; func SS setup -7.9 ps on 11 AXI input paths (s_axi_arvalid, s_axi_rready, s_axi_bready), and FF hold -3.2 ps on 4 paths to s_axi_rdata, both read against the whole hierarchy's mean clock arrival (538.6 ps), 63.8 ps later than the top's own (474.8 ps) that sign-off uses; paths into the partitions now pass; FF hold on scan inputs into the ports' first link-domain scan flops -0.5 to -2.4 ps on 5 endpoints (functional), -5.2 to -12.4 ps on 31 (shift) | own check on top-17 |
+| flat timing across the hierarchy, both modes | setup and hold not negative, every driver annotated | every driver with a wire annotated; func SS setup -7.9 ps on 11 AXI input paths (s_axi_arvalid, s_axi_rready, s_axi_bready), and FF hold -3.2 ps on 4 paths to s_axi_rdata, both read against the whole hierarchy's mean clock arrival (538.6 ps), 63.8 ps later than the top's own (474.8 ps) that sign-off uses; paths into the partitions now pass; FF hold -0.5 to -2.4 ps on five scan inputs into the ports' first link-domain scan flops, in both modes | own check on top-17 (shift mode at FF and TT repeated with the SDC of `901bdb1`) |
 | hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.52%, 7.85% (top alone 3.95%, 8.20%) | own check on top-17 |
 | rmg_top after the tree and repair, SS | setup not negative | -21.7 ps (3 endpoints), hold +4.0 ps at FF with 5,474 buffers (3.45%) | tree-16 (tree-17 the same) |
 | rmg_top global route | no overflow | no overflow; setup -133.3 ps (473 endpoints), hold -12.0 ps SS, -11.8 ps FF, clk_core 405.3 to 592.0 ps | tree-18 |
@@ -99,13 +99,10 @@ Open, each listed in signoff/pending or named here:
   partitions' registers included (538.6 ps at SS), while sign-off measures them from the top's own registers
   (474.8 ps). Its setup misses on 11 AXI input paths (worst -7.9 ps) and its FF hold misses on four s_axi_rdata
   outputs (worst -3.2 ps) come from that difference; the check is to measure from the top's registers.
-- Flat FF hold misses on the scan inputs into the ports' first link-domain scan flops, the C5 class: by 0.5 to
-  2.4 ps on five endpoints in functional mode and by 5.2 to 12.4 ps on 31 in shift mode (worst scan_in[38] into
-  u_port5's receive buffer). Top-15 had missed by 2.2 ps at most in both modes. The -30 ps minimum input delay that
-  top-17 was built with is not enough, and the SDCs hold those inputs to -40 ps for the next build, which covers
-  the functional misses but not all of shift mode's. That the partition's view is written in functional mode,
-  where the scan flops' SI hold differs from shift, is the likely cause; it has not been checked. Top-17 was
-  built and signed off with -30 ps; at -40 ps it would miss at sign-off too.
+- Flat FF hold misses by 0.5 to 2.4 ps on five scan inputs into the ports' first link-domain scan flops, in both
+  modes (worst scan_in[38] into u_port5's receive buffer), the C5 class: the -30 ps minimum input delay that top-17
+  was built with is not quite enough, and the SDCs hold those inputs to -40 ps for the next build. Top-17 was built
+  and signed off with -30 ps; at -40 ps it would miss at sign-off too.
 - Skew at the partitions' port registers is 124.6 to 153.7 ps against 100 ps (own check). The partitions' registers
   sit 88 to 132 ps behind their clock pin, and the top's regions are lifted to them less 44 ps (CTS_PORT_LAG).
 - The skew schedule's late registers (tag allocator, retire pointer) are 67.2 to 73.0 ps behind the mean against

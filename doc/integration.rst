@@ -453,7 +453,9 @@ Open items
 ==========
 
 The top is not signed off. Each item below stands in the sign-off pending list of the project, or in the open list
-of its overview (Iwerne-RMG, section What is closed and what is open), with the run that measured it.
+of its overview (Iwerne-RMG, section What is closed and what is open), with the run that measured it. The items are
+those of top-17, which keeps top-15's placement, tree and detailed route and differs from it only by its ECO stage
+(useful skew on 36 registers, 984 cells added, every net routed again); the layout figures above remain top-15's.
 
 .. list-table::
    :header-rows: 1
@@ -462,27 +464,30 @@ of its overview (Iwerne-RMG, section What is closed and what is open), with the 
    * - item
      - figure
      - run
-   * - setup at the top
-     - -7.4 ps at SS over 8 endpoints, u_window.select_q to u_window.offset_q; flat timing with the partitions'
-       own wires -19.2 ps over 17 endpoints, worst from the reorder buffer into u_port3's head entry
-     - signoff-top-07, our flat-timing check on top-15
+   * - hold at the top
+     - -0.23 ps at SS on one endpoint in both modes, the input ``s_axi_rready`` into ``alloc_ready_reg``, a late
+       register of the skew schedule; setup passes at every corner (+5.6 ps at SS)
+     - signoff-top-09
    * - link-clock hold in flat timing
-     - one FF endpoint in each of P1 (-2.2 ps) and P4 (-0.5 ps), a top ``scan_in`` bit into the partition's first
-       link-domain scan flop, in both modes
-     - our flat-timing check on top-15
+     - five FF endpoints, -0.5 to -2.4 ps, each a top ``scan_in`` bit into a partition's first link-domain scan
+       flop, in both modes
+     - our flat-timing check on top-17
    * - skew at the partitions' port registers
-     - 126.8 to 153.7 ps against 100 ps, at all eight partitions
-     - our clock check on top-15
+     - 124.6 to 153.7 ps against 100 ps, at all eight partitions
+     - our clock check on top-17
    * - skew schedule, late registers
-     - tag allocator +68.2 to +71.8 ps and retire pointer +72.1 to +72.7 ps against +100 ps, where 25 ps is
-       allowed; the SRAM read clock pins pass (-103.9 to -92.0 ps)
-     - our skew-schedule check on top-15
+     - tag allocator +67.2 to +72.1 ps and retire pointer +72.4 to +73.0 ps against +100 ps, where 25 ps is
+       allowed; the SRAM read clock pins pass (-103.5 to -76.7 ps)
+     - our skew-schedule check on top-17
    * - port buffers
      - sign-off's item counts the 1,376 top pins that run straight into a partition, each of which meets the
        partition's own port buffer, so our port-buffer check stands in and passes
-     - signoff-top-07, our check on top-15
+     - signoff-top-09, our check on top-17
 
-Hold at every corner, ``clk_core`` insertion (382.1 to 558.7 ps), skew at the top's port registers (39.9 ps at SS),
-clock-pin slew (45.1 ps at TT) and every slew and capacitance limit now pass (signoff-top-07 and our checks on
-top-15). The partition (signoff-port-06) passes with setup +30.6 ps and hold +0.6 ps at FF. Its open points, in the
-same open list, do not change its pins.
+Our flat-timing check also reads setup misses on eleven AXI input paths and FF hold misses on four ``s_axi_rdata``
+outputs. Flat, it places the AXI budgets against the mean clock arrival of every ``clk_core`` register of the
+hierarchy, 63.8 ps later than the top's own registers' that sign-off uses, so these are not misses of the block.
+Setup, ``clk_core`` insertion (383.1 to 559.5 ps), skew at the top's port registers (40.5 ps at SS), clock-pin slew
+(47.6 ps at TT) and every slew and capacitance limit pass (signoff-top-09 and our checks on top-17). The partition
+(signoff-port-06, and the release's rebuild of it) passes with setup +30.6 ps and hold +0.6 ps at FF. Its open
+points, in the same open list, do not change its pins.

@@ -45,8 +45,8 @@ repair tree-17 repeated. Every run has its commit in runs/runs.csv.
 | line and branch coverage | 90% and 90% | top 99.6% and 98.5%, port 99.6% and 99.1% | signoff-top-09, signoff-port-06 |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 30 (one more proved equivalent) and 18, port 29 and 20 | signoff-top-09, signoff-port-06 |
 | rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | 20,257 at TRACKER_DEPTH 10 | backend-06 |
-| rmg_top cells at synthesis | planned 51,000 (first estimate 17,000); sign-off size bar 102,000 | 54,496; 50,553 without buffers and ties | top-14 |
-| instances at synthesis, top and eight ports | planned 211,000 (first estimate 177,000) | 216,552 | top-14, backend-04 |
+| rmg_top cells at synthesis | planned 51,000 (first estimate 17,000); sign-off size bar 102,000 | 54,468; 50,525 without buffers and ties | signoff-top-09 (top-14 had 54,496) |
+| instances at synthesis, top and eight ports | planned 211,000 (first estimate 177,000) | 216,524 (54,468 and eight of 20,257) | signoff-top-09, backend-06 |
 | rmg_port routed and extracted, worst mode and corner | setup and hold not negative | setup +30.6 ps, hold +0.6 ps (FF), 0 router violations | signoff-port-06 |
 | rmg_port power on the workload, IR drop | drop at most 1.0% | 8.12 mW, 0.68% | signoff-port-06 |
 | port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 120.0 to 154.4 ps (by hand, three clock cells a register, skew 34.4 ps); clk_lnk 216.2 to 261.7 ps, skew 45.5 ps; sign-off's port skew 25.5 ps, clock-pin slew 29.5 ps | backend-06, signoff-port-06 |

@@ -58,3 +58,4 @@ top-16,rmg_top,final (top-15's detailed route with the ECO of af0f645: 87 ps set
 top-17,rmg_top,final (top-16's stage with useful skew before hold repair: 37 delay buffers on 36 capture registers; 984 cells added; every net routed again in 39.5 min on 12 threads; 14 SLVT swaps on the final wires; signoff-top-09 SIGNOFF OPEN: setup +5.6 ps at SS; hold -0.23 ps at SS on one endpoint),+5.6 (sign-off; own extraction the same),0,-0.23 (SS; +0.76 FF),0,0 after iteration 8,79823,901bdb1
 top-18,rmg_top,10_eco (top-17's stage with a hold margin of 10 ps: 3652 cells added; ended by the machine's memory in the second pass of its detailed route beside the release's port route),not read,not read,not read,0,not routed,not read,901bdb1 with ECO_HOLD_MARGIN = 10
 release-1a,rmg_port,final and views (make release-part1 from an empty build folder on cores 0 to 5; port to GDS and views in 37.4 min; DEF and views identical to backend-06's; sign-off never started because build/signoff did not exist),+30.6,0,+0.6 (FF),0,0,4713,901bdb1
+top-19,rmg_top,final (top-17's stage with the ECO hold margin of 8 ps and the link chains' scan inputs at -40 ps: 2204 cells added; every net routed again in 37.6 min; 2 shorts left after iteration 8 (M3 and M4 on net _16835_); sign-off --only slack passes every item but the stale pending row: setup +6.2 ps and hold +1.1 ps),+6.2 (sign-off),0,+1.1 (sign-off; worst of every corner and mode),0,2 shorts after iteration 8,79912,1d98992

@@ -339,3 +339,18 @@ The shift-mode sessions at TT and FF of that run read the SDCs after they had be
 build, and gave FF hold misses of 5.2 to 12.4 ps on 31 of those inputs. Repeated alone with the SDCs of ``901bdb1``
 (``scripts/checks/flat_timing.py --modes shift --corners FF TT``), shift mode gives the functional figures: -0.5 to
 -2.4 ps on five endpoints at FF, and TT passes.
+
+Top-19: hold margin 8 ps
+------------------------
+
+Top-19 is top-17's stage with the ECO's hold margin at 8 ps and the link chains' scan inputs held to -40 ps
+(``1d98992``; 47.6 minutes): the same swaps and 37 delay buffers, then 2,204 cells added (984 on top-17) and every
+net routed again in 37.6 minutes at a 36.4 GB peak. The router left two shorts after its eighth iteration (33,841,
+7,297, 5,619, 514, 108, 51, 6, 2 and 2 violations; net ``_16835_`` against two neighbours on M3 and M4), which the
+stage reports but does not stop on. Its own figures: setup +6.2 ps and hold +3.5 ps SS, +1.1 ps FF; 70,470 cells,
+hold cells 7,533 (4.67% of the cell area), SLVT 8.07%.
+
+``signoff run signoff/rmg_top.toml --only slack`` on it (its own ``--out``, 4.2 minutes) passes 36 of 37 items:
+setup +6.2 ps and hold +1.1 ps at the worst corner and mode. It fails only on the pending row for slack, which no
+longer has anything to cover. With the shorts, routing, DRC and LVS would fail, so top-19 is not signed off. The
+stage now runs up to twelve iterations (top-20).

@@ -466,8 +466,10 @@ those of top-17, which keeps top-15's placement, tree and detailed route and dif
      - run
    * - hold at the top
      - -0.23 ps at SS on one endpoint in both modes, the input ``s_axi_rready`` into ``alloc_ready_reg``, a late
-       register of the skew schedule; setup passes at every corner (+5.6 ps at SS)
-     - signoff-top-09
+       register of the skew schedule; setup passes at every corner (+5.6 ps at SS). Top-20, with a larger hold
+       margin in its ECO, meets setup (+6.1 ps) and hold (+1.1 ps) at every corner, and has one slew pin 0.5 ps
+       over its limit at FF
+     - signoff-top-09, signoff-top-10
    * - link-clock hold in flat timing
      - five FF endpoints, -0.5 to -2.4 ps, each a top ``scan_in`` bit into a partition's first link-domain scan
        flop, in both modes

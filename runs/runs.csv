@@ -59,3 +59,4 @@ top-17,rmg_top,final (top-16's stage with useful skew before hold repair: 37 del
 top-18,rmg_top,10_eco (top-17's stage with a hold margin of 10 ps: 3652 cells added; ended by the machine's memory in the second pass of its detailed route beside the release's port route),not read,not read,not read,0,not routed,not read,901bdb1 with ECO_HOLD_MARGIN = 10
 release-1a,rmg_port,final and views (make release-part1 from an empty build folder on cores 0 to 5; port to GDS and views in 37.4 min; DEF and views identical to backend-06's; sign-off never started because build/signoff did not exist),+30.6,0,+0.6 (FF),0,0,4713,901bdb1
 top-19,rmg_top,final (top-17's stage with the ECO hold margin of 8 ps and the link chains' scan inputs at -40 ps: 2204 cells added; every net routed again in 37.6 min; 2 shorts left after iteration 8 (M3 and M4 on net _16835_); sign-off --only slack passes every item but the stale pending row: setup +6.2 ps and hold +1.1 ps),+6.2 (sign-off),0,+1.1 (sign-off; worst of every corner and mode),0,2 shorts after iteration 8,79912,1d98992
+top-20,rmg_top,final (top-19's stage with up to twelve route iterations: 0 violations after iteration 9; 47.6 min; signoff-top-10 SIGNOFF FAIL: setup and hold met at every corner and mode; one slew pin 0.5 ps over at FF; port_buffers a 'tool:' row),+6.1 (sign-off),0,+1.1 (sign-off; FF),0,0 after iteration 9,79912,358020e

@@ -354,3 +354,47 @@ hold cells 7,533 (4.67% of the cell area), SLVT 8.07%.
 setup +6.2 ps and hold +1.1 ps at the worst corner and mode. It fails only on the pending row for slack, which no
 longer has anything to cover. With the shorts, routing, DRC and LVS would fail, so top-19 is not signed off. The
 stage now runs up to twelve iterations (top-20).
+
+Top-20 and its sign-off (signoff-top-10)
+----------------------------------------
+
+Top-20 is top-19's stage with up to twelve route iterations (``358020e``, 47.6 minutes). The route repeated
+top-19's exactly through iteration 8 and reached no violation after iteration 9, in 37.6 minutes at a 36.0 GB
+peak; the stage's own figures equal top-19's (setup +6.1 ps, hold +3.5 ps SS and +1.1 ps FF, 70,470 cells, hold
+cells 4.67%).
+
+``signoff run signoff/rmg_top.toml -j 14 --record`` in the working tree at ``358020e``, with the pending row for
+slack removed, took 24.2 minutes and ended SIGNOFF FAIL with 28 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-top-09 (top-17)
+     - signoff-top-10 (top-20)
+   * - setup at SS
+     - +5.6 ps
+     - +6.1 ps
+   * - hold
+     - -0.23 ps SS (one endpoint), +3.9 ps TT, +0.76 ps FF
+     - +1.6 ps SS, +2.1 ps TT, +1.1 ps FF, in both modes
+   * - port-register skew at SS, clock-pin slew at TT
+     - 40.5 ps, 47.6 ps
+     - 40.5 ps, 45.0 ps
+   * - slew pins over the limit
+     - 0
+     - 1 at FF in both modes: load_slew23521/A, 320.5 ps against 320 ps
+   * - port_buffers
+     - 1,376 pins ('tool:' row)
+     - 1,376 pins ('tool:' row)
+   * - IR drop, power at TT
+     - VDD 1.62%, VSS 1.97%; 294.5 mW
+     - VDD 1.62%, VSS 1.97%; 294.5 mW
+   * - routing, DRC, LVS, mutants, coverage
+     - pass
+     - pass (mutants 30 of 30 and 18 of 20; coverage 99.6% and 98.5%)
+
+Every timing item passes. The one slew miss is the input of a slew buffer that the ECO's repair placed on the
+estimated wires before the reroute. The item stood on no pending row, so the verdict is FAIL; the two items are now
+listed on the pending list with their figure. The ECO repairs slew with a 20% margin on estimated wires and does not
+repair again after its reroute. The own checks were not run on top-20; their figures in the README are top-17's.

@@ -396,5 +396,6 @@ slack removed, took 24.2 minutes and ended SIGNOFF FAIL with 28 checks passed.
 
 Every timing item passes. The one slew miss is the input of a slew buffer that the ECO's repair placed on the
 estimated wires before the reroute. The item stood on no pending row, so the verdict is FAIL; the two items are now
-listed on the pending list with their figure. The ECO repairs slew with a 20% margin on estimated wires and does not
+listed on the pending list with their figure, and ``signoff run --only electrical`` on top-20 (its own ``--out``)
+then reads electrical as open, on those two rows and the 'tool:' row alone. The ECO repairs slew with a 20% margin on estimated wires and does not
 repair again after its reroute. The own checks were not run on top-20; their figures in the README are top-17's.

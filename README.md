@@ -15,7 +15,7 @@ signoff-top-10 meets setup and hold at every corner in both modes (+6.1 ps and +
 DRC, LVS, IR drop and clocks (port-register skew 40.5 ps against 44.4 ps, clock-pin slew 45.0 ps against 60 ps),
 28 checks passed. It ends SIGNOFF FAIL on one pin whose slew is 0.5 ps over its 320 ps limit at FF
 (load_slew23521/A), which stood on no pending row, and the port_buffers item stands as a 'tool:' row; the slew pin
-is now on the pending list. The own checks, last run on top-17, add skew at the partitions' port registers of
+is now on the pending list, where `signoff run --only electrical` reads it as open. The own checks, last run on top-17, add skew at the partitions' port registers of
 124.6 to 153.7 ps against 100 ps, the skew schedule's late registers 27.6 to 32.8 ps short of their offset, and flat
 hold at FF 0.5 to 2.4 ps short on five scan inputs into the ports' link-domain chains at the -30 ps budget that
 top-17 had. The flat check's misses on AXI ports come from its own clock reference (below). The release's first

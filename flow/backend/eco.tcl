@@ -130,6 +130,72 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
     }
   }
   puts "eco: final swaps, $restored cells restored for hold"
+
+  # slew on the final wires
+  # The driver of a net within ECO_FINAL_SLEW_MARGIN percent of the library's slew limit (ECO_FINAL_SLEW_LIMIT)
+  # goes to SLVT, which has the same layout, and back where its net's worst slew did not fall. On top-20 one pin was
+  # 0.5 ps over at FF: a slew buffer's input that repair had placed on estimated wires, behind an RVT BUFx24 on a
+  # scan-enable net. Tie cells stay, since their SLVT views time an edge on a constant net.
+  set ::slew_cells [dict create]
+  proc slew_drivers {} {
+    set drivers [dict create]
+    with_output_to_variable violators { report_check_types -max_slew -violators }
+    foreach line [split $violators "\n"] {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name figure]} continue
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "eco: slew violator $name not found"
+      }
+      # The tightened limit also reaches the macros' pins, which their views leave unlimited.
+      if {[regexp $::env(ECO_FINAL_SLEW_UNLIMITED) [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      if {[llength $pin] == 0} {
+        dict set drivers "$name (no driving cell)" $figure
+      }
+      foreach driver $pin {
+        set object [get_cells -of_objects $driver]
+        set cell [get_full_name $object]
+        dict set ::slew_cells $cell $object
+        if {![dict exists $drivers $cell] || [dict get $drivers $cell] < $figure} {
+          dict set drivers $cell $figure
+        }
+      }
+    }
+    return $drivers
+  }
+  if {[info exists ::env(ECO_FINAL_SLEW_MARGIN)]} {
+    set_max_transition [expr {$::env(ECO_FINAL_SLEW_LIMIT) * (1 - $::env(ECO_FINAL_SLEW_MARGIN) / 100.0)}] \
+      [current_design]
+    set before [slew_drivers]
+    set swapped [dict create]
+    set unswapped {}
+    dict for {name figure} $before {
+      set cell [expr {[dict exists $::slew_cells $name] ? [dict get $::slew_cells $name] : ""}]
+      set master [expr {$cell eq "" ? "" : [get_property $cell ref_name]}]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] || [string match TIE* $master]} {
+        lappend unswapped "$name ($master)"
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
+      dict set swapped $name $master
+    }
+    set after [slew_drivers]
+    set restored 0
+    dict for {name master} $swapped {
+      if {[dict exists $after $name] && [dict get $after $name] >= [dict get $before $name]} {
+        replace_cell [dict get $::slew_cells $name] [lindex [get_lib_cells */$master] 0]
+        lappend unswapped "$name (no gain in SLVT)"
+        incr restored
+      }
+    }
+    # A design limit can't be taken back; one far above the library's leaves the library's in force.
+    set_max_transition 1e6 [current_design]
+    puts "eco: slew, [dict size $before] drivers within $::env(ECO_FINAL_SLEW_MARGIN)% of a limit,\
+      [expr {[dict size $swapped] - $restored}] swapped to SLVT, [llength $unswapped] left: [join $unswapped {, }]"
+    puts [format "eco: after slew swaps, worst hold %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  }
 }
 
 if {[info exists ::env(ECO_SETUP_PIN_MARGIN)]} {

@@ -159,11 +159,13 @@ checks-clock-slew: $(CHECK_STA_INPUTS)
 
 # setup and hold over the hierarchy
 # The top's flat timing needs its own SDC, because it sees the partitions' link-to-core crossings, which the top's
-# SDCs leave out since the partitions' timing models hold no such path.
+# SDCs leave out since the partitions' timing models hold no such path. Its port budgets count from the top's own
+# registers' mean arrival, as sign-off's do.
 CHECK_FLAT_SDC = $(if $(filter rmg_top,$(LEVEL)),constraints/rmg_top.flat.sdc)
+CHECK_MEAN_EXCLUDE = $(if $(filter rmg_top,$(LEVEL)),u_port[0-7]/*)
 checks-flat-timing: $(CHECK_STA_INPUTS) $(CHECK_FLAT_SDC)
 	@mkdir -p $(CHECK_DIR)
-	@env $(CHECK_STA_ENV) $(CHECK_PYTHON) scripts/checks/flat_timing.py --level $(LEVEL) --work $(CHECK_DIR)/flat_timing \
+	@env $(CHECK_STA_ENV) CHECK_MEAN_EXCLUDE='$(CHECK_MEAN_EXCLUDE)' $(CHECK_PYTHON) scripts/checks/flat_timing.py --level $(LEVEL) --work $(CHECK_DIR)/flat_timing \
 	  $(if $(CHECK_FLAT_SDC),--flat-sdc $(CHECK_FLAT_SDC)) | tee $(CHECK_DIR)/flat_timing.txt; exit $${PIPESTATUS[0]}
 
 # bad inputs, each must fail

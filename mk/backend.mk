@@ -123,10 +123,10 @@ checks-rmg_port: $(PORT_DIR)/reports/backend_checks.txt
 backend-rmg_port: gds-rmg_port views-final-rmg_port checks-rmg_port
 backend-rmg_top: gds-rmg_top
 
-# full sign-off, tens of minutes
+# full sign-off, tens of minutes, figures written to runs/signoff.csv
 signoff-rmg_port: backend-rmg_port
 	@mkdir -p build/signoff
-	signoff run signoff/rmg_port.toml -j $(rmg_port_THREADS) --out build/signoff/rmg_port_full > build/signoff/rmg_port_full.log 2>&1; \
+	signoff run signoff/rmg_port.toml -j $(rmg_port_THREADS) --record --out build/signoff/rmg_port_full > build/signoff/rmg_port_full.log 2>&1; \
 	  status=$$?; tail -3 build/signoff/rmg_port_full.log; exit $$status
 
 # bump positions for power analysis

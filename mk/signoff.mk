@@ -20,8 +20,9 @@ release-part2:
 	$(MAKE) checks-selftest
 	@grep -h '^SIGNOFF' build/signoff/rmg_port_full.log build/signoff/rmg_top_full.log
 
-# The port is signed off first, because the top's level check reads its whole run.
+# The port is signed off first, because the top's level check reads its whole run. A whole run writes its figures
+# to runs/signoff.csv, which sign-off's record check then compares.
 signoff-rmg_top: backend-rmg_top
 	@mkdir -p build/signoff
-	signoff run signoff/rmg_top.toml -j $(rmg_top_THREADS) --out build/signoff/rmg_top_full > build/signoff/rmg_top_full.log 2>&1; \
+	signoff run signoff/rmg_top.toml -j $(rmg_top_THREADS) --record --out build/signoff/rmg_top_full > build/signoff/rmg_top_full.log 2>&1; \
 	  status=$$?; tail -3 build/signoff/rmg_top_full.log; exit $$status

@@ -399,3 +399,41 @@ estimated wires before the reroute. The item stood on no pending row, so the ver
 listed on the pending list with their figure, and ``signoff run --only electrical`` on top-20 (its own ``--out``)
 then reads electrical as open, on those two rows and the 'tool:' row alone. The ECO repairs slew with a 20% margin on estimated wires and does not
 repair again after its reroute. The own checks were not run on top-20; their figures in the README are top-17's.
+
+Slew on the final wires, and flat timing against the top's mean
+----------------------------------------------------------------
+
+After the reroute and the last SLVT swaps, the ECO now reads the slew of every pin on the extracted wires against
+the library's 320 ps less 2%, and swaps each driver of a pin over it to SLVT. SLVT has the same layout, so no wire
+changes. A driver goes back where its net's worst slew did not fall; tie cells and the pins of the SRAMs and
+partitions, whose views set no limit, are left out. The step was run on top-20's final database with its own
+extraction (``c558d7a``, a scratch script on 8 threads, 1.0 minute):
+
+.. list-table::
+   :header-rows: 1
+
+   * - top-20, extracted
+     - before
+     - after the slew step
+   * - pins over 320 ps
+     - 1 (load_slew23521/A, 320.5 ps at FF)
+     - 0
+   * - drivers within 2% of the limit, swapped
+     - 1 (wire24784, a BUFx24 in RVT on a scan-enable net)
+     - 1 to SLVT, none put back
+   * - worst setup at SS, worst hold
+     - +6.1 ps, +1.1 ps
+     - +6.1 ps, +1.1 ps
+
+A first version also swapped tie cells. The SLVT tie cell's view times an edge on its constant net, which then
+read 629 ps at the SRAMs' wmask pins, so tie cells are left out.
+
+The own flat-timing check counted the AXI budgets from the mean clock arrival of all registers including the
+partitions'. Sign-off reads the top with each partition as a timing view, so its mean counts the top's registers
+alone. The check now gives the SDC's mean only the top's registers (15,525 of 80,269 clock pins, ``8623508``). On
+top-20 (``make checks-flat-timing LEVEL=rmg_top``, with signoff-top-10's and signoff-port-06's parasitics,
+18.5 minutes), every AXI path passes at every corner in both modes (func SS setup +3.4 ps, hold +3.0 ps). What
+fails is FF hold on three scan inputs into the ports' first link-domain scan flops, in both modes: -0.7 ps on
+scan_in[33] into u_port4 and -0.9 ps on scan_in[38] into u_port5 (two endpoints). Top-20 was repaired with those
+inputs at -40 ps. These are the C5 class: the partition's view carries no derate on its own link-clock and data
+paths, which flat timing derates by 5%.

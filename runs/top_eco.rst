@@ -425,8 +425,10 @@ extraction (``c558d7a``, a scratch script on 8 threads, 1.0 minute):
      - +6.1 ps, +1.1 ps
      - +6.1 ps, +1.1 ps
 
-A first version also swapped tie cells. The SLVT tie cell's view times an edge on its constant net, which then
-read 629 ps at the SRAMs' wmask pins, so tie cells are left out.
+The margin is set as a design-wide limit, which also reaches pins that their views leave unlimited. A first
+version therefore listed the SRAMs' wmask pins, tied high through one TIEHIx1 at 629.1 ps, and two partition
+inputs, and swapped their drivers; those pins are now left out. Tie cells are left out too: their nets are
+constant, and the SLVT tie's view gives the same 629.1 ps (a scratch swap on top-20).
 
 The own flat-timing check counted the AXI budgets from the mean clock arrival of all registers including the
 partitions'. Sign-off reads the top with each partition as a timing view, so its mean counts the top's registers

@@ -560,9 +560,11 @@ copied so that every copy drives one leaf cluster of at most 16 registers within
 In each region the free registers and the gates have trees of their own, built by the tree builder from a tap on
 the nearest branch. The two trees of a region, and all regions, are brought to one latency by delay buffers at
 their taps, so that gated and free registers land together and no register carries padding below its tap. The
-regions stand at most 50 ps ahead of the partitions' registers, which keeps the skew at the partitions' port
-registers within 100 ps. The scheduled late registers are delayed behind their leaf buffers to about 85 ps
-behind the mean, inside the schedule's tolerance, so that they stay under the 600 ps limit.
+regions stand 44 ps ahead of the partitions' registers (``CTS_PORT_LAG``), which is meant to keep the skew at
+the partitions' port registers within 100 ps. The own check on top-17 still reads 124.6 to 153.7 ps there, a miss
+at every port. The scheduled late registers are delayed behind their leaf buffers toward 85 ps behind the mean,
+inside the schedule's tolerance, but their latency stops at 585 ps so that they stay under the 600 ps limit. On
+top-17 that stop leaves them 67.2 to 73.0 ps behind the mean, short of the tolerance.
 
 Each bank's two SRAMs, and each pair of the reorder buffer, take their read clocks (``rclk``) and write clocks
 (``wclk``) from two taps of their own on the trunk, each with one buffer beside the macros. The read clocks lead

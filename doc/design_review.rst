@@ -151,7 +151,7 @@ flow run or the sign-off check that covers it.
      - ``cells = 102000`` sets a size bar three times the corrected plan, and the total mixed bases.
      - medium
      - ``cells`` is 68,000 at the top and 27,000 at the port, copied from the locked limits; the specification's
-       instance counts give the plan and the total (216,552 cells at synthesis) on one basis.
+       instance counts give the plan and the total (216,524 cells at synthesis) on one basis.
      - sign-off design check (size) at both levels in CI
    * - K4
      - A window of 44.4 ps around the I/O registers' own mean leaves an input capture register 44.4 ps late with
@@ -272,6 +272,7 @@ sends two bursts in a row to one bank. The case of R7 with random destinations a
 by ``test=random``. Its throughput is measured only by the top unit testbench, which sends single-beat writes to the
 destinations in turn, so the random case itself is not measured.
 
-The built design misses one figure of the plan that no review row covers. The top synthesises to 54,325 cells
-against the plan's 17,000, and the total to about 216,000 against 177,000 (top-02, port-02). The specification
+The built design misses one figure of the plan that no review row covers. The top synthesizes to 54,468 cells
+against the plan's first estimate of 17,000, and the total to 216,524 against 177,000 (signoff-top-09,
+backend-06). The planned size of the top was corrected to 51,000 logic cells at RTL freeze. The specification
 gives the reasons in section Instance counts.

@@ -756,7 +756,8 @@ Instance counts
 
 The plan first estimated 20,000 instances for a port, 17,000 for the top and 177,000 in all. The port meets its
 figure. The top does not, so its planned size was corrected at RTL freeze to 51,000 logic cells, the frozen RTL's
-count without buffers and ties. All counts below are cells at synthesis of the frozen RTL, on one basis.
+count without buffers and ties. All counts below are cells at synthesis of the frozen RTL, on one basis, from
+backend-06 for the port and signoff-top-09 for the top.
 
 .. list-table::
    :header-rows: 1
@@ -772,11 +773,11 @@ count without buffers and ties. All counts below are cells at synthesis of the f
      - 40,500 (``cells`` 27,000)
    * - ``rmg_top`` without ports and SRAMs
      - 51,000 (first estimate 17,000)
-     - 54,496 (50,553 without buffers and ties)
+     - 54,468 (50,525 without buffers and ties)
      - 102,000 (``cells`` 68,000)
    * - total, top and eight ports
      - 211,000
-     - 216,552
+     - 216,524
      -
 
 The size bar of sign-off's design check is 1.5 times the level's ``cells`` limit, which is set at about twice the
@@ -788,7 +789,8 @@ register. No function was padded or cut to move the count. Placed counts add the
 trees.
 
 The outlines were derived from the frozen RTL's placed area and are now fixed as goals of sign-off. The port's die
-is at most 7,850 um2 (7,766 um2 now, 58% utilization), and the top's at most 156,000 um2 (154,529 um2 now, 52%).
+is at most 7,850 um\ :sup:`2` (7,766 um\ :sup:`2` now, 58% utilization), and the top's at most 156,000
+um\ :sup:`2` (154,529 um\ :sup:`2` now, 52%).
 
 Other sizes
 -----------

@@ -847,22 +847,27 @@ Verification plan
 =================
 
 The interface document and a reference model came before the RTL. The self-checking testbench is written from the
-interface document by an engineer who does not write the RTL it tests. The RTL is complete at full size, the
-testbench and both protocol models run, and the flow has placed both levels (port-01 to port-07 and top-01 to
-top-03). Clock trees, routing and sign-off have not been run, so the timing and area figures here come from
-placement with ideal clocks. Every figure that rests on the SRAM's typical-only view is an estimate.
+interface document by an engineer who does not write the RTL it tests. The RTL is complete at full size and
+frozen, and the testbench and both protocol models run. The port is routed and signed off (backend-06,
+signoff-port-06). The top is routed and repaired after routing (top-20), and its sign-off run signoff-top-10 meets
+setup and hold at every corner in both modes but ends SIGNOFF FAIL on one slew pin at FF. Figures here that name a
+placement run (port-01 to port-07, top-01 to top-03) come from placement with ideal clocks. The measured results of
+the routed levels are in the README, section Targets and measured results. Every figure that rests on the SRAM's
+typical-only view is an estimate.
 
 Testbench runs
 --------------
 
-The top testbench (``rmg_tb``, with ``rmg_top`` as instance ``dut``) has twelve runs, each selected by plusargs.
-Together they take under 40 s, and each ends with the line ``BENCH PASS`` or ``BENCH FAIL``. On the RTL as built all
-twelve pass in about 27 s of CPU time (14.5 s in sign-off's own build). The workload run gives 1000 for each of the
-three throughput figures, and the pin-level latency bound is checked on 327 beats across the runs. A peer model
-behind each link keeps the remote's obligations (the interface document, section Obligations of the remote). Every
-run checks every response against the interface document, and the pin-level bound of the 9-cycle rule on every beat
-that meets its conditions. The rule itself is held inside the design by the assertion in ``rmg_rob`` (see Read
-latency), which every run executes.
+The top testbench (``rmg_tb``, with ``rmg_top`` as instance ``dut``) has fourteen runs, each selected by plusargs,
+and each ends with the line ``BENCH PASS`` or ``BENCH FAIL``. Sign-off's bench check takes twelve of them, which
+together must take under 40 s. The other two, ``reset_sweep`` and ``reset_orders``, run in ``make bench`` only. On
+the frozen RTL all twelve pass in sign-off's bench check, in 33.3 s of CPU time on an unloaded machine (at
+``8ec9ee8``) and 38 to 43 s on a loaded one (a CI trial at ``719ad04``), and ``make bench`` passes all fourteen (at
+``e2f598b``). The workload run gives 1000 for each of the three throughput figures, and the pin-level latency bound
+is checked on 327 beats across the runs. A peer model behind each link keeps the remote's obligations (the interface
+document, section Obligations of the remote). Every run checks every response against the interface document, and
+the pin-level bound of the 9-cycle rule on every beat that meets its conditions. The rule itself is held inside the
+design by the assertion in ``rmg_rob`` (see Read latency), which every run executes.
 
 .. list-table::
    :header-rows: 1
@@ -896,6 +901,12 @@ latency), which every run executes.
      - each link reset alone at its minimum length, started in each cycle of a transfer between the clocks (R3)
    * - ``+test=reset_both``
      - core and link resets together from a random start
+   * - ``+test=reset_sweep``
+     - the core reset in each of 49 cycles from a write's acceptance to a read's last R beat on port 5, in
+       ``make bench`` only
+   * - ``+test=reset_orders``
+     - every link reset pin from 24 ns before to 24 ns after the core reset pin, and each reset held 24 ns longer
+       around the other, in ``make bench`` only
    * - ``+test=registers``
      - windows written while lookups run, semaphores, counters, and the assertion of the four stable cycles before
        ``reg_req``

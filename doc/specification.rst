@@ -993,22 +993,23 @@ Short scripts of the project cover what ``signoff`` does not measure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 09a6522, the last one that changed ``rtl/``. Its last two changes armed the
-simulation assertions at the first reset, which synthesis drops, and rewrote one part-select of the write buffer
-in an equal form. The port's routed layout was synthesized just before them, and sign-off's rtl check proved its
-netlist equal to the frozen RTL. A later RTL change needs a reason from a report, a review or a failing test, and
-names it in its commit.
+The RTL is frozen at commit 2782731. It was first frozen at commit 09a6522 and has changed twice since, each
+time for a reason given below. The last two commits before the first freeze armed the simulation assertions at the
+first reset, which synthesis drops, and rewrote one part-select of the write buffer in an equal form. The port's
+routed layout of that time was synthesized just before them, and sign-off's rtl check proved its netlist equal to
+the RTL of 09a6522. A later RTL change needs a reason from a report, a review or a failing test, and names it in its
+commit.
 
-One change has been made since, at commit d2ef3f0, in answer to a report. The top's whole sign-off run
-signoff-top-04 found its worst setup paths (-239.8 ps at SS) from the AR queue's read pointer to the clock-gate
-enables of the banks' read queues, whose gates take their clock about 200 ps ahead of the registers. The read
-queues now write their free word on every clock (``FREE_SLOT_WRITE``), so that their gates' enables come from the
-queue's own pointers. The port's netlist is unchanged by it. The RTL is frozen at d2ef3f0.
+The first change, at commit d2ef3f0, answers a report. The top's whole sign-off run signoff-top-04 found its worst
+setup paths (-239.8 ps at SS) from the AR queue's read pointer to the clock-gate enables of the banks' read queues,
+whose gates take their clock about 200 ps ahead of the registers. The read queues now write their free word on every
+clock (``FREE_SLOT_WRITE``), so that their gates' enables come from the queue's own pointers. The port's netlist is
+unchanged by it.
 
-A second change, in ``rmg_port_tx_link``, answers a failing test, the port unit testbench's ``test=sync_retry``. A
+The second change, in ``rmg_port_tx_link``, answers a failing test, the port unit testbench's ``test=sync_retry``. A
 SYNC_ACK matched in the very link cycle in which the transmitter repeated its unanswered SYNC freed the held
 entries, but the repeat still went out and stayed outstanding with no request from the core. When a later entry
 timed out and its SYNC waited for a credit, the repeat's SYNC_ACK was taken for it and freed that entry while its
 response was still due, so the entry could be reused (interface, section SYNC). The matched SYNC_ACK now stops the
 repeat in that cycle, at commit 2782731. This changes the port's netlist, so the port's layout and sign-off were
-run again on it. The RTL is frozen at 2782731.
+run again on it.

@@ -4,9 +4,9 @@ Design review
 
 The plan went through two reviews before design work, in which concrete cases were worked through it. Rows R1 to
 R10 are the faults found by the first review and S1 to S4 those found by the second. Rows K1 to K4 come from the
-review of the clock plan after the first full pass, and C1 to C7 from reading what that pass produced. Each was accepted and the plan
-was changed. The last column names the testbench run (``+test=...``), the Murphi model, the RTL assertion, the
-flow run or the sign-off check that covers it.
+review of the clock plan after the first full pass, and C1 to C7 from reading what that pass produced. Each was
+accepted and the plan was changed. The last column names the testbench run (``+test=...``), the Murphi model, the
+RTL assertion, the flow run or the sign-off check that covers it, and the run record that holds its figures.
 
 .. list-table::
    :header-rows: 1
@@ -133,10 +133,12 @@ flow run or the sign-off check that covers it.
        every sink lands at 387.0 to 561.6 ps at SS, and global routing leaves it at 364.6 to 571.3 ps (it had added
        20 to 25 ps without the wide rule). With the rule on the trunk's own nets only (tree-17) the global route
        has no overflow and keeps every sink at 361.7 to 578.2 ps. Routed without any rule (tree-18, top-15), the
-       clock reaches every sink at 382.1 to 558.7 ps at SS with the partitions, extracted. Still open: skew at the
-       partitions' port registers, 126.8 to 153.7 ps against 100 ps.
-     - runs/top_clock.rst (tree-01 to tree-18, trunk-01, port-tree-01), runs/backend_port.rst (backend-05,
-       backend-06), runs/top_eco.rst; own clock check on top-15
+       clock reaches every sink at 382.1 to 558.7 ps at SS with the partitions, extracted (383.1 to 559.5 ps on
+       top-17). The skew at the partitions' port registers is still open, at 124.6 to 153.7 ps against 100 ps on
+       top-17.
+     - run records clk_core distribution, top (tree-01 to tree-18, trunk-01, port-tree-01), Port back end, from
+       placement to routing (backend-05, backend-06), and Post-route hold and slew repair, top; own clock check
+       on top-15 and top-17
    * - K2
      - With clock gates as ordinary sinks and no padding, every gated register lands one gated branch late, a
        bank's ungated ``req_valid`` and gated ``req_data`` spread 160 ps, and a shift hop from a free to a gated
@@ -145,8 +147,9 @@ flow run or the sign-off check that covers it.
      - Each gate is copied so that one copy drives one leaf cluster of at most 16 registers within 20 um. The
        gates and the free registers of each region have trees of their own, balanced at their taps, so that both
        land together.
-     - runs/top_clock.rst: spread inside each region 20 to 35 ps at the tree stage (7_cts_groups); on top-15
-       shift-mode hold passes at every corner and sign-off's clocks pass (signoff-top-07)
+     - run record clk_core distribution, top, with a spread inside each region of 20 to 35 ps at the tree stage
+       (7_cts_groups); on top-15 shift-mode hold passes at every corner and sign-off's clocks pass
+       (signoff-top-07), and on top-20 the same (signoff-top-10)
    * - K3
      - ``cells = 102000`` sets a size bar three times the corrected plan, and the total mixed bases.
      - medium
@@ -160,44 +163,47 @@ flow run or the sign-off check that covers it.
      - The I/O registers are measured against the mean of all registers. At the tree stage the input capture
        registers sit within -41 to +20 ps of it (the scheduled late registers aside) and the output launch
        registers within -5 to +20 ps.
-     - 7_cts_groups of tree-11; on top-15 sign-off's port-register skew is 39.9 ps at SS (0 of 2,481 over) and
-       hold passes at FF (signoff-top-07)
+     - 7_cts_groups of tree-11; sign-off's port-register skew at SS is 39.9 ps on top-15 (signoff-top-07) and
+       40.5 ps on top-20 (signoff-top-10), 0 of 2,481 over, and hold passes at FF in both
    * - C1
      - On top-14 each register's clock passes 24.6 cells: 8.0 delay buffers that the tree builder adds to the free
        registers to meet the 273 clock gates on a tree of their own, 6.3 repeaters to a root at the die's centre
        and 8.3 tree buffers. That padding sets the insertion and port-register skew misses and most of the 8,534
        hold buffers.
      - high
-     - The distribution is designed (specification, section Clock trees): a repeated trunk with branches, gates
-       copied to leaf clusters, per-region trees for gates and free registers balanced at their taps. Clock cells
-       on a register's path fall to 17.8 (8.4 of them region delay buffers, shared by each region), and hold
-       repair after the tree needs 2,928 buffers against 8,534. On the rebuilt top (tree-16) the regions are
-       lifted only as far as the partitions need: 16.4 cells a register, 5,474 hold buffers (3.45% of cell
-       area), setup after repair -21.7 ps. Routed and repaired (top-15): 6,296 hold cells (3.94%), insertion
-       within 600 ps, setup -7.4 ps at sign-off.
-     - runs/top_clock.rst (tree-11 with repair and global route, tree-14 to tree-18), runs/top_eco.rst (top-15)
+     - The distribution is designed (specification, section Clock trees) as a repeated trunk with branches, gates
+       copied to leaf clusters, and per-region trees for gates and free registers balanced at their taps. Clock
+       cells on a register's path fall to 17.8 (8.4 of them region delay buffers, shared by each region), and
+       hold repair after the tree needs 2,928 buffers against 8,534. On the rebuilt top (tree-16) the regions are
+       lifted only as far as the partitions need, which gives 16.4 cells a register, 5,474 hold buffers (3.45% of
+       cell area) and setup after repair of -21.7 ps. Routed and repaired, top-15 has 6,296 hold cells (3.94%),
+       insertion within 600 ps and setup of -7.4 ps at sign-off.
+     - run records clk_core distribution, top (tree-11 with repair and global route, tree-14 to tree-18) and
+       Post-route hold and slew repair, top (top-15)
    * - C2
      - The wrapper joins ``rclk`` and ``wclk``, so both land 100 ps early, and the 277 write endpoints from the
        row register lose that lead.
      - high
      - The macro's two pins take taps of their own: ``rclk`` 100 ps early, ``wclk`` at the registers' mean, and
        the skew schedule's SRAM group names ``rclk`` alone. At the tree stage ``rclk`` lands -111.7 to -79.4 ps and
-       ``wclk`` -9.5 to +19.2 ps from the mean; after repair no write pin is among the setup misses (worst -42.7 ps,
+       ``wclk`` -9.5 to +19.2 ps from the mean. After repair no write pin is among the setup misses (worst -42.7 ps,
        the AW queue's pointer to the banks' write pointers). On tree-16 the read clocks hang on the trunk node
        itself and land -94.9 to -75.6 ps from the mean, the write clocks -8.2 to +20.7 ps. Write-pin hold at FF on
        a routed top is not yet run. On top-15, extracted, the read clocks land -103.9 to -92.0 ps from the mean,
        write-pin hold at FF passes and no SRAM pin is among the setup misses.
-     - runs/top_clock.rst (tree-11, tree-16); signoff-top-07 and the own skew-schedule check on top-15
+     - run record clk_core distribution, top (tree-11, tree-16); signoff-top-07 and the own skew-schedule check on
+       top-15
    * - C3
      - The 2,480 I/O registers spread 68.1 ps against 44.4 ps, and the AXI and ``scan_in`` hold misses come from
        registers clocked late against inputs with a minimum delay of 0.
      - high
      - The west strip's registers sit in regions balanced to the same latency as the rest, measured against the
-       mean of all registers: input capture -38.0 ps to +22 ps (the scheduled late registers aside), output
-       launch -6.6 to +22.3 ps at the tree stage (tree-14); -42.3 to +19.2 ps and -5.8 to +20.9 ps on tree-16,
-       where registers that the tree builder hung on inner nets now move to a leaf (worst clock-pin slew 58.1 ps).
-     - 7_cts_groups of tree-14 and tree-16; on top-15 sign-off's port-register skew is 39.9 ps and hold passes
-       at every corner (signoff-top-07)
+       mean of all registers. At the tree stage (tree-14) the input capture registers sit at -38.0 to +22 ps (the
+       scheduled late registers aside) and the output launch registers at -6.6 to +22.3 ps. On tree-16, where
+       registers that the tree builder hung on inner nets now move to a leaf, they sit at -42.3 to +19.2 ps and
+       -5.8 to +20.9 ps (worst clock-pin slew 58.1 ps).
+     - 7_cts_groups of tree-14 and tree-16; sign-off's port-register skew is 39.9 ps on top-15 (signoff-top-07)
+       and 40.5 ps on top-20 (signoff-top-10), and hold passes at every corner in both
    * - C4
      - There is no repair after routing. A trial of post-route hold repair stopped in the router with DRT-1231,
        and slew repair on the global route's parasitics stopped with an edge-usage underflow; neither cause was
@@ -208,11 +214,12 @@ flow run or the sign-off check that covers it.
        incremental route rips up (five stops in six tries on top-15, one on a flop beside no new cell), so the
        stage destroys every wire and routes the whole die again from the global route's guides. The edge-usage
        underflow did not recur, on 2,938 changed nets nor on a clock buffer moved on two nets with the tree's
-       rule, so its cause is still not known; the stage lists any changed net that carries a rule. The stage
+       rule, so its cause is still not known. The stage lists any changed net that carries a rule. The stage
        then gives the worst setup endpoints useful skew and swaps cells to SLVT again on the final wires.
        Hold cells stay at 3.95% of the top's cell area (2.52% over the hierarchy on top-15).
-     - runs/top_eco.rst (eco-repair-01, top-15 to top-18); signoff-top-09 on top-17 (setup +5.6 ps, hold
-       -0.23 ps at SS on one endpoint)
+     - run record Post-route hold and slew repair, top (eco-repair-01, top-15 to top-20); signoff-top-09 on top-17
+       (setup +5.6 ps, hold -0.23 ps at SS on one endpoint); signoff-top-10 on top-20 (setup +6.1 ps, hold
+       +1.1 ps at FF, one slew pin at FF 0.5 ps over its 320 ps limit)
    * - C5
      - The flat timing check leaves 5,096 drivers without parasitics, and three link-clock hold endpoints at FF
        inside u_port0, u_port1 and u_port4 (worst -9.2 ps) were never read.
@@ -220,7 +227,7 @@ flow run or the sign-off check that covers it.
      - The 5,096 are drivers with no wire (4,248 clock-tree dummy loads in the ports, 834 at the top, 14 unused
        inputs). The check now fails on any driver with a wire that no SPEF net reaches, and is seen to fail on a
        SPEF with one net removed. The three endpoints are top ``scan_in`` bits into the ports' first link-domain
-       scan flops: the port's SDC counts ``scan_in_lnk`` from the link clock's mean arrival while the top counts
+       scan flops. The port's SDC counts ``scan_in_lnk`` from the link clock's mean arrival while the top counts
        from the pin, and the port's timing model has no derates (about 10 ps). Counting them from the pin in the
        port's SDC was tried on backend-05, and sign-off's lock check rejects it, since only the locked limits may
        move a port budget's reference. The top's SDC holds those 32 scan inputs to a minimum input delay of
@@ -245,7 +252,7 @@ flow run or the sign-off check that covers it.
        rules out. That one is argued, not proved. Sign-off's draws on top-15 and top-17 keep two control
        survivors: that one in u_port4, and the row of kind 3 in u_port7's transmit packer. Sign-off names the
        second by its case label (ROW_READ), but its mutated netlist changes only the default arm, which a row of
-       kind 3 alone reaches. Its own proof ran out of time on the flat top; ``make formal`` proves that no bank
+       kind 3 alone reaches. Its own proof ran out of time on the flat top. ``make formal`` proves that no bank
        offers a row of kind 3, so the mutant changes nothing at the top's pins.
      - port unit runs ``unused_kind``, ``credit_timeout``, ``timeout_phase`` and ``timeout_raise``; the top's
        ``test=workload`` checks every read through each of the eight ports;

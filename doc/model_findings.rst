@@ -61,7 +61,9 @@ behind a full bank while a read to any destination waits at the fence stage.
 Decisions
 ---------
 
-These choices are not fixed by the interface document. The models assume them, and the RTL should follow them.
+The interface document did not fix these choices when the models were written. The models assume them, and
+where the interface document now states one of them, it states the model's choice. The RTL is meant to follow
+them, and departs from one, the holding register of decision 13.
 
 Link
 ~~~~

@@ -989,6 +989,9 @@ Short scripts of the project cover what ``signoff`` does not measure.
    * - floorplan
      - utilization, channels, keep-outs, pin sides, macro orientation, chains and routing layers, at placement and
        on the final layout
+   * - port buffers
+     - a buffer at every switching pin of a level, at the top either its own or the one behind a partition's pin,
+       which stands in for sign-off's port_buffers item at the top because that item stops at a partition's pin
 
 RTL freeze
 ----------

@@ -1233,11 +1233,15 @@ Port timing
      - counted from
    * - AXI4
      - 400 ps in and out
-     - the mean arrival of ``clk_core`` at the interface registers
+     - the mean arrival of ``clk_core`` at the registers of ``rmg_top`` itself
    * - register port
      - 450 ps in and out
-     - the mean arrival of ``clk_core`` at the interface registers, with a 4-cycle path from ``reg_write``,
+     - the mean arrival of ``clk_core`` at the registers of ``rmg_top`` itself, with a 4-cycle path from ``reg_write``,
        ``reg_addr`` and ``reg_wdata``
    * - PHY of link N
      - 350 ps in and out
      - ``clk_lnkN`` at the pin, because the PHY abuts the partition and uses the clock that it sends
+
+The mean for AXI4 and the register port is taken over every ``clk_core`` register of the top, not over the
+interface registers alone, and leaves out the partitions' registers. The interface registers are kept within
+44.4 ps of it (5% of the period).

@@ -674,7 +674,7 @@ of a port needs about 380 ps of added delay at SS and about 220 ps at FF, which 
 area, well inside the 10% hold-buffer share. Setup on these inputs keeps about 500 ps after the added delay, so it
 costs nothing else.
 
-The AXI4 and register port budgets count from the mean clock arrival at their registers, because the cluster's
+The AXI4 and register port budgets count from the mean clock arrival at the top's own registers, because the cluster's
 masters sit on the same balanced spine. Counted from the pin they could not be met (design review, R9).
 
 Read latency

@@ -153,7 +153,7 @@ RTL assertion, the flow run or the sign-off check that covers it, and the run re
    * - K3
      - ``cells = 102000`` sets a size bar three times the corrected plan, and the total mixed bases.
      - medium
-     - ``cells`` is 68,000 at the top and 27,000 at the port, copied from the locked limits; the specification's
+     - ``cells`` is 68,000 at the top and 27,000 at the port, copied from the locked limits. The specification's
        instance counts give the plan and the total (216,524 cells at synthesis) on one basis.
      - sign-off design check (size) at both levels in CI
    * - K4
@@ -206,7 +206,7 @@ RTL assertion, the flow run or the sign-off check that covers it, and the run re
        and 40.5 ps on top-20 (signoff-top-10), and hold passes at every corner in both
    * - C4
      - There is no repair after routing. A trial of post-route hold repair stopped in the router with DRT-1231,
-       and slew repair on the global route's parasitics stopped with an edge-usage underflow; neither cause was
+       and slew repair on the global route's parasitics stopped with an edge-usage underflow. Neither cause was
        found.
      - high
      - The ECO stage repairs slew and hold on the extracted parasitics of the routed top, legalizes only new and

@@ -184,15 +184,15 @@ RTL assertion, the flow run or the sign-off check that covers it, and the run re
      - The wrapper joins ``rclk`` and ``wclk``, so both land 100 ps early, and the 277 write endpoints from the
        row register lose that lead.
      - high
-     - The macro's two pins take taps of their own: ``rclk`` 100 ps early, ``wclk`` at the registers' mean, and
-       the skew schedule's SRAM group names ``rclk`` alone. At the tree stage ``rclk`` lands -111.7 to -79.4 ps and
-       ``wclk`` -9.5 to +19.2 ps from the mean. After repair no write pin is among the setup misses (worst -42.7 ps,
+     - The macro's two pins take taps of their own, with ``rclk`` 100 ps early and ``wclk`` at the registers'
+       mean, and the skew schedule's SRAM group names ``rclk`` alone. At the tree stage ``rclk`` lands -111.7 to
+       -79.4 ps and ``wclk`` -9.5 to +19.2 ps from the mean. After repair no write pin is among the setup misses (worst -42.7 ps,
        the AW queue's pointer to the banks' write pointers). On tree-16 the read clocks hang on the trunk node
-       itself and land -94.9 to -75.6 ps from the mean, the write clocks -8.2 to +20.7 ps. Write-pin hold at FF on
-       a routed top is not yet run. On top-15, extracted, the read clocks land -103.9 to -92.0 ps from the mean,
-       write-pin hold at FF passes and no SRAM pin is among the setup misses.
+       itself and land -94.9 to -75.6 ps from the mean, the write clocks -8.2 to +20.7 ps. On top-15, extracted,
+       the read clocks land -103.9 to -92.0 ps from the mean, write-pin hold at FF passes and no SRAM pin is among
+       the setup misses. On top-17 the read clocks land -103.5 to -76.7 ps from the mean.
      - run record clk_core distribution, top (tree-11, tree-16); signoff-top-07 and the own skew-schedule check on
-       top-15
+       top-15 and top-17
    * - C3
      - The 2,480 I/O registers spread 68.1 ps against 44.4 ps, and the AXI and ``scan_in`` hold misses come from
        registers clocked late against inputs with a minimum delay of 0.

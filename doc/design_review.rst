@@ -91,7 +91,7 @@ RTL assertion, the flow run or the sign-off check that covers it, and the run re
      - medium
      - Outlines are derived from the area measured after placement and repair, at 58% and 52%. The plan's sizes are
        first estimates, and TRACKER_DEPTH is still set by instance count.
-     - floorplan script at placement (port-07, top-02, top-03), and on the final layout once routed
+     - floorplan script at placement (port-07, top-02, top-03) and on the final layouts (backend-06, top-17)
    * - S1
      - A write waits before commit because its bank is full. A later read to the same destination takes the
        destination's committed count, which does not yet include the write, and passes it.

@@ -216,7 +216,8 @@ RTL assertion, the flow run or the sign-off check that covers it, and the run re
        underflow did not recur, on 2,938 changed nets nor on a clock buffer moved on two nets with the tree's
        rule, so its cause is still not known. The stage lists any changed net that carries a rule. The stage
        then gives the worst setup endpoints useful skew and swaps cells to SLVT again on the final wires.
-       Hold cells stay at 3.95% of the top's cell area (2.52% over the hierarchy on top-15).
+       Hold cells stay at 3.95% of the top's cell area on top-15 and top-17 (2.52% over the hierarchy), and reach
+       4.67% on top-20 with the stage's hold margin of 8 ps.
      - run record Post-route hold and slew repair, top (eco-repair-01, top-15 to top-20); signoff-top-09 on top-17
        (setup +5.6 ps, hold -0.23 ps at SS on one endpoint); signoff-top-10 on top-20 (setup +6.1 ps, hold
        +1.1 ps at FF, one slew pin at FF 0.5 ps over its 320 ps limit)

@@ -167,7 +167,7 @@ RTL assertion, the flow run or the sign-off check that covers it, and the run re
        40.5 ps on top-20 (signoff-top-10), 0 of 2,481 over, and hold passes at FF in both
    * - C1
      - On top-14 each register's clock passes 24.6 cells: 8.0 delay buffers that the tree builder adds to the free
-       registers to meet the 273 clock gates on a tree of their own, 6.3 repeaters to a root at the die's centre
+       registers to meet the 273 clock gates on a tree of their own, 6.3 repeaters to a root at the die's center
        and 8.3 tree buffers. That padding sets the insertion and port-register skew misses and most of the 8,534
        hold buffers.
      - high

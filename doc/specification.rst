@@ -583,8 +583,8 @@ each a BUFx16f for up to 32 free registers or a copy of a clock gate (ICGx8DC) f
 every leaf within 30 um. The transmit FIFO's 16 gates become 64 in this way. Every register is three
 clock cells from the pin, and gated and free registers land together.
 
-Each link clock enters its port on the outer edge and has its own tree of 350 ps insertion and 80 ps skew. The
-tree builder makes it, after the receive buffer's 40 entry gates are set on a grid at the centre of their
+Each link clock enters its port on the outer edge and has its own tree, within 350 ps of insertion and 80 ps of
+skew. The tree builder makes it, after the receive buffer's 40 entry gates are set on a grid at the center of their
 registers. An entry's registers lie along every bit column of the buffer, so each entry's tree spans the whole
 buffer, and trees that start from one spot crowd the clock layers there. The port's clock nets are routed without
 the builder's double-spacing rule for the same reason.

@@ -50,7 +50,7 @@ build/$(1)/$(2).odb: build/$(1)/$(2).stamp
 	env $$(call backend_env,$(1)) $$(call $(5),$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
 endef
 
-# $(call backend_level,LEVEL,CLOCK TREE SCRIPT,EXTRA INPUTS,GDS OF MACROS)
+# $(call backend_level,LEVEL,CLOCK TREE SCRIPT,EXTRA INPUTS,GDS OF MACROS,STAGE BEFORE FINAL)
 define backend_level
 $(call backend_stage,$(1),6_stitch,flow/backend/stitch.py,5_place,backend_openroad_python,,STITCH)
 $(call backend_stage,$(1),7_cts,$(2),6_stitch,backend_openroad,$(BACKEND_TCL) constraints/$(1).func.sdc $(3),LAYERS CTS)
@@ -62,11 +62,11 @@ $(call backend_stage,$(1),10_eco,flow/backend/eco.tcl,10_route,backend_route_ope
 build/$(1)/scan_chains.json: build/$(1)/6_stitch.odb
 
 # final database, DEF and GDS
-build/$(1)/final.stamp: build/$(1)/10_eco.odb FORCE
-	$$(call stamp,$$@,flow/backend/final.tcl $(BACKEND_TCL) constraints/$(1).func.sdc $(3) build/$(1)/10_eco.odb,$$(call settings,$(1),LAYERS))
+build/$(1)/final.stamp: build/$(1)/$(5).odb FORCE
+	$$(call stamp,$$@,flow/backend/final.tcl $(BACKEND_TCL) constraints/$(1).func.sdc $(3) build/$(1)/$(5).odb,$$(call settings,$(1),LAYERS))
 
 build/$(1)/final.odb build/$(1)/final.def &: build/$(1)/final.stamp
-	env $$(call backend_env,$(1)) $$(call backend_openroad,$(1)) flow/backend/final.tcl > build/$(1)/logs/11_final.log 2>&1 \
+	env $$(call backend_env,$(1)) FINAL_INPUT=build/$(1)/$(5).odb $$(call backend_openroad,$(1)) flow/backend/final.tcl > build/$(1)/logs/11_final.log 2>&1 \
 	  || { tail -20 build/$(1)/logs/11_final.log; exit 1; }
 
 build/$(1)/final.gds: build/$(1)/final.def flow/backend/stream.py $(4)
@@ -87,8 +87,10 @@ final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 endef
 
-$(eval $(call backend_level,rmg_port,flow/backend/cts.tcl,,))
-$(eval $(call backend_level,rmg_top,flow/backend/cts_top.tcl,$(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),$(PORT_VIEWS)/rmg_port.gds))
+$(eval $(call backend_level,rmg_port,flow/backend/cts.tcl,,,10_eco))
+$(eval $(call backend_level,rmg_top,flow/backend/cts_top.tcl,$(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),$(PORT_VIEWS)/rmg_port.gds,10_slew))
+# slew repair by the loads, top only
+$(eval $(call backend_stage,rmg_top,10_slew,flow/backend/eco_slew.tcl,10_eco,backend_openroad,$(BACKEND_TCL) flow/backend/extract.tcl constraints/rmg_top.func.sdc $(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),LAYERS ECO))
 
 # routed partition views
 define final_view_session

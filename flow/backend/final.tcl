@@ -1,5 +1,5 @@
 # Final routed partition
-set input $::env(LEVEL_DIR)/10_eco.odb
+set input $::env(FINAL_INPUT)
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
 

@@ -18,7 +18,7 @@ proc worst_slacks {} {
   set slacks {}
   foreach scene {ss ff} {
     foreach delay {max min} {
-      lappend slacks [get_property [lindex [find_timing_paths -scenes $scene -path_delay $delay] 0] slack]
+      lappend slacks [get_property [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack] 0] slack]
     }
   }
   return $slacks
@@ -64,8 +64,9 @@ if {!$kept} {
     replace_cell [lindex $record 0] [lindex [get_lib_cells */[lindex $record 1]] 0]
   }
 }
-puts [format "slew: %d loads swapped to RVT and %s; worst setup and hold, SS and FF, before %s, after %s" \
-  [dict size $swapped] [expr {$kept ? "kept" : "put back"}] $before $after]
+puts [format "slew: %d loads swapped to RVT and %s; worst setup and hold at SS and FF before {%s}, after {%s} ps" \
+  [dict size $swapped] [expr {$kept ? "kept" : "put back"}] [join [lmap slack $before {format %.2f $slack}]] \
+  [join [lmap slack $after {format %.2f $slack}]]]
 
 # reports
 set reports $::env(LEVEL_DIR)/reports

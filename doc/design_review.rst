@@ -217,10 +217,15 @@ RTL assertion, the flow run or the sign-off check that covers it, and the run re
        rule, so its cause is still not known. The stage lists any changed net that carries a rule. The stage
        then gives the worst setup endpoints useful skew and swaps cells to SLVT again on the final wires.
        Hold cells stay at 3.95% of the top's cell area on top-15 and top-17 (2.52% over the hierarchy), and reach
-       4.67% on top-20 with the stage's hold margin of 8 ps.
+       4.67% on top-20 with the stage's hold margin of 8 ps. Slew is read again on the final wires. A driver
+       within 2% of the limit goes to SLVT, and a stage after the ECO (10_slew) swaps the LVT loads of a net that
+       is still over the limit behind an SLVT driver to RVT, where no corner's worst slack falls. Neither step
+       changes a wire.
      - run record Post-route hold and slew repair, top (eco-repair-01, top-15 to top-20); signoff-top-09 on top-17
        (setup +5.6 ps, hold -0.23 ps at SS on one endpoint); signoff-top-10 on top-20 (setup +6.1 ps, hold
-       +1.1 ps at FF, one slew pin at FF 0.5 ps over its 320 ps limit)
+       +1.1 ps at FF, one slew pin at FF 0.5 ps over its 320 ps limit); the release's top-21 (signoff-top-11:
+       two slew pins at FF on one scan-enable net, up to 322.0 ps) and top-22 with the slew stage (no slew
+       violation, hold cells 4.60%, setup +6.05 ps, hold +1.17 ps at FF)
    * - C5
      - The flat timing check leaves 5,096 drivers without parasitics, and three link-clock hold endpoints at FF
        inside u_port0, u_port1 and u_port4 (worst -9.2 ps) were never read.
@@ -236,10 +241,17 @@ RTL assertion, the flow run or the sign-off check that covers it, and the run re
        by 2.2 ps on top-15 and, at -30 ps, by 2.4 ps on top-17, so -40 ps is used now. Paths into the
        partitions also time better against the views than flat (the worst by 55.6 ps on top-15, -19.2 against
        +36.4 ps), so repair and the ECO time them with 60 ps more setup uncertainty on the partitions' clock pins.
+       The check now counts the AXI budgets from the mean arrival of the top's own registers, as sign-off does;
+       counted over the whole hierarchy it had read 11 AXI setup misses and four FF hold misses on top-17 that
+       sign-off does not have. On top-20 the FF hold misses on those scan inputs, built at -40 ps, are down to
+       three of -0.7 to -0.9 ps. Their cause stands: the partition's view carries no derate on its own
+       link-clock and data paths. The fix at that cause, a hold margin on the partitions' link-clock pins in
+       repair and the ECO like the setup margin on their clk_core pins, is not built.
      - own flat timing on top-14, top-15 and top-17 (every driver with a wire annotated at every corner and
        mode), checks self-test; on top-15 two FF hold endpoints of the same class remained (scan_in[12] and
        scan_in[30], -2.2 and -0.5 ps) and flat setup read -19.2 ps; on top-17 paths into the partitions pass
-       flat, and FF hold misses by up to 2.4 ps on five of those scan inputs in both modes
+       flat, and FF hold misses by up to 2.4 ps on five of those scan inputs in both modes; top-20 as in the
+       run record Post-route hold and slew repair, top
    * - C6
      - Six mutants survive the benches at sign-off, and none is answered by a test or a proof: a row of kind 3
        pushed as a SYNC, link_up stuck at 1 in the transmit FIFO's go term, an inverted sync_request, a read age

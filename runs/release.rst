@@ -77,7 +77,62 @@ The sign-off of try 6 (build/signoff/rmg_port_full of the release folder):
 Part 2
 ======
 
-Not yet run. By the stage times of the tops built in closure it takes about four hours on this machine: placement 11
-minutes, clock trees 12, repair 16, global route 6, detailed route 45 (12 threads), ECO about 50 with its reroute,
-final and GDS 5, sign-off 35 (9 jobs) and the own checks 40 to 50. Its detailed route and ECO peak at 37 GB, so
-nothing else of size may run beside them.
+Part 2 ran as one invocation in the release clone at ``90e9048`` (the working tree of ``6ff402e`` and ``90e9048``
+differs from ``8623508`` only in the pending list and the sign-off targets' ``--record``, which no stage reads),
+on part 1's build folder::
+
+    make release-part2
+
+Its first step reran the port's ECO stage, because a shared ECO script had changed (``c558d7a``). The port has no
+repair in that stage, and its final DEF, views, abstract and GDS came out byte for byte equal to part 1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of the top (top-21)
+     - wall time
+     - result
+   * - floorplan to placement
+     - 10.2 min
+     - byte for byte the placed database that top-15 to top-20 were built on
+   * - scan stitching and clock trees
+     - 3.9 min
+     - byte for byte tree-17's tree stage; clk_core 387.0 to 561.6 ps at SS, mean 481.8 ps
+   * - repair
+     - 13.7 min
+     - setup -21.7 ps at SS (3 endpoints), hold +4.0 ps at FF, 5,522 hold buffers (3.48%); first built with
+       the setup margin on the partitions' clock pins, so the database differs from tree-17's
+   * - global route
+     - 5.5 min
+     - no overflow; setup -150.8 ps at SS (469 endpoints), hold -12.0 ps SS and -11.8 ps FF
+   * - detailed route, 12 threads
+     - 46.1 min
+     - 6 violations after iteration 8, which the ECO's reroute clears
+   * - ECO, 12 threads
+     - 44.1 min
+     - 1,039 cells to SLVT, 282 to RVT for hold, useful skew on 46 registers, 2,045 cells added, every net
+       routed again: 0 violations after iteration 12; setup +6.1 ps, hold +4.1 ps SS and +1.2 ps FF; the slew
+       step swapped one driver to SLVT, and two pins stayed over the limit at FF
+   * - final and GDS
+     - 1.8 min
+     - 70,359 cells, hold buffers 4.60% of cell area, SLVT 8.15%
+   * - sign-off (signoff-top-11, 8 jobs)
+     - 40.2 min
+     - SIGNOFF FAIL, 28 passed: electrical failed on two slew pins at FF in both modes (load_slew23521/A
+       322.0 ps, a clock gate's SE pin 320.9 ps, against 320 ps), which no pending row covers, and on the
+       port_buffers 'tool:' row
+
+The two pins lie on one scan-enable net of 83 clock gates' SE pins and two buffers, behind a BUFx24 that the slew
+step had already put in SLVT. A probe on the final database put the net's loads in RVT, whose inputs are smaller,
+and read 316.4 ps with the worst setup and hold at both corners unchanged. A new top-only stage, 10_slew, now does
+that on the routed database between the ECO and the final stage (``f7861ab``, corrected in ``c174f1a``).
+
+Part 2b: the slew stage
+-----------------------
+
+In a copy of part 2's build folder and a clone at ``c174f1a`` (its flow files differ from ``90e9048`` only by the
+new stage, the final stage's input and the Makefile), ``make build/rmg_top/final.gds`` reran only the port's final
+stage, which came out byte for byte the same, the new stage and the top's final stage and GDS. The stage swapped
+the 83 clock gates to RVT and kept them: the worst setup and hold at SS and FF stayed +6.05, +4.09, +205.79 and
++1.17 ps, and no pin is over a slew limit. This top is top-22. ``make signoff-rmg_top`` then signed it off as
+signoff-top-12.

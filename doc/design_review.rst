@@ -244,14 +244,16 @@ RTL assertion, the flow run or the sign-off check that covers it, and the run re
        The check now counts the AXI budgets from the mean arrival of the top's own registers, as sign-off does;
        counted over the whole hierarchy it had read 11 AXI setup misses and four FF hold misses on top-17 that
        sign-off does not have. On top-20 the FF hold misses on those scan inputs, built at -40 ps, are down to
-       three of -0.7 to -0.9 ps. Their cause stands: the partition's view carries no derate on its own
-       link-clock and data paths. The fix at that cause, a hold margin on the partitions' link-clock pins in
-       repair and the ECO like the setup margin on their clk_core pins, is not built.
+       three of -0.7 to -0.9 ps, and on the release's top-22 to two of -1.9 and -0.7 ps. They are misses against
+       the SDCs' -40 ps; against the specification's 0 ps the same paths keep about +38 ps. Their cause stands:
+       the partition's view carries no derate on its own link-clock and data paths. The fix at that cause, a hold
+       margin on the partitions' link-clock pins in repair and the ECO alone, like the setup margin on their
+       clk_core pins, with the SDCs back at 0 ps, is not built.
      - own flat timing on top-14, top-15 and top-17 (every driver with a wire annotated at every corner and
        mode), checks self-test; on top-15 two FF hold endpoints of the same class remained (scan_in[12] and
        scan_in[30], -2.2 and -0.5 ps) and flat setup read -19.2 ps; on top-17 paths into the partitions pass
        flat, and FF hold misses by up to 2.4 ps on five of those scan inputs in both modes; top-20 as in the
-       run record Post-route hold and slew repair, top
+       run record Post-route hold and slew repair, top; own checks of the release's top-22
    * - C6
      - Six mutants survive the benches at sign-off, and none is answered by a test or a proof: a row of kind 3
        pushed as a SYNC, link_up stuck at 1 in the transmit FIFO's go term, an inverted sync_request, a read age

@@ -7,12 +7,13 @@ holds eight copies of the hardened link partition ``rmg_port`` and 20 SRAMs. The
 places the block. What is seen at the ports and registers is in the interface document, which holds the register map
 (section Register map) and the flit formats (sections Header flit, Messages, Request rows and Response beats).
 
-Every figure below names its source. Layout figures of the top come from the routed top of run top-15, built on the
-views of backend-06 with the redesigned clock distribution, unless a figure names top-14, the earlier routed top
-(built on the views of backend-03). Partition figures come from the routed partition of run backend-06, with its
-clock trees designed. Sign-off figures come from signoff-top-07 on top-15 (signoff-top-06 on top-14 where named)
-and signoff-port-06 on backend-06. The partition passes sign-off. The top misses setup by 7.4 ps, so the block as a
-whole is not signed off (see Open items).
+Every figure below names its source. Layout figures of the top come from top-22, the top of release 1.0, built on
+the views of backend-06 with the redesigned clock distribution, unless a figure names top-14, the earlier routed top
+(built on the views of backend-03). Partition figures come from the routed partition of run backend-06, which the
+release rebuilt byte for byte. Sign-off figures come from {RUN13} on top-22 (signoff-top-06 on top-14 where named)
+and signoff-port-06 on backend-06. The partition passes sign-off. The top meets setup and hold at every corner and
+ends {VERDICT13}, open only on sign-off's port_buffers item, which cannot judge a pin that runs into a hardened
+partition (see Open items).
 
 Hand-off views
 ==============
@@ -48,7 +49,7 @@ size and SHA-256, the commit that made the hand-off and the run behind each file
      - ``rmg_top.func.sdc``, ``rmg_top.shift.sdc``
    * - skew schedule
      -
-     - ``skew_schedule.toml``, with the latencies achieved on top-15 beside each group
+     - ``skew_schedule.toml``, with the latencies achieved on top-22 beside each group
 
 Each Liberty view is written in an OpenROAD session that loads only its own corner. With several corners loaded,
 the fast view gets the slow clock-to-output and hides hold at the chip level. The views carry no derate and no input
@@ -146,7 +147,7 @@ Outline and placement
      - M8 and M9 mesh, pins on M9
      - grid to M6, pins on M6
    * - utilization, signed off
-     - 53.1% (signoff-top-06)
+     - 53.0% ({RUN13})
      - 64.0% (signoff-port-06)
 
 The partitions sit in two rows along the long edges of the top, facing their PHYs. P0 to P3 run west to east along
@@ -235,9 +236,9 @@ the block and ask nothing of the chip.
 Clocks
 ======
 
-The top's clock distribution has been redesigned (the specification, section Clock trees) and routed as top-15.
-Sign-off (signoff-top-07) puts the mean latency from the southwest pin to the top's registers at 474.2 ps at SS,
-359.0 ps at TT and 293.7 ps at FF, and the partitions' registers sit 88 to 132 ps behind their ``clk_core`` pins by
+The top's clock distribution has been redesigned (the specification, section Clock trees) and routed as top-22.
+Sign-off ({RUN13}) puts the mean latency from the southwest pin to the top's registers at 476.9 ps at SS,
+361.2 ps at TT and 295.6 ps at FF, and the partitions' registers sit 88 to 132 ps behind their ``clk_core`` pins by
 the partition's slow view. The requirements below come
 from the specification, section Clocks.
 
@@ -272,13 +273,18 @@ sink, the partitions' registers included, and 100 ps of skew at the partitions' 
      - 474.2 ps
      - 359.0 ps
      - 293.7 ps
+   * - mean latency from the pin to the top's registers, top-22 ({RUN13})
+     - 476.9 ps
+     - 361.2 ps
+     - 295.6 ps
 
 The spine must deliver a transition no slower than that at the pin. The AXI4 and register-port budgets count from the
 mean latency above, because the cluster's masters sit on the same balanced spine. The spine must therefore clock the
 masters' registers that much later than the southwest pin, at each corner. The skew schedule's offsets count from a
-close figure, the mean over the top's own registers off the schedule (486.0 ps at SS in our check on top-15). Our
-clock check on top-15 measures 382.1 to 558.7 ps of insertion over 33,449 sinks, within the 600 ps limit (top-14:
-533.1 to 759.2 ps). The pin's transition and load in the table were measured on top-14 and not again on top-15.
+close figure, the mean over the top's own registers off the schedule (488.7 ps at SS in our check on top-22).
+Our clock check on top-22 measures 385.4 to 564.4 ps of insertion over 33,449 sinks, within the 600 ps limit
+(top-14: 533.1 to 759.2 ps). The pin's transition and load in the table were measured on top-14 and not again
+since.
 
 Link clocks
 -----------
@@ -286,7 +292,7 @@ Link clocks
 Each ``clk_lnkN`` comes from its PHY at 1000 ps, with 30 ps of setup and 8 ps of hold uncertainty, asynchronous to
 ``clk_core`` and to the other links. It enters its partition on the outer edge. Each partition's link tree meets the
 specification's 350 ps of insertion and 80 ps of skew, with 216.2 to 261.7 ps and 45.5 ps at SS in the partition
-(backend-06; 223.9 to 270.6 ps and 46.7 ps in every copy in our check on top-15). The PHY must keep ``clk_lnkN``
+(backend-06; 223.9 to 270.6 ps and 46.7 ps in every copy in our check on top-22). The PHY must keep ``clk_lnkN``
 running while ``rst_lnkN_n`` is asserted. The PHY budget counts from the
 clock at the pin, because the PHY launches and captures on the clock that it sends.
 
@@ -326,7 +332,8 @@ Each budget is the part of the cycle that the outside takes. The block owns the 
      - 888.8 ps to the synchronizer's first flop, with no hold check
 
 In shift mode every interface keeps its functional budget against a 10 ns clock. Minimum input and output delays
-are 0 ps everywhere, so the block closes hold against an input that changes at the clock edge.
+are 0 ps everywhere, so the block closes hold against an input that changes at the clock edge. The SDCs hold the
+32 ``scan_in`` bits of the partitions' link chains to -40 ps, a margin of our own for the partition views.
 
 Inside the block, the partition's core side is budgeted against the top's registers beside it, at 200 ps in and
 150 ps out from the mean arrival (the partition's functional SDC). This leaves the partition 662 ps from an input and
@@ -381,16 +388,16 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
      - run
    * - top static IR drop, VDD and VSS
      - 2.0%
-     - 1.62% and 1.97%
-     - signoff-top-07
+     - {IR13}
+     - {RUN13}
    * - partition static IR drop
      - 1.0%
      - 0.68%
      - signoff-port-06
    * - top power on the bench workload, partitions and SRAMs included (estimate)
      -
-     - 294.4 mW
-     - signoff-top-07
+     - {POWER13} mW
+     - {RUN13}
    * - partition power on the bench workload
      -
      - 8.12 mW
@@ -426,7 +433,7 @@ document, section Modes and scan, maps them onto ``scan_in[51:0]`` and ``scan_ou
      - bits 6 + 6p to 9 + 6p
      - 1,463 or 1,464
 
-The lengths are those of our scan-shift check on top-15, which shifts every chain of the final netlist (52 of
+The lengths are those of our scan-shift check on top-22, which shifts every chain of the final netlist (52 of
 52 pass). In shift mode the test controller drives ``clk_core`` and every ``clk_lnkN`` at 100 MHz, and holds
 ``scan_en`` and ``test_mode`` high through the whole load and unload. ``test_mode`` enables every clock gate, and
 ``scan_en`` holds the SRAM enables off, so the SRAMs keep their contents. In functional mode both pins must be held
@@ -440,7 +447,7 @@ The PDK gives ``fakeregfile_128x64`` a typical view only, which every corner use
 
 * the SRAM read of about 240 ps at SS (218 ps typical), on which the skew schedule's early SRAM read clock pins
   are based,
-* the SRAM paths in the setup figures (no SRAM pin is among the 8 setup misses of signoff-top-07),
+* the SRAM paths in the setup figures (setup passes at every corner in {RUN13}, with +6.05 ps at SS),
 * hold at the SRAM inputs at every corner,
 * the top's power and IR drop, which assume 4 mW for each SRAM.
 
@@ -452,10 +459,9 @@ layout must be merged under the name ``fakeregfile_128x64``.
 Open items
 ==========
 
-The top is not signed off. Each item below stands in the sign-off pending list of the project, or in the open list
-of its overview (Iwerne-RMG, section What is closed and what is open), with the run that measured it. The items are
-those of top-17, which keeps top-15's placement, tree and detailed route and differs from it only by its ECO stage
-(useful skew on 36 registers, 984 cells added, every net routed again); the layout figures above remain top-15's.
+The top is not signed off, because sign-off's port_buffers item stands open as a 'tool:' row. Each item below
+stands in the sign-off pending list of the project, or in the open list of its overview (Iwerne-RMG, section What
+is closed and what is open), with the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -464,32 +470,27 @@ those of top-17, which keeps top-15's placement, tree and detailed route and dif
    * - item
      - figure
      - run
-   * - hold at the top
-     - -0.23 ps at SS on one endpoint in both modes, the input ``s_axi_rready`` into ``alloc_ready_reg``, a late
-       register of the skew schedule; setup passes at every corner (+5.6 ps at SS). Top-20, with a larger hold
-       margin in its ECO, meets setup (+6.1 ps) and hold (+1.1 ps) at every corner, and has one slew pin 0.5 ps
-       over its limit at FF
-     - signoff-top-09, signoff-top-10
-   * - link-clock hold in flat timing
-     - five FF endpoints, -0.5 to -2.4 ps, each a top ``scan_in`` bit into a partition's first link-domain scan
-       flop, in both modes
-     - our flat-timing check on top-17
-   * - skew at the partitions' port registers
-     - 124.6 to 153.7 ps against 100 ps, at all eight partitions
-     - our clock check on top-17
-   * - skew schedule, late registers
-     - tag allocator +67.2 to +72.1 ps and retire pointer +72.4 to +73.0 ps against +100 ps, where 25 ps is
-       allowed; the SRAM read clock pins pass (-103.5 to -76.7 ps)
-     - our skew-schedule check on top-17
    * - port buffers
      - sign-off's item counts the 1,376 top pins that run straight into a partition, each of which meets the
-       partition's own port buffer, so our port-buffer check stands in and passes
-     - signoff-top-09, our check on top-17
+       partition's own port buffer, so our port-buffer check stands in and passes (555 pins buffered at the top,
+       1,384 inside a partition)
+     - {RUN13}, our check on top-22
+   * - skew at the partitions' port registers
+     - 127.2 to 153.4 ps against 100 ps, at all eight partitions
+     - our clock check on top-22
+   * - skew schedule, late registers
+     - tag allocator +65.7 to +71.3 ps and retire pointer +71.6 to +72.2 ps against +100 ps, where 25 ps is
+       allowed; the SRAM read clock pins pass (-103.3 to -81.8 ps)
+     - our skew-schedule check on top-22
+   * - link-clock hold in flat timing
+     - two FF endpoints, -1.9 and -0.7 ps, each a top ``scan_in`` bit into a partition's first link-domain scan
+       flop, in both modes, against the SDCs' minimum input delay of -40 ps there; against the specification's
+       0 ps they keep about +38 ps, and sign-off, which reads the partitions' views, passes them
+     - our flat-timing check on top-22
 
-Our flat-timing check also reads setup misses on eleven AXI input paths and FF hold misses on four ``s_axi_rdata``
-outputs. Flat, it places the AXI budgets against the mean clock arrival of every ``clk_core`` register of the
-hierarchy, 63.8 ps later than the top's own registers' that sign-off uses, so these are not misses of the block.
-Setup, ``clk_core`` insertion (383.1 to 559.5 ps), skew at the top's port registers (40.5 ps at SS), clock-pin slew
-(47.6 ps at TT) and every slew and capacitance limit pass (signoff-top-09 and our checks on top-17). The partition
-(signoff-port-06, and the release's rebuild of it) passes with setup +30.6 ps and hold +0.6 ps at FF. Its open
-points, in the same open list, do not change its pins.
+Setup and hold at every corner in both modes (+6.05 ps setup at SS, +1.17 ps hold at FF), ``clk_core`` insertion
+(385.4 to 564.4 ps), skew at the top's port registers (41.3 ps at SS), clock-pin slew (43.1 ps at TT), every slew
+and capacitance limit, and flat timing on every other path pass ({RUN13} and our checks on top-22). The SDCs hold
+the link chains' ``scan_in`` bits to a minimum input delay of -40 ps, a margin of our own beyond the 0 ps that the
+chip must meet, so the two flat hold misses leave the chip's budget intact. The partition (signoff-port-06, and the release's rebuild of it) passes
+with setup +30.6 ps and hold +0.6 ps at FF. Its open points, in the same open list, do not change its pins.

@@ -439,3 +439,35 @@ fails is FF hold on three scan inputs into the ports' first link-domain scan flo
 scan_in[33] into u_port4 and -0.9 ps on scan_in[38] into u_port5 (two endpoints). Top-20 was repaired with those
 inputs at -40 ps. These are the C5 class: the partition's view carries no derate on its own link-clock and data
 paths, which flat timing derates by 5%.
+
+The release's top: slew stage on the loads
+------------------------------------------
+
+The release's part 2 (top-21, runs/release.rst) ran the stage above from its own detailed route: 1,039 cells to
+SLVT, 282 to RVT for hold, useful skew on 46 registers, 2,045 cells added and every net routed again, 0 violations
+after iteration 12, in 44.1 minutes. Its slew step found one driver within 2% of the limit, a BUFx24 on the scan
+enable of 83 clock gates, and put it in SLVT. Two pins on that net stayed over the limit at FF (load_slew23521/A
+322.0 ps, a clock gate's SE 320.9 ps), and signoff-top-11 failed on them.
+
+The driver had no faster flavour left, so the load had to fall. A probe on the final database swapped the net's
+loads between flavours: all LVT gave 323.5 ps, all SLVT 330.9 ps and all RVT 316.4 ps, since the RVT cells' inputs
+load the net least; the 83 gates in RVT left the worst setup and hold at both corners unchanged. The new stage
+10_slew (flow/backend/eco_slew.tcl, between the ECO and the final stage, top only) does this for any net over the
+limit behind an SLVT driver. It extracts in a session of its own, swaps the net's LVT loads to RVT, and keeps the
+swaps only where no corner's worst setup or hold falls. No wire changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the release's top
+     - top-21 (ECO)
+     - top-22 (slew stage)
+   * - pins over the slew limit at FF
+     - 2 (322.0 and 320.9 ps)
+     - 0
+   * - worst setup at SS, hold at SS and FF
+     - +6.05, +4.09, +1.17 ps
+     - +6.05, +4.09, +1.17 ps
+   * - sign-off, electrical
+     - fail (signoff-top-11)
+     - open on the port_buffers 'tool:' row alone (signoff-top-12, {RUN13})

@@ -10,9 +10,9 @@ places the block. What is seen at the ports and registers is in the interface do
 Every figure below names its source. Layout figures of the top come from top-22, the top of release 1.0, built on
 the views of backend-06 with the redesigned clock distribution, unless a figure names top-14, the earlier routed top
 (built on the views of backend-03). Partition figures come from the routed partition of run backend-06, which the
-release rebuilt byte for byte. Sign-off figures come from {RUN13} on top-22 (signoff-top-06 on top-14 where named)
+release rebuilt byte for byte. Sign-off figures come from signoff-top-13 on top-22 (signoff-top-06 on top-14 where named)
 and signoff-port-06 on backend-06. The partition passes sign-off. The top meets setup and hold at every corner and
-ends {VERDICT13}, open only on sign-off's port_buffers item, which cannot judge a pin that runs into a hardened
+ends SIGNOFF OPEN, open only on sign-off's port_buffers item, which cannot judge a pin that runs into a hardened
 partition (see Open items).
 
 Hand-off views
@@ -147,7 +147,7 @@ Outline and placement
      - M8 and M9 mesh, pins on M9
      - grid to M6, pins on M6
    * - utilization, signed off
-     - 53.0% ({RUN13})
+     - 53.0% (signoff-top-13)
      - 64.0% (signoff-port-06)
 
 The partitions sit in two rows along the long edges of the top, facing their PHYs. P0 to P3 run west to east along
@@ -237,7 +237,7 @@ Clocks
 ======
 
 The top's clock distribution has been redesigned (the specification, section Clock trees) and routed as top-22.
-Sign-off ({RUN13}) puts the mean latency from the southwest pin to the top's registers at 476.9 ps at SS,
+Sign-off (signoff-top-13) puts the mean latency from the southwest pin to the top's registers at 476.9 ps at SS,
 361.2 ps at TT and 295.6 ps at FF, and the partitions' registers sit 88 to 132 ps behind their ``clk_core`` pins by
 the partition's slow view. The requirements below come
 from the specification, section Clocks.
@@ -273,7 +273,7 @@ sink, the partitions' registers included, and 100 ps of skew at the partitions' 
      - 474.2 ps
      - 359.0 ps
      - 293.7 ps
-   * - mean latency from the pin to the top's registers, top-22 ({RUN13})
+   * - mean latency from the pin to the top's registers, top-22 (signoff-top-13)
      - 476.9 ps
      - 361.2 ps
      - 295.6 ps
@@ -388,16 +388,16 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
      - run
    * - top static IR drop, VDD and VSS
      - 2.0%
-     - {IR13}
-     - {RUN13}
+     - VDD 1.62%, VSS 1.97%
+     - signoff-top-13
    * - partition static IR drop
      - 1.0%
      - 0.68%
      - signoff-port-06
    * - top power on the bench workload, partitions and SRAMs included (estimate)
      -
-     - {POWER13} mW
-     - {RUN13}
+     - 294.5 mW
+     - signoff-top-13
    * - partition power on the bench workload
      -
      - 8.12 mW
@@ -447,7 +447,7 @@ The PDK gives ``fakeregfile_128x64`` a typical view only, which every corner use
 
 * the SRAM read of about 240 ps at SS (218 ps typical), on which the skew schedule's early SRAM read clock pins
   are based,
-* the SRAM paths in the setup figures (setup passes at every corner in {RUN13}, with +6.05 ps at SS),
+* the SRAM paths in the setup figures (setup passes at every corner in signoff-top-13, with +6.05 ps at SS),
 * hold at the SRAM inputs at every corner,
 * the top's power and IR drop, which assume 4 mW for each SRAM.
 
@@ -474,7 +474,7 @@ is closed and what is open), with the run that measured it.
      - sign-off's item counts the 1,376 top pins that run straight into a partition, each of which meets the
        partition's own port buffer, so our port-buffer check stands in and passes (555 pins buffered at the top,
        1,384 inside a partition)
-     - {RUN13}, our check on top-22
+     - signoff-top-13, our check on top-22
    * - skew at the partitions' port registers
      - 127.2 to 153.4 ps against 100 ps, at all eight partitions
      - our clock check on top-22
@@ -490,7 +490,7 @@ is closed and what is open), with the run that measured it.
 
 Setup and hold at every corner in both modes (+6.05 ps setup at SS, +1.17 ps hold at FF), ``clk_core`` insertion
 (385.4 to 564.4 ps), skew at the top's port registers (41.3 ps at SS), clock-pin slew (43.1 ps at TT), every slew
-and capacitance limit, and flat timing on every other path pass ({RUN13} and our checks on top-22). The SDCs hold
+and capacitance limit, and flat timing on every other path pass (signoff-top-13 and our checks on top-22). The SDCs hold
 the link chains' ``scan_in`` bits to a minimum input delay of -40 ps, a margin of our own beyond the 0 ps that the
 chip must meet, so the two flat hold misses leave the chip's budget intact. The partition (signoff-port-06, and the release's rebuild of it) passes
 with setup +30.6 ps and hold +0.6 ps at FF. Its open points, in the same open list, do not change its pins.

@@ -59,7 +59,7 @@ The sign-off of try 6 (build/signoff/rmg_port_full of the release folder):
 
    * - figure
      - signoff-port-06 (backend-06)
-     - release, try 6
+     - release, try 6 (signoff-port-07)
    * - verdict
      - SIGNOFF PASS, 27 passed
      - SIGNOFF PASS, 28 passed
@@ -134,5 +134,92 @@ In a copy of part 2's build folder and a clone at ``c174f1a`` (its flow files di
 new stage, the final stage's input and the Makefile), ``make build/rmg_top/final.gds`` reran only the port's final
 stage, which came out byte for byte the same, the new stage and the top's final stage and GDS. The stage swapped
 the 83 clock gates to RVT and kept them: the worst setup and hold at SS and FF stayed +6.05, +4.09, +205.79 and
-+1.17 ps, and no pin is over a slew limit. This top is top-22. ``make signoff-rmg_top`` then signed it off as
-signoff-top-12.
++1.17 ps, and no pin is over a slew limit. This top is top-22.
+
+``make signoff-rmg_top`` then signed it off as signoff-top-12 (8 jobs, 40 minutes beside part 2's own checks). It
+ended SIGNOFF FAIL, 27 passed: electrical was open on the port_buffers 'tool:' row alone, but the level check
+failed with "rmg_port: no run of its own has judged this GDS". The port's final stage had rerun because its script
+changed, and its DEF came out the same, but the GDS stream writes time stamps, so the port's GDS bytes changed. The
+same run's power, 229.5 mW, lacked the partitions' 65 mW for the same reason. ``make signoff-rmg_port`` signed the
+port off again (signoff-port-08, SIGNOFF PASS, 27 passed, the figures of part 1), and ``make signoff-rmg_top`` then
+signed the top off as signoff-top-13.
+
+The own checks of top-22 ran with signoff-top-12's parasitics, which signoff-top-13 extracts from the same
+database (``make checks LEVEL=rmg_top``, 24.8 minutes on six cores).
+
+Verdicts
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - verdict
+     - what is open or failed
+   * - rmg_port
+     - part 1 (signoff-port-07), part 2b (signoff-port-08)
+     - SIGNOFF PASS, 28 and 27 passed
+     - nothing
+   * - rmg_top, top-21
+     - part 2 (signoff-top-11)
+     - SIGNOFF FAIL, 28 passed
+     - two slew pins at FF in both modes; port_buffers ('tool:' row)
+   * - rmg_top, top-22
+     - part 2b (signoff-top-12)
+     - SIGNOFF FAIL, 27 passed
+     - levels (the port's GDS time stamps); port_buffers ('tool:' row)
+   * - rmg_top, top-22
+     - part 2b (signoff-top-13)
+     - SIGNOFF OPEN, 28 passed
+     - port_buffers ('tool:' row)
+   * - rmg_port, own checks
+     - part 1
+     - CHECKS rmg_port PASS
+     -
+   * - rmg_top, own checks
+     - part 2 on top-21, part 2b on top-22
+     - CHECKS rmg_top FAIL on both
+     - clock tree (port-register skew 127.2 to 153.4 ps), skew schedule (late registers +65.7 to +72.2 ps) and
+       flat timing (FF hold -1.9 and -0.7 ps on two link scan inputs), each on the pending list
+   * - own checks' self-test
+     - part 2
+     - every check fails on its bad input
+     -
+
+Signoff-top-13, figures
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-top-10 (top-20)
+     - signoff-top-13 (top-22, release)
+   * - setup at SS
+     - +6.1 ps
+     - +6.05 ps
+   * - hold, both modes
+     - +1.6 ps SS, +2.1 ps TT, +1.1 ps FF
+     - +1.18 ps SS, +5.53 ps TT, +1.17 ps FF
+   * - slew pins over the limit
+     - 1 at FF
+     - 0
+   * - port-register skew at SS, clock-pin slew at TT
+     - 40.5 ps, 45.0 ps
+     - 41.3 ps, 43.1 ps
+   * - mean clk_core arrival, SS, TT, FF
+     - 473.6, 358.5, 293.2 ps
+     - 476.9, 361.2, 295.6 ps
+   * - IR drop, power at TT
+     - VDD 1.62%, VSS 1.97%; 294.5 mW
+     - VDD 1.62%, VSS 1.97%; 294.5 mW
+   * - placed cells, cell area, wire length
+     - 70,472, 11,747 um2, 1.084 m
+     - 70,361, 11,740 um2, 1.084 m
+   * - mutants, coverage
+     - 30 of 30 and 18 of 20; 99.6% and 98.5%
+     - 30 of 30 and 18 of 20; 99.6% and 98.5%
+
+The README's figures for the top were taken from signoff-top-13 and the own checks of top-22, and compared with
+this record line by line.

@@ -470,4 +470,4 @@ swaps only where no corner's worst setup or hold falls. No wire changes.
      - +6.05, +4.09, +1.17 ps
    * - sign-off, electrical
      - fail (signoff-top-11)
-     - open on the port_buffers 'tool:' row alone (signoff-top-12, {RUN13})
+     - open on the port_buffers 'tool:' row alone (signoff-top-12, signoff-top-13)

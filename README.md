@@ -7,12 +7,13 @@ table, 32 semaphores, a posted-write buffer of two SRAMs per destination and a 6
 packs requests into 64-bit flits, tracks outstanding reads, checks CRC, runs credit flow control and crosses to its
 own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C).
 
-Status: release 1.0 is the commit that carries this README's release record (runs/release.rst); its figures
-come from the release's runs. The partition `rmg_port` is signed off: the release's part 1 rebuilt it from an empty
-build folder byte for byte equal to backend-06, and it ends SIGNOFF PASS with 28 checks passed and its own checks
-passing. The top was rebuilt from its floorplan in the release's part 2 (top-21, one `make release-part2` at
+Status: release 1.0 is commit `c174f1a`, the RTL, constraints and flow that built it. Later commits change only
+documents, run records and the project's own rows of the pending list. Its figures come from the release's runs
+(runs/release.rst). The partition `rmg_port` is signed off: the release's part 1 rebuilt it from an empty build
+folder byte for byte equal to backend-06, and it ends SIGNOFF PASS (signoff-port-07, 28 checks passed) with its own
+checks passing. The top was rebuilt from its floorplan in the release's part 2 (top-21, one `make release-part2` at
 `90e9048`, 3 h 13 min) and finished by the slew stage added after it (top-22, `c174f1a`). Top-22's whole sign-off
-run {RUN13} ends {VERDICT13}: setup and hold are met at every corner in both modes (+6.05 ps at SS, +1.17 ps at FF),
+run signoff-top-13 ends SIGNOFF OPEN: setup and hold are met at every corner in both modes (+6.05 ps at SS, +1.17 ps at FF),
 and routing, DRC, LVS, IR drop, clocks, mutants and coverage pass. What stays open there is sign-off's port_buffers
 item, a 'tool:' row: it stops at a hardened partition's pin, and our port-buffer check stands in and passes. The
 own checks of top-22 pass scan, reset, insertion (600 ps with the partitions), the SRAM read clocks, cell share,
@@ -27,7 +28,7 @@ is frozen at commit `2782731`, the transmitter's SYNC_ACK fix (see the specifica
 
 Port figures come from backend-06 and its whole sign-off run signoff-port-06, which the release's part 1 repeated
 byte for byte (runs/release.rst). Routed top figures come from the release's top-22 and its whole sign-off run
-{RUN13} (working tree at `c174f1a`), and its own checks (`make checks LEVEL=rmg_top`, 24.8 minutes). Stage figures
+signoff-top-13 (working tree at `c174f1a`), and its own checks (`make checks LEVEL=rmg_top`, 24.8 minutes). Stage figures
 of the top before the ECO come from top-21, the release's part 2 at `90e9048`, whose placement and tree stage are
 byte for byte those that top-15 to top-20 were built on. Every run has its commit in runs/runs.csv.
 
@@ -38,8 +39,8 @@ byte for byte those that top-15 to top-20 were built on. Every run has its commi
 | link flits per kcycle, lowest port | at least 1000 | 1000 | same |
 | bench runs | 12 of 12 pass, under 40 s | 12 of 12 in sign-off's bench check (23 of 23 items); the twelve took 38 to 43 s of CPU on a loaded machine (33.3 s unloaded on `8ec9ee8`, not measured again); `make bench` 14 of 14 with the two new reset runs | CI trial on `719ad04`; `make bench` on `e2f598b` |
 | port unit bench runs | every run passes | 40 of 40 | `bash tests/port/run.sh` on `ff9839c` |
-| line and branch coverage | 90% and 90% | top 99.6% and 98.5%, port 99.6% and 99.1% | {RUN13}, signoff-port-06 |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | top 30 (one more proved equivalent) and 18, port 29 and 20 | {RUN13}, signoff-port-06 |
+| line and branch coverage | 90% and 90% | top 99.6% and 98.5%, port 99.6% and 99.1% | signoff-top-13, signoff-port-06 |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | top 30 (one more proved equivalent) and 18, port 29 and 20 | signoff-top-13, signoff-port-06 |
 | rmg_port cells at synthesis | nearest 20,000, TRACKER_DEPTH 8 to 24 | 20,257 at TRACKER_DEPTH 10 | backend-06 |
 | rmg_top cells at synthesis | planned 51,000 (first estimate 17,000); sign-off size bar 102,000 | 54,468; 50,525 without buffers and ties | signoff-top-09 (top-14 had 54,496) |
 | instances at synthesis, top and eight ports | planned 211,000 (first estimate 177,000) | 216,524 (54,468 and eight of 20,257) | signoff-top-09, backend-06 |
@@ -48,7 +49,7 @@ byte for byte those that top-15 to top-20 were built on. Every run has its commi
 | port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 120.0 to 154.4 ps (by hand, three clock cells a register, skew 34.4 ps); clk_lnk 216.2 to 261.7 ps, skew 45.5 ps; sign-off's port skew 25.5 ps, clock-pin slew 29.5 ps | backend-06, signoff-port-06 |
 | hold buffers, SLVT share (port) | under 10%, at most 32% | 2.08%, 7.71% | backend-06 |
 | sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 27 passed | signoff-port-06 on the tree of `2e57ec9` |
-| die area | port at most 7,850 um2, top at most 156,000 um2 | 7,766 and 154,529 um2 | sign-off goals, signoff-port-06, {RUN13} |
+| die area | port at most 7,850 um2, top at most 156,000 um2 | 7,766 and 154,529 um2 | sign-off goals, signoff-port-06, signoff-top-13 |
 | rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -8.6 ps core, +134.0 ps link | top-14 |
 | utilization after placement | 58% port, 52% top | 58.5% port; top 52.6% without tree and hold buffers, 53.0% with every cell | port-07, own check on top-22 |
 | channels between partitions | at most 12 um | 9.94 to 10.37 um | own check on top-22 |
@@ -60,13 +61,13 @@ byte for byte those that top-15 to top-20 were built on. Every run has its commi
 | hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.68%, 7.83% (top alone 4.60%, 8.15%) | own check on top-22 |
 | rmg_top after the tree and repair, SS | setup not negative | -21.7 ps (3 endpoints), hold +4.0 ps at FF with 5,522 buffers (3.48%) | top-21 |
 | rmg_top global route | no overflow | no overflow; setup -150.8 ps (469 endpoints), hold -12.0 ps SS, -11.8 ps FF, clk_core 405.3 to 592.0 ps | top-21 |
-| rmg_top detailed route | no violation | 6 after iteration 8 (46.1 minutes on 12 threads); after the ECO's reroute of every net, 0 after iteration 12 (44.1 minutes for the whole ECO); sign-off routing, DRC and LVS pass | top-21, {RUN13} |
-| rmg_top routed and extracted, worst mode and corner | setup and hold not negative | setup +6.05 ps at SS; hold {HOLD13}, both modes | {RUN13} |
-| rmg_top static IR drop | at most 2% | {IR13} (pass); {POWER13} mW on the workload at TT | {RUN13} |
-| rmg_top clocks, routed | port-register skew within 44.4 ps; clock-pin slew 60 ps at TT | skew 41.3 ps at SS (0 of 2,481 registers over); slew 43.1 ps | {RUN13} |
+| rmg_top detailed route | no violation | 6 after iteration 8 (46.1 minutes on 12 threads); after the ECO's reroute of every net, 0 after iteration 12 (44.1 minutes for the whole ECO); sign-off routing, DRC and LVS pass | top-21, signoff-top-13 |
+| rmg_top routed and extracted, worst mode and corner | setup and hold not negative | setup +6.05 ps at SS; hold +1.18 ps SS, +5.53 ps TT, +1.17 ps FF, both modes | signoff-top-13 |
+| rmg_top static IR drop | at most 2% | VDD 1.62%, VSS 1.97% (pass); 294.5 mW on the workload at TT | signoff-top-13 |
+| rmg_top clocks, routed | port-register skew within 44.4 ps; clock-pin slew 60 ps at TT | skew 41.3 ps at SS (0 of 2,481 registers over); slew 43.1 ps | signoff-top-13 |
 | own scan shift and reset simulation of the whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs (final netlist) | own checks on top-22 |
 | a buffer at every switching pin (own check, standing in for sign-off's port_buffers at the top) | every pin | 555 at the top, 1,384 inside a partition; no miss | own check on top-22 |
-| sign-off, rmg_top | SIGNOFF PASS | {VERDICT13}: {PASSED13} passed; open only on port_buffers, a 'tool:' row; part 2's top-21 had ended SIGNOFF FAIL (signoff-top-11) on two slew pins at FF (322.0 and 320.9 ps), which the slew stage cleared | {RUN13} on top-22, at `c174f1a` |
+| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open only on port_buffers, a 'tool:' row; part 2's top-21 had ended SIGNOFF FAIL (signoff-top-11) on two slew pins at FF (322.0 and 320.9 ps), which the slew stage cleared | signoff-top-13 on top-22, at `c174f1a` |
 | release rebuild from an empty build folder | every level to GDS, sign-off and own checks | part 1 (port, its sign-off and own checks, top synthesis) in 56.5 minutes: SIGNOFF PASS, own checks pass, port identical to backend-06; part 2 (the top from its floorplan, sign-off, own checks and their self-test) in 3 h 13 min: SIGNOFF FAIL on two slew pins; part 2b (the new slew stage, the final stage, both levels signed off again and the own checks) on part 2's databases | release part 1 at `116ea3a`, part 2 at `90e9048`, part 2b at `c174f1a` |
 
 ## What is closed and what is open
@@ -77,7 +78,7 @@ K4 and C1 to C7); both Murphi models and the Python reference model; the whole R
 tests that the specification asks for at both levels (table below); two SymbiYosys proofs for mutant survivors
 (`make formal`); the constraints of both levels in both modes; the port signed off with its clock trees designed
 (SIGNOFF PASS in signoff-port-06 and in the release) and its own checks passing; on the release's top-22
-({RUN13}): setup and hold at every corner in both modes, every slew and capacitance limit, routing, DRC, LVS, static
+(signoff-top-13): setup and hold at every corner in both modes, every slew and capacitance limit, routing, DRC, LVS, static
 IR drop, sign-off's clock checks (port-register skew and clock-pin slew), mutants and coverage, and the own checks
 of insertion (600 ps with the partitions), the SRAM read clocks' schedule, scan shift, reset, cell share, floorplan
 and port buffers; the top's post-route stages (hold and slew repair, useful skew, Vt swaps on the final wires, then

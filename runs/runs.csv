@@ -61,5 +61,5 @@ release-1a,rmg_port,final and views (make release-part1 from an empty build fold
 top-19,rmg_top,final (top-17's stage with the ECO hold margin of 8 ps and the link chains' scan inputs at -40 ps: 2204 cells added; every net routed again in 37.6 min; 2 shorts left after iteration 8 (M3 and M4 on net _16835_); sign-off --only slack passes every item but the stale pending row: setup +6.2 ps and hold +1.1 ps),+6.2 (sign-off),0,+1.1 (sign-off; worst of every corner and mode),0,2 shorts after iteration 8,79912,1d98992
 top-20,rmg_top,final (top-19's stage with up to twelve route iterations: 0 violations after iteration 9; 47.6 min; signoff-top-10 SIGNOFF FAIL: setup and hold met at every corner and mode; one slew pin 0.5 ps over at FF; port_buffers a 'tool:' row),+6.1 (sign-off),0,+1.1 (sign-off; FF),0,0 after iteration 9,79912,358020e
 release-1,rmg_port,final and views (make release-part1 try 6 in a clean clone at 116ea3a with an empty build folder on cores 0 to 5; 56.5 min with the port's sign-off and own checks; DEF and views identical to backend-06's; SIGNOFF PASS with 28 passed; CHECKS rmg_port PASS),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,116ea3a
-release-2,rmg_top,final (make release-part2 in a clean clone at 90e9048 on part 1's build folder; top-21: placement and tree stage byte for byte those of top-15 to top-20 and tree-17; repair with the partitions' pin setup margin; detailed route 46.1 min; ECO 44.1 min with every net routed again; signoff-top-11 SIGNOFF FAIL: setup and hold met at every corner and mode; two slew pins at FF on one scan-enable net; port_buffers a 'tool:' row),+6.05 (sign-off),0,+1.17 (sign-off; FF),0,0 after iteration 12,79905,90e9048
-release-2b,rmg_top,final (top-22: top-21's ECO database with the new slew stage; 83 clock gates on that net to RVT; worst setup and hold unchanged; no slew violation; run in a copy of part 2's build folder at c174f1a),+6.05 (flow),0,+1.17 (flow; FF),0,0,79905,c174f1a
+top-21,rmg_top,final (release part 2: make release-part2 in a clean clone at 90e9048 on part 1's build folder; placement and tree stage byte for byte those of top-15 to top-20 and tree-17; repair with the partitions' pin setup margin; detailed route 46.1 min; ECO 44.1 min with every net routed again; signoff-top-11 SIGNOFF FAIL: setup and hold met at every corner and mode; two slew pins at FF on one scan-enable net; port_buffers a 'tool:' row),+6.05 (sign-off),0,+1.17 (sign-off; FF),0,0 after iteration 12,79905,90e9048
+top-22,rmg_top,final (release part 2b: top-21's ECO database with the new slew stage; 83 clock gates on that net to RVT; worst setup and hold unchanged; no slew violation; run in a copy of part 2's build folder at c174f1a),+6.05 (flow),0,+1.17 (flow; FF),0,0,79905,c174f1a

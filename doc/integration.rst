@@ -90,39 +90,42 @@ as matching or not.
        ``s_axi_arvalid``, ``s_axi_rready``, ``s_axi_wdata[0]``, ``reg_req``, ``lnk0_rx_data[5]``,
        ``lnk3_tx_credit``
 
-The one full run so far started from an empty ``build/handoff/`` at commit ``548abcf`` and took 1,167 s of wall
-time on three cores, with two threads a session. It wrote 29 files of 853 MB, and all six Liberty views matched.
-Setup and hold arcs agree with the session to 0.001 ps. Output arcs agree to 0.22 ps in the partition and to
-0.48 ps in the top, where the worst is ``s_axi_arready`` at FF, close to the 0.5 ps bound. Each check of the
-hand-off was also run once on a bad input of its own (``make handoff-selftest``) and failed there.
+The hand-off of release 1.0 was made on the release's databases (the port of release-1 and top-22) with their
+sign-off runs signoff-port-08 and signoff-top-13, at commit ``1f6f5fa``, in 3.3 minutes of wall time with three
+sessions at a time on twelve cores. It wrote 29 files of 838 MB, and all six Liberty views matched. Setup and hold
+arcs agree with the session to 0.001 ps. Output arcs agree to 0.23 ps in the partition and to 0.33 ps in the top.
+Its manifest was written again at ``725cd82`` once the run table named top-22's commit. The first full run, on
+backend-06 and top-15 at ``548abcf``, took 1,167 s. Each check of the hand-off was also run once on a bad input of
+its own (``make handoff-selftest``) and failed there.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - files
+   * - files of release 1.0
      - ``rmg_port``, bytes
      - ``rmg_top``, bytes
    * - GDS
-     - 42,594,104
-     - 182,911,592
+     - 41,240,838
+     - 179,769,262
    * - LEF abstract
      - 74,528
      - 315,734
    * - Liberty, SS, TT and FF
-     - 403,341, 402,746, 402,155
-     - 1,594,360, 1,591,613, 1,588,203
+     - 403,092, 402,318, 401,886
+     - 1,594,214, 1,590,885, 1,588,118
    * - netlist
-     - 3,455,939
-     - 10,328,452
+     - 3,359,237
+     - 10,051,410
    * - SPEF, each corner
-     - 54,668,596
-     - 147,814,944
+     - 52,825,153
+     - 146,100,949
    * - SDC, func and shift
      - 4,280 and 4,469
-     - 6,375 and 6,590
+     - 6,828 and 7,043
 
-The skew schedule with its achieved latencies takes 2,705 bytes, and the six comparison tables about 3 kB each.
+The skew schedule with its achieved latencies on top-22 takes 2,820 bytes, and the six comparison tables about
+3 kB each.
 
 Outline and placement
 =====================

@@ -221,5 +221,13 @@ Signoff-top-13, figures
      - 30 of 30 and 18 of 20; 99.6% and 98.5%
      - 30 of 30 and 18 of 20; 99.6% and 98.5%
 
+Hand-off
+--------
+
+``make -j3 handoff`` in the part 2b clone at ``1f6f5fa``, on the port of release-1 and top-22 with signoff-port-08
+and signoff-top-13, took 3.3 minutes and wrote 29 files of 838 MB. All six Liberty views match their sign-off run
+(worst arc 0.23 ps off in the partition, 0.33 ps in the top). The manifest was written again at ``725cd82``, once the
+run table named top-22's commit.
+
 The README's figures for the top were taken from signoff-top-13 and the own checks of top-22, and compared with
 this record line by line.

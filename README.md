@@ -84,8 +84,9 @@ of insertion (600 ps with the partitions), the SRAM read clocks' schedule, scan 
 and port buffers; the top's post-route stages (hold and slew repair, useful skew, Vt swaps on the final wires, then
 the slew stage on the loads; run record Post-route hold and slew repair, top) run through `make`; flat timing with
 every driver annotated, with the port budgets counted from the top's own registers as sign-off counts them; the
-release rebuild in two parts and a third on their databases (runs/release.rst); `make handoff` and the integration
-notes (doc/integration.rst).
+release rebuild in two parts and a third on their databases (runs/release.rst); `make handoff` on the release's
+databases (29 files of 838 MB with their manifest, the six Liberty views each within 0.5 ps and 1% of their sign-off
+run, 3.3 minutes) and the integration notes (doc/integration.rst).
 
 Open, each listed in signoff/pending or named here:
 - Sign-off's port_buffers item counts the 1,376 top pins that run straight into a partition, because it stops at

@@ -849,8 +849,9 @@ Verification plan
 The interface document and a reference model came before the RTL. The self-checking testbench is written from the
 interface document by an engineer who does not write the RTL it tests. The RTL is complete at full size and
 frozen, and the testbench and both protocol models run. The port is routed and signed off (backend-06,
-signoff-port-06). The top is routed and repaired after routing (top-20), and its sign-off run signoff-top-10 meets
-setup and hold at every corner in both modes but ends SIGNOFF FAIL on one slew pin at FF. Figures here that name a
+signoff-port-06, and again in release 1.0). The top of release 1.0 (top-22) is routed and repaired after routing,
+and its sign-off run signoff-top-13 meets setup and hold at every corner in both modes and ends SIGNOFF OPEN, open
+only on sign-off's port_buffers item, which stands as a 'tool:' row. Figures here that name a
 placement run (port-01 to port-07, top-01 to top-03) come from placement with ideal clocks. The measured results of
 the routed levels are in the README, section Targets and measured results. Every figure that rests on the SRAM's
 typical-only view is an estimate.

@@ -48,7 +48,7 @@ byte for byte those that top-15 to top-20 were built on. Every run has its commi
 | rmg_port power on the workload, IR drop | drop at most 1.0% | 8.12 mW, 0.68% | signoff-port-06 |
 | port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 120.0 to 154.4 ps (by hand, three clock cells a register, skew 34.4 ps); clk_lnk 216.2 to 261.7 ps, skew 45.5 ps; sign-off's port skew 25.5 ps, clock-pin slew 29.5 ps | backend-06, signoff-port-06 |
 | hold buffers, SLVT share (port) | under 10%, at most 32% | 2.08%, 7.71% | backend-06 |
-| sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 27 passed | signoff-port-06 on the tree of `2e57ec9` |
+| sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 27 passed; in the release SIGNOFF PASS with 28 and 27 passed | signoff-port-06 on the tree of `2e57ec9`; signoff-port-07 (part 1), signoff-port-08 (part 2b) |
 | die area | port at most 7,850 um2, top at most 156,000 um2 | 7,766 and 154,529 um2 | sign-off goals, signoff-port-06, signoff-top-13 |
 | rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -8.6 ps core, +134.0 ps link | top-14 |
 | utilization after placement | 58% port, 52% top | 58.5% port; top 52.6% without tree and hold buffers, 53.0% with every cell | port-07, own check on top-22 |
@@ -57,7 +57,7 @@ byte for byte those that top-15 to top-20 were built on. Every run has its commi
 | clock cells on a register's path | (no limit; the padding behind C1 of the design review) | 24.6 on top-14, 16.4 on the rebuilt top | top-14, top-21's tree stage |
 | skew at partition port registers | at most 100 ps | 127.2 to 153.4 ps (miss at all eight ports; top-14 had 162.7 to 194.9) | own check on top-22 |
 | skew schedule at SS | every scheduled latency within 25 ps | SRAM read clocks -103.3 to -81.8 ps against -100 (pass, worst +18.2 ps); tag allocator +65.7 to +71.3 ps and retire pointer +71.6 to +72.2 ps against +100 (miss by 9.3 and 3.4 ps) | own check on top-22 |
-| flat timing across the hierarchy, both modes | setup and hold not negative, every driver annotated | every driver with a wire annotated; every path met at every corner in both modes (func SS setup +2.5 ps, FF hold +0.6 ps on clk_core) but FF hold on two scan inputs into the ports' first link-domain scan flops: -1.9 ps (scan_in[15] into u_port1) and -0.7 ps (scan_in[37] into u_port5), in both modes | own check on top-22 |
+| flat timing across the hierarchy, both modes | setup and hold not negative, every driver annotated | every driver with a wire annotated; every path met at every corner in both modes (func SS setup +2.5 ps, FF hold +0.6 ps on clk_core) but FF hold on two scan inputs into the ports' first link-domain scan flops: -1.9 ps (scan_in[15] into u_port1) and -0.7 ps (scan_in[37] into u_port5), in both modes, against the SDCs' -40 ps minimum input delay there (about +38 ps against the specification's 0 ps) | own check on top-22 |
 | hold buffers, SLVT share over the hierarchy | under 10%, at most 32% | 2.68%, 7.83% (top alone 4.60%, 8.15%) | own check on top-22 |
 | rmg_top after the tree and repair, SS | setup not negative | -21.7 ps (3 endpoints), hold +4.0 ps at FF with 5,522 buffers (3.48%) | top-21 |
 | rmg_top global route | no overflow | no overflow; setup -150.8 ps (469 endpoints), hold -12.0 ps SS, -11.8 ps FF, clk_core 405.3 to 592.0 ps | top-21 |

@@ -206,7 +206,7 @@ The link skew has the cause found for backend-02: the receive buffer's entry tre
 router takes some of their first-level nets far around (``clknet_0_u_rx_buffer.g_slot[28].slot_clock`` 295 um, the
 next four 158 to 200 um, most about 120 to 150 um). The tree builder's outcome on the new placement moved the
 clk_core slew too. Both need the port's tree designed rather than built by the stock builder; a hand-built clk_core
-tree (port-tree-01 in runs/top_clock.rst) already gives 32 ps of clock-pin slew at the registers on estimates.
+tree (port-tree-01 in the run record clk_core distribution, top) already gives 32 ps of clock-pin slew at the registers on estimates.
 
 Backend-05: clock trees designed
 --------------------------------
@@ -364,4 +364,4 @@ review's C5).
 
 Backend-06 routed to no violation after the sixth pass (13,567, 1,878, 1,414, 76, 10, 10, 0) in 27 minutes on 8
 threads, with 199,780 um of wire. Its ECO stage took setup from -1.2 ps to +30.6 ps in three rounds of SLVT swaps.
-The own backend checks pass, and so does its whole sign-off run (signoff-port-06 in runs/signoff_port.rst).
+The own backend checks pass, and so does its whole sign-off run (signoff-port-06 in the run record Port sign-off pass).

@@ -60,7 +60,7 @@ cells, 202,187 um of signal wire, 7.46 mW on the workload's activity, IR drop 0.
 Port with designed clock trees (signoff-port-06)
 ------------------------------------------------
 
-The port was rebuilt with its clock trees designed (backend-06 in runs/backend_port.rst: ``clk_core`` by hand in
+The port was rebuilt with its clock trees designed (backend-06 in the run record Port back end, from placement to routing: ``clk_core`` by hand in
 three levels, the link tree from its gates set on a grid, clock nets without the double-spacing rule). The first
 run on backend-05 had stopped at the netlist, whose hand-built buffers shared their names with their nets; backend-06
 names those nets apart.

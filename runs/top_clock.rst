@@ -491,7 +491,7 @@ route against 600 ps.
 Tree-18 routed (top-15)
 -----------------------
 
-Detailed routing and the ECO bore the record out (runs/top_eco.rst): setup at SS -93.2 ps on the routed wires
+Detailed routing and the ECO bore the record out (run record Post-route hold and slew repair, top): setup at SS -93.2 ps on the routed wires
 before the ECO and -7.4 ps after its Vt swaps and repair (signoff-top-07). On the extracted wires clk_core reaches
 the top's sinks at 374.6 to 547.0 ps (mean 474.1 ps, clock-pin slew 58.2 ps), earlier than the global route's
 405.3 to 592.0 ps. With the partitions the own clock check reads 382.1 to 558.7 ps over 33,449 sinks, within

@@ -443,7 +443,7 @@ paths, which flat timing derates by 5%.
 The release's top: slew stage on the loads
 ------------------------------------------
 
-The release's part 2 (top-21, runs/release.rst) ran the stage above from its own detailed route: 1,039 cells to
+The release's part 2 (top-21, run record Release rebuild) ran the stage above from its own detailed route: 1,039 cells to
 SLVT, 282 to RVT for hold, useful skew on 46 registers, 2,045 cells added and every net routed again, 0 violations
 after iteration 12, in 44.1 minutes. Its slew step found one driver within 2% of the limit, a BUFx24 on the scan
 enable of 83 clock gates, and put it in SLVT. Two pins on that net stayed over the limit at FF (load_slew23521/A

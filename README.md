@@ -9,7 +9,7 @@ own 1.0 GHz link clock. The design is built in ASAP7 at the slow corner (0.63 V,
 
 Status: release 1.0 is commit `c174f1a`, the RTL, constraints and flow that built it. Later commits change only
 documents, run records and the project's own rows of the pending list. Its figures come from the release's runs
-(runs/release.rst). The partition `rmg_port` is signed off: the release's part 1 rebuilt it from an empty build
+(run record Release rebuild). The partition `rmg_port` is signed off: the release's part 1 rebuilt it from an empty build
 folder byte for byte equal to backend-06, and it ends SIGNOFF PASS (signoff-port-07, 28 checks passed) with its own
 checks passing. The top was rebuilt from its floorplan in the release's part 2 (top-21, one `make release-part2` at
 `90e9048`, 3 h 13 min) and finished by the slew stage added after it (top-22, `c174f1a`). Top-22's whole sign-off
@@ -27,7 +27,7 @@ is frozen at commit `2782731`, the transmitter's SYNC_ACK fix (see the specifica
 ## Targets and measured results
 
 Port figures come from backend-06 and its whole sign-off run signoff-port-06, which the release's part 1 repeated
-byte for byte (runs/release.rst). Routed top figures come from the release's top-22 and its whole sign-off run
+byte for byte (run record Release rebuild). Routed top figures come from the release's top-22 and its whole sign-off run
 signoff-top-13 (working tree at `c174f1a`), and its own checks (`make checks LEVEL=rmg_top`, 24.8 minutes). Stage figures
 of the top before the ECO come from top-21, the release's part 2 at `90e9048`, whose placement and tree stage are
 byte for byte those that top-15 to top-20 were built on. Every run has its commit in runs/runs.csv.
@@ -84,9 +84,9 @@ of insertion (600 ps with the partitions), the SRAM read clocks' schedule, scan 
 and port buffers; the top's post-route stages (hold and slew repair, useful skew, Vt swaps on the final wires, then
 the slew stage on the loads; run record Post-route hold and slew repair, top) run through `make`; flat timing with
 every driver annotated, with the port budgets counted from the top's own registers as sign-off counts them; the
-release rebuild in two parts and a third on their databases (runs/release.rst); `make handoff` on the release's
+release rebuild in two parts and a third on their databases (run record Release rebuild); `make handoff` on the release's
 databases (29 files of 838 MB with their manifest, the six Liberty views each within 0.5 ps and 1% of their sign-off
-run, 3.3 minutes) and the integration notes (doc/integration.rst).
+run, 3.3 minutes) and the integration notes.
 
 Open, each listed in signoff/pending or named here:
 - Sign-off's port_buffers item counts the 1,376 top pins that run straight into a partition, because it stops at
@@ -168,5 +168,6 @@ read_slang, Verilator, Icarus Verilog, KLayout and rumur, with the ASAP7 platfor
 | `make backend-rmg_port`, `make gds-rmg_top` | one level's back end from its placed database, a stage at a time (mk/backend.mk) |
 | `signoff run signoff/rmg_port.toml` | the project's sign-off of one level |
 
-The documents are in doc/: the specification, the interface, the design review table and the model findings. The
+The documents are in doc/: the specification, the interface, the design review table, the model findings and the
+integration notes. The
 run table and the records of the runs that decided something are in runs/.

@@ -173,6 +173,14 @@ Verdicts
      - part 2b (signoff-top-13)
      - SIGNOFF OPEN, 28 passed
      - port_buffers ('tool:' row)
+   * - rmg_port, release bars
+     - part 2b, ``signoff run --release`` (signoff-port-09)
+     - SIGNOFF PASS, 28 passed
+     - nothing
+   * - rmg_top, release bars
+     - not run
+     -
+     - the port_buffers 'tool:' row stands open, and an open item fails the release bars
    * - rmg_port, own checks
      - part 1
      - CHECKS rmg_port PASS

@@ -48,7 +48,7 @@ byte for byte those that top-15 to top-20 were built on. Every run has its commi
 | rmg_port power on the workload, IR drop | drop at most 1.0% | 8.12 mW, 0.68% | signoff-port-06 |
 | port clock trees at SS | link 350 ps insertion, 80 ps skew | clk_core 120.0 to 154.4 ps (by hand, three clock cells a register, skew 34.4 ps); clk_lnk 216.2 to 261.7 ps, skew 45.5 ps; sign-off's port skew 25.5 ps, clock-pin slew 29.5 ps | backend-06, signoff-port-06 |
 | hold buffers, SLVT share (port) | under 10%, at most 32% | 2.08%, 7.71% | backend-06 |
-| sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 27 passed; in the release SIGNOFF PASS with 28 and 27 passed | signoff-port-06 on the tree of `2e57ec9`; signoff-port-07 (part 1), signoff-port-08 (part 2b) |
+| sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS, 27 passed; in the release SIGNOFF PASS with 28 and 27 passed, and with the release bars (`signoff run --release`) 28 passed | signoff-port-06 on the tree of `2e57ec9`; signoff-port-07 (part 1), signoff-port-08 (part 2b), signoff-port-09 (release bars) |
 | die area | port at most 7,850 um2, top at most 156,000 um2 | 7,766 and 154,529 um2 | sign-off goals, signoff-port-06, signoff-top-13 |
 | rmg_top placed setup slack at SS, ideal clocks | no worse than -44 ps | -8.6 ps core, +134.0 ps link | top-14 |
 | utilization after placement | 58% port, 52% top | 58.5% port; top 52.6% without tree and hold buffers, 53.0% with every cell | port-07, own check on top-22 |

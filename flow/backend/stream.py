@@ -108,5 +108,9 @@ faults += [f"{cell.name} (orphan)" for cell in output.each_cell()
 if faults:
     fail(f"stream: {len(faults)} cells without layout, first {faults[:10]}")
 
-output.write(out_file)
+# no time stamps, so that an unchanged stage writes the same bytes
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+output.write(out_file, save)
 print(f"stream: {out_file} with {output.cells()} cells")

@@ -87,12 +87,9 @@ for {set port 0} {$port < 8} {incr port} {
     set_output_delay {*}$core_clock -max 400 [get_ports "scan_out\[$bit\]"]
     set_output_delay {*}$core_clock -min 0 [get_ports "scan_out\[$bit\]"]
   }
-  # The partition's timing model leaves out on-chip variation, so that flat timing at FF misses hold on its link
-  # chains' first flops where the model meets it: by 2.2 ps with 20 ps more on top-15 and by 2.4 ps with 30 ps more
-  # on top-17. Their inputs are held to 40 ps more.
   for {set bit [expr {$first + 2}]} {$bit < $first + 6} {incr bit} {
     set_input_delay -clock clk_lnk$port -max 400 [get_ports "scan_in\[$bit\]"]
-    set_input_delay -clock clk_lnk$port -min -40 [get_ports "scan_in\[$bit\]"]
+    set_input_delay -clock clk_lnk$port -min 0 [get_ports "scan_in\[$bit\]"]
     set_output_delay -clock clk_lnk$port -max 400 [get_ports "scan_out\[$bit\]"]
     set_output_delay -clock clk_lnk$port -min 0 [get_ports "scan_out\[$bit\]"]
   }

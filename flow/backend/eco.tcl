@@ -135,7 +135,7 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
   # The driver of a net within ECO_FINAL_SLEW_MARGIN percent of the library's slew limit (ECO_FINAL_SLEW_LIMIT)
   # goes to SLVT, which has the same layout, and back where its net's worst slew did not fall. On top-20 one pin was
   # 0.5 ps over at FF: a slew buffer's input that repair had placed on estimated wires, behind an RVT BUFx24 on a
-  # scan-enable net. Tie cells stay, since their SLVT views time an edge on a constant net.
+  # scan-enable net. Tie cells stay, because their nets are constant (an SLVT tie gave the same slew in a trial).
   set ::slew_cells [dict create]
   proc slew_drivers {} {
     set drivers [dict create]

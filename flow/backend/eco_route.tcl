@@ -25,63 +25,24 @@ set_wire_rc -signal -layer $::env(ECO_SIGNAL_RC)
 set_global_routing_layer_adjustment $::env(LAYERS_MIN)-$::env(LAYERS_MAX) $::env(GROUTE_ADJUSTMENT)
 global_route -start_incremental
 
-# useful skew
-# A register whose input path still misses setup once no cell is left to swap, and whose own paths have slack to
-# give, takes one delay buffer ahead of its clock pin a round. On top-15 the worst path (the AW queue's read pointer
-# to a bank's write pointer, all SLVT) lost 69 ps to the launch clock's late region and on-chip variation on the
-# trunk's two branches. Hold repair below then covers the later capture.
-if {[info exists ::env(ECO_SKEW_MARGIN)]} {
-  set skewed [dict create]
-  set skew_buffers 0
-  for {set round 0} {$round < $::env(ECO_SKEW_ROUNDS)} {incr round} {
-    set added 0
-    # A later search frees the paths of an earlier one, so the registers are listed first.
-    set registers {}
-    foreach path [find_timing_paths -scenes ss -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $::env(ECO_SKEW_MARGIN)] {
-      set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-      if {$cell ne "" && [string match "SDF*" [get_property $cell ref_name]]} {
-        lappend registers $cell
-      }
-    }
-    foreach cell $registers {
-      set name [get_full_name $cell]
-      set clock_sta_pin [get_pins -of_objects $cell -filter "is_clock"]
-      if {[llength $clock_sta_pin] != 1} continue
-      set launched [find_timing_paths -scenes ss -path_delay max -from $clock_sta_pin -group_path_count 1]
-      if {[llength $launched] && [get_property [lindex $launched 0] slack] < $::env(ECO_SKEW_KEEP)} continue
-      set clock_pin [sta::sta_to_db_pin $clock_sta_pin]
-      set register [$clock_pin getInst]
-      set clock_net [$clock_pin getNet]
-      dict incr skewed $name
-      set buffer_name skew_delay_[incr skew_buffers]
-      set net [odb::dbNet_create $block net_$buffer_name]
-      $net setSigType CLOCK
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_SKEW_BUFFER)] $buffer_name]
-      $buffer setLocation {*}[$register getLocation]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $clock_net
-      [$buffer findITerm Y] connect $net
-      $clock_pin disconnect
-      $clock_pin connect $net
-      incr added
-    }
-    puts [format "eco: useful skew round %d, worst setup %.1f ps, %d delay buffers" $round \
-      [expr {[sta::worst_slack_cmd max] * 1e12}] $added]
-    if {$added == 0} break
-  }
-  puts "eco: useful skew on [dict size $skewed] registers"
-}
-
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+
+# partition pin hold margin
+if {[info exists ::env(ECO_HOLD_PIN_MARGIN)]} {
+  set hold_margin_pins [get_pins $::env(ECO_HOLD_PINS)]
+  set_clock_uncertainty -hold $::env(ECO_HOLD_PIN_MARGIN) $hold_margin_pins
+}
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
   if {![string match "*RSZ-0060*" $message]} {
     error $message
   }
   puts "eco: hold repair reached its limit of $::env(ECO_HOLD_BUFFER_PERCENT)% of instances in buffers"
+}
+if {[info exists ::env(ECO_HOLD_PIN_MARGIN)]} {
+  unset_clock_uncertainty -hold $hold_margin_pins
 }
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

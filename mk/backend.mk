@@ -10,6 +10,7 @@ rmg_port_THREADS := 8
 rmg_port_CPUS ?= 0-7
 rmg_port_ROUTE_THREADS := 8
 rmg_port_ROUTE_CPUS ?= 0-7
+rmg_port_SIGNOFF_JOBS ?= $(rmg_port_THREADS)
 rmg_top_THREADS := 8
 rmg_top_CPUS ?= 1-8
 rmg_top_ROUTE_THREADS := 12
@@ -127,8 +128,14 @@ backend-rmg_top: gds-rmg_top
 
 # full sign-off, tens of minutes, figures written to runs/signoff.csv
 signoff-rmg_port: backend-rmg_port
+	$(MAKE) signoff-rmg_port-run
+
+# the same on the layout as it stands, without its prerequisites
+.PHONY: signoff-rmg_port-run
+signoff-rmg_port-run:
 	@mkdir -p build/signoff
-	signoff run signoff/rmg_port.toml -j $(rmg_port_THREADS) --record --out build/signoff/rmg_port_full > build/signoff/rmg_port_full.log 2>&1; \
+	taskset -c $(rmg_port_CPUS) signoff run signoff/rmg_port.toml -j $(rmg_port_SIGNOFF_JOBS) --record \
+	  --out build/signoff/rmg_port_full > build/signoff/rmg_port_full.log 2>&1; \
 	  status=$$?; tail -3 build/signoff/rmg_port_full.log; exit $$status
 
 # bump positions for power analysis

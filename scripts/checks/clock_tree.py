@@ -86,6 +86,14 @@ def main():
                   f"{inside} registers inside and {len(members) - inside} at the top "
                   f"(at most {PORT_REGISTER_SKEW_MAX_PS} ps)")
             passed &= ok
+            # the two ends on each side
+            for side, rows_of_side in (("inside", [row for row in members if row["pin"].startswith(group + "/")]),
+                                       ("top", [row for row in members if not row["pin"].startswith(group + "/")])):
+                if not rows_of_side:
+                    continue
+                ordered = sorted(rows_of_side, key=lambda row: row["latency_ps"])
+                print(f"     {group} {side}: earliest {ordered[0]['latency_ps']:.1f} ps {ordered[0]['pin']}, "
+                      f"latest {ordered[-1]['latency_ps']:.1f} ps {ordered[-1]['pin']}")
     sys.exit(0 if passed else 1)
 
 

@@ -596,8 +596,8 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
 }
 
 # late registers of the skew schedule
-# We add delay buffers one at a time until the mean latency reaches the schedule's lag, and stop at CTS_LATE_CAP
-# to keep room under the insertion limit for the latency that routing adds.
+# We add delay buffers one at a time toward the schedule's lag plus the lag that routing takes off it
+# (CTS_LATE_ROUTE_LOSS), and stop at CTS_LATE_CAP to keep room under the insertion limit.
 set late_pins {}
 foreach inst [$block getInsts] {
   foreach pattern $::env(CTS_LATE_REGISTERS) {
@@ -606,28 +606,67 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set late_target [expr {$::env(CTS_LATE_OFFSET) + $::env(CTS_LATE_ROUTE_LOSS)}]
 set ::late_index 0
+set late_steps {}
 for {set step 0} {$step < 16} {incr step} {
   set register_latency [register_mean]
   set late_latency [mean_arrival $late_pins]
   puts [format "cts: %d late registers at %.1f ps, %.1f ps behind the mean" [llength $late_pins] $late_latency \
     [expr {$late_latency - $register_latency}]]
-  if {$late_latency - $register_latency > $::env(CTS_LATE_OFFSET) - $::env(CTS_LATE_SHORT) - \
-    $::env(CTS_DELAY_STEP) / 2.0} break
+  if {$late_latency - $register_latency > $late_target - $::env(CTS_DELAY_STEP) / 2.0} break
   if {$late_latency + $::env(CTS_DELAY_STEP) > $::env(CTS_LATE_CAP)} break
   set nets {}
   foreach iterm $late_pins {
     dict lappend nets [[$iterm getNet] getName] $iterm
   }
+  set buffers {}
   dict for {name iterms} $nets {
     set net [add_net late_delay_${step}_[incr ::late_index]]
     lassign [pin_xy [lindex $iterms 0]] x y
-    add_buffer late_delay_${step}_$::late_index $::env(CTS_DELAY_BUFFER) $x $y [$block findNet $name] $net
+    lappend buffers [add_buffer late_delay_${step}_$::late_index $::env(CTS_DELAY_BUFFER) $x $y \
+      [$block findNet $name] $net]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $net
     }
   }
+  lappend late_steps $buffers
+}
+
+# late register trim
+# The last two steps' buffers take the threshold-voltage flavours that land the group nearest its target, because
+# a whole step is 16 ps and the flavours share one layout. The flavours move a step by a few ps.
+legalize
+proc late_flavour {buffers flavour} {
+  foreach buffer $buffers {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$buffer getMaster] getName] "_ASAP7_75t_$flavour" master
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+set trims {}
+if {[llength $late_steps]} {
+  set last [lindex $late_steps end]
+  set before [expr {[llength $late_steps] > 1 ? [lindex $late_steps end-1] : {}}]
+  set best ""
+  foreach {before_flavour last_flavour} {L SL L L L R R R} {
+    late_flavour $before $before_flavour
+    late_flavour $last $last_flavour
+    set late_latency [mean_arrival $late_pins]
+    set lag [expr {$late_latency - [mean_clock_arrival clk_core ss]}]
+    lappend trims [format "%s%s %.1f" $before_flavour $last_flavour $lag]
+    if {$late_latency > $::env(CTS_LATE_CAP)} continue
+    if {$best eq "" || abs($lag - $late_target) < abs([lindex $best 2] - $late_target)} {
+      set best [list $before_flavour $last_flavour $lag]
+    }
+  }
+  if {$best eq ""} {
+    set best {L SL 0}
+  }
+  late_flavour $before [lindex $best 0]
+  late_flavour $last [lindex $best 1]
+  puts [format "cts: late register trim %s, kept %s%s, %.1f ps behind the mean (target %.1f)" [join $trims ", "] \
+    [lindex $best 0] [lindex $best 1] [expr {[mean_arrival $late_pins] - [mean_clock_arrival clk_core ss]}] $late_target]
 }
 
 foreach iterm $port_pins {

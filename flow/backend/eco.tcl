@@ -16,6 +16,74 @@ exec env EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef openroad -no_init -no_splash 
 read_spef -corner ss $::env(LEVEL_DIR)/10_eco.spef
 read_spef -corner ff $::env(LEVEL_DIR)/10_eco.spef
 
+# late register trim
+# Routing moves the scheduled late registers against the mean by several ps. Each step of their delay chains can
+# change threshold-voltage flavour, which keeps its layout and wires and moves the step by a few ps, so the group is
+# brought back toward its lag on the extracted wires here, one step at a time.
+proc late_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set latest 0.0
+  foreach pin $pins {
+    set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
+    set arrival [sta::time_sta_ui [dict get $found clk_core ss]]
+    set total [expr {$total + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list [expr {$total / [llength $pins]}] $latest]
+}
+if {[info exists ::env(ECO_LATE_OFFSET)]} {
+  set late_pins {}
+  foreach pattern $::env(ECO_LATE_REGISTERS) {
+    foreach cell [get_cells -quiet $pattern] {
+      lappend late_pins [get_full_name $cell]/CLK
+    }
+  }
+  set late_steps [dict create]
+  foreach cell [get_cells -quiet late_delay_*] {
+    regexp {^late_delay_(\d+)_} [get_full_name $cell] -> step
+    dict lappend late_steps $step $cell
+  }
+  set slower {SL L L R}
+  set faster {R L L SL}
+  for {set round 0} {$round < 8} {incr round} {
+    lassign [late_arrival $late_pins] late latest
+    set lag [expr {$late - [mean_clock_arrival clk_core ss]}]
+    set error [expr {$lag - $::env(ECO_LATE_OFFSET)}]
+    puts [format "eco: late registers %.1f ps behind the mean (latest %.1f ps), %+.1f ps off their lag" $lag $latest $error]
+    if {abs($error) <= $::env(ECO_LATE_TOLERANCE)} break
+    set map [expr {$error < 0 ? $slower : $faster}]
+    set chosen ""
+    foreach step [lsort -integer [dict keys $late_steps]] {
+      set cells [dict get $late_steps $step]
+      regexp {_ASAP7_75t_(L|R|SL)$} [get_property [lindex $cells 0] ref_name] -> flavour
+      if {[dict exists $map $flavour]} {
+        set chosen [list $cells [dict get $map $flavour]]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts "eco: late registers, no step left to change"
+      break
+    }
+    lassign $chosen cells flavour
+    set previous {}
+    foreach cell $cells {
+      lappend previous $cell [get_property $cell ref_name]
+      regsub {_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] "_ASAP7_75t_$flavour" master
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+    # A later step that passes the insertion cap goes back.
+    if {[lindex [late_arrival $late_pins] 1] > $::env(ECO_LATE_CAP)} {
+      foreach {cell master} $previous {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+      puts "eco: late registers, the next step passes $::env(ECO_LATE_CAP) ps"
+      break
+    }
+  }
+}
+
 # SLVT swaps
 # We swap by hand, because repair_timing with only its threshold-voltage move crashes in the global router's
 # callback (GlobalRouter::addDirtyNet from dbInst::swapMaster) without a global route loaded. SLVT has the same

@@ -83,7 +83,8 @@ on part 1's build folder::
 
     make release-part2
 
-Its first step reran the port's ECO stage, because a shared ECO script had changed (``c558d7a``). The port has no
+The invocation took 3 h 13 min. Its first step reran the port's ECO stage, because a shared ECO script had changed
+(``c558d7a``). The port has no
 repair in that stage, and its final DEF, views, abstract and GDS came out byte for byte equal to part 1's.
 
 .. list-table::
@@ -239,3 +240,109 @@ run table named top-22's commit.
 
 The README's figures for the top were taken from signoff-top-13 and the own checks of top-22, and compared with
 this record line by line.
+
+Open items at release 1.0
+=========================
+
+Release 1.0 leaves the items below open. The 'tool:' row and the three misses of the top's own checks stand on the
+sign-off pending list with their figures, attempts and causes. The others are written down here. Where a commit
+after the release changes the flow for an item, it is named below. No run in this record was built with those
+changes.
+
+Port buffers at the top
+-----------------------
+
+Sign-off's port_buffers item stops at a hardened partition's pin, so at the top it counts the 1,376 top pins that
+run straight into a partition. Each of them meets the partition's own port buffer, and the partition's run of the
+same item passes. The item stands as a 'tool:' row, tried again with sign-off 1.6d on top-17, top-20 and top-22,
+and our check ``make checks-port-buffers`` stands in and passes. While the row is open the top's release bars
+(``signoff run --release``) are not run, because an open item fails them.
+
+Clock misses of the top's own checks
+------------------------------------
+
+Skew at the partitions' port registers is 127.2 to 153.4 ps against 100 ps on top-22. The partitions' registers sit
+88 to 132 ps behind their clock pin, and the top's regions are lifted to them less 44 ps (``CTS_PORT_LAG``).
+
+The skew schedule's late registers (tag allocator and retire pointer) land 65.7 to 72.2 ps behind the mean against
+100 ps, where 25 ps is allowed. Their tree stops short of 585 ps to keep the 600 ps insertion limit. Since
+``bc9105f`` the tree stage aims them past their lag by what routing takes off and trims them by threshold-voltage
+flavour, and the ECO trims them again on the extracted wires.
+
+Flat hold on two scan inputs
+----------------------------
+
+Flat timing misses FF hold by 1.9 and 0.7 ps on two scan inputs into the ports' first link-domain scan flops, in both
+modes (scan_in[15] into u_port1, scan_in[37] into u_port5). This is the C5 class of the design review. The misses are
+against the SDCs' minimum input delay of -40 ps on those inputs, which we set 40 ps beyond the specification's 0 ps so
+that the flow's repair, which reads the partitions' views, covers what the views leave out. Against 0 ps the same
+paths keep about +38 ps. The views carry no derate on the partition's own link-clock and data paths, which flat
+timing derates by 5%. The fix at that cause was not in the release. It is a hold margin on the partitions'
+link-clock pins in repair and the ECO alone, like the setup margin on their clk_core pins, with the SDCs back at
+0 ps, and it is in the flow since ``e9faed4`` (30 ps).
+
+The release in parts
+--------------------
+
+The release did not end in one invocation a part. Part 2's top missed slew on two pins, and the slew stage, the
+final stage and both levels' sign-off ran again on part 2's databases (part 2b). The final stage reran the port's
+too, whose DEF came out the same, but its GDS carried write time stamps, so sign-off's level check wanted the port
+signed off again. Since ``0e300f9`` the GDS is streamed without time stamps, so that an unchanged stage writes the
+same bytes. No release run has used it yet.
+
+ECO stage
+---------
+
+The ECO's detailed route reroutes every net (``ECO_ROUTE_ALL``). With only the changed nets unrouted, the router
+stopped with DRT-1231 on pins of unchanged flops five times in six tries, and the sixth was ended. The cause inside
+the router is not known. The reroute moves setup by up to 9 ps and hold by up to 5 ps on single paths.
+
+The ECO's slew step in eco.tcl keeps a comment that gives the wrong reason for leaving tie cells out. A trial showed
+that the SLVT tie gives the same slew, and tie cells are left out because their nets are constant. The comment was
+left as the release built it, because any change to the script reruns the ECO stage. Since ``e9faed4`` the
+comment gives the measured reason.
+
+Clock branches and the row register
+-----------------------------------
+
+Long clock branches cost on-chip variation. The AW queue's read pointer to bank 6's write pointer lost 69.9 ps to
+skew at SS on top-16, about 46 ps of it from the derates on the branches below the trunk's second node. Useful skew in
+the ECO (46 registers on top-21) covers it, and the clock structure itself is unchanged. Since ``e9faed4`` the ECO
+no longer gives useful skew, because its delay buffers went ahead of registers outside the skew schedule's three
+groups.
+
+A copy of the write buffer's row register for each bank would take the write data's long nets off the bank SRAMs,
+but it adds about 3,480 cells. The RTL keeps one row register.
+
+Mutant survivors
+----------------
+
+The inverted sync_request is argued harmless after the SYNC_ACK fix, not proved. The read age that no longer
+saturates is killed only by the port unit run ``timeout_raise``, a 1.05 M-cycle run that sign-off's bench does not
+include. A bad copy of the port with the transmit FIFO's link-side pointers never reset survives every two-state run.
+The interface allows its only visible effect, a later first INIT.
+
+Sign-off's draws on top-15 to top-22 leave two control survivors, the inverted sync_request in u_port4 and a row of
+kind 3 pushed in u_port7's transmit packer. Sign-off names the second by its ROW_READ case label, but its mutated
+netlist changes only the default arm, which only a row of kind 3 reaches. ``make formal`` proves that no bank offers
+one, and the port unit run ``unused_kind`` kills it in the port. Sign-off's own proof of it ran out of time on the
+flat top.
+
+Reset runs and the clock-slew check
+-----------------------------------
+
+The two top reset runs ``reset_sweep`` and ``reset_orders`` run in ``make bench`` only, since sign-off takes twelve
+runs. ``make bench`` starts from zeros, so random start states come from sign-off's gate-level runs and the port
+unit bench.
+
+The own clock-slew check finds no SDC limit on the clock path at either level and so measures nothing. Sign-off's
+clock-pin slew item (60 ps at TT, 43.1 ps measured on top-22) is the limit that is judged.
+
+Earlier figures of the overview
+-------------------------------
+
+Until release 1.0 the overview (Iwerne-RMG, section Targets and measured results) also gave two figures of top-14
+that no other record holds. Top-14 synthesized to 54,496 cells, and with ideal clocks it placed at -8.6 ps on
+clk_core and +134.0 ps on the link clocks, against the placement goal of -44 ps. The overview also gave top-21's
+global route a clk_core insertion of 405.3 to 592.0 ps. That is tree-18's figure at the same stage (run record
+clk_core distribution, top), and no record holds top-21's own.

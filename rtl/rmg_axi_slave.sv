@@ -325,7 +325,8 @@ module rmg_axi_slave (
   assign aw_entry = {aw_id_2, aw_len_2, result_dest[0], result_address[0], check_resp(aw_burst_ok_2, result_hit[0])};
   assign {write_id, write_len, write_dest, write_address, write_resp} = aw_head;
 
-  rmg_axi_fifo #(.WIDTH(AW_WIDTH), .DEPTH(AW_DEPTH)) u_aw_queue (
+  // The head is registered, because the write pipeline's bank lookup and row arithmetic start from it.
+  rmg_axi_fifo #(.WIDTH(AW_WIDTH), .DEPTH(AW_DEPTH), .REGISTERED_HEAD(1'b1)) u_aw_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),

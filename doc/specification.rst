@@ -107,8 +107,9 @@ Top units
      - function
    * - AXI4 slave
      - ``rmg_axi_slave``, ``rmg_axi_fifo``
-     - AW, W, AR and B channels: input registers, burst checks, W buffer of 8 beats, AW and AR queues (the head of the
-       AR queue is the fence stage), the global accepted count, B queue
+     - AW, W, AR and B channels: input registers, burst checks, W buffer of 8 beats, AW and AR queues (the AW queue's
+       head is a register of its own, and the head of the AR queue is the fence stage), the global accepted count, B
+       queue
    * - window table
      - ``rmg_window``
      - 16 entries, one two-stage lookup for AW and one for AR, register write and read port
@@ -997,12 +998,12 @@ Short scripts of the project cover what ``signoff`` does not measure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2782731. It was first frozen at commit 09a6522 and has changed twice since, each
-time for a reason given below. The last two commits before the first freeze armed the simulation assertions at the
-first reset, which synthesis drops, and rewrote one part-select of the write buffer in an equal form. The port's
-routed layout of that time was synthesized just before them, and sign-off's rtl check proved its netlist equal to
-the RTL of 09a6522. A later RTL change needs a reason from a report, a review or a failing test, and names it in its
-commit.
+The RTL is frozen at the commit of its third change, named below. It was first frozen at commit 09a6522 and has
+changed three times since, each time for a reason given below. The last two commits before the first freeze armed
+the simulation assertions at the first reset, which synthesis drops, and rewrote one part-select of the write buffer
+in an equal form. The port's routed layout of that time was synthesized just before them, and sign-off's rtl check
+proved its netlist equal to the RTL of 09a6522. A later RTL change needs a reason from a report, a review or a
+failing test, and names it in its commit.
 
 The first change, at commit d2ef3f0, answers a report. The top's whole sign-off run signoff-top-04 found its worst
 setup paths (-239.8 ps at SS) from the AR queue's read pointer to the clock-gate enables of the banks' read queues,
@@ -1017,3 +1018,15 @@ timed out and its SYNC waited for a credit, the repeat's SYNC_ACK was taken for 
 response was still due, so the entry could be reused (interface, section SYNC). The matched SYNC_ACK now stops the
 repeat in that cycle, at commit 2782731. This changes the port's netlist, so the port's layout and sign-off were
 run again on it.
+
+The third change, in ``rmg_axi_fifo`` and its AW queue instance, answers a report. The top's worst setup path after
+repair ran from the AW queue's read pointer through the queue's head multiplexer, the write pipeline's bank select
+and the bank's row arithmetic to bank 6's write pointer, 21 levels of logic that took 749 of 770 ps after repair on
+tree-14 (run records clk_core distribution, top, and Top placement runs). The ECO covered it with useful skew on 46
+registers of top-21, which the skew schedule does not allow, so that step is taken out and the path must close in
+logic. The AW queue now keeps its head word in a register of its own (``REGISTERED_HEAD``), so the write pipeline
+starts from flops. A pop loads the register with the word behind the head, which is read from the pointer alone,
+and a push into the slot that is or becomes the head loads the pushed word. The queue's ``head_valid`` and
+``full`` are unchanged in every cycle, and so is ``head_data`` while ``head_valid`` is high. The other queues and
+the port's netlist are unchanged. The flow's synthesis of the top (``make synth-rmg_top``) counts 54,951 cells
+against 54,496 on the RTL before, 51 of them the new register.

@@ -2,7 +2,7 @@
 
 FORMAL_DIR := build/formal
 
-# mutant made at each run
+# mutants made at each run
 $(FORMAL_DIR)/rmg_port_tracker_head_mutant.sv: rtl/rmg_port_tracker.sv
 	mkdir -p $(FORMAL_DIR)
 	sed -e 's/^module rmg_port_tracker #(/module rmg_port_tracker_head_mutant #(/' \
@@ -10,8 +10,14 @@ $(FORMAL_DIR)/rmg_port_tracker_head_mutant.sv: rtl/rmg_port_tracker.sv
 	grep -q '^module rmg_port_tracker_head_mutant' $@
 	grep -q 'if (tail == head_next) begin' $@
 
-.PHONY: formal formal-head-entry formal-request-kind
-formal: formal-head-entry formal-request-kind
+.PHONY: formal formal-head-entry formal-request-kind formal-aw-head formal-aw-head-mutant
+formal: formal-head-entry formal-request-kind formal-aw-head formal-aw-head-mutant
+
+# AW queue's head register never takes push_data on a push with a pop
+$(FORMAL_DIR)/rmg_axi_fifo_bypass_mutant.sv: rtl/rmg_axi_fifo.sv
+	mkdir -p $(FORMAL_DIR)
+	sed -e 's/assign bypass = push & (pop ? (write_pointer\[INDEX_WIDTH-1:0\] == next_index)/assign bypass = push \& (pop ? 1'"'"'b0/' $< > $@
+	grep -q "assign bypass = push & (pop ? 1'b0" $@
 
 formal-head-entry: $(FORMAL_DIR)/rmg_port_tracker_head_mutant.sv
 	sby -f -d $(FORMAL_DIR)/head_entry formal/head_entry.sby > $(FORMAL_DIR)/head_entry.log 2>&1 \
@@ -25,3 +31,27 @@ formal-request-kind:
 	  || { tail -n 20 $(FORMAL_DIR)/request_kind.log; exit 1; }
 	grep -q 'DONE (PASS' $(FORMAL_DIR)/request_kind.log
 	@echo "PASS request_kind: a write-buffer bank never offers its port a row of kind 3"
+
+# The aw task's sizes must be those of u_aw_queue.
+formal-aw-head:
+	mkdir -p $(FORMAL_DIR)
+	grep -q 'localparam int AW_WIDTH = 8 + 2 + 3 + 36 + 2;' rtl/rmg_axi_slave.sv \
+	  && grep -q 'localparam int AW_DEPTH = 8;' rtl/rmg_axi_slave.sv \
+	  && grep -qF "rmg_axi_fifo #(.WIDTH(AW_WIDTH), .DEPTH(AW_DEPTH), .REGISTERED_HEAD(1'b1)) u_aw_queue" rtl/rmg_axi_slave.sv \
+	  || { echo "FAIL aw_head: u_aw_queue's parameters are no longer WIDTH 51, DEPTH 8, FREE_SLOT_WRITE 0"; exit 1; }
+	for task in aw small; do \
+	  sby -f -d $(FORMAL_DIR)/aw_head_$$task formal/fifo_head.sby $$task > $(FORMAL_DIR)/aw_head_$$task.log 2>&1 \
+	    || { tail -n 20 $(FORMAL_DIR)/aw_head_$$task.log; exit 1; }; \
+	  grep -q 'DONE (PASS' $(FORMAL_DIR)/aw_head_$$task.log || exit 1; \
+	  grep -q 'successful proof by k-induction' $(FORMAL_DIR)/aw_head_$$task.log || exit 1; \
+	done
+	@echo "PASS aw_head: the AW queue's registered head equals the decoded head at its pins (WIDTH 51 DEPTH 8, WIDTH 2 DEPTH 4)"
+
+# The proof must fail on the bypass mutant with a trace from reset.
+formal-aw-head-mutant: $(FORMAL_DIR)/rmg_axi_fifo_bypass_mutant.sv
+	! sby -f -d $(FORMAL_DIR)/aw_head_bypass_mutant formal/fifo_head.sby aw_bypass_mutant \
+	  > $(FORMAL_DIR)/aw_head_bypass_mutant.log 2>&1
+	grep -q 'DONE (FAIL' $(FORMAL_DIR)/aw_head_bypass_mutant.log
+	grep -q 'returned FAIL for basecase' $(FORMAL_DIR)/aw_head_bypass_mutant.log
+	grep -q 'failed assertion fifo_head_miter.valid_head_equal' $(FORMAL_DIR)/aw_head_bypass_mutant.log
+	@echo "KILLED bypass mutant: aw_head fails on it, head_data differs while head_valid is high"

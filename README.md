@@ -67,7 +67,7 @@ Closed:
 - The specification, the interface document, the design review table (R1 to R10, S1 to S4, K1 to K4, C1 to C7),
   both Murphi models and the Python reference model.
 - The RTL at full size, the top testbench and the unit benches with coverage and mutants at both levels in CI, the
-  reset tests below and two SymbiYosys proofs.
+  reset tests below and three SymbiYosys proofs.
 - The constraints of both levels in both modes, and the port signed off with its own checks passing.
 - On top-22, setup and hold at every corner in both modes, every slew and capacitance limit, routing, DRC, LVS, IR
   drop and sign-off's clock checks, with the own checks of insertion, SRAM read clocks, scan, reset, cell share,
@@ -115,7 +115,7 @@ under `$FLOW_HOME`. CI runs `make ci` on every landing.
 | `make ci` | the test command: model tests, unit benches, sign-off function checks with coverage and mutants at both levels, the port through global placement, early sign-off of both levels and the floorplan target check |
 | `make bench` | the fourteen top-level bench runs with Verilator (sign-off's twelve and two reset runs) |
 | `bash tests/port/run.sh` | the port unit bench, 40 runs |
-| `make formal` | the SymbiYosys proofs for two mutant survivors (smtbmc with z3) |
+| `make formal` | the SymbiYosys proofs for two mutant survivors and of the AW queue's registered head against the decoded head, with the bypass mutant that must fail it (smtbmc with z3) |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make place` | both levels through placement (the port first, then its views, then the top) |
 | `make backend-rmg_port`, `make gds-rmg_top` | one level's back end from its placed database, a stage at a time (mk/backend.mk) |

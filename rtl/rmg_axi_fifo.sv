@@ -85,6 +85,11 @@ module rmg_axi_fifo #(
     end
   end
 
+  // The head copy follows only words that a push really stores.
+  if (REGISTERED_HEAD && FREE_SLOT_WRITE) begin : g_unsupported
+    $error("rmg_axi_fifo: REGISTERED_HEAD with FREE_SLOT_WRITE is not supported");
+  end
+
   if (REGISTERED_HEAD) begin : g_registered_head
     logic [INDEX_WIDTH-1:0] next_index;
     logic [WIDTH-1:0]       next_word;

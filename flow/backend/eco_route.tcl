@@ -34,6 +34,10 @@ if {[info exists ::env(ECO_HOLD_PIN_MARGIN)]} {
   set hold_margin_pins [get_pins $::env(ECO_HOLD_PINS)]
   set_clock_uncertainty -hold $::env(ECO_HOLD_PIN_MARGIN) $hold_margin_pins
 }
+if {[info exists ::env(ECO_HOLD_KEEP_NETS)]} {
+  set keep_nets [get_nets $::env(ECO_HOLD_KEEP_NETS)]
+  set_dont_touch $keep_nets
+}
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
   if {![string match "*RSZ-0060*" $message]} {
@@ -43,6 +47,9 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
 }
 if {[info exists ::env(ECO_HOLD_PIN_MARGIN)]} {
   unset_clock_uncertainty -hold $hold_margin_pins
+}
+if {[info exists ::env(ECO_HOLD_KEEP_NETS)]} {
+  unset_dont_touch $keep_nets
 }
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

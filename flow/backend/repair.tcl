@@ -36,6 +36,11 @@ if {[info exists ::env(REPAIR_HOLD_PIN_MARGIN)]} {
   set margin_pins [get_pins $::env(REPAIR_HOLD_PINS)]
   set_clock_uncertainty -hold $::env(REPAIR_HOLD_PIN_MARGIN) $margin_pins
 }
+# nets that take no hold buffer
+if {[info exists ::env(REPAIR_HOLD_KEEP_NETS)]} {
+  set keep_nets [get_nets $::env(REPAIR_HOLD_KEEP_NETS)]
+  set_dont_touch $keep_nets
+}
 # hold buffer limit, stock 10%
 # A repair that reaches the limit keeps its buffers, and the misses left stand in the reports.
 set hold_buffer_percent [expr {[info exists ::env(REPAIR_HOLD_BUFFER_PERCENT)] ? $::env(REPAIR_HOLD_BUFFER_PERCENT) : 10}]
@@ -47,6 +52,9 @@ if {[catch {repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buf
 }
 if {[info exists ::env(REPAIR_HOLD_PIN_MARGIN)]} {
   unset_clock_uncertainty -hold $margin_pins
+}
+if {[info exists ::env(REPAIR_HOLD_KEEP_NETS)]} {
+  unset_dont_touch $keep_nets
 }
 # last setup pass, no buffers
 # This pass only sizes cells and swaps pins and threshold voltages, so that no hold buffer comes out again. Hold

@@ -12,15 +12,16 @@ name = "sram_read_clock_pins"
 offset_ps = -100
 pins = [
   "u_rob.g_pair*.u_sram_*.u_macro/rclk",
-  "u_wbuf.g_bank*.u_bank.u_sram_*.u_macro/rclk",
 ]
 reason = """
-A read takes about 240 ps at SS (218 ps typical, derated by 10%), and its data must reach the R register in the
-west strip, or the req_* registers at a port's inner edge, in the same cycle. The macros sit far out on the
-trunk, so their read clock pins would land late without the offset. The write clock pins (wclk) are driven
-apart from the read clock pins and sit at the registers' mean, because the write data, mask, address and enable
-come from the write buffer's row register and the commit queue across the band, and an early wclk would take its
-lead straight off those paths.
+A read takes about 240 ps at SS (218 ps typical, derated by 10%), and the reorder buffer's read data must reach
+the R register in the west strip in the same cycle. The macros sit far out on the trunk, so their read clock pins
+would land late without the offset. The write buffer banks' read clocks are not in the schedule: their data stops
+at each bank's request register beside the macros, and their read enable and address come from the partition's
+req_ready, so an early read clock there sets the early end of the skew at the partition's port registers. The
+write clock pins (wclk) sit at the registers' mean, because the write data, mask, address and enable come from
+the write buffer's row register and the commit queue across the band, and an early wclk would take its lead
+straight off those paths.
 """
 
 [[group]]

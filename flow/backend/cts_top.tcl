@@ -455,7 +455,7 @@ proc move_sram {group index state} {
 
 set sram_entries [dict create]
 dict for {group sinks} $sram_groups {
-  set lead [expr {[string match "*_rclk" $group] ? $::env(CTS_SRAM_LEAD) : 0}]
+  set lead [expr {[string match $::env(CTS_SRAM_LEAD_GROUPS) $group] ? $::env(CTS_SRAM_LEAD) : 0}]
   lassign [centroid $sinks] x y
   set index [lsearch -exact $trunk_nodes [nearest_node $x $y]]
   lassign [sram_feed $index $lead] node node_x node_y

@@ -563,15 +563,24 @@ the nearest branch. The two trees of a region, and all regions, are brought to o
 their taps, so that gated and free registers land together and no register carries padding below its tap. The
 regions stand 44 ps ahead of the partitions' registers (``CTS_PORT_LAG``), which is meant to keep the skew at
 the partitions' port registers within 100 ps. The own check on top-17 still reads 124.6 to 153.7 ps there, a miss
-at every port. The scheduled late registers are delayed behind their leaf buffers toward 85 ps behind the mean,
-inside the schedule's tolerance, but their latency stops at 585 ps so that they stay under the 600 ps limit. On
-top-17 that stop leaves them 67.2 to 73.0 ps behind the mean, short of the tolerance.
+at every port, and section Skew at the partitions' port registers below takes it apart.
+
+The scheduled late registers are delayed behind their leaf buffers in whole steps of one BUFx4f (about 16 ps at
+SS), toward their lag plus the 8 ps that routing took off it on earlier runs (``CTS_LATE_ROUTE_LOSS``), and their
+latency stops at 585 ps so that they stay under the 600 ps limit. The last two steps then take the
+threshold-voltage flavours (L, R or SL) that land the group nearest its target, since the flavours share one
+layout and move a step by a few ps. The ECO measures the group again on the extracted wires and changes the
+flavour of one step at a time until the lag is within 4 ps of the schedule or the latest register would pass
+595 ps. Before these trims a whole step was the only move, and top-22's late registers stopped 28 to 34 ps short.
 
 Each bank's two SRAMs, and each pair of the reorder buffer, take their read clocks (``rclk``) and write clocks
-(``wclk``) from two taps of their own on the trunk, each with one buffer beside the macros. The read clocks lead
-the registers' mean by the skew schedule's 100 ps. The write clocks sit at the mean, because their data, mask,
-address and enable come from the write buffer's row register and the commit queue across the band, and an early
-write clock would take its lead straight off those paths.
+(``wclk``) from two taps of their own on the trunk, each with one buffer beside the macros. The reorder buffer's
+read clocks lead the registers' mean by the skew schedule's 100 ps, because its read data must reach the R register
+in the west strip in the same cycle. The banks' read clocks sit at the mean. A bank's read data stops at its own
+request register beside the macros, and the partition's ``req_ready`` reaches the read enable within the cycle, so
+a lead there only set the early end of the skew at the partition's port registers. The write clocks sit at the
+mean, because their data, mask, address and enable come from the write buffer's row register and the commit queue
+across the band, and an early write clock would take its lead straight off those paths.
 
 Every step that times the tree legalizes the new buffers first, since the legalizer moves them by up to tens of
 um in the crowded band. The stage writes the latency of every group against the registers' mean, and the clock
@@ -605,12 +614,12 @@ as timing offsets in the level's sign-off configuration, which holds the final v
      - direction
      - planned
      - reason
-   * - reorder-buffer and bank SRAM read clock pins (``rclk``)
+   * - reorder-buffer SRAM read clock pins (``rclk``)
      - early
      - 100 ps
      - The read takes 240 ps (218 ps typical, derated by 10%, an estimate), and the data must reach the R register
-       in the west strip or the ``req_*`` registers at a port pin in the same cycle. The write clock pins
-       (``wclk``) are not in the schedule and sit at the registers' mean.
+       in the west strip in the same cycle. The banks' read clocks and every write clock (``wclk``) are not in the
+       schedule and sit at the registers' mean.
    * - tag allocator registers
      - late
      - 100 ps
@@ -1029,4 +1038,8 @@ starts from flops. A pop loads the register with the word behind the head, which
 and a push into the slot that is or becomes the head loads the pushed word. The queue's ``head_valid`` and
 ``full`` are unchanged in every cycle, and so is ``head_data`` while ``head_valid`` is high. The other queues and
 the port's netlist are unchanged. The flow's synthesis of the top (``make synth-rmg_top``) counts 54,951 cells
-against 54,496 on the RTL before, 51 of them the new register.
+against 54,496 on the RTL before, 51 of them the new register. The change is commit 8e0d373. ``make formal``
+proves by induction that the AW queue's pins behave exactly as before (``formal-aw-head``, at the queue's own size
+and at two bits by four words), and the proof fails on a copy whose pop skips the bypass. Commit 8db16dd then adds an elaboration check that stops
+the FIFO where ``REGISTERED_HEAD`` meets ``FREE_SLOT_WRITE``, which no instance sets, and leaves the netlist as it
+was (the top's synthesized netlist came out byte for byte the same).

@@ -5,8 +5,9 @@ Design review
 The plan went through two reviews before design work, in which concrete cases were worked through it. Rows R1 to
 R10 are the faults found by the first review and S1 to S4 those found by the second. Rows K1 to K4 come from the
 review of the clock plan after the first full pass, and C1 to C7 from reading what that pass produced. Each was
-accepted and the plan was changed. The last column names the testbench run (``+test=...``), the Murphi model, the
-RTL assertion, the flow run or the sign-off check that covers it, and the run record that holds its figures.
+accepted and the plan was changed. Row E7, from the mutant survivors of the frozen RTL, changes no RTL. The last
+column names the testbench run (``+test=...``), the Murphi model, the RTL assertion, the flow run or the sign-off
+check that covers it, and the run record that holds its figures.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +264,8 @@ RTL assertion, the flow run or the sign-off check that covers it, and the run re
      - The interface now fixes these outcomes: a row of kind 3 is dropped, the credit timeout's cycle at the pins,
        the read timeout's steps counted from the core reset, and the oldest read's age when TIMEOUT is raised from
        zero. Proofs show that the head-entry mutant changes no output and that the top never sends a row of kind 3.
-       The inverted sync_request matters only with a SYNC_ACK while no SYNC is outstanding, which the fix of C7
-       rules out. That one is argued, not proved. Sign-off's draws on top-15 and top-17 keep two control
+       The inverted sync_request is the tracker's request toggling while a SYNC waits to be pushed, which no run
+       at the pins can see, and its proof is still open (row E7). Sign-off's draws on top-15 and top-17 keep two control
        survivors: that one in u_port4, and the row of kind 3 in u_port7's transmit packer. Sign-off names the
        second by its case label (ROW_READ), but its mutated netlist changes only the default arm, which a row of
        kind 3 alone reaches. Its own proof ran out of time on the flat top. ``make formal`` proves that no bank
@@ -272,7 +273,7 @@ RTL assertion, the flow run or the sign-off check that covers it, and the run re
      - port unit runs ``unused_kind``, ``credit_timeout``, ``timeout_phase`` and ``timeout_raise``; the top's
        ``test=workload`` checks every read through each of the eight ports;
        ``test=credits`` (late credit on link 3), ``test=errors`` (R phase of timed-out reads), ``make formal``
-       (head entry, request kind)
+       (head entry, request kind); row E7 (sync_request)
    * - C7
      - A SYNC_ACK is matched in the very link cycle in which the port repeats its unanswered SYNC. The held entries
        are freed, but the repeat still goes out and stays outstanding with no request from the core. When a later
@@ -282,6 +283,25 @@ RTL assertion, the flow run or the sign-off check that covers it, and the run re
      - The matched SYNC_ACK stops the repeat in that cycle (an RTL change after the freeze, see the
        specification, section RTL freeze). The interface gives the repeat's cycle at the pins.
      - port unit run ``sync_retry`` (a SYNC_ACK in each of seven cycles around the repeat)
+   * - E7
+     - The inverted sync_request survivor in u_port4 is argued harmless, not proved. The mutant inverts the
+       tracker's own ``sync_request`` where the register holds its value while ``sync_insert`` waits for the
+       packer, so the request toggles in those cycles and the link side sees the toggles. A SYNC_ACK taken in
+       that window would free entries early, but the transmitter takes one only while a SYNC is outstanding, and
+       after the fix of C7 none is outstanding while a new SYNC waits.
+     - low
+     - No change to the RTL. The mutant was rebuilt in u_port4 alone, and in the port for the port unit bench.
+       The twelve top runs and the 34 port unit runs at depth 16 (all but ``timeout_raise``) pass on it, so no
+       test at the pins kills it. ``make formal-sync-request`` runs the real port with the mutant's request flop
+       and its two synchronizer flops beside it and asserts that the SYNC release, the SYNC insert decision and
+       the reset term of the transmitter's done level read in them what the RTL reads, so that the mutated port
+       would take exactly the RTL's steps. It assumes the resets at their minimum lengths and ``clk_core``
+       faster than ``clk_lnk``, and nothing of the remote. It fails at once on a shadow flop reset to 1. The
+       proof is undecided: abc pdr ran 20 minutes without a result, and k-induction to depth 20 fails from
+       unreachable states (a SYNC header in the transmit FIFO while a SYNC waits), so the invariants it needs
+       are not written yet.
+     - ``make formal-sync-request`` (undecided, so it fails); top bench and port unit bench on the rebuilt
+       mutant
 
 Smaller points from the first review were also taken into the plan. An error read returns ARLEN + 1 beats
 (``test=errors``). The SRAM enables are held off while ``scan_en`` is high (scan shift simulation). The PHY keeps

@@ -8,7 +8,7 @@ smtbmc z3
 
 [script]
 plugin -i slang
-read_slang --top request_kind --single-unit rmg_axi_fifo.sv rmg_clock_gate.sv rmg_sram_2p_128x64.sv rmg_wbuf_bank.sv request_kind.sv
+read_slang --top request_kind --single-unit rmg_axi_fifo.sv icg.sv rmg_clock_gate.sv rmg_sram_2p_128x64.sv rmg_wbuf_bank.sv request_kind.sv
 prep -top request_kind
 flatten
 memory_map
@@ -19,6 +19,7 @@ opt_clean
 
 [files]
 rtl/rmg_axi_fifo.sv
+formal/icg.sv
 rtl/rmg_clock_gate.sv
 rtl/rmg_sram_2p_128x64.sv
 rtl/rmg_wbuf_bank.sv

@@ -66,26 +66,6 @@ module request_kind (
 
 endmodule
 
-// The kit's clock gate, a latch open while the clock is low and an AND
-module ICGx1_ASAP7_75t_R (
-  output logic GCLK,
-  input  logic ENA,
-  input  logic SE,
-  input  logic CLK
-);
-
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
-
-endmodule
-
 // The SRAM macro is left empty, and its undriven read data is made free.
 module fakeregfile_128x64 (
   input  logic        rclk,

@@ -10,8 +10,8 @@ $(FORMAL_DIR)/rmg_port_tracker_head_mutant.sv: rtl/rmg_port_tracker.sv
 	grep -q '^module rmg_port_tracker_head_mutant' $@
 	grep -q 'if (tail == head_next) begin' $@
 
-.PHONY: formal formal-head-entry formal-request-kind formal-aw-head formal-aw-head-mutant
-formal: formal-head-entry formal-request-kind formal-aw-head formal-aw-head-mutant
+.PHONY: formal formal-head-entry formal-request-kind formal-aw-head formal-aw-head-mutant formal-sync-request
+formal: formal-head-entry formal-request-kind formal-aw-head formal-aw-head-mutant formal-sync-request
 
 # AW queue's head register never takes push_data on a push with a pop
 $(FORMAL_DIR)/rmg_axi_fifo_bypass_mutant.sv: rtl/rmg_axi_fifo.sv
@@ -55,3 +55,14 @@ formal-aw-head-mutant: $(FORMAL_DIR)/rmg_axi_fifo_bypass_mutant.sv
 	grep -q 'returned FAIL for basecase' $(FORMAL_DIR)/aw_head_bypass_mutant.log
 	grep -q 'failed assertion fifo_head_miter.valid_head_equal' $(FORMAL_DIR)/aw_head_bypass_mutant.log
 	@echo "KILLED bypass mutant: aw_head fails on it, head_data differs while head_valid is high"
+
+# The bad input is a shadow flop that resets to 1 (a mutant that stops every SYNC); its check must fail.
+formal-sync-request:
+	mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/sync_request_bad formal/sync_request.sby wrong_reset > $(FORMAL_DIR)/sync_request_bad.log 2>&1; \
+	  grep -q 'DONE (FAIL' $(FORMAL_DIR)/sync_request_bad.log \
+	  || { echo "FAIL sync_request: the check passed on a shadow flop reset to 1"; exit 1; }
+	timeout 1200 sby -f -d $(FORMAL_DIR)/sync_request formal/sync_request.sby prove > $(FORMAL_DIR)/sync_request.log 2>&1 \
+	  || { tail -n 20 $(FORMAL_DIR)/sync_request.log; echo "FAIL sync_request: proof failed or undecided"; exit 1; }
+	grep -q 'DONE (PASS' $(FORMAL_DIR)/sync_request.log
+	@echo "PASS sync_request: every reader of the inverted sync_request and its synchronizer sees the RTL's value"

@@ -84,7 +84,9 @@ later commits that change it:
 - The ECO routes every net again after DRT-1231 stops of unknown cause, and one of its comments gives a wrong reason.
 - Long clock branches cost on-chip variation, which the ECO's useful skew covers.
 - One row register feeds every bank, and a copy per bank is not built.
-- The inverted sync_request mutant is argued harmless after the SYNC_ACK fix, not proved.
+- The inverted sync_request mutant (the tracker's request toggling while a SYNC waits to be pushed) passes every
+  top and port unit run; the proof that it changes nothing at the pins, `make formal-sync-request`, is undecided
+  after 20 minutes and so fails (design review, row E7).
 - Three other mutants survive sign-off's bench or every two-state run.
 - The reset runs `reset_sweep` and `reset_orders` run in `make bench` only.
 - The own clock-slew check finds no clock-path slew limit in the SDCs, so it measures nothing.
@@ -115,7 +117,7 @@ under `$FLOW_HOME`. CI runs `make ci` on every landing.
 | `make ci` | the test command: model tests, unit benches, sign-off function checks with coverage and mutants at both levels, the port through global placement, early sign-off of both levels and the floorplan target check |
 | `make bench` | the fourteen top-level bench runs with Verilator (sign-off's twelve and two reset runs) |
 | `bash tests/port/run.sh` | the port unit bench, 40 runs |
-| `make formal` | the SymbiYosys proofs for two mutant survivors and of the AW queue's registered head against the decoded head, with the bypass mutant that must fail it (smtbmc with z3) |
+| `make formal` | the SymbiYosys proofs for two mutant survivors and of the AW queue's registered head against the decoded head, with the bypass mutant that must fail it (smtbmc with z3); the sync_request survivor's check (abc pdr), which is undecided and fails |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make place` | both levels through placement (the port first, then its views, then the top) |
 | `make backend-rmg_port`, `make gds-rmg_top` | one level's back end from its placed database, a stage at a time (mk/backend.mk) |

@@ -5,8 +5,8 @@ Design review
 The plan went through two reviews before design work, in which concrete cases were worked through it. Rows R1 to
 R10 are the faults found by the first review and S1 to S4 those found by the second. Rows K1 to K4 come from the
 review of the clock plan after the first full pass, and C1 to C7 from reading what that pass produced. Each was
-accepted and the plan was changed. Row E7, from the mutant survivors of the frozen RTL, changes no RTL. The last
-column names the testbench run (``+test=...``), the Murphi model, the RTL assertion, the flow run or the sign-off
+accepted and the plan was changed. Rows E1 to E7 come from reading the release 1.0 top (top-21 and top-22), and
+E1 changes the RTL. The last column names the testbench run (``+test=...``), the Murphi model, the RTL assertion, the flow run or the sign-off
 check that covers it, and the run record that holds its figures.
 
 .. list-table::
@@ -283,6 +283,62 @@ check that covers it, and the run record that holds its figures.
      - The matched SYNC_ACK stops the repeat in that cycle (an RTL change after the freeze, see the
        specification, section RTL freeze). The interface gives the repeat's cycle at the pins.
      - port unit run ``sync_retry`` (a SYNC_ACK in each of seven cycles around the repeat)
+   * - E1
+     - The ECO's useful-skew step put up to three BUFx4f ahead of the clock pins of registers whose setup was under
+       15 ps, 46 registers on top-21, among them the AW queue's read pointer into the banks' write pointers and row
+       register. The skew schedule allows latency offsets only on its three groups, so these offsets break it, and
+       no check held them. The AW queue's read-pointer path is 21 levels of logic (749 of 770 ps after repair on
+       tree-14).
+     - high
+     - The step is taken out of the ECO. The AW queue keeps its head word in a register (``REGISTERED_HEAD``, the
+       third RTL change, specification section RTL freeze), so the write pipeline starts from flops; its pins
+       behave exactly as before. On top-23 setup at SS after repair is +5.6 ps (-21.7 ps on top-21) and -64.9 ps at
+       global route (-150.8 ps), with no latency offset outside the schedule's groups.
+     - ``make formal-aw-head`` (induction, and a failing copy without the bypass); ``make bench``; top-23 repair
+       and global route (run record Release 1.1 preparation); routed figures come from the release 1.1 run
+   * - E2
+     - Skew at the partitions' port registers was 127.2 to 153.4 ps against 100 ps at all eight ports of top-22,
+       and the registers that set it had not been named.
+     - high
+     - Taken apart on top-23's tree (own clock check with the pin class of every register): the early end at
+       every port was its bank's SRAM read clock, led by 100 ps in the schedule and reached within the cycle from
+       the partition's ``req_ready`` through the read enable; the late end was the register block's
+       ``cfg_timeout`` and status counters in the west strip; inside a partition its registers spread 32 ps. The
+       banks' read clocks now sit at the registers' mean and leave the schedule, since their data stops at the
+       bank's own request register. A review of that change alone found no timing fault and three faults of
+       wording, which were corrected. A second structure, the top's port registers on a tap beside each
+       partition's pin buffer, was built in a scratch copy and gave no gain at global route, so it was not taken.
+     - own clock check on top-23 at global route, estimated: 60.1 to 74.5 ps at the eight ports (run record
+       Release 1.1 preparation); routed figures come from the release 1.1 run
+   * - E3
+     - The late registers lost 6 to 10 ps between the tree stage and the routed database and moved in steps of
+       16.6 ps, so top-22 left them at +65.7 to +72.2 ps against +100 ps within 25 ps.
+     - medium
+     - The tree aims them at the lag plus 8 ps, and the last two delay steps take the threshold-voltage flavours that
+       land nearest; the ECO measures the group on the extracted wires and changes one step's flavour at a time
+       toward the lag, never past 595 ps. On top-23's tree they stand +101.4 ps behind the mean at 584.7 ps, and at
+       global route +113.3 to +115.3 ps, within the tolerance but at 616.3 ps, over the 600 ps insertion limit,
+       which the ECO's trim must take back on the extracted wires.
+     - own skew-schedule and clock checks on top-23 at global route; the ECO's trim report in the release 1.1 run
+   * - E4
+     - Flat FF hold missed on two link scan inputs (-1.9 and -0.7 ps on top-22) although the SDCs held those
+       inputs to a minimum delay of -40 ps, 40 ps beyond the specification's 0 ps, because the partition's views
+       carry no on-chip variation on its own link tree.
+     - medium
+     - The timing-model writer does not carry derates: the port's FF view written with 5% early and late derates
+       was byte for byte the view written without them. The partitions' ``clk_lnk`` pins therefore take a 30 ps
+       hold uncertainty in repair and in the ECO alone, like their ``clk_core`` pins, and the SDCs' minimum input
+       delay is back to 0 ps. The PHY inputs take no hold buffer there, since they run from the die edge into the
+       partition with no rows between (90 such buffers could not be legalized in the first try).
+     - top-23 repair (FF hold on the link clocks +17.0 ps in the flow); own flat timing on the routed top in the
+       release 1.1 run
+   * - E6
+     - The GDS stream wrote time stamps, so an unchanged stage gave new bytes and sign-off's level check wanted the
+       partition signed off again after the release's final stage ran once more.
+     - low
+     - The stream writes no time stamps.
+     - the port's final DEF streamed again four hours after its build gave the same GDS bytes (SHA-256
+       702ee115...)
    * - E7
      - The inverted sync_request survivor in u_port4 is argued harmless, not proved. The mutant inverts the
        tracker's own ``sync_request`` where the register holds its value while ``sync_insert`` waits for the

@@ -599,6 +599,27 @@ registers. An entry's registers lie along every bit column of the buffer, so eac
 buffer, and trees that start from one spot crowd the clock layers there. The port's clock nets are routed without
 the builder's double-spacing rule for the same reason.
 
+Skew at the partitions' port registers
+--------------------------------------
+
+The 100 ps limit on skew at the partitions' port registers is judged at the top, flat, over every register on
+either side of a partition's ``req_*``, ``rsp_*``, ``cfg_*``, ``stat_*`` and ``rst_core_n`` pins, the SRAMs
+whose pins those reach within the cycle included. The own clock check names the earliest and latest register
+of each port. On the tree of top-23 (run record Release 1.1 preparation) the ends were these:
+
+* the early end at every port was its bank's SRAM read clock. ``req_ready`` reaches the bank's read enable within
+  the cycle, and the schedule led the banks' read clocks by 100 ps. Their read data stops at the bank's own
+  request register beside the macros, so the banks' read clocks now sit at the registers' mean and only the
+  reorder buffer's lead;
+* the late end was the register block's ``cfg_timeout`` and status counters in the west strip, one set for all
+  eight ports;
+* inside a partition its port registers spread about 32 ps, because ``rst_core_n`` and ``req_valid`` reach
+  registers across the whole partition.
+
+With the banks' read clocks at the mean, top-23 at global route reads 60.1 to 74.5 ps at the eight ports, and the
+ends are the bank's request registers and the partition's own registers. The routed figure comes from the release
+1.1 run.
+
 Skew schedule
 -------------
 

@@ -705,6 +705,13 @@ of a port needs about 380 ps of added delay at SS and about 220 ps at FF, which 
 area, well inside the 10% hold-buffer share. Setup on these inputs keeps about 500 ps after the added delay, so it
 costs nothing else.
 
+The partition carries these hold buffers itself, so at the top the PHY inputs run from the die edge straight into
+the partition's pins with no buffer of the top's. The top's link scan inputs are different: they come from the west
+edge and the top must delay them. The partition's views hold no on-chip variation on its own link tree (about
+250 ps), which flat timing derates by 5%, so the flow adds a 30 ps hold uncertainty on the partitions' ``clk_lnk``
+pins in repair and in the ECO, and the SDCs keep the specification's minimum input delay of 0 ps. The PHY input
+nets are kept out of that repair.
+
 The AXI4 and register port budgets count from the mean clock arrival at the top's own registers, because the cluster's
 masters sit on the same balanced spine. Counted from the pin they could not be met (design review, R9).
 

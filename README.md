@@ -11,11 +11,19 @@ link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C).
 
 Release 1.0 is commit `c174f1a`, the RTL, constraints and flow that built it (run record Release rebuild), and
 every figure below comes from its runs or earlier ones. Later commits change documents and records, and from
-`0e300f9` on also the flow and constraints for the next build, which no figure here rests on. The partition is
-signed off: SIGNOFF PASS in the release (signoff-port-07 and signoff-port-08) and with the release bars
-(signoff-port-09). The top is not signed off. Its run signoff-top-13 on top-22 ends SIGNOFF OPEN, open only on the
-port_buffers 'tool:' row, and its own checks miss three targets. The RTL is frozen at commit `2782731`
-(specification, section RTL freeze).
+`0e300f9` on also the RTL, flow and constraints for release 1.1, which the targets table does not rest on. The
+partition is signed off: SIGNOFF PASS in the release (signoff-port-07 and signoff-port-08), with the release bars
+(signoff-port-09), and again on the release 1.1 flow (backend-07). The top is not signed off. Its run
+signoff-top-13 on top-22 ends SIGNOFF OPEN, open only on the port_buffers 'tool:' row, and its own checks miss
+three targets. The RTL is frozen at commit `8e0d373`, the AW queue's registered head (specification, section RTL
+freeze).
+
+Release 1.1 has not been run. Its changes answer design review rows E1 to E7, and top-23 took them to global
+route (run record Release 1.1 preparation): setup at SS +5.6 ps after repair and -64.9 ps at global route
+(-21.7 and -150.8 ps on top-21), skew at the partitions' port registers 60.1 to 74.5 ps at global route on the
+flow's estimate (127.2 to 153.4 ps routed on top-22), and the late registers +113.3 to +115.3 ps against +100 ps,
+but at 616.3 ps, over the 600 ps insertion limit, at global route. Its global route left 2,132 overflowed edges on
+M6. None of it is measured on a routed top yet.
 
 ## Targets and measured results
 
@@ -82,13 +90,16 @@ later commits that change it:
 - Flat FF hold misses by 1.9 and 0.7 ps on two link-chain scan inputs (pending list, three attempts).
 - The release did not end in one invocation a part (part 2b).
 - The ECO routes every net again after DRT-1231 stops of unknown cause, and one of its comments gives a wrong reason.
-- Long clock branches cost on-chip variation, which the ECO's useful skew covers.
+- Long clock branches cost on-chip variation, which the ECO's useful skew covered in release 1.0; that step is
+  gone from release 1.1, whose paths close in logic on top-23 up to global route.
 - One row register feeds every bank, and a copy per bank is not built.
 - The inverted sync_request mutant (the tracker's request toggling while a SYNC waits to be pushed) passes every
   top and port unit run; the proof that it changes nothing at the pins, `make formal-sync-request`, is undecided
   after 20 minutes and so fails (design review, row E7).
 - Three other mutants survive sign-off's bench or every two-state run.
 - The reset runs `reset_sweep` and `reset_orders` run in `make bench` only.
+- Release 1.1's top (top-23) stopped at global route with 2,132 overflowed edges on M6 and its late registers over
+  the insertion limit on the route's estimate; its routed figures, sign-off and own checks are not run.
 - The own clock-slew check finds no clock-path slew limit in the SDCs, so it measures nothing.
 
 ## Reset tests

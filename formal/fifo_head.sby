@@ -14,8 +14,8 @@ smtbmc z3
 
 [script]
 plugin -i slang
-aw_size: read_slang --top fifo_head_miter -G WIDTH=51 -G DEPTH=8 --single-unit rmg_axi_fifo.sv rmg_clock_gate.sv fifo_head_miter.sv
-small: read_slang --top fifo_head_miter -G WIDTH=2 -G DEPTH=4 --single-unit rmg_axi_fifo.sv rmg_clock_gate.sv fifo_head_miter.sv
+aw_size: read_slang --top fifo_head_miter -G WIDTH=51 -G DEPTH=8 --single-unit rmg_axi_fifo.sv icg.sv rmg_clock_gate.sv fifo_head_miter.sv
+small: read_slang --top fifo_head_miter -G WIDTH=2 -G DEPTH=4 --single-unit rmg_axi_fifo.sv icg.sv rmg_clock_gate.sv fifo_head_miter.sv
 prep -top fifo_head_miter
 flatten
 # The FIFO's own checks hold the callers to no push while full and no pop while empty. They are removed, because
@@ -27,4 +27,5 @@ opt_clean
 ~mutant: rtl/rmg_axi_fifo.sv
 mutant: rmg_axi_fifo.sv build/formal/rmg_axi_fifo_bypass_mutant.sv
 rtl/rmg_clock_gate.sv
+formal/icg.sv
 formal/fifo_head_miter.sv

@@ -127,23 +127,3 @@ module fifo_head_miter #(
   end
 
 endmodule
-
-// The kit's clock gate as a latch open while the clock is low and an AND, for the proof only
-module ICGx1_ASAP7_75t_R (
-  output logic GCLK,
-  input  logic ENA,
-  input  logic SE,
-  input  logic CLK
-);
-
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
-
-endmodule

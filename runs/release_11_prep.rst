@@ -84,6 +84,9 @@ Top-23
      - 6.4
      - setup -64.9 ps over 510 endpoints at SS; FF hold -15.3 ps over 58 endpoints; overflow 2,132 edges (2,126
        on M6)
+   * - detailed route
+     - 52.7
+     - 0 violations after iteration 8
 
 The repair's first try put hold buffers on the PHY inputs, since the new margin on the ``clk_lnk`` pins covers
 them too. Those nets run from the die edge straight into a partition's outer edge with no rows between, and the
@@ -99,7 +102,8 @@ Global route left 2,132 overflowed edges, nearly all on M6, where release 1.0's 
 copy below, with a different tree on the same placement, left 2,263, so the tree changes are not the cause; the
 placement and repair are new with the RTL change. Detailed routing was started with this overflow, since setup
 at global route was 86 ps better than top-21's, against the rule that a route starts with none. Its figures are
-below where it finished within this record.
+as follows. It took 52.7 minutes on 12 threads and ended with no violation (34,159, 6,711, 5,832, 348, 25,
+3, 2, 2 and 0 after iterations 0 to 8), the same course as release 1.0's routes.
 
 .. list-table::
    :header-rows: 1

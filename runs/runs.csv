@@ -64,4 +64,4 @@ release-1,rmg_port,final and views (make release-part1 try 6 in a clean clone at
 top-21,rmg_top,final (release part 2: make release-part2 in a clean clone at 90e9048 on part 1's build folder; placement and tree stage byte for byte those of top-15 to top-20 and tree-17; repair with the partitions' pin setup margin; detailed route 46.1 min; ECO 44.1 min with every net routed again; signoff-top-11 SIGNOFF FAIL: setup and hold met at every corner and mode; two slew pins at FF on one scan-enable net; port_buffers a 'tool:' row),+6.05 (sign-off),0,+1.17 (sign-off; FF),0,0 after iteration 12,79905,90e9048
 top-22,rmg_top,final (release part 2b: top-21's ECO database with the new slew stage; 83 clock gates on that net to RVT; worst setup and hold unchanged; no slew violation; run in a copy of part 2's build folder at c174f1a),+6.05 (flow),0,+1.17 (flow; FF),0,0,79905,c174f1a
 backend-07,rmg_port,final and views (working tree from an empty build at 0e300f9 with the later flow edits; 50 min; SIGNOFF PASS with 27 passed; CHECKS rmg_port PASS; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,0e300f9
-top-23,rmg_top,9_groute (new RTL with the AW queue's registered head; banks' read clocks at the mean; link-clock hold margin; no ECO skew step; detailed route started with the overflow; run record Release 1.1 preparation),-64.9 (global route; +5.6 after repair),-9201,-15.3 (global route; FF),2132,not routed,79740,0fe58ce
+top-23,rmg_top,10_route (new RTL with the AW queue's registered head; banks' read clocks at the mean; link-clock hold margin; no ECO skew step; detailed route started with the overflow and ended with 0 violations in 52.7 min; run record Release 1.1 preparation),-64.9 (global route; +5.6 after repair),-9201,-15.3 (global route; FF),2132,0,79740,0fe58ce

@@ -23,7 +23,7 @@ route (run record Release 1.1 preparation): setup at SS +5.6 ps after repair and
 (-21.7 and -150.8 ps on top-21), skew at the partitions' port registers 60.1 to 74.5 ps at global route on the
 flow's estimate (127.2 to 153.4 ps routed on top-22), and the late registers +113.3 to +115.3 ps against +100 ps,
 but at 616.3 ps, over the 600 ps insertion limit, at global route. Its global route left 2,132 overflowed edges on
-M6. None of it is measured on a routed top yet.
+M6, and detailed routing still ended with no violation. None of it is measured on extracted wires yet.
 
 ## Targets and measured results
 
@@ -98,8 +98,9 @@ later commits that change it:
   after 20 minutes and so fails (design review, row E7).
 - Three other mutants survive sign-off's bench or every two-state run.
 - The reset runs `reset_sweep` and `reset_orders` run in `make bench` only.
-- Release 1.1's top (top-23) stopped at global route with 2,132 overflowed edges on M6 and its late registers over
-  the insertion limit on the route's estimate; its routed figures, sign-off and own checks are not run.
+- Release 1.1's top (top-23) was routed with no violation from a global route with 2,132 overflowed edges on M6,
+  its late registers over the insertion limit on the route's estimate; its ECO, sign-off and own checks are not
+  run.
 - The own clock-slew check finds no clock-path slew limit in the SDCs, so it measures nothing.
 
 ## Reset tests

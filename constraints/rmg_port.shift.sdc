@@ -11,6 +11,10 @@ create_clock -name clk_lnk -period 10000 [get_ports clk_lnk]
 set_clock_uncertainty -setup 30 [get_clocks clk_lnk]
 set_clock_uncertainty -hold 8 [get_clocks clk_lnk]
 
+# clock-path transition
+# Half again over the worst stage at SS, a gate branch at about 93 ps (specification, section Clock trees).
+set_max_transition -clock_path 140 [all_clocks]
+
 # test controls
 # The test controller drives every clock pin at 100 MHz and holds scan_en and test_mode high for the
 # whole load and unload, so the chains (SI to the next flop) and the clock gates' bypass are what is timed.

@@ -13,6 +13,10 @@ for {set port 0} {$port < 8} {incr port} {
   set_clock_uncertainty -hold 8 [get_clocks clk_lnk$port]
 }
 
+# clock-path transition
+# Half again over the worst stage at SS, a tree builder's inner net at about 99 ps (specification, section Clock trees).
+set_max_transition -clock_path 150 [all_clocks]
+
 # test controls
 # The test controller drives every clock pin at 100 MHz and holds scan_en and test_mode high for the
 # whole load and unload, so the chains (SI to the next flop) and the clock gates' bypass are what is timed.

@@ -620,6 +620,84 @@ With the banks' read clocks at the mean, top-23 at global route reads 60.1 to 74
 ends are the bank's request registers and the partition's own registers. The routed figure comes from the release
 1.1 run.
 
+Clock-path transition
+---------------------
+
+Both modes' SDCs of each level limit the transition at every pin of the clock trees with ``set_max_transition
+-clock_path``: 140 ps in the port and 150 ps at the top, for every clock. The pins are buffer and inverter inputs
+and outputs, clock-gate and multiplexer pins, and the clock pins of registers and SRAMs. The trees' stages are sized
+to meet the limit at SS, where the kit's cells are slowest, as derived below. Sign-off's clock check judges
+clock-pin slew at TT against 60 ps, and the installed OpenSTA leaves a ``-clock_path`` limit out of its own slew
+report (tried with ``sta`` 3.1.0 on the clock-slew check's small test netlist, where a clock-network pin kept
+Liberty's 320 ps under a clock-path limit of 60 ps). So our own clock-slew check reads every clock-network pin on
+the final layout at each corner and mode, and fails where a pin is over, where a clock has no limit and where an SDC
+sets none. At the top it reads the partitions' pins too, against the top's limit.
+
+Each limit is half again the slowest stage that the trees' design allows at SS, rounded up to 10 ps. We estimate a
+stage's far pin as ``s = sqrt(s_d² + (2.2 τ)²)``. Here ``s_d`` is the driver's output transition from the kit's SS
+table at the stage's whole load, with 40 ps at its input, and ``τ = R_w (C_w / 2 + C_L)`` is the wire's Elmore delay
+with the platform's layer figures (M4 20.3 ohm/um and 0.189 fF/um, M5 19.3 ohm/um and 0.172 fF/um). Vertical clock
+wires run on M5, which is more resistive than M6, so we take M5 where a stage may run north and south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 16 26 14 7 7
+
+   * - level
+     - stage
+     - driver
+     - wire
+     - load
+     - ``s_d``
+     - ``s``
+   * - top
+     - inner net of the tree builder, up to about 90 um (flow/backend/cts_top.tcl moves registers off such nets)
+     - BUFx4f, the weakest of the builder's buffers
+     - 90 um of M5, 1.74 kohm and 15.4 fF (``τ`` 29.0 ps)
+     - four BUFx12f inputs, 9.0 fF
+     - 75.5 ps
+     - 99 ps
+   * - top
+     - trunk repeater on the west leg
+     - BUFx12f
+     - 108 um of M5, 2.08 kohm and 18.5 fF (``τ`` 25.5 ps)
+     - the next repeater at the far end, the node's branch buffers and read-clock taps beside the driver, 13.6 fF
+     - 40.3 ps
+     - 69 ps
+   * - top
+     - SRAM clock buffer
+     - BUFx12f
+     - about 30 um of M5
+     - two SRAM clock pins of 25 fF
+     - 64 ps
+     - 66 ps
+   * - port
+     - gate branch
+     - BUFx24
+     - 35 um of M5 to the gates' centroid, since the branch buffer stands halfway toward the root, and 40 um of M4
+       among the gates (``τ`` 37.9 ps)
+     - six ICGx8DC clock pins, 34.1 fF
+     - 40.3 ps
+     - 93 ps
+   * - port
+     - root
+     - BUFx24
+     - about 140 um of M4 and M5 (``τ`` 13.9 ps)
+     - up to eight branch buffers, 18.1 fF
+     - 38.2 ps
+     - 49 ps
+
+The worst stage is the builder's inner net at the top (99 ps) and a gate branch in the port (93 ps), which gives
+150 ps and 140 ps. The margin covers routed wires that are longer than their estimate, extraction that differs
+from the platform's layer figures, and the estimate itself. For example, clock-pin slew rose by 17% from tree-16's
+estimate to tree-17's global route (58.1 to 67.9 ps, run record clk_core distribution, top), and the estimate above
+reads 25 ps over the 67.4 ps that port-tree-01 measured at the port's gate pins on estimated parasitics. The trees
+as designed since tree-15 have read at most 87.0 ps at SS on estimates, at a register that the tree builder had
+hung on an inner net, and 58.2 ps at the top's registers after routing (top-15). Only register clock pins were
+measured on a routed layout before. On the routed port of backend-07 the check reads at most 95.1 ps (a link leaf
+buffer's input at SS) and 74.6 ps on ``clk_core`` against 140 ps, at every corner and mode; the routed top is not
+measured yet.
+
 Skew schedule
 -------------
 

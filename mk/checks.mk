@@ -151,7 +151,7 @@ checks-port-buffers:
 	  $(if $(filter rmg_top,$(LEVEL)),--partition-odb $(CHECK_PORT_ODB)) 2>&1 | grep -av '^\[[A-Z]* ORD-' \
 	  | tee $(CHECK_DIR)/port_buffers.txt; exit $${PIPESTATUS[0]}
 
-# clock-network slew where the SDC limits it
+# clock-network slew against the SDC's clock-path limit
 checks-clock-slew: $(CHECK_STA_INPUTS)
 	@mkdir -p $(CHECK_DIR)
 	@env $(CHECK_STA_ENV) $(CHECK_PYTHON) scripts/checks/clock_slew.py --level $(LEVEL) --work $(CHECK_DIR)/clock_slew \
@@ -190,6 +190,16 @@ else \
 fi;
 endef
 
+# $(call expect_pass,CASE,COMMAND)
+define expect_pass
+if $(2) > $(SELFTEST_DIR)/$(1).txt 2>&1 && grep -q '^PASS ' $(SELFTEST_DIR)/$(1).txt \
+  && ! grep -q '^FAIL ' $(SELFTEST_DIR)/$(1).txt; then \
+  echo "PASS selftest $(1): $$(grep -m1 '^PASS ' $(SELFTEST_DIR)/$(1).txt)"; \
+else \
+  echo "FAIL selftest $(1): the check failed on its good input, see $(SELFTEST_DIR)/$(1).txt"; failed=1; \
+fi;
+endef
+
 .PHONY: checks-selftest-cases
 checks-selftest-cases: $(CHECK_NETLISTS) $(CHECK_MODELS) $(CHECK_STA_INPUTS)
 	@mkdir -p $(SELFTEST_DIR)
@@ -213,6 +223,11 @@ checks-selftest-cases: $(CHECK_NETLISTS) $(CHECK_MODELS) $(CHECK_STA_INPUTS)
 	    $(CHECK_RUN) sta -no_init -no_splash -exit scripts/checks/clock_latency.tcl \
 	    > $(SELFTEST_DIR)/clock_latency_$$table.log 2>&1; \
 	done
+	@CHECK_LEVEL=clock_slew_tree CHECK_MODE=func CHECK_CORNER=SS CHECK_SDC=$(CASES)/clock_slew_tree/clock_slew_tree.sdc \
+	  CHECK_NETLISTS=$(CASES)/clock_slew_tree/clock_slew_tree.v CHECK_LIBERTY="$(strip $(call check_liberty,SS))" \
+	  CHECK_SPEF=$(CASES)/clock_slew_tree/clock_slew_tree.spef CHECK_OUTPUT=$(SELFTEST_DIR)/clock_slew_tree.tsv \
+	  $(CHECK_RUN) sta -no_init -no_splash -exit scripts/checks/clock_slew.tcl > $(SELFTEST_DIR)/clock_slew_tree.log 2>&1 \
+	  || rm -f $(SELFTEST_DIR)/clock_slew_tree.tsv
 	@failed=0; \
 	$(call expect_failure,scan,$(CHECK_PYTHON) scripts/checks/scan_shift.py --level rmg_port \
 	  --netlist $(SELFTEST_DIR)/scan_swapped.v --chains build/rmg_port/scan_chains.json --models $(CHECK_MODELS) \
@@ -234,6 +249,14 @@ checks-selftest-cases: $(CHECK_NETLISTS) $(CHECK_MODELS) $(CHECK_STA_INPUTS)
 	  --odb $(SELFTEST_DIR)/port_buffers.odb) \
 	$(call expect_failure,clock_slew,env $(CHECK_STA_ENV) $(CHECK_PYTHON) scripts/checks/clock_slew.py --level rmg_port \
 	  --constraints $(CASES)/clock_slew --work $(SELFTEST_DIR)/clock_slew) \
+	$(call expect_failure,clock_slew_unlimited,$(CHECK_PYTHON) scripts/checks/clock_slew.py --level rmg_port \
+	  --constraints $(CASES)/clock_slew_unlimited --work $(SELFTEST_DIR)/clock_slew_unlimited) \
+	$(call expect_failure,clock_slew_over,$(CHECK_PYTHON) scripts/checks/clock_slew.py \
+	  --table $(CASES)/clock_slew/over.tsv) \
+	$(call expect_failure,clock_slew_tree,$(CHECK_PYTHON) scripts/checks/clock_slew.py \
+	  --table $(SELFTEST_DIR)/clock_slew_tree.tsv) \
+	$(call expect_pass,clock_slew_within,$(CHECK_PYTHON) scripts/checks/clock_slew.py \
+	  --table $(CASES)/clock_slew/within.tsv) \
 	$(call expect_failure,flat_timing,env $(CHECK_STA_ENV) $(CHECK_PYTHON) scripts/checks/flat_timing.py --level rmg_port \
 	  --constraints $(CASES)/flat_timing --work $(SELFTEST_DIR)/flat_timing) \
 	$(call expect_failure,flat_timing_parasitics,env $(CHECK_STA_ENV) \

@@ -6,8 +6,8 @@ The plan went through two reviews before design work, in which concrete cases we
 R10 are the faults found by the first review and S1 to S4 those found by the second. Rows K1 to K4 come from the
 review of the clock plan after the first full pass, and C1 to C7 from reading what that pass produced. Each was
 accepted and the plan was changed. Rows E1 to E7 come from reading the release 1.0 top (top-21 and top-22), and
-E1 changes the RTL. The last column names the testbench run (``+test=...``), the Murphi model, the RTL assertion, the flow run or the sign-off
-check that covers it, and the run record that holds its figures.
+E1 changes the RTL. The last column names the testbench run (``+test=...``), the Murphi model, the RTL assertion,
+the flow run or the sign-off check that covers it, and the run record that holds its figures.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +332,21 @@ check that covers it, and the run record that holds its figures.
        partition with no rows between (90 such buffers could not be legalized in the first try).
      - top-23 repair (FF hold on the link clocks +17.0 ps in the flow); own flat timing on the routed top in the
        release 1.1 run
+   * - E5
+     - The own clock-slew check finds no SDC clock-path limit and measures nothing. On the release's top-22 it
+       passed with no limit to measure against, so no clock-tree pin other than a register's clock pin was ever
+       judged, although the specification asks for the slew at every pin of the trees where the SDC limits it.
+     - medium
+     - Both modes' SDCs set ``set_max_transition -clock_path`` on every clock, 140 ps in the port and 150 ps at
+       the top, half again the worst stage derived at SS (specification, section Clock-path transition). The
+       check reads every clock-network pin at each corner and mode, counts them by kind (buffer and inverter
+       inputs and outputs, gate and multiplexer pins, register and SRAM clock pins), and fails where a pin is
+       over, where a clock has no limit or no pin, and where an SDC sets none. The installed OpenSTA leaves a
+       clock-path limit out of its own slew report, so this check is what judges it.
+     - own clock-slew check at both levels, to be measured on the next routed top and port; checks self-test
+       cases ``clock_slew_unlimited`` (no limit), ``clock_slew_over`` and ``clock_slew_within`` (one table a pin
+       over the limit, one within), ``clock_slew_tree`` (a small netlist whose only pins over the limit are not
+       register clock pins)
    * - E6
      - The GDS stream wrote time stamps, so an unchanged stage gave new bytes and sign-off's level check wanted the
        partition signed off again after the release's final stage ran once more.

@@ -101,7 +101,9 @@ later commits that change it:
 - Release 1.1's top (top-23) was routed with no violation from a global route with 2,132 overflowed edges on M6,
   its late registers over the insertion limit on the route's estimate; its ECO, sign-off and own checks are not
   run.
-- The own clock-slew check finds no clock-path slew limit in the SDCs, so it measures nothing.
+- The own clock-slew check found no clock-path slew limit in the SDCs. They now set 140 ps in the port and 150 ps at
+  the top, and the check reads every clock-tree pin against them: the routed port passes (worst 95.1 ps,
+  backend-07), the routed top is not measured.
 
 ## Reset tests
 

@@ -15,10 +15,9 @@ pins = [
 ]
 reason = """
 A read takes about 240 ps at SS (218 ps typical, derated by 10%), and the reorder buffer's read data must reach
-the R register in the west strip in the same cycle. The macros sit far out on the trunk, so their read clock pins
-would land late without the offset. The write buffer banks' read clocks are not in the schedule: their data stops
-at each bank's request register beside the macros, and their read enable and address come from the partition's
-req_ready, so an early read clock there sets the early end of the skew at the partition's port registers. The
+the R register in the west strip in the same cycle. The write buffer banks' read clocks are not in the schedule:
+their data stops at each bank's request register beside the macros, and their read enable comes from the
+partition's req_ready within the cycle, so an early read clock there sets the early end of the skew at the partition's port registers. The
 write clock pins (wclk) sit at the registers' mean, because the write data, mask, address and enable come from
 the write buffer's row register and the commit queue across the band, and an early wclk would take its lead
 straight off those paths.

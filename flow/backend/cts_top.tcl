@@ -411,9 +411,8 @@ set ::moved 1
 puts "cts: [dict size $weak] leaf buffers sized up for clock-pin slew over $::env(CTS_LEAF_SLEW) ps"
 
 # SRAM clock pins
-# Write clock pins (wclk) sit at the registers' mean, not early like rclk, because their data, mask, address and
-# enable come from registers across the band. A group that lands more than 20 ps late moves its tap one trunk
-# node back.
+# Write clock pins (wclk) and the banks' read clock pins sit at the registers' mean, and only the groups that
+# CTS_SRAM_LEAD_GROUPS names lead it. A led group that lands more than 20 ps late moves its tap one trunk node back.
 # unloaded delay buffers
 proc remove_chain {net} {
   while {[llength [$net getITerms]] == 1} {
@@ -432,7 +431,7 @@ foreach iterm $sram_pins {
   regsub {\.u_sram_[a-z]+\.u_macro$} [[$iterm getInst] getName] "" owner
   dict lappend sram_groups "[string map {. _ \\ {} [ {} ] {}} $owner]_$pin" [list {*}[pin_xy $iterm] $iterm]
 }
-# Read clocks hang on the trunk node itself, saving a branch buffer's delay toward their lead.
+# Led groups hang on the trunk node itself, saving a branch buffer's delay toward their lead.
 proc sram_feed {index lead} {
   if {$lead > 0} {
     return [lrange [lindex $::trunk_nodes $index] 0 2]
@@ -455,7 +454,12 @@ proc move_sram {group index state} {
 
 set sram_entries [dict create]
 dict for {group sinks} $sram_groups {
-  set lead [expr {[string match $::env(CTS_SRAM_LEAD_GROUPS) $group] ? $::env(CTS_SRAM_LEAD) : 0}]
+  set lead 0
+  foreach pattern $::env(CTS_SRAM_LEAD_GROUPS) {
+    if {[string match $pattern $group]} {
+      set lead $::env(CTS_SRAM_LEAD)
+    }
+  }
   lassign [centroid $sinks] x y
   set index [lsearch -exact $trunk_nodes [nearest_node $x $y]]
   lassign [sram_feed $index $lead] node node_x node_y
@@ -572,8 +576,8 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   }
   set mean [mean_clock_arrival clk_core ss]
   # SRAMs from the second round
-  # Only a read clock group moves, once, and goes back if the earlier node made it later. A late write clock group
-  # stays, because moving it toward the pin lands it far early behind a long delay chain.
+  # Only a led group moves, once, and goes back if the earlier node made it later. A late group at the mean stays,
+  # because moving it toward the pin lands it far early behind a long delay chain.
   dict for {group latency} $sram_latencies {
     lassign [dict get $sram_entries $group] tap index lead pins before
     set target [expr {$mean - $lead}]
@@ -738,9 +742,20 @@ dict for {region iterms} $region_sinks {
 puts $handle "partition registers (pin plus $port_insertion ps) against the mean: [join [lmap iterm $port_pins {
   format "%s %+.1f" [[$iterm getInst] getName] [expr {[pin_arrival "[[$iterm getInst] getName]/clk_core"] + $port_insertion - $mean}]
 }] {, }]"
-foreach pin {rclk wclk} {
-  group_line $handle "SRAM $pin" [get_pins */$pin] $mean
+set led_pins {}
+set mean_pins {}
+dict for {group entry} $sram_entries {
+  foreach iterm [lindex $entry 3] {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[lindex $entry 2] > 0} {
+      lappend led_pins $pin
+    } else {
+      lappend mean_pins $pin
+    }
+  }
 }
+group_line $handle "SRAM clocks, led" $led_pins $mean
+group_line $handle "SRAM clocks, at the mean" $mean_pins $mean
 set depths {}
 set kinds [dict create]
 foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {

@@ -124,6 +124,27 @@ as follows. It took 52.7 minutes on 12 threads and ended with no violation (34,1
      - 46 (top-21's ECO)
      - none (the step is gone)
 
+The ECO on the extracted wires
+==============================
+
+The ECO started at 19:24 and was still rerouting every net when the session's work stopped, so the lines below
+are all it gave, from its log. Its own extraction gives these before any change::
+
+    eco: late registers 96.6 ps behind the mean (latest 561.1 ps), -3.4 ps off their lag
+    eco: swaps round 0, worst setup -52.6 ps, 200 endpoints taken
+    eco: swaps round 17, worst setup -26.3 ps, 6 endpoints taken
+    eco: swaps, the paths taken have no cell left to swap
+    eco: swaps, 890 cells swapped to SLVT
+    eco: hold round 0, 341 endpoints, worst -19.6 ps
+    eco: 2044 cells added, 1 changed or moved, 13015 of 15059 changed nets unrouted
+
+On the extracted wires the late registers stand 96.6 ps behind the mean, within 4 ps of their lag, so the trim
+changed nothing, and the latest of them is at 561.1 ps, under the 600 ps limit that the global route's estimate
+had passed. Setup is -52.6 ps at SS before the swaps (top-21: -93.2 ps on top-15's wires) and -26.3 ps after
+them, with six endpoints left whose paths have no cell left to swap. Without the useful-skew step the ECO has no
+move left for them, so E1 is not closed on this database. Which paths they are was not read, since the stage had
+not written its database.
+
 Port-register skew taken apart
 ==============================
 
@@ -192,6 +213,6 @@ derates, so the margin went into the flow (E4).
 Not run
 =======
 
-The top's ECO, final stage and sign-off, its own checks on the routed layout (flat timing with the link margin,
+The end of the top's ECO (its reroute and final swaps), the final stage and sign-off, its own checks on the routed layout (flat timing with the link margin,
 the clock and schedule checks on extracted wires, the clock-slew check with the E5 limits), the hand-off, and the
 release 1.1 ``make signoff`` in a clean clone. ``make formal-sync-request`` (E7) is undecided and fails.

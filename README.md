@@ -23,7 +23,10 @@ route (run record Release 1.1 preparation): setup at SS +5.6 ps after repair and
 (-21.7 and -150.8 ps on top-21), skew at the partitions' port registers 60.1 to 74.5 ps at global route on the
 flow's estimate (127.2 to 153.4 ps routed on top-22), and the late registers +113.3 to +115.3 ps against +100 ps,
 but at 616.3 ps, over the 600 ps insertion limit, at global route. Its global route left 2,132 overflowed edges on
-M6, and detailed routing still ended with no violation. None of it is measured on extracted wires yet.
+M6, and detailed routing still ended with no violation. On the ECO's extracted wires the late registers stand
++96.6 ps behind the mean with the latest at 561.1 ps, and setup at SS is -26.3 ps after the SLVT swaps with six
+endpoints left that no swap reaches, so setup does not yet close without useful skew. The ECO's reroute, the
+sign-off and the own checks did not finish.
 
 ## Targets and measured results
 

@@ -293,7 +293,8 @@ the flow run or the sign-off check that covers it, and the run record that holds
      - The step is taken out of the ECO. The AW queue keeps its head word in a register (``REGISTERED_HEAD``, the
        third RTL change, specification section RTL freeze), so the write pipeline starts from flops; its pins
        behave exactly as before. On top-23 setup at SS after repair is +5.6 ps (-21.7 ps on top-21) and -64.9 ps at
-       global route (-150.8 ps), with no latency offset outside the schedule's groups.
+       global route (-150.8 ps), with no latency offset outside the schedule's groups. On the ECO's extracted wires
+       it is -26.3 ps after the SLVT swaps, with six endpoints that no swap reaches, so this row is still open.
      - ``make formal-aw-head`` (induction, and a failing copy without the bypass); ``make bench``; top-23 repair
        and global route (run record Release 1.1 preparation); routed figures come from the release 1.1 run
    * - E2
@@ -319,7 +320,8 @@ the flow run or the sign-off check that covers it, and the run record that holds
        toward the lag, never past 595 ps. On top-23's tree they stand +101.4 ps behind the mean at 584.7 ps, and at
        global route +113.3 to +115.3 ps, within the tolerance but at 616.3 ps, over the 600 ps insertion limit,
        which the ECO's trim must take back on the extracted wires.
-     - own skew-schedule and clock checks on top-23 at global route; the ECO's trim report in the release 1.1 run
+     - own skew-schedule and clock checks on top-23 at global route; the ECO's own extraction on top-23 (+96.6 ps,
+       latest 561.1 ps, no trim needed)
    * - E4
      - Flat FF hold missed on two link scan inputs (-1.9 and -0.7 ps on top-22) although the SDCs held those
        inputs to a minimum delay of -40 ps, 40 ps beyond the specification's 0 ps, because the partition's views

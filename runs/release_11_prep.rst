@@ -140,7 +140,7 @@ are all it gave, from its log. Its own extraction gives these before any change:
 
 On the extracted wires the late registers stand 96.6 ps behind the mean, within 4 ps of their lag, so the trim
 changed nothing, and the latest of them is at 561.1 ps, under the 600 ps limit that the global route's estimate
-had passed. Setup is -52.6 ps at SS before the swaps (top-21: -93.2 ps on top-15's wires) and -26.3 ps after
+had passed. Setup is -52.6 ps at SS before the swaps (-93.2 ps on top-15's routed wires before its ECO) and -26.3 ps after
 them, with six endpoints left whose paths have no cell left to swap. Without the useful-skew step the ECO has no
 move left for them, so E1 is not closed on this database. Which paths they are was not read, since the stage had
 not written its database.

@@ -2,7 +2,8 @@
 // AW and AR are registered, checked for an accepted burst and looked up in the window table, then queue in
 // handshake order for the write pipeline and the read fence. W beats queue in the W buffer, which takes up to
 // 8 beats ahead of their AW. Every ready is a register fed by a credit count, and B is returned from a queue
-// that the write pipeline fills at commit. The count of accepted writes that a read samples is kept here.
+// that the write pipeline fills at commit. Each read in the AR queue carries a fence flag, which is set once every
+// write accepted before its AR has committed and then stays set until the read leaves.
 module rmg_axi_slave (
   input  logic              clk,
   input  logic              rst_n,
@@ -81,7 +82,7 @@ module rmg_axi_slave (
   output logic [2:0]        read_dest,
   output logic [35:0]       read_address,
   output logic [1:0]        read_resp,
-  output logic [7:0]        read_sample
+  output logic              read_fence_met
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -357,13 +358,12 @@ module rmg_axi_slave (
   );
 
   // AR queue, whose head is the read fence stage
-  localparam int AR_WIDTH = 6 + 2 + 3 + 36 + 2 + 8;
+  localparam int AR_WIDTH = 6 + 2 + 3 + 36 + 2;
   logic [AR_WIDTH-1:0] ar_entry;
   logic [AR_WIDTH-1:0] ar_head;
 
-  assign ar_entry = {ar_tag_2, ar_len_2, result_dest[1], result_address[1],
-                     check_resp(ar_burst_ok_2, result_hit[1]), ar_sample_2};
-  assign {read_tag, read_len, read_dest, read_address, read_resp, read_sample} = ar_head;
+  assign ar_entry = {ar_tag_2, ar_len_2, result_dest[1], result_address[1], check_resp(ar_burst_ok_2, result_hit[1])};
+  assign {read_tag, read_len, read_dest, read_address, read_resp} = ar_head;
 
   rmg_axi_fifo #(.WIDTH(AR_WIDTH), .DEPTH(AR_DEPTH)) u_ar_queue (
     .clk        (clk),
@@ -376,6 +376,64 @@ module rmg_axi_slave (
     .head_data  (ar_head),
     .full       ()
   );
+
+  // committed writes
+  logic [7:0] committed_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      committed_count <= '0;
+    end else begin
+      committed_count <= committed_count + 8'(commit_valid);
+    end
+  end
+
+  // read fences
+  // The counts are compared modulo 256, which holds only while they differ by less than 128, and a read can wait in
+  // the AR queue without bound while other writes commit. Each slot therefore compares its sample in every cycle
+  // from its push, when the two counts differ by less than 64, and keeps the result once it is met.
+  localparam int AR_INDEX_WIDTH = $clog2(AR_DEPTH);
+
+  logic [AR_INDEX_WIDTH-1:0] fence_write_slot;
+  logic [AR_INDEX_WIDTH-1:0] fence_read_slot;
+  logic [AR_DEPTH-1:0]       fence_met;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_write_slot <= '0;
+      fence_read_slot <= '0;
+    end else begin
+      fence_write_slot <= fence_write_slot + AR_INDEX_WIDTH'(ar_valid_2);
+      fence_read_slot <= fence_read_slot + AR_INDEX_WIDTH'(read_taken);
+    end
+  end
+
+  for (genvar slot = 0; slot < AR_DEPTH; slot++) begin : g_fence
+    logic       slot_push;
+    logic [7:0] sample;
+    logic [7:0] distance;
+    logic       reached;
+
+    assign slot_push = ar_valid_2 & (fence_write_slot == AR_INDEX_WIDTH'(slot));
+    assign distance = committed_count - (slot_push ? ar_sample_2 : sample);
+    assign reached = ~distance[7] | (commit_valid & (distance == 8'hFF));
+
+    always_ff @(posedge clk) begin
+      if (slot_push) begin
+        sample <= ar_sample_2;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fence_met[slot] <= 1'b0;
+      end else begin
+        fence_met[slot] <= reached | (fence_met[slot] & ~slot_push);
+      end
+    end
+  end
+
+  assign read_fence_met = fence_met[fence_read_slot];
 
   // B queue and output register
   logic       b_queue_valid;

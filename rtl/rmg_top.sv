@@ -196,7 +196,7 @@ module rmg_top (
   logic [2:0]  read_dest;
   logic [35:0] read_address;
   logic [1:0]  read_resp;
-  logic [7:0]  read_sample;
+  logic        read_fence_met;
 
   // error completions
   logic       err_valid;
@@ -281,7 +281,7 @@ module rmg_top (
     .read_dest      (read_dest),
     .read_address   (read_address),
     .read_resp      (read_resp),
-    .read_sample    (read_sample)
+    .read_fence_met (read_fence_met)
   );
 
   rmg_window u_window (
@@ -329,7 +329,7 @@ module rmg_top (
     .read_dest     (read_dest),
     .read_address  (read_address),
     .read_resp     (read_resp),
-    .read_sample   (read_sample),
+    .read_fence_met (read_fence_met),
     .err_valid     (err_valid),
     .err_ready     (err_ready),
     .err_tag       (err_tag),

@@ -39,7 +39,7 @@ module rmg_wbuf (
   input  logic [2:0]          read_dest,
   input  logic [35:0]         read_address,
   input  logic [1:0]          read_resp,
-  input  logic [7:0]          read_sample,
+  input  logic                read_fence_met,
 
   // error completions to the reorder buffer
   output logic                err_valid,
@@ -271,17 +271,6 @@ module rmg_wbuf (
     end
   end
 
-  // committed writes
-  logic [7:0] committed_count;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      committed_count <= '0;
-    end else begin
-      committed_count <= committed_count + 8'(commit);
-    end
-  end
-
   // read fence
   // Every write accepted before the read's AR must have committed. An error read reads nothing, so it does not
   // wait, and a read to a destination whose link is down becomes an SLVERR here.
@@ -291,7 +280,7 @@ module rmg_wbuf (
   logic       fence_error;
   logic       fence_error_grant;
 
-  assign fence_passed = read_valid & ((read_resp != RESP_OKAY) | (signed'(committed_count - read_sample) >= 0));
+  assign fence_passed = read_valid & ((read_resp != RESP_OKAY) | read_fence_met);
   assign read_error = (read_resp != RESP_OKAY) | ~link_up[read_dest];
   assign read_error_resp = (read_resp != RESP_OKAY) ? read_resp : RESP_SLVERR;
   assign fence_error = fence_passed & read_error;

@@ -89,7 +89,7 @@ module top_unit_tb;
   logic [2:0]   read_dest;
   logic [35:0]  read_address;
   logic [1:0]   read_resp;
-  logic [7:0]   read_sample;
+  logic         read_fence_met;
 
   logic         err_valid;
   logic         err_ready = 1'b0;
@@ -162,7 +162,7 @@ module top_unit_tb;
     .read_dest      (read_dest),
     .read_address   (read_address),
     .read_resp      (read_resp),
-    .read_sample    (read_sample)
+    .read_fence_met (read_fence_met)
   );
 
   rmg_window u_window (
@@ -210,7 +210,7 @@ module top_unit_tb;
     .read_dest     (read_dest),
     .read_address  (read_address),
     .read_resp     (read_resp),
-    .read_sample   (read_sample),
+    .read_fence_met (read_fence_met),
     .err_valid     (err_valid),
     .err_ready     (err_ready),
     .err_tag       (err_tag),

@@ -29,6 +29,15 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 
+# setup repair by sizing
+# Endpoints whose paths have no cell left to swap to SLVT are sized up here, where the incremental global route
+# takes the changed nets. Buffering is left out, so that the routed nets keep their topology.
+if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
+  puts [format "eco: worst setup before sizing %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap"
+  puts [format "eco: worst setup after sizing %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
 # partition pin hold margin
 if {[info exists ::env(ECO_HOLD_PIN_MARGIN)]} {
   set hold_margin_pins [get_pins $::env(ECO_HOLD_PINS)]

@@ -71,7 +71,7 @@ implement it with three counts.
 * A global count of committed writes (8 bits) is incremented at each commit, good or bad, in AW order.
 * Each destination keeps a count of records committed and a count of records sent.
 
-A read waits at its fence stage until the global committed count reaches its sample. At that point every write
+A read waits at its fence stage until the global committed count has reached its sample. At that point every write
 that must precede it has committed, and the read takes its destination's committed count as its fence. It leaves
 for the port when the destination's sent count reaches the fence. Because the port and the remote keep order, the
 write is performed before the read.
@@ -80,9 +80,18 @@ The wait on the global count is what makes the rule hold when an earlier write i
 bank (design review, S1). Without it the read would take the destination's committed count too early and
 pass the write. The fence stage is in order, so later reads wait behind the stuck one.
 
-The counts are compared modulo 256. A bank holds at most 60 records (single-beat records of two rows), and the
-write pipeline must hold fewer than 64 accepted writes that have not committed, so no two counts that are compared
-ever differ by 128 or more.
+The counts are compared modulo 256, which gives the right answer only while the two counts differ by less than
+128. In a bank this always holds. A bank holds at most 60 records, the drain takes a read ahead of the next record
+once its fence is met, and a link down sets the sent count to the committed count, so a bank's sent count and the
+fences of its queued reads stay within 64 of each other however long a read waits.
+
+The global counts need more care, because a read can wait in the AR queue for any length of time while writes to
+other destinations commit (for example behind a read to a destination whose read queue is full). When a read is
+queued its sample and the committed count differ by less than 64, since the write pipeline holds fewer than 64
+accepted writes that have not committed. So each AR queue slot keeps its read's sample and a fence flag, compares
+the two counts in every cycle from the push, and sets the flag in the cycle in which the committed count reaches
+the sample. The count moves one step at a time, so it cannot pass the sample unseen, and the flag stays set until
+the read leaves. The fence stage reads the flag of the head slot.
 
 Link down at the top
 --------------------

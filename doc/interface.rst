@@ -776,13 +776,17 @@ first cycle in which the port sees its ``rst_core_n`` high. A read whose row is 
 end of the TIMEOUT-th step that ends in cycle a or later. If the responder has nothing else to forward and
 ``rsp_ready`` is high, the read's first error beat is valid on ``rsp_*`` three cycles after the last cycle of that
 step. For example, with TIMEOUT 2 a read accepted in cycle 25 meets the steps that end in cycles 31 and 47, and its
-first error beat is on ``rsp_*`` in cycle 50.
+first error beat is on ``rsp_*`` in cycle 50. There is one exception. With TIMEOUT 1, a read accepted in the last
+cycle of a step (a = 16k + 15) has its first error beat four cycles after a, one cycle later than the rule gives,
+because the tracker first compares a new read's age two cycles after accepting it. A read accepted in cycle 47 then
+has its first error beat in cycle 51.
 
 At the pins of ``rmg_top``, take as cycle 0 the cycle that ends with the first rising edge of ``clk_core`` at which
 ``rst_core_n`` is high. The pin's two synchronizer flops and the register to the ports make that cycle 3 of every
 port. If the gateway has nothing else to return and RREADY is high, a single-beat read that times out has its R
-beat in a cycle 16k + 11, six cycles after the port's error beat (section Throughput and latency). A pin that
-rises close to the clock edge may be taken one cycle later, and the phase then moves by one.
+beat in a cycle 16k + 11, or 16k + 12 in the exception above, six cycles after the port's error beat (section
+Throughput and latency). A pin that rises close to the clock edge may be taken one cycle later, and the phase then
+moves by one.
 
 The port takes ``cfg_timeout`` on its core clock, so a change applies cleanly to every read from the next cycle. A
 read's age counts steps modulo 65,536, except that the oldest read that has not completed stops at 65,535 steps.

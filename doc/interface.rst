@@ -1155,8 +1155,13 @@ resource, with the outcome of each.
      - With 64 reads in flight ARREADY is low. It can rise in the cycle after the R handshake of the oldest read's
        last beat.
    * - Full tracker
-     - The port's ``req_ready`` is low for every kind of row. The destination's records and reads wait in order at
-       the top, and other destinations go on. If every entry is held after timeouts, the link goes down.
+     - The port's ``req_ready`` is low for every kind of row, and the destination's records and reads wait in
+       order at the top. Up to five of its reads wait in its bank (four in the read queue and one in the request
+       register to the port). The next read to it waits at the fence stage, which every read passes in AR order,
+       so every later read, to any destination, waits behind it until the tracker has an entry free again. Those
+       later reads would return after it anyway, because R is in issue order. Writes to other destinations go on
+       until the destination's bank is full, and then stop as under Zero credits. If every entry is held after
+       timeouts, the link goes down.
    * - Zero credits
      - The port sends no flit while its link is up and its count is zero. The credit timeout then takes the link
        down, and the destination's queued work completes as at any link down. A read already accepted by the port

@@ -1224,11 +1224,11 @@ every earlier read has had its R handshake by cycle 0, and RREADY is high from c
 the beat in cycle 9 or earlier. The design holds itself to this rule with an assertion in ``rmg_rob``, which
 requires RVALID within 8 cycles of the beat's handshake at the port.
 
-At the pins, the port's receive path takes at most 3 link cycles from the last flit of a beat to the receive
-buffer, and the completion flag at most 3 core cycles to reach the responder. Take a response whose last flit is on
-the link pins in link cycle t, with the R handshake of every earlier beat done by then and RREADY high from then on.
-Beat *b* of the read must then be on R within 3 link cycles and 12 + *b* core cycles after t. The testbench checks
-this bound on every such beat.
+At the pins, take a response whose last flit is on the link pins in link cycle t. If the responder has nothing
+else to forward and ``rsp_ready`` is high, beat *b* of the read is valid on the port's ``rsp_*`` within 3 link
+cycles and 6 + *b* core cycles after t. At the top, with the R handshake of every earlier beat done by then and
+RREADY high from then on, beat *b* must be on R within 3 link cycles and 12 + *b* core cycles after t. The
+testbench checks this bound on every such beat.
 
 Port timing
 ===========

@@ -834,11 +834,12 @@ receive buffer as cycle 0, it takes these stages.
 RVALID comes 6 cycles after the port handshake and 7 after the receive buffer, two inside the limit. The following
 beats of the read come one a cycle behind it. An assertion in ``rmg_rob`` holds RVALID to at most 8 cycles after the
 port handshake for every such beat, which is the limit less the port output register. The testbench cannot see a
-beat leave the receive buffer, so the interface document also bounds the port's receive path, at 3 link cycles from
-the last flit of a beat to the buffer and 3 core cycles for the completion flag to reach the responder. The count
-holds only because the arbiter grants the awaited tag first and each port forwards in its own issue order. With
-plain round robin, four ports completing tags of one SRAM pair together put the oldest read's last beat 13 to 18
-cycles out (design review, R5).
+beat leave the receive buffer, so the interface document also bounds the port's receive path, at 3 link cycles and
+6 core cycles from the last flit of a response to its first beat at ``rsp_*``. The 3 link cycles take the flit
+through the input, CRC and beat registers into the buffer, and the 6 core cycles cover the completion flag's
+synchronizer, the tracker's completion check and the output register. The count holds only because the arbiter
+grants the awaited tag first and each port forwards in its own issue order. With plain round robin, four ports
+completing tags of one SRAM pair together put the oldest read's last beat 13 to 18 cycles out (design review, R5).
 
 Tracker depth
 -------------

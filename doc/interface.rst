@@ -748,7 +748,8 @@ Receiver
 * A flit with a bad CRC is dropped and counted (``stat_crc_error``). The receiver then drops every flit until the
   next flit with a good CRC and ``sop`` set. Each bad flit is counted, including those that arrive while the
   receiver is skipping, and good flits that are skipped are not counted.
-* A message that is not yet complete when a good flit with ``sop`` arrives is dropped, and the new one starts.
+* A message cut short, by a good flit with ``sop`` or by a link down, is dropped without a count. After a good flit
+  with ``sop`` the new message starts.
 * A READ_RSP whose entry is not awaiting a response, or whose gen differs from the entry's, is dropped as stale
   (``stat_stale``). So is every READ_RSP while the link is not up.
 * An INIT_ACK that arrives while the link is up, or that does not carry the number of the latest INIT, is dropped

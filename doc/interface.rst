@@ -710,9 +710,9 @@ simulation it starts unknown, so the number, data and CRC of INIT flits are unkn
 ``lnkN_tx_valid`` and ``lnkN_tx_sop`` are known.
 
 ``stat_link_up`` (and its bit in LINK_UP) rises within 16 core cycles after the link cycle in which the matching
-INIT_ACK's last flit is on the pins. It falls within 16 core cycles after the event that takes the link down (the
-reset pin, the end of a credit timeout, or the read timeout that holds the last entry), and stays low for at least
-one core cycle for every link down.
+INIT_ACK's last flit is on the pins. It falls within 16 core cycles after the event that takes the link down, and
+stays low for at least one core cycle for every link down. That event is the reset pin, the end of a credit
+timeout, or the cycle in which the last tracker entry becomes held (section Read timeout).
 
 Link down
 ---------
@@ -768,9 +768,15 @@ than TIMEOUT x 16 + 8 core cycles after that row. A response that completes in t
 and the read returns its data. At the pins this gives a margin on each side. A read whose response has fully arrived
 at the link pins by (TIMEOUT - 1) x 16 - 16 core cycles after its AR handshake never times out. One whose response is
 still incomplete at the pins TIMEOUT x 16 + 8 core cycles after its READ flit was sent always does. A timed-out read
-completes with an error in its turn (``stat_timeout``), and its entry is held. A held entry is not given to a new
-read until its late response has arrived and been dropped as stale, a SYNC_ACK frees it, or the link goes down. Reads
-that complete because of a link down are not counted as timeouts.
+completes with an error in its turn (``stat_timeout``). Reads that complete because of a link down are not counted
+as timeouts.
+
+The entry of a timed-out read whose READ has entered the transmit FIFO becomes held in the cycle in which the read's
+last error beat is first valid on ``rsp_*``. When the beats of earlier reads go first, that can be long after the
+timeout. If the late response has already been dropped by then, the entry is free instead. A held entry is not
+given to a new read until its late response has arrived and been dropped as stale, a SYNC_ACK frees it, or the link
+goes down. A read that times out before its READ enters the transmit FIFO is never sent, and its entry is free from
+the cycle in which its last error beat is first valid on ``rsp_*``, with no SYNC.
 
 The timeout counts in steps of 16 core cycles, which end in cycles 16k + 15 of the port's core side. Cycle 0 is the
 first cycle in which the port sees its ``rst_core_n`` high. A read whose row is accepted in cycle a times out at the

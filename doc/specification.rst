@@ -226,9 +226,10 @@ failed by up to 594 ps without it).
 
 The link state machine is described in the interface document (sections Link up, Link down, Read timeout and SYNC).
 Read timeouts are counted on the core clock by a prescaler of 16 and an age per entry. A read that times out is
-completed with an error in its turn, and its entry is held until its late response is dropped, a SYNC_ACK frees it
-or the link goes down. The generation check stops a late response from completing a later read of the same entry
-(design review, R1), and the held state stops the generation from wrapping under repeated timeouts.
+completed with an error in its turn. If its READ had entered the transmit FIFO, its entry is then held until its
+late response is dropped, a SYNC_ACK frees it or the link goes down. The generation check stops a late response from
+completing a later read of the same entry (design review, R1), and the held state stops the generation from wrapping
+under repeated timeouts.
 
 One TIMEOUT value sets both timeouts, but the read timeout counts core cycles in the tracker and the credit timeout
 counts link cycles in the transmitter. The core clock is the faster, so a read whose READ waits in the transmit FIFO

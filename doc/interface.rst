@@ -813,8 +813,10 @@ Whenever one or more entries are held and no SYNC is outstanding, the port sends
 It uses a credit like any other flit and goes out after the messages already queued, whose writes it never
 discards. When the SYNC_ACK with the latest number arrives, the port frees every entry that was held when that
 SYNC was sent. A SYNC without a matching SYNC_ACK after 2048 link cycles is sent again with a new number. SYNC
-numbers go up by one from each SYNC to the next on a count of their own. Like the INIT count, it is not reset
-and goes on across resets, and its value after power-up is not specified.
+numbers go up by one from each SYNC to the next on a count of their own, which gives a SYNC its number two link
+cycles before it is on the pins. Like the INIT count, it is not reset and goes on across resets, and its value after
+power-up is not specified. Unlike an INIT, a SYNC that a reset clears on its way to the pins keeps its number, so
+the SYNC numbers on the link can skip one at a reset.
 
 The repeat is exact at the pins. Let the SYNC be on the pins in link cycle s. Without a SYNC_ACK the port sends it
 again, on the pins in cycle s + 2049 at the earliest (later if it waits for a credit or for the end of a message). A

@@ -318,8 +318,9 @@ The INIT and SYNC sequence counts have no reset and go on across resets. An INIT
 before a reset, and if the count restarted, the first INIT after the reset could reuse that INIT_ACK's number. The
 link would then come up on the old INIT_ACK and count the remote's credits twice. The SYNC count follows the same
 rule for SYNC_ACK. A flop without reset is enough, because each count only has to go on from wherever it stands. A
-reset that clears an INIT before it reaches the pins gives its number back, so the numbers on the link stay
-consecutive.
+reset that clears an INIT before it reaches the pins gives its number back, so the INIT numbers on the link stay
+consecutive. The SYNC count gives no number back, so its numbers on the link can skip one at a reset. That is
+safe, because no SYNC_ACK can carry the number of a SYNC that never reached the pins.
 
 In four-state simulation the counts start unknown, so the first INIT's number, data and CRC are unknown. These are
 data outputs, and ``lnkN_tx_valid`` and ``lnkN_tx_sop`` are known. The four-state port testbench gives both counts a

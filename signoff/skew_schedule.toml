@@ -35,8 +35,8 @@ reason = """
 ARVALID reaches the top 400 ps into the cycle, and the AR handshake must step the allocation pointer and decide
 ARREADY for the next cycle. Synthesis names the pointer's low six bits after the tag that they give (alloc_tag).
 The pointer's own next-state logic is short, so the 100 ps are taken from the paths that leave these registers:
-the tag into the AR stage of the AXI4 slave and the table write, and ARREADY to its pin, which keeps about 390 ps
-of its 490 ps budget.
+the tag into the AR stage of the AXI4 slave and the table write, and ARREADY to its pin, which keeps about 362 ps
+of the 461.8 ps that the AXI4 output budget leaves inside the block.
 """
 
 [[group]]

@@ -789,8 +789,8 @@ because the tracker first compares a new read's age two cycles after accepting i
 has its first error beat in cycle 51.
 
 At the pins of ``rmg_top``, take as cycle 0 the cycle that ends with the first rising edge of ``clk_core`` at which
-``rst_core_n`` is high. The pin's two synchronizer flops and the register to the ports make that cycle 3 of every
-port. If the gateway has nothing else to return and RREADY is high, a single-beat read that times out has its R
+``rst_core_n`` is high. The pin's two synchronizer flops and the register to the ports make each port's cycle 0 the
+pins' cycle 3. If the gateway has nothing else to return and RREADY is high, a single-beat read that times out has its R
 beat in a cycle 16k + 11, or 16k + 12 in the exception above, six cycles after the port's error beat (section
 Throughput and latency). A pin that rises close to the clock edge may be taken one cycle later, and the phase then
 moves by one.

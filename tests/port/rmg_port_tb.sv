@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 // Unit bench of the link port: a row driver and response scoreboard on the core side, a remote model on the link
 module rmg_port_tb #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 10
 );
 
   localparam int BUFFER = 24;

@@ -13,8 +13,8 @@ rtl="rtl/rmg_sync.sv rtl/rmg_reset_sync.sv rtl/rmg_clock_gate.sv rtl/rmg_port_cr
      rtl/rmg_port_rx_link.sv rtl/rmg_port_rx_buffer.sv rtl/rmg_port_rsp.sv rtl/rmg_port.sv"
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
-# the default depth, and the two ends of the legal range
-for depth in 16 8 24; do
+# the default depth (10), and the two ends of the legal range
+for depth in 10 8 24; do
   if ! verilator --binary --timing -j 2 --assert --x-initial unique -Wno-fatal -Wno-lint -Wno-style --top-module rmg_port_tb \
       -GDEPTH=$depth -Mdir "$build/obj_$depth" tests/port/rmg_port_tb.sv $rtl "$cells" > "$build/build_$depth.log" 2>&1; then
     echo "FAIL build of rmg_port_tb at depth $depth (see $build/build_$depth.log)"
@@ -38,41 +38,41 @@ run_bench() {
   fi
 }
 
-run_bench 16 basic +test=basic
-run_bench 16 throughput +test=throughput
-run_bench 16 crc +test=crc
-run_bench 16 timeout +test=timeout
-run_bench 16 sync +test=sync
-run_bench 16 link_reset +test=link_reset +seed=1
-run_bench 16 core_reset +test=core_reset
-run_bench 16 credits +test=credits
-run_bench 16 held +test=held
-run_bench 16 init +test=init
-run_bench 16 resets +test=resets +seed=4 +phase_ps=437
-run_bench 16 init_reset +test=init_reset
-run_bench 16 init_reset_phase +test=init_reset +phase_ps=771
-run_bench 16 random_1 +test=random +seed=1
-run_bench 16 random_2 +test=random +seed=2 +phase_ps=610 +verilator+rand+reset+2 +verilator+seed+2
-run_bench 16 random_3 +test=random +seed=3 +phase_ps=955 +verilator+rand+reset+2 +verilator+seed+3
-run_bench 16 sync_retry +test=sync_retry
-run_bench 16 credit_timeout +test=credit_timeout
-run_bench 16 timeout_phase +test=timeout_phase
-run_bench 16 unused_kind +test=unused_kind
-run_bench 16 timeout_raise +test=timeout_raise +watchdog_ns=1400000
-run_bench 16 core_reset_random_start +test=core_reset +verilator+rand+reset+2 +verilator+seed+7
-run_bench 16 init_random_start +test=init +verilator+rand+reset+2 +verilator+seed+8
-run_bench 16 first_row +test=first_row
-run_bench 16 first_row_random_start +test=first_row +verilator+rand+reset+2 +verilator+seed+9
-run_bench 16 link_first_row +test=link_first_row
-run_bench 16 link_first_row_random_start +test=link_first_row +phase_ps=350 +verilator+rand+reset+2 +verilator+seed+11
-run_bench 16 core_sweep +test=core_sweep
-run_bench 16 core_sweep_phase +test=core_sweep +phase_ps=720
-run_bench 16 link_sweep +test=link_sweep
-run_bench 16 link_sweep_phase +test=link_sweep +phase_ps=560 +reset_phase_ps=850
-run_bench 16 reset_handshake +test=reset_handshake
-run_bench 16 reset_handshake_phase +test=reset_handshake +phase_ps=650
-run_bench 16 reset_orders +test=reset_orders
-run_bench 16 reset_orders_random_start +test=reset_orders +phase_ps=480 +verilator+rand+reset+2 +verilator+seed+10
+run_bench 10 basic +test=basic
+run_bench 10 throughput +test=throughput
+run_bench 10 crc +test=crc
+run_bench 10 timeout +test=timeout
+run_bench 10 sync +test=sync
+run_bench 10 link_reset +test=link_reset +seed=1
+run_bench 10 core_reset +test=core_reset
+run_bench 10 credits +test=credits
+run_bench 10 held +test=held
+run_bench 10 init +test=init
+run_bench 10 resets +test=resets +seed=4 +phase_ps=437
+run_bench 10 init_reset +test=init_reset
+run_bench 10 init_reset_phase +test=init_reset +phase_ps=771
+run_bench 10 random_1 +test=random +seed=1
+run_bench 10 random_2 +test=random +seed=2 +phase_ps=610 +verilator+rand+reset+2 +verilator+seed+2
+run_bench 10 random_3 +test=random +seed=3 +phase_ps=955 +verilator+rand+reset+2 +verilator+seed+3
+run_bench 10 sync_retry +test=sync_retry
+run_bench 10 credit_timeout +test=credit_timeout
+run_bench 10 timeout_phase +test=timeout_phase
+run_bench 10 unused_kind +test=unused_kind
+run_bench 10 timeout_raise +test=timeout_raise +watchdog_ns=1400000
+run_bench 10 core_reset_random_start +test=core_reset +verilator+rand+reset+2 +verilator+seed+7
+run_bench 10 init_random_start +test=init +verilator+rand+reset+2 +verilator+seed+8
+run_bench 10 first_row +test=first_row
+run_bench 10 first_row_random_start +test=first_row +verilator+rand+reset+2 +verilator+seed+9
+run_bench 10 link_first_row +test=link_first_row
+run_bench 10 link_first_row_random_start +test=link_first_row +phase_ps=350 +verilator+rand+reset+2 +verilator+seed+11
+run_bench 10 core_sweep +test=core_sweep
+run_bench 10 core_sweep_phase +test=core_sweep +phase_ps=720
+run_bench 10 link_sweep +test=link_sweep
+run_bench 10 link_sweep_phase +test=link_sweep +phase_ps=560 +reset_phase_ps=850
+run_bench 10 reset_handshake +test=reset_handshake
+run_bench 10 reset_handshake_phase +test=reset_handshake +phase_ps=650
+run_bench 10 reset_orders +test=reset_orders
+run_bench 10 reset_orders_random_start +test=reset_orders +phase_ps=480 +verilator+rand+reset+2 +verilator+seed+10
 run_bench 8 held_depth_8 +test=held
 run_bench 8 random_depth_8 +test=random +seed=5 +phase_ps=120
 run_bench 24 held_depth_24 +test=held

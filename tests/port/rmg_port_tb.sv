@@ -1938,6 +1938,7 @@ module rmg_port_tb #(
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "basic";
     end
+    $display("TRACKER_DEPTH %0d", dut.TRACKER_DEPTH);
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end

@@ -75,8 +75,12 @@ run_bench 10 reset_orders +test=reset_orders
 run_bench 10 reset_orders_random_start +test=reset_orders +phase_ps=480 +verilator+rand+reset+2 +verilator+seed+10
 run_bench 8 held_depth_8 +test=held
 run_bench 8 random_depth_8 +test=random +seed=5 +phase_ps=120
+run_bench 8 timeout_depth_8 +test=timeout
+run_bench 8 sync_retry_depth_8 +test=sync_retry
 run_bench 24 held_depth_24 +test=held
 run_bench 24 random_depth_24 +test=random +seed=6 +phase_ps=780
+run_bench 24 timeout_depth_24 +test=timeout
+run_bench 24 sync_retry_depth_24 +test=sync_retry
 
 # four-state check of the outputs after reset (Icarus)
 if iverilog -g2012 -o "$build/x_tb.vvp" -s rmg_port_x_tb tests/port/rmg_port_x_tb.sv $rtl "$cells" \

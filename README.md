@@ -41,7 +41,7 @@ runs/ gives the commit of every run.
 | link flits per kcycle, lowest port | at least 1000 | 1000 | same |
 | next-in-order read beat, receive buffer to R | at most 9 core cycles | 7 by the stage count, held by an assertion in every run | signoff-top-13 (bench) |
 | top bench runs | 12 of 12 pass, under 40 s | 12 of 12 (23 of 23 items), 38 to 43 s of CPU on a loaded machine (33.3 s unloaded, not measured again); `make bench` 14 of 14 | CI trial on `719ad04`, `8ec9ee8` unloaded, `make bench` on `e2f598b` |
-| port unit bench runs | every run passes | 40 of 40 | `bash tests/port/run.sh` on `ff9839c` |
+| port unit bench runs | every run passes | 44 of 44, 36 of them at TRACKER_DEPTH 10 (`four_state` included) and four each at 8 and 24 | `bash tests/port/run.sh` on `dff6cd6` |
 | line and branch coverage | 90% and 90% | top 99.6% and 98.5%, port 99.6% and 99.1% | signoff-top-13, signoff-port-06 |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 30 (one more proved equivalent) and 18, port 29 and 20 | signoff-top-13, signoff-port-06 |
 | rmg_port cells at synthesis | nearest 20,000 at TRACKER_DEPTH 8 to 24, size bar 40,500 | 20,257 at TRACKER_DEPTH 10 | backend-06 |
@@ -112,16 +112,17 @@ later commits that change it:
 
 The specification asks for each reset alone in mid-traffic, an access in the first cycle after each reset, the
 minimum lengths alone and together, a random start state, and a reset in each cycle of a transfer between the
-clocks. Top runs are `make bench` (`+test=NAME`), port runs are `bash tests/port/run.sh`.
+clocks. Top runs are `make bench` (`+test=NAME`). Port runs are `bash tests/port/run.sh`, and every port run below
+passed on `dff6cd6`.
 
-| requirement | top (`rmg_top`) | port (`rmg_port`) |
+| requirement | top (`rmg_top`) | port (`rmg_port` at TRACKER_DEPTH 10) |
 |---|---|---|
 | each reset alone, in mid-traffic | `reset_core`; `reset_link` and `link_down` for every link | `core_reset`, `link_reset`, `resets`, `random_1` to `random_3` |
 | an access in the first cycle after the reset | `reset_core` and `reset_both` (AR, AW and a register request in the first cycle); `reset_link`, `link_down` | `first_row`, `first_row_random_start` after the core reset; `link_first_row`, `link_first_row_random_start` after the link reset (a row in the first core cycle after the pin rises, at 16 points of the core cycle, and rows without a gap until the link is up) |
 | minimum length, alone | `reset_core`, `reset_link` (16 edges of every clock) | `core_reset`, `link_reset`, `init_reset`, and the sweeps below |
 | minimum length, together | `reset_both` (started together); `reset_orders` (every link pin from 24 ns before to 24 ns after the core pin, and each reset held 24 ns longer around the other; `make bench` only, outside sign-off's twelve runs) | `resets`, `reset_orders`, `reset_orders_random_start` (link reset from 20 link cycles before to 20 after the core reset) |
 | random start state | sign-off's gate-level runs (three random starts and all ones) | `core_reset_random_start`, `init_random_start`, `random_2`, `random_3`, `first_row_random_start`, `reset_orders_random_start`; `four_state` (Icarus, X) |
-| each cycle of a transfer between the clocks | `reset_link` (16 offsets across the transmit FIFO crossing); `link_down` (resets around the INIT repeat); `reset_sweep` (the core reset in each of 49 cycles from a write's acceptance to a read's last R beat on port 5; `make bench` only) | `core_sweep`, `core_sweep_phase`, `link_sweep`, `link_sweep_phase` (45 offsets across both crossings), `reset_handshake`, `reset_handshake_phase`, `init_reset_phase` |
+| each cycle of a transfer between the clocks | `reset_link` (16 offsets across the transmit FIFO crossing); `link_down` (resets around the INIT repeat); `reset_sweep` (the core reset in each of 49 cycles from a write's acceptance to a read's last R beat on port 5; `make bench` only) | `core_sweep`, `core_sweep_phase`, `link_sweep`, `link_sweep_phase` (45 offsets across both crossings, 46 in `link_sweep_phase`), `reset_handshake`, `reset_handshake_phase`, `init_reset_phase` |
 
 ## Using it
 
@@ -133,7 +134,7 @@ under `$FLOW_HOME`. CI runs `make ci` on every landing.
 |---|---|
 | `make ci` | the test command: model tests, unit benches, sign-off function checks with coverage and mutants at both levels, the port through global placement, early sign-off of both levels and the floorplan target check |
 | `make bench` | the fourteen top-level bench runs with Verilator (sign-off's twelve and two reset runs) |
-| `bash tests/port/run.sh` | the port unit bench, 40 runs |
+| `bash tests/port/run.sh` | the port unit bench, 44 runs |
 | `make formal` | the SymbiYosys proofs for two mutant survivors and of the AW queue's registered head against the decoded head, with the bypass mutant that must fail it (smtbmc with z3); the sync_request survivor's check (abc pdr), which is undecided and fails |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make place` | both levels through placement (the port first, then its views, then the top) |

@@ -41,7 +41,7 @@ runs/ gives the commit of every run.
 | link flits per kcycle, lowest port | at least 1000 | 1000 | same |
 | next-in-order read beat, receive buffer to R | at most 9 core cycles | 7 by the stage count, held by an assertion in every run | signoff-top-13 (bench) |
 | top bench runs | 12 of 12 pass, under 40 s | 12 of 12 (23 of 23 items), 38 to 43 s of CPU on a loaded machine (33.3 s unloaded, not measured again); `make bench` 14 of 14 | CI trial on `719ad04`, `8ec9ee8` unloaded, `make bench` on `e2f598b` |
-| port unit bench runs | every run passes | 44 of 44, 36 of them at TRACKER_DEPTH 10 (`four_state` included) and four each at 8 and 24 | `bash tests/port/run.sh` on `dff6cd6` |
+| port unit bench runs | every run passes | 44 of 44, 36 of them at TRACKER_DEPTH 10 (`four_state` included) and four each at 8 and 24 | `bash tests/port/run.sh` on `7837a52` |
 | line and branch coverage | 90% and 90% | top 99.6% and 98.5%, port 99.6% and 99.1% | signoff-top-13, signoff-port-06 |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 30 (one more proved equivalent) and 18, port 29 and 20 | signoff-top-13, signoff-port-06 |
 | rmg_port cells at synthesis | nearest 20,000 at TRACKER_DEPTH 8 to 24, size bar 40,500 | 20,257 at TRACKER_DEPTH 10 | backend-06 |
@@ -113,7 +113,7 @@ later commits that change it:
 The specification asks for each reset alone in mid-traffic, an access in the first cycle after each reset, the
 minimum lengths alone and together, a random start state, and a reset in each cycle of a transfer between the
 clocks. Top runs are `make bench` (`+test=NAME`). Port runs are `bash tests/port/run.sh`, and every port run below
-passed on `dff6cd6`.
+passed on `7837a52`.
 
 | requirement | top (`rmg_top`) | port (`rmg_port` at TRACKER_DEPTH 10) |
 |---|---|---|

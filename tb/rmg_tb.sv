@@ -2436,6 +2436,143 @@ module rmg_tb;
     settle(2000, "latency");
   endtask
 
+  // Sixteen reads to a slow remote fill its tracker and its bank and hold the last of them at the fence stage. A
+  // read to another destination waits behind them while 160 writes to a third destination commit, more than half
+  // the range of the 8-bit counts that the fence compares. Cycle 0 is the first AR handshake.
+  localparam int FENCE_SLOW_DEST = 0;
+  localparam int FENCE_READ_DEST = 1;
+  localparam int FENCE_WRITE_DEST = 2;
+  localparam int FENCE_SLOW_READS = 16;
+  localparam int FENCE_WRITES = 160;
+  localparam int FENCE_SLOW_LATENCY = 700;
+
+  // Two rounds of the slow remote's latency bring the last read back after about 1650 cycles.
+  localparam int FENCE_RETURN_LIMIT = 3000;
+
+  // The read behind has nothing ahead of it once the last slow read has left the fence stage, which is before
+  // that read reaches its remote.
+  localparam int FENCE_SEND_MARGIN = 16;
+
+  function automatic string cycle_text(longint cycle, longint origin);
+    return (cycle < 0) ? "never" : $sformatf("in cycle %0d", cycle - origin);
+  endfunction
+
+  task automatic test_fence_wrap();
+    ReadRecord slow [$];
+    ReadRecord last_slow;
+    ReadRecord behind;
+    WriteRecord writes [$];
+    longint start;
+    longint first_ar;
+    int slow_sent;
+    int okay_writes;
+    int committed_while_held;
+    peers_default();
+    peer_latency_min[FENCE_SLOW_DEST] = FENCE_SLOW_LATENCY;
+    peer_latency_max[FENCE_SLOW_DEST] = FENCE_SLOW_LATENCY;
+    mark_link_counts();
+
+    // reads, the read behind them, then writes
+    start = core_cycle + 4;
+    for (int index = 0; index < FENCE_SLOW_READS; index++) begin
+      ReadRecord read;
+      read = make_read(random_address(FENCE_SLOW_DEST, 0), 0);
+      read.ar_not_before = start + index;
+      slow.push_back(read);
+      send_read(read);
+    end
+    behind = make_read(random_address(FENCE_READ_DEST, 0), 0);
+    behind.ar_not_before = start + FENCE_SLOW_READS;
+    send_read(behind);
+    for (int index = 0; index < FENCE_WRITES; index++) begin
+      WriteRecord write;
+      write = make_write(random_address(FENCE_WRITE_DEST, 0), 0);
+      write.aw_not_before = start + FENCE_SLOW_READS + 1 + index;
+      write.w_not_before = write.aw_not_before;
+      writes.push_back(write);
+      send_write(write);
+    end
+    wait_done(behind, FENCE_RETURN_LIMIT);
+    last_slow = slow[FENCE_SLOW_READS - 1];
+
+    // AR handshakes one a cycle
+    first_ar = slow[0].ar_cycle;
+    foreach (slow[index]) begin
+      if (slow[index].ar_cycle < 0 || slow[index].ar_cycle != first_ar + index) begin
+        fail($sformatf("fence_wrap: read %0d to destination %0d has its AR in cycle %0d, not %0d", index,
+                       FENCE_SLOW_DEST, slow[index].ar_cycle - first_ar, index));
+      end
+    end
+    if (behind.ar_cycle != first_ar + FENCE_SLOW_READS) begin
+      fail($sformatf("fence_wrap: the read to destination %0d has its AR in cycle %0d, not %0d", FENCE_READ_DEST,
+                     behind.ar_cycle - first_ar, FENCE_SLOW_READS));
+    end
+
+    // read behind sent once the reads ahead of it have left
+    slow_sent = 0;
+    foreach (slow[index]) begin
+      slow_sent += slow[index].matched ? 1 : 0;
+    end
+    if (slow_sent < FENCE_SLOW_READS) begin
+      fail($sformatf("fence_wrap: %0d of %0d reads to destination %0d reached its remote by cycle %0d", slow_sent,
+                     FENCE_SLOW_READS, FENCE_SLOW_DEST, core_cycle - first_ar));
+    end
+    if (!behind.matched) begin
+      fail($sformatf("fence_wrap: the read to destination %0d (AR in cycle %0d) did not reach its remote by cycle %0d",
+                     FENCE_READ_DEST, behind.ar_cycle - first_ar, core_cycle - first_ar));
+    end else if (last_slow.matched && behind.read_cycle > last_slow.read_cycle + FENCE_SEND_MARGIN) begin
+      fail($sformatf("fence_wrap: the read to destination %0d reached its remote in cycle %0d, %0d cycles after the last read ahead of it reached remote %0d, bound %0d",
+                     FENCE_READ_DEST, behind.read_cycle - first_ar, behind.read_cycle - last_slow.read_cycle,
+                     FENCE_SLOW_DEST, FENCE_SEND_MARGIN));
+    end
+
+    // every read returns its data in issue order
+    if (behind.done_cycle < 0) begin
+      fail($sformatf("fence_wrap: the read to destination %0d (AR in cycle %0d) has not returned by cycle %0d",
+                     FENCE_READ_DEST, behind.ar_cycle - first_ar, core_cycle - first_ar));
+    end else if (!behind.saw_okay || behind.beats_matched != 1) begin
+      fail($sformatf("fence_wrap: the read to destination %0d returned without its remote's data",
+                     FENCE_READ_DEST));
+    end
+    foreach (slow[index]) begin
+      if (slow[index].done_cycle < 0 || !slow[index].saw_okay || slow[index].beats_matched != 1) begin
+        fail($sformatf("fence_wrap: read %0d to destination %0d did not return OKAY with its remote's data", index,
+                       FENCE_SLOW_DEST));
+      end else if (behind.done_cycle >= 0 && slow[index].done_cycle >= behind.done_cycle) begin
+        fail($sformatf("fence_wrap: read %0d to destination %0d returned after the read behind it", index,
+                       FENCE_SLOW_DEST));
+      end
+    end
+
+    // every write OKAY
+    okay_writes = 0;
+    committed_while_held = 0;
+    foreach (writes[index]) begin
+      if (writes[index].b_seen && writes[index].bresp == RESP_OKAY) begin
+        okay_writes++;
+        if (!behind.matched || writes[index].b_cycle < behind.read_cycle) begin
+          committed_while_held++;
+        end
+      end
+    end
+    if (okay_writes != FENCE_WRITES) begin
+      fail($sformatf("fence_wrap: %0d of %0d writes to destination %0d got OKAY", okay_writes, FENCE_WRITES,
+                     FENCE_WRITE_DEST));
+    end
+    note($sformatf("fence_wrap: first write accepted %s, last %s, %0d writes with OKAY before the read to destination %0d reached its remote",
+                   cycle_text(writes[0].accept_cycle(), first_ar),
+                   cycle_text(writes[FENCE_WRITES - 1].accept_cycle(), first_ar), committed_while_held,
+                   FENCE_READ_DEST));
+    note($sformatf("fence_wrap: first read to destination %0d at its remote %s and on R %s, last at its remote %s and on R %s",
+                   FENCE_SLOW_DEST, cycle_text(slow[0].read_cycle, first_ar),
+                   cycle_text(slow[0].done_cycle, first_ar), cycle_text(last_slow.read_cycle, first_ar),
+                   cycle_text(last_slow.done_cycle, first_ar)));
+    note($sformatf("fence_wrap: the read to destination %0d at its remote %s and on R %s", FENCE_READ_DEST,
+                   cycle_text(behind.read_cycle, first_ar), cycle_text(behind.done_cycle, first_ar)));
+    settle(2000, "fence_wrap");
+    expect_links_steady("fence_wrap");
+  endtask
+
   // run control
 
   // {sop, flit, crc} from the CRC table of the interface, section CRC
@@ -2486,6 +2623,7 @@ module rmg_tb;
       "reset_orders": test_reset_orders();
       "registers": test_registers();
       "latency": test_latency();
+      "fence_wrap": test_fence_wrap();
       default: fail($sformatf("no run named %s", test));
     endcase
 

@@ -987,16 +987,16 @@ typical-only view is an estimate.
 Testbench runs
 --------------
 
-The top testbench (``rmg_tb``, with ``rmg_top`` as instance ``dut``) has fourteen runs, each selected by plusargs,
+The top testbench (``rmg_tb``, with ``rmg_top`` as instance ``dut``) has fifteen runs, each selected by plusargs,
 and each ends with the line ``BENCH PASS`` or ``BENCH FAIL``. Sign-off's bench check takes twelve of them, which
-together must take under 40 s. The other two, ``reset_sweep`` and ``reset_orders``, run in ``make bench`` only. On
-the frozen RTL all twelve pass in sign-off's bench check, in 33.3 s of CPU time on an unloaded machine (at
-``8ec9ee8``) and 38 to 43 s on a loaded one (a CI trial at ``719ad04``), and ``make bench`` passes all fourteen (at
-``e2f598b``). The workload run gives 1000 for each of the three throughput figures, and the pin-level latency bound
-is checked on 327 beats across the runs. A peer model behind each link keeps the remote's obligations (the interface
-document, section Obligations of the remote). Every run checks every response against the interface document, and
-the pin-level bound of the 9-cycle rule on every beat that meets its conditions. The rule itself is held inside the
-design by the assertion in ``rmg_rob`` (see Read latency), which every run executes.
+together must take under 40 s. The other three, ``reset_sweep``, ``reset_orders`` and ``fence_wrap``, run in
+``make bench`` only. On the frozen RTL all twelve pass in sign-off's bench check, in 33.3 s of CPU time on an
+unloaded machine (at ``8ec9ee8``) and 38 to 43 s on a loaded one (a CI trial at ``719ad04``). ``make bench`` passes
+all fifteen (at ``6a34f19``). The workload run gives 1000 for each of the three throughput figures, and the
+pin-level latency bound is checked on 327 beats across the runs. A peer model behind each link keeps the remote's
+obligations (the interface document, section Obligations of the remote). Every run checks every response against
+the interface document, and the pin-level bound of the 9-cycle rule on every beat that meets its conditions. The
+rule itself is held inside the design by the assertion in ``rmg_rob`` (see Read latency), which every run executes.
 
 .. list-table::
    :header-rows: 1
@@ -1036,6 +1036,9 @@ design by the assertion in ``rmg_rob`` (see Read latency), which every run execu
    * - ``+test=reset_orders``
      - every link reset pin from 24 ns before to 24 ns after the core reset pin, and each reset held 24 ns longer
        around the other, in ``make bench`` only
+   * - ``+test=fence_wrap``
+     - a read queued behind sixteen reads to a remote that answers after 700 link cycles, while 160 writes to a
+       third destination commit, in ``make bench`` only
    * - ``+test=registers``
      - windows written while lookups run, semaphores, counters, and the assertion of the four stable cycles before
        ``reg_req``

@@ -992,7 +992,7 @@ and each ends with the line ``BENCH PASS`` or ``BENCH FAIL``. Sign-off's bench c
 together must take under 40 s. The other three, ``reset_sweep``, ``reset_orders`` and ``fence_wrap``, run in
 ``make bench`` only. On the frozen RTL all twelve pass in sign-off's bench check, in 33.3 s of CPU time on an
 unloaded machine (at ``8ec9ee8``) and 38 to 43 s on a loaded one (a CI trial at ``719ad04``). ``make bench`` passes
-all fifteen (at ``6a34f19``). The workload run gives 1000 for each of the three throughput figures, and the
+all fifteen (at ``6e3c0ac``). The workload run gives 1000 for each of the three throughput figures, and the
 pin-level latency bound is checked on 327 beats across the runs. A peer model behind each link keeps the remote's
 obligations (the interface document, section Obligations of the remote). Every run checks every response against
 the interface document, and the pin-level bound of the 9-cycle rule on every beat that meets its conditions. The
@@ -1128,8 +1128,8 @@ Short scripts of the project cover what ``signoff`` does not measure.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit of its third change, named below. It was first frozen at commit 09a6522 and has
-changed three times since, each time for a reason given below. The last two commits before the first freeze armed
+The RTL is frozen at the commit of its fourth change, named below. It was first frozen at commit 09a6522 and has
+changed four times since, each time for a reason given below. The last two commits before the first freeze armed
 the simulation assertions at the first reset, which synthesis drops, and rewrote one part-select of the write buffer
 in an equal form. The port's routed layout of that time was synthesized just before them, and sign-off's rtl check
 proved its netlist equal to the RTL of 09a6522. A later RTL change needs a reason from a report, a review or a
@@ -1164,3 +1164,14 @@ proves by induction that the AW queue's pins behave exactly as before (``formal-
 and at two bits by four words), and the proof fails on a copy whose pop skips the bypass. Commit 8db16dd then adds an elaboration check that stops
 the FIFO where ``REGISTERED_HEAD`` meets ``FREE_SLOT_WRITE``, which no instance sets, and leaves the netlist as it
 was (the top's synthesized netlist came out byte for byte the same).
+
+The fourth change, in ``rmg_axi_slave`` and ``rmg_wbuf``, answers a report and a failing test. Reads stopped for
+good once 128 writes to other destinations committed while an earlier read waited at the fence stage, because the
+fence compared 8-bit counts modulo 256 and a read can wait there without bound (section Ordering). The testbench's
+``fence_wrap`` run is the report's first case: sixteen reads to a remote that answers after 700 link cycles, a
+read to a second destination, and 160 writes to a third. It fails on the RTL before the change (the read to the
+second destination never reaches its remote) and passes after it. Each AR queue slot now keeps a fence flag that is
+set once the committed count reaches the read's sample and stays set until the read leaves, and the fence stage
+reads the head slot's flag. The change is commit ebf70a9. The flag equals the old comparison wherever the counts
+differ by less than 128, so no read's timing changes where the old design worked. The flow's synthesis of the top
+counts 55,320 cells against 54,951 before, and the port's RTL and netlist are unchanged.

@@ -40,7 +40,7 @@ runs/ gives the commit of every run.
 | read beats per kcycle | at least 1000 | 1000 | same |
 | link flits per kcycle, lowest port | at least 1000 | 1000 | same |
 | next-in-order read beat, receive buffer to R | at most 9 core cycles | 7 by the stage count, held by an assertion in every run | signoff-top-13 (bench) |
-| top bench runs | 12 of 12 pass, under 40 s | 12 of 12 (23 of 23 items), 38 to 43 s of CPU on a loaded machine (33.3 s unloaded, not measured again); `make bench` 14 of 14 | CI trial on `719ad04`, `8ec9ee8` unloaded, `make bench` on `e2f598b` |
+| top bench runs | 12 of 12 pass, under 40 s | 12 of 12 (23 of 23 items), 38 to 43 s of CPU on a loaded machine (33.3 s unloaded, not measured again); `make bench` 15 of 15 (50.8 s of CPU) | CI trial on `719ad04`, `8ec9ee8` unloaded, `make bench` on `6e3c0ac` |
 | port unit bench runs | every run passes | 44 of 44, 36 of them at TRACKER_DEPTH 10 (`four_state` included) and four each at 8 and 24 | `bash tests/port/run.sh` on `7837a52` |
 | line and branch coverage | 90% and 90% | top 99.6% and 98.5%, port 99.6% and 99.1% | signoff-top-13, signoff-port-06 |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 30 (one more proved equivalent) and 18, port 29 and 20 | signoff-top-13, signoff-port-06 |
@@ -100,7 +100,7 @@ later commits that change it:
   top and port unit run; the proof that it changes nothing at the pins, `make formal-sync-request`, is undecided
   after 20 minutes and so fails (design review, row E7).
 - Three other mutants survive sign-off's bench or every two-state run.
-- The reset runs `reset_sweep` and `reset_orders` run in `make bench` only.
+- The runs `reset_sweep`, `reset_orders` and `fence_wrap` run in `make bench` only.
 - Release 1.1's top (top-23) was routed with no violation from a global route with 2,132 overflowed edges on M6,
   its late registers over the insertion limit on the route's estimate; its ECO, sign-off and own checks are not
   run.
@@ -133,7 +133,7 @@ under `$FLOW_HOME`. CI runs `make ci` on every landing.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, unit benches, sign-off function checks with coverage and mutants at both levels, the port through global placement, early sign-off of both levels and the floorplan target check |
-| `make bench` | the fourteen top-level bench runs with Verilator (sign-off's twelve and two reset runs) |
+| `make bench` | the fifteen top-level bench runs with Verilator (sign-off's twelve, two reset runs and `fence_wrap`) |
 | `bash tests/port/run.sh` | the port unit bench, 44 runs |
 | `make formal` | the SymbiYosys proofs for two mutant survivors and of the AW queue's registered head against the decoded head, with the bypass mutant that must fail it (smtbmc with z3); the sync_request survivor's check (abc pdr), which is undecided and fails |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |

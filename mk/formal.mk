@@ -10,8 +10,10 @@ $(FORMAL_DIR)/rmg_port_tracker_head_mutant.sv: rtl/rmg_port_tracker.sv
 	grep -q '^module rmg_port_tracker_head_mutant' $@
 	grep -q 'if (tail == head_next) begin' $@
 
-.PHONY: formal formal-head-entry formal-request-kind formal-aw-head formal-aw-head-mutant formal-sync-request
-formal: formal-head-entry formal-request-kind formal-aw-head formal-aw-head-mutant formal-sync-request
+.PHONY: formal formal-head-entry formal-request-kind formal-aw-head formal-aw-head-mutant formal-sync-request \
+        formal-read-fence
+formal: formal-head-entry formal-request-kind formal-aw-head formal-aw-head-mutant formal-sync-request \
+        formal-read-fence
 
 # AW queue's head register never takes push_data on a push with a pop
 $(FORMAL_DIR)/rmg_axi_fifo_bypass_mutant.sv: rtl/rmg_axi_fifo.sv
@@ -66,3 +68,30 @@ formal-sync-request:
 	  || { tail -n 20 $(FORMAL_DIR)/sync_request.log; echo "FAIL sync_request: proof failed or undecided"; exit 1; }
 	grep -q 'DONE (PASS' $(FORMAL_DIR)/sync_request.log
 	@echo "PASS sync_request: every reader of the inverted sync_request and its synchronizer sees the RTL's value"
+
+# AR queue slot whose fence flag is not kept once met, and one that misses a commit in the cycle that meets it
+$(FORMAL_DIR)/rmg_axi_slave_flag_mutant.sv: rtl/rmg_axi_slave.sv
+	mkdir -p $(FORMAL_DIR)
+	sed -e 's/fence_met\[slot\] <= reached | (fence_met\[slot\] & ~slot_push);/fence_met[slot] <= reached;/' $< > $@
+	grep -q 'fence_met\[slot\] <= reached;' $@
+
+$(FORMAL_DIR)/rmg_axi_slave_commit_mutant.sv: rtl/rmg_axi_slave.sv
+	mkdir -p $(FORMAL_DIR)
+	sed -e "s/assign reached = ~distance\[7\] | (commit_valid & (distance == 8'hFF));/assign reached = ~distance[7];/" $< > $@
+	grep -q 'assign reached = ~distance\[7\];' $@
+
+# The proof must close by induction, and each mutant must fail it with a trace from reset.
+formal-read-fence: $(FORMAL_DIR)/rmg_axi_slave_flag_mutant.sv $(FORMAL_DIR)/rmg_axi_slave_commit_mutant.sv
+	timeout 600 sby -f -d $(FORMAL_DIR)/read_fence formal/read_fence.sby prove > $(FORMAL_DIR)/read_fence.log 2>&1 \
+	  || { tail -n 20 $(FORMAL_DIR)/read_fence.log; echo "FAIL read_fence: proof failed or undecided"; exit 1; }
+	grep -q 'DONE (PASS' $(FORMAL_DIR)/read_fence.log
+	grep -q 'successful proof by k-induction' $(FORMAL_DIR)/read_fence.log
+	@echo "PASS read_fence: read_fence_met equals the wide compare of commits with the head read's sample"
+	for task in flag_not_kept commit_late; do \
+	  ! timeout 600 sby -f -d $(FORMAL_DIR)/read_fence_$$task formal/read_fence.sby $$task \
+	    > $(FORMAL_DIR)/read_fence_$$task.log 2>&1 || exit 1; \
+	  grep -q 'DONE (FAIL' $(FORMAL_DIR)/read_fence_$$task.log \
+	    || { tail -n 20 $(FORMAL_DIR)/read_fence_$$task.log; echo "FAIL read_fence: mutant $$task not caught"; exit 1; }; \
+	  grep -q 'failed assertion read_fence_check.fence_equal' $(FORMAL_DIR)/read_fence_$$task.log || exit 1; \
+	done
+	@echo "KILLED flag_not_kept (flag drops 128 commits after the sample) and commit_late (flag a cycle late)"

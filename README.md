@@ -135,7 +135,7 @@ under `$FLOW_HOME`. CI runs `make ci` on every landing.
 | `make ci` | the test command: model tests, unit benches, sign-off function checks with coverage and mutants at both levels, the port through global placement, early sign-off of both levels and the floorplan target check |
 | `make bench` | the fifteen top-level bench runs with Verilator (sign-off's twelve, two reset runs and `fence_wrap`) |
 | `bash tests/port/run.sh` | the port unit bench, 44 runs |
-| `make formal` | the SymbiYosys proofs for two mutant survivors and of the AW queue's registered head against the decoded head, with the bypass mutant that must fail it (smtbmc with z3); the sync_request survivor's check (abc pdr), which is undecided and fails |
+| `make formal` | the SymbiYosys proofs for two mutant survivors and of the AW queue's registered head against the decoded head, with the bypass mutant that must fail it (smtbmc with z3); the proof that each AR queue slot's fence flag equals a 64-bit compare of commits with its read's sample (induction with z3, about 15 s), with two mutants that must fail it (abc bmc3, about 2 minutes); the sync_request survivor's check (abc pdr), which is undecided and fails |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make place` | both levels through placement (the port first, then its views, then the top) |
 | `make backend-rmg_port`, `make gds-rmg_top` | one level's back end from its placed database, a stage at a time (mk/backend.mk) |

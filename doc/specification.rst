@@ -81,7 +81,7 @@ bank (design review, S1). Without it the read would take the destination's commi
 pass the write. The fence stage is in order, so later reads wait behind the stuck one.
 
 The counts are compared modulo 256, which gives the right answer only while the two counts differ by less than
-128. In a bank this always holds. A bank holds at most 60 records, the drain takes a read ahead of the next record
+128. In a bank this always holds. A bank holds fewer than 64 records, the drain takes a read ahead of the next record
 once its fence is met, and a link down sets the sent count to the committed count, so a bank's sent count and the
 fences of its queued reads stay within 64 of each other however long a read waits.
 
@@ -117,15 +117,15 @@ Top units
    * - AXI4 slave
      - ``rmg_axi_slave``, ``rmg_axi_fifo``
      - AW, W, AR and B channels: input registers, burst checks, W buffer of 8 beats, AW and AR queues (the AW queue's
-       head is a register of its own, and the head of the AR queue is the fence stage), the global accepted count, B
-       queue
+       head is a register of its own, and the head of the AR queue is the fence stage), the global accepted and
+       committed counts, a fence flag for each AR queue slot, B queue
    * - window table
      - ``rmg_window``
      - 16 entries, one two-stage lookup for AW and one for AR, register write and read port
    * - posted-write buffer
      - ``rmg_wbuf``
-     - write pipeline in AW order, the shared two-entry commit queue, the global committed count, fence compare, error
-       completions, discard pulses
+     - write pipeline in AW order, the shared two-entry commit queue, the fence stage's decision, error completions,
+       discard pulses
    * - bank
      - ``rmg_wbuf_bank``
      - one per destination, two SRAMs, record pointers and room flag, read queue of four reads, committed and sent

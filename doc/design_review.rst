@@ -6,7 +6,7 @@ The plan went through two reviews before design work, in which concrete cases we
 R10 are the faults found by the first review and S1 to S4 those found by the second. Rows K1 to K4 come from the
 review of the clock plan after the first full pass, and C1 to C7 from reading what that pass produced. Each was
 accepted and the plan was changed. Rows E1 to E7 come from reading the release 1.0 top (top-21 and top-22), and
-E1 changes the RTL. The last column names the testbench run (``+test=...``), the Murphi model, the RTL assertion,
+E1 changes the RTL. Row E8 comes from a report against release 1.1's RTL and changes it again. The last column names the testbench run (``+test=...``), the Murphi model, the RTL assertion,
 the flow run or the sign-off check that covers it, and the run record that holds its figures.
 
 .. list-table::
@@ -375,6 +375,20 @@ the flow run or the sign-off check that covers it, and the run record that holds
        are not written yet.
      - ``make formal-sync-request`` (undecided, so it fails); top bench and port unit bench on the rebuilt
        mutant
+   * - E8
+     - Reads stop for good once 128 writes to other destinations commit while an earlier read waits at the fence
+       stage. Sixteen reads to a remote that answers after 700 link cycles fill its tracker and bank and hold the
+       fence stage, a read to a second destination waits behind them, and 160 writes to a third commit meanwhile.
+       The fence compared 8-bit counts modulo 256, so the waiting read's sample read as ahead of the count until 96
+       more writes committed, and every later read stopped behind it.
+     - high
+     - Each AR queue slot keeps a fence flag that is set once the committed count reaches its read's sample and
+       stays set until the read leaves (the fourth RTL change, specification sections Ordering and RTL freeze). The
+       banks' own counts stay within 64 of each other and are left as they are. A second reading of the change,
+       from the report, the interface and the specification alone, found no functional fault, and its points on
+       the documents are taken in.
+     - ``test=fence_wrap`` (``make bench``; fails on the RTL before the change); ``make formal-read-fence``
+       (induction against 64-bit counts, and two mutants that must fail it)
 
 Smaller points from the first review were also taken into the plan. An error read returns ARLEN + 1 beats
 (``test=errors``). The SRAM enables are held off while ``scan_en`` is high (scan shift simulation). The PHY keeps

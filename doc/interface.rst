@@ -1059,9 +1059,9 @@ each crossing are held in reset until each has seen the other's reset end, and t
      - during the reset
      - after the reset
    * - core alone
-     - AWREADY, WREADY, ARREADY, BVALID, RVALID and ``reg_ack`` are low from the third cycle after the pin falls,
-       and ``reg_rdata`` is zero. The readies can still be high in the first three cycles, and a transfer taken
-       in them is lost with the other requests. Every
+     - AWREADY, WREADY, ARREADY, BVALID, RVALID and ``reg_ack`` are low from the third rising edge of
+       ``clk_core`` after the pin falls, and ``reg_rdata`` is zero. The readies are still high up to that edge, so
+       a transfer can be taken at the first three edges, and it is lost with the other requests. Every
        ``lnkN_tx_valid`` is low, and received flits and credits are ignored. All requests, posted writes, reads in
        flight and register requests are lost without a response, so the AXI4 and register masters must be reset
        with ``rst_core_n``.

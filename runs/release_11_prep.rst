@@ -6,8 +6,8 @@ Release 1.0 left the top's own checks missing three classes: skew at the partiti
 schedule's late registers and flat FF hold on two link scan inputs. Reading it also showed unscheduled clock skew
 from the ECO, an own clock-slew check that measured nothing, GDS time stamps and an unproved mutant survivor
 (design review rows E1 to E7). This record covers the changes made for those rows and the build that judged them,
-top-23, which reached detailed routing. The release 1.1 run itself, one ``make signoff`` in a clean clone, has not
-been made.
+top-23, which reached detailed routing, and top-24, which was built again on the fourth RTL change (row E8) and
+reached the ECO. The release 1.1 run itself, one ``make signoff`` in a clean clone, has not been made.
 
 The build ran in the working tree from an empty build folder, in several make invocations. Release 1.0's figures
 come from runs/release.rst (run record Release rebuild).
@@ -216,3 +216,69 @@ Not run
 The end of the top's ECO (its reroute and final swaps), the final stage and sign-off, its own checks on the routed layout (flat timing with the link margin,
 the clock and schedule checks on extracted wires, the clock-slew check with the E5 limits), the hand-off, and the
 release 1.1 ``make signoff`` in a clean clone. ``make formal-sync-request`` (E7) is undecided and fails.
+
+Top-24 on the fourth RTL change
+===============================
+
+The read fence's fix (the fourth RTL change, ``ebf70a9``, design review row E8) changes the top's netlist, so the
+top was built again, as top-24, from an empty build folder with the ECO's new sizing step (``5ebc89d``). The port's
+netlist is unchanged. Both levels ran in the working tree of main in separate make invocations, not as one
+``make signoff`` in a clean clone.
+
+The port (backend-08, 01:24 to 02:28, detailed route 46.0 minutes beside the helpers' simulations) came out with
+the figures of backend-07. Its sign-off on cores 9 to 14 with six jobs took 28.6 minutes, with the new top
+testbench (``fence_wrap`` is not among sign-off's twelve runs)::
+
+    SIGNOFF PASS rmg_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    CHECKS rmg_port PASS
+
+Top-24's stages, from ``make stage-times``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - synthesis
+     - 2.4
+     - 55,320 cells (top-23: 54,951)
+   * - floorplan to placement
+     - 20.3
+     - the port's sign-off ran beside it
+   * - tree
+     - 18.2
+     - late registers trimmed to 108.8 ps behind the mean (flavours L and R kept, target 108.0 ps)
+   * - repair
+     - 18.5
+     - setup +3.8 ps at SS; hold +5.5 ps SS, +1.8 ps FF; 5,350 hold buffers (3.35% of cell area), SLVT 7.16%
+   * - global route
+     - 12.9
+     - setup -86.4 ps over 273 endpoints at SS; FF hold -19.2 ps; no overflow (top-23: 2,132 edges on M6)
+   * - detailed route
+     - 71.7
+     - 0 violations after iteration 7 (35,226, 7,133, 5,635, 215, 31, 4, 4, 0)
+
+The worst endpoints at global route, read from 9_groute.odb with the estimate from the global routes, were the
+reorder buffer's SRAM read enables from its fetch logic (-86.4 to -82.0 ps), its fetch pointer (-75.5 ps), a lane's
+queue-empty flag into the write data register (-64.1 ps), the posted-write row into bank 3's SRAM (-58.1 ps) and
+the window table's select into its offset register (-50.4 ps).
+
+The ECO started at 05:19. Its own extraction and steps gave, from its log::
+
+    eco: late registers 98.9 ps behind the mean (latest 578.6 ps), -1.1 ps off their lag
+    eco: swaps round 0, worst setup -100.9 ps, 200 endpoints taken
+    eco: swaps round 39, worst setup -3.7 ps, 8 endpoints taken
+    eco: swaps, 1251 cells swapped to SLVT
+    eco: hold round 0, 767 endpoints, worst -28.8 ps
+    eco: 554 cells swapped to RVT for hold
+    eco: worst setup before sizing -36.2 ps
+    eco: worst setup after sizing 5.2 ps
+    eco: 2279 cells added, 30 changed or moved, 15000 of 17279 changed nets unrouted
+
+The late registers are within 4 ps of their lag and under the 595 ps cap, so no trim was needed. The swaps end at
+-3.7 ps after their 40 rounds. The sizing step then reads -36.2 ps, on its mixed parasitics (estimates from
+placement for the nets that repair changes), and +5.2 ps after sizing, so on that estimate every endpoint that
+the swaps left is met without any clock change. The ECO was rerouting every net at 06:17, when this record was
+written. Its routed and extracted figures, the final stage, the top's sign-off and its own checks were not run
+in this session, so no routed figure of top-24 exists and E1 stays open until they are.

@@ -65,3 +65,5 @@ top-21,rmg_top,final (release part 2: make release-part2 in a clean clone at 90e
 top-22,rmg_top,final (release part 2b: top-21's ECO database with the new slew stage; 83 clock gates on that net to RVT; worst setup and hold unchanged; no slew violation; run in a copy of part 2's build folder at c174f1a),+6.05 (flow),0,+1.17 (flow; FF),0,0,79905,c174f1a
 backend-07,rmg_port,final and views (working tree from an empty build at 0e300f9 with the later flow edits; 50 min; SIGNOFF PASS with 27 passed; CHECKS rmg_port PASS; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,0e300f9
 top-23,rmg_top,10_route (new RTL with the AW queue's registered head; banks' read clocks at the mean; link-clock hold margin; no ECO skew step; detailed route started with the overflow and ended with 0 violations in 52.7 min; run record Release 1.1 preparation),-64.9 (global route; +5.6 after repair),-9201,-15.3 (global route; FF),2132,0,79740,0fe58ce
+backend-08,rmg_port,final and views (working tree from an empty build at 889d4fd; 64 min; SIGNOFF PASS with 27 passed at 3b90cd0 with the fence_wrap testbench; CHECKS rmg_port PASS; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,889d4fd
+top-24,rmg_top,10_eco rerouting (fourth RTL change: read fence flags; ECO sizing step; no global-route overflow; detailed route 71.7 min to 0 violations; ECO swaps to -3.7 ps and sizing to +5.2 ps on its own estimate before the reroute; run record Release 1.1 preparation),-86.4 (global route; +3.8 after repair),-5289,-19.2 (global route; FF),0,0,79796,889d4fd

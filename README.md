@@ -13,20 +13,24 @@ Release 1.0 is commit `c174f1a`, the RTL, constraints and flow that built it (ru
 every figure below comes from its runs or earlier ones. Later commits change documents and records, and from
 `0e300f9` on also the RTL, flow and constraints for release 1.1, which the targets table does not rest on. The
 partition is signed off: SIGNOFF PASS in the release (signoff-port-07 and signoff-port-08), with the release bars
-(signoff-port-09), and again on the release 1.1 flow (backend-07). The top is not signed off. Its run
-signoff-top-13 on top-22 ends SIGNOFF OPEN, open only on the port_buffers 'tool:' row, and its own checks miss
-three targets. The RTL is frozen at commit `8e0d373`, the AW queue's registered head (specification, section RTL
-freeze).
+(signoff-port-09), and again on the release 1.1 flow (backend-07) and on the fourth RTL change (backend-08,
+sign-off at `3b90cd0`, 27 passed). The top is not signed off. Its run signoff-top-13 on top-22 ends SIGNOFF OPEN,
+open only on the port_buffers 'tool:' row, and its own checks miss three targets. The RTL is frozen at commit
+`ebf70a9`, the read fence's flag per AR queue slot, which mends reads that hung once 128 writes committed while an
+earlier read waited (specification, sections Ordering and RTL freeze; design review row E8; `test=fence_wrap`
+fails before it and passes after it; `make formal-read-fence` proves the flag against 64-bit counts). Release
+1.0's RTL has that fault, and so do its figures' netlists.
 
-Release 1.1 has not been run. Its changes answer design review rows E1 to E7, and top-23 took them to global
-route (run record Release 1.1 preparation): setup at SS +5.6 ps after repair and -64.9 ps at global route
-(-21.7 and -150.8 ps on top-21), skew at the partitions' port registers 60.1 to 74.5 ps at global route on the
-flow's estimate (127.2 to 153.4 ps routed on top-22), and the late registers +113.3 to +115.3 ps against +100 ps,
-but at 616.3 ps, over the 600 ps insertion limit, at global route. Its global route left 2,132 overflowed edges on
-M6, and detailed routing still ended with no violation. On the ECO's extracted wires the late registers stand
-+96.6 ps behind the mean with the latest at 561.1 ps, and setup at SS is -26.3 ps after the SLVT swaps with six
-endpoints left that no swap reaches, so setup does not yet close without useful skew. The ECO's reroute, the
-sign-off and the own checks did not finish.
+Release 1.1 has not been run. Its changes answer design review rows E1 to E8 (run record Release 1.1
+preparation). Top-23 took the first seven to detailed routing: setup at SS +5.6 ps after repair and -64.9 ps at
+global route (-21.7 and -150.8 ps on top-21), and skew at the partitions' port registers 60.1 to 74.5 ps at global
+route on the flow's estimate (127.2 to 153.4 ps routed on top-22). Top-24 rebuilt the top on the fourth RTL change
+with an ECO sizing step (`5ebc89d`), from `889d4fd`: setup +3.8 ps after repair and -86.4 ps at global route, no
+global-route overflow (top-23: 2,132 edges on M6), and detailed routing with no violation. On the ECO's own
+extraction its late registers stand +98.9 ps behind the mean with the latest at 578.6 ps, the SLVT swaps end at
+-3.7 ps, and the sizing step reads +5.2 ps before the reroute. The ECO was still rerouting when these figures were
+written, so no routed or signed-off figure of release 1.1's top exists, and the table below does not rest on
+top-23 or top-24.
 
 ## Targets and measured results
 
@@ -101,9 +105,15 @@ later commits that change it:
   after 20 minutes and so fails (design review, row E7).
 - Three other mutants survive sign-off's bench or every two-state run.
 - The runs `reset_sweep`, `reset_orders` and `fence_wrap` run in `make bench` only.
-- Release 1.1's top (top-23) was routed with no violation from a global route with 2,132 overflowed edges on M6,
-  its late registers over the insertion limit on the route's estimate; its ECO, sign-off and own checks are not
-  run.
+- Release 1.1's top: top-24 on the frozen RTL reached the ECO's reroute; its routed figures, sign-off and own
+  checks are not run.
+- The AXI4 readies stay high up to the third clock edge after `rst_core_n` falls, so a transfer taken at that
+  edge enters logic already in reset and is lost (interface, section Resets). The requirements ask that no port
+  accept a transfer while the logic behind it is in reset. Gating the readies with the synchronized reset would
+  mend it; the RTL is not changed for it yet.
+- No run uses TIMEOUT 1, whose exception the interface now gives, and no unit run sends a response to an entry
+  code that the tracker does not have. The port unit bench expects consecutive SYNC numbers across resets, which
+  the design need not give (interface, section SYNC).
 - The own clock-slew check found no clock-path slew limit in the SDCs. They now set 140 ps in the port and 150 ps at
   the top, and the check reads every clock-tree pin against them: the routed port passes (worst 95.1 ps,
   backend-07), the routed top is not measured.

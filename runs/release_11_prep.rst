@@ -225,7 +225,7 @@ top was built again, as top-24, from an empty build folder with the ECO's new si
 netlist is unchanged. Both levels ran in the working tree of main in separate make invocations, not as one
 ``make signoff`` in a clean clone.
 
-The port (backend-08, 01:24 to 02:28, detailed route 46.0 minutes beside the helpers' simulations) came out with
+The port (backend-08, 01:24 to 02:28, detailed route 46.0 minutes beside other simulations) came out with
 the figures of backend-07. Its sign-off on cores 9 to 14 with six jobs took 28.6 minutes, with the new top
 testbench (``fence_wrap`` is not among sign-off's twelve runs)::
 

@@ -95,7 +95,7 @@ $(eval $(call backend_stage,rmg_top,10_slew,flow/backend/eco_slew.tcl,10_eco,bac
 # second ECO round on the final wires, top only
 $(eval $(call backend_stage,rmg_top,10_fix,flow/backend/eco_fix.tcl,10_slew,backend_route_openroad,$(BACKEND_TCL) flow/backend/eco_route.tcl flow/backend/extract.tcl constraints/rmg_top.func.sdc $(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),LAYERS GROUTE ECO FIX DROUTE))
 # flavour trim of the last setup misses, top only
-$(eval $(call backend_stage,rmg_top,10_trim,flow/backend/eco_trim.tcl,10_fix,backend_openroad,$(BACKEND_TCL) flow/backend/extract.tcl constraints/rmg_top.func.sdc $(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),LAYERS TRIM))
+$(eval $(call backend_stage,rmg_top,10_trim,flow/backend/eco_trim.tcl,10_fix,backend_openroad,$(BACKEND_TCL) flow/backend/extract.tcl constraints/rmg_top.func.sdc $(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),LAYERS FIX TRIM))
 
 # routed partition views
 define final_view_session

@@ -17,6 +17,16 @@ exec env EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef openroad -no_init -no_splash 
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 
+# input hold margin, as in the second round
+# The flow's two-corner session counts the core-clock inputs from a later reference register than sign-off does.
+# On top-25 a trim without this margin took a hold buffer on s_axi_rready to SLVT, and sign-off's SS hold then read
+# -1.6 ps on s_axi_rready into alloc_ready_reg.
+set core_inputs [get_ports {s_axi_awid* s_axi_awaddr* s_axi_awlen* s_axi_awsize* s_axi_awburst* s_axi_awvalid
+  s_axi_wdata* s_axi_wstrb* s_axi_wlast s_axi_wvalid s_axi_bready s_axi_arid* s_axi_araddr* s_axi_arlen*
+  s_axi_arsize* s_axi_arburst* s_axi_arvalid s_axi_rready reg_req reg_write reg_addr* reg_wdata*}]
+set core_clock [at_mean_arrival clk_core]
+set_input_delay {*}$core_clock -min [expr {-$::env(FIX_INPUT_HOLD_MARGIN)}] $core_inputs
+
 proc corner_slacks {} {
   set slacks {}
   foreach scene {ss ff} {
@@ -93,6 +103,7 @@ for {set round 0} {$round < $::env(TRIM_ROUNDS)} {incr round} {
   }
 }
 puts "trim: $kept of $tried swaps kept"
+set_input_delay {*}$core_clock -min 0 $core_inputs
 
 set reports $::env(LEVEL_DIR)/reports
 timing_figures $reports/10_trim_timing.txt

@@ -221,8 +221,13 @@ the flow run or the sign-off check that covers it, and the run record that holds
        4.67% on top-20 with the stage's hold margin of 8 ps. Slew is read again on the final wires. A driver
        within 2% of the limit goes to SLVT, and a stage after the ECO (10_slew) swaps the LVT loads of a net that
        is still over the limit behind an SLVT driver to RVT, where no corner's worst slack falls. Neither step
-       changes a wire.
-     - run record Post-route hold and slew repair, top (eco-repair-01, top-15 to top-20); signoff-top-09 on top-17
+       changes a wire. Two later stages close what the full reroute leaves: a second round (10_fix) repairs on
+       the extracted wires of the final, splits a net that is over the slew limit on its routed wire among new
+       buffers, and routes only the nets that it changes and their neighbours' nets (top-25: 366 and 736 changed
+       nets, no DRT-1231 stop); a flavour trim (10_trim) then swaps cells of the worst setup path, with no wire
+       changed.
+     - run record Release 1.1 preparation, section Top-25 (10_fix and 10_trim); run record Post-route hold and slew
+       repair, top (eco-repair-01, top-15 to top-20); signoff-top-09 on top-17
        (setup +5.6 ps, hold -0.23 ps at SS on one endpoint); signoff-top-10 on top-20 (setup +6.1 ps, hold
        +1.1 ps at FF, one slew pin at FF 0.5 ps over its 320 ps limit); the release's top-21 (signoff-top-11:
        two slew pins at FF on one scan-enable net, up to 322.0 ps) and top-22 with the slew stage (no slew
@@ -294,7 +299,10 @@ the flow run or the sign-off check that covers it, and the run record that holds
        third RTL change, specification section RTL freeze), so the write pipeline starts from flops; its pins
        behave exactly as before. On top-23 setup at SS after repair is +5.6 ps (-21.7 ps on top-21) and -64.9 ps at
        global route (-150.8 ps), with no latency offset outside the schedule's groups. On the ECO's extracted wires
-       it is -26.3 ps after the SLVT swaps, with six endpoints that no swap reaches, so this row is still open.
+       it is -26.3 ps after the SLVT swaps, with six endpoints that no swap reaches. On top-25, the fourth RTL
+       change routed with the ECO's sizing step, a second repair round and a flavour trim, setup at SS is +0.9 ps
+       on the flow's extraction and met at every corner and mode at sign-off (signoff-top-14), which ends SIGNOFF
+       FAIL on one hold endpoint at SS (-1.6 ps, s_axi_rready into alloc_ready_reg), so this row is still open.
      - ``make formal-aw-head`` (induction, and a failing copy without the bypass); ``make bench``; top-23 repair
        and global route (run record Release 1.1 preparation); routed figures come from the release 1.1 run
    * - E2

@@ -282,3 +282,132 @@ placement for the nets that repair changes), and +5.2 ps after sizing, so on tha
 the swaps left is met without any clock change. The ECO was rerouting every net at 06:17, when this record was
 written. Its routed and extracted figures, the final stage, the top's sign-off and its own checks were not run
 in this session, so no routed figure of top-24 exists and E1 stays open until they are.
+
+Top-25: the top on the fourth RTL change, routed and repaired
+=============================================================
+
+Top-24's ECO was cut off by the end of its session. Top-25 rebuilt both levels from an empty build folder on a new
+machine of the same kind, at ``1eae1b3`` (the RTL, constraints and flow of top-24), with ``make backend-rmg_top``
+in the working tree of main. The port (backend-09) took 36 minutes, its detailed route 24.4 minutes, and came out
+with the figures of backend-08. It was signed off again, on cores 9 to 14 with six jobs, in about 17 minutes::
+
+    SIGNOFF PASS rmg_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    CHECKS rmg_port PASS
+
+Its sign-off figures (setup +30.6 ps, hold +0.57 ps at FF, cell area 4,712.7 um2, 199,780 um of wire) equal
+those that runs/signoff.csv already held, so the record file did not change.
+
+Top-25's stages, from ``make stage-times``, gave the figures of top-24 at every stage that both reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - synthesis
+     - 1.1
+     - 55,320 cells
+   * - floorplan to placement
+     - 14.6
+     -
+   * - tree
+     - 14.1
+     -
+   * - repair
+     - 12.4
+     -
+   * - global route
+     - 7.9
+     - setup -86.4 ps over 273 endpoints at SS; FF hold -19.2 ps; as top-24
+   * - detailed route
+     - 55.7
+     - 0 violations after iteration 7
+   * - ECO
+     - 58.7
+     - the log lines of top-24 (swaps to -3.7 ps, 554 RVT hold swaps, sizing to +5.2 ps, 2,279 cells added),
+       then every net routed again: 0 violations after iteration 6; 97 final SLVT swaps, two put back for hold
+   * - slew stage
+     - 2.8
+     - 47 loads to RVT, kept; worst setup and hold unchanged
+   * - final and GDS
+     - 2.9
+     - setup -4.6 ps over 2 endpoints at SS; hold -5.2 ps at SS, -3.8 ps at FF; 27 slew pins over 320 ps
+
+The full reroute left three kinds of miss, which a run of sign-off restricted to parasitics, slack, electrical,
+clocks, routing and lvs (``--only``, so no sign-off) confirmed on that first final database: setup -4.6 ps at SS on
+two endpoints (the window table's ``previous_index[0]`` into ``offset_q[22]`` and ``offset_q[23]``); hold -11.7 ps
+at SS and -6.1 ps at TT (``s_axi_arvalid`` into ``alloc_tag[0]_reg``) and -3.8 ps at FF (reorder buffer lane 4's
+``stage1_beat[39]`` into ``stage2_beat_inverted[39]``); and slew up to 438.1 ps at FF (426.3 ps at SS) on 26 or 27
+SE pins of the window table's clock gates, all on one scan-enable net of 48 clock-gate loads, whose routed wire
+holds 46 fF. Parasitics, routing and lvs passed. The clocks item was ended unfinished, to free memory for the next
+stage. The hold miss at the input reads 6.4 ps worse at sign-off than in the flow, because the SDC counts the
+AXI4 inputs from the register nearest the mean clock arrival, and with both corners loaded the flow takes a
+register whose clock comes 6.4 ps later.
+
+A second ECO round (stage 10_fix, ``flow/backend/eco_fix.tcl``) now follows the slew stage at the top. It extracts
+the slew stage's database, splits any net over the slew limit behind an SLVT driver among new buffers (one for
+every 16 loads), runs the first round's repair (``eco_route.tcl``, sourced unchanged) with its own margins, counts
+the core-clock inputs 10 ps earlier for hold, and routes only the nets that it changes and the nets of the cells
+beside them. A flavour trim (stage 10_trim, ``flow/backend/eco_trim.tcl``) then swaps cells of the worst setup path
+to SLVT, or the capture register's clock driver one flavour slower, and keeps a swap only where setup rises and no
+hold figure falls.
+
+Top-25 did not reach its final database in one pass of these stages, and its final database is not the one that
+the committed flow builds from 10_slew:
+
+1. The first try of 10_fix (margins of 3 ps setup and 5 ps hold, no split) sized to +3.5 ps on its estimate, added
+   112 cells, unrouted 624 nets, routed them to 0 violations without a DRT-1231 stop, and ended at -1.8 ps setup
+   and -0.0 ps FF hold, with the scan-enable net still at 438 ps: the first round's repair_design reads that net on
+   estimated wires and left it. It also wrote its routed database over 10_eco.odb, because ``eco_route.tcl``
+   writes that name for its extraction.
+2. With the split (three BUFx12f SLVT buffers for the 48 loads) and margins of 8 ps setup and 6 ps hold, the stage
+   ran again. Because 10_eco.odb had changed, make first ran the slew stage again on the first try's database, so
+   this second try worked on the first try's result: it began at -1.8 ps, sized to +8.4 ps, added 31 cells, changed
+   4, unrouted 335 nets, routed them to 0 violations (no DRT-1231), and ended at -1.9 ps setup over three endpoints,
+   hold 0.0 ps, and no slew violation. The stage's script was edited while it ran (its routed database moved to a
+   folder of its own), so it stopped with a Tcl error after writing 10_fix.odb; the committed ``eco_fix.tcl`` has
+   that folder change, which has not been run. The later stages ran with make told not to remake 10_fix.odb.
+3. 10_trim kept 4 of 19 swaps: lookup_address[10]_reg to SLVT, clkbuf_leaf_9_net_tap_0_south one flavour slower
+   (LVT to RVT), place19719 and hold32050 to SLVT. The worst setup went from -1.9 to +7.9 ps on its extraction,
+   with hold +3.6 ps at SS and 0.0 ps at FF and no hold miss.
+
+The final stage then read (flow, own extraction): setup +7.9 ps at SS and +196.6 ps at FF, hold +3.6 ps at SS and
+0.0 ps at FF, no slew, capacitance or fanout violation, 71,083 cells, hold buffers 4.69% and SLVT 8.83% of the
+cell area, clk_core insertion 383.4 to 578.0 ps at SS over 15,618 sinks.
+
+The port-register skew, the skew schedule and the other own checks ran on top-25's final database with
+signoff-top-14's parasitics (``make checks LEVEL=rmg_top``, cores 12 to 14, beside the sign-off run). Their
+results, as far as they had come when this record was written::
+
+    PASS clock tree clk_core insertion: 33514 sinks, 389.6 to 590.1 ps (at most 600.0 ps, partitions included)
+    FAIL clock tree clk_core skew at u_port0 port registers: 100.0 ps (at most 100.0 ps)
+    PASS ... u_port1 93.8 ps, u_port2 79.9 ps, u_port3 72.3 ps, u_port5 92.1 ps, u_port6 82.3 ps, u_port7 80.1 ps
+    FAIL clock tree clk_core skew at u_port4 port registers: 106.0 ps (at most 100.0 ps)
+    PASS skew schedule sram_read_clock_pins: -99.9 to -91.9 ps against -100.0 ps
+    PASS skew schedule tag_allocator: +98.2 to +100.6 ps against +100.0 ps
+    PASS skew schedule retire_pointer: +94.4 to +98.9 ps against +100.0 ps
+    PASS cell share rmg_top hold buffers 4.69%, SLVT 8.83%; hierarchy 2.71% and 8.03%
+    PASS floorplan: utilization 52.6%, channels 9.94 to 10.37 um
+    PASS port buffers rmg_top: 555 pins buffered at this level, 1384 inside a partition
+    PASS scan shift rmg_top: 52 of 52 chains pass
+    PASS clock slew func SS clk_core: 0 of 42570 pins over 150 ps, worst 119.5 ps
+
+The skew at the partitions' port registers, 127.2 to 153.4 ps on release 1.0's top-22, is now 72.3 to 106.0 ps:
+six ports pass and two miss (u_port0 at 100.0 ps, u_port4 at 106.0 ps). The skew schedule, missed on top-22 by
+the tag allocator and retire pointer, passes.
+
+Sign-off of top-25 (signoff-top-14, ``signoff run signoff/rmg_top.toml -j 12 --record`` on cores 0 to 11, started
+at 14:39) reported, as far as it had come when this record was written: every item of design, placement,
+structure, bench, crossings, grid, equiv, coverage, macros, gatesim, power, parasitics, corners, lvs, ir, rtl,
+routing and mutants passes; electrical is open only on the port_buffers 'tool:' row (1,376 pins, unchanged); slack
+fails on one hold endpoint at SS in both modes::
+
+    fail hold/func/SS: -0.001605 ns (at least 0), s_axi_rready to alloc_ready_reg/D; 1 of 37649 endpoints miss
+
+Setup passes at every corner and mode, and hold at TT (+3.6 ps) and FF (0.0 ps). The flow reads that endpoint's
+hold as at least +3.6 ps. Sign-off counts s_axi_rready from u_rob.g_tag[24].id[1]_reg's clock (441.5 ps); on the
+first final, the flow's two-corner session had counted the AXI4 inputs from a register at 446.8 ps against
+sign-off's 440.4 ps. Neither the second round's nor the trim's 10 ps input margin reached this endpoint, and why
+was not found. The path's data cells include an SLVT input buffer (input22490) and two SLVT gates, so a flavour
+swap toward RVT is the likely mend; it was not tried.

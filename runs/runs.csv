@@ -67,3 +67,5 @@ backend-07,rmg_port,final and views (working tree from an empty build at 0e300f9
 top-23,rmg_top,10_route (new RTL with the AW queue's registered head; banks' read clocks at the mean; link-clock hold margin; no ECO skew step; detailed route started with the overflow and ended with 0 violations in 52.7 min; run record Release 1.1 preparation),-64.9 (global route; +5.6 after repair),-9201,-15.3 (global route; FF),2132,0,79740,0fe58ce
 backend-08,rmg_port,final and views (working tree from an empty build at 889d4fd; 64 min; SIGNOFF PASS with 27 passed at 3b90cd0 with the fence_wrap testbench; CHECKS rmg_port PASS; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,889d4fd
 top-24,rmg_top,10_eco rerouting (fourth RTL change: read fence flags; ECO sizing step; no global-route overflow; detailed route 71.7 min to 0 violations; ECO swaps to -3.7 ps and sizing to +5.2 ps on its own estimate before the reroute; run record Release 1.1 preparation),-86.4 (global route; +3.8 after repair),-5289,-19.2 (global route; FF),0,0,79796,889d4fd
+backend-09,rmg_port,final and views (empty build on a new machine at 1eae1b3; 36 min; the figures of backend-08; SIGNOFF PASS with 27 passed; CHECKS rmg_port PASS; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,1eae1b3
+top-25,rmg_top,final (fourth RTL change from an empty build at 1eae1b3; first ECO round as top-24 then 0 violations after iteration 6; second round 10_fix twice and flavour trim 10_trim at 348396f to d1068d5; final not the committed flow's; signoff-top-14 SIGNOFF FAIL on one SS hold endpoint; run record Release 1.1 preparation),+0.9 (flow; met at sign-off),0,-1.6 (sign-off; SS; flow +3.6 SS and 0.0 FF),0,0 after the second round's route,11825 (standard cells without macros; own check),d1068d5

@@ -10,27 +10,28 @@ link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C).
 ![rmg_top routed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_routed.png)
 
 Release 1.0 is commit `c174f1a`, the RTL, constraints and flow that built it (run record Release rebuild), and
-every figure below comes from its runs or earlier ones. Later commits change documents and records, and from
+every figure below comes from its runs or earlier ones, except the clauses that name top-25. Later commits change documents and records, and from
 `0e300f9` on also the RTL, flow and constraints for release 1.1, which the targets table does not rest on. The
 partition is signed off: SIGNOFF PASS in the release (signoff-port-07 and signoff-port-08), with the release bars
 (signoff-port-09), and again on the release 1.1 flow (backend-07) and on the fourth RTL change (backend-08,
-sign-off at `3b90cd0`, 27 passed). The top is not signed off. Its run signoff-top-13 on top-22 ends SIGNOFF OPEN,
+sign-off at `3b90cd0`, 27 passed, and backend-09 from an empty build at `1eae1b3`). The top is not signed off. Its run signoff-top-13 on top-22 ends SIGNOFF OPEN,
 open only on the port_buffers 'tool:' row, and its own checks miss three targets. The RTL is frozen at commit
 `ebf70a9`, the read fence's flag per AR queue slot, which mends reads that hung once 128 writes committed while an
 earlier read waited (specification, sections Ordering and RTL freeze; design review row E8; `test=fence_wrap`
 fails before it and passes after it; `make formal-read-fence` proves the flag against 64-bit counts). Release
 1.0's RTL has that fault, and so do its figures' netlists.
 
-Release 1.1 has not been run. Its changes answer design review rows E1 to E8 (run record Release 1.1
-preparation). Top-23 took the first seven to detailed routing: setup at SS +5.6 ps after repair and -64.9 ps at
-global route (-21.7 and -150.8 ps on top-21), and skew at the partitions' port registers 60.1 to 74.5 ps at global
-route on the flow's estimate (127.2 to 153.4 ps routed on top-22). Top-24 rebuilt the top on the fourth RTL change
-with an ECO sizing step (`5ebc89d`), from `889d4fd`: setup +3.8 ps after repair and -86.4 ps at global route, no
-global-route overflow (top-23: 2,132 edges on M6), and detailed routing with no violation. On the ECO's own
-extraction its late registers stand +98.9 ps behind the mean with the latest at 578.6 ps, the SLVT swaps end at
--3.7 ps, and the sizing step reads +5.2 ps before the reroute. The ECO was still rerouting when these figures were
-written, so no routed or signed-off figure of release 1.1's top exists, and the table below does not rest on
-top-23 or top-24.
+Release 1.1 has not been run as one release. Its changes answer design review rows E1 to E8 (run record Release
+1.1 preparation). Top-25 built both levels of the frozen RTL from an empty build folder at `1eae1b3`, and the
+top's last misses were closed by two ECO stages added then, a second repair round on the final wires (10_fix) and
+a flavour trim (10_trim), at `348396f` to `d1068d5`. The port (backend-09) equals backend-08 and passes its
+sign-off again (SIGNOFF PASS, 27 passed) and its own checks (CHECKS rmg_port PASS). The top's final database
+reads setup +0.9 ps and hold +3.6 ps at SS, hold 0.0 ps at FF and no slew violation on the flow's extraction;
+its sign-off, signoff-top-14, fails on one hold endpoint at SS (-1.6 ps) and is open on the port_buffers
+'tool:' row, with every other item that had reported when this was written passing (drc and clocks had not). Top-25's final database is not the one that the committed flow builds: the second round ran twice,
+the second time on the first try's result, and the last edit of its script (a folder of its own for its routed
+database) has not been run (run record Release 1.1 preparation, section Top-25). The table below still rests on
+release 1.0's top-22, except where a row names top-25.
 
 ## Targets and measured results
 
@@ -59,10 +60,10 @@ runs/ gives the commit of every run.
 | channels between partitions | at most 12 um | 9.94 to 10.37 um | own check on top-22 |
 | routing layers | port M1 to M6, top M1 to M7, power on M8 and M9 | as specified | signoff-port-09, signoff-top-13, own check on top-22 |
 | clk_core insertion at SS, partitions included | at most 600 ps | 385.4 to 564.4 ps over 33,449 sinks | own check on top-22 |
-| skew at partition port registers | at most 100 ps | 127.2 to 153.4 ps, a miss at all eight ports | own check on top-22 |
+| skew at partition port registers | at most 100 ps | 127.2 to 153.4 ps, a miss at all eight ports; top-25: 72.3 to 106.0 ps, a miss at u_port0 (100.0 ps) and u_port4 (106.0 ps) | own check on top-22 and on top-25 |
 | link clock trees at SS | 350 ps insertion, 80 ps skew | port 216.2 to 261.7 ps, skew 45.5 ps; every copy in the top 223.9 to 270.6 ps, 46.7 ps | backend-06, own check on top-22 |
 | sign-off clocks | port-register skew 44.4 ps, clock-pin slew 60 ps at TT | top 41.3 ps at SS (0 of 2,481 registers over) and 43.1 ps, port 25.5 ps and 29.5 ps | signoff-top-13, signoff-port-06 |
-| skew schedule at SS | offsets at most 150 ps, each within 25 ps | SRAM read clocks -103.3 to -81.8 ps against -100 ps (pass, worst 18.2 ps off); tag allocator +65.7 to +71.3 ps and retire pointer +71.6 to +72.2 ps against +100 ps (misses by 9.3 and 3.4 ps) | own check on top-22 |
+| skew schedule at SS | offsets at most 150 ps, each within 25 ps | SRAM read clocks -103.3 to -81.8 ps against -100 ps (pass, worst 18.2 ps off); tag allocator +65.7 to +71.3 ps and retire pointer +71.6 to +72.2 ps against +100 ps (misses by 9.3 and 3.4 ps); top-25: all three groups pass (worst 8.1, 1.8 and 5.6 ps off) | own check on top-22 and on top-25 |
 | hold buffers | under 10% of cell area | port 2.08%, top 4.60%, hierarchy 2.68% | backend-06, own check on top-22 |
 | SLVT cells | at most 32% | port 7.71%, top 8.15%, hierarchy 7.83% | backend-06, own check on top-22 |
 | static IR drop | port 1.0%, top 2.0% | port 0.68% (8.12 mW), top VDD 1.62% and VSS 1.97% (294.5 mW at TT) | signoff-port-07, signoff-top-13 |
@@ -71,7 +72,7 @@ runs/ gives the commit of every run.
 | scan shift and four-state reset, whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs | own checks on top-22 |
 | a buffer at every switching pin (for sign-off's port_buffers at the top) | every pin | 555 at the top, 1,384 inside a partition | own check on top-22 |
 | sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS with 27, 28 and 27 passed, and 28 with the release bars | signoff-port-06, -07, -08, -09 |
-| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open only on port_buffers ('tool:' row) | signoff-top-13 |
+| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open only on port_buffers ('tool:' row); top-25: hold -1.6 ps at SS on one endpoint, port_buffers open | signoff-top-13, signoff-top-14 |
 | own checks | pass | CHECKS rmg_port PASS; CHECKS rmg_top FAIL on the three misses above | release part 1, own checks on top-22 |
 | hand-off | abstract and GDS of the port, top GDS, constraints by mode, skew schedule, run records | 29 files of 838 MB in 3.3 minutes, the six Liberty views within 0.5 ps and 1% of their sign-off run | `make handoff` at `1f6f5fa` |
 | full rebuild | every level to GDS, signed off | part 1 in 56.5 minutes (SIGNOFF PASS); part 2 in 3 h 13 min (SIGNOFF FAIL on two slew pins at FF); part 2b reran the new slew stage and both sign-offs on part 2's databases | release parts at `116ea3a`, `90e9048` and `c174f1a` |
@@ -105,8 +106,13 @@ later commits that change it:
   after 20 minutes and so fails (design review, row E7).
 - Three other mutants survive sign-off's bench or every two-state run.
 - The runs `reset_sweep`, `reset_orders` and `fence_wrap` run in `make bench` only.
-- Release 1.1's top: top-24 on the frozen RTL reached the ECO's reroute; its routed figures, sign-off and own
-  checks are not run.
+- Release 1.1's top: top-25 on the frozen RTL misses hold at sign-off by 1.6 ps at SS on one endpoint
+  (s_axi_rready into alloc_ready_reg, signoff-top-14), where the flow reads at least +3.6 ps. The flow's
+  two-corner session counts the AXI4 inputs from a later reference register than sign-off (446.8 against 440.4 ps
+  on top-25's first final); the 10 ps input margin of the second round and the trim did not reach this endpoint,
+  and why is not found. Its final database
+  came from two tries of the second ECO round, the second on the first's result, and the committed flow's
+  10_fix (last edit not run) and 10_trim have not built a top from 10_slew in one pass.
 - The AXI4 readies stay high up to the third clock edge after `rst_core_n` falls, so a transfer taken at that
   edge enters logic already in reset and is lost (interface, section Resets). The requirements ask that no port
   accept a transfer while the logic behind it is in reset. Gating the readies with the synchronized reset would

@@ -397,11 +397,17 @@ The skew at the partitions' port registers, 127.2 to 153.4 ps on release 1.0's t
 six ports pass and two miss (u_port0 at 100.0 ps, u_port4 at 106.0 ps). The skew schedule, missed on top-22 by
 the tag allocator and retire pointer, passes.
 
-Sign-off of top-25 (signoff-top-14, ``signoff run signoff/rmg_top.toml -j 12 --record`` on cores 0 to 11, started
-at 14:39) reported, as far as it had come when this record was written: every item of design, placement,
-structure, bench, crossings, grid, equiv, coverage, macros, gatesim, power, parasitics, corners, lvs, ir, rtl,
-routing and mutants passes; electrical is open only on the port_buffers 'tool:' row (1,376 pins, unchanged); slack
-fails on one hold endpoint at SS in both modes::
+Sign-off of top-25 (signoff-top-14, ``signoff run signoff/rmg_top.toml -j 12 --record`` on cores 0 to 11, 14:39 to
+15:13) ended::
+
+    SIGNOFF FAIL rmg_top (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+Every item of design, placement, structure, bench, crossings, grid, equiv, coverage, macros, gatesim, power,
+parasitics, corners, lvs, ir, rtl, routing, mutants, drc, clocks, constrained, exceptions, sdc, levels and goals
+passes. Electrical is open only on the port_buffers 'tool:' row (1,376 pins, unchanged on this retry). Its figures
+(written to runs/signoff.csv): setup +6.8 ps, hold -1.6 ps, 77,062 timed endpoints, 55,292 cells at synthesis,
+cell area 11,826 um2, 1,069,600 um of wire, 294.9 mW. Slack fails on one hold endpoint at SS in both modes::
 
     fail hold/func/SS: -0.001605 ns (at least 0), s_axi_rready to alloc_ready_reg/D; 1 of 37649 endpoints miss
 

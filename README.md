@@ -27,8 +27,9 @@ top's last misses were closed by two ECO stages added then, a second repair roun
 a flavour trim (10_trim), at `348396f` to `d1068d5`. The port (backend-09) equals backend-08 and passes its
 sign-off again (SIGNOFF PASS, 27 passed) and its own checks (CHECKS rmg_port PASS). The top's final database
 reads setup +0.9 ps and hold +3.6 ps at SS, hold 0.0 ps at FF and no slew violation on the flow's extraction;
-its sign-off, signoff-top-14, fails on one hold endpoint at SS (-1.6 ps) and is open on the port_buffers
-'tool:' row, with every other item that had reported when this was written passing (drc and clocks had not). Top-25's final database is not the one that the committed flow builds: the second round ran twice,
+its sign-off, signoff-top-14, ends SIGNOFF FAIL: slack fails on one hold endpoint at SS (-1.6 ps), electrical is
+open on the port_buffers 'tool:' row, and the other 27 items pass, drc, lvs, ir and clocks among them (setup
++6.8 ps at sign-off). Top-25's final database is not the one that the committed flow builds: the second round ran twice,
 the second time on the first try's result, and the last edit of its script (a folder of its own for its routed
 database) has not been run (run record Release 1.1 preparation, section Top-25). The table below still rests on
 release 1.0's top-22, except where a row names top-25.

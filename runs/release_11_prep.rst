@@ -417,3 +417,11 @@ first final, the flow's two-corner session had counted the AXI4 inputs from a re
 sign-off's 440.4 ps. Neither the second round's nor the trim's 10 ps input margin reached this endpoint, and why
 was not found. The path's data cells include an SLVT input buffer (input22490) and two SLVT gates, so a flavour
 swap toward RVT is the likely mend; it was not tried.
+
+Later results of the same own-check run: reset (23 of 23 outputs) and every clock-slew check pass; flat timing
+(both netlists, signoff-top-14's and backend-09's parasitics) passes setup at SS in both modes (+4.6 ps on
+clk_core) and hold on the link clocks (+3.7 ps at FF), and misses hold on clk_core: -2.1 ps at SS (s_axi_rready
+into alloc_ready_reg, the sign-off miss) and -6.8 ps at FF over 40 endpoints (worst u_wbuf bank 0's
+request_data_inverted[43] into u_port0's tracker tag[13]), against the partition views' +0.0 ps. The run was
+ended before its last modes and its verdict line, at the end of the session, so the own checks of top-25 have no
+CHECKS line.

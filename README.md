@@ -111,7 +111,8 @@ later commits that change it:
   (s_axi_rready into alloc_ready_reg, signoff-top-14), where the flow reads at least +3.6 ps. The flow's
   two-corner session counts the AXI4 inputs from a later reference register than sign-off (446.8 against 440.4 ps
   on top-25's first final); the 10 ps input margin of the second round and the trim did not reach this endpoint,
-  and why is not found. Its final database
+  and why is not found. Flat timing of top-25 also misses FF hold into u_port0 by 6.8 ps over 40 endpoints
+  (own check, not finished). Its final database
   came from two tries of the second ECO round, the second on the first's result, and the committed flow's
   10_fix (last edit not run) and 10_trim have not built a top from 10_slew in one pass.
 - The AXI4 readies stay high up to the third clock edge after `rst_core_n` falls, so a transfer taken at that

@@ -107,6 +107,75 @@ proc repair_design {args} {
   fix_repair_design {*}$args
 }
 
+# hold endpoints that repair leaves
+# On top-25 this round's hold repair left s_axi_rready into alloc_ready_reg at -9.4 ps against its margins,
+# although that path had 229 ps of setup slack at SS, and sign-off then read -1.6 ps there. After each hold repair,
+# every endpoint still under FIX_HOLD_MARGIN at either corner gets a buffer of its own ahead of its pin, if its
+# setup slack keeps FIX_HOLD_SETUP_KEEP, for up to FIX_HOLD_ROUNDS rounds.
+proc mend_hold {} {
+  # slacks in the SDC's unit (ps)
+  set margin $::env(FIX_HOLD_MARGIN)
+  set setup_keep $::env(FIX_HOLD_SETUP_KEEP)
+  set master [lindex [get_lib_cells */$::env(FIX_HOLD_BUFFER)] 0]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  for {set round 0} {$round < $::env(FIX_HOLD_ROUNDS)} {incr round} {
+    set endpoints [dict create]
+    foreach scene {ss ff} {
+      foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+          -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {[get_cells -quiet -of_objects $pin] eq ""} continue
+        dict set endpoints [get_full_name $pin] [list $pin [get_property $path slack]]
+      }
+    }
+    set inserted 0
+    dict for {name endpoint} $endpoints {
+      lassign $endpoint pin slack
+      set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+      if {$setup < $setup_keep} {
+        puts [format "fix: hold at %s %.1f ps, setup %.1f ps, left" $name $slack $setup]
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {[catch {insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+          -buffer_name fix_hold_${count} -net_name fix_hold_net_${count}} message]} {
+        puts "fix: hold at $name left, $message"
+        continue
+      }
+      incr count
+      incr inserted
+    }
+    puts "fix: hold round $round, [dict size $endpoints] endpoints under the margin, $inserted buffers"
+    if {$inserted == 0} break
+  }
+  puts "fix: $count hold buffers ahead of single endpoints"
+}
+rename repair_timing fix_repair_timing
+proc repair_timing {args} {
+  set status [catch {fix_repair_timing {*}$args} message options]
+  if {"-hold" in $args} {
+    mend_hold
+  }
+  return -options $options $message
+}
+
+# partition core-clock pin hold margin
+# The partitions' views are written without derates, so a path into a partition misses the late derate of the
+# partition's own clock path and the early derate of its input path. Flat timing of top-25 read hold into u_port0
+# 6.8 ps worse at FF than this flow did (u_wbuf bank 0 into the tracker's tag[13], 82 ps of the partition's clock
+# path and 45 ps of its data path). This round times hold at the partitions' core-clock pins with
+# FIX_HOLD_PIN_MARGIN in place of the clock's own uncertainty, and not at the link-clock pins, whose PHY input nets
+# take no buffer and would only stand as misses.
+set ::env(ECO_HOLD_PINS) $::env(FIX_HOLD_PINS)
+set ::env(ECO_HOLD_PIN_MARGIN) $::env(FIX_HOLD_PIN_MARGIN)
+
 # partition pin setup margin, as in the first round
 if {[info exists ::env(ECO_SETUP_PIN_MARGIN)]} {
   set setup_margin_pins [get_pins $::env(ECO_SETUP_PINS)]

@@ -26,6 +26,9 @@ set core_inputs [get_ports {s_axi_awid* s_axi_awaddr* s_axi_awlen* s_axi_awsize*
   s_axi_arsize* s_axi_arburst* s_axi_arvalid s_axi_rready reg_req reg_write reg_addr* reg_wdata*}]
 set core_clock [at_mean_arrival clk_core]
 set_input_delay {*}$core_clock -min [expr {-$::env(FIX_INPUT_HOLD_MARGIN)}] $core_inputs
+# partition core-clock pin hold margin, as in the second round
+set hold_margin_pins [get_pins $::env(FIX_HOLD_PINS)]
+set_clock_uncertainty -hold $::env(FIX_HOLD_PIN_MARGIN) $hold_margin_pins
 
 proc corner_slacks {} {
   set slacks {}
@@ -104,6 +107,7 @@ for {set round 0} {$round < $::env(TRIM_ROUNDS)} {incr round} {
 }
 puts "trim: $kept of $tried swaps kept"
 set_input_delay {*}$core_clock -min 0 $core_inputs
+unset_clock_uncertainty -hold $hold_margin_pins
 
 set reports $::env(LEVEL_DIR)/reports
 timing_figures $reports/10_trim_timing.txt

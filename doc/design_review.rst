@@ -6,7 +6,7 @@ The plan went through two reviews before design work, in which concrete cases we
 R10 are the faults found by the first review and S1 to S4 those found by the second. Rows K1 to K4 come from the
 review of the clock plan after the first full pass, and C1 to C7 from reading what that pass produced. Each was
 accepted and the plan was changed. Rows E1 to E7 come from reading the release 1.0 top (top-21 and top-22), and
-E1 changes the RTL. Row E8 comes from a report against release 1.1's RTL and changes it again. The last column names the testbench run (``+test=...``), the Murphi model, the RTL assertion,
+E1 changes the RTL. Rows E8 and E9 come from reports against release 1.1's RTL and change it again. The last column names the testbench run (``+test=...``), the Murphi model, the RTL assertion,
 the flow run or the sign-off check that covers it, and the run record that holds its figures.
 
 .. list-table::
@@ -397,6 +397,14 @@ the flow run or the sign-off check that covers it, and the run record that holds
        the documents are taken in.
      - ``test=fence_wrap`` (``make bench``; fails on the RTL before the change); ``make formal-read-fence``
        (induction against 64-bit counts, and two mutants that must fail it)
+   * - E9
+     - AWREADY, WREADY, ARREADY, BVALID, RVALID and ``reg_ack`` are still high at the third ``clk_core`` edge of a
+       core reset, the first at which the logic behind them is in reset, in mid-traffic and, from a random start
+       state, at power-on. A handshake at that edge is lost, which the requirements forbid.
+     - high
+     - The six outputs and ``reg_rdata`` are ANDed with the synchronized reset in ``rmg_top`` (the fifth RTL
+       change, interface section Resets, specification section RTL freeze).
+     - ``test=reset_edge`` (``make bench``; fails on the RTL before the change)
 
 Smaller points from the first review were also taken into the plan. An error read returns ARLEN + 1 beats
 (``test=errors``). The SRAM enables are held off while ``scan_en`` is high (scan shift simulation). The PHY keeps

@@ -1059,12 +1059,11 @@ each crossing are held in reset until each has seen the other's reset end, and t
      - during the reset
      - after the reset
    * - core alone
-     - AWREADY, WREADY, ARREADY, BVALID, RVALID and ``reg_ack`` are low from the third rising edge of
-       ``clk_core`` after the pin falls, and ``reg_rdata`` is zero. The readies are still high up to that edge, so
-       a transfer can be taken at the first three edges, and it is lost with the other requests. Every
-       ``lnkN_tx_valid`` is low, and received flits and credits are ignored. All requests, posted writes, reads in
-       flight and register requests are lost without a response, so the AXI4 and register masters must be reset
-       with ``rst_core_n``.
+     - AWREADY, WREADY, ARREADY, BVALID, RVALID and ``reg_ack`` are low at the third rising edge of ``clk_core``
+       after the pin falls and at every edge after it while the reset lasts, and ``reg_rdata`` is zero. The third
+       edge is the first at which the logic behind them is in reset. Every ``lnkN_tx_valid`` is low, and received
+       flits and credits are ignored. All requests, posted writes, reads in flight and register requests are lost
+       without a response, so the AXI4 and register masters must be reset with ``rst_core_n``.
      - The ready signals and the register port come up within 8 cycles after the pin rises. An access presented in
        the first cycle after the pin rises is accepted when its ready rises. All windows are disabled, so it gets
        DECERR. Registers hold their reset values. Every port sends INIT, and each LINK_UP bit rises when its link

@@ -1128,8 +1128,8 @@ Short scripts of the project cover what ``signoff`` does not measure.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit of its fourth change, named below. It was first frozen at commit 09a6522 and has
-changed four times since, each time for a reason given below. The last two commits before the first freeze armed
+The RTL is frozen at the commit of its fifth change, named below. It was first frozen at commit 09a6522 and has
+changed five times since, each time for a reason given below. The last two commits before the first freeze armed
 the simulation assertions at the first reset, which synthesis drops, and rewrote one part-select of the write buffer
 in an equal form. The port's routed layout of that time was synthesized just before them, and sign-off's rtl check
 proved its netlist equal to the RTL of 09a6522. A later RTL change needs a reason from a report, a review or a
@@ -1175,3 +1175,14 @@ set once the committed count reaches the read's sample and stays set until the r
 reads the head slot's flag. The change is commit ebf70a9. The flag equals the old comparison wherever the counts
 differ by less than 128, so no read's timing changes where the old design worked. The flow's synthesis of the top
 counts 55,320 cells against 54,951 before, and the port's RTL and netlist are unchanged.
+
+The fifth change, in ``rmg_top``, answers a report and a failing test. The synchronized core reset falls after the
+second ``clk_core`` edge of a reset, and the registers of the AXI4 slave, the reorder buffer and the register block
+take their reset values at the third, so AWREADY, WREADY, ARREADY, BVALID, RVALID and ``reg_ack`` still showed their
+earlier values at that edge. A master could complete a handshake there with logic already in reset, in mid-traffic
+and, from a random start state, at power-on. The six outputs and ``reg_rdata``, which is zero outside the
+``reg_ack`` cycle, are now ANDed with the synchronized reset, so they are low from the third edge (interface,
+section Resets). The testbench's ``reset_edge`` run checks them at that edge and after it at power-on, in
+mid-traffic with the readies high and with a register access under way. It fails on the RTL before the change (the
+readies, BVALID, RVALID and ``reg_ack`` high at edge 3) and passes after it. The flow's synthesis of the top counts
+55,515 cells against 55,320 before, and the port's RTL and netlist are unchanged.

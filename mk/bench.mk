@@ -8,10 +8,11 @@ BENCH_RTL := $(filter-out rtl/rmg_top.sv rtl/rmg_port.sv,$(sort $(wildcard rtl/*
 BENCH_TB := tb/fakeregfile_128x64.sv tb/rmg_tb_pkg.sv tb/rmg_tb_axi.sv tb/rmg_tb_peer.sv tb/rmg_tb.sv
 BENCH_ICG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# reset_sweep, reset_orders and fence_wrap run here only, because sign-off takes at most twelve bench runs
-# (those in design.json).
+# reset_sweep, reset_orders, fence_wrap and reset_edge run here only, because sign-off takes at most twelve bench
+# runs (those in design.json). reset_edge asks Verilator for a random start state, which its power-on case needs.
 BENCH_RUNS := workload random,seed=1 random,seed=2 ordering errors credits link_down reset_core \
-              reset_link reset_both registers latency reset_sweep reset_orders fence_wrap
+              reset_link reset_both registers latency reset_sweep reset_orders fence_wrap \
+              reset_edge,verilator+rand+reset+2,verilator+seed+2
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)

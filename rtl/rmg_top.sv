@@ -146,6 +146,27 @@ module rmg_top (
     port_reset_n <= {8{rst_n}};
   end
 
+  // handshake outputs
+  // The logic behind each of these outputs takes its reset one edge after the synchronized reset falls, while the
+  // output registers still hold their earlier values. Gating them with the synchronized reset keeps every handshake
+  // low at that edge and after it, as long as the reset lasts.
+  logic        axi_awready;
+  logic        axi_wready;
+  logic        axi_bvalid;
+  logic        axi_arready;
+  logic        axi_rvalid;
+  logic        reg_ack_q;
+  logic [31:0] reg_rdata_q;
+
+  assign s_axi_awready = axi_awready & rst_n;
+  assign s_axi_wready  = axi_wready & rst_n;
+  assign s_axi_bvalid  = axi_bvalid & rst_n;
+  assign s_axi_arready = axi_arready & rst_n;
+  assign s_axi_rvalid  = axi_rvalid & rst_n;
+  assign reg_ack       = reg_ack_q & rst_n;
+  // reg_rdata is zero outside the reg_ack cycle, so it is gated with reg_ack.
+  assign reg_rdata     = reg_rdata_q & {32{rst_n}};
+
   // The top's own chains are stitched after placement.
   assign scan_out[3:0] = 4'd0;
 
@@ -233,15 +254,15 @@ module rmg_top (
     .s_axi_awsize   (s_axi_awsize),
     .s_axi_awburst  (s_axi_awburst),
     .s_axi_awvalid  (s_axi_awvalid),
-    .s_axi_awready  (s_axi_awready),
+    .s_axi_awready  (axi_awready),
     .s_axi_wdata    (s_axi_wdata),
     .s_axi_wstrb    (s_axi_wstrb),
     .s_axi_wlast    (s_axi_wlast),
     .s_axi_wvalid   (s_axi_wvalid),
-    .s_axi_wready   (s_axi_wready),
+    .s_axi_wready   (axi_wready),
     .s_axi_bid      (s_axi_bid),
     .s_axi_bresp    (s_axi_bresp),
-    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bvalid   (axi_bvalid),
     .s_axi_bready   (s_axi_bready),
     .s_axi_arid     (s_axi_arid),
     .s_axi_araddr   (s_axi_araddr),
@@ -249,7 +270,7 @@ module rmg_top (
     .s_axi_arsize   (s_axi_arsize),
     .s_axi_arburst  (s_axi_arburst),
     .s_axi_arvalid  (s_axi_arvalid),
-    .s_axi_arready  (s_axi_arready),
+    .s_axi_arready  (axi_arready),
     .alloc_ready    (alloc_ready),
     .alloc_tag      (alloc_tag),
     .alloc_valid    (alloc_valid),
@@ -366,7 +387,7 @@ module rmg_top (
     .s_axi_rdata  (s_axi_rdata),
     .s_axi_rresp  (s_axi_rresp),
     .s_axi_rlast  (s_axi_rlast),
-    .s_axi_rvalid (s_axi_rvalid),
+    .s_axi_rvalid (axi_rvalid),
     .s_axi_rready (s_axi_rready)
   );
 
@@ -378,8 +399,8 @@ module rmg_top (
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack),
-    .reg_rdata      (reg_rdata),
+    .reg_ack        (reg_ack_q),
+    .reg_rdata      (reg_rdata_q),
     .win_write      (win_write),
     .win_index      (win_index),
     .win_field      (win_field),

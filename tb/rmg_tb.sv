@@ -233,6 +233,17 @@ module rmg_tb;
     .scan_out      (scan_out)
   );
 
+  // A master reset with the core drops its VALIDs as the pin falls. Only reset_edge does that, so the other runs
+  // still offer transfers at the first edges of a core reset.
+  bit valids_drop_at_reset;
+  logic master_awvalid;
+  logic master_wvalid;
+  logic master_arvalid;
+
+  assign s_axi_awvalid = master_awvalid & (rst_core_n | ~valids_drop_at_reset);
+  assign s_axi_wvalid = master_wvalid & (rst_core_n | ~valids_drop_at_reset);
+  assign s_axi_arvalid = master_arvalid & (rst_core_n | ~valids_drop_at_reset);
+
   rmg_tb_axi axi (
     .clk        (clk_core),
     .reset_pin_n(rst_core_n),
@@ -241,12 +252,12 @@ module rmg_tb;
     .awlen      (s_axi_awlen),
     .awsize     (s_axi_awsize),
     .awburst    (s_axi_awburst),
-    .awvalid    (s_axi_awvalid),
+    .awvalid    (master_awvalid),
     .awready    (s_axi_awready),
     .wdata      (s_axi_wdata),
     .wstrb      (s_axi_wstrb),
     .wlast      (s_axi_wlast),
-    .wvalid     (s_axi_wvalid),
+    .wvalid     (master_wvalid),
     .wready     (s_axi_wready),
     .bid        (s_axi_bid),
     .bresp      (s_axi_bresp),
@@ -257,7 +268,7 @@ module rmg_tb;
     .arlen      (s_axi_arlen),
     .arsize     (s_axi_arsize),
     .arburst    (s_axi_arburst),
-    .arvalid    (s_axi_arvalid),
+    .arvalid    (master_arvalid),
     .arready    (s_axi_arready),
     .rid        (s_axi_rid),
     .rdata      (s_axi_rdata),
@@ -406,13 +417,14 @@ module rmg_tb;
     else $error("register inputs changed between reg_req and the cycle after reg_ack");
 
   // register port responses
-  int cycles_in_core_reset;
+  int cycles_in_core_reset = 0;
   logic reg_ack_before;
 
   always @(posedge clk_core) begin
     cycles_in_core_reset = rst_core_n ? 0 : cycles_in_core_reset + 1;
     if (checks_on) begin
-      if (reg_ack === 1'b1 && !reg_req) begin
+      // The first two edges of a core reset may still show an acknowledge whose request was dropped with the pin.
+      if (reg_ack === 1'b1 && !reg_req && !(cycles_in_core_reset inside {[1:2]})) begin
         fail("reg_ack without reg_req");
       end
       if (reg_ack === 1'b1 && reg_ack_before === 1'b1) begin
@@ -2573,6 +2585,263 @@ module rmg_tb;
     expect_links_steady("fence_wrap");
   endtask
 
+  // handshakes at the start of a core reset
+
+  // reset_edge watches the handshake outputs from time 0, so the power-on reset is its first case. Edges are the
+  // rising edges of clk_core after the pin falls, or from time 0 at power-on.
+  localparam int HANDSHAKE_EDGE = 3;
+  localparam string HANDSHAKE_NAMES [6] = '{"s_axi_awready", "s_axi_wready", "s_axi_arready", "s_axi_bvalid",
+                                            "s_axi_rvalid", "reg_ack"};
+
+  logic [5:0] handshakes;
+  assign handshakes = {reg_ack, s_axi_rvalid, s_axi_bvalid, s_axi_arready, s_axi_wready, s_axi_awready};
+
+  bit handshake_watch;
+  string handshake_case = "power-on";
+  int reset_edges = 0;
+  int handshake_edges_checked = 0;
+  logic [5:0] handshakes_at_edge;
+  logic [5:0] handshakes_early [1:2];
+  real edge_before_fall_ns;
+
+  initial begin
+    handshake_watch = $test$plusargs("test=reset_edge");
+  end
+
+  function automatic string handshake_text(logic [5:0] value);
+    string text;
+    text = "";
+    for (int index = 0; index < 6; index++) begin
+      if (value[index] !== 1'b0) begin
+        text = {text, (text == "") ? "" : " ", HANDSHAKE_NAMES[index]};
+      end
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      reset_edges = 0;
+      edge_before_fall_ns = $realtime;
+    end else begin
+      reset_edges++;
+      if (reset_edges < HANDSHAKE_EDGE) begin
+        handshakes_early[reset_edges] = handshakes;
+      end else if (handshake_watch) begin
+        handshake_edges_checked++;
+        if (handshakes !== '0) begin
+          fail($sformatf("reset_edge %s: %s high at edge %0d of the core reset", handshake_case,
+                         handshake_text(handshakes), reset_edges));
+        end
+        if (reg_rdata !== '0) begin
+          fail($sformatf("reset_edge %s: reg_rdata %h, not zero, at edge %0d of the core reset", handshake_case,
+                         reg_rdata, reset_edges));
+        end
+      end
+    end
+    handshakes_at_edge = handshakes;
+  end
+
+  function automatic bit readies_open();
+    return handshakes_at_edge[2:0] === 3'b111;
+  endfunction
+
+  function automatic int core_period_ps();
+    return 2 * int'(core_half_ns * 1000.0);
+  endfunction
+
+  // Returns 50 ps after the first rising edge at which AWREADY, WREADY and ARREADY were all high.
+  task automatic wait_open_edge(string name);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      #0.05;
+      waited++;
+    end while (!readies_open() && waited < 200);
+    if (!readies_open()) begin
+      fail($sformatf("reset_edge %s: AWREADY, WREADY and ARREADY not all high at any of %0d edges", name, waited));
+    end
+  endtask
+
+  // a write and a read to each of three destinations, all carried with OKAY
+  task automatic expect_carried(string name);
+    WriteRecord writes [3];
+    ReadRecord reads [3];
+    for (int index = 0; index < 3; index++) begin
+      int dest;
+      dest = rand_range(0, 7);
+      writes[index] = make_write(random_address(dest, 0), rand_range(0, 3));
+      reads[index] = make_read(random_address(dest, 0), rand_range(0, 3));
+      send_write(writes[index]);
+      send_read(reads[index]);
+    end
+    settle(4000, $sformatf("reset_edge %s", name));
+    for (int index = 0; index < 3; index++) begin
+      if (!writes[index].b_seen || writes[index].bresp != RESP_OKAY || !writes[index].delivered) begin
+        fail($sformatf("reset_edge %s: write to destination %0d after the reset not carried (B %0s, resp %0d)",
+                       name, writes[index].dest, writes[index].b_seen ? "seen" : "missing", writes[index].bresp));
+      end
+      if (reads[index].done_cycle < 0 || !reads[index].saw_okay || reads[index].saw_slverr ||
+          reads[index].saw_decerr) begin
+        fail($sformatf("reset_edge %s: read from destination %0d after the reset not carried", name,
+                       reads[index].dest));
+      end
+    end
+  endtask
+
+  // The pin falls offset_ps after the rising edge just passed (edge 0), with the AXI4 VALIDs. reg_req falls with
+  // it too, unless hold_request, when the master keeps it up until it sees reg_ack or until edge 5, as a master
+  // outside the core reset would. The reset lasts its minimum length, and the first accesses after it follow.
+  task automatic core_reset_at(string name, int offset_ps, bit hold_request);
+    ReadRecord first;
+    logic [5:0] edge_zero;
+    int checked_before;
+    int offset_done_ps;
+    int fall_ps;
+    edge_zero = handshakes_at_edge;
+    if (!readies_open()) begin
+      fail($sformatf("reset_edge %s: readies at the edge before the fall were %s, not all three", name,
+                     handshake_text(handshakes_at_edge & 6'b000111)));
+    end
+    offset_done_ps = int'(($realtime - edge_before_fall_ns) * 1000.0);
+    #((offset_ps - offset_done_ps) / 1000.0);
+    fall_ps = int'(($realtime - edge_before_fall_ns) * 1000.0);
+    if (fall_ps < 150 || fall_ps > core_period_ps() - 150) begin
+      fail($sformatf("reset_edge %s: the pin falls %0d ps after edge 0, closer than 150 ps to an edge", name,
+                     fall_ps));
+    end
+
+    // fall
+    background_on = 0;
+    handshake_case = name;
+    checked_before = handshake_edges_checked;
+    if (!hold_request) begin
+      reg_req = 0;
+    end
+    fork
+      reset_hold(1, 8'h00);
+      begin
+        wait (!rst_core_n);
+        for (int edge_index = 1; hold_request && reg_req && edge_index <= 5; edge_index++) begin
+          @(posedge clk_core);
+          if (reg_ack === 1'b1 || edge_index == 5) begin
+            @(negedge clk_core);
+            reg_req = 0;
+          end
+        end
+        @(posedge clk_core);
+        queue_first_accesses(first);
+        register_request_at_release();
+      end
+    join
+    note($sformatf("reset_edge %s: pin fell %0d ps after edge 0, high at edge 0: %s, edge 1: %s, edge 2: %s, %0d edges from edge %0d checked",
+                   name, fall_ps, handshake_text(edge_zero), handshake_text(handshakes_early[1]),
+                   handshake_text(handshakes_early[2]), handshake_edges_checked - checked_before, HANDSHAKE_EDGE));
+
+    // up again
+    after_core_reset(first);
+    expect_carried(name);
+  endtask
+
+  task automatic traffic_reset_round(int round);
+    string name;
+    name = $sformatf("mid-traffic %0d", round);
+    @(negedge clk_core);
+    reg_write = 0;
+    reg_addr = ADDR_ID;
+    reg_wdata = '0;
+    start_background(4, 4);
+    repeat (rand_range(100, 300)) @(posedge clk_core);
+    wait_open_edge(name);
+    core_reset_at(name, rand_range(151, core_period_ps() - 151), 0);
+  endtask
+
+  // lead is the number of rising edges that see reg_req high before the pin falls. An attempt whose edge before
+  // the fall has a ready low completes its access and starts again, so that every round begins with open readies.
+  task automatic register_reset_round(int lead, bit hold_request);
+    string name;
+    name = $sformatf("register access, lead %0d, request %0s", lead, hold_request ? "held" : "dropped");
+    start_background(0, 0);
+    repeat (rand_range(100, 200)) @(posedge clk_core);
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      bit acknowledged;
+      int waited;
+      logic [5:0] edge_zero;
+      @(negedge clk_core);
+      reg_write = 0;
+      reg_addr = ADDR_ID;
+      reg_wdata = '0;
+      repeat (4) @(negedge clk_core);
+
+      // raised in the cycle of the fall
+      if (lead == 0) begin
+        wait_open_edge(name);
+        @(negedge clk_core);
+        reg_req = 1;
+        core_reset_at(name, rand_range(core_period_ps() / 2 + 10, core_period_ps() - 151), hold_request);
+        return;
+      end
+
+      // raised lead edges before the fall
+      reg_req = 1;
+      acknowledged = 0;
+      for (int edge_index = 0; edge_index < lead; edge_index++) begin
+        @(posedge clk_core);
+        #0.05;
+        acknowledged |= handshakes_at_edge[5];
+      end
+      if (acknowledged) begin
+        fail($sformatf("reset_edge %s: reg_ack came within %0d edges of reg_req", name, lead));
+      end
+      if (readies_open() || attempt == 9) begin
+        core_reset_at(name, rand_range(151, core_period_ps() - 151), hold_request);
+        return;
+      end
+      edge_zero = handshakes_at_edge;
+
+      // readies closed, so the access completes
+      waited = 0;
+      while (!acknowledged && waited < 8) begin
+        @(posedge clk_core);
+        #0.05;
+        acknowledged = handshakes_at_edge[5];
+        waited++;
+      end
+      @(negedge clk_core);
+      reg_req = 0;
+      note($sformatf("reset_edge %s: attempt %0d found only %s high at edge 0, so it starts again", name, attempt,
+                     handshake_text(edge_zero & 6'b000111)));
+    end
+  endtask
+
+  task automatic test_reset_edge();
+    peers_default();
+    valids_drop_at_reset = 1;
+
+    // power-on, checked from time 0
+    note($sformatf("reset_edge power-on: high at edge 1: %s, edge 2: %s, %0d edges from edge %0d checked",
+                   handshake_text(handshakes_early[1]), handshake_text(handshakes_early[2]), handshake_edges_checked,
+                   HANDSHAKE_EDGE));
+    expect_carried("power-on");
+
+    // mid-traffic
+    for (int round = 1; round <= 3; round++) begin
+      traffic_reset_round(round);
+    end
+
+    // register access in progress
+    register_reset_round(0, 1);
+    register_reset_round(1, 0);
+    register_reset_round(1, 1);
+    register_reset_round(2, 0);
+    register_reset_round(2, 1);
+
+    start_background(0, 0);
+    repeat (200) @(posedge clk_core);
+    stop_background();
+  endtask
+
   // run control
 
   // {sop, flit, crc} from the CRC table of the interface, section CRC
@@ -2624,6 +2893,7 @@ module rmg_tb;
       "registers": test_registers();
       "latency": test_latency();
       "fence_wrap": test_fence_wrap();
+      "reset_edge": test_reset_edge();
       default: fail($sformatf("no run named %s", test));
     endcase
 

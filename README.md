@@ -106,7 +106,10 @@ later commits that change it:
   top and port unit run; the proof that it changes nothing at the pins, `make formal-sync-request`, is undecided
   after 20 minutes and so fails (design review, row E7).
 - Three other mutants survive sign-off's bench or every two-state run.
-- The runs `reset_sweep`, `reset_orders` and `fence_wrap` run in `make bench` only.
+- The runs `reset_sweep`, `reset_orders`, `fence_wrap` and `reset_edge` run in `make bench` only. The power-on case of
+  `reset_edge` depends on the start state that Verilator's seed gives: seed 2 has both reset synchronizer flops
+  high, and only 6 of seeds 1 to 12 showed the fault on the RTL before the fifth change. Its mid-traffic rounds
+  showed it every time.
 - Release 1.1's top: top-25 on the frozen RTL misses hold at sign-off by 1.6 ps at SS on one endpoint
   (s_axi_rready into alloc_ready_reg, signoff-top-14), where the flow reads at least +3.6 ps. The flow's
   two-corner session counts the AXI4 inputs from a later reference register than sign-off (446.8 against 440.4 ps
@@ -115,10 +118,6 @@ later commits that change it:
   (own check, not finished). Its final database
   came from two tries of the second ECO round, the second on the first's result, and the committed flow's
   10_fix (last edit not run) and 10_trim have not built a top from 10_slew in one pass.
-- The AXI4 readies stay high up to the third clock edge after `rst_core_n` falls, so a transfer taken at that
-  edge enters logic already in reset and is lost (interface, section Resets). The requirements ask that no port
-  accept a transfer while the logic behind it is in reset. Gating the readies with the synchronized reset would
-  mend it; the RTL is not changed for it yet.
 - No run uses TIMEOUT 1, whose exception the interface now gives, and no unit run sends a response to an entry
   code that the tracker does not have. The port unit bench expects consecutive SYNC numbers across resets, which
   the design need not give (interface, section SYNC).
@@ -135,7 +134,7 @@ passed on `7837a52`.
 
 | requirement | top (`rmg_top`) | port (`rmg_port` at TRACKER_DEPTH 10) |
 |---|---|---|
-| each reset alone, in mid-traffic | `reset_core`; `reset_link` and `link_down` for every link | `core_reset`, `link_reset`, `resets`, `random_1` to `random_3` |
+| each reset alone, in mid-traffic | `reset_core`; `reset_link` and `link_down` for every link; `reset_edge` (AXI4 and register handshakes low from the third edge of a core reset, at power-on, in mid-traffic and with a register access under way; `make bench` only) | `core_reset`, `link_reset`, `resets`, `random_1` to `random_3` |
 | an access in the first cycle after the reset | `reset_core` and `reset_both` (AR, AW and a register request in the first cycle); `reset_link`, `link_down` | `first_row`, `first_row_random_start` after the core reset; `link_first_row`, `link_first_row_random_start` after the link reset (a row in the first core cycle after the pin rises, at 16 points of the core cycle, and rows without a gap until the link is up) |
 | minimum length, alone | `reset_core`, `reset_link` (16 edges of every clock) | `core_reset`, `link_reset`, `init_reset`, and the sweeps below |
 | minimum length, together | `reset_both` (started together); `reset_orders` (every link pin from 24 ns before to 24 ns after the core pin, and each reset held 24 ns longer around the other; `make bench` only, outside sign-off's twelve runs) | `resets`, `reset_orders`, `reset_orders_random_start` (link reset from 20 link cycles before to 20 after the core reset) |
@@ -151,7 +150,7 @@ under `$FLOW_HOME`. CI runs `make ci` on every landing.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, unit benches, sign-off function checks with coverage and mutants at both levels, the port through global placement, early sign-off of both levels and the floorplan target check |
-| `make bench` | the fifteen top-level bench runs with Verilator (sign-off's twelve, two reset runs and `fence_wrap`) |
+| `make bench` | the sixteen top-level bench runs with Verilator (sign-off's twelve, three reset runs and `fence_wrap`) |
 | `bash tests/port/run.sh` | the port unit bench, 44 runs |
 | `make formal` | the SymbiYosys proofs for two mutant survivors and of the AW queue's registered head against the decoded head, with the bypass mutant that must fail it (smtbmc with z3); the proof that each AR queue slot's fence flag equals a 64-bit compare of commits with its read's sample (induction with z3, about 15 s), with two mutants that must fail it (abc bmc3, about 2 minutes); the sync_request survivor's check (abc pdr), which is undecided and fails |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |

@@ -425,3 +425,115 @@ into alloc_ready_reg, the sign-off miss) and -6.8 ps at FF over 40 endpoints (wo
 request_data_inverted[43] into u_port0's tracker tag[13]), against the partition views' +0.0 ps. The run was
 ended before its last modes and its verdict line, at the end of the session, so the own checks of top-25 have no
 CHECKS line.
+
+Top-25's two hold misses taken apart
+====================================
+
+Two scratch sessions on top-25's final database read the two misses path by path, outside the flow.
+
+Flat timing (``sta`` on both netlists with signoff-top-14's and backend-09's parasitics) at FF gives u_wbuf bank
+0's ``request_data_inverted[43]_reg`` a clock at 271.9 ps and u_port0's ``u_tracker.tag[13]_reg`` one at 381.1 ps,
+82 ps of which lie inside the partition (its root, branch and leaf buffers). The data takes two hold buffers, the
+partition's input buffer and two gates (45 ps inside the partition). The partition's views are written without
+derates, so their hold arc at the input pin leaves out the late derate of those 82 ps of clock and the early derate
+of those 45 ps of data, about 6 ps at 5% each way. The flow's final read this path at +0.0 ps through the views;
+flat timing read -6.8 ps.
+
+Sign-off's SS miss (``s_axi_rready`` into ``alloc_ready_reg``, -2.1 ps flat) has 228.9 ps of setup slack on the
+same path, since ``alloc_ready_reg`` takes the tag allocator's late clock (617.1 ps) and the input counts from a
+register at 441.0 ps. The second round's log shows why repair left it: hold repair began at -9.4 ps on this
+endpoint (its 10 ps input margin included), inserted one buffer, and stopped with RSZ-0064 on the PHY input pins'
+-4.6 ps, which came only from the 30 ps link-clock pin margin on nets that take no buffer. The trim then began
+at -9.4 ps on the same endpoint and kept it there.
+
+The second round now changes two things (``c8a190f``). It times hold at the partitions' core-clock pins with 16 ps
+of uncertainty in place of the clock's 8, and no longer at the link-clock pins. After each hold repair it puts a
+BUFx2 RVT buffer of its own ahead of every endpoint still under its 6 ps margin at either corner, where the
+endpoint keeps 40 ps of setup, for up to three rounds. The trim judges hold with the same pin margin. A trial of
+that step on top-25's final database with signoff-top-14's parasitics (a scratch session with the margins set,
+not a stage) inserted 184 buffers in two rounds, took the worst hold under the margins from -9.4 to +6.1 ps
+(``alloc_ready_reg`` to +6.4 ps) and left the worst setup at +7.9 ps.
+
+Top-26: both levels in one pass on the fifth RTL change
+=======================================================
+
+Top-26 is the fifth RTL change (``fabbb7a``) and the second round's hold step (``c8a190f``), built from an empty
+build folder with ``make backend-rmg_port`` and ``make backend-rmg_top`` in the working tree of main, no stage run
+by hand. The port's detailed route was started twice, because a second make also began it in the same folder; both
+were stopped and the stage ran again alone. The port (backend-10) came out byte for byte as backend-09 (DEF, GDS,
+LEF and the three Liberty views) and was signed off again (signoff-port-10, cores 9 to 14, 18.8 minutes)::
+
+    SIGNOFF PASS rmg_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    CHECKS rmg_port PASS
+
+The top's stages, from ``make stage-times``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - synthesis
+     - 1.2
+     - 55,515 cells (55,320 before the change)
+   * - floorplan to placement
+     - 15.3
+     -
+   * - tree
+     - 11.0
+     - region and group means within 27 ps of the mean, as top-25
+   * - repair
+     - 13.1
+     - setup -95.5 ps over 59 endpoints at SS (top-25 +3.8 ps); hold -15.1 ps SS, -2.9 ps FF
+   * - global route
+     - 6.9
+     - no overflow; setup -208.6 ps over 1,075 endpoints (top-25 -86.4 ps over 273); FF hold -20.3 ps
+   * - detailed route
+     - 49.8
+     - 0 violations
+   * - ECO
+     - 52.9
+     - swaps to -127.5 ps (1,222 cells), 317 RVT hold swaps, sizing to -169.9 ps on its estimate, 2,196 cells
+       added, every net routed again to 0 violations, final swaps at -134.1 ps
+   * - slew stage
+     - 2.0
+     - nothing to swap
+   * - second round (10_fix)
+     - 43.6
+     - sizing to -179.2 ps on its estimate; 171 hold endpoints, 5 buffers; the new hold step found none under its
+       margin; 169 cells added, 1,420 nets unrouted; the router stopped once on DRT-1231 and its second try ended
+       with 1,885 violations (911 shorts), unchanged from its iteration 4 to 12
+   * - trim
+     - 2.4
+     - 2 clock-driver swaps, -144.0 to -135.4 ps
+   * - final and GDS
+     - 2.4
+     - setup -135.4 ps over 123 endpoints at SS; hold -19.1 ps at SS (86 endpoints), -10.9 ps at FF (195)
+
+Top-26 misses setup by far more than top-25, and its last route is not clean, so it is no sign-off candidate.
+
+Setup. The worst path at the tree stage runs from the AW queue's registered head (``u_axi_slave.aw_head[39]``)
+through the window result, the response and the bank select to bank 6's ``write_pointer`` (its reserve), 20 gates
+with five long wires, and misses by 109.5 ps on placement estimates. On top-25's tree-stage database the worst path
+into that register came from ``commit_resp[1]`` and missed by 48.2 ps. The fifth change touches only the pins'
+gating, but synthesis of the whole top came out 195 cells larger and placed differently (region populations moved
+by up to 580 registers), and that cone came out deeper and longer. Repair, the swaps and the sizing cannot recover
+it, since every cell on it is already SLVT. This path has now decided two of the last four builds (the third RTL
+change took it from 21 levels to this), so it needs a change in logic or in the skew schedule, not the flow.
+
+Hold. The ECO's own reports and the fresh extraction of the next stage disagree by about 30 ps: the first round's
+report reads hold +9.8 ps at SS and +1.2 ps at FF, while the slew stage, on the same database extracted in a new
+session, reads -24.1 and -19.7 ps. Inside the second round, after ``eco_route.tcl`` sets the parasitics source to
+placement and starts its incremental global route, hold repair found 171 endpoints at worst -15.9 ps with the new
+margins, mended them with 5 buffers, and the new hold step then found no endpoint under its margin; the fresh final
+extraction reads -19.1 ps. So the repair inside ``eco_route.tcl`` times the design on placement estimates rather
+than on the extracted wires that it read before, against what its comment says; the trial of the hold step on
+top-25 (a session without that switch) inserted 184 buffers. The same switch is the likely reason why sizing made
+setup worse in both rounds (-127.5 to -169.9 ps and -134.1 to -179.2 ps on the estimate). The trim's session, with
+a fresh extraction of 10_fix.odb, read +10.1 ps at SS and +1.9 ps at FF, and the final stage, extracting the same
+wires in its own session, -19.1 and -10.9 ps; why these two differ was not found.
+
+Not done in this run: the own checks of top-26, flat timing, and the mend of either miss.
+
+Top-26's routed layout is in runs/rmg_top26_routed.png; the README keeps top-25's, the best top so far.

@@ -69,3 +69,5 @@ backend-08,rmg_port,final and views (working tree from an empty build at 889d4fd
 top-24,rmg_top,10_eco rerouting (fourth RTL change: read fence flags; ECO sizing step; no global-route overflow; detailed route 71.7 min to 0 violations; ECO swaps to -3.7 ps and sizing to +5.2 ps on its own estimate before the reroute; run record Release 1.1 preparation),-86.4 (global route; +3.8 after repair),-5289,-19.2 (global route; FF),0,0,79796,889d4fd
 backend-09,rmg_port,final and views (empty build on a new machine at 1eae1b3; 36 min; the figures of backend-08; SIGNOFF PASS with 27 passed; CHECKS rmg_port PASS; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,1eae1b3
 top-25,rmg_top,final (fourth RTL change from an empty build at 1eae1b3; first ECO round as top-24 then 0 violations after iteration 6; second round 10_fix twice and flavour trim 10_trim at 348396f to d1068d5; final not the committed flow's; signoff-top-14 SIGNOFF FAIL on one SS hold endpoint; run record Release 1.1 preparation),+0.9 (flow; met at sign-off),0,-1.6 (sign-off; SS; flow +3.6 SS and 0.0 FF),0,0 after the second round's route,11825 (standard cells without macros; own check),d1068d5
+backend-10,rmg_port,final and views (empty build at c8a190f; DEF GDS LEF and Liberty byte for byte as backend-09; signoff-port-10 SIGNOFF PASS with 27 passed; CHECKS rmg_port PASS; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,c8a190f
+top-26,rmg_top,final (fifth RTL change from an empty build at c8a190f in one pass; global route -208.6 ps over 1075 endpoints; second round's route left 1885 violations; no sign-off candidate; run record Release 1.1 preparation),-135.4 (flow),-5977,-19.1 (flow; SS; -10.9 FF),0,1885 after the second round's route,11824 (standard cells without macros; flow),c8a190f

@@ -10,29 +10,26 @@ link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C).
 ![rmg_top routed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_routed.png)
 
 Release 1.0 is commit `c174f1a`, the RTL, constraints and flow that built it (run record Release rebuild), and
-every figure below comes from its runs or earlier ones, except the clauses that name top-25. Later commits change documents and records, and from
-`0e300f9` on also the RTL, flow and constraints for release 1.1, which the targets table does not rest on. The
-partition is signed off: SIGNOFF PASS in the release (signoff-port-07 and signoff-port-08), with the release bars
-(signoff-port-09), and again on the release 1.1 flow (backend-07) and on the fourth RTL change (backend-08,
-sign-off at `3b90cd0`, 27 passed, and backend-09 from an empty build at `1eae1b3`). The top is not signed off. Its run signoff-top-13 on top-22 ends SIGNOFF OPEN,
-open only on the port_buffers 'tool:' row, and its own checks miss three targets. The RTL is frozen at commit
-`ebf70a9`, the read fence's flag per AR queue slot, which mends reads that hung once 128 writes committed while an
-earlier read waited (specification, sections Ordering and RTL freeze; design review row E8; `test=fence_wrap`
-fails before it and passes after it; `make formal-read-fence` proves the flag against 64-bit counts). Release
-1.0's RTL has that fault, and so do its figures' netlists.
+every figure below comes from its runs or earlier ones, except the clauses that name a later run. Later commits
+change documents and records, and from `0e300f9` on also the RTL, flow and constraints for release 1.1, which the
+targets table does not rest on. The partition is signed off: SIGNOFF PASS in the release (signoff-port-07 and
+signoff-port-08), with the release bars (signoff-port-09), and on every RTL change since, last as backend-10 from
+an empty build at `c8a190f` (byte for byte backend-09, signoff-port-10 SIGNOFF PASS with 27 passed, CHECKS rmg_port
+PASS). The top is not signed off. The RTL is frozen at commit `fabbb7a`, its fifth change, which keeps the AXI4
+and register handshakes low from the third clock edge of a core reset (interface, section Resets; design review
+row E9; `test=reset_edge` fails before it and passes after it). The fourth change, `ebf70a9`, mends reads that hung
+once 128 writes committed while an earlier read waited (row E8). Release 1.0's RTL has both faults, and so do its
+figures' netlists.
 
-Release 1.1 has not been run as one release. Its changes answer design review rows E1 to E8 (run record Release
-1.1 preparation). Top-25 built both levels of the frozen RTL from an empty build folder at `1eae1b3`, and the
-top's last misses were closed by two ECO stages added then, a second repair round on the final wires (10_fix) and
-a flavour trim (10_trim), at `348396f` to `d1068d5`. The port (backend-09) equals backend-08 and passes its
-sign-off again (SIGNOFF PASS, 27 passed) and its own checks (CHECKS rmg_port PASS). The top's final database
-reads setup +0.9 ps and hold +3.6 ps at SS, hold 0.0 ps at FF and no slew violation on the flow's extraction;
-its sign-off, signoff-top-14, ends SIGNOFF FAIL: slack fails on one hold endpoint at SS (-1.6 ps), electrical is
-open on the port_buffers 'tool:' row, and the other 27 items pass, drc, lvs, ir and clocks among them (setup
-+6.8 ps at sign-off). Top-25's final database is not the one that the committed flow builds: the second round ran twice,
-the second time on the first try's result, and the last edit of its script (a folder of its own for its routed
-database) has not been run (run record Release 1.1 preparation, section Top-25). The table below still rests on
-release 1.0's top-22, except where a row names top-25.
+Release 1.1 has not been run as one release. Its changes answer design review rows E1 to E9 (run record Release
+1.1 preparation). The last top, top-26, built both levels of the frozen RTL in one pass of the committed flow from
+an empty build folder at `c8a190f`, and it is no sign-off candidate: setup misses by 135.4 ps at SS over 123
+endpoints on the flow's extraction (the AW queue's head into the banks' write pointers, a cone that synthesis of
+the changed top made deeper), hold by 19.1 ps at SS and 10.9 ps at FF, and the second ECO round's route ended with
+1,885 violations. Top-25 (fourth RTL change, `d1068d5`) is the best top so far: setup met at sign-off, one SS hold
+endpoint at -1.6 ps (signoff-top-14). Run record Release 1.1 preparation, sections Top-25 and Top-26, gives both,
+and why the ECO rounds' own timing disagrees with a fresh extraction. The table below still rests on release 1.0's
+top-22, except where a row names a later run.
 
 ## Targets and measured results
 
@@ -110,14 +107,11 @@ later commits that change it:
   `reset_edge` depends on the start state that Verilator's seed gives: seed 2 has both reset synchronizer flops
   high, and only 6 of seeds 1 to 12 showed the fault on the RTL before the fifth change. Its mid-traffic rounds
   showed it every time.
-- Release 1.1's top: top-25 on the frozen RTL misses hold at sign-off by 1.6 ps at SS on one endpoint
-  (s_axi_rready into alloc_ready_reg, signoff-top-14), where the flow reads at least +3.6 ps. The flow's
-  two-corner session counts the AXI4 inputs from a later reference register than sign-off (446.8 against 440.4 ps
-  on top-25's first final); the 10 ps input margin of the second round and the trim did not reach this endpoint,
-  and why is not found. Flat timing of top-25 also misses FF hold into u_port0 by 6.8 ps over 40 endpoints
-  (own check, not finished). Its final database
-  came from two tries of the second ECO round, the second on the first's result, and the committed flow's
-  10_fix (last edit not run) and 10_trim have not built a top from 10_slew in one pass.
+- Release 1.1's top: top-26 on the frozen RTL misses setup (-135.4 ps, the write reserve cone), hold (-19.1 ps SS,
+  -10.9 ps FF) and a clean route (1,885 violations after the second ECO round), so it was not signed off as a
+  candidate. The ECO rounds repair on placement estimates after `eco_route.tcl` switches the parasitics source, so
+  their own reports and hold repair read 25 to 35 ps better than a fresh extraction. Top-25 (fourth RTL change) is
+  the best top: SIGNOFF FAIL on one SS hold endpoint (-1.6 ps) and the tool row, flat FF hold -6.8 ps into u_port0.
 - No run uses TIMEOUT 1, whose exception the interface now gives, and no unit run sends a response to an entry
   code that the tracker does not have. The port unit bench expects consecutive SYNC numbers across resets, which
   the design need not give (interface, section SYNC).

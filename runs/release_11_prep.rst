@@ -527,13 +527,28 @@ report reads hold +9.8 ps at SS and +1.2 ps at FF, while the slew stage, on the 
 session, reads -24.1 and -19.7 ps. Inside the second round, after ``eco_route.tcl`` sets the parasitics source to
 placement and starts its incremental global route, hold repair found 171 endpoints at worst -15.9 ps with the new
 margins, mended them with 5 buffers, and the new hold step then found no endpoint under its margin; the fresh final
-extraction reads -19.1 ps. So the repair inside ``eco_route.tcl`` times the design on placement estimates rather
-than on the extracted wires that it read before, against what its comment says; the trial of the hold step on
-top-25 (a session without that switch) inserted 184 buffers. The same switch is the likely reason why sizing made
-setup worse in both rounds (-127.5 to -169.9 ps and -134.1 to -179.2 ps on the estimate). The trim's session, with
+extraction reads -19.1 ps. The repair inside ``eco_route.tcl`` therefore timed the design differently from a fresh
+extraction, and sizing made setup worse in both rounds (-127.5 to -169.9 ps and -134.1 to -179.2 ps on its
+estimate); the cause was looked for and not found (see below). The trim's session, with
 a fresh extraction of 10_fix.odb, read +10.1 ps at SS and +1.9 ps at FF, and the final stage, extracting the same
 wires in its own session, -19.1 and -10.9 ps; why these two differ was not found.
 
 Not done in this run: the own checks of top-26, flat timing, and the mend of either miss.
+
+Sign-off of top-26 (signoff-top-15, ``signoff run signoff/rmg_top.toml -j 14 --record``, 30 minutes) ended::
+
+    SIGNOFF FAIL rmg_top (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen,
+    antenna, rebuilt, faults, record
+    fail setup/func/SS: -0.13541 ns (at least 0), u_axi_slave.aw_head[39]_reg/QN to
+    u_wbuf.g_bank[2].u_bank.write_pointer[7]_reg/D; 125 of 37576 endpoints miss, by 6.038 ns in all
+
+Hold passes at sign-off (+1.87 ps), and so do drc and routing, so the router's 1,885 remaining violations of the
+second round are not sign-off DRC errors; why the flow's final stage reads hold at -19.1 ps where sign-off reads
++1.87 ps was not found. Electrical is open only on the port_buffers 'tool:' row (1,376 pins, retried, unchanged).
+Figures (runs/signoff.csv): 55,487 cells at synthesis, cell area 11,824 um2, 1,087,300 um of wire, 294.8 mW,
+76,898 timed endpoints. A scratch session on top-26's final database showed that switching the parasitics source
+to placement, starting the incremental global route and running repair_design leave its timing unchanged
+(-135.4 ps, -19.1 ps), so the in-round disagreement is not from that switch; the earlier paragraph's reading of it
+is withdrawn. The own checks of top-26 were not run.
 
 Top-26's routed layout is in runs/rmg_top26_routed.png; the README keeps top-25's, the best top so far.

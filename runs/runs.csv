@@ -70,4 +70,4 @@ top-24,rmg_top,10_eco rerouting (fourth RTL change: read fence flags; ECO sizing
 backend-09,rmg_port,final and views (empty build on a new machine at 1eae1b3; 36 min; the figures of backend-08; SIGNOFF PASS with 27 passed; CHECKS rmg_port PASS; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,1eae1b3
 top-25,rmg_top,final (fourth RTL change from an empty build at 1eae1b3; first ECO round as top-24 then 0 violations after iteration 6; second round 10_fix twice and flavour trim 10_trim at 348396f to d1068d5; final not the committed flow's; signoff-top-14 SIGNOFF FAIL on one SS hold endpoint; run record Release 1.1 preparation),+0.9 (flow; met at sign-off),0,-1.6 (sign-off; SS; flow +3.6 SS and 0.0 FF),0,0 after the second round's route,11825 (standard cells without macros; own check),d1068d5
 backend-10,rmg_port,final and views (empty build at c8a190f; DEF GDS LEF and Liberty byte for byte as backend-09; signoff-port-10 SIGNOFF PASS with 27 passed; CHECKS rmg_port PASS; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,c8a190f
-top-26,rmg_top,final (fifth RTL change from an empty build at c8a190f in one pass; global route -208.6 ps over 1075 endpoints; second round's route left 1885 violations; no sign-off candidate; run record Release 1.1 preparation),-135.4 (flow),-5977,-19.1 (flow; SS; -10.9 FF),0,1885 after the second round's route,11824 (standard cells without macros; flow),c8a190f
+top-26,rmg_top,final (fifth RTL change from an empty build at c8a190f in one pass; global route -208.6 ps over 1075 endpoints; second round's route left 1885 router violations; signoff-top-15 SIGNOFF FAIL on setup alone with hold +1.87 ps and drc passing; run record Release 1.1 preparation),-135.4 (sign-off and flow),-6038 (sign-off),+1.87 (sign-off; flow -19.1 SS),0,0 at sign-off (1885 in the router),11824 (standard cells without macros; flow),c8a190f

@@ -23,10 +23,10 @@ figures' netlists.
 
 Release 1.1 has not been run as one release. Its changes answer design review rows E1 to E9 (run record Release
 1.1 preparation). The last top, top-26, built both levels of the frozen RTL in one pass of the committed flow from
-an empty build folder at `c8a190f`, and it is no sign-off candidate: setup misses by 135.4 ps at SS over 123
-endpoints on the flow's extraction (the AW queue's head into the banks' write pointers, a cone that synthesis of
-the changed top made deeper), hold by 19.1 ps at SS and 10.9 ps at FF, and the second ECO round's route ended with
-1,885 violations. Top-25 (fourth RTL change, `d1068d5`) is the best top so far: setup met at sign-off, one SS hold
+an empty build folder at `c8a190f`. Its sign-off, signoff-top-15, ends SIGNOFF FAIL on setup alone: -135.4 ps at
+SS over 125 endpoints (the AW queue's head into the banks' write pointers, a cone that synthesis of the changed top
+made deeper); hold (+1.87 ps), drc, lvs, routing and the other items pass, and electrical is open on the
+port_buffers 'tool:' row. Top-25 (fourth RTL change, `d1068d5`) is the best top so far: setup met at sign-off, one SS hold
 endpoint at -1.6 ps (signoff-top-14). Run record Release 1.1 preparation, sections Top-25 and Top-26, gives both,
 and why the ECO rounds' own timing disagrees with a fresh extraction. The table below still rests on release 1.0's
 top-22, except where a row names a later run.
@@ -70,7 +70,7 @@ runs/ gives the commit of every run.
 | scan shift and four-state reset, whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs | own checks on top-22 |
 | a buffer at every switching pin (for sign-off's port_buffers at the top) | every pin | 555 at the top, 1,384 inside a partition | own check on top-22 |
 | sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS with 27, 28 and 27 passed, and 28 with the release bars | signoff-port-06, -07, -08, -09 |
-| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open only on port_buffers ('tool:' row); top-25: hold -1.6 ps at SS on one endpoint, port_buffers open | signoff-top-13, signoff-top-14 |
+| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open only on port_buffers ('tool:' row); top-25: hold -1.6 ps at SS on one endpoint, port_buffers open; top-26: setup -135.4 ps, port_buffers open | signoff-top-13, signoff-top-14, signoff-top-15 |
 | own checks | pass | CHECKS rmg_port PASS; CHECKS rmg_top FAIL on the three misses above | release part 1, own checks on top-22 |
 | hand-off | abstract and GDS of the port, top GDS, constraints by mode, skew schedule, run records | 29 files of 838 MB in 3.3 minutes, the six Liberty views within 0.5 ps and 1% of their sign-off run | `make handoff` at `1f6f5fa` |
 | full rebuild | every level to GDS, signed off | part 1 in 56.5 minutes (SIGNOFF PASS); part 2 in 3 h 13 min (SIGNOFF FAIL on two slew pins at FF); part 2b reran the new slew stage and both sign-offs on part 2's databases | release parts at `116ea3a`, `90e9048` and `c174f1a` |
@@ -107,10 +107,10 @@ later commits that change it:
   `reset_edge` depends on the start state that Verilator's seed gives: seed 2 has both reset synchronizer flops
   high, and only 6 of seeds 1 to 12 showed the fault on the RTL before the fifth change. Its mid-traffic rounds
   showed it every time.
-- Release 1.1's top: top-26 on the frozen RTL misses setup (-135.4 ps, the write reserve cone), hold (-19.1 ps SS,
-  -10.9 ps FF) and a clean route (1,885 violations after the second ECO round), so it was not signed off as a
-  candidate. The ECO rounds repair on placement estimates after `eco_route.tcl` switches the parasitics source, so
-  their own reports and hold repair read 25 to 35 ps better than a fresh extraction. Top-25 (fourth RTL change) is
+- Release 1.1's top: top-26 on the frozen RTL misses setup at sign-off (-135.4 ps, the write reserve cone,
+  signoff-top-15). The ECO rounds' own reports read hold 25 to 35 ps better than a fresh extraction, and the flow's
+  final stage reads hold -19.1 ps where sign-off reads +1.87 ps; neither cause is found. The second round's route
+  left 1,885 router violations, which sign-off's drc does not see. Top-25 (fourth RTL change) is
   the best top: SIGNOFF FAIL on one SS hold endpoint (-1.6 ps) and the tool row, flat FF hold -6.8 ps into u_port0.
 - No run uses TIMEOUT 1, whose exception the interface now gives, and no unit run sends a response to an entry
   code that the tracker does not have. The port unit bench expects consecutive SYNC numbers across resets, which

@@ -14,7 +14,7 @@ smtbmc z3
 
 [script]
 plugin -i slang
-aw_size: read_slang --top fifo_head_miter -G WIDTH=51 -G DEPTH=8 --single-unit rmg_axi_fifo.sv icg.sv rmg_clock_gate.sv fifo_head_miter.sv
+aw_size: read_slang --top fifo_head_miter -G WIDTH=59 -G DEPTH=8 --single-unit rmg_axi_fifo.sv icg.sv rmg_clock_gate.sv fifo_head_miter.sv
 small: read_slang --top fifo_head_miter -G WIDTH=2 -G DEPTH=4 --single-unit rmg_axi_fifo.sv icg.sv rmg_clock_gate.sv fifo_head_miter.sv
 prep -top fifo_head_miter
 flatten

@@ -1,6 +1,6 @@
 // The FIFO with a registered head against the FIFO with a decoded head, at the same pins
 module fifo_head_miter #(
-  parameter int WIDTH = 51,
+  parameter int WIDTH = 59,
   parameter int DEPTH = 8,
   parameter bit FREE_SLOT_WRITE = 1'b0
 ) (

@@ -85,6 +85,7 @@ module read_fence_check #(
     .write_id       (),
     .write_len      (),
     .write_dest     (),
+    .write_dest_hot (),
     .write_address  (),
     .write_resp     (),
     .beat_valid     (beat_valid),

@@ -37,17 +37,17 @@ formal-request-kind:
 # The aw task's sizes must be those of u_aw_queue.
 formal-aw-head:
 	mkdir -p $(FORMAL_DIR)
-	grep -q 'localparam int AW_WIDTH = 8 + 2 + 3 + 36 + 2;' rtl/rmg_axi_slave.sv \
+	grep -q 'localparam int AW_WIDTH = 8 + 8 + 2 + 3 + 36 + 2;' rtl/rmg_axi_slave.sv \
 	  && grep -q 'localparam int AW_DEPTH = 8;' rtl/rmg_axi_slave.sv \
 	  && grep -qF "rmg_axi_fifo #(.WIDTH(AW_WIDTH), .DEPTH(AW_DEPTH), .REGISTERED_HEAD(1'b1)) u_aw_queue" rtl/rmg_axi_slave.sv \
-	  || { echo "FAIL aw_head: u_aw_queue's parameters are no longer WIDTH 51, DEPTH 8, FREE_SLOT_WRITE 0"; exit 1; }
+	  || { echo "FAIL aw_head: u_aw_queue's parameters are no longer WIDTH 59, DEPTH 8, FREE_SLOT_WRITE 0"; exit 1; }
 	for task in aw small; do \
 	  sby -f -d $(FORMAL_DIR)/aw_head_$$task formal/fifo_head.sby $$task > $(FORMAL_DIR)/aw_head_$$task.log 2>&1 \
 	    || { tail -n 20 $(FORMAL_DIR)/aw_head_$$task.log; exit 1; }; \
 	  grep -q 'DONE (PASS' $(FORMAL_DIR)/aw_head_$$task.log || exit 1; \
 	  grep -q 'successful proof by k-induction' $(FORMAL_DIR)/aw_head_$$task.log || exit 1; \
 	done
-	@echo "PASS aw_head: the AW queue's registered head equals the decoded head at its pins (WIDTH 51 DEPTH 8, WIDTH 2 DEPTH 4)"
+	@echo "PASS aw_head: the AW queue's registered head equals the decoded head at its pins (WIDTH 59 DEPTH 8, WIDTH 2 DEPTH 4)"
 
 # The proof must fail on the bypass mutant with a trace from reset.
 formal-aw-head-mutant: $(FORMAL_DIR)/rmg_axi_fifo_bypass_mutant.sv

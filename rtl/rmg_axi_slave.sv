@@ -59,6 +59,7 @@ module rmg_axi_slave (
   output logic [7:0]        write_id,
   output logic [1:0]        write_len,
   output logic [2:0]        write_dest,
+  output logic [7:0]        write_dest_hot,
   output logic [35:0]       write_address,
   output logic [1:0]        write_resp,
 
@@ -319,12 +320,15 @@ module rmg_axi_slave (
   endfunction
 
   // AW queue
-  localparam int AW_WIDTH = 8 + 2 + 3 + 36 + 2;
+  // Each word also carries its destination decoded one-hot, so that the write pipeline's per-bank flags and row
+  // select start from the head register and not from a decode of it.
+  localparam int AW_WIDTH = 8 + 8 + 2 + 3 + 36 + 2;
   logic [AW_WIDTH-1:0] aw_entry;
   logic [AW_WIDTH-1:0] aw_head;
 
-  assign aw_entry = {aw_id_2, aw_len_2, result_dest[0], result_address[0], check_resp(aw_burst_ok_2, result_hit[0])};
-  assign {write_id, write_len, write_dest, write_address, write_resp} = aw_head;
+  assign aw_entry = {8'd1 << result_dest[0], aw_id_2, aw_len_2, result_dest[0], result_address[0],
+                     check_resp(aw_burst_ok_2, result_hit[0])};
+  assign {write_dest_hot, write_id, write_len, write_dest, write_address, write_resp} = aw_head;
 
   // The head is registered, because the write pipeline's bank lookup and row arithmetic start from it.
   rmg_axi_fifo #(.WIDTH(AW_WIDTH), .DEPTH(AW_DEPTH), .REGISTERED_HEAD(1'b1)) u_aw_queue (

@@ -198,6 +198,7 @@ module rmg_top (
   logic [7:0]   write_id;
   logic [1:0]   write_len;
   logic [2:0]   write_dest;
+  logic [7:0]   write_dest_hot;
   logic [35:0]  write_address;
   logic [1:0]   write_resp;
   logic         beat_valid;
@@ -285,6 +286,7 @@ module rmg_top (
     .write_id       (write_id),
     .write_len      (write_len),
     .write_dest     (write_dest),
+    .write_dest_hot (write_dest_hot),
     .write_address  (write_address),
     .write_resp     (write_resp),
     .beat_valid     (beat_valid),
@@ -333,6 +335,7 @@ module rmg_top (
     .write_id      (write_id),
     .write_len     (write_len),
     .write_dest    (write_dest),
+    .write_dest_hot(write_dest_hot),
     .write_address (write_address),
     .write_resp    (write_resp),
     .beat_valid    (beat_valid),

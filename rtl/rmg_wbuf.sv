@@ -16,6 +16,7 @@ module rmg_wbuf (
   input  logic [7:0]          write_id,
   input  logic [1:0]          write_len,
   input  logic [2:0]          write_dest,
+  input  logic [7:0]          write_dest_hot,
   input  logic [35:0]         write_address,
   input  logic [1:0]          write_resp,
 
@@ -135,20 +136,35 @@ module rmg_wbuf (
   logic [63:0] strobes_now;
 
   assign write_first = ~write_active;
-  assign destination_up = link_up[write_dest];
+
+  // The destination's flags and write row are AND-OR selects by the head's one-hot destination.
+  logic       room_now;
+  logic [6:0] bank_row_now;
+
+  always_comb begin
+    destination_up = 1'b0;
+    room_now = 1'b0;
+    bank_row_now = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      destination_up = destination_up | (write_dest_hot[bank] & link_up[bank]);
+      room_now = room_now | (write_dest_hot[bank] & bank_room[bank]);
+      bank_row_now = bank_row_now | ({7{write_dest_hot[bank]}} & bank_write_row[bank]);
+    end
+  end
+
   assign resp_now = write_first ? ((write_resp != RESP_OKAY) ? write_resp : (destination_up ? RESP_OKAY : RESP_SLVERR))
                                 : write_resp_held;
   assign refused_now = write_first ? ((write_resp == RESP_OKAY) & ~destination_up) : write_refused_held;
   assign room_needed = write_first & (resp_now == RESP_OKAY);
   assign commit_space = ~commit_queue_valid[1] | commit;
 
-  assign go = write_valid & beat_valid & (~room_needed | bank_room[write_dest]) & (~beat_last | commit_space);
+  assign go = write_valid & beat_valid & (~room_needed | room_now) & (~beat_last | commit_space);
   assign go_last = go & beat_last;
   assign beat_taken = go;
   assign write_done = go_last;
 
   assign beat_index = write_first ? 2'd0 : write_beat;
-  assign base_now = write_first ? bank_write_row[write_dest] : write_base;
+  assign base_now = write_first ? bank_row_now : write_base;
 
   // The beat's slot is picked by compare rather than by a variable part-select. Yosys writes that select with a
   // negative offset, which Verilator reads as zero, so a simulation of the Yosys netlist lost later beats' strobes.
@@ -258,13 +274,17 @@ module rmg_wbuf (
   assign commit_resp = head_resp;
 
   // bank write ports
+  // A bank's reservation is go_last with an OKAY response, written out with that bank's own link and room flags, so
+  // that the destination only selects the bank and no flag passes an eight-way select on its way to the write pointer.
   logic [127:0] control_value;
 
   assign control_value = {head_strobes, 4'h1, head_len, 18'd0, head_address, 4'd0};
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_reserve[bank] = go_last & (resp_now == RESP_OKAY) & (write_dest == 3'(bank));
+      bank_reserve[bank] = write_valid & beat_valid & beat_last & commit_space & write_dest_hot[bank]
+                         & (write_first ? ((write_resp == RESP_OKAY) & link_up[bank] & bank_room[bank])
+                                        : (write_resp_held == RESP_OKAY));
       bank_data_write[bank] = row_valid & (row_dest == 3'(bank));
       bank_control_write[bank] = commit & (head_resp == RESP_OKAY) & (head_dest == 3'(bank));
       bank_refuse[bank] = commit & head_refused & (head_dest == 3'(bank));
@@ -331,6 +351,14 @@ module rmg_wbuf (
         err_resp <= read_error_resp;
         err_tag <= read_tag;
       end
+    end
+  end
+
+  // The AW queue carries the one-hot destination beside write_dest.
+  always_ff @(posedge clk) begin
+    if (rst_n && write_valid) begin
+      assert (write_dest_hot == 8'd1 << write_dest)
+        else $error("rmg_wbuf: one-hot destination %b for destination %0d", write_dest_hot, write_dest);
     end
   end
 

@@ -270,6 +270,12 @@ module rmg_wbuf_bank (
   // record pointers and counts
   assign write_row = write_pointer[6:0];
 
+  // The reservation's sum is a net of its own (keep), so that synthesis ends the late reserve flag in the pointer's
+  // select and not in the adder's carry chain.
+  (* keep *) logic [7:0] reserve_pointer;
+
+  assign reserve_pointer = write_pointer + 8'(reserve_len) + 8'd2;
+
   // The row in flight is not yet released, which puts one more row in use.
   logic [7:0] rows_in_use;
   logic       room_now;
@@ -288,7 +294,7 @@ module rmg_wbuf_bank (
       room <= 1'b0;
     end else begin
       if (reserve) begin
-        write_pointer <= write_pointer + 8'(reserve_len) + 8'd2;
+        write_pointer <= reserve_pointer;
       end
       if (control_write) begin
         commit_pointer <= commit_pointer + 8'(control_value[59:58]) + 8'd2;

@@ -3,10 +3,6 @@ set input $::env(LEVEL_DIR)/10_route.odb
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
 # extracted parasitics
 # We extract in a session of its own, because extraction drops the router's patches from this stage's database.
 # The timer sees the parasitics only through a SPEF, read once for each corner.
@@ -15,6 +11,14 @@ exec env EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef openroad -no_init -no_splash 
   flow/backend/extract.tcl > $::env(LEVEL_DIR)/logs/10_eco_extract.log 2>@1
 read_spef -corner ss $::env(LEVEL_DIR)/10_eco.spef
 read_spef -corner ff $::env(LEVEL_DIR)/10_eco.spef
+
+# The SDC is read after the parasitics, because it counts the ports from the register nearest the mean clock
+# arrival, which it picks when it is read. Read before, it picked that register on arrivals without wires: top-26's
+# final report read hold -19.1 ps at SS and -10.9 ps at FF, and read after, the same wires give +10.1 and +1.87 ps,
+# sign-off's figure.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # late register trim
 # Routing moves the scheduled late registers against the mean by several ps. Each step of their delay chains can

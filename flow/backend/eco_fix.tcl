@@ -7,16 +7,20 @@ set input $::env(LEVEL_DIR)/10_slew.odb
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
 # extracted parasitics, own session
 set spef $::env(LEVEL_DIR)/10_fix.spef
 exec env EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef openroad -no_init -no_splash -exit -threads $::env(THREADS) \
   flow/backend/extract.tcl > $::env(LEVEL_DIR)/logs/10_fix_extract.log 2>@1
 read_spef -corner ss $spef
 read_spef -corner ff $spef
+
+# The SDC is read after the parasitics, because it counts the ports from the register nearest the mean clock
+# arrival, which it picks when it is read. Read before, it picked that register on arrivals without wires: top-26's
+# final report read hold -19.1 ps at SS and -10.9 ps at FF, and read after, the same wires give +10.1 and +1.87 ps,
+# sign-off's figure.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set reports $::env(LEVEL_DIR)/reports
 timing_figures $reports/10_fix_start_timing.txt

@@ -21,15 +21,19 @@ write_db $::env(LEVEL_DIR)/final.odb
 write_def $::env(LEVEL_DIR)/final.def
 
 # extracted timing
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
 # The timer sees extracted parasitics only through a SPEF, so it is read once for each corner.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(LEVEL_DIR)/final.spef
 read_spef -corner ss $::env(LEVEL_DIR)/final.spef
 read_spef -corner ff $::env(LEVEL_DIR)/final.spef
+
+# The SDC is read after the parasitics, because it counts the ports from the register nearest the mean clock
+# arrival, which it picks when it is read. Read before, it picked that register on arrivals without wires: top-26's
+# final report read hold -19.1 ps at SS and -10.9 ps at FF, and read after, the same wires give +10.1 and +1.87 ps,
+# sign-off's figure.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set reports $::env(LEVEL_DIR)/reports
 timing_figures $reports/11_final_timing.txt

@@ -354,13 +354,33 @@ module rmg_wbuf (
     end
   end
 
-  // The AW queue carries the one-hot destination beside write_dest.
+  // The AW queue carries the one-hot destination beside write_dest. In simulation the check starts at the first
+  // reset, since gate-level runs of the partition begin from random register states. Synthesis drops assertions but
+  // reads this block without the arming flop, because any change to its text reorders synthesis's gates (about 550
+  // cells more or fewer), and this form gives the netlist that the layout is built from.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && write_valid) begin
       assert (write_dest_hot == 8'd1 << write_dest)
         else $error("rmg_wbuf: one-hot destination %b for destination %0d", write_dest_hot, write_dest);
     end
   end
+`else
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed && write_valid) begin
+      assert (write_dest_hot == 8'd1 << write_dest)
+        else $error("rmg_wbuf: one-hot destination %b for destination %0d", write_dest_hot, write_dest);
+    end
+  end
+`endif
 
   // banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank

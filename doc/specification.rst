@@ -1128,8 +1128,8 @@ Short scripts of the project cover what ``signoff`` does not measure.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit of its fifth change, named below. It was first frozen at commit 09a6522 and has
-changed five times since, each time for a reason given below. The last two commits before the first freeze armed
+The RTL is frozen at the commit of its sixth change, named below. It was first frozen at commit 09a6522 and has
+changed six times since, each time for a reason given below. The last two commits before the first freeze armed
 the simulation assertions at the first reset, which synthesis drops, and rewrote one part-select of the write buffer
 in an equal form. The port's routed layout of that time was synthesized just before them, and sign-off's rtl check
 proved its netlist equal to the RTL of 09a6522. A later RTL change needs a reason from a report, a review or a
@@ -1186,3 +1186,19 @@ section Resets). The testbench's ``reset_edge`` run checks them at that edge and
 mid-traffic with the readies high and with a register access under way. It fails on the RTL before the change (the
 readies, BVALID, RVALID and ``reg_ack`` high at edge 3) and passes after it. The flow's synthesis of the top counts
 55,515 cells against 55,320 before, and the port's RTL and netlist are unchanged.
+
+The sixth change, in ``rmg_axi_slave``, ``rmg_wbuf`` and ``rmg_wbuf_bank``, answers a report. The top's sign-off
+run signoff-top-15 on the fifth change's layout (top-26) missed setup by 135.4 ps at SS over 125 endpoints, all in
+one cone: from the AW queue's registered head through the destination's link and room flags, each an eight-way
+select of flags kept in the far banks, to ``go``, to each bank's reservation and write pointer, to the commit
+queue's clock-gate enables and to the AW queue's pop. The destination's three bits fanned out to every select, and
+synthesis had put the late reservation flag into the write pointer's carry chain, six gates ahead of its register.
+Each AW queue word now also carries its destination one-hot, written at the push from the window's result, and the
+write pipeline selects the destination's link flag, room flag and write row by AND-OR with it. Each bank's
+reservation is ``go_last`` with an OKAY response written out with that bank's own flags, and the bank's sum for
+the reservation is a kept net, so the flag ends in the pointer's select. The state that decides is unchanged, so
+every cycle count is: the top unit testbench gives the same write, read and cycle counts in each of its seven runs
+as before the change, ``make bench`` passes, and ``formal-aw-head`` proves the wider queue. An RTL assertion checks
+the one-hot word against ``write_dest`` whenever the head is valid, in simulation from the first reset (commit
+b59e9c7, which leaves the synthesized netlist byte for byte as it was). The change is commit f5f5d67. The flow's
+synthesis of the top counts 55,790 cells against 55,515 before, and the port's RTL and netlist are unchanged.

@@ -1128,12 +1128,12 @@ Short scripts of the project cover what ``signoff`` does not measure.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit of its sixth change, named below. It was first frozen at commit 09a6522 and has
-changed six times since, each time for a reason given below. The last two commits before the first freeze armed
-the simulation assertions at the first reset, which synthesis drops, and rewrote one part-select of the write buffer
-in an equal form. The port's routed layout of that time was synthesized just before them, and sign-off's rtl check
-proved its netlist equal to the RTL of 09a6522. A later RTL change needs a reason from a report, a review or a
-failing test, and names it in its commit.
+The RTL is frozen at commit b59e9c7, the last commit of its sixth change, named below. It was first frozen at commit
+09a6522 and has changed six times since, each time for a reason given below. The last two commits before the first
+freeze armed the simulation assertions at the first reset, which synthesis drops, and rewrote one part-select of the
+write buffer in an equal form. The port's routed layout of that time was synthesized just before them, and
+sign-off's rtl check proved its netlist equal to the RTL of 09a6522. A later RTL change needs a reason from a
+report, a review or a failing test, and names it in its commit.
 
 The first change, at commit d2ef3f0, answers a report. The top's whole sign-off run signoff-top-04 found its worst
 setup paths (-239.8 ps at SS) from the AR queue's read pointer to the clock-gate enables of the banks' read queues,

@@ -34,6 +34,8 @@ set ::env(ECO_SETUP_MARGIN) $::env(FIX_SETUP_MARGIN)
 set ::env(ECO_HOLD_MARGIN) $::env(FIX_HOLD_MARGIN)
 set ::env(ECO_SLEW_MARGIN) $::env(FIX_SLEW_MARGIN)
 set ::env(ECO_ROUTE_ALL) 0
+# a full route when the incremental one leaves violations (eco_route.tcl)
+set ::env(ECO_ROUTE_CLEAN) 1
 
 # input hold margin
 # The SDC counts the core-clock inputs from the register nearest the mean clock arrival. With both corners loaded

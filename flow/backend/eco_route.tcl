@@ -190,50 +190,71 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
 # detailed route
 # When the router stops on a pin without an access point (DRT-1231), we report the pin and its net and take the
 # net's wires off, so that the next try routes it from its guides.
-set passes $::env(ECO_ROUTE_PASSES)
-set tries 1
-set route [list detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $passes -verbose 1]
-while {[catch {tee -variable route_log $route} message]} {
-  set stopped {}
-  foreach line [split $route_log "\n"] {
-    if {![string match "*DRT-1231*" $line]} continue
-    # pin name, brackets escaped
-    foreach word [split $line " '\"(),"] {
-      set word [string trimright $word ".:;"]
-      set iterm [$block findITerm $word]
-      set net [expr {$iterm eq "NULL" ? [$block findNet $word] : [$iterm getNet]}]
-      if {$net eq "NULL" || [lsearch -exact $stopped $net] >= 0} continue
-      lappend stopped $net
-      set where ""
-      if {$iterm ne "NULL"} {
-        set inst [$iterm getInst]
-        set age [expr {[dict exists $before [$inst getName]] ? "unchanged" : "new"}]
-        set where " on $age [[$inst getMaster] getName] at [$inst getLocation]"
+proc eco_detailed_route {block before reports} {
+  set passes $::env(ECO_ROUTE_PASSES)
+  set tries 1
+  set route [list detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $passes -verbose 1]
+  while {[catch {tee -variable route_log $route} message]} {
+    set stopped {}
+    foreach line [split $route_log "\n"] {
+      if {![string match "*DRT-1231*" $line]} continue
+      # pin name, brackets escaped
+      foreach word [split $line " '\"(),"] {
+        set word [string trimright $word ".:;"]
+        set iterm [$block findITerm $word]
+        set net [expr {$iterm eq "NULL" ? [$block findNet $word] : [$iterm getNet]}]
+        if {$net eq "NULL" || [lsearch -exact $stopped $net] >= 0} continue
+        lappend stopped $net
+        set where ""
+        if {$iterm ne "NULL"} {
+          set inst [$iterm getInst]
+          set age [expr {[dict exists $before [$inst getName]] ? "unchanged" : "new"}]
+          set where " on $age [[$inst getMaster] getName] at [$inst getLocation]"
+        }
+        puts [format "eco: router stopped on %s, net %s (%s, rule %s, %d pins, %s)%s" $word [$net getName] \
+          [$net getSigType] [$net getNonDefaultRule] [llength [$net getITerms]] \
+          [expr {[$net getWire] eq "NULL" ? "unrouted" : "routed"}] $where]
       }
-      puts [format "eco: router stopped on %s, net %s (%s, rule %s, %d pins, %s)%s" $word [$net getName] \
-        [$net getSigType] [$net getNonDefaultRule] [llength [$net getITerms]] \
-        [expr {[$net getWire] eq "NULL" ? "unrouted" : "routed"}] $where]
+    }
+    if {[llength $stopped] == 0 || $tries == $::env(ECO_ROUTE_TRIES)} {
+      error "detailed route stopped after $tries tries: $message"
+    }
+    foreach net $stopped {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr tries
+  }
+  set violations 0
+  set handle [open $reports/10_eco_drc.rpt]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
     }
   }
-  if {[llength $stopped] == 0 || $tries == $::env(ECO_ROUTE_TRIES)} {
-    error "detailed route stopped after $tries tries: $message"
-  }
-  foreach net $stopped {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  incr tries
+  close $handle
+  puts "eco: detailed route ends with $violations violations, stopped after its iteration $passes, in $tries tries"
+  return $violations
 }
-set violations 0
-set handle [open $reports/10_eco_drc.rpt]
-while {[gets $handle line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
+set violations [eco_detailed_route $block $before $reports]
+
+# full reroute after an incremental route that leaves violations
+# On top-26 the second round's incremental route of 1,420 nets stopped once on DRT-1231, and its second try kept
+# 1,885 violations (911 shorts) from its iteration 4 to its last, boxed in by the wires that it keeps, while every
+# route of all nets from their guides in the first rounds of top-25 and top-26 ended with none. With
+# ECO_ROUTE_CLEAN set, such a route is followed by one of every net from the guides of the incremental global route.
+if {$violations > 0 && !([info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL))
+    && [info exists ::env(ECO_ROUTE_CLEAN)] && $::env(ECO_ROUTE_CLEAN)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
+  puts "eco: $violations violations left, wires of all $cleared routed nets destroyed for a full route"
+  set violations [eco_detailed_route $block $before $reports]
 }
-close $handle
-puts "eco: detailed route ends with $violations violations, stopped after its iteration $passes, in $tries tries"
 
 # fill
 filler_placement $::env(DROUTE_FILL_CELLS)

@@ -177,13 +177,17 @@ global_route -end_incremental -congestion_report_file $reports/10_eco_congestion
 # optional full reroute
 # With only the changed nets unrouted, the router stopped with DRT-1231 on top-15 five times in six tries (the
 # sixth was ended), each time on a pin of an unchanged flop.
-if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+proc clear_routed_wires {block} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
+  return $cleared
+}
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set cleared [clear_routed_wires $block]
   puts "eco: wires of all $cleared routed nets destroyed"
 }
 
@@ -246,12 +250,7 @@ set violations [eco_detailed_route $block $before $reports]
 # ECO_ROUTE_CLEAN set, such a route is followed by one of every net from the guides of the incremental global route.
 if {$violations > 0 && !([info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL))
     && [info exists ::env(ECO_ROUTE_CLEAN)] && $::env(ECO_ROUTE_CLEAN)} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
+  set cleared [clear_routed_wires $block]
   puts "eco: $violations violations left, wires of all $cleared routed nets destroyed for a full route"
   set violations [eco_detailed_route $block $before $reports]
 }

@@ -552,3 +552,99 @@ to placement, starting the incremental global route and running repair_design le
 is withdrawn. The own checks of top-26 were not run.
 
 Top-26's routed layout is in runs/rmg_top26_routed.png; the README keeps top-25's, the best top so far.
+
+Top-27: the sixth RTL change, not finished
+==========================================
+
+Top-27 is the sixth RTL change (frozen at ``b59e9c7``), with the routed stages reading the SDC after the parasitics
+(``8db382f``) and the second ECO round's full route after an incremental route that leaves violations (``9ff92e3``),
+built from an empty build folder with one ``make backend-rmg_top`` in the working tree of main, no stage run by
+hand. The make began at ``d9f8b23``; the flow files that ``9ff92e3`` and ``91dc94b`` change were edited before any
+stage that reads them began, so the port ran the files of ``9ff92e3`` and the top those of ``91dc94b``. This machine
+ran about 2.5 times slower than top-25's: the port's detailed route took 61.1 minutes against 24.4, and the top's
+tree 22.5 minutes against 14.1. The top's detailed route ended with 0 violations; its first ECO round (stage 10_eco)
+began 4.8 hours after the make and was still running when the session ended, and its log had reached: late registers
+96.9 ps behind the mean (latest 559.1 ps, 3.1 ps short of their lag); swaps from -139.8 to -73.4 ps at SS (1,308
+cells to SLVT); 552 cells to RVT for hold (from -25.3 ps over 697 endpoints to -21.4 ps over 111); sizing from -69.3
+to -47.4 ps on the ECO's estimate; 2,204 cells added; the wires of all 59,125 routed nets destroyed for the full
+route. Top-27 has no final database, so no sign-off, own check or flat timing of the sixth change exists.
+
+The port (backend-11) came out with the figures of backend-10. Its sign-off, signoff-port-11 (cores 9 to 14, six
+jobs, 25.8 minutes), ran before the port's GDS existed, because ``make backend-rmg_top`` streams the port's GDS
+only with the top's, and ended::
+
+    SIGNOFF FAIL rmg_port (not signed off): 25 passed; failed: drc, lvs; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults, record
+
+The GDS was then streamed with the flow's own command, and signoff-port-12 (``--only drc,lvs``) passed both items
+(SIGNOFF PARTIAL, 2 passed). Every item of the port's sign-off has passed on backend-11, but not in one run. Its
+figures (setup +30.6 ps, hold +0.57 ps at FF, 20,257 cells, 199,780 um of wire) equal backend-10's, so
+runs/signoff.csv did not change. The port's netlist is unchanged by the sixth change, so backend-10's
+signoff-port-10 stands for it. Backend-11's files were not compared byte for byte with backend-10's, which are
+not on this machine.
+
+The top's stages, from ``make stage-times``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - synthesis
+     - 2.6
+     - 55,790 cells (55,515 on the fifth change)
+   * - floorplan to placement
+     - 26.3
+     -
+   * - tree
+     - 22.5
+     - register mean 475.1 ps at SS; region means from 465.8 to 488.5 ps
+   * - repair
+     - 24.1
+     - setup -33.7 ps over 13 endpoints at SS (top-26 -95.5 ps over 59); hold +5.3 ps at SS, -1.0 ps at FF
+   * - global route
+     - 15.7
+     - no overflow; setup -79.7 ps over 492 endpoints at SS (top-26 -208.6 ps over 1,075, top-25 -86.4 ps over
+       273); hold -7.1 ps at SS, -14.3 ps at FF
+   * - detailed route
+     - 112.2
+     - 0 violations after iteration 4 (the router's own 103.3 minutes, 32.6 GB at its peak)
+
+Setup. A scratch session on the global route's database, timed on placement estimates, read the worst group from
+the window table's ``previous_index`` into ``offset_q`` (-33.7 ps, 20 endpoints), then the AR queue's words into
+``fence_read_slot`` (-13.5 ps, 3) and into its ``read_pointer`` (-6.6 ps, 4); the next group had +6.9 ps, and
+every write pointer's D pin at least +8.1 ps. The write reservation cone, which set top-26's
+figure (-109.5 ps at the tree stage on the same kind of estimate), is no longer among the misses. The window
+table's path is the one that top-25's first final database missed by 4.6 ps. Whether the ECO rounds close it on
+the routed wires is not known until a final database exists.
+
+A first build of the same inputs, on the previous machine, gave the same figures up to the ECO's full route, where
+its session ended, and left no files. A scratch session on its routed database, timed on the ECO's extraction
+before the swaps, read the worst paths through one BUFx2 with eight loads in the window table (-139.8 ps, the
+swaps' start above), and from the reorder buffer lanes' ``queue_empty`` and read pointers into
+``write_data_inverted`` (-87.7 and -76.2 ps). After the sizing the ECO's estimate still misses by 47.4 ps, so setup
+on the routed wires of the sixth change is not yet shown to close; top-25's first round went from -36.2 to +5.2 ps
+on the same estimate and met setup at sign-off, and top-26's ended at -169.9 ps and missed by 135.4 ps.
+
+Hold at the final stage. Top-26's final stage read hold -19.1 ps at SS where sign-off read +1.87 ps. The cause is
+found: the SDC counts the core-clock ports from the register nearest the mean clock arrival and picks that
+register when it is read, and the ECO stages and the final stage read it before the parasitics, on arrivals
+without wires. A scratch session on top-26's final database that read the SPEF first gave hold +10.07 ps at SS and
++1.87 ps at FF (sign-off's figure) and setup -135.41 ps as before. Every post-route stage now reads the SDC after
+the parasitics (``8db382f``). The ECO rounds' own reports read hold 25 to 35 ps better than a fresh extraction on
+top-26; that the same order explains it is likely but was not measured, since no ECO round has run since.
+
+Route. Top-26's second ECO round kept 1,885 router violations. The round now routes every net again from the
+incremental global route's guides when its incremental route leaves violations (``9ff92e3``). A scratch session
+found guides on all 22,719 signal nets of the port's routed database, so they outlast detailed routing, but the
+full route in that round has not run yet.
+
+Function. ``make bench`` on ``91dc94b`` (the frozen RTL) passed 16 of 16 runs, ``fence_wrap`` and ``reset_edge``
+included, in 71.5 s of CPU on three cores beside the top's detailed route.
+
+runs/rmg_top27_route.png is top-27's routed database before the ECO (10_route.odb), drawn by the routed-level
+picture script, flow/backend/picture.tcl, which reads a level's final.odb; a scratch folder gave that name to a link
+to 10_route.odb.
+
+Not done: top-27's ECO rounds, final database, sign-off, own checks and flat timing.

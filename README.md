@@ -9,27 +9,32 @@ link clock. The design is built in ASAP7 at the slow corner (0.63 V, 100 C).
 
 ![rmg_top routed, ports P0 to P3 south and P4 to P7 north, SRAMs in the centre band](runs/rmg_top_routed.png)
 
-Release 1.0 is commit `c174f1a`, the RTL, constraints and flow that built it (run record Release rebuild), and
-every figure below comes from its runs or earlier ones, except the clauses that name a later run. Later commits
-change documents and records, and from `0e300f9` on also the RTL, flow and constraints for release 1.1, which the
-targets table does not rest on. The partition is signed off: SIGNOFF PASS in the release (signoff-port-07 and
-signoff-port-08), with the release bars (signoff-port-09), and on every RTL change since, last as backend-10 from
-an empty build at `c8a190f` (byte for byte backend-09, signoff-port-10 SIGNOFF PASS with 27 passed, CHECKS rmg_port
-PASS). The top is not signed off. The RTL is frozen at commit `fabbb7a`, its fifth change, which keeps the AXI4
-and register handshakes low from the third clock edge of a core reset (interface, section Resets; design review
-row E9; `test=reset_edge` fails before it and passes after it). The fourth change, `ebf70a9`, mends reads that hung
-once 128 writes committed while an earlier read waited (row E8). Release 1.0's RTL has both faults, and so do its
-figures' netlists.
+Release 1.0 is commit `c174f1a`, the RTL, constraints and flow that built it (run record Release rebuild), and every
+figure below comes from its runs or earlier ones, except the clauses that name a later run. Later commits change
+documents and records, and from `0e300f9` on also the RTL, flow and constraints for release 1.1, which the targets
+table does not rest on. The partition is signed off: SIGNOFF PASS in the release (signoff-port-07 and
+signoff-port-08), with the release bars (signoff-port-09), and on every RTL change since, last as backend-10 from an
+empty build at `c8a190f` (byte for byte backend-09, signoff-port-10 SIGNOFF PASS with 27 passed, CHECKS rmg_port
+PASS). Top-27's port, backend-11, has backend-10's figures, and its sign-off passed every item, drc and lvs in a run
+of their own (signoff-port-11 and signoff-port-12). The top is not signed off. The RTL is frozen at commit
+`b59e9c7`, the last commit of its sixth change (`f5f5d67`), which carries each write's destination one-hot in the AW
+queue word, so that the write reservation and the bank selects close in logic (specification, section RTL freeze).
+The fifth change, `fabbb7a`, keeps the AXI4 and register handshakes low from the third clock edge of a core reset
+(interface, section Resets; design review row E9; `test=reset_edge` fails before it and passes after it). The fourth
+change, `ebf70a9`, mends reads that hung once 128 writes committed while an earlier read waited (row E8). Release
+1.0's RTL has both faults, and so do its figures' netlists.
 
-Release 1.1 has not been run as one release. Its changes answer design review rows E1 to E9 (run record Release
-1.1 preparation). The last top, top-26, built both levels of the frozen RTL in one pass of the committed flow from
-an empty build folder at `c8a190f`. Its sign-off, signoff-top-15, ends SIGNOFF FAIL on setup alone: -135.4 ps at
-SS over 125 endpoints (the AW queue's head into the banks' write pointers, a cone that synthesis of the changed top
-made deeper); hold (+1.87 ps), drc, lvs, routing and the other items pass, and electrical is open on the
-port_buffers 'tool:' row. Top-25 (fourth RTL change, `d1068d5`) is the best top so far: setup met at sign-off, one SS hold
-endpoint at -1.6 ps (signoff-top-14). Run record Release 1.1 preparation, sections Top-25 and Top-26, gives both,
-and why the ECO rounds' own timing disagrees with a fresh extraction. The table below still rests on release 1.0's
-top-22, except where a row names a later run.
+Release 1.1 has not been run as one release. Its changes answer design review rows E1 to E9 (run record Release 1.1
+preparation). No layout of the frozen RTL has finished: top-27, both levels of it built from an empty build folder
+through the committed flow at `91dc94b`, ran to 0 violations after detailed routing and was in its first ECO round
+when its session ended, on a machine about 2.5 times slower than the last. So nothing of the sixth change is signed
+off or measured by the own checks. The last top that finished is top-26 (the fifth change, empty build at
+`c8a190f`): its sign-off, signoff-top-15, ends SIGNOFF FAIL on setup alone, -135.4 ps at SS over 125 endpoints in
+the write reservation cone that the sixth change rebuilds; hold (+1.87 ps), drc, lvs, routing and the other items
+pass, and electrical is open on the port_buffers 'tool:' row. Top-25 (fourth RTL change, `d1068d5`) is the best top
+so far: setup met at sign-off, one SS hold endpoint at -1.6 ps (signoff-top-14). Run record Release 1.1 preparation,
+sections Top-25, Top-26 and Top-27, gives them. The table below still rests on release 1.0's top-22, except where a
+row names a later run.
 
 ## Targets and measured results
 
@@ -43,7 +48,7 @@ runs/ gives the commit of every run.
 | read beats per kcycle | at least 1000 | 1000 | same |
 | link flits per kcycle, lowest port | at least 1000 | 1000 | same |
 | next-in-order read beat, receive buffer to R | at most 9 core cycles | 7 by the stage count, held by an assertion in every run | signoff-top-13 (bench) |
-| top bench runs | 12 of 12 pass, under 40 s | 12 of 12 (23 of 23 items), 38 to 43 s of CPU on a loaded machine (33.3 s unloaded, not measured again); `make bench` 15 of 15 (50.8 s of CPU) | CI trial on `719ad04`, `8ec9ee8` unloaded, `make bench` on `6e3c0ac` |
+| top bench runs | 12 of 12 pass, under 40 s | 12 of 12 (23 of 23 items), 38 to 43 s of CPU on a loaded machine (33.3 s unloaded, not measured again); `make bench` 16 of 16 on the frozen RTL, `fence_wrap` and `reset_edge` included (71.5 s of CPU beside a detailed route) | CI trial on `719ad04`, `8ec9ee8` unloaded, `make bench` on `91dc94b` |
 | port unit bench runs | every run passes | 44 of 44, 36 of them at TRACKER_DEPTH 10 (`four_state` included) and four each at 8 and 24 | `bash tests/port/run.sh` on `7837a52` |
 | line and branch coverage | 90% and 90% | top 99.6% and 98.5%, port 99.6% and 99.1% | signoff-top-13, signoff-port-06 |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 30 (one more proved equivalent) and 18, port 29 and 20 | signoff-top-13, signoff-port-06 |
@@ -70,7 +75,7 @@ runs/ gives the commit of every run.
 | scan shift and four-state reset, whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs | own checks on top-22 |
 | a buffer at every switching pin (for sign-off's port_buffers at the top) | every pin | 555 at the top, 1,384 inside a partition | own check on top-22 |
 | sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS with 27, 28 and 27 passed, and 28 with the release bars | signoff-port-06, -07, -08, -09 |
-| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open only on port_buffers ('tool:' row); top-25: hold -1.6 ps at SS on one endpoint, port_buffers open; top-26: setup -135.4 ps, port_buffers open | signoff-top-13, signoff-top-14, signoff-top-15 |
+| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open only on port_buffers ('tool:' row); top-25: hold -1.6 ps at SS on one endpoint, port_buffers open; top-26: setup -135.4 ps, port_buffers open; top-27 (frozen RTL) not finished, not signed off | signoff-top-13, signoff-top-14, signoff-top-15 |
 | own checks | pass | CHECKS rmg_port PASS; CHECKS rmg_top FAIL on the three misses above | release part 1, own checks on top-22 |
 | hand-off | abstract and GDS of the port, top GDS, constraints by mode, skew schedule, run records | 29 files of 838 MB in 3.3 minutes, the six Liberty views within 0.5 ps and 1% of their sign-off run | `make handoff` at `1f6f5fa` |
 | full rebuild | every level to GDS, signed off | part 1 in 56.5 minutes (SIGNOFF PASS); part 2 in 3 h 13 min (SIGNOFF FAIL on two slew pins at FF); part 2b reran the new slew stage and both sign-offs on part 2's databases | release parts at `116ea3a`, `90e9048` and `c174f1a` |
@@ -107,11 +112,16 @@ later commits that change it:
   `reset_edge` depends on the start state that Verilator's seed gives: seed 2 has both reset synchronizer flops
   high, and only 6 of seeds 1 to 12 showed the fault on the RTL before the fifth change. Its mid-traffic rounds
   showed it every time.
-- Release 1.1's top: top-26 on the frozen RTL misses setup at sign-off (-135.4 ps, the write reserve cone,
-  signoff-top-15). The ECO rounds' own reports read hold 25 to 35 ps better than a fresh extraction, and the flow's
-  final stage reads hold -19.1 ps where sign-off reads +1.87 ps; neither cause is found. The second round's route
-  left 1,885 router violations, which sign-off's drc does not see. Top-25 (fourth RTL change) is
-  the best top: SIGNOFF FAIL on one SS hold endpoint (-1.6 ps) and the tool row, flat FF hold -6.8 ps into u_port0.
+- Release 1.1's top: no layout of the frozen RTL (sixth change) has finished, so its setup, hold, route, own checks
+  and flat timing are not measured (top-27, run record Release 1.1 preparation, section Top-27); top-27's first ECO
+  round read setup -47.4 ps on its own estimate after sizing, and its worst paths before the swaps ran in the window
+  table and the reorder buffer lanes, not the write reservation. Top-26 (fifth change) misses setup at sign-off
+  (-135.4 ps, the write reservation cone, signoff-top-15). Its final stage's hold reading (-19.1 ps where sign-off
+  reads +1.87 ps) came from reading the SDC before the parasitics, which the routed stages no longer do (`8db382f`);
+  whether that also explains the ECO rounds' own hold reports, 25 to 35 ps better than a fresh extraction, is not
+  measured. Its second round's route left 1,885 router violations; that round now routes every net again after such
+  a route (`9ff92e3`), which has not run yet. Top-25 (fourth RTL change) is the best top: SIGNOFF FAIL on one SS
+  hold endpoint (-1.6 ps) and the tool row, flat FF hold -6.8 ps into u_port0.
 - No run uses TIMEOUT 1, whose exception the interface now gives, and no unit run sends a response to an entry
   code that the tracker does not have. The port unit bench expects consecutive SYNC numbers across resets, which
   the design need not give (interface, section SYNC).

@@ -11,9 +11,9 @@ $(FORMAL_DIR)/rmg_port_tracker_head_mutant.sv: rtl/rmg_port_tracker.sv
 	grep -q 'if (tail == head_next) begin' $@
 
 .PHONY: formal formal-head-entry formal-request-kind formal-aw-head formal-aw-head-mutant formal-sync-request \
-        formal-read-fence
+        formal-read-fence formal-window-offset
 formal: formal-head-entry formal-request-kind formal-aw-head formal-aw-head-mutant formal-sync-request \
-        formal-read-fence
+        formal-read-fence formal-window-offset
 
 # AW queue's head register never takes push_data on a push with a pop
 $(FORMAL_DIR)/rmg_axi_fifo_bypass_mutant.sv: rtl/rmg_axi_fifo.sv
@@ -95,3 +95,29 @@ formal-read-fence: $(FORMAL_DIR)/rmg_axi_slave_flag_mutant.sv $(FORMAL_DIR)/rmg_
 	  grep -q 'failed assertion read_fence_check.fence_equal' $(FORMAL_DIR)/read_fence_$$task.log || exit 1; \
 	done
 	@echo "KILLED flag_not_kept (flag drops 128 commits after the sample) and commit_late (flag a cycle late)"
+
+# The window table picks the copy of the last written field after its three subtractions (the seventh RTL change).
+# The reference is the table of b59e9c7, which picked it before its one subtraction, read from the repository's
+# history. The mutant swaps the operands of the subtraction with the copy in place of the translation.
+WINDOW_REFERENCE_COMMIT := b59e9c7
+$(FORMAL_DIR)/rmg_window_reference.sv:
+	mkdir -p $(FORMAL_DIR)
+	git show $(WINDOW_REFERENCE_COMMIT):rtl/rmg_window.sv | sed -e 's/^module rmg_window (/module rmg_window_reference (/' > $@.new
+	grep -q '^module rmg_window_reference (' $@.new
+	mv $@.new $@
+
+$(FORMAL_DIR)/rmg_window_offset_mutant.sv: rtl/rmg_window.sv
+	mkdir -p $(FORMAL_DIR)
+	sed -e 's/offset_previous_xlate\[lookup\] = previous_value - base_selected\[lookup\];/offset_previous_xlate[lookup] = base_selected[lookup] - previous_value;/' $< > $@
+	grep -q 'offset_previous_xlate\[lookup\] = base_selected\[lookup\] - previous_value;' $@
+
+formal-window-offset: $(FORMAL_DIR)/rmg_window_reference.sv $(FORMAL_DIR)/rmg_window_offset_mutant.sv
+	WINDOW_REFERENCE=$(FORMAL_DIR)/rmg_window_reference.sv WINDOW_DESIGN=rtl/rmg_window.sv \
+	  timeout 600 yosys -q -l $(FORMAL_DIR)/window_offset.log -c formal/window_offset.tcl > /dev/null 2>&1 \
+	  || { tail -n 20 $(FORMAL_DIR)/window_offset.log; echo "FAIL window_offset: not proven equivalent"; exit 1; }
+	grep -q 'Equivalence successfully proven' $(FORMAL_DIR)/window_offset.log
+	@echo "PASS window_offset: the window table equals the table of $(WINDOW_REFERENCE_COMMIT) at every register and output"
+	! WINDOW_REFERENCE=$(FORMAL_DIR)/rmg_window_reference.sv WINDOW_DESIGN=$(FORMAL_DIR)/rmg_window_offset_mutant.sv \
+	  timeout 600 yosys -q -l $(FORMAL_DIR)/window_offset_mutant.log -c formal/window_offset.tcl > /dev/null 2>&1
+	grep -q 'Found [1-9][0-9]* unproven \$$equiv cells' $(FORMAL_DIR)/window_offset_mutant.log
+	@echo "KILLED operands_swapped (base minus the copy where the copy replaces the translation)"

@@ -165,13 +165,18 @@ module rmg_window (
   end
 
   // stage 2: selected window and remote address
+  // The copy of the field written in the cycle before is chosen late, since its select passes a 16-way pick by
+  // the copy's index. So the offset is computed three times, from the table alone and with the copy in place of
+  // the base or of the translation, and the copy's select only picks one of the three ahead of offset_q.
   logic [1:0][27:0] base_selected;
   logic [1:0][27:0] xlate_selected;
   logic [1:0][2:0]  dest_selected;
   logic [1:0]       previous_selected;
-  logic [1:0][27:0] base_used;
-  logic [1:0][27:0] xlate_used;
   logic [1:0][2:0]  dest_used;
+  logic [1:0][27:0] offset_table;
+  logic [1:0][27:0] offset_previous_base;
+  logic [1:0][27:0] offset_previous_xlate;
+  logic [1:0][27:0] offset_used;
 
   always_comb begin
     for (int lookup = 0; lookup < 2; lookup++) begin
@@ -184,14 +189,17 @@ module rmg_window (
         dest_selected[lookup] = dest_selected[lookup] | (dest[entry] & {3{select_q[lookup][entry]}});
       end
 
+      offset_table[lookup] = xlate_selected[lookup] - base_selected[lookup];
+      offset_previous_base[lookup] = xlate_selected[lookup] - previous_value;
+      offset_previous_xlate[lookup] = previous_value - base_selected[lookup];
+
       previous_selected[lookup] = previous_valid & select_q[lookup][previous_index];
-      base_used[lookup] = base_selected[lookup];
-      xlate_used[lookup] = xlate_selected[lookup];
+      offset_used[lookup] = offset_table[lookup];
       dest_used[lookup] = dest_selected[lookup];
       if (previous_selected[lookup]) begin
         case (previous_field)
-          FIELD_BASE: base_used[lookup] = previous_value;
-          FIELD_XLATE: xlate_used[lookup] = previous_value;
+          FIELD_BASE: offset_used[lookup] = offset_previous_base[lookup];
+          FIELD_XLATE: offset_used[lookup] = offset_previous_xlate[lookup];
           FIELD_CTRL: dest_used[lookup] = previous_value[2:0];
           default: ;
         endcase
@@ -206,7 +214,7 @@ module rmg_window (
     for (int lookup = 0; lookup < 2; lookup++) begin
       result_hit[lookup] <= |select_q[lookup];
       result_dest[lookup] <= dest_used[lookup];
-      offset_q[lookup] <= xlate_used[lookup] - base_used[lookup];
+      offset_q[lookup] <= offset_used[lookup];
       address_2q[lookup] <= ~address_inverted_q[lookup];
     end
   end

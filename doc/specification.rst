@@ -1128,8 +1128,8 @@ Short scripts of the project cover what ``signoff`` does not measure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b59e9c7, the last commit of its sixth change, named below. It was first frozen at commit
-09a6522 and has changed six times since, each time for a reason given below. The last two commits before the first
+The RTL is frozen at commit 8f7f8c1, the commit of its seventh change, named below. It was first frozen at commit
+09a6522 and has changed seven times since, each time for a reason given below. The last two commits before the first
 freeze armed the simulation assertions at the first reset, which synthesis drops, and rewrote one part-select of the
 write buffer in an equal form. The port's routed layout of that time was synthesized just before them, and
 sign-off's rtl check proved its netlist equal to the RTL of 09a6522. A later RTL change needs a reason from a
@@ -1202,3 +1202,17 @@ as before the change, ``make bench`` passes, and ``formal-aw-head`` proves the w
 the one-hot word against ``write_dest`` whenever the head is valid, in simulation from the first reset (commit
 b59e9c7, which leaves the synthesized netlist byte for byte as it was). The change is commit f5f5d67. The flow's
 synthesis of the top counts 55,790 cells against 55,515 before, and the port's RTL and netlist are unchanged.
+
+The seventh change, in ``rmg_window``, answers a report. Top-27, the sixth change's layout, read its worst setup
+paths on the routed wires before the ECO's cell swaps from the window table's ``previous_index`` into ``offset_q``
+(-139.8 ps at SS, run records, section Top-27): the copy of the field written in the cycle before was selected by a
+16-way pick of ``select_q``, and that select, through one buffer with eight loads, steered both 28-bit operands of
+the subtraction ahead of ``offset_q``. After the swaps and sizing the ECO's own estimate still missed by 47.4 ps, and
+top-25's first final database had missed on the same path by 4.6 ps. The table now computes the offset three times,
+from the table alone and with the copy in place of the base or of the translation, and the copy's select picks one
+of the three in front of ``offset_q``. Every register takes the same value in every cycle as before:
+``make formal-window-offset`` proves the table equal, register for register and at its outputs, to the table of
+b59e9c7, and fails on a copy with one subtraction's operands swapped. On the table synthesized alone by the flow's
+script at SS, unplaced, ``previous_index`` reaches ``offset_q`` at 449.0 ps against 627.7 before, and the latest
+path into ``offset_q`` is then from ``select_q`` (622.2 ps). The change is commit 8f7f8c1. The flow's synthesis of
+the top counts 56,051 cells against 55,790 before, and the port's RTL and netlist are unchanged.

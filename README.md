@@ -17,8 +17,10 @@ signoff-port-08), with the release bars (signoff-port-09), and on every RTL chan
 empty build at `c8a190f` (byte for byte backend-09, signoff-port-10 SIGNOFF PASS with 27 passed, CHECKS rmg_port
 PASS). Top-27's port, backend-11, has backend-10's figures, and its sign-off passed every item, drc and lvs in a run
 of their own (signoff-port-11 and signoff-port-12). The top is not signed off. The RTL is frozen at commit
-`b59e9c7`, the last commit of its sixth change (`f5f5d67`), which carries each write's destination one-hot in the AW
-queue word, so that the write reservation and the bank selects close in logic (specification, section RTL freeze).
+`8f7f8c1`, its seventh change, which picks the window table's copy of the last written field after the offset's
+subtractions, so that the window path closes in logic. The sixth change (`f5f5d67`, `b59e9c7`) carries each write's
+destination one-hot in the AW queue word, so that the write reservation and the bank selects close in logic
+(specification, section RTL freeze).
 The fifth change, `fabbb7a`, keeps the AXI4 and register handshakes low from the third clock edge of a core reset
 (interface, section Resets; design review row E9; `test=reset_edge` fails before it and passes after it). The fourth
 change, `ebf70a9`, mends reads that hung once 128 writes committed while an earlier read waited (row E8). Release

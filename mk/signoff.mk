@@ -13,7 +13,8 @@ signoff:
 release-part1: backend-rmg_port synth-rmg_top
 	-$(MAKE) signoff-port-checks
 
-signoff-port-checks:
+# The port's GDS is a prerequisite, since backend-rmg_top streams it only with the top's own GDS.
+signoff-port-checks: gds-rmg_port
 	-$(MAKE) signoff-rmg_port-run rmg_port_CPUS=$(PORT_SIGNOFF_CPUS) rmg_port_SIGNOFF_JOBS=$(PORT_SIGNOFF_JOBS)
 	-$(MAKE) checks LEVEL=rmg_port CHECK_PORT_SIGNOFF=build/signoff/rmg_port_full CHECK_CPUS=$(PORT_SIGNOFF_CPUS)
 

@@ -648,3 +648,88 @@ picture script, flow/backend/picture.tcl, which reads a level's final.odb; a scr
 to 10_route.odb.
 
 Not done: top-27's ECO rounds, final database, sign-off, own checks and flat timing.
+
+Top-28: the seventh RTL change, not finished
+============================================
+
+Top-28 is the seventh RTL change (``8f7f8c1``), which picks the window table's copy of the last written field after
+the offset's three subtractions rather than before one (specification, section RTL freeze), built with one
+``make backend-rmg_top`` from an empty build folder on the RTL of ``8f7f8c1`` and the flow files of ``91dc94b``,
+which no later commit changes. The make was started at ``94fff7f`` and stopped once, while the port's repair ran,
+to take the new RTL: the port's stages went on
+from its repair, its synthesis ran again (its input list names every RTL file) and wrote the netlist that the
+stamps of its later stages already held, and the top's synthesis ran on the new RTL. This machine ran about as
+slowly as top-27's: the port's detailed route took 56.3 minutes (61.1 on top-27's, 24.4 on top-25's).
+
+Top-28 reached its first ECO round (stage 10_eco), whose full route was running when the session ended. It has no
+final database, so no sign-off, own check or flat timing of the seventh change exists yet.
+
+The top's stages, from ``make stage-times`` (synthesis about 2 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - synthesis
+     - 2
+     - 56,051 cells (55,790 on the sixth change)
+   * - floorplan to placement
+     - 26
+     -
+   * - tree
+     - 17.8
+     - ``clk_core`` at SS 374.7 to 580.5 ps, mean 471.7 ps; late registers 106.0 ps behind the mean (target 108.0)
+   * - repair
+     - 17.2
+     - setup +7.1 ps at SS (top-27 -33.7 ps over 13 endpoints); hold +3.2 ps at SS, -8.3 ps at FF over 3
+       endpoints; 69,574 cells, 11,741.8 um2, 5,585 hold buffers, 7.05% SLVT
+   * - global route
+     - 12.8
+     - no overflow; setup -86.2 ps over 320 endpoints at SS, total -6,404 ps (top-27 -79.7 ps over 492, total
+       -10,236 ps); hold -12.2 ps at SS, -12.5 ps at FF
+   * - detailed route
+     - 96.0
+     - 0 violations after iteration 8 (the router's own 88.8 minutes, 31.5 GB at its peak)
+   * - first ECO round
+     - not finished
+     - late registers 100.8 ps behind the mean (latest 577.6 ps); swaps from -140.2 to -85.2 ps at SS (1,152
+       cells to SLVT); 613 cells to RVT for hold (from -27.0 ps over 724 endpoints to -15.0 ps over 150); sizing
+       from -52.3 to -2.0 ps on the ECO's estimate (top-27: -69.3 to -47.4 ps); 2,598 cells added; the wires of
+       all 58,050 routed nets destroyed for the full route
+
+Setup. Two scratch sessions on the global route's database listed the worst endpoint of each start-to-end group.
+On placement estimates the worst is +7.1 ps (the repair's figure), from the window table's ``select_q`` into
+``offset_q``; top-27's same reading was -33.7 ps from ``previous_index`` into ``offset_q``. On global-route
+estimates (the stage's own -86.2 ps) the groups are: ``select_q`` into ``offset_q`` -86.2 ps (33 endpoints), the
+posted-write buffer's ``row_valid`` into the SRAMs' write data -72.7 ps (50) and -53.6 ps (65), the reorder buffer's
+``fetch_pointer`` -68.3 ps (6) and -60.9 ps (7), the reorder buffer lanes' read pointers and ``queue_empty`` into
+``write_data_inverted`` -64.4 ps (64) and -51.0 ps (163), and nothing else below -46.1 ps; ``previous_index`` is in
+none of them. The seventh change's own synthesis trial predicted this order: the table synthesized alone puts
+``select_q``'s path into ``offset_q`` at 622.2 ps, with ``previous_index``'s at 449.0 ps (627.7 ps before).
+
+A variant that subtracts each entry's base from its translation in the table, so that the select picks a finished
+offset, was synthesized alone in a scratch folder and not taken: its latest path into ``offset_q``, now from the
+table's registers, arrived at 704.6 ps against 622.2 ps, for 2,590 more cells.
+
+The port (backend-12) came out with backend-10's figures. With ``make signoff-port-checks`` (cores 9 to 14, which
+now streams the port's GDS first), its sign-off, signoff-port-13, took 29.4 minutes and passed every item in one
+run, and its own checks followed (39.7 minutes for both)::
+
+    SIGNOFF PASS rmg_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    CHECKS rmg_port PASS
+
+with setup +30.6 ps, hold +0.57 ps at FF, 20,257 cells and 199,780 um of wire (runs/signoff.csv unchanged), and flat
+FF hold +0.6 ps on ``clk_core`` and +2.6 ps on ``clk_lnk``.
+
+Function. On the seventh change: ``make formal-window-offset`` passes (the table equals b59e9c7's at every register
+and output, 4,101 equivalence cells) and fails on its mutant (54 cells unproven); ``tests/top_unit`` 7 of 7 and
+``make bench`` 16 of 16 (``fence_wrap`` and ``reset_edge`` included, 71.1 s of CPU on four cores) pass; CI
+(``.ci/run`` on a clone of ``8f7f8c1``, cores 9 to 14) passed 11 of 11 steps in 45.6 minutes, sign-off's bench,
+coverage and mutants at both levels among them.
+
+runs/rmg_top28_route.png is top-28's routed database before the ECO (10_route.odb), drawn by
+flow/backend/picture.tcl through a scratch folder's link named final.odb.
+
+Not done: top-28's ECO rounds, final database, sign-off, own checks and flat timing.

@@ -73,3 +73,5 @@ backend-10,rmg_port,final and views (empty build at c8a190f; DEF GDS LEF and Lib
 top-26,rmg_top,final (fifth RTL change from an empty build at c8a190f in one pass; global route -208.6 ps over 1075 endpoints; second round's route left 1885 router violations; signoff-top-15 SIGNOFF FAIL on setup alone with hold +1.87 ps and drc passing; run record Release 1.1 preparation),-135.4 (sign-off and flow),-6038 (sign-off),+1.87 (sign-off; flow -19.1 SS),0,0 at sign-off (1885 in the router),11824 (standard cells without macros; flow),c8a190f
 backend-11,rmg_port,final and views (empty build at 9ff92e3 on a machine about 2.5 times slower; figures of backend-10; signoff-port-11 passed 25 items and failed drc and lvs for want of the GDS that the top's GDS stage streams; signoff-port-12 passed drc and lvs on it; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,9ff92e3
 top-27,rmg_top,10_route (sixth RTL change frozen at b59e9c7; empty build; machine about 2.5 times slower; detailed route 112 min to 0 violations; first ECO round at -47.4 ps on its own estimate after sizing and in its full route at the session's end; no final database or sign-off; run record Release 1.1 preparation),-79.7 (global route; -33.7 after repair),-10236 (global route),-14.3 (global route; FF),0,0,not measured,91dc94b
+backend-12,rmg_port,final and views (empty build at 94fff7f with the seventh change's RTL; figures of backend-10; signoff-port-13 SIGNOFF PASS with 27 passed in one run; CHECKS rmg_port PASS; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,8f7f8c1
+top-28,rmg_top,10_route (seventh RTL change frozen at 8f7f8c1; empty build; detailed route 96 min to 0 violations; first ECO round at -2.0 ps on its own estimate after sizing and in its full route at the session's end; no final database or sign-off; run record Release 1.1 preparation),-86.2 (global route; +7.1 after repair),-6404 (global route),-12.5 (global route; FF),0,0,not measured,8f7f8c1

@@ -15,8 +15,8 @@ documents and records, and from `0e300f9` on also the RTL, flow and constraints 
 table does not rest on. The partition is signed off: SIGNOFF PASS in the release (signoff-port-07 and
 signoff-port-08), with the release bars (signoff-port-09), and on every RTL change since, last as backend-10 from an
 empty build at `c8a190f` (byte for byte backend-09, signoff-port-10 SIGNOFF PASS with 27 passed, CHECKS rmg_port
-PASS). Top-27's port, backend-11, has backend-10's figures, and its sign-off passed every item, drc and lvs in a run
-of their own (signoff-port-11 and signoff-port-12). The top is not signed off. The RTL is frozen at commit
+PASS). The port of the frozen RTL, backend-12 (top-28's, from an empty build), has backend-10's figures and passed
+every item in one run (signoff-port-13 SIGNOFF PASS, 27 passed; CHECKS rmg_port PASS). The top is not signed off. The RTL is frozen at commit
 `8f7f8c1`, its seventh change, which picks the window table's copy of the last written field after the offset's
 subtractions, so that the window path closes in logic. The sixth change (`f5f5d67`, `b59e9c7`) carries each write's
 destination one-hot in the AW queue word, so that the write reservation and the bank selects close in logic
@@ -27,15 +27,16 @@ change, `ebf70a9`, mends reads that hung once 128 writes committed while an earl
 1.0's RTL has both faults, and so do its figures' netlists.
 
 Release 1.1 has not been run as one release. Its changes answer design review rows E1 to E9 (run record Release 1.1
-preparation). No layout of the frozen RTL has finished: top-27, both levels of it built from an empty build folder
-through the committed flow at `91dc94b`, ran to 0 violations after detailed routing and was in its first ECO round
-when its session ended, on a machine about 2.5 times slower than the last. So nothing of the sixth change is signed
-off or measured by the own checks. The last top that finished is top-26 (the fifth change, empty build at
+preparation). No layout of the frozen RTL has finished: top-28, both levels of the seventh change built from an
+empty build folder through the committed flow (flow files of `91dc94b`), ran to 0 violations after detailed routing,
+and its first ECO round, whose own estimate read setup -2.0 ps after sizing, was in its full route when its session
+ended. So nothing of the seventh change is signed off at the top or measured by the top's own checks. Top-27, the
+sixth change, likewise stopped in its first ECO round. The last top that finished is top-26 (the fifth change, empty build at
 `c8a190f`): its sign-off, signoff-top-15, ends SIGNOFF FAIL on setup alone, -135.4 ps at SS over 125 endpoints in
 the write reservation cone that the sixth change rebuilds; hold (+1.87 ps), drc, lvs, routing and the other items
 pass, and electrical is open on the port_buffers 'tool:' row. Top-25 (fourth RTL change, `d1068d5`) is the best top
 so far: setup met at sign-off, one SS hold endpoint at -1.6 ps (signoff-top-14). Run record Release 1.1 preparation,
-sections Top-25, Top-26 and Top-27, gives them. The table below still rests on release 1.0's top-22, except where a
+sections Top-25 to Top-28, gives them. The table below still rests on release 1.0's top-22, except where a
 row names a later run.
 
 ## Targets and measured results
@@ -50,7 +51,7 @@ runs/ gives the commit of every run.
 | read beats per kcycle | at least 1000 | 1000 | same |
 | link flits per kcycle, lowest port | at least 1000 | 1000 | same |
 | next-in-order read beat, receive buffer to R | at most 9 core cycles | 7 by the stage count, held by an assertion in every run | signoff-top-13 (bench) |
-| top bench runs | 12 of 12 pass, under 40 s | 12 of 12 (23 of 23 items), 38 to 43 s of CPU on a loaded machine (33.3 s unloaded, not measured again); `make bench` 16 of 16 on the frozen RTL, `fence_wrap` and `reset_edge` included (71.5 s of CPU beside a detailed route) | CI trial on `719ad04`, `8ec9ee8` unloaded, `make bench` on `91dc94b` |
+| top bench runs | 12 of 12 pass, under 40 s | 12 of 12 (23 of 23 items), 38 to 43 s of CPU on a loaded machine (33.3 s unloaded, not measured again); `make bench` 16 of 16 on the frozen RTL, `fence_wrap` and `reset_edge` included (71.1 s of CPU on four cores) | CI trial on `719ad04`, `8ec9ee8` unloaded, `make bench` on `8f7f8c1` |
 | port unit bench runs | every run passes | 44 of 44, 36 of them at TRACKER_DEPTH 10 (`four_state` included) and four each at 8 and 24 | `bash tests/port/run.sh` on `7837a52` |
 | line and branch coverage | 90% and 90% | top 99.6% and 98.5%, port 99.6% and 99.1% | signoff-top-13, signoff-port-06 |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | top 30 (one more proved equivalent) and 18, port 29 and 20 | signoff-top-13, signoff-port-06 |
@@ -77,7 +78,7 @@ runs/ gives the commit of every run.
 | scan shift and four-state reset, whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs | own checks on top-22 |
 | a buffer at every switching pin (for sign-off's port_buffers at the top) | every pin | 555 at the top, 1,384 inside a partition | own check on top-22 |
 | sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS with 27, 28 and 27 passed, and 28 with the release bars | signoff-port-06, -07, -08, -09 |
-| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open only on port_buffers ('tool:' row); top-25: hold -1.6 ps at SS on one endpoint, port_buffers open; top-26: setup -135.4 ps, port_buffers open; top-27 (frozen RTL) not finished, not signed off | signoff-top-13, signoff-top-14, signoff-top-15 |
+| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open only on port_buffers ('tool:' row); top-25: hold -1.6 ps at SS on one endpoint, port_buffers open; top-26: setup -135.4 ps, port_buffers open; top-27 (sixth change) and top-28 (frozen RTL) not finished, not signed off | signoff-top-13, signoff-top-14, signoff-top-15 |
 | own checks | pass | CHECKS rmg_port PASS; CHECKS rmg_top FAIL on the three misses above | release part 1, own checks on top-22 |
 | hand-off | abstract and GDS of the port, top GDS, constraints by mode, skew schedule, run records | 29 files of 838 MB in 3.3 minutes, the six Liberty views within 0.5 ps and 1% of their sign-off run | `make handoff` at `1f6f5fa` |
 | full rebuild | every level to GDS, signed off | part 1 in 56.5 minutes (SIGNOFF PASS); part 2 in 3 h 13 min (SIGNOFF FAIL on two slew pins at FF); part 2b reran the new slew stage and both sign-offs on part 2's databases | release parts at `116ea3a`, `90e9048` and `c174f1a` |
@@ -114,10 +115,11 @@ later commits that change it:
   `reset_edge` depends on the start state that Verilator's seed gives: seed 2 has both reset synchronizer flops
   high, and only 6 of seeds 1 to 12 showed the fault on the RTL before the fifth change. Its mid-traffic rounds
   showed it every time.
-- Release 1.1's top: no layout of the frozen RTL (sixth change) has finished, so its setup, hold, route, own checks
-  and flat timing are not measured (top-27, run record Release 1.1 preparation, section Top-27); top-27's first ECO
-  round read setup -47.4 ps on its own estimate after sizing, and its worst paths before the swaps ran in the window
-  table and the reorder buffer lanes, not the write reservation. Top-26 (fifth change) misses setup at sign-off
+- Release 1.1's top: no layout of the frozen RTL (seventh change) has finished, so its setup, hold, route, own
+  checks and flat timing are not measured (top-28, run record Release 1.1 preparation, section Top-28); top-28's
+  first ECO round read setup -2.0 ps on its own estimate after sizing (top-27, the sixth change, -47.4 ps), and at
+  global route its worst paths run from the window table's select_q into offset_q (-86.2 ps), then in the
+  posted-write buffer's SRAM write data and the reorder buffer, not the write reservation. Top-26 (fifth change) misses setup at sign-off
   (-135.4 ps, the write reservation cone, signoff-top-15). Its final stage's hold reading (-19.1 ps where sign-off
   reads +1.87 ps) came from reading the SDC before the parasitics, which the routed stages no longer do (`8db382f`);
   whether that also explains the ECO rounds' own hold reports, 25 to 35 ps better than a fresh extraction, is not
@@ -158,7 +160,7 @@ under `$FLOW_HOME`. CI runs `make ci` on every landing.
 | `make ci` | the test command: model tests, unit benches, sign-off function checks with coverage and mutants at both levels, the port through global placement, early sign-off of both levels and the floorplan target check |
 | `make bench` | the sixteen top-level bench runs with Verilator (sign-off's twelve, three reset runs and `fence_wrap`) |
 | `bash tests/port/run.sh` | the port unit bench, 44 runs |
-| `make formal` | the SymbiYosys proofs for two mutant survivors and of the AW queue's registered head against the decoded head, with the bypass mutant that must fail it (smtbmc with z3); the proof that each AR queue slot's fence flag equals a 64-bit compare of commits with its read's sample (induction with z3, about 15 s), with two mutants that must fail it (abc bmc3, about 2 minutes); the sync_request survivor's check (abc pdr), which is undecided and fails |
+| `make formal` | the SymbiYosys proofs for two mutant survivors and of the AW queue's registered head against the decoded head, with the bypass mutant that must fail it (smtbmc with z3); the proof that each AR queue slot's fence flag equals a 64-bit compare of commits with its read's sample (induction with z3, about 15 s), with two mutants that must fail it (abc bmc3, about 2 minutes); the window table's equivalence, register for register, with its table of `b59e9c7` read from the repository's history (Yosys equiv_make and equiv_induct, about 20 s), with the operand-swap mutant that must fail it (about 80 s); the sync_request survivor's check (abc pdr), which is undecided and fails |
 | `make model` | both Murphi models (outside CI, about 2.5 minutes) |
 | `make place` | both levels through placement (the port first, then its views, then the top) |
 | `make backend-rmg_port`, `make gds-rmg_top` | one level's back end from its placed database, a stage at a time (mk/backend.mk) |

@@ -661,7 +661,8 @@ from its repair, its synthesis ran again (its input list names every RTL file) a
 stamps of its later stages already held, and the top's synthesis ran on the new RTL. This machine ran about as
 slowly as top-27's: the port's detailed route took 56.3 minutes (61.1 on top-27's, 24.4 on top-25's).
 
-Top-28 reached its first ECO round (stage 10_eco), whose full route was running when the session ended. It has no
+Top-28 reached its first ECO round (stage 10_eco), whose full route was in the router's iteration 2 (33,736
+violations after iteration 0, 6,659 after iteration 1) when the session ended. It has no
 final database, so no sign-off, own check or flat timing of the seventh change exists yet.
 
 The top's stages, from ``make stage-times`` (synthesis about 2 minutes):

@@ -36,10 +36,13 @@ rmg_port_LIBERTY_SS = $(call corner_liberty,SS)
 rmg_port_LIBERTY_FF = $(call corner_liberty,FF)
 rmg_top_LIBERTY_SS = $(call corner_liberty,SS) $(SRAM_LIBERTY) $(PORT_VIEWS)/rmg_port_SS.lib
 rmg_top_LIBERTY_FF = $(call corner_liberty,FF) $(SRAM_LIBERTY) $(PORT_VIEWS)/rmg_port_FF.lib
+# The typical corner serves only the closing rounds' judges, which time every corner that sign-off times.
+rmg_port_LIBERTY_TT = $(call corner_liberty,TT)
+rmg_top_LIBERTY_TT = $(call corner_liberty,TT) $(SRAM_LIBERTY) $(PORT_VIEWS)/rmg_port_TT.lib
 
 backend_env = $($(1)_ENV) THREADS=$($(1)_THREADS) \
-  LIBERTY_SS="$($(1)_LIBERTY_SS)" LIBERTY_FF="$($(1)_LIBERTY_FF)" \
-  $(call settings,$(1),STITCH LAYERS CTS REPAIR GROUTE ECO FIX TRIM DROUTE)
+  LIBERTY_SS="$($(1)_LIBERTY_SS)" LIBERTY_FF="$($(1)_LIBERTY_FF)" LIBERTY_TT="$($(1)_LIBERTY_TT)" \
+  $(call settings,$(1),STITCH LAYERS CTS REPAIR GROUTE ECO FIX TRIM CLOSE DROUTE)
 
 # $(call backend_stage,LEVEL,STAGE,SCRIPT,INPUT STAGE,RUNNER,OTHER INPUTS,SETTING PREFIXES)
 define backend_stage
@@ -89,13 +92,15 @@ gds-$(1): build/$(1)/final.gds
 endef
 
 $(eval $(call backend_level,rmg_port,flow/backend/cts.tcl,,,10_eco))
-$(eval $(call backend_level,rmg_top,flow/backend/cts_top.tcl,$(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),$(PORT_VIEWS)/rmg_port.gds,10_trim))
+$(eval $(call backend_level,rmg_top,flow/backend/cts_top.tcl,$(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),$(PORT_VIEWS)/rmg_port.gds,10_close))
 # slew repair by the loads, top only
 $(eval $(call backend_stage,rmg_top,10_slew,flow/backend/eco_slew.tcl,10_eco,backend_openroad,$(BACKEND_TCL) flow/backend/extract.tcl constraints/rmg_top.func.sdc $(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),LAYERS ECO))
 # second ECO round on the final wires, top only
-$(eval $(call backend_stage,rmg_top,10_fix,flow/backend/eco_fix.tcl,10_slew,backend_route_openroad,$(BACKEND_TCL) flow/backend/eco_route.tcl flow/backend/extract.tcl constraints/rmg_top.func.sdc $(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),LAYERS GROUTE ECO FIX DROUTE))
+$(eval $(call backend_stage,rmg_top,10_fix,flow/backend/eco_fix.tcl,10_slew,backend_route_openroad,$(BACKEND_TCL) flow/backend/edits.tcl flow/backend/eco_route.tcl flow/backend/extract.tcl constraints/rmg_top.func.sdc $(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),LAYERS GROUTE ECO FIX DROUTE))
 # flavour trim of the last setup misses, top only
 $(eval $(call backend_stage,rmg_top,10_trim,flow/backend/eco_trim.tcl,10_fix,backend_openroad,$(BACKEND_TCL) flow/backend/extract.tcl constraints/rmg_top.func.sdc $(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),LAYERS FIX TRIM))
+# closing rounds judged one corner and mode a session, top only
+$(eval $(call backend_stage,rmg_top,10_close,flow/backend/eco_close.tcl,10_trim,backend_route_openroad,$(BACKEND_TCL) flow/backend/edits.tcl flow/backend/eco_route.tcl flow/backend/extract.tcl flow/backend/close_judge.tcl constraints/rmg_top.func.sdc constraints/rmg_top.shift.sdc $(PORT_VIEWS)/rmg_port.lef $(PORT_LIBERTY),LAYERS GROUTE ECO FIX CLOSE DROUTE))
 
 # routed partition views
 define final_view_session

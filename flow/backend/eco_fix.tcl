@@ -6,6 +6,7 @@
 set input $::env(LEVEL_DIR)/10_slew.odb
 source flow/backend/load.tcl
 source flow/backend/reports.tcl
+source flow/backend/edits.tcl
 
 # extracted parasitics, own session
 set spef $::env(LEVEL_DIR)/10_fix.spef
@@ -123,7 +124,6 @@ proc mend_hold {} {
   set margin $::env(FIX_HOLD_MARGIN)
   set setup_keep $::env(FIX_HOLD_SETUP_KEEP)
   set master [lindex [get_lib_cells */$::env(FIX_HOLD_BUFFER)] 0]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
   for {set round 0} {$round < $::env(FIX_HOLD_ROUNDS)} {incr round} {
     set endpoints [dict create]
@@ -138,20 +138,12 @@ proc mend_hold {} {
     set inserted 0
     dict for {name endpoint} $endpoints {
       lassign $endpoint pin slack
-      set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+      set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -sort_by_slack] 0] slack]
       if {$setup < $setup_keep} {
         puts [format "fix: hold at %s %.1f ps, setup %.1f ps, left" $name $slack $setup]
         continue
       }
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      if {!$found} {
-        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      if {[catch {insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
-          -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-          -buffer_name fix_hold_${count} -net_name fix_hold_net_${count}} message]} {
+      if {[catch {buffer_ahead_of $pin $master fix_hold_${count} fix_hold_net_${count}} message]} {
         puts "fix: hold at $name left, $message"
         continue
       }
@@ -163,14 +155,7 @@ proc mend_hold {} {
   }
   puts "fix: $count hold buffers ahead of single endpoints"
 }
-rename repair_timing fix_repair_timing
-proc repair_timing {args} {
-  set status [catch {fix_repair_timing {*}$args} message options]
-  if {"-hold" in $args} {
-    mend_hold
-  }
-  return -options $options $message
-}
+follow_hold_repair mend_hold
 
 # partition core-clock pin hold margin
 # The partitions' views are written without derates, so a path into a partition misses the late derate of the

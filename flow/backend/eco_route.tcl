@@ -31,10 +31,12 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 
 # setup repair by sizing
 # Endpoints whose paths have no cell left to swap to SLVT are sized up here, where the incremental global route
-# takes the changed nets. Buffering is left out, so that the routed nets keep their topology.
+# takes the changed nets. By default buffering is left out, so that the routed nets keep their topology;
+# ECO_SETUP_SEQUENCE names other moves.
 if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
   puts [format "eco: worst setup before sizing %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap"
+  set sequence [expr {[info exists ::env(ECO_SETUP_SEQUENCE)] ? $::env(ECO_SETUP_SEQUENCE) : "sizeup,swap"}]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $sequence
   puts [format "eco: worst setup after sizing %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
 

@@ -734,3 +734,68 @@ runs/rmg_top28_route.png is top-28's routed database before the ECO (10_route.od
 flow/backend/picture.tcl through a scratch folder's link named final.odb.
 
 Not done: top-28's ECO rounds, final database, sign-off, own checks and flat timing.
+
+Top-29: closing rounds judged one corner a session, not finished
+================================================================
+
+``make signoff`` from a clean checkout of ``0e20ed6`` (top-28's flow and RTL) ran to the end and failed the top on
+these items, which no pending row covers::
+
+    rmg_top:slack:setup/func/SS: -0.01409 ns (at least 0), u_window.select_q[2]_reg/QN to u_window.offset_q[27]_reg/D; 6 of 37780 endpoints miss, by 0.04178 ns in all
+    rmg_top:slack:hold/func/SS: -0.012433 ns (at least 0), s_axi_arvalid to alloc_tag[3]_reg/D; 4 of 37771 endpoints miss, by 0.0197 ns in all
+    rmg_top:slack:hold/func/FF: -0.002583 ns (at least 0), reg_rdata_q[7]_reg/QN to u_regs.counter[362]_reg/SI; 2 of 37771 endpoints miss, by 0.003798 ns in all
+    rmg_top:slack: 2 more items fail
+
+The two further slack items were not listed with their figures. Neither the run's databases nor its reports are
+on this machine.
+
+What the flow's ECO rounds time, read from their scripts: both corners in one openroad session, SS and FF only,
+and the functional mode only. Sign-off times SS, TT and FF in both modes, one session each ('signoff help
+timing'). With two corners loaded, the SDC's ``at_mean_arrival`` picks the register whose arrival is nearest the
+mean at both corners at once, so the core-clock ports are counted from another register than sign-off's, and the
+second round's fixed 10 ps input margin is the flow's only allowance for that. The trim keeps a flavour swap that
+leaves a corner's worst hold at zero in that session. The second round's hold mend read an endpoint's setup from
+the first path that ``find_timing_paths -to`` returned, one path a path group and unsorted, so a bound crossing's
+slack could stand for the endpoint's.
+
+The closing rounds (``ecc73d4``), stage 10_close between the trim and the final stage:
+
+- extract the trimmed database in a session of its own;
+- time SS, TT and FF in both modes, each in a session of its own with only that corner's Liberty
+  (flow/backend/close_judge.tcl), two sessions at a time, and list every endpoint under 4 ps of setup or hold;
+- in the stage's two-corner session, repair setup with sizing, swaps and buffering down to 4 ps plus the largest
+  amount (at most 15 ps) by which that session reads a listed endpoint better than its judge, and after the hold
+  repair put a BUFx2 RVT buffer ahead of each listed hold endpoint until its slack at the judged corner (FF for a
+  TT miss) has risen by what the judge found missing, at most four buffers, while the endpoint keeps 15 ps of
+  setup at SS;
+- route the changed nets with the ECO's incremental route (a full route from the guides if it leaves
+  violations), and judge again; at most two rounds, none once a judge lists nothing.
+
+The hold mend of the second round now sorts its setup reading by slack. A judge that crashes or writes a list
+without its end line stops the stage: the first trial stopped so (status 139, a path freed by the next search
+and then read), before the judge took each figure at once.
+
+Trial on the port's routed database (backend-13, a scratch folder, margins of 33 ps setup and 4 ps hold so that
+endpoints are listed; cores 9 to 14, 36 minutes): the judges read setup +30.62 ps at SS and hold +0.57 ps at FF,
+the figures of the port's sign-off (signoff-port-14), and TT hold +6.67 ps. The round sized setup to +48.48 ps,
+put 13 buffers ahead of 13 hold endpoints (5 scan inputs in func, 8 data inputs in shift), routed 200 nets to 0
+violations in two tries (one DRT-1231 stop on an unchanged scan-enable pin), and its judge read hold +3.98 ps at
+FF, the least of every corner and mode. A second trial of the final code, stopped after its edits, gave the same
+edits.
+
+Top-29 is one ``make backend-rmg_top`` from an empty build folder on the RTL of ``8f7f8c1`` (started at
+``0e20ed6``, stopped once during the top's repair and restarted from its stamps at ``ecc73d4``). The port
+(backend-13) has backend-12's figures; its sign-off, signoff-port-14 (cores 9 to 14, 29.3 minutes), ends::
+
+    SIGNOFF PASS rmg_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's stages to the first ECO round give top-28's figures to the last digit: repair 69,574 cells, global route
+without overflow at setup -86.2 ps over 320 endpoints (total -6,404 ps) and hold -12.2 ps at SS, detailed route
+94.2 minutes to 0 violations, and in the first ECO round late registers 100.8 ps behind the mean, swaps to
+-85.2 ps (1,152 cells), 613 RVT hold swaps, sizing from -52.3 to -2.0 ps on the ECO's estimate and 2,598 cells
+added. That round's full route was still running at the end of this record (312 violations after its iteration
+3), so the slew, second, trim and closing rounds, the final database, sign-off and own checks of top-29 have not
+run, and the closing rounds have not run on a top.
+
+A scratch measurement of the reference register with one and with two corners loaded, on top-29's routed
+database, stopped on a fault of its own script and was not repeated.

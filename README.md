@@ -16,7 +16,8 @@ table does not rest on. The partition is signed off: SIGNOFF PASS in the release
 signoff-port-08), with the release bars (signoff-port-09), and on every RTL change since, last as backend-10 from an
 empty build at `c8a190f` (byte for byte backend-09, signoff-port-10 SIGNOFF PASS with 27 passed, CHECKS rmg_port
 PASS). The port of the frozen RTL, backend-12 (top-28's, from an empty build), has backend-10's figures and passed
-every item in one run (signoff-port-13 SIGNOFF PASS, 27 passed; CHECKS rmg_port PASS). The top is not signed off. The RTL is frozen at commit
+every item in one run (signoff-port-13 SIGNOFF PASS, 27 passed; CHECKS rmg_port PASS), and so did backend-13,
+top-29's (signoff-port-14 SIGNOFF PASS, 27 passed). The top is not signed off. The RTL is frozen at commit
 `8f7f8c1`, its seventh change, which picks the window table's copy of the last written field after the offset's
 subtractions, so that the window path closes in logic. The sixth change (`f5f5d67`, `b59e9c7`) carries each write's
 destination one-hot in the AW queue word, so that the write reservation and the bank selects close in logic
@@ -27,11 +28,18 @@ change, `ebf70a9`, mends reads that hung once 128 writes committed while an earl
 1.0's RTL has both faults, and so do its figures' netlists.
 
 Release 1.1 has not been run as one release. Its changes answer design review rows E1 to E9 (run record Release 1.1
-preparation). No layout of the frozen RTL has finished: top-28, both levels of the seventh change built from an
-empty build folder through the committed flow (flow files of `91dc94b`), ran to 0 violations after detailed routing,
-and its first ECO round, whose own estimate read setup -2.0 ps after sizing, was in its full route when its session
-ended. So nothing of the seventh change is signed off at the top or measured by the top's own checks. Top-27, the
-sixth change, likewise stopped in its first ECO round. The last top that finished is top-26 (the fifth change, empty build at
+preparation). The top of the frozen RTL is not signed off. `make signoff` from a clean checkout of `0e20ed6` ran to
+the end and failed the top on slack: setup -14.09 ps at SS over 6 endpoints (the window table's select_q into
+offset_q), hold -12.43 ps at SS over 4 (s_axi_arvalid into the tag allocator's alloc_tag[3]), hold -2.58 ps at FF
+over 2 (reg_rdata_q[7] into a scan input of u_regs.counter[362]) and two more slack items; those figures are the
+ones that run printed, and its databases are not on this machine. The flow's ECO rounds time SS and FF together in
+one session and the functional mode only, where sign-off times SS, TT and FF in both modes one session each, and
+the SDC then counts the core-clock ports from another register. Since `ecc73d4` a closing stage, 10_close, judges
+every corner and mode as sign-off does and mends what it lists on the routed database (run record Release 1.1
+preparation, section Top-29). It has run on the port's routed database in a trial, not on a top: top-29, the first
+empty build with it, matched top-28 to the last digit through the first ECO round and had not finished when this
+was written, so it has no final database, sign-off or own checks. The last top that finished in this repository's
+runs is top-26 (the fifth change, empty build at
 `c8a190f`): its sign-off, signoff-top-15, ends SIGNOFF FAIL on setup alone, -135.4 ps at SS over 125 endpoints in
 the write reservation cone that the sixth change rebuilds; hold (+1.87 ps), drc, lvs, routing and the other items
 pass, and electrical is open on the port_buffers 'tool:' row. Top-25 (fourth RTL change, `d1068d5`) is the best top
@@ -115,8 +123,11 @@ later commits that change it:
   `reset_edge` depends on the start state that Verilator's seed gives: seed 2 has both reset synchronizer flops
   high, and only 6 of seeds 1 to 12 showed the fault on the RTL before the fifth change. Its mid-traffic rounds
   showed it every time.
-- Release 1.1's top: no layout of the frozen RTL (seventh change) has finished, so its setup, hold, route, own
-  checks and flat timing are not measured (top-28, run record Release 1.1 preparation, section Top-28); top-28's
+- Release 1.1's top: a clean-checkout `make signoff` of `0e20ed6` misses setup (-14.09 ps at SS) and hold
+  (-12.43 ps at SS, -2.58 ps at FF) and two more slack items (pending rows top_setup_reserve and top_hold_signoff);
+  the closing stage 10_close (`ecc73d4`) is meant to mend them and has not run on a top (top-29 not finished), and
+  no layout of the frozen RTL has finished in this repository's runs, so its own checks and flat timing are not
+  measured (run record Release 1.1 preparation, sections Top-28 and Top-29); top-28's
   first ECO round read setup -2.0 ps on its own estimate after sizing (top-27, the sixth change, -47.4 ps), and at
   global route its worst paths run from the window table's select_q into offset_q (-86.2 ps), then in the
   posted-write buffer's SRAM write data and the reorder buffer, not the write reservation. Top-26 (fifth change) misses setup at sign-off

@@ -749,7 +749,7 @@ these items, which no pending row covers::
 The two further slack items were not listed with their figures. Neither the run's databases nor its reports are
 on this machine.
 
-What the flow's ECO rounds time, read from their scripts: both corners in one openroad session, SS and FF only,
+What the flow's ECO rounds time, read from their scripts before top-29 ran: both corners in one openroad session, SS and FF only,
 and the functional mode only. Sign-off times SS, TT and FF in both modes, one session each ('signoff help
 timing'). With two corners loaded, the SDC's ``at_mean_arrival`` picks the register whose arrival is nearest the
 mean at both corners at once, so the core-clock ports are counted from another register than sign-off's, and the
@@ -793,9 +793,33 @@ The top's stages to the first ECO round give top-28's figures to the last digit:
 without overflow at setup -86.2 ps over 320 endpoints (total -6,404 ps) and hold -12.2 ps at SS, detailed route
 94.2 minutes to 0 violations, and in the first ECO round late registers 100.8 ps behind the mean, swaps to
 -85.2 ps (1,152 cells), 613 RVT hold swaps, sizing from -52.3 to -2.0 ps on the ECO's estimate and 2,598 cells
-added. That round's full route was still running at the end of this record (312 violations after its iteration
-3), so the slew, second, trim and closing rounds, the final database, sign-off and own checks of top-29 have not
-run, and the closing rounds have not run on a top.
+added. That round's full route ended with 0 violations (91 minutes for the stage).
+
+Top-29's later rounds, from their logs:
+
+- slew (3.0 minutes) and second round (41.1 minutes): the second round started at setup -19.8 ps at SS and hold
+  -4.9 ps at FF on its extracted wires (its own margins included), sized setup to -11.7 ps on its estimate, added
+  196 cells and routed 1,526 nets incrementally to 0 violations in one try (iteration 0 alone took about 35
+  minutes). On the new wires it read setup -23.8 ps and hold -13.7 ps, and no later step repairs hold.
+- trim (3.7 minutes): two swaps kept (a leaf clock buffer slower, one buffer to SLVT), setup -23.8 to -14.1 ps;
+  it ended at hold -23.7 ps at SS (the 10 ps input margin included) and -3.8 ps at FF (the 16 ps partition-pin
+  margin included), with 7 misses under those margins, and "no swap on the worst path helps".
+
+So the flow's own last reading already showed the misses: the second round's route moved slack after its repair,
+and the trim only swaps flavours for setup.
+
+The closing stage's first judges (round 0, on the trimmed database) read, one session a corner and mode:
+
+- func SS: setup -14.09 ps (6 endpoints, u_window offset_q[27], [25], [54], [21], [22], [26]), hold -12.43 ps
+  (4 endpoints);
+- func TT: setup +144.07 ps, hold +0.96 ps; func FF: setup +208.85 ps, hold -2.58 ps (2 endpoints);
+- shift SS: hold -15.91 ps (4 endpoints); shift TT: hold -0.92 ps (1); shift FF: hold -1.22 ps (1).
+
+The func figures equal the clean-checkout sign-off's to the last digit, so top-29's trimmed database is that
+run's and the judges time as sign-off does. The shift items are three where that sign-off reported two more;
+which two is not known here. Each listed setup endpoint read the same slack in the stage's two-corner session, so
+its repair went to the 4 ps margin alone. The round's repair and route were running at the end of this record;
+its second judge, the final database, sign-off and own checks of top-29 have not run.
 
 A scratch measurement of the reference register with one and with two corners loaded, on top-29's routed
 database, stopped on a fault of its own script and was not repeated.

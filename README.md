@@ -32,13 +32,13 @@ preparation). The top of the frozen RTL is not signed off. `make signoff` from a
 the end and failed the top on slack: setup -14.09 ps at SS over 6 endpoints (the window table's select_q into
 offset_q), hold -12.43 ps at SS over 4 (s_axi_arvalid into the tag allocator's alloc_tag[3]), hold -2.58 ps at FF
 over 2 (reg_rdata_q[7] into a scan input of u_regs.counter[362]) and two more slack items; those figures are the
-ones that run printed, and its databases are not on this machine. The flow's ECO rounds time SS and FF together in
-one session and the functional mode only, where sign-off times SS, TT and FF in both modes one session each, and
-the SDC then counts the core-clock ports from another register. Since `ecc73d4` a closing stage, 10_close, judges
-every corner and mode as sign-off does and mends what it lists on the routed database (run record Release 1.1
-preparation, section Top-29). It has run on the port's routed database in a trial, not on a top: top-29, the first
-empty build with it, matched top-28 to the last digit through the first ECO round and had not finished when this
-was written, so it has no final database, sign-off or own checks. The last top that finished in this repository's
+ones that run printed. The flow's second ECO round routes after its last repair, and its trim only swaps flavours
+for setup, so those misses stood at the flow's own last reading. Since `ecc73d4` a closing stage, 10_close, times
+every corner and mode one session each as sign-off does, then mends what it lists on the routed database and
+routes again (run record Release 1.1 preparation, section Top-29). Top-29, an empty build through it, reproduced
+that run: its closing stage's first judges read the same -14.09, -12.43 and -2.58 ps, and hold in shift mode
+-15.91 ps at SS, -0.92 ps at TT and -1.22 ps at FF. Its first repair and route were running when this was written,
+so top-29 has no final database, sign-off or own checks, and nothing yet shows that the stage closes the misses. The last top that finished in this repository's
 runs is top-26 (the fifth change, empty build at
 `c8a190f`): its sign-off, signoff-top-15, ends SIGNOFF FAIL on setup alone, -135.4 ps at SS over 125 endpoints in
 the write reservation cone that the sixth change rebuilds; hold (+1.87 ps), drc, lvs, routing and the other items

@@ -38,9 +38,10 @@ every corner and mode one session each as sign-off does, then mends what it list
 routes again (run record Release 1.1 preparation, section Top-29). Top-29, an empty build through it, reproduced
 that run: its closing stage's first judges read the same -14.09, -12.43 and -2.58 ps, and hold in shift mode
 -15.91 ps at SS, -0.92 ps at TT and -1.22 ps at FF. Its first repair stopped on a buffering move that routed nets
-can't take (RSZ-0074); the stage now sizes and swaps only (`77d8949`) and was running again when this was written,
-so top-29 has no final database, sign-off or own checks, and nothing yet shows that the stage closes the misses.
-Sizing alone may not reach the window path's -14.09 ps. The last top that finished in this repository's
+can't take (RSZ-0074); the stage now sizes and swaps only (`77d8949`). Run again, its first round sized setup to
++4.6 ps on its own estimate and buffered all 11 listed hold endpoints past what their judges found missing, and
+its route was running when this was written, so top-29 has no final database, sign-off or own checks, and
+nothing yet shows the misses closed on routed wires. The last top that finished in this repository's
 runs is top-26 (the fifth change, empty build at
 `c8a190f`): its sign-off, signoff-top-15, ends SIGNOFF FAIL on setup alone, -135.4 ps at SS over 125 endpoints in
 the write reservation cone that the sixth change rebuilds; hold (+1.87 ps), drc, lvs, routing and the other items

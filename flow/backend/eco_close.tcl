@@ -3,8 +3,9 @@
 # picked on both corners' arrivals, which sign-off, timing one corner a session, does not pick, and their last
 # steps may leave an endpoint with no margin. Each round here times SS, TT and FF in every mode, one session each
 # (close_judge.tcl), as sign-off does, and lists the endpoints under CLOSE_SETUP_MARGIN and CLOSE_HOLD_MARGIN. In
-# this stage's two-corner session it then repairs setup with CLOSE_SETUP_SEQUENCE, down to the listed endpoints'
-# margin plus the largest amount by which this session reads them better than their judge, and puts buffers ahead
+# this stage's two-corner session it then splits slow wires on the listed setup paths among new buffers, repairs
+# setup with CLOSE_SETUP_SEQUENCE, down to the listed endpoints' margin plus the largest amount by which this
+# session reads them better than their judge plus the routing loss, and puts buffers ahead
 # of each listed hold endpoint until its slack at the judged corner has risen by what the judge found missing.
 # The changed nets are routed by eco_route.tcl, and the next round judges the new wires. The stage ends after
 # CLOSE_ROUNDS rounds, or at once when a judge lists nothing.
@@ -138,6 +139,128 @@ proc close_hold {} {
 }
 follow_hold_repair close_hold
 
+# slow wires on the setup paths of listed endpoints, their far loads split among new buffers
+# On top-29 the window table's select registers each drive 21 to 43 loads across the table through one buffer, and
+# their routed wires took up to 82 ps to the far loads at SS, which sizing and swaps can't mend. Returns the number
+# of nets split. The split runs inside the repair that eco_route.tcl starts, after its incremental global route
+# begins, so that the new buffers are legalized and their nets routed like the repair's own.
+proc close_split {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set radius [expr {$::env(CLOSE_SPLIT_RADIUS) * $units}]
+  set master [lindex [get_lib_cells */$::env(CLOSE_SPLIT_BUFFER)] 0]
+  # slow nets: name -> worst wire delay (ps) and the load pin at its end
+  set slow [dict create]
+  dict for {name record} [dict get $::close_found setup] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} continue
+    set paths [find_timing_paths -to $pin -path_delay max -scenes ss -group_path_count $::env(CLOSE_SPLIT_PATHS) \
+      -endpoint_path_count $::env(CLOSE_SPLIT_PATHS) \
+      -slack_max [expr {$::env(CLOSE_SETUP_MARGIN) + $::env(CLOSE_SPLIT_WINDOW)}] -sort_by_slack]
+    foreach path $paths {
+      set previous ""
+      foreach point [get_property $path points] {
+        set here [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne ""} {
+          lassign $previous from from_arrival
+          if {[get_property $from direction] eq "output" && [get_property $here direction] eq "input"} {
+            set wire [expr {$arrival - $from_arrival}]
+            set net [get_full_name [get_nets -of_objects $here]]
+            if {$wire > $::env(CLOSE_SPLIT_WIRE) && ![dict exists $::close_split_nets $net]
+                && (![dict exists $slow $net] || [lindex [dict get $slow $net] 0] < $wire)} {
+              dict set slow $net [list $wire [get_full_name $here] [get_full_name $from]]
+            }
+          }
+        }
+        set previous [list $here $arrival]
+      }
+    }
+  }
+  set count 0
+  dict for {net_name record} $slow {
+    lassign $record wire critical driver
+    dict set ::close_split_nets $net_name 1
+    set net [get_nets $net_name]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lappend loads [list $pin {*}[pin_xy $pin]]
+    }
+    if {[llength $loads] < $::env(CLOSE_SPLIT_LOADS)} {
+      puts [format "close: net %s, %.1f ps of wire to %s, left: %d loads" $net_name $wire $critical [llength $loads]]
+      continue
+    }
+    lassign [pin_xy [get_pins $driver]] dx dy
+    # Loads beyond the radius from the driver are taken in groups, each of the loads within the radius of the
+    # farthest one left, and each group gets a buffer at its centre; the critical load's group comes first.
+    set far {}
+    foreach load $loads {
+      lassign $load pin x y
+      if {abs($x - $dx) + abs($y - $dy) > $radius} {
+        lappend far [list {*}$load [expr {abs($x - $dx) + abs($y - $dy)}]]
+      }
+    }
+    set far [lsort -real -decreasing -index 3 $far]
+    set first [lsearch -exact [lmap load $far {get_full_name [lindex $load 0]}] $critical]
+    if {$first > 0} {
+      set far [linsert [lreplace $far $first $first] 0 [lindex $far $first]]
+    }
+    set groups 0
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] pin cx cy
+      set members {}
+      set rest {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $far {
+        lassign $load pin x y
+        if {abs($x - $cx) + abs($y - $cy) <= $radius} {
+          lappend members $pin
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set location [list [expr {$sum_x / [llength $members] / double($units)}] \
+        [expr {$sum_y / [llength $members] / double($units)}]]
+      insert_buffer -buffer_cell $master -net $net -load_pins $members -location $location \
+        -buffer_name close_split_$::close_splits -net_name close_split_net_$::close_splits
+      incr ::close_splits
+      incr groups
+    }
+    puts [format "close: net %s, %.1f ps of wire to %s, %d of its %d loads behind %d buffers" \
+      $net_name $wire $critical [expr {[llength $loads] - [llength [get_pins -of_objects $net -filter "direction == input"]] + $groups}] [llength $loads] $groups]
+    incr count
+  }
+  return $count
+}
+# a pin's position (DBU), or its cell's centre where the pin has no shape
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+set ::close_splits 0
+set ::close_split_nets [dict create]
+
+rename repair_design close_repair_design
+proc repair_design {args} {
+  if {$::env(ECO_SETUP_REPAIR)} {
+    for {set pass 0} {$pass < $::env(CLOSE_SPLIT_PASSES)} {incr pass} {
+      if {[close_split] == 0} break
+    }
+    puts "close: $::close_splits split buffers in all"
+  }
+  close_repair_design {*}$args
+}
+
 # first judge, on the last stage's wires
 extract $input $work/logs/extract_0.log
 lassign [judge $input 0] ::close_found summary
@@ -180,7 +303,8 @@ for {set round 0} {$round < $::env(CLOSE_ROUNDS)} {incr round} {
     set offset [expr {max($offset, $here - $slack)}]
   }
   set ::env(ECO_SETUP_REPAIR) [expr {[dict size $setups] > 0}]
-  set ::env(ECO_SETUP_MARGIN) [expr {$::env(CLOSE_SETUP_MARGIN) + min($offset, $::env(CLOSE_SETUP_OFFSET_CAP))}]
+  set ::env(ECO_SETUP_MARGIN) [expr {$::env(CLOSE_SETUP_MARGIN) + min($offset, $::env(CLOSE_SETUP_OFFSET_CAP))
+    + $::env(CLOSE_SETUP_ROUTE_LOSS)}]
   puts [format "close: round %d repairs setup to %.2f ps" $round $::env(ECO_SETUP_MARGIN)]
 
   # partition pin setup margin, as in the earlier rounds

@@ -76,4 +76,4 @@ top-27,rmg_top,10_route (sixth RTL change frozen at b59e9c7; empty build; machin
 backend-12,rmg_port,final and views (empty build at 94fff7f with the seventh change's RTL; figures of backend-10; signoff-port-13 SIGNOFF PASS with 27 passed in one run; CHECKS rmg_port PASS; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,8f7f8c1
 top-28,rmg_top,10_route (seventh RTL change frozen at 8f7f8c1; empty build; detailed route 96 min to 0 violations; first ECO round at -2.0 ps on its own estimate after sizing and in its full route at the session's end; no final database or sign-off; run record Release 1.1 preparation),-86.2 (global route; +7.1 after repair),-6404 (global route),-12.5 (global route; FF),0,0,not measured,8f7f8c1
 backend-13,rmg_port,final and views (empty build at 0e20ed6 with the frozen RTL; figures of backend-12; signoff-port-14 SIGNOFF PASS with 27 passed; trial of the closing rounds on its final database in scratch; run record Release 1.1 preparation),+30.6 (sign-off),0,+0.57 (sign-off; FF),0,0,4713,8f7f8c1
-top-29,rmg_top,final (frozen RTL 8f7f8c1; empty build carried on by make; closing stage of 77d8949: signoff-top-16 fails setup/func/SS alone at -4.69 ps with hold passing everywhere and port_buffers open; stopped during drc; closing stage of d845989 run again on the trimmed database: 93 split buffers; last judges setup +11.30 ps SS and hold +4.96 ps FF with nothing under 4 ps; its sign-off and own checks not ended when recorded; run record Release 1.1 preparation),+11.30 (closing judge; SS),not measured,+4.96 (closing judge; FF),0,0,not measured,d845989
+top-29,rmg_top,final and sign-off (frozen RTL 8f7f8c1; empty build carried on by make; closing stage of 77d8949: signoff-top-16 failed setup/func/SS alone at -4.69 ps; stopped during drc; closing stage of d845989 run again on the trimmed database: 93 split buffers; signoff-top-17 SIGNOFF OPEN with 28 passed and slack 36 of 36; open only on the port_buffers tool row; own checks not ended when recorded; run record Release 1.1 preparation),+11.3 (sign-off; SS),0,+4.955 (sign-off),0,0 (sign-off drc),11978 (cell area at sign-off),d845989

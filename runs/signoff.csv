@@ -20,17 +20,17 @@ rmg_top,bench_cycles,9349
 rmg_top,bench_link_flits_per_kcycle,1000
 rmg_top,bench_read_beats_per_kcycle,1000
 rmg_top,bench_write_beats_per_kcycle,1000
-rmg_top,cell_area_um2,11824.5
-rmg_top,core_area_um2,150832
-rmg_top,die_area_um2,154726
-rmg_top,excepted_endpoints,11004
+rmg_top,cell_area_um2,11978
+rmg_top,core_area_um2,151098
+rmg_top,die_area_um2,154993
+rmg_top,excepted_endpoints,11148
 rmg_top,exceptions,20
-rmg_top,hold_slack_ns,0.001872
+rmg_top,hold_slack_ns,0.004955
 rmg_top,max_delays_ns,0.8888
 rmg_top,multicycles,7
 rmg_top,period_ns,0.8888
-rmg_top,power_mw,294.76
-rmg_top,setup_slack_ns,-0.135409
-rmg_top,synth_cells,55487
-rmg_top,timed_endpoints,76898
-rmg_top,wire_length_um,1.08734e+06
+rmg_top,power_mw,295.034
+rmg_top,setup_slack_ns,0.0113
+rmg_top,synth_cells,56023
+rmg_top,timed_endpoints,77306
+rmg_top,wire_length_um,1.07647e+06

@@ -30,22 +30,19 @@ change, `ebf70a9`, mends reads that hung once 128 writes committed while an earl
 1.0's RTL has both faults, and so do its figures' netlists.
 
 Release 1.1 has not been run as one release. Its changes answer design review rows E1 to E9 (run record Release 1.1
-preparation). The top of the frozen RTL is not signed off yet. `make signoff` from a clean checkout of `0e20ed6`
-failed the top on slack: setup -14.09 ps at SS (the window table's select_q into offset_q), hold -12.43 ps at SS
-(s_axi_arvalid into alloc_tag[3]), hold -2.58 ps at FF and two more slack items. The closing stage 10_close
-(`ecc73d4`, `77d8949`, `d845989`) times every corner and mode one session each as sign-off does, splits slow
-wires on the listed setup paths among buffers, repairs by sizing and swaps, buffers listed hold endpoints and
-routes again, for at most two rounds (run record Release 1.1 preparation, section Top-29). Top-29 is one
-`make backend-rmg_top` from an empty build folder on the frozen RTL, carried on by make. Through the stage of
-`77d8949` its sign-off, signoff-top-16 (stopped during drc), failed only setup at func SS, -4.69 ps over 3
-endpoints: a select register's fan-out wire of 76.7 ps that sizing can't mend; hold passed at every corner in both
-modes, and electrical is open only on the port_buffers 'tool:' row. Through the stage of `d845989` (16 and then
-2 nets split, 93 buffers), its last judges list nothing under 4 ps: setup +11.30 ps at SS, hold +4.96 ps at FF
-and at least +9.93 ps elsewhere. The final database and GDS of that build exist; its sign-off, own checks and flat
-timing had not ended when these figures were written (commit of the figures: `d845989`'s flow). The last top
-that finished sign-off before it is top-26 (the fifth change, signoff-top-15, SIGNOFF FAIL on setup alone,
--135.4 ps), and top-25 (fourth change, signoff-top-14) missed one SS hold endpoint by 1.6 ps. The table below
-still rests on release 1.0's top-22, except where a row names a later run.
+preparation). `make signoff` from a clean checkout of `0e20ed6` failed the top of the frozen RTL on slack: setup
+-14.09 ps at SS (the window table's select_q into offset_q), hold -12.43 ps at SS (s_axi_arvalid into
+alloc_tag[3]), hold -2.58 ps at FF and two more slack items. The closing stage 10_close (`ecc73d4`, `77d8949`,
+`d845989`) times every corner and mode one session each as sign-off does, splits slow wires on the listed setup
+paths among buffers, repairs by sizing and swaps, buffers listed hold endpoints and routes again, for at most two
+rounds (run record Release 1.1 preparation, section Top-29). Top-29 is one `make backend-rmg_top` from an empty
+build folder on the frozen RTL, carried on by make, through the stage of `d845989` (18 nets split, 93 buffers):
+its sign-off, signoff-top-17, ends SIGNOFF OPEN with 28 passed, open only on electrical's port_buffers 'tool:'
+row, as release 1.0's top-22 did: slack passes 36 of 36 items, setup +11.3 ps and hold +4.955 ps, in both modes
+at SS, TT and FF, and drc, lvs, routing and the rest pass. Through the earlier stage of `77d8949` top-29 had failed setup alone at -4.69 ps
+(signoff-top-16): a select register's fan-out wire of 76.7 ps that sizing can't mend. The top's own checks and
+flat timing on top-29 had not ended when this was written. The table below still rests on release 1.0's top-22,
+except where a row names a later run.
 
 ## Targets and measured results
 
@@ -86,7 +83,7 @@ runs/ gives the commit of every run.
 | scan shift and four-state reset, whole hierarchy | every chain shifts, no control output unknown | 52 of 52 chains, 23 of 23 outputs | own checks on top-22 |
 | a buffer at every switching pin (for sign-off's port_buffers at the top) | every pin | 555 at the top, 1,384 inside a partition | own check on top-22 |
 | sign-off, rmg_port | SIGNOFF PASS | SIGNOFF PASS with 27, 28 and 27 passed, and 28 with the release bars | signoff-port-06, -07, -08, -09 |
-| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open only on port_buffers ('tool:' row); top-25: hold -1.6 ps at SS on one endpoint, port_buffers open; top-26: setup -135.4 ps, port_buffers open; top-27 (sixth change) and top-28 not finished; top-29 (frozen RTL, closing stage of `77d8949`): setup -4.69 ps at SS, hold passes, port_buffers open (stopped during drc); top-29 with the stage of `d845989` not yet signed off | signoff-top-13, signoff-top-14, signoff-top-15, signoff-top-16 |
+| sign-off, rmg_top | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open only on port_buffers ('tool:' row); top-25: hold -1.6 ps at SS on one endpoint, port_buffers open; top-26: setup -135.4 ps, port_buffers open; top-27 (sixth change) and top-28 not finished; top-29 (frozen RTL, closing stage of `d845989`): SIGNOFF OPEN, 28 passed, setup +11.3 ps, hold +4.955 ps, open only on port_buffers; with the stage of `77d8949`: setup -4.69 ps at SS (stopped during drc) | signoff-top-13 to signoff-top-17 |
 | own checks | pass | CHECKS rmg_port PASS; CHECKS rmg_top FAIL on the three misses above | release part 1, own checks on top-22 |
 | hand-off | abstract and GDS of the port, top GDS, constraints by mode, skew schedule, run records | 29 files of 838 MB in 3.3 minutes, the six Liberty views within 0.5 ps and 1% of their sign-off run | `make handoff` at `1f6f5fa` |
 | full rebuild | every level to GDS, signed off | part 1 in 56.5 minutes (SIGNOFF PASS); part 2 in 3 h 13 min (SIGNOFF FAIL on two slew pins at FF); part 2b reran the new slew stage and both sign-offs on part 2's databases | release parts at `116ea3a`, `90e9048` and `c174f1a` |
@@ -123,13 +120,10 @@ later commits that change it:
   `reset_edge` depends on the start state that Verilator's seed gives: seed 2 has both reset synchronizer flops
   high, and only 6 of seeds 1 to 12 showed the fault on the RTL before the fifth change. Its mid-traffic rounds
   showed it every time.
-- Release 1.1's top: a clean-checkout `make signoff` of `0e20ed6` misses setup (-14.09 ps at SS) and hold
-  (-12.43 ps at SS, -2.58 ps at FF) and two more slack items (pending rows top_setup_reserve and top_hold_signoff).
-  On top-29 the closing stage of `d845989` ends with no endpoint under 4 ps at its judges, but the sign-off, own
-  checks and flat timing of that database had not ended, so the rows stay (run record Release 1.1 preparation,
-  sections Top-28 and Top-29). Through the stage of `77d8949` top-29 failed sign-off on setup alone (-4.69 ps,
-  signoff-top-16). The pin-position code of the closing stage's wire split repeats that of the second ECO
-  round's slew split; sharing it changes that round's inputs and so rebuilds the top from it, and is not done. Top-28's
+- Release 1.1's top: top-29 is signed off as far as release 1.0's top was (signoff-top-17, SIGNOFF OPEN on the
+  port_buffers 'tool:' row alone), but its own checks and flat timing had not ended when this was written (run record Release 1.1 preparation, sections Top-28 and Top-29). The pin-position
+  code of the closing stage's wire split repeats that of the second ECO round's slew split; sharing it changes
+  that round's inputs and so rebuilds the top from it, and is not done. Top-28's
   first ECO round read setup -2.0 ps on its own estimate after sizing (top-27, the sixth change, -47.4 ps), and at
   global route its worst paths run from the window table's select_q into offset_q (-86.2 ps), then in the
   posted-write buffer's SRAM write data and the reorder buffer, not the write reservation. Top-26 (fifth change) misses setup at sign-off
